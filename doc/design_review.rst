@@ -1,0 +1,210 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan review and their covers
+.. ===========================================================================
+
+==============================
+Band compressor: design review
+==============================
+
+The plan was checked against the requirements alone, before design work
+began. Concrete cases were worked through it step by step, once for ordinary
+operation, once at limits, errors and mode changes, and once against the
+budgets, and only faults shown by a failing case were kept. Findings DR-01 to
+DR-16 come from that review. DR-17 to DR-20 come from a second reading of the
+plan as refined in *Band compressor: interface and coding* and *Band
+compressor: microarchitecture*. Every finding is fixed in the plan.
+
+1. Findings
+===========
+
+The findings are given in the following table. No cover has been run yet,
+so every cover is marked planned. The mixed case is one directed input, kept
+with the test cases, that holds DR-01, DR-02, DR-04, DR-05, DR-10, DR-15 and
+DR-18 in successive planes and is checked word by word against the model.
+The model's unit tests are in ``model/test_model.py`` and run every case
+through a round trip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - Hash stream 2 is loaded with column 30 for word 40 and again with
+       column 30 for word 41, so both compares pass and a two-word copy is
+       issued whose second word the decoder rebuilds from column 31.
+     - high
+     - Every load gets a load number, and a copy continues only with the
+       load numbers its streams had when it opened. Reloads use older
+       results only (DR-20).
+     - Mixed case, model directed check (planned)
+   * - DR-02
+     - With ``PY`` = 1 and ``S0`` = 8, stream 0 loses its read at word w to
+       the write and a running stream, and at w + 1 its window joins an
+       unread word with a fresh one and gives a false copy.
+     - high
+     - Stream columns come from each word's own column, each window word
+       has a valid bit, and a window with an invalid word never matches.
+     - Mixed case, ``+test=white``, model round trip (planned)
+   * - DR-03
+     - With ``PY`` = 9, ``S0`` = 2 and ``S1`` = 10, both screen streams read
+       one address in the write's bank on every word, and the third access
+       loses stream 1 for the whole band.
+     - medium
+     - Reads of one address are merged into one access.
+     - ``model/bank_demand.py`` over every period and shift, lost grants in
+       ``+test=workload`` (planned)
+   * - DR-04
+     - Checking hit 2 against its key needs a second access to the
+       single-port link macro in the cycle that the next word's link read
+       takes.
+     - medium
+     - Hit 2 is loaded unchecked, and its matcher is the check, in the model
+       too.
+     - Mixed case, model directed check (planned)
+   * - DR-05
+     - In a plane with rows of 100 and 256 words, a 300-word white run
+       followed by a copy with ``PY`` = 4 cannot be placed by the decoder.
+     - medium
+     - Every row of a plane has the configured width, short rows are padded
+       and long rows cut, and no token crosses a row end.
+     - Mixed case, model round trip with tokens at row ends (planned)
+   * - DR-06
+     - The last word of a plane enters the output register with
+       ``cmp_tready`` low and the FIFO empty, the root gate closes, and the
+       receiver takes the same word on every cycle once ``cmp_tready`` rises.
+     - high
+     - The output register's occupancy and every stage holding data are
+       activity flags of the root gate.
+     - ``+test=stalls`` with ``cmp_tready`` low across a plane end into idle
+       (planned)
+   * - DR-07
+     - An insert that is skipped at full rate but not after a gap in
+       ``pix_valid`` makes the tokens depend on input timing, so they differ
+       from the model's.
+     - medium
+     - One insert per match word at its own column, and every rule that
+       affects tokens, arbitration included, depends on the data alone.
+     - ``+test=stalls``, same output with and without gaps and
+       backpressure (planned)
+   * - DR-08
+     - The BIST start was a plain level, so ``rst_n`` alone restarted BIST
+       under traffic, March C- overwrote unsent FIFO words, and done could
+       cross before fail.
+     - medium-high
+     - A request is taken only when idle and after it was seen low,
+       ``pix_ready`` and memory enables are low a cycle each side of the
+       BIST enable, state is cleared at the end, and done rises two cycles
+       after fail settles.
+     - ``+test=bist``, ``+test=reset_core``, ``+test=reset_tap`` (planned)
+   * - DR-09
+     - The kit's SRAM model starts unknown, so the first head reads give
+       unknown tags that reach the token type, the packer and ``cmp_tvalid``.
+     - medium
+     - The heads are cleared after reset and after BIST, with ``pix_ready``
+       low meanwhile.
+     - Four-state simulation after reset, to come (planned)
+   * - DR-10
+     - A configuration packet after row 40 of a 100-row plane waits for a
+       plane end that lies behind it, and the input deadlocks.
+     - medium
+     - A packet inside a plane is consumed and dropped, and
+       ``CONFIG_IN_PLANE`` is set.
+     - Mixed case (planned)
+   * - DR-11
+     - Gating only the hash index, generator, matchers and coder leaves about
+       4,100 of 5,000 flops clocked on a white band, which gives 50 to 65% of
+       full load against 40%.
+     - high
+     - Code tables are clocked only on configuration writes, macro registers
+       with their memory enables, selector to packer with a token, and BIST
+       only while active.
+     - Flops-per-enable script on the ``+test=white`` activity, to come with
+       the power scripts (planned)
+   * - DR-12
+     - The BIST request synchronizer sat behind the root gate, which is
+       closed at idle, so a request from idle never opened the gate.
+     - high
+     - The request synchronizer is on the ungated clock, and its output is an
+       activity flag.
+     - ``+test=bist`` from 100 idle cycles after reset (planned)
+   * - DR-13
+     - In shift mode the TAP registers near the east pins see ``tck`` after
+       about 0.5 ns and the chain ends after about 3.5 ns, against 0.8 ns of
+       allowed port skew.
+     - medium
+     - Each chain starts and ends in a register on the TAP's ``tck`` branch
+       near the pins, with a lockup latch toward the chain.
+     - Sign-off timing in shift mode at both corners (planned)
+   * - DR-14
+     - Four history rows, two 120 um channels and halos take about 1,180 um
+       of height, and the 703 um FIFO does not fit the 572 um east region.
+     - low
+     - The figures are corrected, and the FIFO lies under the east history
+       column.
+     - ``scripts/check_floorplan.py`` on the placed design (planned)
+   * - DR-15
+     - A global bank swap makes a row's first word search or insert the
+       wrong index bank, a copy ending on a literal gives two tokens in one
+       cycle, and ``PY`` = 16 reads the slot being written.
+     - low
+     - The index bank comes from each word's own row, the selector writes up
+       to two tokens a cycle, and ``PY`` is limited to 1 to 15.
+     - Mixed case (planned)
+   * - DR-16
+     - SRAM inputs need up to 1.0 ns of hold against about 0.3 ns of clock to
+       output, which is about one delay cell per used input and was not
+       budgeted.
+     - low
+     - About 1,000 delay cells are budgeted in the cell estimate, and hold is
+       repaired at both corners.
+     - Sign-off hold at the fast corner, and at the slow corner where the
+       macros' hold is largest (planned)
+   * - DR-17
+     - A row of literals needs 33 bits a word against the packer's 32 bits a
+       cycle, and because the match path cannot stall, the one-entry token
+       buffer overruns and tokens are lost.
+     - high
+     - A 32-token queue sits ahead of the coder, and a word is admitted only
+       while the queue has room for two tokens from it and from every word
+       in flight.
+     - ``+test=literals``, model round trip (planned)
+   * - DR-18
+     - ``WIDTH`` grows from 100 to 256 between two planes of one band, and
+       the next plane copies columns 100 to 255 of a stored row, which the
+       SRAM holds from older rows while the decoder takes them as white.
+     - high
+     - A write that changes ``WIDTH`` clears every row-valid flag.
+     - Mixed case (planned)
+   * - DR-19
+     - A BIST request taken while ``pix_valid`` pauses within a row lets
+       March C- overwrite the row's first words, and the row becomes valid
+       when it ends, so later copies from it are wrong.
+     - high
+     - BIST is taken only between planes, with the pipeline, FIFO and output
+       register drained.
+     - ``+test=bist`` with a request raised inside a row (planned)
+   * - DR-20
+     - The reload decision for a word needed the match result of the word
+       four words earlier, which was still being computed in the compare
+       stage in the same cycle.
+     - medium
+     - Reloads and priorities use the results of the pixel word five words
+       earlier, which is a register at full rate and a five-entry shift
+       register with gaps.
+     - ``+test=workload`` and ``+test=stalls`` word by word against the
+       model (planned)
+
+2. Checked without finding
+==========================
+
+The review also recomputed the macro area, the uniqueness of the history map,
+the SRAM read path, the P9 loop, the crossbar wire, the root-gate enable
+timing, every port budget, the IR drop, idle power, the routing tracks in the
+corridor and channels, and the literal rate, and found them sound. The
+figures that the floorplan and timing rest on are derived again in *Band
+compressor: block plan*, section 9.

@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. integration.rst : hand-off notes for chip integration
+.. ===========================================================================
+
+==================================
+Band compressor: integration notes
+==================================
+
+1. Block
+========
+
+The band compressor is a flat hard block in IHP SG13G2. Its outline is a
+3:2 rectangle of about 2,600 um by 1,730 um, long side east-west (estimate,
+fixed at RTL freeze). The block uses Metal1 to Metal5 for signals and Metal5
+and TopMetal1 for its grid, so the chip may route over it on TopMetal2 only.
+Its function and ports are specified in *Band compressor: interface and
+coding*, and its floorplan and budgets in *Band compressor: block plan*.
+
+2. Pins
+=======
+
+The pins sit on the edges given in the following table, each group in the
+order listed. Signal pins on the west and east edges are on Metal3, and on
+the north and south edges on Metal2 and Metal4. Buses run from bit 0 to
+their highest bit in the direction given.
+
+=================== ====== ========================== =====================================================
+Interface           Edge   Place                      Order
+=================== ====== ========================== =====================================================
+Pixel stream,       West   South part, within 550 um  North to south: ``clk``, ``rst_n``, ``pix_valid``,
+core clock and             of the south edge          ``pix_ready``, ``pix_config``, ``pix_band_start``,
+reset                                                 ``pix_row_end``, ``pix_plane_end``, ``pix_data``
+Video in            North  Within the corridor        West to east: ``vid_clk``, ``vid_rst_n``,
+                                                      ``vid_in_side``, ``vid_in_data``
+Video out           South  Within the corridor        West to east: ``vid_out_side``, ``vid_out_data``,
+                                                      each bit below its input bit
+Compressed stream   East   South part, beside the     North to south: ``cmp_tvalid``, ``cmp_tready``,
+                           FIFO                       ``cmp_tlast``, ``cmp_tdata``
+TAP and scan        East   North part, beside the TAP North to south: ``tck``, ``trst_n``, ``tms``,
+                                                      ``tdi``, ``tdo``, ``test_mode``, ``scan_en``, then
+                                                      ``scan_in[i]`` and ``scan_out[i]`` in pairs
+Supplies            North, Five taps a rail on each   ``VDD`` and ``VSS`` side by side, about 520 um apart
+                    south  edge, on TopMetal1
+=================== ====== ========================== =====================================================
+
+The abstract LEF view gives the exact pin shapes once the layout exists, and
+it wins over this table.
+
+3. Video corridor
+=================
+
+The video bus passes through a corridor 120 um wide along the west edge, over
+the full height of the block. The corridor holds no macro and no cell but
+the two register stages of the video pipe. The first stage is placed at the
+north end beside the input pins and the second at the south end beside the
+output pins. The latency from ``vid_in_*`` to ``vid_out_*`` is exactly two
+``vid_clk`` cycles, as both neighbors budget, and the pipe shares no logic
+with the compressor.
+
+The chip's video bus should therefore meet the block at the west end of the
+north edge and leave it at the west end of the south edge.
+
+4. Supply
+=========
+
+Each rail (``VDD`` and ``VSS``) has ten TopMetal1 pins, five along the north
+edge and five along the south edge, spaced evenly about 520 um apart. Each
+pin is the end of a TopMetal1 strap that crosses the block from north to
+south. The chip must feed every tap from its TopMetal2, which belongs to the
+chip. The SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the
+block.
+
+The block holds its static IR drop to 1.6% of 1.2 V at full load, measured
+from its taps. This is 2% at 1.25 times full-load power. The chip's own drop
+up to the taps adds to the block's and must be budgeted by the chip.
+
+5. Clocks, resets and port budgets
+==================================
+
+The block has three primary clocks and no divided or forwarded clock. They
+are given in the following table.
+
+=========== ========= ============ =========================================================
+Clock       Period    Edge         Use
+=========== ========= ============ =========================================================
+``clk``     8.33 ns   West         Core, 120 MHz. Asynchronous to the other two.
+``vid_clk`` 10.0 ns   North        Video pipe, 100 MHz. Asynchronous to the other two.
+``tck``     40.0 ns   East         TAP at 25 MHz, and scan shift in test mode
+=========== ========= ============ =========================================================
+
+Each clock pin is timed with 0.25 ns of setup and 0.05 ns of hold
+uncertainty. The port budgets count from the mean clock arrival at the
+block's own port registers. The chip must therefore balance its clock to
+the neighbors against that arrival, which the Liberty model gives as the
+clock pin's latency.
+
+The resets are given in the following table. Each is asserted
+asynchronously and released through a synchronizer of its own clock, and
+each may be asserted alone while the other domains run.
+
+============== ========== =====================================================================
+Reset          Domain     At the boundary
+============== ========== =====================================================================
+``rst_n``      Core       ``pix_ready`` and ``cmp_tvalid`` stay low from reset until the hash
+                          heads are clear, 512 core cycles after release.
+``vid_rst_n``  Video      Both video stages clear to 0.
+``trst_n``     TAP        The TAP returns to Test-Logic-Reset. A running BIST goes on.
+============== ========== =====================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+effects of each reset are specified in *Band compressor: interface and
+coding*, section 6. In test mode the reset synchronizers are bypassed, so
+the reset pins then reach the registers directly and must be held high
+during shift.
+
+The port budgets are given in the following table, as external delays
+outside the block. Every port is driven by an ``sg13g2_buf_4`` and loaded
+with 20 fF.
+
+================== ============= ==================== ================== ===================
+Ports              Clock         Modes                Input (min, max)   Output (min, max)
+================== ============= ==================== ================== ===================
+``pix_*``          ``clk``       ``func``, ``bist``   0.0, 3.3 ns        0.0, 3.3 ns
+``cmp_*``          ``clk``       ``func``, ``bist``   0.0, 4.2 ns        0.0, 4.2 ns
+``vid_in_*``       ``vid_clk``   ``func``, ``bist``   0.0, 4.5 ns
+``vid_out_*``      ``vid_clk``   ``func``, ``bist``                      0.0, 5.0 ns
+``tms``, ``tdi``   ``tck``       all three            0.0, 16.0 ns
+``tdo``            ``tck``       all three                               0.0, 16.0 ns
+``scan_in``        ``tck``       ``shift``            0.0, 16.0 ns
+``scan_out``       ``tck``       ``shift``                               0.0, 16.0 ns
+================== ============= ==================== ================== ===================
+
+``tdo`` is driven on the falling edge of ``tck``. The path from that edge to
+the pin then has 40 - 16 - 0.25 - 20 = 3.75 ns, of which about 2.9 ns is left
+after the register and the output buffer (estimate).
+
+6. Test access
+==============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions (IDCODE, BIST_CTRL, STATUS and BYPASS), the IDCODE value
+``0x0B4C1001`` and the status bits are specified in *Band compressor:
+interface and coding*, section 7.1. A BIST run is started by writing 1 to
+BIST_CTRL after it has been seen at 0, and its end is seen in STATUS bit 0
+(``BIST_DONE``), with the result in bits 1 and 14 to 2. The core takes the
+request only between planes with the output drained.
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of
+equal length within one flop and about 810 flops each (estimate). They shift
+on ``tck`` at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture
+with ``scan_en`` low. The TAP is not scanned.
+
+``test_mode`` and ``scan_en`` are static. In mission mode the chip must tie
+both low, and it must change ``test_mode`` only while the block's clocks are
+stopped or its resets asserted, because it switches the root of the core
+and video trees.
+
+7. Hand-off views
+=================
+
+The Makefile builds the views in the following table from a clean checkout.
+None exists yet, because the block has not been laid out, so every view is
+still to come.
+
+=================== ========================================================= ===========
+View                Content                                                   Status
+=================== ========================================================= ===========
+GDS                 Full layout with the kit's cells and the 13 SRAM macros   to come
+Final netlist       Routed Verilog netlist with scan and clock tree           to come
+Abstract LEF        Outline, pins and obstructions on Metal1 to TopMetal1     to come
+Liberty             One timing model a corner: ``slow_1p08V_125C``,           to come
+                    ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+SPEF                Extracted parasitics a corner (slow with maximum RC,      to come
+                    typical, fast with minimum RC)
+SDC                 Constraints for the modes ``func``, ``shift`` and         to come
+                    ``bist``
+Power figures       Core-clock standard-cell power at idle, on a mostly       to come
+                    white band and on the halftone workload, and the SRAM
+                    and video power beside it
+=================== ========================================================= ===========
+
+The Liberty models are written with no driving cell on the clock port, so
+the chip's own clock driver is not counted twice. Until the block is signed
+off, every figure in these notes that rests on the outline or on power is an
+estimate.

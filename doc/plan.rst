@@ -1,0 +1,534 @@
+.. ===========================================================================
+.. plan.rst : block specification, floorplan and clocking
+.. ===========================================================================
+
+===========================
+Band compressor: block plan
+===========================
+
+1. Design
+=========
+
+The band compressor is the halftone compressor of a laser printer image
+controller. It codes each colorant plane of each print band in turn and
+restarts its history at every band. Binary rows of up to 8,192 pixels enter
+as 32-pixel words on a valid/ready stream, and runs, copies and literals
+leave as a bit stream on a 32-bit AXI4-Stream. The print engine's 136-bit
+video bus passes through the block on its own clock, two cycles late.
+
+The block is flat, in IHP SG13G2, and runs at 120 MHz. It holds 13 SRAM
+macros and about 30,000 standard cells (estimate). Its ports, configuration,
+coding rules and bit stream are those of *Band compressor: interface and
+coding*, and its pipeline (P0 to P14) and unit interfaces are those of *Band
+compressor: microarchitecture*. The views and pins that the chip sees are
+given in *Band compressor: integration notes*.
+
+2. Targets
+==========
+
+The block is signed off against the targets in the following table. Setup and
+hold are closed in every mode at the slow corner with OCV, and hold also at
+the fast corner. The port budgets are listed in *Band compressor: integration
+notes*, section 5.
+
+========================================== ===================================
+Target                                     Limit
+========================================== ===================================
+Core clock at 1.08 V and 125 C             8.33 ns (120 MHz)
+Input rate on the halftone workload        at least 0.75 words a cycle
+Idle power, clock running                  at most 15% of full load
+Power on a mostly white band               at most 40% of full load
+Core-clock flops behind clock gates        at least 90%
+SRAMs enabled while idle                   none
+Static IR drop per rail at full load       at most 1.6% of 1.2 V
+Utilization of the frozen outline          52%
+Code table size                            64 symbols (32 to 96 accepted)
+========================================== ===================================
+
+The power figures are core-clock standard-cell power with the video bus
+excluded, taken on the routed netlist with activity from the testbench. Full
+load is the halftone workload.
+
+3. Units
+========
+
+The units and their cell counts are given in the following table. The counts
+are estimates from the register counts of the plan and will be replaced by
+the figures of the first synthesis.
+
+======================== ============ ======================================= =======
+Unit                     Stages       Work                                      Cells
+======================== ============ ======================================= =======
+``input_stage``          P0, P1       Skid buffer, framing, word classes,       1,500
+                                      credit check
+``config_registers``     P1           Control registers, both code tables       5,400
+``hash_index``           P1 to P5     Hash, head and link access, hits          2,000
+``candidate_generator``  P5           Reloads, stream offsets, read requests    1,500
+``history_memory``       P6 to P8     Bank arbitration, macro registers,        3,000
+                                      crossbar
+``matcher`` (four)       P9           Window alignment and compare              3,600
+``match_selector``       P9           Copy continuation, token forming            800
+``token_queue``          P10          32 tokens of 35 bits, free count          2,300
+``prefix_coder``         P11, P12     Table look-up, code assembly              1,400
+``bit_packer``           P13          Packing into 32-bit words                   800
+``output_fifo``          P14          FIFO pointers, output register              400
+``memory_bist``          BIST         March C- on 13 macros, collars            2,000
+``jtag_tap``             ``tck``      TAP, status, scan heads and tails           500
+``power_control``        ungated      Root-gate enable, synchronizers             100
+``video_pipe``           ``vid_clk``  Two stages of 136 bits                      300
+Hold cells                            Delay cells into SRAM inputs              1,000
+Clock tree, repair                    Clock buffers, repair buffers             3,000
+Total                                                                          29,600
+======================== ============ ======================================= =======
+
+The code tables move the total most. Each symbol adds about 42 cells to each
+of the two tables (21 register bits and their write select), so the accepted
+range of 32 to 96 symbols moves the total by about 2,700 cells either way.
+
+4. Memories
+===========
+
+The 13 macros are listed in the following table. Sizes are those of the
+kit's LEF views.
+
+======================== =================================== ================= ======== =====================================
+Instances                Macro                               Size (um)         Area     Use
+                                                                               (mm2)
+======================== =================================== ================= ======== =====================================
+``history_bank[0..7]``   ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 685.49 x 219.77   1.2052   Band history, 16 rows of 256 words
+``hash_head[0..1]``      ``RM_IHPSG13_2P_512x16_c2_bm_bist`` 402.61 x 219.77   0.1770   Hash heads, one macro a bank
+``hash_link[0..1]``      ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 416.64 x 191.34   0.1594   Chain links, one macro a bank
+``output_buffer``        ``RM_IHPSG13_2P_256x32_c2_bm_bist`` 702.83 x 136.97   0.0963   Output FIFO
+Total                                                                          1.6379
+======================== =================================== ================= ======== =====================================
+
+The contents of each macro are laid out as in the following table. The rules
+that fill and read them are in *Band compressor: interface and coding*,
+sections 4.2 and 4.3.
+
+============== =============================== =======================================================
+Macro          Address                         Data
+============== =============================== =======================================================
+History bank   row slot (8:5), column / 8      Pixel word of column ``c`` of row ``r``, held in bank
+               (4:0)                           ``(c + r) mod 8``
+Hash head      hash of the word (8:0)          Valid (15), row tag (14:8), column (7:0)
+Hash link      bit 1 of the row (8),           Previous head entry of the bucket (31:16), key of the
+               column (7:0)                    word (15:0)
+Output FIFO    write or read pointer (7:0)     Compressed word
+============== =============================== =======================================================
+
+The history holds 16 rows of 256 words (131,072 bits) in 4,096 words of the
+eight banks, so every word has exactly one place. The skew of the bank by row
+puts one column of successive rows into successive banks, which spreads the
+screen-period reads and the write of a word over different banks. Port A of a
+bank writes the arriving word and reads when no write is due. Port B only
+reads.
+
+The index is double-buffered by row parity. Row ``r`` is inserted into bank
+``r mod 2`` while the other bank is searched, and each link macro keeps the
+links of the two latest rows of its parity.
+
+Every SRAM input leaves a register at the macro's pins and every output
+enters a capture register at its pins, as set out in *Band compressor:
+microarchitecture*, section 1. These registers, the BIST drive registers and
+the BIST collars are placed in the channel that the macro's pins face.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The block has three clocks, asynchronous to each other, which are given in
+the following table. Every clock is timed with 0.25 ns of setup and 0.05 ns of
+hold uncertainty.
+
+========== =========== ========== ==========================================================
+Clock      Port        Period     Registers
+========== =========== ========== ==========================================================
+Core       ``clk``     8.33 ns    Compressor, memory BIST, skid buffer, root-gate enable
+Video      ``vid_clk`` 10.0 ns    Video pipe only
+TAP        ``tck``     40.0 ns    TAP, scan heads and tails, and every scan flop in test mode
+========== =========== ========== ==========================================================
+
+The core clock enters on the west edge beside the pixel pins. A
+``clock_mux`` selects ``tck`` in test mode, and the root ``clock_gate``
+follows it. The ungated branch between the two feeds the skid buffer, the
+root-gate enable register and the reset and BIST request synchronizers. The
+video clock enters at the north end of the corridor through its own
+``clock_mux`` and reaches only the two video stages. The TAP clock enters on
+the east edge and clocks the TAP and the scan heads and tails on a short
+branch of its own.
+
+The signals that cross between clocks are given in the following table. No
+signal crosses between the video pipe and the rest of the block.
+
+============================== ============ ============ ===================================================
+Signal                         From         To           Scheme
+============================== ============ ============ ===================================================
+BIST request                   ``tck``      ``clk``      Synchronizer on the ungated core clock.
+                                                         A request is taken only after it was seen low.
+BIST done, fail and macro      ``clk``      ``tck``      Synchronizers. Fail settles two cycles before done
+fail bits                                                rises, so both are stable when done is seen.
+Status bits 15 to 19           ``clk``      ``tck``      Sticky bits, captured through synchronizers.
+Each reset                     pin          own clock    Asynchronous assertion, synchronized release.
+============================== ============ ============ ===================================================
+
+5.2 Resets
+----------
+
+Each clock domain has its own reset, given in the following table. What a
+reset of one domain alone does is specified in *Band compressor: interface
+and coding*, section 6.
+
+============== ========== ================================================ ======================
+Reset          Domain     Release                                          In test mode
+============== ========== ================================================ ======================
+``rst_n``      Core       Synchronizer on the ungated core clock, then     Synchronizer bypassed
+                          512 cycles of head clearing
+``vid_rst_n``  Video      Synchronizer on ``vid_clk``                      Synchronizer bypassed
+``trst_n``     TAP        Synchronizer on ``tck``                          Synchronizer bypassed
+============== ========== ================================================ ======================
+
+5.3 Modes
+---------
+
+The block is timed in the three modes of the following table.
+
+========== ======================================================= ===================================
+Mode       Case analysis                                           Clocks timed
+========== ======================================================= ===================================
+``func``   ``test_mode`` = 0, ``scan_en`` = 0                      ``clk``, ``vid_clk``, ``tck``
+``shift``  ``test_mode`` = 1, ``scan_en`` = 1                      ``tck`` through both clock muxes
+``bist``   ``test_mode`` = 0, ``scan_en`` = 0, BIST enable at the  ``clk``, ``vid_clk``, ``tck``
+           macros = 1
+========== ======================================================= ===================================
+
+6. Power structure
+==================
+
+Idle power is held by the root clock gate. Its enable is a register on the
+ungated clock, placed beside the gate and loaded with the OR of registered
+activity flags: pixel input valid, a slot anywhere from P1 to P14, the output
+register full, the FIFO not empty, a BIST request, and BIST active. The
+enable is settled one cycle ahead and reaches the gate over a few microns,
+which answers the hazard of a root gate that sees an early clock against a
+late enable. The ungated registers must stay under 10% of the core flops.
+
+Behind the root gate every register is loaded under an enable, and synthesis
+turns these enables into clock gates. The groups are given in the following
+table, and every gate takes ``scan_en`` as its test enable.
+
+==================================== =================================================
+Registers                            Clocked while
+==================================== =================================================
+Hash index, generator, matchers      a match word is in their stages (stopped in runs)
+Code tables                          a configuration word writes them
+Macro address, data and capture      the macro's memory enable is high
+Selector, token queue, coder, packer a token is present
+Memory BIST and collars              a BIST run is active
+Slot valid bits, framing fields      every cycle that the root gate is open
+==================================== =================================================
+
+Each SRAM's memory enable is high only in a cycle with an access. The enables
+leave registers at the macro pins like the addresses, so the enable logic has
+a whole cycle and no SRAM is enabled while idle.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Every flop but the TAP's is a scan flop. The flops are stitched into eight
+chains of equal length within one flop, by location, after the first global
+placement. The block holds about 6,500 flops (estimate), so each chain is
+about 810 flops long. No chain ends on the first stage of a synchronizer.
+
+In test mode both clock muxes select ``tck``, so the core and video trees
+shift on ``tck`` after about 3.5 ns of insertion (estimate), while the pins
+see ``tck`` early. Each chain therefore starts and ends in a register on the
+TAP's own ``tck`` branch next to the test pins, with a lockup latch between
+the head register and the chain. The port registers in shift mode are then
+all on one short branch, and the port skew check holds.
+
+7.2 Memory BIST
+---------------
+
+``memory_bist`` runs March C- on every port of all 13 macros at 120 MHz,
+through the macros' BIST pins. Each macro has a collar with a comparator next
+to its pins and a sticky fail bit. The TAP starts a run and reads its result.
+A run is taken only between planes with the output drained, as specified in
+*Band compressor: interface and coding*, section 7.2.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle with its long side east-west, about 2,600 um
+by 1,730 um (estimate, derived in section 9.2). Its size is fixed at RTL
+freeze from the placed area at 52% utilization, counting cells and macros
+over the core. Signals use Metal1 to Metal5. The grid uses Metal5 and
+TopMetal1, and TopMetal2 belongs to the chip.
+
+8.2 Regions
+-----------
+
+The regions follow the data flow from the pixel pins on the west edge to the
+compressed-stream pins on the east edge. They are given in the following
+table from west to east.
+
+====================== ======================== ==================================================
+Region                 Place                    Contents
+====================== ======================== ==================================================
+Video corridor         West edge, 120 um wide,  Video pipe only. First stage at the north end,
+                       full height              second at the south end.
+Hash column            From 140 um, 417 um      ``hash_head`` and ``hash_link`` pairs in the
+                       wide                     history channels
+History block          From 597 um, two         Eight banks in four rows, two channels of
+                       columns of 685 um        registers
+East region            From 2,028 um, about     Matchers and selector at the channel mouths,
+                       572 um wide              token queue, code tables, coder, packer, TAP
+Band below             South edge, about        Input stage (west), candidate generator and BIST
+                       550 um high              controller (middle), FIFO (under the east column)
+====================== ======================== ==================================================
+
+The corridor is kept free of macros and of every cell but the video pipe's.
+Its long wire from the north stage to the south stage has a whole video cycle.
+
+The two history channels are 120 um high. They hold the address, data,
+enable and capture registers of the banks whose pins face them, and they run
+on through the hash column, whose pairs face the same channels. Read data
+leaves the channels eastward on Metal3 and, over the east column, on Metal5.
+The matchers sit at the two channel mouths in the east region.
+
+8.3 Macro placement
+-------------------
+
+Macros are placed by script with the orientations R0 and MX only and halos
+of 20 um. Every macro has its pins on one long edge, and that edge faces a
+channel. The places are given in the following table. Each macro's west edge
+is measured from the block's west edge, and its top edge from the north edge,
+except for the FIFO, whose bottom edge is measured from the south edge.
+
+==================== ============ ========== =============== =========================
+Instance             Orientation  Pins face  From west (um)  From north or south (um)
+==================== ============ ========== =============== =========================
+``history_bank[0]``  R0           down                596.6  north, 20.0
+``history_bank[1]``  R0           down              1,322.1  north, 20.0
+``history_bank[2]``  MX           up                  596.6  north, 359.8
+``history_bank[3]``  MX           up                1,322.1  north, 359.8
+``history_bank[4]``  R0           down                596.6  north, 619.5
+``history_bank[5]``  R0           down              1,322.1  north, 619.5
+``history_bank[6]``  MX           up                  596.6  north, 959.3
+``history_bank[7]``  MX           up                1,322.1  north, 959.3
+``hash_head[0]``     R0           down                140.0  north, 20.0
+``hash_link[0]``     MX           up                  140.0  north, 359.8
+``hash_head[1]``     R0           down                140.0  north, 619.5
+``hash_link[1]``     MX           up                  140.0  north, 959.3
+``output_buffer``    MX           up                1,304.8  south, 20.0
+==================== ============ ========== =============== =========================
+
+The FIFO is wider than the east region, so it lies under the east history
+column with its east edge in line with the column's, near the
+compressed-stream pins.
+
+8.4 Pins
+--------
+
+The pins are placed by script on the edges given in the following table.
+Their order is given in *Band compressor: integration notes*, section 2.
+
+========= =========================================================================
+Edge      Pins
+========= =========================================================================
+West      ``pix_*``, ``clk`` and ``rst_n``, in the south part beside the input stage
+North     ``vid_in_*``, ``vid_clk`` and ``vid_rst_n``, within the corridor, and the
+          supply taps
+South     ``vid_out_*`` within the corridor, and the supply taps
+East      ``cmp_*`` in the south part, TAP and scan pins in the north part
+========= =========================================================================
+
+8.5 Power grid
+--------------
+
+The grid has two layers. Metal5 stripes run east-west across the standard-cell
+rows and across every macro, where they join the macros' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 straps run north to south over
+the whole height and join the Metal5 stripes and the Metal1 rails below.
+Five TopMetal1 straps of each rail end in pins at the north and at the south
+edge. These ten pins a rail are the taps, spaced evenly about 520 um apart
+with the ``VDD`` and ``VSS`` taps side by side, and the chip feeds them from
+TopMetal2.
+
+9. Sizes and margins
+====================
+
+9.1 Macro area
+--------------
+
+The macro area is the sum of the LEF sizes in section 4, 1.638 mm2. Every
+figure that follows from it is exact except where the cell area enters.
+
+9.2 Cell area and outline
+-------------------------
+
+The outline follows from the cell area in the steps below. The cell area is
+an estimate until the first synthesis with scan gives the real figure.
+
+1. About 6,500 registers (2,688 in the code tables, 1,120 in the token queue,
+   about 950 at the macros, 272 in the video pipe and about 1,500 in the
+   pipeline and control) take 63.5 um2 each as scan flops with reset, which
+   is 0.41 mm2.
+2. The other 23,500 cells average about 12 um2, which is 0.28 mm2.
+3. Cells and macros need 0.70 + 1.64 = 2.34 mm2, so the core at 52% is
+   4.50 mm2.
+4. A 3:2 rectangle of 4.50 mm2 is 2,598 um by 1,732 um, which is taken as
+   2,600 um by 1,730 um.
+
+9.3 Floorplan fit
+-----------------
+
+The regions of section 8.2 fit the outline as follows.
+
+1. The history block takes 20 + 4 x 219.77 + 2 x 120 + 40 = 1,179 um from
+   the north edge, which leaves a band of 551 um below it, including the
+   20 um halo of the lowest banks.
+2. The hash pairs take 2 x (219.77 + 191.34) = 822 um of height in the same
+   channels and end 1,151 um below the north edge.
+3. Across the block, 120 + 20 + 416.64 + 40 + 2 x 685.49 + 40 + 20 = 2,028 um
+   is taken, which leaves 572 um for the east region.
+4. The FIFO is 702.83 um wide, more than the east region, so it is placed
+   under the east history column, where 551 um of band height is free.
+
+9.4 Cycle budget
+----------------
+
+The cycle budget at the slow corner is given in the following table. The
+register figures are those of the kit's scan flop with reset at a clock
+slew of 0.1 ns and about 20 fF of load.
+
+=================================================== ========
+Step                                                ns
+=================================================== ========
+Period                                                 8.33
+Less setup uncertainty                                 8.08
+Less scan flop setup (0.40)                            7.68
+Nominal path delay at 5% late derate (/ 1.05)          7.31
+Less scan flop clock to output (0.44)                  6.87
+=================================================== ========
+
+About 6.9 ns of nominal delay is therefore left for logic and wire between
+two registers. The P9 loop (align, compare, continue, select) is the tightest
+logic path, and it stays within one cycle because the alignment runs on the
+stream's offset, which is stable while the stream runs.
+
+9.5 SRAM read path
+------------------
+
+An SRAM read goes from the macro's clock pin to a capture register at its
+pins, with no logic between. The read access is taken from the kit's slow
+Liberty at a clock slew of 0.11 ns and 10 fF of load, and the margin is what
+remains of 8.08 ns after the derated access and 0.40 ns of setup. The figures
+are given in the following table.
+
+============================== ========== ========== ===========
+Macro                          Access     Derated    Margin
+                               (ns)       (ns)       (ns)
+============================== ========== ========== ===========
+``2P_512x32`` (history)           6.62       6.95       0.73
+``2P_512x16`` (heads)             6.42       6.74       0.94
+``1P_512x32`` (links)             6.45       6.77       0.91
+``2P_256x32`` (FIFO)              5.32       5.59       2.09
+============================== ========== ========== ===========
+
+The 0.73 ns of a history bank must cover the skew between the macro's clock
+pin and its capture registers and a wire of a few tens of microns. The macro
+and its registers therefore hang on one branch of the tree, and no read
+output drives any other load.
+
+9.6 Crossbar wire
+-----------------
+
+The crossbar (P8) is a whole cycle from the capture registers in the
+channels to the matchers in the east region. Its figures rest on the
+platform's layer resistance and capacitance and are estimates.
+
+1. The longest route runs from the west end of the west column to the east
+   region (1.43 mm), between the two channel mouths (0.60 mm) and into the
+   matchers (0.10 mm), about 2.1 mm.
+2. On Metal3 (1.54 ohm/um, 0.18 fF/um), a segment of 0.5 mm driven by an
+   ``sg13g2_buf_4`` takes about 0.31 ns at the slow corner, so the route
+   takes 1.3 ns, or 1.4 ns derated.
+3. With 0.44 ns of clock to output, about 1.0 ns for the 16-way bank select
+   and 0.40 ns of setup, the stage needs about 3.3 ns of 8.08 ns.
+4. Each channel carries the read data of two banks (128 bits) on Metal3
+   beside each column, against 285 tracks in 120 um. The west column's data
+   moves to Metal5 over the east column, where a macro row offers 520 tracks.
+
+9.7 Hold into SRAM inputs
+-------------------------
+
+The macro inputs need more hold than a register gives, so delay cells are
+budgeted on every used input. The figures below come from the kit's Liberty
+at clock and data slews of about 0.1 ns. The macros' hold is largest at the
+slow corner, so hold is repaired at both corners.
+
+1. A history bank asks for up to 1.02 ns of hold on its data inputs and
+   0.85 ns on its address at the slow corner, and 0.39 ns and 0.34 ns at the
+   fast corner.
+2. A scan flop gives about 0.30 ns of clock to output at the slow corner
+   after the 5% early derate, so with 0.05 ns of hold uncertainty a data
+   input is short by 0.77 ns and an address input by 0.60 ns.
+3. One ``sg13g2_dlygate4sd3_1`` gives 0.67 ns derated at the slow corner and
+   0.31 ns at the fast one, so about one delay cell is needed on each input,
+   and a little more on data inputs.
+4. The macros have about 660 used functional inputs and about 330 BIST
+   inputs with their own drivers, so about 1,000 delay cells are budgeted
+   (estimate). Up to about 1,300 are needed if every data input takes a
+   second, smaller cell.
+
+Note that the kit's fast SRAM view is characterized at -55 C while the cells'
+fast view is at -40 C. The fast corner pairs the two as they are.
+
+9.8 IR drop
+-----------
+
+The IR-drop limit and the expected drop follow in the steps below. The power
+is an estimate until the power scripts run on the routed netlist.
+
+1. The limit is 2% of 1.2 V (24 mV) at 1.25 times full-load power. Drop
+   scales with current, so the limit at full load is 24 / 1.25 = 19.2 mV,
+   which is 1.6%.
+2. Full load is about 60 mW (estimate). About 25 mW is in the SRAMs, from
+   the kit's typical access energies of 20 to 42 pJ at about six accesses a
+   cycle, and about 35 mW in the cells and the video pipe. Each rail
+   therefore carries about 50 mA.
+3. Each of the five tap straps of a rail carries about 10 mA. A strap 20 um
+   wide and 1,730 um long on TopMetal1 (0.021 ohm a square) is 1.8 ohm, and
+   fed from both ends with an even load it drops 10 mA x 1.8 ohm / 8 = 2.3 mV.
+4. Metal5 and the via stacks add about 1 mV, so the block drops about 3.3 mV
+   (0.3%), against 19.2 mV.
+
+The drop is measured from the block's own taps. The chip's drop in TopMetal2
+up to the taps adds to it and is the chip's share.
+
+9.9 Throughput
+--------------
+
+The match path takes one word a cycle and never stalls, so the input rate is
+bounded by the bit packer and the token queue, as follows.
+
+1. The packer writes one 32-bit word a cycle. A literal takes 33 bits, so a
+   row of literals is accepted at 32 / 33 = 0.97 words a cycle.
+2. At one word a cycle nine slots are in flight between P1 and P10, so the
+   credit check of *Band compressor: microarchitecture*, section 2.5, holds
+   back up to 18 of the 32 queue entries for them, and the rest absorbs the
+   packer's lag.
+3. Copies and runs take fewer bits than the words they cover, so on the
+   halftone workload the packer is not the bound. The measured rate on that
+   workload must reach 0.75 words a cycle.
+4. After ``rst_n`` the heads are cleared in 512 cycles before the first word
+   is accepted.
