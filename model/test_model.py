@@ -1,0 +1,362 @@
+# =============================================================================
+# test_model.py : round trips and directed rules of the model
+# =============================================================================
+
+import functools
+import random
+import unittest
+
+import band_decoder
+import band_model
+import bank_demand
+import cases
+from band_model import BandModel, Transfer, WHITE, config_word, word_hash, word_key
+
+SYMBOLS = cases.SYMBOLS
+
+
+@functools.lru_cache(maxsize=None)
+def built(name):
+    return cases.build(name, record=True)
+
+
+def committed(name):
+    directory = cases.CASE_DIRECTORY
+    transfers = [band_model.entry_transfer(entry)
+                 for entry in cases.read_entries(directory / f"{name}.in.hex")]
+    output = [(entry & band_model.WORD_MASK, bool(entry >> 32))
+              for entry in cases.read_entries(directory / f"{name}.out.hex")]
+    return transfers, output
+
+
+def record_at(case, plane, row, column):
+    for record in case.model.words:
+        if (record.plane, record.row, record.column) == (plane, row, column):
+            return record
+    raise KeyError((plane, row, column))
+
+
+def plane_rows(case, plane):
+    return sorted({record.row for record in case.model.words
+                   if record.plane == plane})
+
+
+# -----------------------------------------------------------------------------
+# Case files
+# -----------------------------------------------------------------------------
+
+class CaseFiles(unittest.TestCase):
+
+    def test_files_equal_fresh_generation(self):
+        for name in cases.CASES:
+            with self.subTest(case=name):
+                case = built(name)
+                directory = cases.CASE_DIRECTORY
+                self.assertEqual((directory / f"{name}.in.hex").read_text(),
+                                 cases.render_input(case))
+                self.assertEqual((directory / f"{name}.out.hex").read_text(),
+                                 cases.render_output(case))
+
+    def test_committed_output_is_model_output(self):
+        for name in cases.CASES:
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                self.assertEqual(BandModel(SYMBOLS).run(transfers), output)
+
+    def test_every_case_starts_with_full_configuration(self):
+        length = 4 + 2 * SYMBOLS
+        for name in cases.CASES:
+            with self.subTest(case=name):
+                transfers, _ = committed(name)
+                head = transfers[:length]
+                self.assertTrue(all(transfer.config for transfer in head))
+                self.assertEqual([transfer.row_end for transfer in head],
+                                 [False] * (length - 1) + [True])
+                written = {(word >> 28, (word >> 21) & 0x7F)
+                           for word, *_ in head}
+                expected = ({(0, index) for index in range(4)}
+                            | {(target, index) for target in (1, 2)
+                               for index in range(SYMBOLS)})
+                self.assertEqual(written, expected)
+
+    def test_workload_sizes(self):
+        halftone = built("halftone")
+        self.assertGreaterEqual(halftone.summary["pixel_words"], 10000)
+        self.assertGreater(halftone.summary["tokens"]["copy"], 0)
+        planes, _ = band_decoder.input_planes(built("white").transfers)
+        words = [word for row in planes[0] for word in row]
+        self.assertGreaterEqual(words.count(WHITE) / len(words), 0.9)
+        literals = built("literals")
+        self.assertEqual(literals.summary["match_words"],
+                         literals.summary["pixel_words"])
+        self.assertLessEqual(built("mixed").summary["pixel_words"], 6000)
+
+
+# -----------------------------------------------------------------------------
+# Round trips
+# -----------------------------------------------------------------------------
+
+class RoundTrip(unittest.TestCase):
+
+    def test_every_case_decodes_to_its_input(self):
+        for name in cases.CASES:
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                self.assertTrue(band_decoder.round_trip(transfers, output, SYMBOLS))
+
+    def test_flipped_bit_fails(self):
+        # Break one stream to show that the check can fail
+        for name, index in (("small", 0), ("halftone", 500)):
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                broken = list(output)
+                data, last = broken[index]
+                broken[index] = (data ^ (1 << 30), last)
+                self.assertFalse(band_decoder.round_trip(transfers, broken, SYMBOLS))
+
+    def test_random_planes(self):
+        generator = random.Random(11)
+        for trial in range(6):
+            with self.subTest(trial=trial):
+                width = generator.randrange(3, 40)
+                stream = cases.Stream()
+                stream.configure(width, generator.randrange(1, 16),
+                                 generator.randrange(-256, 256),
+                                 generator.randrange(-256, 256),
+                                 cases.fixed_tables())
+                base = [cases.random_word(generator) for _ in range(width)]
+                rows = []
+                for _ in range(generator.randrange(4, 20)):
+                    row = [generator.choice((word, WHITE, band_model.BLACK,
+                                             cases.random_word(generator)))
+                           for word in base]
+                    rows.append(row)
+                    base = row[1:] + row[:1] if generator.random() < 0.3 else row
+                stream.plane(rows)
+                output = BandModel(SYMBOLS).run(stream.transfers)
+                self.assertTrue(band_decoder.round_trip(stream.transfers, output))
+
+
+# -----------------------------------------------------------------------------
+# Reset, BIST and stale memories
+# -----------------------------------------------------------------------------
+
+class ResetAndBist(unittest.TestCase):
+
+    def test_same_output_after_reset_and_bist(self):
+        transfers, output = committed("small")
+        model = BandModel(SYMBOLS)
+        model.run(committed("mixed")[0])
+        model.bist()
+        self.assertEqual(model.run(transfers), output)
+        model.run(committed("halftone")[0][:3000])
+        model.reset()
+        self.assertEqual(model.run(transfers), output)
+
+    def test_stale_memory_has_no_effect(self):
+        transfers, output = committed("mixed")
+        generator = random.Random(13)
+        model = BandModel(SYMBOLS)
+        for bank in model.history + model.links:
+            bank[:] = [generator.getrandbits(32) for _ in bank]
+        self.assertEqual(model.run(transfers), output)
+
+    def test_bist_keeps_configuration(self):
+        model = BandModel(SYMBOLS)
+        model.run(committed("small")[0])
+        model.bist()
+        self.assertEqual((model.width, model.period, model.shift0, model.shift1),
+                         (16, 2, 5, -11))
+        self.assertFalse(any(model.row_valid))
+        self.assertFalse(any(any(bank) for bank in model.heads))
+
+
+# -----------------------------------------------------------------------------
+# Framing
+# -----------------------------------------------------------------------------
+
+class Framing(unittest.TestCase):
+
+    def run_words(self, transfers):
+        model = BandModel(SYMBOLS, record=True)
+        model.run([Transfer(config_word(0, 0, 4), True, False, True)] + transfers)
+        return model
+
+    def test_short_row_is_padded(self):
+        model = self.run_words([Transfer(0x11, row_end=True),
+                                Transfer(0x12, plane_end=True)])
+        self.assertEqual([record.word for record in model.words],
+                         [0x11, 0, 0, 0, 0x12, 0, 0, 0])
+        self.assertTrue(model.status & band_model.ROW_SHORT)
+
+    def test_long_row_is_cut(self):
+        words = [Transfer(0x20 + index) for index in range(6)]
+        words[5] = Transfer(0x25, row_end=True)
+        model = self.run_words(words + [Transfer(0x30, plane_end=True)])
+        self.assertEqual([record.word for record in model.words],
+                         [0x20, 0x21, 0x22, 0x23, 0x30, 0, 0, 0])
+        self.assertTrue(model.status & band_model.ROW_LONG)
+
+    def test_dropped_word_ends_plane(self):
+        words = [Transfer(0x20 + index) for index in range(5)]
+        words[4] = Transfer(0x24, plane_end=True)
+        model = self.run_words(words)
+        self.assertFalse(model.plane_open)
+        self.assertEqual(model.tokens[-1].kind, "end")
+
+    def test_packet_inside_plane_is_dropped(self):
+        model = self.run_words([Transfer(0x11, row_end=True),
+                                Transfer(config_word(0, 0, 2), True),
+                                Transfer(config_word(0, 1, 5), True, row_end=True),
+                                Transfer(0x12, plane_end=True)])
+        self.assertEqual((model.width, model.period), (4, 1))
+        self.assertTrue(model.status & band_model.CONFIG_IN_PLANE)
+
+    def test_band_start_inside_plane_is_ignored(self):
+        model = self.run_words([Transfer(0x11, band_start=True, row_end=True),
+                                Transfer(0x12, band_start=True, plane_end=True)])
+        self.assertEqual([record.row for record in model.words], [0] * 4 + [1] * 4)
+        self.assertTrue(model.status & band_model.BAND_IN_PLANE)
+
+    def test_out_of_range_word_changes_nothing(self):
+        model = BandModel(SYMBOLS)
+        for word in (config_word(0, 1, 0), config_word(0, 1, 16),
+                     config_word(0, 0, 257), config_word(0, 4, 1),
+                     config_word(1, SYMBOLS, 0), config_word(2, 0, 17 << 16),
+                     config_word(3, 0, 0)):
+            model.feed(word, config=True, row_end=True)
+        self.assertEqual((model.width, model.period), (256, 1))
+        self.assertEqual(model.length_table, band_model.reset_table(SYMBOLS))
+        self.assertEqual(model.offset_table, band_model.reset_table(SYMBOLS))
+        self.assertTrue(model.status & band_model.CONFIG_ERROR)
+
+    def test_mixed_sets_every_status_bit(self):
+        self.assertEqual(built("mixed").summary["status"], 0x1F << 15)
+
+
+# -----------------------------------------------------------------------------
+# Review findings
+# -----------------------------------------------------------------------------
+
+class ReviewFindings(unittest.TestCase):
+
+    # Mixed case planes: 0 light tone at PY 1, 1 directed rows at PY 15,
+    # 2 the same band at a new width, 3 and 4 the third band.
+
+    def tokens_from(self, case, plane, row, column):
+        return [token for token in case.model.tokens
+                if (token.plane, token.row, token.column) == (plane, row, column)]
+
+    def test_dr01_reloaded_stream_does_not_extend_copy(self):
+        case = built("mixed")
+        first = self.tokens_from(case, 1, 9, 40)
+        second = self.tokens_from(case, 1, 9, 41)
+        self.assertEqual([(token.kind, token.length, token.distance, token.shift)
+                          for token in first + second],
+                         [("copy", 1, 1, -320), ("copy", 1, 1, -352)])
+        record = record_at(case, 1, 9, 41)
+        self.assertIn(2, record.reloaded)
+
+    def test_dr02_lost_read_leaves_window_invalid(self):
+        case = built("mixed")
+        lost = case.summary["lost_reads"]
+        self.assertGreater(lost[0], 0)
+        self.assertGreater(lost[1], 0)
+        planes, _ = band_decoder.input_planes(case.transfers)
+        light = planes[0]
+        width = len(light[0])
+
+        def screen_equal(row, column):
+            expected = band_decoder.window(light[row - 1], column, 8, width)
+            return row > 0 and expected == light[row][column]
+
+        after_loss = 0
+        after_white = 0
+        records = [record for record in case.model.words if record.plane == 0]
+        for previous, record in zip(records, records[1:]):
+            if record.run or record.row != previous.row:
+                continue
+            if not screen_equal(record.row, record.column):
+                continue
+            if previous.run and previous.word == WHITE:
+                self.assertNotIn(0, record.matched)
+                after_white += 1
+            elif previous.reads.get(0) == "lost":
+                self.assertNotIn(0, record.matched)
+                after_loss += 1
+        self.assertGreater(after_loss, 0)
+        self.assertGreater(after_white, 0)
+
+    def test_dr03_bank_demand(self):
+        self.assertFalse(bank_demand.screen_loss(9, 2, 10))
+        self.assertTrue(bank_demand.screen_loss(1, 8, -224))
+        self.assertEqual(bank_demand.bank_accesses(9, 2, 10), [2, 0, 0, 0, 0, 0, 0, 0])
+        lossy = {period: sum(pairs for *_, pairs in found)
+                 for period, _, found in bank_demand.survey()}
+        self.assertEqual(lossy[1], 2048)
+
+        # The model loses exactly the reads that the survey predicts
+        generator = random.Random(17)
+        width, rows = 24, 6
+        stream = cases.Stream()
+        stream.configure(width, 1, 8, -224)
+        stream.plane([[cases.random_word(generator) for _ in range(width)]
+                      for _ in range(rows)])
+        model = BandModel(SYMBOLS)
+        model.run(stream.transfers)
+        self.assertEqual(model.lost_reads[:2], [0, rows * (width - 8)])
+
+    def test_dr04_second_hit_is_unchecked(self):
+        case = built("mixed")
+        self.assertEqual(word_hash(cases.DR04_A), word_hash(cases.DR04_B))
+        self.assertEqual(word_hash(cases.DR04_A), word_hash(cases.DR04_C))
+        self.assertNotEqual(word_key(cases.DR04_A), word_key(cases.DR04_B))
+        self.assertNotEqual(word_key(cases.DR04_A), word_key(cases.DR04_C))
+
+        hit = record_at(case, 1, 11, 20)
+        self.assertEqual(hit.hits, (None, (1, 5)))
+        self.assertIn(3, hit.reloaded)
+        self.assertEqual(hit.matched, {3})
+
+        miss = record_at(case, 1, 11, 30)
+        self.assertEqual(miss.hits, (None, (1, 5)))
+        self.assertIn(3, miss.reloaded)
+        self.assertEqual(miss.matched, set())
+        self.assertEqual([token.kind for token in miss.tokens], ["white", "literal"])
+
+    def test_dr15_row_start_and_copy_then_literal(self):
+        case = built("mixed")
+        start = record_at(case, 1, 13, 0)
+        self.assertEqual(start.hits[0], (1, 5))
+        ending = record_at(case, 1, 13, 2)
+        self.assertEqual([(token.kind, token.length, token.distance, token.shift)
+                          for token in ending.tokens],
+                         [("copy", 2, 1, 160), ("literal", 1, None, None)])
+
+    def test_dr15_period_limits(self):
+        case = built("mixed")
+        screen = {(token.distance, token.shift) for token in case.model.tokens
+                  if token.kind == "copy"}
+        self.assertIn((15, -5), screen)
+        self.assertIn((1, 8), screen)
+
+    def test_width_change_between_planes_of_one_band(self):
+        case = built("mixed")
+        first = plane_rows(case, 2)[0]
+        self.assertEqual(first, plane_rows(case, 1)[-1] + 1)
+        copies = [token for token in case.model.tokens
+                  if token.plane == 2 and token.kind == "copy"]
+        self.assertTrue(copies)
+        for token in copies:
+            self.assertGreaterEqual(token.row - token.distance, first)
+
+    def test_plane_copies_from_earlier_plane_of_band(self):
+        case = built("mixed")
+        first = plane_rows(case, 4)[0]
+        self.assertTrue(any(token.row - token.distance < first
+                            for token in case.model.tokens
+                            if token.plane == 4 and token.kind == "copy"))
+
+
+if __name__ == "__main__":
+    unittest.main()
