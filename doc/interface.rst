@@ -83,7 +83,8 @@ to 0 and every row-valid flag is cleared, so no copy can refer to an earlier
 band. A plane that does not start a band continues the row numbering of the
 band.
 
-The row number ``r`` counts rows from the start of the band. Row ``r`` is held
+The row number ``r`` counts rows from the start of the band. It is 0 after
+reset and is kept through a BIST run. Row ``r`` is held
 in history slot ``r mod 16``. Its tag in the hash index is ``r mod 128``. The
 configured width ``W`` (1 to 256 words) applies to every row.
 
@@ -96,7 +97,8 @@ A row must have exactly ``W`` words. A row that ends early, with
 runs long is cut: column ``W-1`` ends the row, and the following words up to
 and including the one with ``pix_row_end`` are dropped. A dropped word with
 ``pix_plane_end`` high still ends the plane. Each case sets its status bit.
-Padding words are pixel words in every rule below. Dropped words are not.
+Padding words are pixel words in every rule below. Dropped words are not. A
+dropped word with ``pix_band_start`` high sets ``BAND_IN_PLANE``.
 
 3.3 Configuration packets
 -------------------------
@@ -130,14 +132,20 @@ After reset every entry ``i`` of both tables holds the code ``i`` with length
 ``ceil(log2 N)``.
 
 A word with an unknown target, an index out of range, or a value out of range
-changes nothing and sets the status bit ``CONFIG_ERROR``. A write of ``WIDTH``
+changes nothing and sets the status bit ``CONFIG_ERROR``. Ranges are checked on
+the whole 21-bit value: ``WIDTH`` 1 to 256, ``PY`` 1 to 15, ``S0`` and ``S1``
+below 512, and a table length up to 16. Code bits above the length are
+ignored. A write of ``WIDTH``
 that changes its value clears every row-valid flag, because the columns past
 the old width of the stored rows were never written by them.
 
 A packet that arrives while no plane is open is held in the input stage, with
 ``pix_ready`` low, until every token of the previous plane has left the bit
 packer. It is then applied word by word. A packet that arrives while a plane
-is open is consumed and dropped whole, and sets ``CONFIG_IN_PLANE``.
+is open is consumed and dropped whole, and sets ``CONFIG_IN_PLANE``. This
+includes a packet that arrives while the words of a long row are being
+dropped, which does not end the drop. A pixel word that arrives before a
+packet's last word ends the packet.
 
 4. Coding rules
 ===============
@@ -185,7 +193,8 @@ For each match word ``(r, c)`` in turn:
 2. If ``e1`` is a hit, read the link at ``{tag[1], e1.column}`` of the same
    bank. Hit 1 is ``e1`` if the link's key equals the word's key. Hit 2 is the
    link's previous entry if that is valid and tagged one or three rows back.
-   Hit 2 is not checked against a key.
+   Hit 2 is not checked against a key, and it is taken even when hit 1
+   fails its key check.
 3. Insert into bank ``r mod 2``: the link at ``{r[1], c}`` takes the old head
    at ``hash`` and the word's key, and the head at ``hash`` takes
    ``{1, r mod 128, c}``.
@@ -210,8 +219,9 @@ word) and whose high half is column ``c + q + 1`` (the leading word). With
   hit 1 and hit 2. A hit at column ``c'`` with distance ``d`` gives the offset
   ``(d, 32 * (c' - c))``.
 
-Each stream reads one history word per match word: the leading word if
-``f != 0``, otherwise the trailing word. For a screen stream with ``f != 0``
+A loaded stream requests one history read per match word whenever the read
+column lies inside 0 to ``W-1``, even if row ``r - d`` is not valid. It reads
+the leading word if ``f != 0``, otherwise the trailing word. For a screen stream with ``f != 0``
 the trailing word is the leading word read for the previous pixel word, if that
 word was the match word at ``(r, c - 1)`` and the stream was not reloaded in
 between. Otherwise the trailing word is missing.
@@ -243,8 +253,9 @@ The reads of word ``n`` are granted in this order:
 Within a class the lower stream number comes first. The word's own history
 write takes one port of its bank. A bank grants at most two accesses, a read
 of the same bank and address as a granted read is merged into it at no cost,
-and a read that finds its bank full is lost. A lost read leaves its window word
-invalid. Reads of one address are never issued twice, and a read never meets a
+and a read that finds its bank full is lost. A merged read counts as granted,
+also for the trailing word of the next pixel word. A read of the same address
+as a lost read is lost too. A lost read leaves its window word invalid. Reads of one address are never issued twice, and a read never meets a
 write to the same address, because the written slot is never read.
 
 4.6 Tokens
