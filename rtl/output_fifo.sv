@@ -1,0 +1,262 @@
+// ============================================================================
+// output_fifo.sv : output FIFO macro and AXI4-Stream register
+// ============================================================================
+
+module output_fifo
+  import band_compressor_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset_n,
+
+  // Bit packer
+  input  logic        word_valid,
+  input  logic [31:0] word_data,
+  input  logic        word_last,
+  output logic        word_ready,
+
+  // Compressed stream
+  output logic        cmp_tvalid,
+  output logic [31:0] cmp_tdata,
+  output logic        cmp_tlast,
+  input  logic        cmp_tready,
+
+  // Control
+  input  logic        bist_hold,
+  input  logic        bist_flush,
+  output logic        active,
+
+  // Macro
+  input  bist_drive_t fifo_bist,
+  output macro_read_t fifo_read
+);
+
+  localparam int LANDING_DEPTH = 3;
+  localparam int LAST_DEPTH    = 4;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic [8:0]  used;
+  logic        accept;
+  logic        write_enable_q;
+  logic [7:0]  write_address_q;
+  logic [31:0] write_data_q;
+
+  logic [7:0]  last_position [LAST_DEPTH];
+  logic [1:0]  last_write;
+  logic [1:0]  last_read;
+  logic [2:0]  last_count;
+  logic        last_push;
+  logic        last_pop;
+  logic        last_full;
+  logic        read_is_last;
+
+  logic        issue;
+  logic        read_enable_q;
+  logic [7:0]  read_address_q;
+  logic        issued_last;
+  logic        sampled;
+  logic        sampled_last;
+  logic [2:0]  in_flight;
+  logic [31:0] port_a_data;
+  logic [31:0] port_b_data;
+
+  logic [31:0] landing_data [LANDING_DEPTH];
+  logic        landing_last [LANDING_DEPTH];
+  logic [1:0]  landing_write;
+  logic [1:0]  landing_read;
+  logic [1:0]  landing_count;
+  logic        move_out;
+
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic        out_last;
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  assign used       = write_pointer - read_pointer;
+  assign last_full  = last_count == 3'(LAST_DEPTH);
+  assign word_ready = (used != 9'd256) & ~last_full & ~bist_hold;
+  assign accept     = word_valid & word_ready;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer  <= 9'd0;
+      write_enable_q <= 1'b0;
+    end else if (bist_flush) begin
+      write_pointer  <= 9'd0;
+      write_enable_q <= 1'b0;
+    end else begin
+      write_enable_q <= accept;
+      if (accept)
+        write_pointer <= write_pointer + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (accept) begin
+      write_address_q <= write_pointer[7:0];
+      write_data_q    <= word_data;
+    end
+  end
+
+  // ==========================================================================
+  // Positions of last words
+  // ==========================================================================
+
+  // Plane ends are rare, so their FIFO addresses are queued in place of a
+  // 33rd bit per entry. A full position queue holds the packer.
+  assign last_push    = accept & word_last;
+  assign read_is_last = (last_count != 3'd0) & (last_position[last_read] == read_pointer[7:0]);
+  assign last_pop     = issue & read_is_last;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      last_write <= 2'd0;
+      last_read  <= 2'd0;
+      last_count <= 3'd0;
+    end else if (bist_flush) begin
+      last_write <= 2'd0;
+      last_read  <= 2'd0;
+      last_count <= 3'd0;
+    end else begin
+      if (last_push)
+        last_write <= last_write + 2'd1;
+      if (last_pop)
+        last_read <= last_read + 2'd1;
+      last_count <= last_count + {2'd0, last_push} - {2'd0, last_pop};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (last_push)
+      last_position[last_write] <= write_pointer[7:0];
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  // Reads are issued only while every word in flight has a landing register,
+  // counting the one that moves to the output register in this cycle.
+  assign in_flight = {2'd0, read_enable_q} + {2'd0, sampled} + {1'b0, landing_count};
+  assign move_out  = (landing_count != 2'd0) & (~out_valid | cmp_tready);
+  assign issue     = (read_pointer != write_pointer) & (in_flight < 3'(LANDING_DEPTH) + {2'd0, move_out}) & ~bist_hold;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pointer  <= 9'd0;
+      read_enable_q <= 1'b0;
+      sampled       <= 1'b0;
+    end else if (bist_flush) begin
+      read_pointer  <= 9'd0;
+      read_enable_q <= 1'b0;
+      sampled       <= 1'b0;
+    end else begin
+      read_enable_q <= issue;
+      sampled       <= read_enable_q;
+      if (issue)
+        read_pointer <= read_pointer + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (issue) begin
+      read_address_q <= read_pointer[7:0];
+      issued_last    <= read_is_last;
+    end
+    if (read_enable_q)
+      sampled_last <= issued_last;
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
+
+  sram_2p_256x32 buffer (
+    .clock        (clock),
+    .a_enable     (write_enable_q),
+    .a_write      (write_enable_q),
+    .a_read       (1'b0),
+    .a_address    (write_address_q),
+    .a_write_data (write_data_q),
+    .a_read_data  (port_a_data),
+    .b_enable     (read_enable_q),
+    .b_write      (1'b0),
+    .b_read       (read_enable_q),
+    .b_address    (read_address_q),
+    .b_write_data (32'h0000_0000),
+    .b_read_data  (port_b_data),
+    .bist         (fifo_bist)
+  );
+
+  assign fifo_read.a_data = port_a_data;
+  assign fifo_read.b_data = port_b_data;
+
+  // ==========================================================================
+  // Capture registers
+  // ==========================================================================
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      landing_write <= 2'd0;
+      landing_read  <= 2'd0;
+      landing_count <= 2'd0;
+    end else if (bist_flush) begin
+      landing_write <= 2'd0;
+      landing_read  <= 2'd0;
+      landing_count <= 2'd0;
+    end else begin
+      if (sampled)
+        landing_write <= (landing_write == 2'(LANDING_DEPTH - 1)) ? 2'd0 : landing_write + 2'd1;
+      if (move_out)
+        landing_read <= (landing_read == 2'(LANDING_DEPTH - 1)) ? 2'd0 : landing_read + 2'd1;
+      landing_count <= landing_count + {1'b0, sampled} - {1'b0, move_out};
+    end
+  end
+
+  for (genvar place = 0; place < LANDING_DEPTH; place++) begin : landing
+
+    always_ff @(posedge clock) begin
+      if (sampled & (landing_write == 2'(place))) begin
+        landing_data[place] <= port_b_data;
+        landing_last[place] <= sampled_last;
+      end
+    end
+
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      out_data  <= 32'h0000_0000;
+      out_last  <= 1'b0;
+    end else if (bist_flush) begin
+      out_valid <= 1'b0;
+      out_data  <= 32'h0000_0000;
+      out_last  <= 1'b0;
+    end else if (move_out) begin
+      out_valid <= 1'b1;
+      out_data  <= landing_data[landing_read];
+      out_last  <= landing_last[landing_read];
+    end else if (cmp_tready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  assign cmp_tvalid = out_valid;
+  assign cmp_tdata  = out_data;
+  assign cmp_tlast  = out_last;
+
+  assign active = (used != 9'd0) | write_enable_q | read_enable_q | sampled | (landing_count != 2'd0) | out_valid;
+
+endmodule
