@@ -1,0 +1,1023 @@
+// ============================================================================
+// band_compressor_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module band_compressor_tb;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int          CASE_DEPTH        = 40001;
+  localparam int          HEAD_CLEAR_CYCLES = 512;
+  localparam int          READY_LIMIT       = 640;
+  localparam int          STALL_LIMIT       = 6000;
+  localparam int          BIST_MIN_CYCLES   = 5120;
+  localparam int          BIST_POLL_LIMIT   = 1200;
+  localparam real         MIN_INPUT_RATE    = 0.75;
+  localparam logic [31:0] IDCODE_VALUE      = 32'h0B4C1001;
+
+  localparam logic [3:0]  IR_IDCODE         = 4'b0001;
+  localparam logic [3:0]  IR_BIST_CTRL      = 4'b0010;
+  localparam logic [3:0]  IR_STATUS         = 4'b0011;
+  localparam logic [3:0]  IR_BYPASS         = 4'b1111;
+
+  localparam int          READY_HIGH        = 0;
+  localparam int          READY_RANDOM      = 1;
+  localparam int          READY_LOW         = 2;
+  localparam int          READY_PULSE       = 3;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic          clk            = 1'b0;
+  logic          rst_n          = 1'b1;
+  logic [31:0]   pix_data       = '0;
+  logic          pix_valid      = 1'b0;
+  logic          pix_ready;
+  logic          pix_config     = 1'b0;
+  logic          pix_band_start = 1'b0;
+  logic          pix_row_end    = 1'b0;
+  logic          pix_plane_end  = 1'b0;
+  logic [31:0]   cmp_tdata;
+  logic          cmp_tvalid;
+  logic          cmp_tready     = 1'b1;
+  logic          cmp_tlast;
+  logic          vid_clk        = 1'b0;
+  logic          vid_rst_n      = 1'b1;
+  logic [127:0]  vid_in_data    = '0;
+  logic [7:0]    vid_in_side    = '0;
+  logic [127:0]  vid_out_data;
+  logic [7:0]    vid_out_side;
+  logic          tck            = 1'b0;
+  logic          trst_n         = 1'b1;
+  logic          tms            = 1'b1;
+  logic          tdi            = 1'b0;
+  logic          tdo;
+  logic          test_mode      = 1'b0;
+  logic          scan_en        = 1'b0;
+  logic [7:0]    scan_in        = '0;
+  logic [7:0]    scan_out;
+
+  band_compressor dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pix_data       (pix_data),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
+    .pix_config     (pix_config),
+    .pix_band_start (pix_band_start),
+    .pix_row_end    (pix_row_end),
+    .pix_plane_end  (pix_plane_end),
+    .cmp_tdata      (cmp_tdata),
+    .cmp_tvalid     (cmp_tvalid),
+    .cmp_tready     (cmp_tready),
+    .cmp_tlast      (cmp_tlast),
+    .vid_clk        (vid_clk),
+    .vid_rst_n      (vid_rst_n),
+    .vid_in_data    (vid_in_data),
+    .vid_in_side    (vid_in_side),
+    .vid_out_data   (vid_out_data),
+    .vid_out_side   (vid_out_side),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real clk_period_ns = 8.33;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.33;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  always #5.0  vid_clk = ~vid_clk;
+  always #20.0 tck     = ~tck;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string       test_name      = "workload";
+  string       case_folder    = "tests/cases";
+  int unsigned seed           = 1;
+  int          error_count    = 0;
+  longint      cycle          = 0;
+
+  logic        core_judged    = 1'b0;
+  logic        video_judged   = 1'b0;
+
+  task automatic fail(input string message);
+    error_count++;
+    $error("%s", message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic int unsigned step_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [35:0] input_words  [0:CASE_DEPTH-1];
+  logic [32:0] output_words [0:CASE_DEPTH-1];
+  int          input_count  = 0;
+  int          output_count = 0;
+  string       case_name    = "";
+
+  task automatic load_case(input string name);
+    string base;
+    base = {case_folder, "/", name};
+    input_words[0]  = 'x;
+    output_words[0] = 'x;
+    $readmemh({base, ".in.hex"}, input_words);
+    $readmemh({base, ".out.hex"}, output_words);
+    case_name = name;
+    if ($isunknown(input_words[0]) || input_words[0] == 0 || input_words[0] >= CASE_DEPTH) begin
+      fail($sformatf("case %s: no valid entry count in %s.in.hex", name, base));
+      input_count = 0;
+    end else begin
+      input_count = int'(input_words[0]);
+    end
+    if ($isunknown(output_words[0]) || output_words[0] >= CASE_DEPTH) begin
+      fail($sformatf("case %s: no valid entry count in %s.out.hex", name, base));
+      output_count = 0;
+    end else begin
+      output_count = int'(output_words[0]);
+    end
+    for (int i = 1; i <= input_count; i++)
+      if ($isunknown(input_words[i]))
+        fail($sformatf("case %s: input entry %0d is missing", name, i));
+    for (int i = 1; i <= output_count; i++)
+      if ($isunknown(output_words[i]))
+        fail($sformatf("case %s: output entry %0d is missing", name, i));
+  endtask
+
+  // ==========================================================================
+  // Core port monitor
+  // ==========================================================================
+
+  logic        expect_active     = 1'b0;
+  int          output_index      = 0;
+  longint      last_output_cycle = 0;
+  logic        held_valid        = 1'b0;
+  logic [32:0] held_word         = '0;
+  logic        core_ready_seen   = 1'b0;
+  int          release_cycles    = 0;
+  int          ready_low_cycles  = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (core_judged) begin
+      if (rst_n !== 1'b1) begin
+        if (pix_ready !== 1'b0)
+          fail("pix_ready is not low while rst_n is asserted");
+        if (cmp_tvalid !== 1'b0)
+          fail("cmp_tvalid is not low while rst_n is asserted");
+        held_valid      = 1'b0;
+        core_ready_seen = 1'b0;
+        release_cycles  = 0;
+      end else begin
+
+        // Known levels
+        if ($isunknown(pix_ready))
+          fail("pix_ready is unknown");
+        if ($isunknown(cmp_tvalid))
+          fail("cmp_tvalid is unknown");
+        if (cmp_tvalid === 1'b1 && $isunknown({cmp_tlast, cmp_tdata}))
+          fail("cmp_tdata or cmp_tlast is unknown while cmp_tvalid is high");
+
+        // Head clear after reset
+        if (!core_ready_seen) begin
+          release_cycles++;
+          if (cmp_tvalid === 1'b1)
+            fail("cmp_tvalid rose before the core was ready");
+          if (pix_ready === 1'b1) begin
+            core_ready_seen = 1'b1;
+            $display("NOTE pix_ready rose %0d cycles after rst_n was released", release_cycles);
+            if (release_cycles < HEAD_CLEAR_CYCLES)
+              fail($sformatf("pix_ready rose %0d cycles after reset, before the heads can be clear",
+                             release_cycles));
+          end
+        end
+        if (pix_ready !== 1'b1)
+          ready_low_cycles++;
+
+        // Output handshake rules
+        if (held_valid) begin
+          if (cmp_tvalid !== 1'b1)
+            fail("cmp_tvalid fell before the word was taken");
+          else if ({cmp_tlast, cmp_tdata} !== held_word)
+            fail($sformatf("cmp_tdata changed before the word was taken: %09h then %09h",
+                           held_word, {cmp_tlast, cmp_tdata}));
+        end
+        held_valid = (cmp_tvalid === 1'b1) && (cmp_tready !== 1'b1);
+        held_word  = {cmp_tlast, cmp_tdata};
+
+        // Output words against the case
+        if (cmp_tvalid === 1'b1 && cmp_tready === 1'b1) begin
+          last_output_cycle = cycle;
+          if (!expect_active)
+            fail($sformatf("unexpected output word %09h", {cmp_tlast, cmp_tdata}));
+          else if (output_index >= output_count)
+            fail($sformatf("case %s: extra output word %0d (%09h) after %0d expected words",
+                           case_name, output_index, {cmp_tlast, cmp_tdata}, output_count));
+          else if ({cmp_tlast, cmp_tdata} !== output_words[output_index + 1])
+            fail($sformatf("case %s: output word %0d expected %09h, got %09h (tlast in bit 32)",
+                           case_name, output_index, output_words[output_index + 1],
+                           {cmp_tlast, cmp_tdata}));
+          output_index++;
+        end
+      end
+    end
+  end
+
+  // Outputs move only on clock edges, so a change between edges shows a
+  // combinational path from pix_valid, cmp_tready or the other inputs.
+  realtime last_clk_edge = 0.0;
+
+  always @(posedge clk)
+    last_clk_edge = $realtime;
+
+  always @(pix_ready or cmp_tvalid or cmp_tlast or cmp_tdata)
+    if (core_judged && rst_n === 1'b1 && $realtime != last_clk_edge)
+      fail($sformatf("core output changed between clock edges at %.3f ns", $realtime));
+
+  // ==========================================================================
+  // Output backpressure
+  // ==========================================================================
+
+  int          ready_mode    = READY_HIGH;
+  int          ready_percent = 100;
+  int unsigned ready_random  = 32'h1F2E3D4C;
+  int          pulse_phase   = 0;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_RANDOM: cmp_tready <= (step_random(ready_random) % 100) < ready_percent;
+      READY_LOW:    cmp_tready <= 1'b0;
+      READY_PULSE: begin
+        pulse_phase = (pulse_phase + 1) % 24;
+        cmp_tready <= (pulse_phase == 0);
+      end
+      default:      cmp_tready <= 1'b1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Video pipe
+  // ==========================================================================
+
+  logic         video_traffic   = 1'b0;
+  int unsigned  video_random    = 32'h6A09E667;
+  logic [135:0] video_history_0 = '0;
+  logic [135:0] video_history_1 = '0;
+  int           video_release   = 0;
+  int           video_words     = 0;
+
+  always @(negedge vid_clk) begin
+    if (video_traffic) begin
+      vid_in_data <= {step_random(video_random), step_random(video_random),
+                      step_random(video_random), step_random(video_random)};
+      vid_in_side <= 8'(step_random(video_random));
+    end else begin
+      vid_in_data <= '0;
+      vid_in_side <= '0;
+    end
+  end
+
+  // The video reset is released through a synchronizer, so an output may
+  // still be zero for up to six edges after release.
+  always @(posedge vid_clk) begin
+    if (video_judged) begin
+      if (vid_rst_n !== 1'b1) begin
+        video_release = 0;
+        if ({vid_out_side, vid_out_data} !== '0)
+          fail($sformatf("video output %034h is not zero while vid_rst_n is asserted",
+                         {vid_out_side, vid_out_data}));
+      end else begin
+        if (video_release < 6)
+          video_release++;
+        if ({vid_out_side, vid_out_data} !== video_history_1 &&
+            !(video_release < 6 && {vid_out_side, vid_out_data} === '0))
+          fail($sformatf("video output %034h, expected %034h from two cycles earlier",
+                         {vid_out_side, vid_out_data}, video_history_1));
+        else if (video_traffic)
+          video_words++;
+      end
+    end
+    video_history_1 = video_history_0;
+    video_history_0 = {vid_in_side, vid_in_data};
+  end
+
+  // ==========================================================================
+  // Pixel input
+  // ==========================================================================
+
+  logic        stop_input       = 1'b0;
+  int          input_index      = 0;
+  int          pixel_words      = 0;
+  longint      first_pixel_cycle = 0;
+  longint      last_pixel_cycle = 0;
+  realtime     first_pixel_ns   = 0.0;
+  realtime     last_pixel_ns    = 0.0;
+  int unsigned input_random     = 32'h3C6EF372;
+
+  task automatic start_case(input string name);
+    load_case(name);
+    output_index  = 0;
+    expect_active = 1'b1;
+    input_index   = 1;
+    pixel_words   = 0;
+    stop_input    = 1'b0;
+  endtask
+
+  // Words are driven on the falling edge and taken on the rising edge. A word
+  // once offered is held until it is taken.
+  task automatic play_case(input int gap_percent, input int hold_ready_from);
+    logic offered;
+    int   stalled;
+    offered = 1'b0;
+    stalled = 0;
+    @(negedge clk);
+    while (input_index <= input_count && !stop_input) begin
+      if (input_index == hold_ready_from)
+        ready_mode = READY_LOW;
+      if (!offered && gap_percent > 0 && (step_random(input_random) % 100) < gap_percent) begin
+        pix_valid = 1'b0;
+        @(posedge clk);
+        @(negedge clk);
+        continue;
+      end
+      {pix_config, pix_band_start, pix_row_end, pix_plane_end, pix_data} = input_words[input_index];
+      pix_valid = 1'b1;
+      offered = 1'b1;
+      @(posedge clk);
+      if (stop_input)
+        break;
+      if (pix_ready === 1'b1 && rst_n === 1'b1) begin
+        if (!input_words[input_index][35]) begin
+          if (pixel_words == 0) begin
+            first_pixel_cycle = cycle;
+            first_pixel_ns    = $realtime;
+          end
+          pixel_words++;
+          last_pixel_cycle = cycle;
+          last_pixel_ns    = $realtime;
+        end
+        input_index++;
+        offered = 1'b0;
+        stalled = 0;
+      end else begin
+        stalled++;
+        if (stalled > STALL_LIMIT) begin
+          fail($sformatf("case %s: input word %0d not taken for %0d cycles",
+                         case_name, input_index, stalled));
+          break;
+        end
+      end
+      @(negedge clk);
+    end
+    pix_valid = 1'b0;
+  endtask
+
+  task automatic wait_output_done();
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen  = output_index;
+    while (output_index < output_count && quiet < STALL_LIMIT) begin
+      @(posedge clk);
+      if (output_index != seen) begin
+        seen  = output_index;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+    if (output_index < output_count)
+      fail($sformatf("case %s: %0d of %0d output words arrived", case_name, output_index, output_count));
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic run_case(input string name, input int gap_percent);
+    start_case(name);
+    play_case(gap_percent, 0);
+    wait_output_done();
+    $display("NOTE case %s: %0d input and %0d output words", name, input_count, output_index);
+  endtask
+
+  function automatic real input_rate();
+    if (pixel_words == 0)
+      return 0.0;
+    return real'(pixel_words) / real'(last_pixel_cycle - first_pixel_cycle + 1);
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (!core_ready_seen && waited <= READY_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!core_ready_seen)
+      fail($sformatf("pix_ready still low %0d cycles after reset", waited));
+  endtask
+
+  task automatic wait_ready_high();
+    int waited;
+    waited = 0;
+    while (pix_ready !== 1'b1 && waited < STALL_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pix_ready !== 1'b1)
+      fail($sformatf("pix_ready still low %0d cycles after the BIST ended", waited));
+  endtask
+
+  task automatic reset_core();
+    expect_active = 1'b0;
+    assert_core_reset();
+    repeat (8) @(posedge clk);
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  // ==========================================================================
+  // TAP access
+  // ==========================================================================
+
+  task automatic tap_step(input logic mode, input logic data, output logic sampled);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    sampled = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Run-Test/Idle to Shift-IR, shift, and back to Run-Test/Idle
+  task automatic tap_instruction(input logic [3:0] code, output logic [3:0] captured);
+    logic sampled;
+    tap_step(1'b1, 1'b0, sampled);
+    tap_step(1'b1, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], sampled);
+      captured[i] = sampled;
+    end
+    tap_step(1'b1, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+  endtask
+
+  // Run-Test/Idle to Shift-DR, shift least significant bit first, and back
+  task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic sampled;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], sampled);
+      data_out[i] = sampled;
+    end
+    tap_step(1'b1, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+  endtask
+
+  task automatic tap_select(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_instruction(code, captured);
+  endtask
+
+  task automatic check_idcode(input string where);
+    logic [63:0] value;
+    tap_data(32, '0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %s: read %08h, expected %08h", where, value[31:0], IDCODE_VALUE));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [63:0] value;
+    tap_select(IR_STATUS);
+    tap_data(32, '0, value);
+    status = value[31:0];
+  endtask
+
+  task automatic write_bist_request(input logic level);
+    logic [63:0] value;
+    tap_select(IR_BIST_CTRL);
+    tap_data(1, {63'b0, level}, value);
+  endtask
+
+  // Polls STATUS until BIST_DONE and returns the last value read
+  task automatic wait_bist_done(output logic [31:0] status);
+    logic [63:0] value;
+    int polls;
+    polls = 0;
+    tap_select(IR_STATUS);
+    do begin
+      tap_data(32, '0, value);
+      polls++;
+    end while (value[0] !== 1'b1 && polls < BIST_POLL_LIMIT);
+    status = value[31:0];
+    if (value[0] !== 1'b1)
+      fail($sformatf("BIST_DONE not seen after %0d STATUS reads", polls));
+  endtask
+
+  task automatic check_bist_pass(input logic [31:0] status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[14:2] !== '0)
+      fail($sformatf("BIST result: STATUS %08h, expected done without fail", status));
+  endtask
+
+  // ==========================================================================
+  // Status prediction
+  // ==========================================================================
+
+  // Bits 19:15 that the framing and configuration rules give for the loaded
+  // case, and a mask of the bits that the rules decide without doubt.
+  logic [4:0] status_mask = 5'b11111;
+
+  function automatic logic [4:0] predicted_status();
+    logic [4:0]  flags;
+    logic        plane_open;
+    logic        dropping;
+    logic        cutting;
+    int          width;
+    int          column;
+    logic [35:0] entry;
+    logic [3:0]  target;
+    logic [6:0]  index;
+    logic [20:0] value;
+    flags       = '0;
+    plane_open  = 1'b0;
+    dropping    = 1'b0;
+    cutting     = 1'b0;
+    width       = 256;
+    column      = 0;
+    status_mask = 5'b11111;
+    for (int i = 1; i <= input_count; i++) begin
+      entry = input_words[i];
+
+      // Configuration words
+      if (entry[35]) begin
+        if (plane_open || dropping) begin
+          flags[0] = 1'b1;
+          dropping = !entry[33];
+        end else begin
+          target = entry[31:28];
+          index  = entry[27:21];
+          value  = entry[20:0];
+          case (target)
+            4'd0:
+              case (index)
+                7'd0:    if (value == 0 || value > 256) flags[3] = 1'b1; else width = int'(value);
+                7'd1:    if (value == 0 || value > 15) flags[3] = 1'b1;
+                7'd2,
+                7'd3:    if (value[20:9] != 0) status_mask[3] = 1'b0;
+                default: flags[3] = 1'b1;
+              endcase
+            4'd1,
+            4'd2:    if (index >= 64 || value[20:16] > 16) flags[3] = 1'b1;
+            default: flags[3] = 1'b1;
+          endcase
+        end
+        continue;
+      end
+
+      // Words dropped from a long row
+      if (cutting) begin
+        if (entry[34])
+          status_mask[4] = 1'b0;
+        if (entry[32] || entry[33]) begin
+          cutting = 1'b0;
+          column  = 0;
+          if (entry[32])
+            plane_open = 1'b0;
+        end
+        continue;
+      end
+
+      // Pixel words
+      if (!plane_open)
+        plane_open = 1'b1;
+      else if (entry[34])
+        flags[4] = 1'b1;
+      if (entry[32] || entry[33]) begin
+        if (column < width - 1)
+          flags[1] = 1'b1;
+        column = 0;
+        if (entry[32])
+          plane_open = 1'b0;
+      end else if (column >= width - 1) begin
+        flags[2] = 1'b1;
+        cutting  = 1'b1;
+        column   = 0;
+      end else begin
+        column++;
+      end
+    end
+    return flags;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic test_workload();
+    start_case("halftone");
+    play_case(0, 0);
+    wait_output_done();
+    $display("FIGURE input_words_per_cycle %.3f", input_rate());
+    $display("FIGURE cycles %0d", last_output_cycle - first_pixel_cycle + 1);
+    $display("FIGURE workload_start_ns %.1f", first_pixel_ns);
+    $display("FIGURE workload_end_ns %.1f", last_pixel_ns);
+    if (pixel_words < 10000)
+      fail($sformatf("halftone case has %0d pixel words, fewer than 10000", pixel_words));
+    if (input_rate() < MIN_INPUT_RATE)
+      fail($sformatf("halftone input rate %.3f words a cycle is below %.2f", input_rate(), MIN_INPUT_RATE));
+  endtask
+
+  task automatic test_white();
+    start_case("white");
+    play_case(0, 0);
+    wait_output_done();
+    $display("FIGURE white_words_per_cycle %.3f", input_rate());
+    $display("FIGURE white_start_ns %.1f", first_pixel_ns);
+    $display("FIGURE white_end_ns %.1f", last_pixel_ns);
+  endtask
+
+  task automatic test_idle();
+    realtime start_ns;
+    repeat (100) @(posedge clk);
+    start_ns = $realtime;
+    repeat (3000) begin
+      @(posedge clk);
+      if (cmp_tvalid !== 1'b0)
+        fail("cmp_tvalid is not low while the core idles");
+    end
+    $display("FIGURE idle_start_ns %.1f", start_ns);
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+    run_case("small", 0);
+  endtask
+
+  task automatic test_config();
+    run_case("mixed", 0);
+  endtask
+
+  task automatic test_stalls();
+    ready_mode    = READY_RANDOM;
+    ready_percent = 60;
+    run_case("halftone", 35);
+    reset_core();
+    ready_percent = 30;
+    run_case("mixed", 60);
+
+    // Literals fill the FIFO, so backpressure reaches pix_ready
+    reset_core();
+    ready_percent = 25;
+    run_case("literals", 10);
+
+    // Backpressure across a plane end into idle
+    ready_mode = READY_HIGH;
+    reset_core();
+    start_case("small");
+    play_case(0, input_count > 8 ? input_count - 8 : 1);
+    repeat (300) @(posedge clk);
+    ready_mode = READY_PULSE;
+    repeat (1500) @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_output_done();
+  endtask
+
+  task automatic test_literals();
+    run_case("literals", 0);
+    $display("FIGURE literal_words_per_cycle %.3f", input_rate());
+  endtask
+
+  logic tap_reads_done = 1'b0;
+
+  task automatic test_reset_core();
+    video_traffic = 1'b1;
+    start_case("halftone");
+    fork
+      begin
+        wait (pixel_words >= 2900);
+        repeat (4)
+          check_idcode("around the core reset");
+        tap_reads_done = 1'b1;
+      end
+    join_none
+
+    // Reset lands while a word is offered
+    fork
+      play_case(0, 0);
+      begin
+        wait (pixel_words >= 3000);
+        assert_core_reset();
+        expect_active = 1'b0;
+        stop_input    = 1'b1;
+      end
+    join
+    repeat (20) @(posedge clk);
+    release_core_reset();
+
+    // The first word is offered in the first cycle after release and must
+    // wait for the head clear.
+    start_case("small");
+    play_case(0, 0);
+    wait_output_done();
+    wait (tap_reads_done);
+    video_traffic = 1'b0;
+  endtask
+
+  task automatic test_reset_video();
+    video_traffic = 1'b1;
+    fork
+      run_case("small", 0);
+      begin
+        repeat (60) @(posedge vid_clk);
+        #3.0;
+        vid_rst_n = 1'b0;
+        repeat (8) @(posedge vid_clk);
+        #3.0;
+        vid_rst_n = 1'b1;
+        repeat (60) @(posedge vid_clk);
+      end
+    join
+    video_traffic = 1'b0;
+    if (video_words < 100)
+      fail($sformatf("only %0d video words were checked", video_words));
+  endtask
+
+  // The TAP reset is released through a synchronizer, and IEEE 1149.1 asks
+  // for TMS high while TRST* rises, so the access starts with three cycles
+  // in Test-Logic-Reset.
+  task automatic tap_reset_then_idcode();
+    logic unused;
+    @(posedge tck);
+    #10.0;
+    trst_n = 1'b0;
+    repeat (3) tap_step(1'b1, 1'b0, unused);
+    @(posedge tck);
+    #10.0;
+    trst_n = 1'b1;
+    repeat (3) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    check_idcode("in the first cycles after trst_n");
+  endtask
+
+  task automatic test_reset_tap();
+    logic [31:0] status;
+    logic        unused;
+
+    // TAP reset under core traffic, in the middle of a scan
+    fork
+      run_case("small", 0);
+      begin
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        repeat (12) tap_step(1'b0, 1'b1, unused);
+        tap_reset_then_idcode();
+      end
+    join
+
+    // TAP reset during a BIST run
+    write_bist_request(1'b1);
+    repeat (1000) @(posedge clk);
+    if (pix_ready !== 1'b0)
+      fail("pix_ready is high 1000 cycles after the BIST request");
+    ready_low_cycles = 0;
+    tap_reset_then_idcode();
+    wait_bist_done(status);
+    check_bist_pass(status);
+    if (ready_low_cycles < 100)
+      fail("pix_ready rose soon after trst_n, so the BIST did not go on");
+    wait_ready_high();
+    run_case("small", 0);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    int          start_low;
+
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("STATUS %08h shows a BIST result before any run", status));
+
+    // BIST from idle
+    ready_low_cycles = 0;
+    write_bist_request(1'b1);
+    wait_bist_done(status);
+    check_bist_pass(status);
+
+    // No second run while the request stays high
+    wait_ready_high();
+    $display("FIGURE bist_ready_low_cycles %0d", ready_low_cycles);
+    if (ready_low_cycles < BIST_MIN_CYCLES)
+      fail($sformatf("pix_ready was low only %0d cycles during the BIST", ready_low_cycles));
+    start_low = ready_low_cycles;
+    repeat (400) @(posedge clk);
+    if (ready_low_cycles != start_low)
+      fail("pix_ready fell with the request still high after the BIST");
+    read_status(status);
+    check_bist_pass(status);
+
+    write_bist_request(1'b0);
+    run_case("small", 0);
+
+    // rst_n alone with the request high again
+    expect_active = 1'b0;
+    assert_core_reset();
+    write_bist_request(1'b1);
+    release_core_reset();
+    wait_core_ready();
+    run_case("small", 0);
+    repeat (400) @(posedge clk);
+    read_status(status);
+    if (status[1:0] !== 2'b00)
+      fail($sformatf("STATUS %08h after rst_n, so the BIST was restarted", status));
+    write_bist_request(1'b0);
+  endtask
+
+  task automatic test_tap();
+    logic [3:0]  captured;
+    logic [63:0] value;
+    logic [63:0] pattern;
+    logic [31:0] status;
+    logic [4:0]  flags;
+
+    // IDCODE straight after trst_n, then the register length
+    tap_data(64, 64'hA5C3_0F96_0000_0000, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after trst_n: read %08h", value[31:0]));
+    if (value[63:32] !== 32'h0000_0000)
+      fail($sformatf("IDCODE register is not 32 bits long: %016h", value));
+
+    // Instruction capture and BYPASS on every other code
+    pattern = 64'h0000_0000_0000_B38D;
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_BIST_CTRL || code == IR_STATUS)
+        continue;
+      tap_instruction(4'(code), captured);
+      if (captured[1:0] !== 2'b01)
+        fail($sformatf("instruction capture %04b does not end in 01", captured));
+      tap_data(17, pattern, value);
+      if (value[0] !== 1'b0 || value[16:1] !== pattern[15:0])
+        fail($sformatf("code %04b: BYPASS gave %05h for %04h", code[3:0], value[16:0], pattern[15:0]));
+    end
+
+    // Test-Logic-Reset through TMS selects IDCODE again
+    tap_reset();
+    check_idcode("after Test-Logic-Reset by TMS");
+
+    // BIST_CTRL is one bit long and ends low
+    tap_select(IR_BIST_CTRL);
+    tap_data(3, 64'b001, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("BIST_CTRL is not one bit long: %03b", value[2:0]));
+
+    // Sticky bits after the mixed case
+    run_case("mixed", 0);
+    flags = predicted_status();
+    read_status(status);
+    $display("NOTE STATUS %08h, predicted bits 19:15 %05b, checked %05b", status, flags, status_mask);
+    if ((status[19:15] & status_mask) !== (flags & status_mask))
+      fail($sformatf("STATUS bits 19:15 are %05b, expected %05b", status[19:15], flags));
+    if (status[14:0] !== '0 || status[31:20] !== '0)
+      fail($sformatf("STATUS %08h has BIST or reserved bits set", status));
+    read_status(status);
+    if ((status[19:15] & status_mask) !== (flags & status_mask))
+      fail("STATUS bits 19:15 did not hold on a second read");
+
+    // rst_n clears them
+    reset_core();
+    read_status(status);
+    if (status !== 32'h0000_0000)
+      fail($sformatf("STATUS %08h after rst_n", status));
+    tap_select(IR_IDCODE);
+    check_idcode("after rst_n");
+  endtask
+
+  task automatic test_video();
+    video_traffic = 1'b1;
+    fork
+      run_case("small", 0);
+      repeat (400) @(posedge vid_clk);
+    join
+    video_traffic = 1'b0;
+    if (video_words < 300)
+      fail($sformatf("only %0d video words were checked", video_words));
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    logic unused;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    if ($value$plusargs("seed=%d", seed) && seed != 0)
+      input_random = seed;
+    ready_random = input_random ^ 32'h5BD1E995;
+    video_random = input_random ^ 32'h27D4EB2F;
+
+    // Every domain starts in reset
+    #1.0;
+    rst_n     = 1'b0;
+    vid_rst_n = 1'b0;
+    trst_n    = 1'b0;
+    repeat (4) @(posedge clk);
+    core_judged = 1'b1;
+    repeat (4) @(posedge vid_clk);
+    video_judged = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    @(negedge vid_clk);
+    vid_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    release_core_reset();
+    wait_core_ready();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    case (test_name)
+      "workload":    test_workload();
+      "white":       test_white();
+      "idle":        test_idle();
+      "config":      test_config();
+      "stalls":      test_stalls();
+      "literals":    test_literals();
+      "reset_core":  test_reset_core();
+      "reset_video": test_reset_video();
+      "reset_tap":   test_reset_tap();
+      "bist":        test_bist();
+      "tap":         test_tap();
+      "video":       test_video();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    fail($sformatf("watchdog: run %s did not finish", test_name));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
