@@ -1,0 +1,94 @@
+# ============================================================================
+# tools.mk : command lines of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+
+SYNTH     := gatesyn
+PNR       := laypnr
+PNR_RUN    = $(PNR) -exit
+SIM       := poppy
+SIM_RUN    = $(SIM) sim --threads $(THREADS)
+EQUIV     := eqcheck
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(EQUIV) --version 2>/dev/null; $(PNR) -version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT := tools/synthesize.tcl
+SYNTH_INPUTS  = $(RTL_FILES) rtl/files.f constraints/band_compressor.sdc $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS))
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	/usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) rtl/files.f $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/band_compressor.sdc $(SYNTH_DIR)/$(TOP).sdc
+	grep -h "\\[FLOW-040\\]" $(SYNTH_DIR)/synth.log | tail -1
+	cat $(SYNTH_DIR)/time.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses inputs reached through a link or lying in its own
+# folder, so each job runs in the resolved folder with its inputs in in/.
+# Scan outputs are taken off both sides, because the chains are stitched
+# after synthesis and the RTL only ties them low.
+EQUIV_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+# $(call equivalence,NETLIST,FOLDER)
+define equivalence
+	rm -rf $2 && mkdir -p $2/in
+	$(SYNTH) ref --top $(TOP) -I rtl $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
+	  -o $2/in/reference.v --findings $2/findings.txt $(RTL_FILES) > $2/reference.log 2>&1 \
+	  || { tail -20 $2/reference.log; exit 1; }
+	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
+	  -e '/^module $(TOP)\s*\(/,/\);/s/,?\s*scan_out\b//' $1 > $2/in/netlist.v
+	cp -r $(SYNTH_DIR)/hints $2/in/hints
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(TOP)" \
+	  "verilog_design2_top: $(TOP)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk, vid_clk, tck]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/hints']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" > $2/job.yaml
+	cd "$$(readlink -f $2)" && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
+endef
+
+EQUIV_WALL_S := 1200
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Four-state run of the bench, for the project's own checks.
+# $(call four_state,TEST,LOG)
+define four_state
+	$(SIM_RUN) -DFUNCTIONAL --top $(BENCH_TOP) $(BENCH_SOURCES) +test=$1 +period_ns=8.33 > $2 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed on this machine" >&2; exit 1; }; \
+	done
