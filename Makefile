@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile : build, check and sign off the band compressor
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+TOP       := band_compressor
+THREADS   := 4
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+BENCH_DIR := $(BUILD)/bench
+CONFIG    := signoff/$(TOP).toml
+
+export PDK_ROOT ?= /opt/pdk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+          RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+CELL_LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_SLOW := $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+MACRO_MODELS    := $(MACROS:%=$(KIT)/sg13g2_sram/verilog/%.v) \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
+
+design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d$1))")
+
+BENCH_TOP      := $(call design_field,['bench']['top'].split())
+BENCH_FILES    := $(call design_field,['bench']['files'])
+BENCH_TESTS    := $(patsubst +test=%,%,$(call design_field,['bench']['plusargs']))
+BENCH_SOURCES   = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,FOLDER,NAME,FILES,TEXT) names FOLDER/.NAME.md5, which is
+# rewritten only when the content of FILES or TEXT changes. Checkouts are
+# laid anew with fresh dates, so stages follow content and not file times.
+stamp = $(shell mkdir -p $1 && sum=$$( { cat $3 2>/dev/null; echo '$(strip $4)'; } | md5sum | cut -c1-32 ) \
+          && { [ "$$(cat $1/.$2.md5 2>/dev/null)" = "$$sum" ] || echo $$sum > $1/.$2.md5; } && echo $1/.$2.md5)
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Set by the layout flow where it names them otherwise.
+PLACE_TARGET   ?= place
+PLACED_DEF     ?= $(BUILD)/layout/placed.def
+PLACED_NETLIST ?= $(BUILD)/layout/placed.v
+FLOORPLAN_RULES ?= flow/floorplan_rules.tcl
+
+.PHONY: ci rtl-lint model-test bench synth equiv equiv-placed early early-placed \
+        signoff-design signoff-bench signoff floorplan-rules clean
+
+# ----------------------------------------------------------------------------
+# RTL and model
+# ----------------------------------------------------------------------------
+
+rtl-lint:
+	mkdir -p $(SYNTH_DIR)
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module $(TOP) \
+	  $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv 2>&1 | grep -v "^%Warning.*sg13g2_sram" | tee $(SYNTH_DIR)/lint.log; \
+	  ! grep -q "^%Error" $(SYNTH_DIR)/lint.log
+
+model-test:
+	python3 -m unittest discover -s model
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+
+$(BENCH_DIR)/$(BENCH_TOP): $(call stamp,$(BENCH_DIR),build,$(BENCH_SOURCES) rtl/files.f design.json,$(shell verilator --version))
+	verilator --binary --timing -j $(THREADS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) $(BENCH_SOURCES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/$(BENCH_TOP)
+	failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  timeout 120 $(BENCH_DIR)/$(BENCH_TOP) +test=$$test +period_ns=8.33 > $(BENCH_DIR)/$$test.log 2>&1; \
+	  if [ "$$(tail -1 $(BENCH_DIR)/$$test.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$test.log; then \
+	    echo "pass $$test"; else echo "FAIL $$test"; tail -5 $(BENCH_DIR)/$$test.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "bench: $$failed failed"; [ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+equiv: $(SYNTH_DIR)/equiv/report.json
+
+$(SYNTH_DIR)/equiv/report.json: $(SYNTH_DIR)/$(TOP).v
+	$(call equivalence,$<,$(SYNTH_DIR)/equiv)
+
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP).v
+	$(call equivalence,$(PLACED_NETLIST),$(SYNTH_DIR)/equiv_placed)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(SYNTH_DIR)/$(TOP).v
+	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff_early
+
+early-placed: $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff_early_placed
+
+signoff-design:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design --out $(BUILD)/signoff_design
+
+signoff-bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+
+floorplan-rules: $(PLACED_DEF)
+	$(PNR_RUN) $(FLOORPLAN_RULES)
+
+ci: signoff-bench
+	$(MAKE) $(PLACE_TARGET)
+	$(MAKE) equiv-placed early-placed floorplan-rules
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(BUILD)/signoff_*

@@ -1,0 +1,79 @@
+# ============================================================================
+# shift.sdc : scan shift mode, every register on tck
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name tck -period 40.0 [get_ports tck]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and limits
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load         0.020 [all_outputs]
+set_max_fanout   8     [current_design]
+set_max_transition 1.0 [current_design]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode: both clock muxes select tck and the reset synchronizers are
+# bypassed, so clk and vid_clk reach no register.
+set_case_analysis 1 [get_ports test_mode]
+
+# Every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# TAP and scan ports, tck
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# tdo is launched on the falling edge and sampled outside on the next rising
+# one, so its budget counts from the rising edge like the inputs.
+set tap_outside [at_mean_arrival tck]
+set tap_inputs  [get_ports {tms tdi scan_in*}]
+set tap_outputs [get_ports {tdo scan_out*}]
+
+set_input_delay  {*}$tap_outside -max 16.0 $tap_inputs
+set_input_delay  {*}$tap_outside -min 0.0  $tap_inputs
+set_output_delay {*}$tap_outside -max 16.0 $tap_outputs
+set_output_delay {*}$tap_outside -min 0.0  $tap_outputs
+
+# ----------------------------------------------------------------------------
+# Functional ports
+# ----------------------------------------------------------------------------
+
+set functional_inputs  [get_ports {pix_data* pix_valid pix_config pix_band_start pix_row_end pix_plane_end cmp_tready vid_in_*}]
+set functional_outputs [get_ports {pix_ready cmp_tdata* cmp_tvalid cmp_tlast vid_out_*}]
+
+# The tester holds the functional inputs and ignores the functional outputs
+# while the chains shift. Their registers sit on the core and video trees,
+# not on the short tck branch of the test pins, so they get a loose bound in
+# place of a port budget, and no hold check.
+set_max_delay -ignore_clock_latency 40.0 -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay -ignore_clock_latency 40.0 -to $functional_outputs
+set_false_path -hold -to $functional_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# With the synchronizers bypassed each reset reaches its registers directly.
+# Bound the wire to one core period and drop the hold check.
+set_max_delay -ignore_clock_latency 8.33 -from [get_ports {rst_n vid_rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]

@@ -1,0 +1,84 @@
+# =============================================================================
+# band_compressor.toml : sign-off configuration of the band compressor
+# =============================================================================
+
+include = "signoff/band_compressor.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/band_compressor.v"
+def   = "build/layout/final.def"
+gds   = "build/layout/final.gds"
+
+[power]
+workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/band_compressor.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/band_compressor.sdc", "constraints/bist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow; the RTL ties the scan outputs low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "vid_rst_n", "trst_n"]
+modes  = ["func", "bist"]
+reason = "each reset is asserted at any time and released through a reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "vid_rst_n", "trst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds every reset still while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_jtag_tap.bist_request*"]
+modes  = ["func", "bist"]
+reason = "the BIST request level crosses from tck into the core through a two-flop synchronizer on the ungated clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_memory_bist.bist_done*", "u_memory_bist.bist_fail*", "u_memory_bist.g_collar*.u_collar.fail*", "u_input_stage.status*"]
+modes  = ["func", "bist"]
+reason = "BIST results and sticky status bits are levels that the TAP captures through two-flop synchronizers on tck"
