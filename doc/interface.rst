@@ -127,7 +127,7 @@ Index Name      Bits   Reset   Range and meaning
 
 A table entry holds a code word in ``value[15:0]`` and its length in
 ``value[20:16]`` (0 to 16 bits). Symbol ``index`` must be below the number of
-symbols per table, ``N`` (the parameter ``CODE_SYMBOLS``, 64 in this block).
+symbols per table, ``N`` (the parameter ``CODE_SYMBOLS``, 32 in this block).
 After reset every entry ``i`` of both tables holds the code ``i`` with length
 ``ceil(log2 N)``.
 

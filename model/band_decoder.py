@@ -61,7 +61,7 @@ class Configuration:
 # Input framing
 # -----------------------------------------------------------------------------
 
-def input_planes(transfers, symbols=64):
+def input_planes(transfers, symbols=32):
     """Return the planes as rows of words after padding and cutting, and the
     configuration packets applied between planes as (plane, words) pairs."""
     configuration = Configuration(symbols)
@@ -163,7 +163,7 @@ def split_planes(output):
     return streams
 
 
-def decode(output, packets, symbols=64):
+def decode(output, packets, symbols=32):
     """Rebuild every plane from the output words (data, tlast) and the
     configuration packets applied between planes."""
     configuration = Configuration(symbols)
@@ -261,7 +261,7 @@ def window(source, column, shift, width):
     return (value >> fraction) & WORD_MASK
 
 
-def round_trip(transfers, output, symbols=64):
+def round_trip(transfers, output, symbols=32):
     """True when the output decodes to the framed input pixels."""
     planes, packets = input_planes(transfers, symbols)
     try:

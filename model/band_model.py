@@ -133,7 +133,7 @@ class Stream:
 
 class BandModel:
 
-    def __init__(self, symbols=64, record=False, trace=None):
+    def __init__(self, symbols=32, record=False, trace=None):
         self.symbols = symbols
         self.record = record
         self.trace = trace

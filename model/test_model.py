@@ -134,7 +134,7 @@ class RoundTrip(unittest.TestCase):
                     base = row[1:] + row[:1] if generator.random() < 0.3 else row
                 stream.plane(rows)
                 output = BandModel(SYMBOLS).run(stream.transfers)
-                self.assertTrue(band_decoder.round_trip(stream.transfers, output))
+                self.assertTrue(band_decoder.round_trip(stream.transfers, output, SYMBOLS))
 
 
 # -----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 module band_compressor
   import band_compressor_pkg::*;
 #(
-  parameter int CODE_SYMBOLS = 64
+  parameter int CODE_SYMBOLS = 32
 ) (
   // Core clock and reset
   input  logic         clk,

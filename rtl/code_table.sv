@@ -3,7 +3,7 @@
 // ============================================================================
 
 module code_table #(
-  parameter int CODE_SYMBOLS = 64
+  parameter int CODE_SYMBOLS = 32
 ) (
   input  logic                            clock,
   input  logic                            reset_n,

@@ -5,7 +5,7 @@
 module prefix_coder
   import band_compressor_pkg::*;
 #(
-  parameter int CODE_SYMBOLS = 64
+  parameter int CODE_SYMBOLS = 32
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
