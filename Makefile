@@ -64,7 +64,6 @@ include tools/tools.mk
 PLACE_TARGET   ?= place
 PLACED_DEF     ?= $(BUILD)/layout/placed.def
 PLACED_NETLIST ?= $(BUILD)/layout/placed.v
-FLOORPLAN_RULES ?= flow/floorplan_rules.tcl
 
 .PHONY: ci rtl-lint model-test bench synth equiv equiv-placed early early-placed \
         signoff-design signoff-bench signoff floorplan-rules clean
@@ -134,7 +133,7 @@ signoff:
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 floorplan-rules: $(PLACED_DEF)
-	$(PNR_RUN) $(FLOORPLAN_RULES)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 ci: signoff-bench
 	$(MAKE) $(PLACE_TARGET)

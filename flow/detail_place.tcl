@@ -1,0 +1,54 @@
+# =============================================================================
+# detail_place.tcl : legal placement and placement reports
+# =============================================================================
+
+source flow/setup.tcl
+load_stage 04_global
+load_constraints
+
+detailed_placement
+check_placement
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+estimate_parasitics -placement
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+
+set report [open $layout_dir/05_detail.rpt w]
+puts $report [format "%-24s %12d" cells $cell_count]
+puts $report [format "%-24s %12.0f um2" cell_area $cell_area]
+puts $report [format "%-24s %12.0f um2" macro_area $macro_area]
+puts $report [format "%-24s %12.0f um2" core_area $core_area]
+puts $report [format "%-24s %12.1f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-24s %12.3f ns" setup_wns [expr {min($wns, 0.0) * 1e9}]]
+puts $report [format "%-24s %12.3f ns" setup_tns [expr {$tns * 1e9}]]
+close $report
+puts [exec cat $layout_dir/05_detail.rpt]
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} > $layout_dir/05_detail.paths.rpt
+
+save_stage 05_detail
+write_def $layout_dir/05_detail.def
+write_verilog $layout_dir/05_detail.v

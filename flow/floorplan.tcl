@@ -1,0 +1,139 @@
+# =============================================================================
+# floorplan.tcl : outline, rows, tracks, macros, pins and corridor
+# =============================================================================
+
+source flow/setup.tcl
+load_stage netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core width snaps to sites and height to rows, rounding up
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $kit_site]
+  if {$found ne "NULL"} { set site $found }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+if {[llength $floorplan_core_size] == 2} {
+  lassign $floorplan_core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+  set core_width [expr {sqrt($core_area * $floorplan_aspect)}]
+  set core_height [expr {$core_width / $floorplan_aspect}]
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+source $kit_platform/make_tracks.tcl
+set_routing_layers -signal [join $place_signal_layers -]
+
+# -----------------------------------------------------------------------------
+# Macros and pins
+# -----------------------------------------------------------------------------
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+# -----------------------------------------------------------------------------
+# Video corridor
+# -----------------------------------------------------------------------------
+
+# The corridor is split into three exclusive regions so that the first stage
+# sits at the north end and the second at the south end, a whole cycle apart.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [string match "*dfrbp*" [[$inst getMaster] getName]]
+}
+
+set north_stage {}
+set south_stage {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[string match vid_in_* [$bterm getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend north_stage [$iterm getInst]
+      }
+    }
+  } elseif {[string match vid_out_* [$bterm getName]]} {
+    set inst [driver_inst $net]
+    if {$inst ne "" && ![is_register $inst]} {
+      set input [lindex [$inst getITerms] 0]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+      }
+      set inst [driver_inst [$input getNet]]
+    }
+    if {$inst ne ""} {
+      lappend south_stage $inst
+    }
+  }
+}
+
+set middle {}
+foreach inst [$block getInsts] {
+  if {[string match "*${floorplan_video_pattern}*" [$inst getName]] &&
+      [lsearch -exact $north_stage $inst] < 0 && [lsearch -exact $south_stage $inst] < 0} {
+    lappend middle $inst
+  }
+}
+puts "video corridor: [llength $north_stage] north, [llength $south_stage] south, [llength $middle] between"
+
+set core [$block getCoreArea]
+set corridor_left [$core xMin]
+set corridor_right [expr {[$core xMin] + round($floorplan_corridor * $dbu)}]
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+set end_height [expr {round($floorplan_video_end * $dbu)}]
+
+set boxes [dict create \
+  video_north [list [expr {$core_top - $end_height}] $core_top $north_stage] \
+  video_middle [list [expr {$core_bottom + $end_height}] [expr {$core_top - $end_height}] $middle] \
+  video_south [list $core_bottom [expr {$core_bottom + $end_height}] $south_stage]]
+dict for {name box} $boxes {
+  lassign $box bottom top members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $corridor_left $bottom $corridor_right $top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+save_stage 01_floorplan

@@ -1,0 +1,85 @@
+# =============================================================================
+# layout.mk : layout stages from floorplan to placement
+# =============================================================================
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_SDC := constraints/$(TOP).sdc
+
+export LAYOUT_DIR
+export DESIGN   := $(TOP)
+export NETLIST  := $(SYNTH_DIR)/$(TOP).v
+export SDC_FILE := $(LAYOUT_SDC)
+
+# Global placement is not legal, so the checks read the design after the
+# detailed placement, which takes seconds.
+PLACE_TARGET   := place-global
+PLACED_DEF     := $(LAYOUT_DIR)/05_detail.def
+PLACED_NETLIST := $(LAYOUT_DIR)/05_detail.v
+
+.PHONY: floorplan place place-global picture floorplan-check floorplan-check-test
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+# Each stage is stamped with its scripts and the settings of its own groups,
+# so that an edit reruns the layout from the first stage that reads it.
+layout_settings = $(shell grep -E '^set ($(subst $(space),|,$1))_' flow/settings.tcl | md5sum)
+
+FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(call layout_settings,kit floorplan macro pin))
+SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap.tcl,$(call layout_settings,kit scan))
+GRID_STAMP      := $(call stamp,$(LAYOUT_DIR),grid,flow/setup.tcl flow/taps.tcl flow/power_grid.tcl,$(call layout_settings,kit macro grid))
+GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
+DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit place))
+
+# $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+	$(PNR_RUN) $1 > $2 2>&1 || { tail -40 $2; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_DIR)/01_floorplan.odb: $(FLOORPLAN_STAMP) $(NETLIST)
+	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/01_floorplan.log)
+	grep -E "^(outline|video corridor):" $(LAYOUT_DIR)/01_floorplan.log
+
+$(LAYOUT_DIR)/02_scan.odb: $(SCAN_STAMP) $(LAYOUT_DIR)/01_floorplan.odb
+	$(call layout_stage,flow/scan_swap.tcl,$(LAYOUT_DIR)/02_scan.log)
+	grep -E "^scan swap:" $(LAYOUT_DIR)/02_scan.log
+
+$(LAYOUT_DIR)/03_grid.odb: $(GRID_STAMP) $(LAYOUT_DIR)/02_scan.odb
+	$(call layout_stage,flow/power_grid.tcl,$(LAYOUT_DIR)/03_grid.log)
+	grep -E "^grid:" $(LAYOUT_DIR)/03_grid.log
+
+# The stage also fails on unread or unmatched constraints, unconstrained
+# endpoints, an illegal macro or an open supply.
+$(LAYOUT_DIR)/04_global.odb: $(GLOBAL_STAMP) $(LAYOUT_DIR)/03_grid.odb
+	$(call layout_stage,flow/global_place.tcl,$(LAYOUT_DIR)/04_global.log)
+	grep -E "^(Design area|worst slack|tns)" $(LAYOUT_DIR)/04_global.log
+
+$(LAYOUT_DIR)/05_detail.odb: $(DETAIL_STAMP) $(LAYOUT_DIR)/04_global.odb
+	$(call layout_stage,flow/detail_place.tcl,$(LAYOUT_DIR)/05_detail.log)
+	cat $(LAYOUT_DIR)/05_detail.rpt
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/05_detail.odb
+
+floorplan: $(LAYOUT_DIR)/01_floorplan.odb
+
+place-global: $(LAYOUT_DIR)/04_global.odb
+
+place: $(LAYOUT_DIR)/05_detail.odb
+
+# -----------------------------------------------------------------------------
+# Checks and picture
+# -----------------------------------------------------------------------------
+
+floorplan-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+floorplan-check-test: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) python3 -m unittest discover -s tests -p "test_check_floorplan.py"
+
+picture: $(PLACED_DEF)
+	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout.png

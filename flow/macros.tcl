@@ -1,0 +1,98 @@
+# =============================================================================
+# macros.tcl : SRAM placement by master and index
+# =============================================================================
+
+# Instances of one master, ordered by the last index in their names
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set index 0
+      regexp {.*[\[_.](\d+)[\]_.]} [$inst getName] -> index
+      lappend found [list $index $inst]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Every SRAM has its pins on its lower edge, so R0 faces them south and MX north
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+lassign [master_size $macro_history] bank_width bank_height
+lassign [master_size $macro_head] head_width head_height
+lassign [master_size $macro_link] link_width link_height
+
+# -----------------------------------------------------------------------------
+# Columns from west to east
+# -----------------------------------------------------------------------------
+
+set hash_x [expr {$core_left + $floorplan_corridor + $macro_halo}]
+set west_x [expr {$hash_x + max($head_width, $link_width) + 2 * $macro_halo}]
+set east_x [expr {$west_x + $bank_width + 2 * $macro_halo}]
+
+# -----------------------------------------------------------------------------
+# History rows from north to south
+# -----------------------------------------------------------------------------
+
+# Rows one and two face the first channel, rows three and four the second,
+# and rows two and three stand back to back one halo apart.
+set row_y(0) [expr {$core_top - $macro_edge - $bank_height}]
+set row_y(1) [expr {$row_y(0) - $macro_channel - $bank_height}]
+set row_y(2) [expr {$row_y(1) - $macro_halo - $bank_height}]
+set row_y(3) [expr {$row_y(2) - $macro_channel - $bank_height}]
+set row_orientation {R0 MX R0 MX}
+
+set banks [macros_of $macro_history]
+foreach inst $banks index {0 1 2 3 4 5 6 7} {
+  set row [expr {$index / 2}]
+  set x [expr {$index % 2 == 0 ? $west_x : $east_x}]
+  put_macro $inst $x $row_y($row) [lindex $row_orientation $row]
+}
+
+# -----------------------------------------------------------------------------
+# Hash column
+# -----------------------------------------------------------------------------
+
+# Each head faces down into the channel of its history rows, and its link
+# faces up into the same channel from below.
+foreach inst [macros_of $macro_head] row {0 2} {
+  put_macro $inst $hash_x $row_y($row) R0
+}
+foreach inst [macros_of $macro_link] row {0 2} {
+  set y [expr {$row_y($row) - $macro_channel - $link_height}]
+  put_macro $inst $hash_x $y MX
+}
+
+# -----------------------------------------------------------------------------
+# Output FIFO
+# -----------------------------------------------------------------------------
+
+foreach inst [macros_of $macro_fifo] {
+  put_macro $inst $east_x [expr {$core_bottom + $macro_halo}] MX
+}
+
+# -----------------------------------------------------------------------------
+# Halos
+# -----------------------------------------------------------------------------
+
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
+}

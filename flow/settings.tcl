@@ -1,0 +1,84 @@
+# =============================================================================
+# settings.tcl : layout settings of the band compressor
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+
+set kit_platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_sram          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit_site          CoreSite
+set kit_corner        slow_1p08V_125C
+set kit_sram_corner   slow_1p08V_125C
+set kit_threads       4
+set kit_derate        0.05
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# An empty core size is derived from the netlist at the target utilization.
+# It is filled in at RTL freeze.
+set floorplan_utilization   0.52
+set floorplan_placed_ceiling 0.60
+set floorplan_aspect        1.5
+set floorplan_core_size     {}
+set floorplan_core_margin   10.0
+set floorplan_corridor      120.0
+set floorplan_video_end     240.0
+set floorplan_video_pattern video_pipe
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set macro_history           RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_head              RM_IHPSG13_2P_512x16_c2_bm_bist
+set macro_link              RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_fifo              RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_halo              20.0
+set macro_channel           120.0
+set macro_edge              20.0
+set macro_orientations      {R0 MX}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_west                {clk rst_n pix_*}
+set pin_east                {cmp_* tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}
+set pin_north               {vid_clk vid_rst_n vid_in_*}
+set pin_south               {vid_out_*}
+set pin_horizontal_layers   {Metal3}
+set pin_vertical_layers     {Metal2 Metal4}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_pairs              {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_excluded           {jtag_tap}
+set scan_enable_port        scan_en
+
+# -----------------------------------------------------------------------------
+# Grid
+# -----------------------------------------------------------------------------
+
+set grid_rail_width         0.44
+set grid_strap_layer        TopMetal1
+set grid_strap_width        10.0
+set grid_strap_pitch        180.0
+set grid_strap_offset       60.0
+set grid_macro_layer        Metal5
+set grid_macro_width        4.0
+set grid_macro_pitch        40.0
+set grid_taps               5
+
+# -----------------------------------------------------------------------------
+# Routing and placement
+# -----------------------------------------------------------------------------
+
+set place_signal_layers     {Metal2 Metal5}
+set place_density           0.62
+set place_seed              1

@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py : placed design against the floorplan and scan rules
+# =============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+
+ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+                "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = ["Metal5", "TopMetal1"]
+TOLERANCE = 1.0
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^set (\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        name, value = match.groups()
+        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+        value = re.sub(r"\$(\w+)", lambda m: str(settings.get(m.group(1), "")), value)
+        if value.startswith("{"):
+            value = value[1:-1].split()
+        settings[name] = value
+    return settings
+
+
+def number(settings, name):
+    return float(settings[name])
+
+
+# -----------------------------------------------------------------------------
+# LEF and DEF
+# -----------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+) BY ([\d.]+)", body)
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+        for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+) BY ([\d.]+)", body)
+            sites[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes, sites
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) \d+ ;(.*?)^END \1", text, re.M | re.S):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    parts = sections(text)
+
+    components = {}
+    for entry in parts.get("COMPONENTS", "").split(";"):
+        match = re.search(r"- (\S+) (\S+)", entry)
+        if not match:
+            continue
+        name, master = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", entry)
+        components[name.replace("\\", "")] = {
+            "master": master,
+            "place": (float(place.group(2)) / units, float(place.group(3)) / units,
+                      place.group(4)) if place else None,
+            "halo": [float(v) / units for v in halo.groups()] if halo else None,
+        }
+
+    pins = {}
+    for entry in parts.get("PINS", "").split(";"):
+        match = re.search(r"- (\S+) \+ NET (\S+)", entry)
+        if not match:
+            continue
+        use = re.search(r"\+ USE (\w+)", entry)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        places = re.findall(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        shapes = []
+        for (layer, x0, y0, x1, y1), (x, y) in zip(layers, places):
+            shapes.append((layer, (float(x) + float(x0)) / units, (float(y) + float(y0)) / units,
+                           (float(x) + float(x1)) / units, (float(y) + float(y1)) / units))
+        name = match.group(1).replace("\\", "")
+        pins.setdefault(name, {"net": match.group(2).replace("\\", ""),
+                               "use": use.group(1) if use else "SIGNAL", "shapes": []})
+        pins[name]["shapes"] += shapes
+
+    nets = {}
+    routed_layers = set()
+    for entry in parts.get("NETS", "").split(";"):
+        match = re.search(r"- (\S+)", entry)
+        if not match:
+            continue
+        members = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        nets[match.group(1).replace("\\", "")] = [(c.replace("\\", ""), p) for c, p in members]
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
+
+    # Only wires count: a segment with one point is a via of the stack.
+    grid_layers = set()
+    segment = re.compile(r"(?:ROUTED|NEW) (\w+) \d+(?: \+ SHAPE (\w+))? \( \S+ \S+(?: \S+)? \) \(")
+    for entry in parts.get("SPECIALNETS", "").split(";"):
+        for layer, shape in segment.findall(entry):
+            if shape != "FOLLOWPIN":
+                grid_layers.add(layer)
+
+    return {"die": die, "components": components, "pins": pins, "nets": nets,
+            "routed_layers": routed_layers, "grid_layers": grid_layers}
+
+
+# -----------------------------------------------------------------------------
+# Geometry
+# -----------------------------------------------------------------------------
+
+def box_of(component, sizes):
+    x, y, orientation = component["place"]
+    width, height = sizes[component["master"]]
+    if orientation in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def gap(first, second):
+    dx = max(second[0] - first[2], first[0] - second[2], 0.0)
+    dy = max(second[1] - first[3], first[1] - second[3], 0.0)
+    return math.hypot(dx, dy)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def matches(name, patterns):
+    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+
+
+# -----------------------------------------------------------------------------
+# Rules
+# -----------------------------------------------------------------------------
+
+def check(def_path, settings_path):
+    settings = read_settings(settings_path)
+    macro_masters = [settings[key] for key in ("macro_history", "macro_head", "macro_link", "macro_fifo")]
+    lefs = [settings["kit_platform"] + "/lef/sg13g2_tech.lef", settings["kit_platform"] + "/lef/sg13g2_stdcell.lef"]
+    lefs += [settings["kit_sram"] + "/lef/" + master + ".lef" for master in macro_masters]
+    sizes, sites = read_lef_sizes(lefs)
+    design = read_def(def_path)
+    results = []
+
+    def rule(name, ok, message):
+        results.append((name, bool(ok), message))
+
+    # Outline and utilization
+    site_width, row_height = sites[settings["kit_site"]]
+    margin = number(settings, "floorplan_core_margin")
+    margin_x = math.ceil(margin / site_width - 1e-6) * site_width
+    margin_y = math.ceil(margin / row_height - 1e-6) * row_height
+    die = design["die"]
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    aspect = core_width / core_height
+    rule("outline", abs(aspect - number(settings, "floorplan_aspect")) < 0.01,
+         "core %.1f x %.1f um, aspect %.3f" % (core_width, core_height, aspect))
+
+    components = design["components"]
+    macros = {name: c for name, c in components.items() if c["master"] in macro_masters}
+    cells = {name: c for name, c in components.items() if c["master"] not in macro_masters}
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
+    macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    low = number(settings, "floorplan_utilization")
+    high = number(settings, "floorplan_placed_ceiling")
+    rule("utilization", low - 0.005 <= utilization <= high,
+         "%.1f%% of the core, allowed %.0f%% to %.0f%%" % (100 * utilization, 100 * low, 100 * high))
+
+    # Macros
+    boxes = {}
+    for name, macro in macros.items():
+        if macro["place"] is None:
+            rule("macro placed", False, name + " is not placed")
+            continue
+        boxes[name] = box_of(macro, sizes)
+    counts = {master: sum(1 for c in macros.values() if c["master"] == master) for master in macro_masters}
+    rule("macro count", list(counts.values()) == [8, 2, 2, 1],
+         ", ".join("%s %d" % (master, count) for master, count in counts.items()))
+
+    allowed = settings["macro_orientations"]
+    wrong = [name for name, c in macros.items() if c["place"] and ORIENTATIONS[c["place"][2]] not in allowed]
+    rule("macro orientation", not wrong and set(allowed) <= {"R0", "MX"},
+         "%d of %d outside %s %s" % (len(wrong), len(macros), " ".join(allowed), " ".join(wrong[:3])))
+
+    halo = number(settings, "macro_halo")
+    small = [name for name, c in macros.items() if not c["halo"] or min(c["halo"]) < halo - 1e-3]
+    rule("macro halo", not small and halo >= 20.0,
+         "halo %.0f um, %d macros without it %s" % (halo, len(small), " ".join(small[:3])))
+
+    names = sorted(boxes)
+    close = ["%s and %s" % (a, b) for i, a in enumerate(names) for b in names[i + 1:]
+             if gap(boxes[a], boxes[b]) < halo - 1e-3]
+    rule("macro spacing", not close, "%d pairs closer than %.0f um %s" % (len(close), halo, "; ".join(close[:2])))
+
+    outside = [name for name, box in boxes.items()
+               if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3]
+    rule("macro inside core", not outside, "%d outside %s" % (len(outside), " ".join(outside[:3])))
+
+    # Pins lie on the lower edge of every SRAM, so R0 faces south and MX north.
+    channel = number(settings, "macro_channel")
+    blocked = []
+    for name, box in boxes.items():
+        facing_north = ORIENTATIONS[macros[name]["place"][2]] == "MX"
+        room = core[3] - box[3] if facing_north else box[1] - core[1]
+        for other, other_box in boxes.items():
+            if other == name or other_box[0] >= box[2] or box[0] >= other_box[2]:
+                continue
+            if facing_north and other_box[1] >= box[3]:
+                room = min(room, other_box[1] - box[3])
+            if not facing_north and other_box[3] <= box[1]:
+                room = min(room, box[1] - other_box[3])
+        if room < channel - TOLERANCE:
+            blocked.append("%s (%.0f um)" % (name, room))
+    rule("macro pins face a channel", not blocked,
+         "%d macros with less than %.0f um in front of their pins %s" % (len(blocked), channel, " ".join(blocked[:3])))
+
+    history = [box for name, box in boxes.items() if macros[name]["master"] == settings["macro_history"]]
+    if history:
+        top_gap = core[3] - max(box[3] for box in history)
+        rule("history at north edge", abs(top_gap - number(settings, "macro_edge")) < TOLERANCE,
+             "%.1f um below the north edge" % top_gap)
+
+    blocked_cells = []
+    for name, cell in cells.items():
+        if cell["place"] is None:
+            continue
+        cell_box = box_of(cell, sizes)
+        for macro_name, box in boxes.items():
+            if overlaps(cell_box, (box[0] - halo + 1e-3, box[1] - halo + 1e-3, box[2] + halo - 1e-3, box[3] + halo - 1e-3)):
+                blocked_cells.append(name)
+                break
+    rule("macro keep-out", not blocked_cells,
+         "%d cells inside a macro or its halo %s" % (len(blocked_cells), " ".join(blocked_cells[:3])))
+
+    # Video corridor
+    corridor = (core[0], core[1], core[0] + number(settings, "floorplan_corridor"), core[3])
+    pattern = settings["floorplan_video_pattern"]
+    video_nets = [net for net in design["nets"] if net.startswith(("vid_in_", "vid_out_"))]
+    video = {name for name in cells if pattern in name}
+    for net in video_nets:
+        video.update(member for member, _ in design["nets"][net] if member != "PIN")
+
+    # Buffers added by the placer belong to the pipe when every load they
+    # drive is the pipe's.
+    buffer_outputs = {}
+    for net, members in design["nets"].items():
+        for member, pin in members:
+            if member in cells and BUFFER.match(cells[member]["master"]) and pin in ("X", "Y"):
+                buffer_outputs[member] = net
+    growing = True
+    while growing:
+        growing = False
+        for member, net in buffer_outputs.items():
+            if member in video:
+                continue
+            loads = [(m, p) for m, p in design["nets"][net] if m != member]
+            if loads and all(m in video or (m == "PIN" and p.startswith("vid_")) for m, p in loads):
+                video.add(member)
+                growing = True
+    intruders = [name for name, cell in cells.items() if cell["place"] and name not in video
+                 and overlaps(box_of(cell, sizes), corridor)]
+    intruders += [name for name, box in boxes.items() if overlaps(box, corridor)]
+    rule("video corridor", not intruders,
+         "%d foreign cells or macros in the corridor %s" % (len(intruders), " ".join(intruders[:3])))
+
+    end = number(settings, "floorplan_video_end")
+    first = set()
+    second = set()
+    for net in video_nets:
+        for member, pin in design["nets"][net]:
+            if member in cells and re.search(r"df", cells[member]["master"]):
+                (first if net.startswith("vid_in_") else second).add(member)
+    drivers = {}
+    for net, members in design["nets"].items():
+        for member, pin in members:
+            drivers.setdefault(member, []).append((net, pin))
+    for net in video_nets:
+        if not net.startswith("vid_out_"):
+            continue
+        for member, pin in design["nets"][net]:
+            if member in cells and member not in second:
+                for inner, inner_pin in drivers.get(member, []):
+                    if inner_pin in ("A", "D") and inner != net:
+                        second.update(m for m, p in design["nets"][inner] if m in cells and re.search(r"df", cells[m]["master"]))
+    north_wrong = [n for n in first if cells[n]["place"] and not (
+        overlaps(box_of(cells[n], sizes), corridor) and box_of(cells[n], sizes)[1] >= core[3] - end - TOLERANCE)]
+    south_wrong = [n for n in second if cells[n]["place"] and not (
+        overlaps(box_of(cells[n], sizes), corridor) and box_of(cells[n], sizes)[3] <= core[1] + end + TOLERANCE)]
+    rule("video stages at corridor ends", first and second and not north_wrong and not south_wrong,
+         "first stage %d flops, %d away from the north end; second stage %d flops, %d away from the south end"
+         % (len(first), len(north_wrong), len(second), len(south_wrong)))
+
+    # Pins
+    sides = {"west": settings["pin_west"], "east": settings["pin_east"],
+             "north": settings["pin_north"], "south": settings["pin_south"]}
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        side = next((s for s, patterns in sides.items() if matches(name, patterns)), None)
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            at = {"west": x0 <= die[0] + 1e-3, "east": x1 >= die[2] - 1e-3,
+                  "south": y0 <= die[1] + 1e-3, "north": y1 >= die[3] - 1e-3}
+            ok = side is not None and at[side] and layer in SIGNAL_LAYERS
+            if side in ("north", "south"):
+                ok = ok and x0 >= corridor[0] - 1e-3 and x1 <= corridor[2] + 1e-3
+            if not ok:
+                misplaced.append("%s (%s)" % (name, side))
+    rule("pin sides", not misplaced, "%d pins off their side %s" % (len(misplaced), " ".join(misplaced[:4])))
+
+    # Routing layers and grid
+    low_layer, high_layer = settings["place_signal_layers"]
+    layers_ok = (low_layer in SIGNAL_LAYERS and high_layer in SIGNAL_LAYERS
+                 and design["routed_layers"] <= set(SIGNAL_LAYERS))
+    rule("signal layers", layers_ok, "%s to %s, routed on %s" % (
+        low_layer, high_layer, " ".join(sorted(design["routed_layers"])) or "nothing yet"))
+
+    grid_ok = (design["grid_layers"] <= set(GRID_LAYERS) and settings["grid_strap_layer"] in GRID_LAYERS
+               and settings["grid_macro_layer"] in GRID_LAYERS)
+    rule("grid layers", grid_ok, "straps on %s" % " ".join(sorted(design["grid_layers"])))
+
+    taps = int(settings["grid_taps"])
+    supply_ok = []
+    for net in ("VDD", "VSS"):
+        shapes = [s for pin in design["pins"].values() if pin["net"] == net for s in pin["shapes"]]
+        north = sum(1 for s in shapes if s[4] >= die[3] - 1e-3 and s[0] == settings["grid_strap_layer"])
+        south = sum(1 for s in shapes if s[2] <= die[1] + 1e-3 and s[0] == settings["grid_strap_layer"])
+        supply_ok.append((net, north, south, len(shapes)))
+    rule("supply taps", all(n == taps and s == taps and t == 2 * taps for _, n, s, t in supply_ok),
+         ", ".join("%s %d north %d south" % (net, n, s) for net, n, s, _ in supply_ok))
+
+    # Scan
+    pairs = settings["scan_pairs"]
+    plain = set(pairs[0::2])
+    scan = set(pairs[1::2])
+    excluded = settings["scan_excluded"]
+    unswapped = [name for name, cell in cells.items()
+                 if cell["master"] in plain and not any(pattern in name for pattern in excluded)]
+    swapped = sum(1 for cell in cells.values() if cell["master"] in scan)
+    rule("scan flops", not unswapped and swapped > 0,
+         "%d scan flops, %d plain flops outside %s %s" % (swapped, len(unswapped), " ".join(excluded), " ".join(unswapped[:3])))
+
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    arguments = parser.parse_args()
+    results = check(arguments.def_file, arguments.settings)
+    for name, ok, message in results:
+        print("%-4s %-30s %s" % ("pass" if ok else "FAIL", name, message))
+    failed = sum(1 for _, ok, _ in results if not ok)
+    print("floorplan check: %d of %d rules failed" % (failed, len(results)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
