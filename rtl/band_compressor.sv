@@ -236,6 +236,7 @@ module band_compressor
     .free_clock       (free_clock),
     .clock            (clock),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .pix_data         (pix_data),
     .pix_valid        (pix_valid),
     .pix_ready        (pix_ready),
@@ -273,6 +274,7 @@ module band_compressor
   ) u_config_registers (
     .clock         (clock),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .config_write  (config_write),
     .config_word   (config_word),
     .cfg_width     (cfg_width),
@@ -295,6 +297,7 @@ module band_compressor
   hash_index u_hash_index (
     .clock          (clock),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .slot_valid     (slot_valid),
     .slot_marker    (slot_marker),
     .slot_data      (slot_data),
@@ -320,6 +323,7 @@ module band_compressor
   candidate_generator u_candidate_generator (
     .clock              (clock),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .cfg_width          (cfg_width),
     .cfg_period         (cfg_period),
     .cfg_shift0         (cfg_shift0),
@@ -384,6 +388,7 @@ module band_compressor
   history_memory u_history_memory (
     .clock           (clock),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .bist_hold       (bist_hold),
     .request_valid   (request_valid),
     .request_bank    (request_bank),
@@ -404,6 +409,7 @@ module band_compressor
     matcher u_matcher (
       .clock              (clock),
       .reset_n            (reset_n),
+      .scan_en            (scan_en),
       .window_valid       (window_valid),
       .window_word        (window_word),
       .window_loaded      (window_loaded[stream]),
@@ -422,6 +428,7 @@ module band_compressor
   match_selector u_match_selector (
     .clock           (clock),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_marker     (word_marker),
     .word_data       (word_data),
@@ -446,6 +453,7 @@ module band_compressor
   token_queue u_token_queue (
     .clock         (clock),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .token_valid   (token_valid),
     .token_kind    (token_kind),
     .token_payload (token_payload),
@@ -462,6 +470,7 @@ module band_compressor
   ) u_prefix_coder (
     .clock         (clock),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .queue_valid   (queue_valid),
     .queue_kind    (queue_kind),
     .queue_payload (queue_payload),
@@ -484,6 +493,7 @@ module band_compressor
   bit_packer u_bit_packer (
     .clock        (clock),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .code_valid   (code_valid),
     .code_bits    (code_bits),
     .code_length  (code_length),
@@ -502,6 +512,7 @@ module band_compressor
   output_fifo u_output_fifo (
     .clock      (clock),
     .reset_n    (reset_n),
+    .scan_en    (scan_en),
     .word_valid (packed_valid),
     .word_data  (packed_data),
     .word_last  (packed_last),
@@ -551,6 +562,7 @@ module band_compressor
     .clock           (clock),
     .free_clock      (free_clock),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .bist_request    (bist_request),
     .bist_idle       (bist_idle),
     .bist_pending    (bist_pending),

@@ -12,6 +12,7 @@ module bist_collar
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Commands from the controller
   input  logic        active,
@@ -47,6 +48,26 @@ module bist_collar
   assign a_operation = command_valid && !command_port && in_range;
 
   // ------------------------------------------------------------------------
+  // Collar clock
+  // ------------------------------------------------------------------------
+
+  // The gate also stays open for a capture still due after a run, so the
+  // compare behaves as it would on the plain clock.
+  logic a_check_macro;
+  logic b_check_due;
+  logic collar_enable;
+  logic collar_clock;
+
+  assign collar_enable = active | a_check_macro | b_check_due;
+
+  clock_gate collar_gate (
+    .clock       (clock),
+    .enable      (collar_enable),
+    .test_enable (scan_en),
+    .gated_clock (collar_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Registers at the BIST pins
   // ------------------------------------------------------------------------
 
@@ -58,7 +79,7 @@ module bist_collar
   logic                     data;
   logic                     expect_pins;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge collar_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_enable <= 1'b0;
       a_enable    <= 1'b0;
@@ -74,7 +95,7 @@ module bist_collar
 
   // Both ports share one address and data register, since only one port
   // is tested at a time.
-  always_ff @(posedge clock) begin
+  always_ff @(posedge collar_clock) begin
     if (active) begin
       address     <= command_address[ADDRESS_WIDTH-1:0];
       data        <= command_data;
@@ -93,14 +114,13 @@ module bist_collar
   // Port A capture and compare
   // ------------------------------------------------------------------------
 
-  logic                  a_check_macro;
   logic                  a_check_capture;
   logic                  expect_macro;
   logic                  expect_capture;
   logic [DATA_WIDTH-1:0] a_capture;
   logic                  a_mismatch;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge collar_clock or negedge reset_n) begin
     if (!reset_n) begin
       a_check_macro   <= 1'b0;
       a_check_capture <= 1'b0;
@@ -110,14 +130,14 @@ module bist_collar
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge collar_clock) begin
     if (active) begin
       expect_macro   <= expect_pins;
       expect_capture <= expect_macro;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge collar_clock) begin
     if (a_check_macro) begin
       a_capture <= read.a_data[DATA_WIDTH-1:0];
     end
@@ -142,7 +162,7 @@ module bist_collar
 
     assign b_operation = command_valid && command_port && in_range;
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge collar_clock or negedge reset_n) begin
       if (!reset_n) begin
         b_enable        <= 1'b0;
         b_write         <= 1'b0;
@@ -158,7 +178,7 @@ module bist_collar
       end
     end
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge collar_clock) begin
       if (b_check_macro) begin
         b_capture <= read.b_data[DATA_WIDTH-1:0];
       end
@@ -170,6 +190,7 @@ module bist_collar
     assign drive.b_address = 9'(address);
     assign drive.b_data    = {32{data}};
     assign b_mismatch      = b_check_capture && (b_capture != {DATA_WIDTH{expect_capture}});
+    assign b_check_due     = b_check_macro;
   end else begin : g_no_port_b
     assign drive.b_enable  = 1'b0;
     assign drive.b_write   = 1'b0;
@@ -177,6 +198,7 @@ module bist_collar
     assign drive.b_address = '0;
     assign drive.b_data    = '0;
     assign b_mismatch      = 1'b0;
+    assign b_check_due     = 1'b0;
   end
 
   // ------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module bit_packer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Coder, code left-aligned at bit 55
   input  logic        code_valid,
@@ -88,10 +89,22 @@ module bit_packer (
   end
 
   // Bits past the fill level are kept at zero
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic buffer_enable;
+  logic buffer_clock;
+
+  assign buffer_enable = emit | accept;
+
+  clock_gate buffer_gate (
+    .clock       (clock),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clock (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock or negedge reset_n) begin
     if (!reset_n)
       buffer <= '0;
-    else if (emit | accept)
+    else
       buffer <= buffer_next;
   end
 

@@ -5,6 +5,7 @@
 module candidate_generator (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // Configuration
   input  logic [8:0]       cfg_width,
@@ -170,37 +171,63 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (slot_valid && !slot_marker) begin
-      p2_data          <= slot_data;
-      p2_row           <= slot_row;
-      p2_column        <= slot_column;
-      p2_screen_row_ok <= slot_row_valid[screen_slot];
-      p2_near_row_ok   <= slot_row_valid[near_slot];
-      p2_far_row_ok    <= slot_row_valid[far_slot];
-    end
+  logic p1_pixel;
+  logic p2_pixel;
+  logic p3_pixel;
+  logic p2_clock;
+  logic p3_clock;
+  logic p4_clock;
+
+  assign p1_pixel = slot_valid && !slot_marker;
+  assign p2_pixel = p2_valid && !p2_marker;
+  assign p3_pixel = p3_valid && !p3_marker;
+
+  clock_gate p2_gate (
+    .clock       (clock),
+    .enable      (p1_pixel),
+    .test_enable (scan_en),
+    .gated_clock (p2_clock)
+  );
+
+  clock_gate p3_gate (
+    .clock       (clock),
+    .enable      (p2_pixel),
+    .test_enable (scan_en),
+    .gated_clock (p3_clock)
+  );
+
+  clock_gate p4_gate (
+    .clock       (clock),
+    .enable      (p3_pixel),
+    .test_enable (scan_en),
+    .gated_clock (p4_clock)
+  );
+
+  always_ff @(posedge p2_clock) begin
+    p2_data          <= slot_data;
+    p2_row           <= slot_row;
+    p2_column        <= slot_column;
+    p2_screen_row_ok <= slot_row_valid[screen_slot];
+    p2_near_row_ok   <= slot_row_valid[near_slot];
+    p2_far_row_ok    <= slot_row_valid[far_slot];
   end
 
-  always_ff @(posedge clock) begin
-    if (p2_valid && !p2_marker) begin
-      p3_data          <= p2_data;
-      p3_row           <= p2_row;
-      p3_column        <= p2_column;
-      p3_screen_row_ok <= p2_screen_row_ok;
-      p3_near_row_ok   <= p2_near_row_ok;
-      p3_far_row_ok    <= p2_far_row_ok;
-    end
+  always_ff @(posedge p3_clock) begin
+    p3_data          <= p2_data;
+    p3_row           <= p2_row;
+    p3_column        <= p2_column;
+    p3_screen_row_ok <= p2_screen_row_ok;
+    p3_near_row_ok   <= p2_near_row_ok;
+    p3_far_row_ok    <= p2_far_row_ok;
   end
 
-  always_ff @(posedge clock) begin
-    if (p3_valid && !p3_marker) begin
-      p4_data          <= p3_data;
-      p4_row           <= p3_row;
-      p4_column        <= p3_column;
-      p4_screen_row_ok <= p3_screen_row_ok;
-      p4_near_row_ok   <= p3_near_row_ok;
-      p4_far_row_ok    <= p3_far_row_ok;
-    end
+  always_ff @(posedge p4_clock) begin
+    p4_data          <= p3_data;
+    p4_row           <= p3_row;
+    p4_column        <= p3_column;
+    p4_screen_row_ok <= p3_screen_row_ok;
+    p4_near_row_ok   <= p3_near_row_ok;
+    p4_far_row_ok    <= p3_far_row_ok;
   end
 
   // --------------------------------------------------------------------------
@@ -244,14 +271,21 @@ module candidate_generator (
   logic [1:0][2:0] p5_screen_bank;
   logic [1:0][8:0] p5_screen_address;
 
-  always_ff @(posedge clock) begin
-    if (p4_match_word) begin
-      for (int i = 0; i < 2; i++) begin
-        p5_screen_read_inside[i]  <= screen_read_inside[i];
-        p5_screen_trail_inside[i] <= screen_trail_inside[i];
-        p5_screen_bank[i]         <= screen_read_column[i][2:0] + p4_screen_slot[2:0];
-        p5_screen_address[i]      <= {p4_screen_slot, screen_read_column[i][7:3]};
-      end
+  logic            screen_clock;
+
+  clock_gate screen_gate (
+    .clock       (clock),
+    .enable      (p4_match_word),
+    .test_enable (scan_en),
+    .gated_clock (screen_clock)
+  );
+
+  always_ff @(posedge screen_clock) begin
+    for (int i = 0; i < 2; i++) begin
+      p5_screen_read_inside[i]  <= screen_read_inside[i];
+      p5_screen_trail_inside[i] <= screen_trail_inside[i];
+      p5_screen_bank[i]         <= screen_read_column[i][2:0] + p4_screen_slot[2:0];
+      p5_screen_address[i]      <= {p4_screen_slot, screen_read_column[i][7:3]};
     end
   end
 
@@ -290,22 +324,49 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (p4_valid && !p4_marker) begin
-      p5_data          <= p4_data;
-      p5_row           <= p4_row;
-      p5_column        <= p4_column;
-      p5_screen_row_ok <= p4_screen_row_ok;
-      p5_near_row_ok   <= p4_near_row_ok;
-      p5_far_row_ok    <= p4_far_row_ok;
-    end
+  logic p4_pixel;
+  logic p5_clock;
+
+  assign p4_pixel = p4_valid && !p4_marker;
+
+  clock_gate p5_gate (
+    .clock       (clock),
+    .enable      (p4_pixel),
+    .test_enable (scan_en),
+    .gated_clock (p5_clock)
+  );
+
+  always_ff @(posedge p5_clock) begin
+    p5_data          <= p4_data;
+    p5_row           <= p4_row;
+    p5_column        <= p4_column;
+    p5_screen_row_ok <= p4_screen_row_ok;
+    p5_near_row_ok   <= p4_near_row_ok;
+    p5_far_row_ok    <= p4_far_row_ok;
   end
 
   logic p5_pixel;
   logic p5_match_word;
+  logic write_clock;
+  logic request_clock;
 
   assign p5_pixel      = p5_valid && !p5_marker;
   assign p5_match_word = p5_pixel && !p5_run;
+
+  // Pixel word and match word clocks
+  clock_gate write_gate (
+    .clock       (clock),
+    .enable      (p5_pixel),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  clock_gate request_gate (
+    .clock       (clock),
+    .enable      (p5_match_word),
+    .test_enable (scan_en),
+    .gated_clock (request_clock)
+  );
 
   // --------------------------------------------------------------------------
   // P5: results of the word five pixel words back
@@ -432,7 +493,7 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge request_clock) begin
     for (int j = 0; j < 2; j++) begin
       if (hash_reload[j]) begin
         hash_far[j]    <= hash_now_far[j];
@@ -475,7 +536,7 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge request_clock) begin
     for (int i = 0; i < 4; i++) begin
       if (next_request[i]) begin
         request_bank[i]    <= next_bank[i];
@@ -485,12 +546,10 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (p5_pixel) begin
-      write_bank    <= p5_column[2:0] + p5_row[2:0];
-      write_address <= {p5_row[3:0], p5_column[7:3]};
-      write_data    <= p5_data;
-    end
+  always_ff @(posedge write_clock) begin
+    write_bank    <= p5_column[2:0] + p5_row[2:0];
+    write_address <= {p5_row[3:0], p5_column[7:3]};
+    write_data    <= p5_data;
   end
 
   // --------------------------------------------------------------------------
@@ -516,11 +575,9 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (p5_pixel) begin
-      previous_row    <= p5_row;
-      previous_column <= p5_column;
-    end
+  always_ff @(posedge write_clock) begin
+    previous_row    <= p5_row;
+    previous_column <= p5_column;
   end
 
   logic [3:0] next_loaded;
@@ -608,6 +665,31 @@ module candidate_generator (
   assign p7_match_word = p7_pixel && !p7_run;
   assign p8_match_word = p8_pixel && !p8_run;
 
+  logic p7_clock;
+  logic p8_clock;
+  logic p9_clock;
+
+  clock_gate p7_gate (
+    .clock       (clock),
+    .enable      (p6_match_word),
+    .test_enable (scan_en),
+    .gated_clock (p7_clock)
+  );
+
+  clock_gate p8_gate (
+    .clock       (clock),
+    .enable      (p7_match_word),
+    .test_enable (scan_en),
+    .gated_clock (p8_clock)
+  );
+
+  clock_gate p9_gate (
+    .clock       (clock),
+    .enable      (p8_match_word),
+    .test_enable (scan_en),
+    .gated_clock (p9_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       p6_valid     <= 1'b0;
@@ -654,55 +736,47 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (p5_match_word) begin
-      p6_data        <= p5_data;
-      p6_loaded      <= next_loaded;
-      p6_row_ok      <= next_row_ok;
-      p6_read_white  <= next_read_white;
-      p6_trail_white <= next_trail_white;
-      p6_trail_carry <= next_trail_carry;
-      p6_reloaded    <= next_reloaded;
-      p6_far         <= hash_now_far;
-      p6_offset      <= hash_now_offset;
-    end
+  always_ff @(posedge request_clock) begin
+    p6_data        <= p5_data;
+    p6_loaded      <= next_loaded;
+    p6_row_ok      <= next_row_ok;
+    p6_read_white  <= next_read_white;
+    p6_trail_white <= next_trail_white;
+    p6_trail_carry <= next_trail_carry;
+    p6_reloaded    <= next_reloaded;
+    p6_far         <= hash_now_far;
+    p6_offset      <= hash_now_offset;
   end
 
-  always_ff @(posedge clock) begin
-    if (p6_match_word) begin
-      p7_data        <= p6_data;
-      p7_loaded      <= p6_loaded;
-      p7_row_ok      <= p6_row_ok;
-      p7_read_white  <= p6_read_white;
-      p7_trail_white <= p6_trail_white;
-      p7_trail_carry <= p6_trail_carry;
-      p7_reloaded    <= p6_reloaded;
-      p7_far         <= p6_far;
-      p7_offset      <= p6_offset;
-    end
+  always_ff @(posedge p7_clock) begin
+    p7_data        <= p6_data;
+    p7_loaded      <= p6_loaded;
+    p7_row_ok      <= p6_row_ok;
+    p7_read_white  <= p6_read_white;
+    p7_trail_white <= p6_trail_white;
+    p7_trail_carry <= p6_trail_carry;
+    p7_reloaded    <= p6_reloaded;
+    p7_far         <= p6_far;
+    p7_offset      <= p6_offset;
   end
 
-  always_ff @(posedge clock) begin
-    if (p7_match_word) begin
-      window_word        <= p7_data;
-      window_loaded      <= p7_loaded;
-      window_row_ok      <= p7_row_ok;
-      window_read_white  <= p7_read_white;
-      window_trail_white <= p7_trail_white;
-      window_trail_carry <= p7_trail_carry;
-      p8_reloaded        <= p7_reloaded;
-      p8_far             <= p7_far;
-      p8_offset          <= p7_offset;
-    end
+  always_ff @(posedge p8_clock) begin
+    window_word        <= p7_data;
+    window_loaded      <= p7_loaded;
+    window_row_ok      <= p7_row_ok;
+    window_read_white  <= p7_read_white;
+    window_trail_white <= p7_trail_white;
+    window_trail_carry <= p7_trail_carry;
+    p8_reloaded        <= p7_reloaded;
+    p8_far             <= p7_far;
+    p8_offset          <= p7_offset;
   end
 
-  always_ff @(posedge clock) begin
-    if (p8_match_word) begin
-      word_data       <= window_word;
-      stream_reloaded <= p8_reloaded;
-      p9_far          <= p8_far;
-      p9_offset       <= p8_offset;
-    end
+  always_ff @(posedge p9_clock) begin
+    word_data       <= window_word;
+    stream_reloaded <= p8_reloaded;
+    p9_far          <= p8_far;
+    p9_offset       <= p8_offset;
   end
 
   assign window_valid = p8_match_word;

@@ -7,6 +7,7 @@ module code_table #(
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   // Configuration write
   input  logic                            write_enable,
@@ -22,14 +23,22 @@ module code_table #(
   localparam logic [4:0] RESET_LENGTH = 5'(SYMBOL_BITS);
 
   logic [20:0] entry [CODE_SYMBOLS];
+  logic        table_clock;
 
   // ==========================================================================
   // Entries
   // ==========================================================================
 
+  clock_gate table_gate (
+    .clock       (clock),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
   for (genvar symbol = 0; symbol < CODE_SYMBOLS; symbol++) begin : entries
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge table_clock or negedge reset_n) begin
       if (!reset_n)
         entry[symbol] <= {RESET_LENGTH, 16'(symbol)};
       else if (write_enable & (write_symbol == SYMBOL_BITS'(symbol)))

@@ -7,6 +7,7 @@ module config_registers #(
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   // Configuration word
   input  logic                            config_write,
@@ -84,7 +85,16 @@ module config_registers #(
   // Control registers
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic control_clock;
+
+  clock_gate control_gate (
+    .clock       (clock),
+    .enable      (write_control),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       cfg_width  <= 9'd256;
       cfg_period <= 4'd1;
@@ -111,6 +121,7 @@ module config_registers #(
   ) length_table (
     .clock        (clock),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .write_enable (write_length),
     .write_symbol (index[SYMBOL_BITS-1:0]),
     .write_entry  (value),
@@ -123,6 +134,7 @@ module config_registers #(
   ) offset_table (
     .clock        (clock),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .write_enable (write_offset),
     .write_symbol (index[SYMBOL_BITS-1:0]),
     .write_entry  (value),

@@ -7,6 +7,7 @@ module hash_index
 (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   // Slot bus
   input  logic              slot_valid,
@@ -171,16 +172,23 @@ module hash_index
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (p1_match) begin
-      p2_hash           <= p1_hash;
-      p2_key            <= p1_key;
-      p2_row            <= slot_row;
-      p2_column         <= slot_column;
-      p2_search_forward <= collision[~slot_row[0]];
-      p2_insert_forward <= collision[slot_row[0]];
-      p2_forward_entry  <= pending_entry;
-    end
+  logic p2_clock;
+
+  clock_gate p2_gate (
+    .clock       (clock),
+    .enable      (p1_match),
+    .test_enable (scan_en),
+    .gated_clock (p2_clock)
+  );
+
+  always_ff @(posedge p2_clock) begin
+    p2_hash           <= p1_hash;
+    p2_key            <= p1_key;
+    p2_row            <= slot_row;
+    p2_column         <= slot_column;
+    p2_search_forward <= collision[~slot_row[0]];
+    p2_insert_forward <= collision[slot_row[0]];
+    p2_forward_entry  <= pending_entry;
   end
 
   // ==========================================================================
@@ -209,10 +217,21 @@ module hash_index
     assign head_read[bank].a_data = {16'h0000, head_port_a_data[bank]};
     assign head_read[bank].b_data = {16'h0000, head_port_b_data[bank]};
 
-    always_ff @(posedge clock) begin
-      if (p2_read_issued[bank])
-        head_capture[bank] <= head_port_b_data[bank];
+    logic        capture_clock;
+    logic [15:0] capture_q;
+
+    clock_gate capture_gate (
+      .clock       (clock),
+      .enable      (p2_read_issued[bank]),
+      .test_enable (scan_en),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      capture_q <= head_port_b_data[bank];
     end
+
+    assign head_capture[bank] = capture_q;
 
   end
 
@@ -227,15 +246,22 @@ module hash_index
       p3_valid <= p2_valid;
   end
 
-  always_ff @(posedge clock) begin
-    if (p2_valid) begin
-      p3_key            <= p2_key;
-      p3_row            <= p2_row;
-      p3_column         <= p2_column;
-      p3_search_forward <= p2_search_forward;
-      p3_insert_forward <= p2_insert_forward;
-      p3_forward_entry  <= p2_forward_entry;
-    end
+  logic p3_clock;
+
+  clock_gate p3_gate (
+    .clock       (clock),
+    .enable      (p2_valid),
+    .test_enable (scan_en),
+    .gated_clock (p3_clock)
+  );
+
+  always_ff @(posedge p3_clock) begin
+    p3_key            <= p2_key;
+    p3_row            <= p2_row;
+    p3_column         <= p2_column;
+    p3_search_forward <= p2_search_forward;
+    p3_insert_forward <= p2_insert_forward;
+    p3_forward_entry  <= p2_forward_entry;
   end
 
   assign search_entry = p3_search_forward ? p3_forward_entry : head_capture[~p3_row[0]];
@@ -284,10 +310,21 @@ module hash_index
     assign link_read[bank].a_data = link_port_data[bank];
     assign link_read[bank].b_data = 32'h0000_0000;
 
-    always_ff @(posedge clock) begin
-      if (p4_link_read[bank])
-        link_capture[bank] <= link_port_data[bank];
+    logic        capture_clock;
+    logic [31:0] capture_q;
+
+    clock_gate capture_gate (
+      .clock       (clock),
+      .enable      (p4_link_read[bank]),
+      .test_enable (scan_en),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      capture_q <= link_port_data[bank];
     end
+
+    assign link_capture[bank] = capture_q;
 
   end
 
@@ -305,14 +342,21 @@ module hash_index
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (p3_valid) begin
-      p4_key       <= p3_key;
-      p4_row       <= p3_row;
-      p4_e1_hit    <= e1_hit;
-      p4_e1_far    <= e1_far;
-      p4_e1_column <= search_entry[7:0];
-    end
+  logic p4_clock;
+
+  clock_gate p4_gate (
+    .clock       (clock),
+    .enable      (p3_valid),
+    .test_enable (scan_en),
+    .gated_clock (p4_clock)
+  );
+
+  always_ff @(posedge p4_clock) begin
+    p4_key       <= p3_key;
+    p4_row       <= p3_row;
+    p4_e1_hit    <= e1_hit;
+    p4_e1_far    <= e1_far;
+    p4_e1_column <= search_entry[7:0];
   end
 
   // ==========================================================================
@@ -326,14 +370,21 @@ module hash_index
       p5_valid <= p4_valid;
   end
 
-  always_ff @(posedge clock) begin
-    if (p4_valid) begin
-      p5_key       <= p4_key;
-      p5_row       <= p4_row;
-      p5_e1_hit    <= p4_e1_hit;
-      p5_e1_far    <= p4_e1_far;
-      p5_e1_column <= p4_e1_column;
-    end
+  logic p5_clock;
+
+  clock_gate p5_gate (
+    .clock       (clock),
+    .enable      (p4_valid),
+    .test_enable (scan_en),
+    .gated_clock (p5_clock)
+  );
+
+  always_ff @(posedge p5_clock) begin
+    p5_key       <= p4_key;
+    p5_row       <= p4_row;
+    p5_e1_hit    <= p4_e1_hit;
+    p5_e1_far    <= p4_e1_far;
+    p5_e1_column <= p4_e1_column;
   end
 
   assign link_entry     = link_capture[~p5_row[0]];

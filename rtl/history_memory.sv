@@ -7,6 +7,7 @@ module history_memory
 (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             bist_hold,
 
   // Read requests and history write in P6
@@ -140,13 +141,13 @@ module history_memory
     end
   end
 
-  logic [7:0]      a_enable;
-  logic [7:0]      a_write;
-  logic [7:0]      a_read;
-  logic [7:0][8:0] a_address;
-  logic [7:0][31:0] a_write_data;
-  logic [7:0]      b_enable;
-  logic [7:0][8:0] b_address;
+  logic [7:0]  a_enable;
+  logic [7:0]  a_write;
+  logic [7:0]  a_read;
+  logic [7:0]  b_enable;
+  logic [8:0]  a_address [8];
+  logic [31:0] a_write_data [8];
+  logic [8:0]  b_address [8];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -162,18 +163,40 @@ module history_memory
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int b = 0; b < 8; b++) begin
+  // Bank input registers
+  for (genvar b = 0; b < 8; b++) begin : input_registers
+
+    logic        input_enable;
+    logic        input_clock;
+    logic [8:0]  a_address_q;
+    logic [31:0] a_write_data_q;
+    logic [8:0]  b_address_q;
+
+    assign input_enable = next_a_enable[b] | next_b_enable[b];
+
+    clock_gate input_gate (
+      .clock       (clock),
+      .enable      (input_enable),
+      .test_enable (scan_en),
+      .gated_clock (input_clock)
+    );
+
+    always_ff @(posedge input_clock) begin
       if (next_a_enable[b]) begin
-        a_address[b] <= next_a_address[b];
+        a_address_q <= next_a_address[b];
       end
       if (next_a_write[b]) begin
-        a_write_data[b] <= write_data;
+        a_write_data_q <= write_data;
       end
       if (next_b_enable[b]) begin
-        b_address[b] <= next_b_address[b];
+        b_address_q <= next_b_address[b];
       end
     end
+
+    assign a_address[b]    = a_address_q;
+    assign a_write_data[b] = a_write_data_q;
+    assign b_address[b]    = b_address_q;
+
   end
 
   // --------------------------------------------------------------------------
@@ -209,10 +232,10 @@ module history_memory
   // P8: capture registers
   // --------------------------------------------------------------------------
 
-  logic [7:0]       a_capture_enable;
-  logic [7:0]       b_capture_enable;
-  logic [7:0][31:0] a_capture;
-  logic [7:0][31:0] b_capture;
+  logic [7:0]  a_capture_enable;
+  logic [7:0]  b_capture_enable;
+  logic [31:0] a_capture [8];
+  logic [31:0] b_capture [8];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -224,15 +247,38 @@ module history_memory
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int b = 0; b < 8; b++) begin
-      if (a_capture_enable[b]) begin
-        a_capture[b] <= a_read_data[b];
-      end
-      if (b_capture_enable[b]) begin
-        b_capture[b] <= b_read_data[b];
-      end
+  for (genvar b = 0; b < 8; b++) begin : capture_registers
+
+    logic        a_capture_clock;
+    logic        b_capture_clock;
+    logic [31:0] a_capture_q;
+    logic [31:0] b_capture_q;
+
+    clock_gate a_capture_gate (
+      .clock       (clock),
+      .enable      (a_capture_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (a_capture_clock)
+    );
+
+    clock_gate b_capture_gate (
+      .clock       (clock),
+      .enable      (b_capture_enable[b]),
+      .test_enable (scan_en),
+      .gated_clock (b_capture_clock)
+    );
+
+    always_ff @(posedge a_capture_clock) begin
+      a_capture_q <= a_read_data[b];
     end
+
+    always_ff @(posedge b_capture_clock) begin
+      b_capture_q <= b_read_data[b];
+    end
+
+    assign a_capture[b] = a_capture_q;
+    assign b_capture[b] = b_capture_q;
+
   end
 
   // --------------------------------------------------------------------------
@@ -266,6 +312,23 @@ module history_memory
         p7_bank[i]   <= request_bank[i];
         p7_port_b[i] <= port_b[i];
       end
+    end
+  end
+
+  logic select_enable;
+  logic select_clock;
+
+  assign select_enable = (|p7_granted) | (|p8_granted);
+
+  clock_gate select_gate (
+    .clock       (clock),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gated_clock (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    for (int i = 0; i < 4; i++) begin
       if (p7_granted[i]) begin
         p8_bank[i]   <= p7_bank[i];
         p8_port_b[i] <= p7_port_b[i];
@@ -274,7 +337,7 @@ module history_memory
   end
 
   // One-hot selects keep the crossbar to an AND-OR tree
-  always_ff @(posedge clock) begin
+  always_ff @(posedge select_clock) begin
     for (int i = 0; i < 4; i++) begin
       if (p8_granted[i]) begin
         for (int b = 0; b < 8; b++) begin

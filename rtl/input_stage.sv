@@ -6,6 +6,7 @@ module input_stage (
   input  logic        free_clock,
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Pixel port
   input  logic [31:0] pix_data,
@@ -369,18 +370,25 @@ module input_stage (
       slot_valid <= enter;
   end
 
-  always_ff @(posedge clock) begin
-    if (enter) begin
-      slot_marker      <= enter_marker;
-      slot_data        <= enter_data;
-      slot_run         <= enter_run;
-      slot_color       <= enter_color;
-      slot_row         <= enter_row;
-      slot_column      <= enter_column;
-      slot_row_end     <= enter_row_end;
-      slot_plane_start <= enter_plane_start;
-      slot_row_valid   <= row_valid_next;
-    end
+  logic slot_clock;
+
+  clock_gate slot_gate (
+    .clock       (clock),
+    .enable      (enter),
+    .test_enable (scan_en),
+    .gated_clock (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    slot_marker      <= enter_marker;
+    slot_data        <= enter_data;
+    slot_run         <= enter_run;
+    slot_color       <= enter_color;
+    slot_row         <= enter_row;
+    slot_column      <= enter_column;
+    slot_row_end     <= enter_row_end;
+    slot_plane_start <= enter_plane_start;
+    slot_row_valid   <= row_valid_next;
   end
 
   // ==========================================================================
@@ -394,9 +402,17 @@ module input_stage (
       config_write_q <= apply_config;
   end
 
-  always_ff @(posedge clock) begin
-    if (apply_config)
-      config_word_q <= head_data;
+  logic config_clock;
+
+  clock_gate config_gate (
+    .clock       (clock),
+    .enable      (apply_config),
+    .test_enable (scan_en),
+    .gated_clock (config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    config_word_q <= head_data;
   end
 
   assign config_write = config_write_q;

@@ -7,6 +7,7 @@ module match_selector
 (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // Word and streams in P9
   input  logic             word_valid,
@@ -52,6 +53,16 @@ module match_selector
   assign match_word = pixel && !word_run;
   assign run_word   = pixel && word_run;
   assign marker     = word_valid && word_marker;
+
+  // Token and copy state clock
+  logic state_clock;
+
+  clock_gate state_gate (
+    .clock       (clock),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
 
   // --------------------------------------------------------------------------
   // Copy continuation
@@ -164,7 +175,7 @@ module match_selector
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge state_clock) begin
     if (old_emitted) begin
       token_kind[0]    <= old_kind;
       token_payload[0] <= old_payload;
@@ -174,7 +185,7 @@ module match_selector
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge state_clock) begin
     if (old_emitted && new_emitted) begin
       token_kind[1]    <= new_kind;
       token_payload[1] <= new_payload;
@@ -195,14 +206,14 @@ module match_selector
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge state_clock) begin
     if (pixel) begin
       length    <= next_length;
       run_color <= word_color;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge state_clock) begin
     if (copy_grows || copy_starts) begin
       alive         <= new_alive;
       copy_distance <= new_distance;

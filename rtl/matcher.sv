@@ -5,6 +5,7 @@
 module matcher (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Window descriptor in P8
   input  logic        window_valid,
@@ -49,6 +50,7 @@ module matcher (
   logic        trail_carry;
   logic        white_read_equal;
   logic        white_trail_equal;
+  logic        window_clock;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -58,18 +60,23 @@ module matcher (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (work) begin
-      pattern           <= rotated;
-      read_mask         <= mask;
-      whole_word        <= window_shift == 5'd0;
-      row_ok            <= window_row_ok;
-      read_white        <= window_read_white;
-      trail_white       <= window_trail_white;
-      trail_carry       <= window_trail_carry;
-      white_read_equal  <= (rotated & mask) == 32'd0;
-      white_trail_equal <= (rotated & ~mask) == 32'd0;
-    end
+  clock_gate window_gate (
+    .clock       (clock),
+    .enable      (work),
+    .test_enable (scan_en),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    pattern           <= rotated;
+    read_mask         <= mask;
+    whole_word        <= window_shift == 5'd0;
+    row_ok            <= window_row_ok;
+    read_white        <= window_read_white;
+    trail_white       <= window_trail_white;
+    trail_carry       <= window_trail_carry;
+    white_read_equal  <= (rotated & mask) == 32'd0;
+    white_trail_equal <= (rotated & ~mask) == 32'd0;
   end
 
   // --------------------------------------------------------------------------
@@ -82,6 +89,7 @@ module matcher (
   logic        trail_equal;
   logic        read_ok;
   logic        trail_ok;
+  logic        stored_clock;
 
   assign read_equal  = ((read_data ^ pattern) & read_mask) == 32'd0;
   assign trail_equal = ((stored ^ pattern) & ~read_mask) == 32'd0;
@@ -98,10 +106,15 @@ module matcher (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (working) begin
-      stored <= read_data;
-    end
+  clock_gate stored_gate (
+    .clock       (clock),
+    .enable      (working),
+    .test_enable (scan_en),
+    .gated_clock (stored_clock)
+  );
+
+  always_ff @(posedge stored_clock) begin
+    stored <= read_data;
   end
 
   assign active = working;

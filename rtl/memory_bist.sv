@@ -10,6 +10,7 @@ module memory_bist
   input  logic                                clock,
   input  logic                                free_clock,
   input  logic                                reset_n,
+  input  logic                                scan_en,
 
   // Request from the TAP and idle condition of the core
   input  logic                                bist_request,
@@ -159,6 +160,19 @@ module memory_bist
   assign bist_active = (state != IDLE);
 
   // ------------------------------------------------------------------------
+  // Controller clock
+  // ------------------------------------------------------------------------
+
+  logic control_clock;
+
+  clock_gate control_gate (
+    .clock       (clock),
+    .enable      (bist_active),
+    .test_enable (scan_en),
+    .gated_clock (control_clock)
+  );
+
+  // ------------------------------------------------------------------------
   // Core control
   // ------------------------------------------------------------------------
 
@@ -173,10 +187,10 @@ module memory_bist
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_flush <= 1'b0;
-    end else if (bist_active) begin
+    end else begin
       bist_flush <= (state == LEAVE) && (wait_count == LEAVE_CYCLES - 3'd1);
     end
   end
@@ -202,7 +216,7 @@ module memory_bist
   assign address_last      = descending ? (address == 9'd0) : (address == 9'd511);
   assign march_last        = port && (element == 3'd5) && address_last;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       port    <= 1'b0;
       element <= '0;
@@ -245,19 +259,19 @@ module memory_bist
   logic       command_expect;
   logic       clear;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       command_enable <= 1'b0;
       command_valid  <= 1'b0;
       clear          <= 1'b0;
-    end else if (bist_active) begin
+    end else begin
       command_enable <= start || state == MARCH || state == DRAIN;
       command_valid  <= (state == MARCH);
       clear          <= start;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge control_clock) begin
     if (state == MARCH) begin
       command_port    <= port;
       command_write   <= !read_step;
@@ -286,6 +300,7 @@ module memory_bist
     ) u_collar (
       .clock           (clock),
       .reset_n         (reset_n),
+      .scan_en         (scan_en),
       .active          (bist_active),
       .clear           (clear),
       .command_enable  (command_enable),
@@ -309,10 +324,10 @@ module memory_bist
 
   // The last compare lands early in the drain, so fail settles at least
   // five cycles before done rises.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_active) begin
+    end else begin
       bist_fail <= |collar_fail;
     end
   end

@@ -7,6 +7,7 @@ module output_fifo
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Bit packer
   input  logic        word_valid,
@@ -98,11 +99,18 @@ module output_fifo
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (accept) begin
-      write_address_q <= write_pointer[7:0];
-      write_data_q    <= word_data;
-    end
+  logic write_clock;
+
+  clock_gate write_gate (
+    .clock       (clock),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address_q <= write_pointer[7:0];
+    write_data_q    <= word_data;
   end
 
   // ==========================================================================
@@ -133,9 +141,17 @@ module output_fifo
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (last_push)
-      last_position[last_write] <= write_pointer[7:0];
+  logic position_clock;
+
+  clock_gate position_gate (
+    .clock       (clock),
+    .enable      (last_push),
+    .test_enable (scan_en),
+    .gated_clock (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
+    last_position[last_write] <= write_pointer[7:0];
   end
 
   // ==========================================================================
@@ -220,9 +236,18 @@ module output_fifo
     end
   end
 
+  logic landing_clock;
+
+  clock_gate landing_gate (
+    .clock       (clock),
+    .enable      (sampled),
+    .test_enable (scan_en),
+    .gated_clock (landing_clock)
+  );
+
   for (genvar place = 0; place < LANDING_DEPTH; place++) begin : landing
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge landing_clock) begin
       if (sampled & (landing_write == 2'(place))) begin
         landing_data[place] <= port_b_data;
         landing_last[place] <= sampled_last;
@@ -238,18 +263,39 @@ module output_fifo
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
-      out_data  <= 32'h0000_0000;
-      out_last  <= 1'b0;
     end else if (bist_flush) begin
       out_valid <= 1'b0;
-      out_data  <= 32'h0000_0000;
-      out_last  <= 1'b0;
     end else if (move_out) begin
       out_valid <= 1'b1;
-      out_data  <= landing_data[landing_read];
-      out_last  <= landing_last[landing_read];
     end else if (cmp_tready) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  // The gate opens whenever a word has landed, without cmp_tready, because
+  // a gate enable must come from registers alone.
+  logic output_enable;
+  logic output_clock;
+
+  assign output_enable = bist_flush | (landing_count != 2'd0);
+
+  clock_gate output_gate (
+    .clock       (clock),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_data <= 32'h0000_0000;
+      out_last <= 1'b0;
+    end else if (bist_flush) begin
+      out_data <= 32'h0000_0000;
+      out_last <= 1'b0;
+    end else if (move_out) begin
+      out_data <= landing_data[landing_read];
+      out_last <= landing_last[landing_read];
     end
   end
 

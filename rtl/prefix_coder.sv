@@ -9,6 +9,7 @@ module prefix_coder
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
+  input  logic                            scan_en,
 
   // Token queue
   input  logic                            queue_valid,
@@ -79,12 +80,18 @@ module prefix_coder
 
   logic [2:0]  token_kind;
   logic [31:0] token_payload;
+  logic        token_clock;
 
-  always_ff @(posedge clock) begin
-    if (queue_read) begin
-      token_kind    <= queue_kind;
-      token_payload <= queue_payload;
-    end
+  clock_gate token_gate (
+    .clock       (clock),
+    .enable      (queue_read),
+    .test_enable (scan_en),
+    .gated_clock (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
+    token_kind    <= queue_kind;
+    token_payload <= queue_payload;
   end
 
   logic [7:0]  length_minus_one;
@@ -143,23 +150,29 @@ module prefix_coder
   logic        far_bit;
   logic        sign_bit;
   logic [7:0]  lookup_step_size;
+  logic        lookup_clock;
 
-  always_ff @(posedge clock) begin
-    if (token_move) begin
-      lookup_kind             <= token_kind;
-      lookup_word             <= token_payload;
-      length_size             <= length_entry[20:16];
-      length_code             <= length_entry[15:0];
-      lookup_length_escape    <= length_escape;
-      lookup_length_minus_one <= length_minus_one;
-      offset_size             <= offset_entry[20:16];
-      offset_code             <= offset_entry[15:0];
-      lookup_hash_coded       <= hash_coded;
-      lookup_offset_escape    <= offset_escape;
-      far_bit                 <= distance == 4'd3;
-      sign_bit                <= step_negative;
-      lookup_step_size        <= step_size;
-    end
+  clock_gate lookup_gate (
+    .clock       (clock),
+    .enable      (token_move),
+    .test_enable (scan_en),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
+    lookup_kind             <= token_kind;
+    lookup_word             <= token_payload;
+    length_size             <= length_entry[20:16];
+    length_code             <= length_entry[15:0];
+    lookup_length_escape    <= length_escape;
+    lookup_length_minus_one <= length_minus_one;
+    offset_size             <= offset_entry[20:16];
+    offset_code             <= offset_entry[15:0];
+    lookup_hash_coded       <= hash_coded;
+    lookup_offset_escape    <= offset_escape;
+    far_bit                 <= distance == 4'd3;
+    sign_bit                <= step_negative;
+    lookup_step_size        <= step_size;
   end
 
   logic        is_literal;
@@ -242,12 +255,19 @@ module prefix_coder
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (lookup_move) begin
-      code_bits   <= assembled;
-      code_length <= assembled_length;
-      code_last   <= lookup_kind == TOKEN_END;
-    end
+  logic code_clock;
+
+  clock_gate code_gate (
+    .clock       (clock),
+    .enable      (lookup_move),
+    .test_enable (scan_en),
+    .gated_clock (code_clock)
+  );
+
+  always_ff @(posedge code_clock) begin
+    code_bits   <= assembled;
+    code_length <= assembled_length;
+    code_last   <= lookup_kind == TOKEN_END;
   end
 
 endmodule

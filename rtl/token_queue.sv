@@ -5,6 +5,7 @@
 module token_queue (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // Selector side, entry 0 older
   input  logic [1:0]       token_valid,
@@ -32,6 +33,8 @@ module token_queue (
   logic        take;
   logic [34:0] first_token;
   logic [34:0] second_token;
+  logic        storage_enable;
+  logic        storage_clock;
 
   // ==========================================================================
   // Writes
@@ -41,6 +44,14 @@ module token_queue (
   assign first_token    = token_valid[0] ? {token_kind[0], token_payload[0]} : {token_kind[1], token_payload[1]};
   assign second_token   = {token_kind[1], token_payload[1]};
   assign second_pointer = write_pointer + 5'd1;
+  assign storage_enable = write_count != 2'd0;
+
+  clock_gate storage_gate (
+    .clock       (clock),
+    .enable      (storage_enable),
+    .test_enable (scan_en),
+    .gated_clock (storage_clock)
+  );
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : entries
 
@@ -50,7 +61,7 @@ module token_queue (
     assign load_first  = (write_count != 2'd0) & (write_pointer == 5'(slot));
     assign load_second = (write_count == 2'd2) & (second_pointer == 5'(slot));
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge storage_clock) begin
       if (load_first)
         entry[slot] <= first_token;
       else if (load_second)
