@@ -11,9 +11,14 @@ Band compressor: microarchitecture
 
 The core accepts one slot a cycle and never stalls between P1 and P9. A slot is
 a pixel word or the end-of-plane marker that the input stage inserts after the
-last word of a plane. The stages are given in the following table. Every SRAM
-input leaves a register at the macro's pins, and every SRAM output enters a
-capture register at its pins, so each SRAM access has a stage of its own.
+last word of a plane. The stages are given in the following table. Each SRAM
+access has a stage of its own. The macro's input latch is that stage's
+register: the stage logic drives the macro pins, and the read data enters a
+capture register at the pins at the end of the stage. The macros' setup time
+is negative (about -0.7 ns at the slow corner), so logic ahead of the pins
+costs nothing, while a separate register at the pins would add a cycle to
+every access and break the five-word rule below. Their hold time (about
+1 ns) is met by delay cells where a path is short.
 
 ====== ======================= ==================================================
 Stage  Unit                    Work
@@ -28,10 +33,10 @@ P4     ``hash_index``          Link read of the search bank, link write of the
                                insert bank
 P5     ``candidate_generator`` Key check gives hits 1 and 2. Reload decisions,
                                stream offsets, read columns, banks and addresses.
-P6     ``history_memory``      Bank arbitration and merging into the address and
-                               enable registers at each macro. History write.
+P6     ``history_memory``      Bank arbitration and merging onto the pins of each
+                               macro. History write.
 P7     ``history_memory``      SRAM read into the capture registers
-P8     ``history_memory``      Crossbar to the four matchers
+P8     ``history_memory``      Crossbar into the read registers of the matchers
 P9     ``matcher``,            Align, compare, continue or end the copy, form up
        ``match_selector``      to two tokens. Match results registered.
 P10    ``token_queue``         Queue of 32 tokens

@@ -106,7 +106,7 @@ module history_memory
   end
 
   // --------------------------------------------------------------------------
-  // P6: macro input registers
+  // P6: macro pins
   // --------------------------------------------------------------------------
 
   logic [7:0]      next_a_enable;
@@ -141,6 +141,9 @@ module history_memory
     end
   end
 
+  // The macro's own input latch is the P6 register: its setup time is
+  // negative, so the arbitration drives the pins directly and the read data
+  // is captured one cycle later, at the end of P7.
   logic [7:0]  a_enable;
   logic [7:0]  a_write;
   logic [7:0]  a_read;
@@ -149,58 +152,20 @@ module history_memory
   logic [31:0] a_write_data [8];
   logic [8:0]  b_address [8];
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      a_enable <= 8'd0;
-      a_write  <= 8'd0;
-      a_read   <= 8'd0;
-      b_enable <= 8'd0;
-    end else begin
-      a_enable <= next_a_enable;
-      a_write  <= next_a_write;
-      a_read   <= next_a_read;
-      b_enable <= next_b_enable;
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      a_enable[b]     = next_a_enable[b];
+      a_write[b]      = next_a_write[b];
+      a_read[b]       = next_a_read[b];
+      b_enable[b]     = next_b_enable[b];
+      a_address[b]    = next_a_address[b];
+      a_write_data[b] = write_data;
+      b_address[b]    = next_b_address[b];
     end
-  end
-
-  // Bank input registers
-  for (genvar b = 0; b < 8; b++) begin : input_registers
-
-    logic        input_enable;
-    logic        input_clock;
-    logic [8:0]  a_address_q;
-    logic [31:0] a_write_data_q;
-    logic [8:0]  b_address_q;
-
-    assign input_enable = next_a_enable[b] | next_b_enable[b];
-
-    clock_gate input_gate (
-      .clock       (clock),
-      .enable      (input_enable),
-      .test_enable (scan_en),
-      .gated_clock (input_clock)
-    );
-
-    always_ff @(posedge input_clock) begin
-      if (next_a_enable[b]) begin
-        a_address_q <= next_a_address[b];
-      end
-      if (next_a_write[b]) begin
-        a_write_data_q <= write_data;
-      end
-      if (next_b_enable[b]) begin
-        b_address_q <= next_b_address[b];
-      end
-    end
-
-    assign a_address[b]    = a_address_q;
-    assign a_write_data[b] = a_write_data_q;
-    assign b_address[b]    = b_address_q;
-
   end
 
   // --------------------------------------------------------------------------
-  // P7: banks
+  // P6: banks
   // --------------------------------------------------------------------------
 
   logic [7:0][31:0] a_read_data;
@@ -229,7 +194,7 @@ module history_memory
   end
 
   // --------------------------------------------------------------------------
-  // P8: capture registers
+  // P7: capture registers
   // --------------------------------------------------------------------------
 
   logic [7:0]  a_capture_enable;
@@ -282,15 +247,13 @@ module history_memory
   end
 
   // --------------------------------------------------------------------------
-  // P6 to P9: grants and crossbar selects
+  // P6 to P8: grants and crossbar selects
   // --------------------------------------------------------------------------
 
   logic [3:0]      p7_granted;
   logic [3:0]      p8_granted;
   logic [3:0][2:0] p7_bank;
   logic [3:0]      p7_port_b;
-  logic [3:0][2:0] p8_bank;
-  logic [3:0]      p8_port_b;
   logic [3:0][7:0] a_select;
   logic [3:0][7:0] b_select;
 
@@ -327,43 +290,52 @@ module history_memory
     .gated_clock (select_clock)
   );
 
-  always_ff @(posedge select_clock) begin
-    for (int i = 0; i < 4; i++) begin
-      if (p7_granted[i]) begin
-        p8_bank[i]   <= p7_bank[i];
-        p8_port_b[i] <= p7_port_b[i];
-      end
-    end
-  end
-
   // One-hot selects keep the crossbar to an AND-OR tree
   always_ff @(posedge select_clock) begin
     for (int i = 0; i < 4; i++) begin
-      if (p8_granted[i]) begin
+      if (p7_granted[i]) begin
         for (int b = 0; b < 8; b++) begin
-          a_select[i][b] <= (p8_bank[i] == 3'(b)) && !p8_port_b[i];
-          b_select[i][b] <= (p8_bank[i] == 3'(b)) && p8_port_b[i];
+          a_select[i][b] <= (p7_bank[i] == 3'(b)) && !p7_port_b[i];
+          b_select[i][b] <= (p7_bank[i] == 3'(b)) && p7_port_b[i];
         end
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // P9: crossbar
+  // P8: crossbar into the read registers
   // --------------------------------------------------------------------------
+
+  logic [3:0][31:0] crossbar;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      read_data[i] = 32'd0;
+      crossbar[i] = 32'd0;
       for (int b = 0; b < 8; b++) begin
-        read_data[i] = read_data[i]
-                       | ({32{a_select[i][b]}} & a_capture[b])
-                       | ({32{b_select[i][b]}} & b_capture[b]);
+        crossbar[i] = crossbar[i]
+                      | ({32{a_select[i][b]}} & a_capture[b])
+                      | ({32{b_select[i][b]}} & b_capture[b]);
       end
     end
   end
 
+  logic read_enable;
+  logic read_clock;
+
+  assign read_enable = |p8_granted;
+
+  clock_gate read_gate (
+    .clock       (clock),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= crossbar;
+  end
+
   assign active = (|request_valid) || write_valid || (|p7_granted) || (|p8_granted)
-                  || (|a_enable) || (|b_enable) || (|a_capture_enable) || (|b_capture_enable);
+                  || (|a_capture_enable) || (|b_capture_enable);
 
 endmodule
