@@ -59,6 +59,7 @@ stamp = $(shell mkdir -p $1 && sum=$$( { cat $3 2>/dev/null; echo '$(strip $4)';
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/backend.mk
 
 # Set by the layout flow where it names them otherwise.
 PLACE_TARGET   ?= place
