@@ -6,6 +6,11 @@ source flow/setup.tcl
 load_stage 04_global
 load_constraints
 
+# Repair before legalizing
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1
+
 detailed_placement
 check_placement
 
