@@ -58,6 +58,7 @@ stamp = $(shell mkdir -p $1 && sum=$$( { cat $3 2>/dev/null; echo '$(strip $4)';
           && { [ "$$(cat $1/.$2.md5 2>/dev/null)" = "$$sum" ] || echo $$sum > $1/.$2.md5; } && echo $1/.$2.md5)
 
 include tools/tools.mk
+include tools/verify.mk
 -include flow/layout.mk
 -include flow/backend.mk
 

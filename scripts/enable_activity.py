@@ -229,15 +229,15 @@ def report(tree, runs):
                         clocked / total if total else 0.0))
 
     # Per gate
-    print(f"{'Gate':<56} {'Upstream':<28} {'Flops':>6}"
+    print(f"{'Gate':<64} {'Upstream':<24} {'Flops':>6}"
           + "".join(f" {label + ' own':>14} {label + ' eff':>14}" for label, *_ in results))
     for name in sorted(tree["gates"], key=lambda gate: -behind.get(gate, 0)):
         upstream = tree["gates"][name]["upstream"] or "-"
-        row = f"{name.lstrip(chr(92)):<56} {upstream.lstrip(chr(92))[:28]:<28} {behind.get(name, 0):>6}"
+        row = f"{name.lstrip(chr(92)):<64} {upstream.lstrip(chr(92)):<24} {behind.get(name, 0):>6}"
         for _, _, _, _, _, own, effective, _ in results:
             row += f" {own.get(name, 0.0):>14.3f} {effective.get(name, 0.0):>14.3f}"
         print(row)
-    print(f"{'(ungated)':<56} {'-':<28} {behind.get(None, 0):>6}")
+    print(f"{'(ungated)':<64} {'-':<24} {behind.get(None, 0):>6}")
     print()
 
     # Summary

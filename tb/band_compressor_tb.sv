@@ -16,6 +16,8 @@ module band_compressor_tb;
   localparam int          STALL_LIMIT       = 6000;
   localparam int          BIST_MIN_CYCLES   = 5120;
   localparam int          BIST_POLL_LIMIT   = 1200;
+  localparam int          PAUSE_PIXEL_WORDS = 20;
+  localparam int          DEFER_LOW_LIMIT   = 64;
   localparam real         MIN_INPUT_RATE    = 0.75;
   localparam logic [31:0] IDCODE_VALUE      = 32'h0B4C1001;
 
@@ -845,6 +847,9 @@ module band_compressor_tb;
   task automatic test_bist();
     logic [31:0] status;
     int          start_low;
+    int          full_count;
+    int          split_index;
+    int          pixels_before;
 
     repeat (100) @(posedge clk);
     read_status(status);
@@ -883,6 +888,57 @@ module band_compressor_tb;
     read_status(status);
     if (status[1:0] !== 2'b00)
       fail($sformatf("STATUS %08h after rst_n, so the BIST was restarted", status));
+    write_bist_request(1'b0);
+
+    // Request in a pause inside a row. The small case pauses after pixel
+    // word 20 (row 1, column 3), where its tokens fill whole output words, so
+    // the packer holds no bits and only the open plane keeps the core busy.
+    start_case("small");
+    full_count    = input_count;
+    split_index   = 0;
+    pixels_before = 0;
+    for (int i = 1; i <= full_count && split_index == 0; i++) begin
+      if (!input_words[i][35])
+        pixels_before++;
+      if (pixels_before == PAUSE_PIXEL_WORDS)
+        split_index = i;
+    end
+    input_count = split_index;
+    play_case(0, 0);
+    input_count = full_count;
+
+    repeat (200) @(posedge clk);
+    ready_low_cycles = 0;
+    write_bist_request(1'b1);
+    repeat (200) @(posedge clk);
+    read_status(status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS %08h: the BIST ran inside an open plane", status));
+    if (ready_low_cycles != 0)
+      fail($sformatf("pix_ready was low %0d cycles in the pause with the request high",
+                     ready_low_cycles));
+
+    // The rest of the plane and its output go through first
+    ready_low_cycles = 0;
+    fork
+      play_case(0, 0);
+      wait (output_index >= output_count);
+    join
+    $display("NOTE pix_ready low %0d cycles from the pause to the last output word", ready_low_cycles);
+    if (ready_low_cycles > DEFER_LOW_LIMIT)
+      fail($sformatf("pix_ready was low %0d cycles before the plane's output had left",
+                     ready_low_cycles));
+    wait_output_done();
+    $display("NOTE case small split after pixel word %0d: %0d output words",
+             pixels_before, output_index);
+
+    // Then the deferred run
+    ready_low_cycles = 0;
+    wait_bist_done(status);
+    check_bist_pass(status);
+    wait_ready_high();
+    if (ready_low_cycles < BIST_MIN_CYCLES)
+      fail($sformatf("pix_ready was low only %0d cycles during the deferred BIST", ready_low_cycles));
     write_bist_request(1'b0);
   endtask
 
