@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/setup.tcl
-load_stage 04_global
+load_stage 04_stitch
 load_constraints
 
 # Repair before legalizing

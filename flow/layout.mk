@@ -30,6 +30,7 @@ FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,$(NETLIST) flow/setup.tc
 SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap.tcl,$(call layout_settings,kit scan))
 GRID_STAMP      := $(call stamp,$(LAYOUT_DIR),grid,flow/setup.tcl flow/taps.tcl flow/power_grid.tcl,$(call layout_settings,kit macro grid))
 GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
+STITCH_STAMP    := $(call stamp,$(LAYOUT_DIR),stitch,flow/setup.tcl flow/scan_stitch.tcl,$(call layout_settings,kit scan))
 DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit place))
 
 # $(call layout_stage,SCRIPT,LOG)
@@ -59,7 +60,13 @@ $(LAYOUT_DIR)/04_global.odb: $(GLOBAL_STAMP) $(LAYOUT_DIR)/03_grid.odb
 	$(call layout_stage,flow/global_place.tcl,$(LAYOUT_DIR)/04_global.log)
 	grep -E "^(Design area|worst slack|tns)" $(LAYOUT_DIR)/04_global.log
 
-$(LAYOUT_DIR)/05_detail.odb: $(DETAIL_STAMP) $(LAYOUT_DIR)/04_global.odb
+# Chains are cut in after the first global placement, so that they follow
+# the flops' places.
+$(LAYOUT_DIR)/04_stitch.odb: $(STITCH_STAMP) $(LAYOUT_DIR)/04_global.odb
+	$(call layout_stage,flow/scan_stitch.tcl,$(LAYOUT_DIR)/04_stitch.log)
+	grep -E "^scan (chain|stitch)" $(LAYOUT_DIR)/04_stitch.log
+
+$(LAYOUT_DIR)/05_detail.odb: $(DETAIL_STAMP) $(LAYOUT_DIR)/04_stitch.odb
 	$(call layout_stage,flow/detail_place.tcl,$(LAYOUT_DIR)/05_detail.log)
 	cat $(LAYOUT_DIR)/05_detail.rpt
 
@@ -83,3 +90,6 @@ floorplan-check-test: $(PLACED_DEF)
 
 picture: $(PLACED_DEF)
 	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout.png
+
+# Scan shift run on the placed netlist
+include tools/scan.mk

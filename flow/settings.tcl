@@ -58,8 +58,15 @@ set pin_vertical_layers     {Metal2 Metal4}
 # -----------------------------------------------------------------------------
 
 set scan_pairs              {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
-set scan_excluded           {jtag_tap}
+set scan_excluded           {jtag_tap u_tap_reset_sync u_scan_access}
 set scan_enable_port        scan_en
+set scan_chains             8
+set scan_access             u_scan_access
+set scan_lockup_master      sg13g2_dllrq_1
+set scan_tie_master         sg13g2_tiehi
+set scan_gate_master        sg13g2_and2_1
+set scan_sync_stages        {first_stage second_stage}
+set scan_ring_width         40.0
 
 # -----------------------------------------------------------------------------
 # Grid
@@ -82,3 +89,35 @@ set grid_taps               5
 set place_signal_layers     {Metal2 Metal5}
 set place_density           0.62
 set place_seed              1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_cluster_size      8
+set clock_cluster_diameter  60.0
+set clock_buffer_distance   160.0
+set clock_hold_margin       0.10
+set clock_fast_corner       fast_1p32V_m40C
+set clock_fast_sram_corner  fast_1p32V_m55C
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The back end runs on more threads than placement.
+set route_threads           6
+set route_signal_layers     {Metal2 Metal5}
+set route_track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_track_pitch       {0.48 0.42}
+set route_adjustments       {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_diode             sg13g2_antennanp
+set route_antenna_margin    10
+set route_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
+# Final views
+# -----------------------------------------------------------------------------
+
+set finish_rc_rules         IHP_rcx_patterns.rules
+set finish_corners          {slow fast}

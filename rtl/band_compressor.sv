@@ -602,10 +602,12 @@ module band_compressor
     .out_side (vid_out_side)
   );
 
-  // Chains are stitched in the layout flow
-  logic unused_scan_in;
-
-  assign unused_scan_in = ^scan_in;
-  assign scan_out       = '0;
+  scan_access u_scan_access (
+    .tck      (tck),
+    .reset_n  (tap_reset_n),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
 endmodule

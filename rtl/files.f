@@ -7,6 +7,7 @@ rtl/sync_cell.sv
 rtl/reset_sync.sv
 rtl/clock_mux.sv
 rtl/clock_gate.sv
+rtl/lockup_latch.sv
 rtl/sram_2p_512x32.sv
 rtl/sram_2p_512x16.sv
 rtl/sram_1p_512x32.sv
@@ -28,4 +29,5 @@ rtl/bist_collar.sv
 rtl/memory_bist.sv
 rtl/jtag_tap.sv
 rtl/video_pipe.sv
+rtl/scan_access.sv
 rtl/band_compressor.sv

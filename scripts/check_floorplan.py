@@ -367,7 +367,114 @@ def check(def_path, settings_path):
     rule("scan flops", not unswapped and swapped > 0,
          "%d scan flops, %d plain flops outside %s %s" % (swapped, len(unswapped), " ".join(excluded), " ".join(unswapped[:3])))
 
+    chains, problems = trace_chains(design, settings)
+    count = int(settings["scan_chains"])
+    rule("scan chains", len(chains) == count and not problems,
+         "%d of %d chains from head to tail %s" % (len(chains), count, "; ".join(problems[:3])))
+
+    lengths = [len(members) for members in chains.values()]
+    rule("scan chain lengths", len(lengths) == count and max(lengths) - min(lengths) <= 1,
+         "lengths %s" % " ".join(str(length) for length in lengths))
+
+    chained = {}
+    for members in chains.values():
+        for member in members:
+            chained[member] = chained.get(member, 0) + 1
+    scan_flops = [name for name, cell in cells.items() if cell["master"] in scan]
+    missing = [name for name in scan_flops if name not in chained]
+    repeated = [name for name, times in chained.items() if times > 1]
+    rule("scan flops in chains", scan_flops and not missing and not repeated,
+         "%d scan flops, %d in no chain, %d in more than one %s"
+         % (len(scan_flops), len(missing), len(repeated), " ".join((missing + repeated)[:3])))
+
+    first_stage = settings["scan_sync_stages"][0]
+    ends = [members[index] for members in chains.values() if members for index in (0, -1)
+            if re.search(r"\.%s(\$|$)" % first_stage, members[index])]
+    rule("scan chain ends", len(chains) == count and not ends,
+         "%d chains end on a synchronizer's first stage %s" % (len(ends), " ".join(ends[:3])))
+
     return results
+
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Each chain is followed from its head latch through buffers, lockup latches
+# and enable gates of the stitching to the AND ahead of its tail latch.
+def trace_chains(design, settings):
+    components = design["components"]
+    pin_net = {}
+    for net, members in design["nets"].items():
+        for member, pin in members:
+            pin_net[(member, pin)] = net
+    access = settings["scan_access"]
+    scan = set(settings["scan_pairs"][1::2])
+    count = int(settings["scan_chains"])
+
+    tail_gates = {}
+    for chain in range(count):
+        net = pin_net.get(("%s.g_tail[%d].u_latch.latch_cell" % (access, chain), "D"))
+        while net is not None:
+            driver = next(((m, p) for m, p in design["nets"][net] if p in ("X", "Y")), None)
+            if driver is None:
+                break
+            if BUFFER.match(components[driver[0]]["master"]):
+                net = pin_net.get((driver[0], "A"))
+            else:
+                tail_gates[driver[0]] = chain
+                break
+
+    def next_stages(net):
+        found = []
+        waiting = [net]
+        visited = set()
+        while waiting:
+            current = waiting.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for member, pin in design["nets"][current]:
+                if member == "PIN" or member not in components:
+                    continue
+                master = components[member]["master"]
+                if member in tail_gates:
+                    found.append(("tail", tail_gates[member]))
+                elif master in scan and pin == "SCD":
+                    found.append(("flop", member))
+                elif member.startswith("scan_lockup_") and pin == "D":
+                    found.append(("lockup", member))
+                elif (BUFFER.match(master) or member.startswith("scan_gate_")) and pin == "A":
+                    output = pin_net.get((member, "X")) or pin_net.get((member, "Y"))
+                    if output:
+                        waiting.append(output)
+        return found
+
+    chains = {}
+    problems = []
+    for chain in range(count):
+        net = pin_net.get(("%s.g_head[%d].u_latch.latch_cell" % (access, chain), "Q"))
+        members = []
+        while True:
+            stages = next_stages(net) if net else []
+            if len(stages) != 1:
+                where = members[-1] if members else "its head latch"
+                problems.append("chain %d: %d next stages after %s" % (chain, len(stages), where))
+                break
+            kind, name = stages[0]
+            if kind == "tail":
+                if name == chain:
+                    chains[chain] = members
+                else:
+                    problems.append("chain %d ends at tail latch %d" % (chain, name))
+                break
+            if kind == "flop":
+                if name in members:
+                    problems.append("chain %d loops at %s" % (chain, name))
+                    break
+                members.append(name)
+            net = pin_net.get((name, "Q"))
+    return chains, problems
 
 
 def main():

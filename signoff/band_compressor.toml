@@ -53,7 +53,12 @@ sdc  = ["constraints/band_compressor.sdc", "constraints/bist.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted by the layout flow; the RTL ties the scan outputs low"
+reason = "scan flops, chain wiring, lockup latches and their enable gates are added by the layout flow; the RTL holds only the chain ends"
+
+[[allow]]
+what   = "latch"
+names  = ["u_scan_access.g_head*", "u_scan_access.g_tail*", "scan_lockup_*"]
+reason = "lockup latches at the chain ends and where a chain changes clock tree, transparent while their clock is low so that shift has no hold race between trees"
 
 # -----------------------------------------------------------------------------
 # Crossings
@@ -82,3 +87,9 @@ scheme = "synchroniser"
 from   = ["u_memory_bist.bist_done*", "u_memory_bist.bist_fail*", "u_memory_bist.g_collar*.u_collar.fail*", "u_input_stage.status*"]
 modes  = ["func", "bist"]
 reason = "BIST results and sticky status bits are levels that the TAP captures through two-flop synchronizers on tck"
+
+[[crossing]]
+scheme = "static"
+from   = ["pix_*", "cmp_tready", "vid_in_*"]
+modes  = ["shift"]
+reason = "the tester holds the functional inputs still while the chains shift"

@@ -77,6 +77,37 @@ class FloorplanCheck(unittest.TestCase):
         bad = self.text.replace(line, line.replace("sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_1"))
         self.assertIn("scan flops", failed_rules(bad))
 
+    def chains(self):
+        settings = check_floorplan.read_settings(SETTINGS)
+        with tempfile.TemporaryDirectory() as folder:
+            def_path = os.path.join(folder, "placed.def")
+            with open(def_path, "w") as handle:
+                handle.write(self.text)
+            chains, _ = check_floorplan.trace_chains(check_floorplan.read_def(def_path), settings)
+        return chains
+
+    def scan_data(self, name):
+        return "( %s SCD )" % re.sub(r"([\[\]])", r"\\\1", name)
+
+    def test_broken_chain(self):
+        member = self.chains()[2][100]
+        self.assertIn(self.scan_data(member), self.text)
+        bad = self.text.replace(self.scan_data(member), "")
+        self.assertIn("scan chains", failed_rules(bad))
+
+    def test_unbalanced_chains(self):
+        # One flop leaves chain 1 for chain 5, which then has three more.
+        chains = self.chains()
+        moved = self.scan_data(chains[1][10])
+        after = self.scan_data(chains[1][11])
+        into = self.scan_data(chains[5][400])
+        bad = self.text.replace(moved, "\0moved").replace(after, "\0after").replace(into, "\0into")
+        bad = bad.replace("\0moved", after).replace("\0after", into).replace("\0into", moved)
+        failed = failed_rules(bad)
+        self.assertIn("scan chain lengths", failed)
+        self.assertNotIn("scan chains", failed)
+        self.assertNotIn("scan flops in chains", failed)
+
     def test_signals_above_metal5(self):
         bad = re.sub(r"^set place_signal_layers .*$", "set place_signal_layers {Metal2 TopMetal1}",
                      self.settings, flags=re.M)
