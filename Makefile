@@ -96,7 +96,7 @@ bench: $(BENCH_DIR)/$(BENCH_TOP)
 	failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  timeout 120 $(BENCH_DIR)/$(BENCH_TOP) +test=$$test +period_ns=8.33 > $(BENCH_DIR)/$$test.log 2>&1; \
-	  if [ "$$(tail -1 $(BENCH_DIR)/$$test.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$test.log; then \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$test.log; then \
 	    echo "pass $$test"; else echo "FAIL $$test"; tail -5 $(BENCH_DIR)/$$test.log; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "bench: $$failed failed"; [ $$failed -eq 0 ]
