@@ -38,8 +38,16 @@ $(SYNTH_DIR)/$(TOP).v: $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_INPUTS),$(TOOL_VE
 # The checker refuses inputs reached through a link or lying in its own
 # folder, so each job runs in the resolved folder with its inputs in in/.
 # Scan outputs are taken off both sides, because the chains are stitched
-# after synthesis and the RTL only ties them low.
-EQUIV_LIBS = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+# after synthesis.
+EQUIV_LIBS   = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+EQUIV_WALL_S := 300
+
+# Held inputs
+EQUIV_CONSTANTS := {scan_en: 0}
+equiv-placed: EQUIV_CONSTANTS := {scan_en: 0, test_mode: 0}
+
+# Any x of the reference must be matched exactly by the netlist.
+EQUIV_GOLDEN_X := free
 
 # $(call equivalence,NETLIST,FOLDER)
 define equivalence
@@ -48,7 +56,7 @@ define equivalence
 	  -o $2/in/reference.v --findings $2/findings.txt $(RTL_FILES) > $2/reference.log 2>&1 \
 	  || { tail -20 $2/reference.log; exit 1; }
 	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
-	  -e '/^module $(TOP)\s*\(/,/\);/s/,?\s*scan_out\b//' $1 > $2/in/netlist.v
+	  -e '/^module $(TOP)\s*\(/,/\);/{s/\bscan_out\s*,\s*//;t;s/,?\s*\bscan_out\b//}' $1 > $2/in/netlist.v
 	cp -r $(SYNTH_DIR)/hints $2/in/hints
 	printf '%s\n' \
 	  "input_paths:" \
@@ -58,20 +66,19 @@ define equivalence
 	  "verilog_design2_top: $(TOP)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: $(EQUIV_GOLDEN_X)" \
 	  "coarse_cells: true" \
 	  "clock: [clk, vid_clk, tck]" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
+	  "constants: $(EQUIV_CONSTANTS)" \
 	  "hints: ['in/hints']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "log_file: detail.log" \
 	  "report_json: report.json" > $2/job.yaml
-	cd "$$(readlink -f $2)" && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
+	cd "$$(readlink -f $2)" && /usr/bin/time -f "%e s, %M kB" -o time.txt $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -hs "Verdict" detail.log | tail -1; cat time.txt; echo "equivalence exit $$status"; exit $$status
 endef
-
-EQUIV_WALL_S := 1200
 
 # ----------------------------------------------------------------------------
 # Simulation
