@@ -286,6 +286,28 @@ module output_fifo
     .gated_clock (output_clock)
   );
 
+  // The read index never reaches 3, and the select is written out so that
+  // no index outside the three landing registers reads as unknown.
+  logic [31:0] landing_word;
+  logic        landing_word_last;
+
+  always_comb begin
+    case (landing_read)
+      2'd1: begin
+        landing_word      = landing_data[1];
+        landing_word_last = landing_last[1];
+      end
+      2'd2: begin
+        landing_word      = landing_data[2];
+        landing_word_last = landing_last[2];
+      end
+      default: begin
+        landing_word      = landing_data[0];
+        landing_word_last = landing_last[0];
+      end
+    endcase
+  end
+
   always_ff @(posedge output_clock or negedge reset_n) begin
     if (!reset_n) begin
       out_data <= 32'h0000_0000;
@@ -294,8 +316,8 @@ module output_fifo
       out_data <= 32'h0000_0000;
       out_last <= 1'b0;
     end else if (move_out) begin
-      out_data <= landing_data[landing_read];
-      out_last <= landing_last[landing_read];
+      out_data <= landing_word;
+      out_last <= landing_word_last;
     end
   end
 
