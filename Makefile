@@ -68,7 +68,7 @@ PLACED_DEF     ?= $(BUILD)/layout/placed.def
 PLACED_NETLIST ?= $(BUILD)/layout/placed.v
 
 .PHONY: ci rtl-lint model-test bench synth equiv equiv-placed early early-placed \
-        signoff-design signoff-bench signoff floorplan-rules clean
+        signoff-design signoff-bench signoff-ci signoff floorplan-rules clean
 
 # ----------------------------------------------------------------------------
 # RTL and model
@@ -131,15 +131,19 @@ signoff-design:
 signoff-bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
+# What CI asks of the sign-off command on every landing
+signoff-ci:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
 signoff:
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
 
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: signoff-bench
+ci: model-test signoff-ci
 	$(MAKE) $(PLACE_TARGET)
-	$(MAKE) equiv-placed early-placed floorplan-rules
+	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(BUILD)/signoff_*
