@@ -193,8 +193,8 @@ def colliding_word(word, change):
 
 HALFTONE_WIDTH = 256
 HALFTONE_ROWS = 40
-HALFTONE_SCREEN = (12, 5, 6)
-HALFTONE_SHIFTS = (-5, 7)
+HALFTONE_SCREEN = (10, 5, 8)
+HALFTONE_SHIFTS = (-5, 5)
 
 
 def halftone_tone(x, y):

@@ -19,6 +19,9 @@ module band_compressor_tb;
   localparam int          PAUSE_PIXEL_WORDS = 20;
   localparam int          DEFER_LOW_LIMIT   = 64;
   localparam real         MIN_INPUT_RATE    = 0.75;
+  localparam int          SCAN_CHAINS       = 8;
+  localparam int          SCAN_MAX_LENGTH   = 2048;
+  localparam int          SCAN_WINDOW       = 64;
   localparam logic [31:0] IDCODE_VALUE      = 32'h0B4C1001;
 
   localparam logic [3:0]  IR_IDCODE         = 4'b0001;
@@ -110,6 +113,34 @@ module band_compressor_tb;
   always #5.0  vid_clk = ~vid_clk;
   always #20.0 tck     = ~tck;
 
+  // Test mode clocks the core and the video pipe from tck
+  localparam real TCK_PERIOD_NS = 40.0;
+
+  function automatic real core_period_ns();
+    return test_mode ? TCK_PERIOD_NS : clk_period_ns;
+  endfunction
+
+  task automatic core_posedge();
+    if (test_mode)
+      @(posedge tck);
+    else
+      @(posedge clk);
+  endtask
+
+  task automatic core_negedge();
+    if (test_mode)
+      @(negedge tck);
+    else
+      @(negedge clk);
+  endtask
+
+  task automatic video_negedge();
+    if (test_mode)
+      @(negedge tck);
+    else
+      @(negedge vid_clk);
+  endtask
+
   // ==========================================================================
   // Bench state
   // ==========================================================================
@@ -190,7 +221,7 @@ module band_compressor_tb;
   int          release_cycles    = 0;
   int          ready_low_cycles  = 0;
 
-  always @(posedge clk) begin
+  task check_core_edge();
     cycle <= cycle + 1;
     if (core_judged) begin
       if (rst_n !== 1'b1) begin
@@ -254,14 +285,27 @@ module band_compressor_tb;
         end
       end
     end
-  end
+  endtask
+
+  always @(posedge clk)
+    if (!test_mode)
+      check_core_edge();
+
+  always @(posedge tck)
+    if (test_mode)
+      check_core_edge();
 
   // Outputs move only on clock edges, so a change between edges shows a
   // combinational path from pix_valid, cmp_tready or the other inputs.
   realtime last_clk_edge = 0.0;
 
   always @(posedge clk)
-    last_clk_edge = $realtime;
+    if (!test_mode)
+      last_clk_edge = $realtime;
+
+  always @(posedge tck)
+    if (test_mode)
+      last_clk_edge = $realtime;
 
   always @(pix_ready or cmp_tvalid or cmp_tlast or cmp_tdata)
     if (core_judged && rst_n === 1'b1 && $realtime != last_clk_edge)
@@ -276,7 +320,7 @@ module band_compressor_tb;
   int unsigned ready_random  = 32'h1F2E3D4C;
   int          pulse_phase   = 0;
 
-  always @(negedge clk) begin
+  task drive_ready();
     case (ready_mode)
       READY_RANDOM: cmp_tready <= (step_random(ready_random) % 100) < ready_percent;
       READY_LOW:    cmp_tready <= 1'b0;
@@ -286,7 +330,15 @@ module band_compressor_tb;
       end
       default:      cmp_tready <= 1'b1;
     endcase
-  end
+  endtask
+
+  always @(negedge clk)
+    if (!test_mode)
+      drive_ready();
+
+  always @(negedge tck)
+    if (test_mode)
+      drive_ready();
 
   // ==========================================================================
   // Video pipe
@@ -299,7 +351,7 @@ module band_compressor_tb;
   int           video_release   = 0;
   int           video_words     = 0;
 
-  always @(negedge vid_clk) begin
+  task drive_video();
     if (video_traffic) begin
       vid_in_data <= {step_random(video_random), step_random(video_random),
                       step_random(video_random), step_random(video_random)};
@@ -308,11 +360,19 @@ module band_compressor_tb;
       vid_in_data <= '0;
       vid_in_side <= '0;
     end
-  end
+  endtask
+
+  always @(negedge vid_clk)
+    if (!test_mode)
+      drive_video();
+
+  always @(negedge tck)
+    if (test_mode)
+      drive_video();
 
   // The video reset is released through a synchronizer, so an output may
   // still be zero for up to six edges after release.
-  always @(posedge vid_clk) begin
+  task check_video_edge();
     if (video_judged) begin
       if (vid_rst_n !== 1'b1) begin
         video_release = 0;
@@ -332,7 +392,15 @@ module band_compressor_tb;
     end
     video_history_1 = video_history_0;
     video_history_0 = {vid_in_side, vid_in_data};
-  end
+  endtask
+
+  always @(posedge vid_clk)
+    if (!test_mode)
+      check_video_edge();
+
+  always @(posedge tck)
+    if (test_mode)
+      check_video_edge();
 
   // ==========================================================================
   // Pixel input
@@ -363,20 +431,20 @@ module band_compressor_tb;
     int   stalled;
     offered = 1'b0;
     stalled = 0;
-    @(negedge clk);
+    core_negedge();
     while (input_index <= input_count && !stop_input) begin
       if (input_index == hold_ready_from)
         ready_mode = READY_LOW;
       if (!offered && gap_percent > 0 && (step_random(input_random) % 100) < gap_percent) begin
         pix_valid = 1'b0;
-        @(posedge clk);
-        @(negedge clk);
+        core_posedge();
+        core_negedge();
         continue;
       end
       {pix_config, pix_band_start, pix_row_end, pix_plane_end, pix_data} = input_words[input_index];
       pix_valid = 1'b1;
       offered = 1'b1;
-      @(posedge clk);
+      core_posedge();
       if (stop_input)
         break;
       if (pix_ready === 1'b1 && rst_n === 1'b1) begin
@@ -400,7 +468,7 @@ module band_compressor_tb;
           break;
         end
       end
-      @(negedge clk);
+      core_negedge();
     end
     pix_valid = 1'b0;
   endtask
@@ -411,7 +479,7 @@ module band_compressor_tb;
     quiet = 0;
     seen  = output_index;
     while (output_index < output_count && quiet < STALL_LIMIT) begin
-      @(posedge clk);
+      core_posedge();
       if (output_index != seen) begin
         seen  = output_index;
         quiet = 0;
@@ -421,7 +489,7 @@ module band_compressor_tb;
     end
     if (output_index < output_count)
       fail($sformatf("case %s: %0d of %0d output words arrived", case_name, output_index, output_count));
-    repeat (100) @(posedge clk);
+    repeat (100) core_posedge();
   endtask
 
   task automatic run_case(input string name, input int gap_percent);
@@ -442,14 +510,14 @@ module band_compressor_tb;
   // ==========================================================================
 
   task automatic assert_core_reset();
-    @(posedge clk);
-    #(clk_period_ns * 0.3);
+    core_posedge();
+    #(core_period_ns() * 0.3);
     rst_n = 1'b0;
   endtask
 
   task automatic release_core_reset();
-    @(posedge clk);
-    #(clk_period_ns * 0.3);
+    core_posedge();
+    #(core_period_ns() * 0.3);
     rst_n = 1'b1;
   endtask
 
@@ -457,7 +525,7 @@ module band_compressor_tb;
     int waited;
     waited = 0;
     while (!core_ready_seen && waited <= READY_LIMIT) begin
-      @(posedge clk);
+      core_posedge();
       waited++;
     end
     if (!core_ready_seen)
@@ -468,7 +536,7 @@ module band_compressor_tb;
     int waited;
     waited = 0;
     while (pix_ready !== 1'b1 && waited < STALL_LIMIT) begin
-      @(posedge clk);
+      core_posedge();
       waited++;
     end
     if (pix_ready !== 1'b1)
@@ -478,7 +546,7 @@ module band_compressor_tb;
   task automatic reset_core();
     expect_active = 1'b0;
     assert_core_reset();
-    repeat (8) @(posedge clk);
+    repeat (8) core_posedge();
     release_core_reset();
     wait_core_ready();
   endtask
@@ -1001,8 +1069,94 @@ module band_compressor_tb;
     check_idcode("after rst_n");
   endtask
 
+  // The clocks change only while both resets are asserted, so a glitch at
+  // the clock mux reaches no register that is out of reset.
+  task automatic set_test_mode(input logic level);
+    expect_active = 1'b0;
+    assert_core_reset();
+    vid_rst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    core_judged  = 1'b1;
+    video_judged = 1'b1;
+    test_mode    = level;
+    repeat (4) @(posedge tck);
+    video_negedge();
+    vid_rst_n = 1'b1;
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  // Every chain must return its own input unchanged after a fixed number of
+  // cycles. The length is not known to the testbench, because the netlist
+  // holds far more scan flops than the RTL, so the lag is searched for.
+  task automatic shift_scan_chains();
+    logic [SCAN_CHAINS-1:0] sent [SCAN_MAX_LENGTH + SCAN_WINDOW];
+    logic [SCAN_CHAINS-1:0] seen [SCAN_MAX_LENGTH + SCAN_WINDOW];
+    int unsigned            pattern;
+    int                     lag [SCAN_CHAINS];
+    int                     shortest;
+    int                     longest;
+    logic                   equal;
+
+    // Shift a random pattern with the outputs unjudged
+    core_judged  = 1'b0;
+    video_judged = 1'b0;
+    pattern      = input_random ^ 32'h85EBCA6B;
+    @(negedge tck);
+    scan_en = 1'b1;
+    for (int n = 0; n < SCAN_MAX_LENGTH + SCAN_WINDOW; n++) begin
+      @(negedge tck);
+      seen[n] = scan_out;
+      scan_in = SCAN_CHAINS'(step_random(pattern));
+      sent[n] = scan_in;
+    end
+    @(negedge tck);
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // Lag of each chain over the last window
+    shortest = SCAN_MAX_LENGTH;
+    longest  = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      lag[chain] = 0;
+      for (int candidate = 1; candidate <= SCAN_MAX_LENGTH && lag[chain] == 0; candidate++) begin
+        equal = 1'b1;
+        for (int n = SCAN_MAX_LENGTH; n < SCAN_MAX_LENGTH + SCAN_WINDOW; n++)
+          if (seen[n][chain] !== sent[n - candidate][chain])
+            equal = 1'b0;
+        if (equal)
+          lag[chain] = candidate;
+      end
+      if (lag[chain] == 0) begin
+        fail($sformatf("scan_out[%0d] does not repeat scan_in[%0d] within %0d cycles",
+                       chain, chain, SCAN_MAX_LENGTH));
+      end else begin
+        shortest = lag[chain] < shortest ? lag[chain] : shortest;
+        longest  = lag[chain] > longest ? lag[chain] : longest;
+      end
+    end
+    $display("NOTE scan chains shift in %0d to %0d cycles", shortest, longest);
+    if (longest > shortest + 1)
+      fail($sformatf("scan chains of %0d and %0d cycles are not balanced", shortest, longest));
+  endtask
+
   task automatic test_video();
+
+    // Core and video pipe on tck, with clk still running
     video_traffic = 1'b1;
+    set_test_mode(1'b1);
+    fork
+      run_case("small", 0);
+      repeat (100) @(posedge tck);
+    join
+    if (video_words < 100)
+      fail($sformatf("only %0d video words were checked in test mode", video_words));
+    $display("NOTE test mode: %0d video words and %0d output words on tck", video_words, output_index);
+    shift_scan_chains();
+
+    // Back to the functional clocks
+    video_words = 0;
+    set_test_mode(1'b0);
     fork
       run_case("small", 0);
       repeat (400) @(posedge vid_clk);
