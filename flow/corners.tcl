@@ -1,0 +1,67 @@
+# =============================================================================
+# corners.tcl : slow and fast timing scenes of the back end
+# =============================================================================
+
+set_thread_count $route_threads
+
+# -----------------------------------------------------------------------------
+# Scenes
+# -----------------------------------------------------------------------------
+
+# The slow views are read by setup.tcl. The kit's fast SRAM views are at
+# -55 C against -40 C for the cells, and are paired as they are.
+set corner_libraries(slow) [list $kit_platform/lib/sg13g2_stdcell_${kit_corner}.lib]
+set corner_libraries(fast) [list $kit_platform/lib/sg13g2_stdcell_${clock_fast_corner}.lib]
+foreach master $macro_masters {
+  lappend corner_libraries(slow) $kit_sram/lib/${master}_${kit_sram_corner}.lib
+  lappend corner_libraries(fast) $kit_sram/lib/${master}_${clock_fast_sram_corner}.lib
+}
+
+foreach library $corner_libraries(fast) {
+  read_liberty $library
+}
+define_scene slow -liberty $corner_libraries(slow)
+define_scene fast -liberty $corner_libraries(fast)
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+# Worst and total slack of setup and hold in each scene, in ns
+proc report_corners {label} {
+  global layout_dir
+  set report [open $layout_dir/$label.timing.rpt w]
+  puts $report [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      lappend values [expr {1e9 * [sta::worst_slack_scene $scene $side]}]
+      lappend values [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts $report [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner {*}$values]
+  }
+  close $report
+  puts [exec cat $layout_dir/$label.timing.rpt]
+}
+
+# Cells by master, to count what a step added
+proc count_cells {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  return $counts
+}
+
+proc report_added_cells {label before after} {
+  set total 0
+  dict for {master count} $after {
+    set added [expr {$count - ([dict exists $before $master] ? [dict get $before $master] : 0)}]
+    if {$added != 0} {
+      puts [format "%-24s %-24s %8d" $label $master $added]
+      incr total $added
+    }
+  }
+  puts [format "%-24s %-24s %8d" $label total $total]
+}
