@@ -5,10 +5,13 @@
 include = "signoff/band_compressor.limits.toml"
 design  = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/band_compressor.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 [power]
 workload = "test=workload"
