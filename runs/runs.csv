@@ -4,3 +4,5 @@ place,place_first,94ad94e,-0.603,-4.598,,,,918651,51700,detailed placement; 64 s
 synthesis,synthesis_gated,6e1b8da,0.003,,,,,2207803,31814,32 symbols; 80 unit clock gates; banks driven from the arbitration
 place,place_history,6e1b8da,-1.039,-6.695,,,,713117,38123,detailed placement without repair; ideal clocks
 place,place_repair,7b0f2f1,0.020,0.000,,,,728747,39956,repair_design and repair_timing before legalization; ideal clocks
+route,backend_run1,94ad94e,-0.560,-6.130,0.071,10532,0,2638206,51700,first placement netlist; skew bounded at 0.25 ns; overflow against adjusted capacity
+route,backend_run2,478b0dd,0.241,0.000,-0.003,10531,0,2410729,39912,stitched placement; default tree; sign-off slack +0.182 setup and -0.055 hold
