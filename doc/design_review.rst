@@ -17,8 +17,8 @@ compressor: microarchitecture*. Every finding is fixed in the plan.
 1. Findings
 ===========
 
-The findings are given in the following table. No cover has been run yet,
-so every cover is marked planned. The mixed case is one directed input, kept
+The findings are given in the following table, each with the test or run
+that covers it and its result. The mixed case is one directed input, kept
 with the test cases, that holds DR-01, DR-02, DR-04, DR-05, DR-10, DR-15 and
 DR-18 in successive planes and is checked word by word against the model.
 The model's unit tests are in ``model/test_model.py`` and run every case
@@ -41,7 +41,8 @@ through a round trip.
      - Every load gets a load number, and a copy continues only with the
        load numbers its streams had when it opened. Reloads use older
        results only (DR-20).
-     - Mixed case, model directed check (planned)
+     - ``+test=config`` (mixed case) matches the model word by word; the
+       model's DR-01 test passes
    * - DR-02
      - With ``PY`` = 1 and ``S0`` = 8, stream 0 loses its read at word w to
        the write and a running stream, and at w + 1 its window joins an
@@ -49,15 +50,18 @@ through a round trip.
      - high
      - Stream columns come from each word's own column, each window word
        has a valid bit, and a window with an invalid word never matches.
-     - Mixed case, ``+test=white``, model round trip (planned)
+     - ``+test=config`` (mixed case) and ``+test=white`` match the model;
+       model round trip passes
    * - DR-03
      - With ``PY`` = 9, ``S0`` = 2 and ``S1`` = 10, both screen streams read
        one address in the write's bank on every word, and the third access
        loses stream 1 for the whole band.
      - medium
      - Reads of one address are merged into one access.
-     - ``model/bank_demand.py`` over every period and shift, lost grants in
-       ``+test=workload`` (planned)
+     - ``model/bank_demand.py``: the review's case needs two accesses after
+       merging. 2,048 of 262,144 shift pairs per period still lose a
+       screen read on every word (section 2). The model prints lost
+       reads per stream for the workload
    * - DR-04
      - Checking hit 2 against its key needs a second access to the
        single-port link macro in the cycle that the next word's link read
@@ -65,14 +69,16 @@ through a round trip.
      - medium
      - Hit 2 is loaded unchecked, and its matcher is the check, in the model
        too.
-     - Mixed case, model directed check (planned)
+     - ``+test=config`` (mixed case) matches the model; the model's DR-04
+       test passes
    * - DR-05
      - In a plane with rows of 100 and 256 words, a 300-word white run
        followed by a copy with ``PY`` = 4 cannot be placed by the decoder.
      - medium
      - Every row of a plane has the configured width, short rows are padded
        and long rows cut, and no token crosses a row end.
-     - Mixed case, model round trip with tokens at row ends (planned)
+     - ``+test=config`` (short and long rows) matches the model; model round
+       trip at row ends passes
    * - DR-06
      - The last word of a plane enters the output register with
        ``cmp_tready`` low and the FIFO empty, the root gate closes, and the
@@ -80,8 +86,8 @@ through a round trip.
      - high
      - The output register's occupancy and every stage holding data are
        activity flags of the root gate.
-     - ``+test=stalls`` with ``cmp_tready`` low across a plane end into idle
-       (planned)
+     - ``+test=stalls`` holds ``cmp_tready`` low across a plane end into
+       idle; passes
    * - DR-07
      - An insert that is skipped at full rate but not after a gap in
        ``pix_valid`` makes the tokens depend on input timing, so they differ
@@ -89,8 +95,8 @@ through a round trip.
      - medium
      - One insert per match word at its own column, and every rule that
        affects tokens, arbitration included, depends on the data alone.
-     - ``+test=stalls``, same output with and without gaps and
-       backpressure (planned)
+     - ``+test=stalls`` gives the same output with gaps and backpressure;
+       passes
    * - DR-08
      - The BIST start was a plain level, so ``rst_n`` alone restarted BIST
        under traffic, March C- overwrote unsent FIFO words, and done could
@@ -100,21 +106,23 @@ through a round trip.
        ``pix_ready`` and memory enables are low a cycle each side of the
        BIST enable, state is cleared at the end, and done rises two cycles
        after fail settles.
-     - ``+test=bist``, ``+test=reset_core``, ``+test=reset_tap`` (planned)
+     - ``+test=bist``, ``+test=reset_core``, ``+test=reset_tap``; pass
    * - DR-09
      - The kit's SRAM model starts unknown, so the first head reads give
        unknown tags that reach the token type, the packer and ``cmp_tvalid``.
      - medium
      - The heads are cleared after reset and after BIST, with ``pix_ready``
        low meanwhile.
-     - Four-state simulation after reset, to come (planned)
+     - ``make four-state`` on the RTL and on the synthesized netlist; passes,
+       and fails on the netlist with the head clear removed
    * - DR-10
      - A configuration packet after row 40 of a 100-row plane waits for a
        plane end that lies behind it, and the input deadlocks.
      - medium
      - A packet inside a plane is consumed and dropped, and
        ``CONFIG_IN_PLANE`` is set.
-     - Mixed case (planned)
+     - ``+test=config`` (packet inside a plane) matches the model;
+       ``+test=tap`` reads ``CONFIG_IN_PLANE``; pass
    * - DR-11
      - Gating only the hash index, generator, matchers and coder leaves about
        4,100 of 5,000 flops clocked on a white band, which gives 50 to 65% of
@@ -123,15 +131,16 @@ through a round trip.
      - Code tables are clocked only on configuration writes, macro registers
        with their memory enables, selector to packer with a token, and BIST
        only while active.
-     - Flops-per-enable script on the ``+test=white`` activity, to come with
-       the power scripts (planned)
+     - ``make enable-activity`` on the white and workload runs: 98.8% of
+       core-clock flops behind gates, clocked-flop fraction 0.159
+       against 0.338. Power on the routed netlist to come
    * - DR-12
      - The BIST request synchronizer sat behind the root gate, which is
        closed at idle, so a request from idle never opened the gate.
      - high
      - The request synchronizer is on the ungated clock, and its output is an
        activity flag.
-     - ``+test=bist`` from 100 idle cycles after reset (planned)
+     - ``+test=bist`` starts BIST 100 cycles into idle; passes
    * - DR-13
      - In shift mode the TAP registers near the east pins see ``tck`` after
        about 0.5 ns and the chain ends after about 3.5 ns, against 0.8 ns of
@@ -139,14 +148,16 @@ through a round trip.
      - medium
      - Each chain starts and ends in a register on the TAP's ``tck`` branch
        near the pins, with a lockup latch toward the chain.
-     - Sign-off timing in shift mode at both corners (planned)
+     - Chain ends on the TAP's tck branch in the RTL; sign-off shift-mode
+       timing and port skew in the first whole sign-off run
    * - DR-14
      - Four history rows, two 120 um channels and halos take about 1,180 um
        of height, and the 703 um FIFO does not fit the 572 um east region.
      - low
      - The figures are corrected, and the FIFO lies under the east history
        column.
-     - ``scripts/check_floorplan.py`` on the placed design (planned)
+     - ``scripts/check_floorplan.py`` on the placed design, 21 rules; passes,
+       and fails on doctored copies
    * - DR-15
      - A global bank swap makes a row's first word search or insert the
        wrong index bank, a copy ending on a literal gives two tokens in one
@@ -154,7 +165,8 @@ through a round trip.
      - low
      - The index bank comes from each word's own row, the selector writes up
        to two tokens a cycle, and ``PY`` is limited to 1 to 15.
-     - Mixed case (planned)
+     - ``+test=config`` (row starts, copy then literal, ``PY`` 1 and 15)
+       matches the model; passes
    * - DR-16
      - SRAM inputs need up to 1.0 ns of hold against about 0.3 ns of clock to
        output, which is about one delay cell per used input and was not
@@ -162,8 +174,8 @@ through a round trip.
      - low
      - About 1,000 delay cells are budgeted in the cell estimate, and hold is
        repaired at both corners.
-     - Sign-off hold at the fast corner, and at the slow corner where the
-       macros' hold is largest (planned)
+     - Hold repair into the SRAM inputs; first routed sign-off met hold at
+       the macros, with one miss elsewhere (runs/backend_first.rst)
    * - DR-17
      - A row of literals needs 33 bits a word against the packer's 32 bits a
        cycle, and because the match path cannot stall, the one-entry token
@@ -172,14 +184,16 @@ through a round trip.
      - A 32-token queue sits ahead of the coder, and a word is admitted only
        while the queue has room for two tokens from it and from every word
        in flight.
-     - ``+test=literals``, model round trip (planned)
+     - ``+test=literals`` (0.973 words a cycle, nothing lost) and
+       ``+test=stalls``; pass
    * - DR-18
      - ``WIDTH`` grows from 100 to 256 between two planes of one band, and
        the next plane copies columns 100 to 255 of a stored row, which the
        SRAM holds from older rows while the decoder takes them as white.
      - high
      - A write that changes ``WIDTH`` clears every row-valid flag.
-     - Mixed case (planned)
+     - ``+test=config`` (width change between planes of one band) matches the
+       model; passes
    * - DR-19
      - A BIST request taken while ``pix_valid`` pauses within a row lets
        March C- overwrite the row's first words, and the row becomes valid
@@ -187,7 +201,8 @@ through a round trip.
      - high
      - BIST is taken only between planes, with the pipeline, FIFO and output
        register drained.
-     - ``+test=bist`` with a request raised inside a row (planned)
+     - ``+test=bist`` raises the request in a pause inside a row; passes, and
+       fails with the open plane left out of the idle condition
    * - DR-20
      - The reload decision for a word needed the match result of the word
        four words earlier, which was still being computed in the compare
@@ -196,10 +211,21 @@ through a round trip.
      - Reloads and priorities use the results of the pixel word five words
        earlier, which is a register at full rate and a five-entry shift
        register with gaps.
-     - ``+test=workload`` and ``+test=stalls`` word by word against the
-       model (planned)
+     - ``+test=workload`` and ``+test=stalls`` match the model word by word;
+       pass
 
-2. Checked without finding
+2. Residual case
+================
+
+Merging does not remove every loss of DR-03. When the two screen shifts
+have different read columns that both lie in the bank of the word being
+written, that bank has one port left for two reads, and stream 1 loses its
+read on every word. ``model/bank_demand.py`` finds 2,048 such pairs of
+``S0`` and ``S1`` out of 262,144 for each period (2,110 for ``PY`` = 8).
+The loss costs compression only, never correctness. The integration notes
+ask the controller's firmware to avoid these pairs.
+
+3. Checked without finding
 ==========================
 
 The review also recomputed the macro area, the uniqueness of the history map,

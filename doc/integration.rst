@@ -134,7 +134,19 @@ Ports              Clock         Modes                Input (min, max)   Output 
 the pin then has 40 - 16 - 0.25 - 20 = 3.75 ns, of which about 2.9 ns is left
 after the register and the output buffer (estimate).
 
-6. Test access
+6. Configuration
+================
+
+The controller's firmware writes one configuration packet between planes
+(*Band compressor: interface and coding*, section 3.3). Two choices affect
+compression but never correctness. The screen shifts ``S0`` and ``S1``
+should not both place their history reads in the bank of the word being
+written, which happens when ``floor(S/32) + 1 - PY`` is a multiple of 8 for
+both shifts and the two read columns differ: stream 1 then loses its read
+on every word. The code tables should be fitted to the plane's symbol
+counts, as ``model/cases.py`` does for the test cases.
+
+7. Test access
 ==============
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
@@ -155,7 +167,7 @@ both low, and it must change ``test_mode`` only while the block's clocks are
 stopped or its resets asserted, because it switches the root of the core
 and video trees.
 
-7. Hand-off views
+8. Hand-off views
 =================
 
 The Makefile builds the views in the following table from a clean checkout.
