@@ -141,9 +141,11 @@ The controller's firmware writes one configuration packet between planes
 (*Band compressor: interface and coding*, section 3.3). Two choices affect
 compression but never correctness. The screen shifts ``S0`` and ``S1``
 should not both place their history reads in the bank of the word being
-written, which happens when ``floor(S/32) + 1 - PY`` is a multiple of 8 for
-both shifts and the two read columns differ: stream 1 then loses its read
-on every word. The code tables should be fitted to the plane's symbol
+written. A stream reads column ``c + k`` of row ``r - PY``, with
+``k = floor(S/32) + 1``, or ``k = S/32`` where ``S`` is a multiple of 32, and
+that read lies in the written bank when ``k - PY`` is a multiple of 8. If it
+does for both shifts and their ``k`` differ, stream 1 loses its read on every
+word. The code tables should be fitted to the plane's symbol
 counts, as ``model/cases.py`` does for the test cases.
 
 7. Test access
