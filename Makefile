@@ -15,6 +15,7 @@ BENCH_DIR := $(BUILD)/bench
 CONFIG    := signoff/$(TOP).toml
 
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 empty :=
 space := $(empty) $(empty)
