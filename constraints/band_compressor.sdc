@@ -87,13 +87,21 @@ set_output_delay {*}$video_outside -min 0.0 [get_ports vid_out_*]
 # tdo is launched on the falling edge and sampled outside on the next rising
 # one, so its budget counts from the rising edge like the inputs.
 set tap_outside [at_mean_arrival tck]
-set tap_inputs  [get_ports {tms tdi scan_in*}]
-set tap_outputs [get_ports {tdo scan_out*}]
+set tap_inputs  [get_ports {tms tdi}]
+set tap_outputs [get_ports {tdo}]
 
 set_input_delay  {*}$tap_outside -max 16.0 $tap_inputs
 set_input_delay  {*}$tap_outside -min 0.0  $tap_inputs
 set_output_delay {*}$tap_outside -max 16.0 $tap_outputs
 set_output_delay {*}$tap_outside -min 0.0  $tap_outputs
+
+# The scan ports carry data only in shift mode, where they have their budget.
+# Here the chain ends load scan_in on tck but nothing reads them, so bound
+# both ports to one tck period and drop their hold checks.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
