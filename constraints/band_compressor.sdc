@@ -96,11 +96,11 @@ set_output_delay {*}$tap_outside -max 16.0 $tap_outputs
 set_output_delay {*}$tap_outside -min 0.0  $tap_outputs
 
 # The scan ports carry data only in shift mode, where they have their budget.
-# Here the chain ends load scan_in on tck but nothing reads them, so bound
-# both ports to one tck period and drop their hold checks.
-set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_in*]
+# Outside it the tester holds scan_in still and nothing reads the chain
+# heads, so scan_in is held by case analysis. The tail registers still drive
+# scan_out on tck, so bound that path to one tck period without a hold check.
+set_case_analysis 0 [get_ports scan_in*]
 set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------

@@ -96,9 +96,3 @@ scheme = "static"
 from   = ["pix_*", "cmp_tready", "vid_in_*"]
 modes  = ["shift"]
 reason = "the tester holds the functional inputs still while the chains shift"
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_in*"]
-modes  = ["func", "bist"]
-reason = "the scan inputs carry data only in shift mode; in the functional modes the chain head registers load them on tck and nothing reads the heads"
