@@ -100,7 +100,11 @@ set_output_delay {*}$tap_outside -min 0.0  $tap_outputs
 # heads, so scan_in is held by case analysis. The tail registers still drive
 # scan_out on tck, so bound that path to one tck period without a hold check.
 set_case_analysis 0 [get_ports scan_in*]
+
+# Scan outputs bounded to one tck period
 set_max_delay -ignore_clock_latency 40.0 -to [get_ports scan_out*]
+
+# No hold check on scan outputs
 set_false_path -hold -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
@@ -110,6 +114,8 @@ set_false_path -hold -to [get_ports scan_out*]
 # Each reset is asserted at any time and released through a synchronizer of
 # its own clock. Bound the wire to one core period and drop the hold check.
 set_max_delay -ignore_clock_latency 8.33 -from [get_ports {rst_n vid_rst_n trst_n}]
+
+# No hold check on reset inputs
 set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]
 
 # ----------------------------------------------------------------------------
@@ -120,6 +126,12 @@ set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]
 # two-flop synchronizers. Bound each direction to one core period, so that the
 # bits of one word arrive within a core cycle of each other, and drop hold.
 set_max_delay -ignore_clock_latency 8.33 -from [get_clocks tck] -to [get_clocks clk]
+
+# Status and results into tck
 set_max_delay -ignore_clock_latency 8.33 -from [get_clocks clk] -to [get_clocks tck]
+
+# No hold check into clk
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# No hold check into tck
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -65,8 +65,14 @@ set functional_outputs [get_ports {pix_ready cmp_tdata* cmp_tvalid cmp_tlast vid
 # not on the short tck branch of the test pins, so they get a loose bound in
 # place of a port budget, and no hold check.
 set_max_delay -ignore_clock_latency 40.0 -from $functional_inputs
+
+# No hold check on functional inputs
 set_false_path -hold -from $functional_inputs
+
+# Functional outputs bounded to one period
 set_max_delay -ignore_clock_latency 40.0 -to $functional_outputs
+
+# No hold check on functional outputs
 set_false_path -hold -to $functional_outputs
 
 # ----------------------------------------------------------------------------
@@ -76,4 +82,6 @@ set_false_path -hold -to $functional_outputs
 # With the synchronizers bypassed each reset reaches its registers directly.
 # Bound the wire to one core period and drop the hold check.
 set_max_delay -ignore_clock_latency 8.33 -from [get_ports {rst_n vid_rst_n trst_n}]
+
+# No hold check on reset inputs
 set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]

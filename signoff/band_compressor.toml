@@ -91,8 +91,3 @@ from   = ["u_memory_bist.bist_done*", "u_memory_bist.bist_fail*", "u_memory_bist
 modes  = ["func", "bist"]
 reason = "BIST results and sticky status bits are levels that the TAP captures through two-flop synchronizers on tck"
 
-[[crossing]]
-scheme = "static"
-from   = ["pix_*", "cmp_tready", "vid_in_*"]
-modes  = ["shift"]
-reason = "the tester holds the functional inputs still while the chains shift"
