@@ -1,0 +1,90 @@
+# ============================================================================
+# power.mk : power runs, ratios and idle memory enables
+# ============================================================================
+
+POWER_DIR     ?= $(BUILD)/power
+POWER_THREADS := 4
+POWER_TESTS   := workload white idle
+
+# The placed design by default. For the routed design give its netlist, its
+# DEF and its SPEF, for example POWER_SPEF=$(BUILD)/layout/final.spef.
+POWER_NETLIST ?= $(PLACED_NETLIST)
+POWER_LAYOUT  ?= $(PLACED_DEF)
+POWER_SPEF    ?=
+
+# Specification limits
+POWER_IDLE_LIMIT  := 0.15
+POWER_WHITE_LIMIT := 0.40
+POWER_GATED_SHARE := 0.90
+
+.PHONY: power sram-idle power-synth
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+POWER_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+POWER_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+POWER_LEFS     := $(POWER_PLATFORM)/lef/sg13g2_tech.lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+POWER_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(MACRO_MODELS)
+
+# ----------------------------------------------------------------------------
+# Activity of each run's window
+# ----------------------------------------------------------------------------
+
+# The simulator dumps from a given time to the end of the run, so each window
+# is cut as the difference of a dump from its start and one from its end.
+# The first run only finds the window.
+POWER_ROOT  = $(abspath $(POWER_DIR))
+POWER_CASES = $(wildcard tests/cases/*.hex)
+POWER_SIM   = $(SIM) sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
+                -nospecify -DFUNCTIONAL -f $(POWER_ROOT)/files.f --top $(BENCH_TOP) +period_ns=8.33
+POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_NETLIST) $(POWER_CASES) tb/band_compressor_tb.sv,$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS))
+
+$(POWER_DIR)/files.f: $(POWER_STAMP) $(POWER_NETLIST)
+	printf '%s\n' $(abspath $(POWER_NETLIST) $(POWER_MODELS) tb/band_compressor_tb.sv) > $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/files.f
+	$(POWER_SIM) +test=$* > $(POWER_DIR)/$*.log 2>&1 || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
+	read start end < <(python3 scripts/power_ratios.py window $(POWER_DIR)/$*.log $*) \
+	  && $(POWER_SIM) +test=$* --activity $(POWER_ROOT)/$*.start.saif --activity-from $$start \
+	       > $(POWER_DIR)/$*.start.log 2>&1 \
+	  && $(POWER_SIM) +test=$* --activity $(POWER_ROOT)/$*.end.saif --activity-from $$end \
+	       > $(POWER_DIR)/$*.end.log 2>&1
+	python3 scripts/power_ratios.py cut --label $* --log $(POWER_DIR)/$*.log \
+	  --check-log $(POWER_DIR)/$*.start.log --check-log $(POWER_DIR)/$*.end.log \
+	  --from-start $(POWER_DIR)/$*.start.saif --from-end $(POWER_DIR)/$*.end.saif --out $@
+	rm -f $(POWER_DIR)/$*.start.saif $(POWER_DIR)/$*.end.saif
+
+# ----------------------------------------------------------------------------
+# Ratios and memory enables
+# ----------------------------------------------------------------------------
+
+power: $(POWER_TESTS:%=$(POWER_DIR)/%.saif) $(POWER_LAYOUT)
+	python3 scripts/power_ratios.py report --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/$(TOP).sdc --rc $(POWER_PLATFORM)/setRC.tcl \
+	  $(POWER_LEFS:%=--lef %) $(POWER_LIBS:%=--lib %) --threads $(POWER_THREADS) \
+	  $(foreach test,$(POWER_TESTS),--run $(test) $(POWER_DIR)/$(test).saif) \
+	  --full-load workload --limit idle $(POWER_IDLE_LIMIT) --limit white $(POWER_WHITE_LIMIT) \
+	  --min-gated-share $(POWER_GATED_SHARE) --out $(POWER_DIR)/report | tee $(POWER_DIR)/report.txt
+
+sram-idle: $(POWER_DIR)/idle.saif
+	python3 scripts/sram_idle.py --netlist $(POWER_NETLIST) --activity $< | tee $(POWER_DIR)/sram_idle.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis of a trial netlist
+# ----------------------------------------------------------------------------
+
+# A netlist of the working RTL in a folder of its own, so that a power change
+# can be measured while the main synthesis is in use.
+POWER_SYNTH_DIR   ?= $(POWER_DIR)/synth
+POWER_SYNTH_FILES ?= rtl/files.f
+
+power-synth:
+	mkdir -p $(POWER_SYNTH_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) $(POWER_SYNTH_DIR) $(POWER_SYNTH_FILES) $(SYNTH_PARAMETERS) \
+	  > $(POWER_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(POWER_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "\\[FLOW-040\\]" $(POWER_SYNTH_DIR)/synth.log | tail -1
