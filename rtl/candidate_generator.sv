@@ -174,13 +174,22 @@ module candidate_generator (
   logic p1_pixel;
   logic p2_pixel;
   logic p3_pixel;
+  logic p1_match_word;
+  logic p2_match_word;
+  logic p3_match_word;
   logic p2_clock;
   logic p3_clock;
   logic p4_clock;
+  logic p2_data_clock;
+  logic p3_data_clock;
+  logic p4_data_clock;
 
-  assign p1_pixel = slot_valid && !slot_marker;
-  assign p2_pixel = p2_valid && !p2_marker;
-  assign p3_pixel = p3_valid && !p3_marker;
+  assign p1_pixel      = slot_valid && !slot_marker;
+  assign p2_pixel      = p2_valid && !p2_marker;
+  assign p3_pixel      = p3_valid && !p3_marker;
+  assign p1_match_word = p1_pixel && !slot_run;
+  assign p2_match_word = p2_pixel && !p2_run;
+  assign p3_match_word = p3_pixel && !p3_run;
 
   clock_gate p2_gate (
     .clock       (clock),
@@ -203,28 +212,61 @@ module candidate_generator (
     .gated_clock (p4_clock)
   );
 
+  // Row and column follow every pixel word, for the history write. A run
+  // word's data is its color repeated, so the data and the row flags of the
+  // candidate rows are loaded only for match words.
+  clock_gate p2_data_gate (
+    .clock       (clock),
+    .enable      (p1_match_word),
+    .test_enable (scan_en),
+    .gated_clock (p2_data_clock)
+  );
+
+  clock_gate p3_data_gate (
+    .clock       (clock),
+    .enable      (p2_match_word),
+    .test_enable (scan_en),
+    .gated_clock (p3_data_clock)
+  );
+
+  clock_gate p4_data_gate (
+    .clock       (clock),
+    .enable      (p3_match_word),
+    .test_enable (scan_en),
+    .gated_clock (p4_data_clock)
+  );
+
   always_ff @(posedge p2_clock) begin
+    p2_row    <= slot_row;
+    p2_column <= slot_column;
+  end
+
+  always_ff @(posedge p2_data_clock) begin
     p2_data          <= slot_data;
-    p2_row           <= slot_row;
-    p2_column        <= slot_column;
     p2_screen_row_ok <= slot_row_valid[screen_slot];
     p2_near_row_ok   <= slot_row_valid[near_slot];
     p2_far_row_ok    <= slot_row_valid[far_slot];
   end
 
   always_ff @(posedge p3_clock) begin
+    p3_row    <= p2_row;
+    p3_column <= p2_column;
+  end
+
+  always_ff @(posedge p3_data_clock) begin
     p3_data          <= p2_data;
-    p3_row           <= p2_row;
-    p3_column        <= p2_column;
     p3_screen_row_ok <= p2_screen_row_ok;
     p3_near_row_ok   <= p2_near_row_ok;
     p3_far_row_ok    <= p2_far_row_ok;
   end
 
   always_ff @(posedge p4_clock) begin
+    p4_row    <= p3_row;
+    p4_column <= p3_column;
+  end
+
+  always_ff @(posedge p4_data_clock) begin
     p4_data          <= p3_data;
-    p4_row           <= p3_row;
-    p4_column        <= p3_column;
     p4_screen_row_ok <= p3_screen_row_ok;
     p4_near_row_ok   <= p3_near_row_ok;
     p4_far_row_ok    <= p3_far_row_ok;
@@ -337,9 +379,13 @@ module candidate_generator (
   );
 
   always_ff @(posedge p5_clock) begin
+    p5_row    <= p4_row;
+    p5_column <= p4_column;
+  end
+
+  // The screen gate opens on match words in P4
+  always_ff @(posedge screen_clock) begin
     p5_data          <= p4_data;
-    p5_row           <= p4_row;
-    p5_column        <= p4_column;
     p5_screen_row_ok <= p4_screen_row_ok;
     p5_near_row_ok   <= p4_near_row_ok;
     p5_far_row_ok    <= p4_far_row_ok;
@@ -546,11 +592,22 @@ module candidate_generator (
     end
   end
 
+  logic        write_run;
+  logic        write_color;
+  logic [31:0] write_match_data;
+
   always_ff @(posedge write_clock) begin
     write_bank    <= p5_column[2:0] + p5_row[2:0];
     write_address <= {p5_row[3:0], p5_column[7:3]};
-    write_data    <= p5_data;
+    write_run     <= p5_run;
+    write_color   <= p5_color;
   end
+
+  always_ff @(posedge request_clock) begin
+    write_match_data <= p5_data;
+  end
+
+  assign write_data = write_run ? {32{write_color}} : write_match_data;
 
   // --------------------------------------------------------------------------
   // P5: window descriptors

@@ -370,7 +370,9 @@ module input_stage (
       slot_valid <= enter;
   end
 
-  logic slot_clock;
+  logic        slot_clock;
+  logic        slot_data_clock;
+  logic [31:0] slot_match_data;
 
   clock_gate slot_gate (
     .clock       (clock),
@@ -379,16 +381,31 @@ module input_stage (
     .gated_clock (slot_clock)
   );
 
+  // A run word's data is its color repeated, so the data register loads
+  // only for the other slots. The row-valid flags are read only for match
+  // words and load with the data.
+  clock_gate slot_data_gate (
+    .clock       (clock),
+    .enable      (enter & ~enter_run),
+    .test_enable (scan_en),
+    .gated_clock (slot_data_clock)
+  );
+
+  always_ff @(posedge slot_data_clock) begin
+    slot_match_data <= enter_data;
+    slot_row_valid  <= row_valid_next;
+  end
+
+  assign slot_data = slot_run ? {32{slot_color}} : slot_match_data;
+
   always_ff @(posedge slot_clock) begin
     slot_marker      <= enter_marker;
-    slot_data        <= enter_data;
     slot_run         <= enter_run;
     slot_color       <= enter_color;
     slot_row         <= enter_row;
     slot_column      <= enter_column;
     slot_row_end     <= enter_row_end;
     slot_plane_start <= enter_plane_start;
-    slot_row_valid   <= row_valid_next;
   end
 
   // ==========================================================================

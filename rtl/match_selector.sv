@@ -54,14 +54,42 @@ module match_selector
   assign run_word   = pixel && word_run;
   assign marker     = word_valid && word_marker;
 
-  // Token and copy state clock
-  logic state_clock;
+  // --------------------------------------------------------------------------
+  // State clocks
+  // --------------------------------------------------------------------------
 
-  clock_gate state_gate (
+  // A run word that extends the open run emits nothing, so on a white band
+  // only the length clocks. The token enable takes the run cases from
+  // registered fields and opens on every match word and marker, which keeps
+  // the match path out of the gate enable.
+  logic run_emits;
+  logic token_enable;
+  logic length_clock;
+  logic token_clock;
+  logic copy_clock;
+
+  assign run_emits    = word_row_end || copy_open || (run_open && (run_color != word_color));
+  assign token_enable = marker || match_word || (run_word && run_emits);
+
+  clock_gate length_gate (
     .clock       (clock),
-    .enable      (word_valid),
+    .enable      (pixel),
     .test_enable (scan_en),
-    .gated_clock (state_clock)
+    .gated_clock (length_clock)
+  );
+
+  clock_gate token_gate (
+    .clock       (clock),
+    .enable      (token_enable),
+    .test_enable (scan_en),
+    .gated_clock (token_clock)
+  );
+
+  clock_gate copy_gate (
+    .clock       (clock),
+    .enable      (match_word),
+    .test_enable (scan_en),
+    .gated_clock (copy_clock)
   );
 
   // --------------------------------------------------------------------------
@@ -175,7 +203,7 @@ module match_selector
     end
   end
 
-  always_ff @(posedge state_clock) begin
+  always_ff @(posedge token_clock) begin
     if (old_emitted) begin
       token_kind[0]    <= old_kind;
       token_payload[0] <= old_payload;
@@ -185,7 +213,7 @@ module match_selector
     end
   end
 
-  always_ff @(posedge state_clock) begin
+  always_ff @(posedge token_clock) begin
     if (old_emitted && new_emitted) begin
       token_kind[1]    <= new_kind;
       token_payload[1] <= new_payload;
@@ -206,14 +234,14 @@ module match_selector
     end
   end
 
-  always_ff @(posedge state_clock) begin
+  always_ff @(posedge length_clock) begin
     if (pixel) begin
       length    <= next_length;
       run_color <= word_color;
     end
   end
 
-  always_ff @(posedge state_clock) begin
+  always_ff @(posedge copy_clock) begin
     if (copy_grows || copy_starts) begin
       alive         <= new_alive;
       copy_distance <= new_distance;
