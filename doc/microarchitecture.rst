@@ -67,14 +67,15 @@ Signal                   Width  Meaning
 ======================== ====== =====================================================
 ``slot_valid``           1      A slot is in P1
 ``slot_marker``          1      The slot is the end-of-plane marker
-``slot_data``            32     Pixel word
+``slot_data``            32     Pixel word; held unchanged on run words
 ``slot_run``             1      Run word (all white or all black)
 ``slot_color``           1      Color of a run word (1 black)
 ``slot_row``             7      Row number modulo 128; bits 3:0 are the history slot
 ``slot_column``          8      Column
 ``slot_row_end``         1      Last word of its row
 ``slot_plane_start``     1      First pixel word of a plane
-``slot_row_valid``       16     Row-valid flags as seen by this word, one per slot
+``slot_row_valid``       16     Row-valid flags as seen by this word, one per slot;
+                                held unchanged on run words
 ======================== ====== =====================================================
 
 ``config_registers`` drives ``cfg_width`` (9), ``cfg_period`` (4),
@@ -166,10 +167,37 @@ and 1, links 0 and 1, then the output FIFO.
 
 The core clock enters through ``clock_mux`` (``tck`` in test mode) and the root
 ``clock_gate``. The skid buffer, the root-gate enable register, the reset
-synchronizer and the BIST request synchronizer are on the ungated clock. Every
-other register is loaded only when its stage holds a slot that uses it, and
-synthesis turns these loads into clock gates. Slot valid bits and the small
-framing fields are loaded every cycle, so a stopped unit never holds a slot.
-The root gate's enable is the registered OR of these activity flags: pixel
-input valid, any slot from P1 to P14, output register full, FIFO not empty,
-BIST request or BIST active.
+synchronizer and the BIST request synchronizer are on the ungated clock. The
+root gate's enable is the registered OR of these activity flags: pixel input
+valid, any slot from P1 to P14, output register full, FIFO not empty, BIST
+request or BIST active.
+
+Below the root gate every large register group sits behind a unit
+``clock_gate`` of its own, whose enable is the group's load enable. The gates
+are instantiated in the RTL, because synthesis infers none behind the test
+clock mux, and every gate has its test enable on ``scan_en``. The groups are
+the code tables and control registers (configuration writes), the token
+queue (a write), the hash index stages and macro registers (a match word or a
+memory enable), the generator stages (a match word), the history bank
+capture and read registers (their reads), the matchers' windows, the
+selector's copy state (a match word), its run length and token registers (a
+pixel word or a token), the coder and packer (a token or a word), the FIFO
+registers, the input stage's slot data (a match word) and configuration
+word, and the BIST controller and each collar (a run). Run words carry only
+their color and framing fields through the match path, because their data
+is all zeros or all ones. Slot valid bits and counters stay on the root-gated
+clock, so a stopped unit never holds a slot.
+
+4. Test structures
+==================
+
+Each of the eight scan chains starts in a head register and ends in a tail
+register in ``scan_access``, both clocked by ``tck`` directly, as the TAP is,
+and placed beside the east test pins. A lockup latch, transparent while
+``tck`` is low, sits between each end register and the chain, and the tail
+side is gated by ``scan_en`` so that the tail registers hold 0 in the
+functional modes. In the RTL each head latch feeds its tail latch directly;
+the layout flow stitches the scan flops between them after global
+placement, in chains of equal length within one flop, and adds a lockup
+latch where a chain passes between the core and video trees. The TAP, its
+reset synchronizer and the chain ends are not scanned.
