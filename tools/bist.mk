@@ -1,0 +1,39 @@
+# ============================================================================
+# bist.mk : memory BIST runs on the routed netlist
+# ============================================================================
+
+BIST_DIR      ?= $(BUILD)/bist
+BIST_NETLIST  ?= $(BUILD)/layout/final.v
+BIST_THREADS  := 3
+BIST_CELLS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Planted fault, held at 1 in the pattern's bits of one word
+BIST_PLANT    ?= link_1
+BIST_ADDRESS  ?= 200
+BIST_PATTERN  ?= 0x0400
+
+.PHONY: bist-netlist
+
+# $(call bist_run,FOLDER,PREPARE OPTIONS,EXTRA TOPS)
+define bist_run
+	python3 scripts/bist_netlist.py prepare --netlist $(abspath $(BIST_NETLIST)) \
+	  --cells $(BIST_CELLS) --macros $(MACRO_MODELS) --bench $(abspath tb/bist_netlist_tb.sv) \
+	  --out $(abspath $1) $2
+	/usr/bin/time -f "$(notdir $1) run: %e s, %M kB" -o $(abspath $1)/time.txt \
+	  $(SIM) sim --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) -nospecify -DFUNCTIONAL \
+	  --timescale 1ns/1ps -f $(abspath $1)/files.f --top bist_netlist_tb $3 > $(abspath $1)/run.log 2>&1 \
+	  || echo "simulator exit $$?"
+	grep -h "^core ready\|^status\|^macro\|^BIST NETLIST\|rror" $1/run.log | head -30
+	cat $1/time.txt
+endef
+
+# The cell models run without their specify blocks and the SRAM models in
+# their functional branch, from unknown states. The netlist is read as it
+# stands and is not a prerequisite, so that the run never starts a layout.
+bist-netlist:
+	test -f $(BIST_NETLIST) || { echo "bist netlist: no $(BIST_NETLIST)"; exit 1; }
+	$(call bist_run,$(BIST_DIR)/clean)
+	$(call bist_run,$(BIST_DIR)/planted,--plant $(BIST_PLANT) --address $(BIST_ADDRESS) --pattern $(BIST_PATTERN),--top bist_plant)
+	python3 scripts/bist_netlist.py judge --clean $(BIST_DIR)/clean/run.log \
+	  --planted $(BIST_DIR)/planted/run.log --plant $(BIST_PLANT)
