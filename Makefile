@@ -60,6 +60,8 @@ stamp = $(shell mkdir -p $1 && sum=$$( { cat $3 2>/dev/null; echo '$(strip $4)';
 
 include tools/tools.mk
 include tools/verify.mk
+include tools/bist.mk
+include signoff/scripts.mk
 include tools/power.mk
 -include flow/layout.mk
 -include flow/backend.mk
