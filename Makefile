@@ -139,8 +139,25 @@ signoff-bench:
 signoff-ci:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
+# The whole sign-off: the flow from the committed files to GDS and views,
+# the command's full run, then the project's own checks on the final layout.
+FINAL_NETLIST = $(LAYOUT_DIR)/final.v
+FINAL_DEF     = $(LAYOUT_DIR)/final.def
+FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
+OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift bist-netlist \
+                power sram-idle outline-check outline-check-test
+
 signoff:
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full
+	$(MAKE) gds views
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
+	    FOUR_STATE_NETLIST=$(FINAL_NETLIST) ACTIVITY_NETLIST=$(FINAL_NETLIST) \
+	    POWER_NETLIST=$(FINAL_NETLIST) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) \
+	    OUTLINE_DEF=$(FINAL_DEF) || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
