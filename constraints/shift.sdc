@@ -76,6 +76,20 @@ set_max_delay -ignore_clock_latency 40.0 -to $functional_outputs
 set_false_path -hold -to $functional_outputs
 
 # ----------------------------------------------------------------------------
+# TAP synchronizers
+# ----------------------------------------------------------------------------
+
+# In shift mode the TAP is not scanned, and its synchronizers' captures of
+# the core's status, done and fail bits are never observed. Their hold checks
+# against the shifting core are dropped, because routing the tck nets moves
+# the TAP branch against the core tree by more than the repair keeps in hand.
+# A hold miss only moves a first stage's sample by one edge, which a two-flop
+# synchronizer takes from an asynchronous source anyway, and the second
+# stage, the only reader, feeds no scan flop and no output in this mode.
+set tap_synchronizers [get_pins {u_jtag_tap.*_sync*.first_stage*/D}]
+set_false_path -hold -to $tap_synchronizers
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

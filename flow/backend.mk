@@ -10,10 +10,10 @@ VIEWS_DIR := $(LAYOUT_DIR)/views
 # Stage inputs
 # -----------------------------------------------------------------------------
 
-CTS_STAMP    := $(call stamp,$(LAYOUT_DIR),cts,flow/setup.tcl flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC),$(call layout_settings,kit clock) $(CLOCK_TREE_OPTIONS))
-GROUTE_STAMP := $(call stamp,$(LAYOUT_DIR),groute,flow/setup.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_SDC),$(call layout_settings,kit clock route))
+CTS_STAMP    := $(call stamp,$(LAYOUT_DIR),cts,flow/setup.tcl flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,kit clock) $(CLOCK_TREE_OPTIONS))
+GROUTE_STAMP := $(call stamp,$(LAYOUT_DIR),groute,flow/setup.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,kit clock route))
 ROUTE_STAMP  := $(call stamp,$(LAYOUT_DIR),route,flow/route.tcl,$(call layout_settings,route))
-FINISH_STAMP := $(call stamp,$(LAYOUT_DIR),finish,flow/corners.tcl flow/finish.tcl $(LAYOUT_SDC),$(call layout_settings,finish))
+FINISH_STAMP := $(call stamp,$(LAYOUT_DIR),finish,flow/corners.tcl flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,finish))
 GDS_STAMP    := $(call stamp,$(LAYOUT_DIR),gds,flow/gds.py,$(MACROS))
 VIEWS_STAMP  := $(call stamp,$(LAYOUT_DIR),views,flow/views.tcl $(LAYOUT_SDC),$(call layout_settings,kit clock))
 

@@ -38,6 +38,7 @@ set tree_cells [count_cells]
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 load_constraints
+load_shift_mode
 estimate_parasitics -placement
 
 report_corners 06_cts.tree
@@ -45,14 +46,18 @@ report_clock_skew > $layout_dir/06_cts.skew.rpt
 report_clock_skew -hold >> $layout_dir/06_cts.skew.rpt
 
 # -----------------------------------------------------------------------------
-# Setup and hold repair
+# Limits, setup and hold repair
 # -----------------------------------------------------------------------------
+
+repair_design -case_ports
+set design_cells [count_cells]
 
 repair_timing -setup
 set setup_cells [count_cells]
 
 # The SRAM inputs ask for up to 1 ns of hold at the slow corner, and a
 # margin of 0.1 ns is kept because smaller ones left misses at sign-off.
+# Shift mode is repaired in the same pass through its own scenes.
 repair_timing -hold -hold_margin $clock_hold_margin
 set hold_cells [count_cells]
 
@@ -70,13 +75,15 @@ report_clock_skew -hold >> $layout_dir/06_cts.skew.rpt
 puts [exec cat $layout_dir/06_cts.skew.rpt]
 
 report_added_cells tree $placed_cells $tree_cells
-report_added_cells setup_repair $tree_cells $setup_cells
+report_added_cells design_repair $tree_cells $design_cells
+report_added_cells setup_repair $design_cells $setup_cells
 report_added_cells hold_repair $setup_cells $hold_cells
 report_design_area
 
 report_checks -path_delay max -scene slow -fields {slew cap fanout} > $layout_dir/06_cts.setup.rpt
 report_checks -path_delay min -scene slow -fields {slew cap fanout} > $layout_dir/06_cts.hold.rpt
 report_checks -path_delay min -scene fast -fields {slew cap fanout} >> $layout_dir/06_cts.hold.rpt
+report_checks -path_delay min -scene shift_fast -fields {slew cap fanout} >> $layout_dir/06_cts.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/06_cts.limits.rpt
 
 save_stage 06_cts

@@ -20,8 +20,20 @@ foreach master $macro_masters {
 foreach library $corner_libraries(fast) {
   read_liberty $library
 }
+set_mode func
 define_scene slow -liberty $corner_libraries(slow)
 define_scene fast -liberty $corner_libraries(fast)
+
+# Shift mode gets scenes of its own, so that repairs see its hold checks
+# beside the functional ones. Its constraints count from the built tree.
+proc load_shift_mode {} {
+  global corner_libraries
+  set_mode shift
+  define_scene shift_slow -liberty $corner_libraries(slow)
+  define_scene shift_fast -liberty $corner_libraries(fast)
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_mode func
+}
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -31,15 +43,15 @@ define_scene fast -liberty $corner_libraries(fast)
 proc report_corners {label} {
   global layout_dir
   set report [open $layout_dir/$label.timing.rpt w]
-  puts $report [format "%-8s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
-  foreach corner {slow fast} {
+  puts $report [format "%-12s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
     set scene [sta::find_scene $corner]
     set values {}
     foreach side {max min} {
       lappend values [expr {1e9 * [sta::worst_slack_scene $scene $side]}]
       lappend values [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
     }
-    puts $report [format "%-8s %10.3f %10.3f %10.3f %10.3f" $corner {*}$values]
+    puts $report [format "%-12s %10.3f %10.3f %10.3f %10.3f" $corner {*}$values]
   }
   close $report
   puts [exec cat $layout_dir/$label.timing.rpt]

@@ -6,9 +6,49 @@ source flow/setup.tcl
 load_stage 04_stitch
 load_constraints
 
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching input gets a buffer of its own. buffer_ports passes over
+# the inputs held by case analysis, so those are buffered one by one.
+buffer_ports -inputs -buffer_cell $place_port_buffer
+foreach port_name $place_case_ports {
+  set net [[$block findBTerm $port_name] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $place_port_buffer \
+    -buffer_name ${port_name}_port -net_name ${port_name}_buffered
+}
+
+# A port buffer whose loads lie in a video region joins that region.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    set output [$buffer findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$buffer getGroup] ne "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set group [[$load getInst] getGroup]
+      if {$group ne "NULL"} {
+        $group addInst $buffer
+        break
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Repair and legal placement
+# -----------------------------------------------------------------------------
+
 # Repair before legalizing
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 0.1
 
 detailed_placement
@@ -18,7 +58,6 @@ check_placement
 # Reports
 # -----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0

@@ -7,6 +7,7 @@ load_stage 08_route
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_constraints
+load_shift_mode
 
 # -----------------------------------------------------------------------------
 # Database, DEF and netlist
@@ -26,8 +27,8 @@ write_sdc $layout_dir/final.sdc
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit_platform/$finish_rc_rules
 write_spef $layout_dir/final.spef
-foreach corner $finish_corners {
-  read_spef -corner $corner $layout_dir/final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $layout_dir/final.spef
 }
 
 # -----------------------------------------------------------------------------

@@ -51,7 +51,16 @@ initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
+# The platform's tracks miss the cell grid. Tracks at the site width across
+# and the row pitch upward are made before the pins are placed, so that
+# pins and cell pins lie on track for the router.
 source $kit_platform/make_tracks.tcl
+set tech [ord::get_db_tech]
+lassign $floorplan_track_pitch x_pitch y_pitch
+foreach layer_name $floorplan_track_layers {
+  odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer_name]]
+  make_tracks $layer_name -x_offset 0.0 -x_pitch $x_pitch -y_offset 0.0 -y_pitch $y_pitch
+}
 set_routing_layers -signal [join $place_signal_layers -]
 
 # -----------------------------------------------------------------------------

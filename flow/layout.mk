@@ -10,6 +10,9 @@ export DESIGN   := $(TOP)
 export NETLIST  := $(SYNTH_DIR)/$(TOP).v
 export SDC_FILE := $(LAYOUT_SDC)
 
+LAYOUT_SHIFT_SDC := constraints/shift.sdc
+export SHIFT_SDC_FILE := $(LAYOUT_SHIFT_SDC)
+
 # Global placement is not legal, so the checks read the design after the
 # detailed placement, which takes seconds.
 PLACE_TARGET   := place-global

@@ -21,23 +21,6 @@ set tech [ord::get_db_tech]
 if {$route_stage eq "global"} {
 
   # ---------------------------------------------------------------------------
-  # Tracks
-  # ---------------------------------------------------------------------------
-
-  # The platform's tracks miss the cell grid. Tracks at the site width across
-  # and the row pitch upward let pins be reached on track, which took about a
-  # third of the routing time.
-  lassign $route_track_pitch x_pitch y_pitch
-  foreach layer_name $route_track_layers {
-    set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    if {$grid ne "NULL"} {
-      odb::dbTrackGrid_destroy $grid
-    }
-    make_tracks $layer_name -x_offset 0.0 -x_pitch $x_pitch -y_offset 0.0 -y_pitch $y_pitch
-  }
-
-  # ---------------------------------------------------------------------------
   # Global routing
   # ---------------------------------------------------------------------------
 
@@ -49,29 +32,55 @@ if {$route_stage eq "global"} {
     set_global_routing_layer_adjustment $layer_name $adjustment
   }
 
-  set overflow [catch {
-    global_route -congestion_iterations 50 \
-      -congestion_report_file $layout_dir/07_groute.congestion.rpt -verbose
-  } message]
-  if {$overflow} {
-    puts "global route: $message"
-    save_stage 07_groute
-    puts "FAILED global route overflows, see $layout_dir/07_groute.congestion.rpt"
-    exit 1
+  # Detailed routing starts only from a route with no overflow against the
+  # adjusted capacity. The incremental update after repair is held to the
+  # same rule.
+  proc route_globally {label args} {
+    global layout_dir
+    set log $layout_dir/07_groute.$label.log
+    sta::redirect_file_begin $log
+    set failed [catch {global_route {*}$args} message]
+    sta::redirect_file_end
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    puts -nonewline $text
+    if {$failed || [regexp {GRT-90(10|16)} $text]} {
+      puts "global route: $message"
+      write_db $layout_dir/07_groute.overflow.odb
+      puts "FAILED global route overflows, see $layout_dir/07_groute.congestion.rpt"
+      exit 1
+    }
   }
+
+  route_globally route -congestion_iterations 50 \
+    -congestion_report_file $layout_dir/07_groute.congestion.rpt -verbose
 
   estimate_parasitics -global_routing
   report_corners 07_groute.route
 
-  # Setup is read pessimistically here, so repair runs only on a real miss.
+  # ---------------------------------------------------------------------------
+  # Repair on global routes
+  # ---------------------------------------------------------------------------
+
+  # Setup is read pessimistically here, so its repair runs only on a real
+  # miss. Limits and hold are repaired in both modes every time.
+  load_shift_mode
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -case_ports -slew_margin $route_slew_margin
   if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-    global_route -start_incremental
     repair_timing -setup
-    repair_timing -hold -hold_margin $clock_hold_margin
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
   }
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  global_route -end_incremental
+
+  # The incremental update can leave a track or two over at the column gaps,
+  # so the repaired design is routed again in full.
+  route_globally repair -congestion_iterations 50 \
+    -congestion_report_file $layout_dir/07_groute.congestion.rpt
+  estimate_parasitics -global_routing
 
   # ---------------------------------------------------------------------------
   # Antennas

@@ -28,6 +28,8 @@ set floorplan_core_margin   10.0
 set floorplan_corridor      120.0
 set floorplan_video_end     240.0
 set floorplan_video_pattern video_pipe
+set floorplan_track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
+set floorplan_track_pitch   {0.48 0.42}
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -87,8 +89,13 @@ set grid_taps               5
 # -----------------------------------------------------------------------------
 
 set place_signal_layers     {Metal2 Metal5}
-set place_density           0.62
+
+# The density is low so that the logic round the history channels spreads
+# out and leaves room for the crossbar to the matchers.
+set place_density           0.45
 set place_seed              1
+set place_port_buffer       sg13g2_buf_4
+set place_case_ports        {test_mode scan_en}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -108,9 +115,17 @@ set clock_fast_sram_corner  fast_1p32V_m55C
 # The back end runs on more threads than placement.
 set route_threads           6
 set route_signal_layers     {Metal2 Metal5}
-set route_track_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
-set route_track_pitch       {0.48 0.42}
-set route_adjustments       {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# West of the east region the history banks' traffic to the south passes
+# only through the 40 um gaps between the macro columns. These hold no cells,
+# so the adjustments are kept low to count their tracks nearly in full.
+set route_adjustments       {Metal2 0.05 Metal3 0.10 Metal4 0.00 Metal5 0.00}
+
+# Detailed routes raised slews by up to a fifth and took up to 0.08 ns of
+# hold from the global routes' figures, so repair there keeps both in hand.
+set route_slew_margin       20
+set route_hold_margin       0.15
+
 set route_diode             sg13g2_antennanp
 set route_antenna_margin    10
 set route_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
