@@ -6,3 +6,5 @@ place,place_history,6e1b8da,-1.039,-6.695,,,,713117,38123,detailed placement wit
 place,place_repair,7b0f2f1,0.020,0.000,,,,728747,39956,repair_design and repair_timing before legalization; ideal clocks
 route,backend_run1,94ad94e,-0.560,-6.130,0.071,10532,0,2638206,51700,first placement netlist; skew bounded at 0.25 ns; overflow against adjusted capacity
 route,backend_run2,478b0dd,0.241,0.000,-0.003,10531,0,2410729,39912,stitched placement; default tree; sign-off slack +0.182 setup and -0.055 hold
+route,closure_run5,ae68e84,0.201,0.000,0.030,0,0,2425801,,port buffers; repairs after tree and global route; slew misses 27; adjustments 0.10/0.15/0/0
+route,closure_run8,ae68e84,,,,2,,,,adjustments 0.05/0.10/0/0; stopped at global route on overflow
