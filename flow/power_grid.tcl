@@ -46,7 +46,9 @@ pdngen -dont_add_pins
 # -----------------------------------------------------------------------------
 
 # The chip feeds each rail at a few points on the north and south edges, so
-# only that many straps of each net get pins.
+# only that many straps of each net get pins. The outermost straps are among
+# them, because the video corridor's first stage sits in the north-west
+# corner and the first layout dropped 1.84% there with its taps set inward.
 set block [ord::get_db_block]
 set strap_layer [[$block getTech] findLayer $grid_strap_layer]
 set die [$block getDieArea]
@@ -67,7 +69,7 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
   for {set tap 0} {$tap < $grid_taps} {incr tap} {
-    lassign [lindex $straps [expr {int(($tap + 0.5) * $count / $grid_taps)}]] left right
+    lassign [lindex $straps [expr {round($tap * ($count - 1) / double($grid_taps - 1))}]] left right
     foreach {bottom top} [list [$die yMin] [expr {[$die yMin] + $pin_depth}] \
                                [expr {[$die yMax] - $pin_depth}] [$die yMax]] {
       set bpin [odb::dbBPin_create $bterm]
