@@ -361,7 +361,79 @@ def mixed(tables):
             for column, word in enumerate(row + [random_word(generator)] * 4):
                 stream.pixel(word, plane_end=column == width + 3)
 
+    width_one_band(stream, generator)
+    merge_band(stream, generator)
     return stream.transfers, "bands, planes and configuration with directed rows"
+
+
+def width_one_band(stream, generator):
+    # Band 4: one word a row, so every word ends its row
+    stream.configure(1, 1, 0, 0)
+    pool = [random_word(generator) for _ in range(6)]
+    words = []
+    while len(words) < 48:
+        choice = generator.randrange(8)
+        if choice == 0:
+            words.append(generator.choice((WHITE, BLACK)))
+        else:
+            words += [pool[choice % len(pool)]] * generator.randrange(1, 5)
+    words = words[:47] + [pool[1]]
+    stream.plane([[word] for word in words])
+
+    # Rewriting WIDTH with its own value keeps the rows of the last plane
+    stream.configure(1, 1, 0, 0)
+    kept = words[-1:] * 3 + words[:13]
+    stream.plane([[word] for word in kept], band_start=False)
+
+    # A new width clears them, although the first rows repeat the last ones
+    stream.configure(3, 1, 0, 0)
+    rows = [[kept[-1 - row], random_word(generator), random_word(generator)]
+            for row in range(3)]
+    for _ in range(9):
+        rows.append(list(rows[-1]) if generator.random() < 0.6
+                    else [random_word(generator) for _ in range(3)])
+    stream.plane(rows, band_start=False)
+
+
+MERGE_WIDTH = 32
+MERGE_PAIRS = 8
+
+
+def merge_band(stream, generator):
+    # Band 5: stream 1 reads column c of the row above and the hash streams
+    # read columns c + 1 and c + 2. These reads share an address in different
+    # banks on most words, and none of them may be merged into another.
+    stream.configure(MERGE_WIDTH, 1, 255, 0)
+    rows = []
+    for _ in range(MERGE_PAIRS):
+
+        # Fresh row of distinct hashes. Columns 23 to 31 take the hashes of
+        # columns 2 to 10 with other keys, so those words fail the first hit.
+        # Stream 3 then loads from the second hit and stream 2 keeps its offset.
+        fresh = []
+        while len(fresh) < MERGE_WIDTH:
+            word = random_word(generator)
+            if word_hash(word) not in {word_hash(other) for other in fresh}:
+                fresh.append(word)
+        for column in range(23, 32):
+            fresh[column] = colliding_word(fresh[column - 21],
+                                           generator.randrange(1, 512))
+        rows.append(fresh)
+
+        # Copy row: stream 3, screen, gap, stream 2, screen, gap. The screen
+        # segments are five words long, so no hash stream is reloaded in them.
+        copy = []
+        for column in range(MERGE_WIDTH):
+            if column < 6:
+                copy.append(fresh[column + 2])
+            elif 16 <= column < 22:
+                copy.append(fresh[column + 1])
+            elif 6 <= column < 11 or 22 <= column < 27:
+                copy.append(fresh[column])
+            else:
+                copy.append(random_word(generator))
+        rows.append(copy)
+    stream.plane(rows)
 
 
 CASES = {

@@ -2,6 +2,7 @@
 # test_model.py : round trips and directed rules of the model
 # =============================================================================
 
+import collections
 import functools
 import random
 import unittest
@@ -356,6 +357,70 @@ class ReviewFindings(unittest.TestCase):
         self.assertTrue(any(token.row - token.distance < first
                             for token in case.model.tokens
                             if token.plane == 4 and token.kind == "copy"))
+
+
+# -----------------------------------------------------------------------------
+# Row validity and read merging
+# -----------------------------------------------------------------------------
+
+class RowsAndMerges(unittest.TestCase):
+
+    # Mixed case planes: 5 and 6 one word a row, 7 a new width in the same
+    # band, 8 screen and hash reads of one row.
+
+    def plane_records(self, case, plane):
+        return [record for record in case.model.words if record.plane == plane]
+
+    def test_one_word_rows_are_valid(self):
+        case = built("mixed")
+        records = self.plane_records(case, 5)
+        repeats = 0
+        for previous, record in zip(records, records[1:]):
+            if record.run or record.word != previous.word:
+                continue
+            self.assertIn(0, record.matched)
+            self.assertEqual([(token.kind, token.distance, token.shift)
+                              for token in record.tokens], [("copy", 1, 0)])
+            repeats += 1
+        self.assertGreaterEqual(repeats, 20)
+
+    def test_same_width_keeps_rows(self):
+        case = built("mixed")
+        first = self.plane_records(case, 6)[0]
+        last = self.plane_records(case, 5)[-1]
+        self.assertEqual(first.word, last.word)
+        self.assertIn(0, first.matched)
+
+    def test_width_change_clears_rows(self):
+        case = built("mixed")
+        first = record_at(case, 7, plane_rows(case, 7)[0], 0)
+        last = self.plane_records(case, 6)[-1]
+        self.assertEqual(first.word, last.word)
+        self.assertEqual(first.hits[0], (1, 0))
+        self.assertEqual(first.matched, set())
+        self.assertEqual([token.kind for token in first.tokens], ["literal"])
+
+    def test_equal_addresses_in_two_banks_are_not_merged(self):
+        case = built("mixed")
+        rows = plane_rows(case, 8)
+        pairs = 0
+        segments = ((0, 3, 3, 2), (6, 1, 3, 2), (16, 2, 2, 1), (22, 1, 2, 1))
+        for row in rows[1::2]:
+            for start, decider, stream, step in segments:
+                for column in range(start, start + 5):
+                    if (column + step) // 8 != column // 8:
+                        continue
+                    record = record_at(case, 8, row, column)
+                    self.assertEqual(record.reads.get(1), "granted")
+                    self.assertEqual(record.reads.get(stream), "granted")
+                    self.assertEqual(record.matched, {decider})
+                    pairs += 1
+        self.assertGreaterEqual(pairs, 100)
+
+        copies = collections.Counter((token.length, token.distance, token.shift)
+                                     for token in case.model.tokens
+                                     if token.plane == 8 and token.kind == "copy")
+        self.assertEqual(copies, {(6, 1, 64): 8, (5, 1, 0): 16, (6, 1, 32): 8})
 
 
 if __name__ == "__main__":

@@ -18,6 +18,8 @@ module band_compressor_tb;
   localparam int          BIST_POLL_LIMIT   = 1200;
   localparam int          PAUSE_PIXEL_WORDS = 20;
   localparam int          DEFER_LOW_LIMIT   = 64;
+  localparam int          FULL_FROM_WORD    = 200;
+  localparam int          FULL_LOW_CYCLES   = 300;
   localparam real         MIN_INPUT_RATE    = 0.75;
   localparam int          SCAN_CHAINS       = 8;
   localparam int          SCAN_MAX_LENGTH   = 2048;
@@ -842,7 +844,42 @@ module band_compressor_tb;
     play_case(0, 0);
     wait_output_done();
     wait (tap_reads_done);
+
+    // Reset lands with the output stalled, the FIFO full and the coder
+    // holding a token. Nothing of the stalled case may follow the reset.
+    start_case("literals");
+    fork
+      play_case(0, FULL_FROM_WORD);
+      begin
+        wait_input_blocked(FULL_LOW_CYCLES);
+        if (cmp_tvalid !== 1'b1)
+          fail("cmp_tvalid is low while the output is stalled");
+        $display("NOTE core reset after %0d of %0d input words and %0d output words",
+                 input_index - 1, input_count, output_index);
+        assert_core_reset();
+        expect_active = 1'b0;
+        stop_input    = 1'b1;
+      end
+    join
+    ready_mode = READY_HIGH;
+    repeat (20) @(posedge clk);
+    release_core_reset();
+    run_case("small", 0);
     video_traffic = 1'b0;
+  endtask
+
+  // Returns once pix_ready has stayed low for the given number of cycles
+  // with a word offered and cmp_tready held low
+  task automatic wait_input_blocked(input int cycles);
+    int low;
+    low = 0;
+    while (low < cycles) begin
+      @(posedge clk);
+      if (ready_mode == READY_LOW && pix_valid === 1'b1 && pix_ready !== 1'b1)
+        low++;
+      else
+        low = 0;
+    end
   endtask
 
   task automatic test_reset_video();
