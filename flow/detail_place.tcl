@@ -21,7 +21,8 @@ foreach port_name $place_case_ports {
     -buffer_name ${port_name}_port -net_name ${port_name}_buffered
 }
 
-# A port buffer whose loads lie in a video region joins that region.
+# A port buffer whose loads all lie in one video region joins that region.
+# Shared ports such as test_mode stay outside the corridor.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
@@ -29,15 +30,19 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set buffer [$iterm getInst]
     set output [$buffer findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$buffer getGroup] ne "NULL"} {
+    if {[[$buffer getMaster] getName] ne $place_port_buffer || [$output getNet] eq "NULL" ||
+        [$buffer getGroup] ne "NULL"} {
       continue
     }
+    set groups {}
     foreach load [[$output getNet] getITerms] {
-      set group [[$load getInst] getGroup]
-      if {$group ne "NULL"} {
-        $group addInst $buffer
-        break
+      if {[$load getInst] ne $buffer} {
+        lappend groups [[$load getInst] getGroup]
       }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $buffer
     }
   }
 }

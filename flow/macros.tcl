@@ -42,8 +42,8 @@ lassign [master_size $macro_link] link_width link_height
 # -----------------------------------------------------------------------------
 
 set hash_x [expr {$core_left + $floorplan_corridor + $macro_halo}]
-set west_x [expr {$hash_x + max($head_width, $link_width) + 2 * $macro_halo}]
-set east_x [expr {$west_x + $bank_width + 2 * $macro_halo}]
+set west_x [expr {$hash_x + max($head_width, $link_width) + $macro_column_gap}]
+set east_x [expr {$west_x + $bank_width + $macro_column_gap}]
 
 # -----------------------------------------------------------------------------
 # History rows from north to south
@@ -84,6 +84,25 @@ foreach inst [macros_of $macro_link] row {0 2} {
 
 foreach inst [macros_of $macro_fifo] {
   put_macro $inst $east_x [expr {$core_bottom + $macro_halo}] MX
+}
+
+# -----------------------------------------------------------------------------
+# Column gaps
+# -----------------------------------------------------------------------------
+
+# Beside the banks the gaps between the columns are kept free of cells,
+# because every north-south wire of the history block passes through them.
+set gap_edges [list \
+  [expr {$hash_x + max($head_width, $link_width)}] $west_x \
+  [expr {$west_x + $bank_width}] $east_x]
+foreach {gap_left gap_right} $gap_edges {
+  foreach row {0 1 2 3} {
+    odb::dbBlockage_create [ord::get_db_block] \
+      [expr {round(($gap_left + $macro_halo) * $dbu)}] \
+      [expr {round(($row_y($row) - $macro_halo) * $dbu)}] \
+      [expr {round(($gap_right - $macro_halo) * $dbu)}] \
+      [expr {round(($row_y($row) + $bank_height + $macro_halo) * $dbu)}]
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -26,8 +26,11 @@ set_io_pin_constraint -pin_names [ports_matching $pin_east] -region right:*
 # Video bus at the corridor ends
 # -----------------------------------------------------------------------------
 
-set corridor_begin $core_left
-set corridor_end [expr {$core_left + $floorplan_corridor}]
+# The ends of the range are kept a track inside the corridor, because a pin
+# placed on the edge itself reaches past it.
+set pin_inset [lindex $floorplan_track_pitch 0]
+set corridor_begin [expr {$core_left + $pin_inset}]
+set corridor_end [expr {$core_left + $floorplan_corridor - $pin_inset}]
 set_io_pin_constraint -pin_names [ports_matching $pin_north] -region top:$corridor_begin-$corridor_end
 set_io_pin_constraint -pin_names [ports_matching $pin_south] -region bottom:$corridor_begin-$corridor_end
 

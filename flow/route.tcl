@@ -64,13 +64,16 @@ if {$route_stage eq "global"} {
   # ---------------------------------------------------------------------------
 
   # Setup is read pessimistically here, so its repair runs only on a real
-  # miss. Limits and hold are repaired in both modes every time.
+  # miss. Limits and hold are repaired in both modes every time. The cells
+  # that setup repair adds can miss the slew limit, so limits are repaired
+  # again behind it.
   load_shift_mode
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -case_ports -slew_margin $route_slew_margin
   if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     repair_timing -setup
+    repair_design -case_ports -slew_margin $route_slew_margin
   }
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement

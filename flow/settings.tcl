@@ -18,12 +18,13 @@ set kit_derate        0.05
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# An empty core size is derived from the netlist at the target utilization.
-# It is filled in at RTL freeze.
 set floorplan_utilization   0.52
-set floorplan_placed_ceiling 0.60
+set floorplan_placed_band   0.005
 set floorplan_aspect        1.5
-set floorplan_core_size     {}
+
+# Cells of 732,147 um2 after detailed placement and macros of 1,637,871 um2 need
+# 4.558 mm2 at 52%, and the nearest 3:2 core is 5,446 sites by 461 rows.
+set floorplan_core_size     {2614.08 1742.58}
 set floorplan_core_margin   10.0
 set floorplan_corridor      120.0
 set floorplan_video_end     240.0
@@ -40,7 +41,13 @@ set macro_head              RM_IHPSG13_2P_512x16_c2_bm_bist
 set macro_link              RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_fifo              RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo              20.0
-set macro_channel           120.0
+
+# The channels and column gaps carry the history banks' traffic to the east
+# region. Each TopMetal1 strap's vias to the rails take about a sixth of the
+# channel's tracks where it crosses, so the channels are taller than their
+# cells need.
+set macro_channel           170.0
+set macro_column_gap        80.0
 set macro_edge              20.0
 set macro_orientations      {R0 MX}
 
@@ -116,10 +123,10 @@ set clock_fast_sram_corner  fast_1p32V_m55C
 set route_threads           6
 set route_signal_layers     {Metal2 Metal5}
 
-# West of the east region the history banks' traffic to the south passes
-# only through the 40 um gaps between the macro columns. These hold no cells,
-# so the adjustments are kept low to count their tracks nearly in full.
-set route_adjustments       {Metal2 0.05 Metal3 0.10 Metal4 0.00 Metal5 0.00}
+# The adjustments are kept low, because the channels and gaps hold few cells
+# and their tracks are counted nearly in full. Global routes still passed at
+# 0.20 on Metal2 and Metal3 and 0.10 above, which is the margin kept.
+set route_adjustments       {Metal2 0.10 Metal3 0.15 Metal4 0.00 Metal5 0.00}
 
 # Detailed routes raised slews by up to a fifth and took up to 0.08 ns of
 # hold from the global routes' figures, so repair there keeps both in hand.

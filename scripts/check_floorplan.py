@@ -188,10 +188,11 @@ def check(def_path, settings_path):
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    low = number(settings, "floorplan_utilization")
-    high = number(settings, "floorplan_placed_ceiling")
-    rule("utilization", low - 0.005 <= utilization <= high,
-         "%.1f%% of the core, allowed %.0f%% to %.0f%%" % (100 * utilization, 100 * low, 100 * high))
+    target = number(settings, "floorplan_utilization")
+    band = number(settings, "floorplan_placed_band")
+    rule("utilization", abs(utilization - target) <= band,
+         "%.2f%% of the core, allowed %.1f%% to %.1f%%"
+         % (100 * utilization, 100 * (target - band), 100 * (target + band)))
 
     # Macros
     boxes = {}
@@ -293,14 +294,30 @@ def check(def_path, settings_path):
     end = number(settings, "floorplan_video_end")
     first = set()
     second = set()
-    for net in video_nets:
-        for member, pin in design["nets"][net]:
-            if member in cells and re.search(r"df", cells[member]["master"]):
-                (first if net.startswith("vid_in_") else second).add(member)
     drivers = {}
     for net, members in design["nets"].items():
         for member, pin in members:
             drivers.setdefault(member, []).append((net, pin))
+
+    # Flops on a net, looking through the port buffers in front of them
+    def flops_behind(net, depth=0):
+        found = set()
+        for member, pin in design["nets"][net]:
+            if member not in cells:
+                continue
+            if re.search(r"df", cells[member]["master"]):
+                found.add(member)
+            elif depth < 4 and pin == "A" and re.search(r"buf", cells[member]["master"]):
+                for inner, inner_pin in drivers.get(member, []):
+                    if inner_pin == "X" and inner != net:
+                        found |= flops_behind(inner, depth + 1)
+        return found
+
+    for net in video_nets:
+        if net.startswith("vid_in_"):
+            first |= flops_behind(net)
+        else:
+            second.update(m for m, p in design["nets"][net] if m in cells and re.search(r"df", cells[m]["master"]))
     for net in video_nets:
         if not net.startswith("vid_out_"):
             continue
