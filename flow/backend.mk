@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/09_final.odb: $(FINISH_STAMP) $(LAYOUT_DIR)/08_route.odb
 
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/09_final.odb
 
-$(LAYOUT_DIR)/final.gds: $(GDS_STAMP) $(LAYOUT_DIR)/final.def
+$(LAYOUT_DIR)/final.gds: $(GDS_STAMP) $(LAYOUT_DIR)/09_final.odb $(LAYOUT_DIR)/final.def
 	klayout -b -r flow/gds.py -rd def_path=$(LAYOUT_DIR)/final.def -rd gds_path=$@ \
 	  -rd top=$(TOP) -rd macros="$(MACROS)" > $(LAYOUT_DIR)/final.gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/final.gds.log; exit 1; }

@@ -49,7 +49,7 @@ report_clock_skew -hold >> $layout_dir/06_cts.skew.rpt
 # Limits, setup and hold repair
 # -----------------------------------------------------------------------------
 
-repair_design -case_ports
+repair_design_all_nets -case_ports
 set design_cells [count_cells]
 
 repair_timing -setup

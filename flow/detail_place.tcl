@@ -12,9 +12,9 @@ set block [ord::get_db_block]
 # Port buffers
 # -----------------------------------------------------------------------------
 
-# Every switching input gets a buffer of its own. buffer_ports passes over
+# Every switching port gets a buffer of its own. buffer_ports passes over
 # the inputs held by case analysis, so those are buffered one by one.
-buffer_ports -inputs -buffer_cell $place_port_buffer
+buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 foreach port_name $place_case_ports {
   set net [[$block findBTerm $port_name] getNet]
   insert_buffer -net [$net getName] -buffer_cell $place_port_buffer \
@@ -53,7 +53,7 @@ foreach bterm [$block getBTerms] {
 
 # Repair before legalizing
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_nets -case_ports
 repair_timing -setup -setup_margin 0.1
 
 detailed_placement

@@ -70,10 +70,10 @@ if {$route_stage eq "global"} {
   load_shift_mode
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -case_ports -slew_margin $route_slew_margin
+  repair_design_all_nets -case_ports -slew_margin $route_slew_margin
   if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
     repair_timing -setup
-    repair_design -case_ports -slew_margin $route_slew_margin
+    repair_design_all_nets -case_ports -slew_margin $route_slew_margin
   }
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement

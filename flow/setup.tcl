@@ -48,3 +48,15 @@ proc save_stage {stage} {
   global layout_dir
   write_db $layout_dir/$stage.odb
 }
+
+# scan_en and test_mode are constants in every mode, so repair_design leaves
+# their buffer trees unrepaired while sign-off still holds their pins to the
+# slew limit. Their case analysis is lifted for the repair alone.
+proc repair_design_all_nets {args} {
+  global place_case_ports
+  set ports [get_ports $place_case_ports]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
