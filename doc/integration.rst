@@ -10,41 +10,47 @@ Band compressor: integration notes
 ========
 
 The band compressor is a flat hard block in IHP SG13G2. Its outline is a
-3:2 rectangle of about 2,600 um by 1,730 um, long side east-west (estimate,
-fixed at RTL freeze). The block uses Metal1 to Metal5 for signals and Metal5
-and TopMetal1 for its grid, so the chip may route over it on TopMetal2 only.
+3:2 rectangle with its long side east-west, frozen at RTL freeze. In the
+frozen layout the die is 2,634.24 um by 1,765.26 um, and the core inside it
+2,614.08 um by 1,742.58 um. The block uses Metal1 to Metal5 for signals and
+Metal5 and TopMetal1 for its grid, so the chip may route over it on
+TopMetal2 only.
 Its function and ports are specified in *Band compressor: interface and
 coding*, and its floorplan and budgets in *Band compressor: block plan*.
 
 2. Pins
 =======
 
-The pins sit on the edges given in the following table, each group in the
-order listed. Signal pins on the west and east edges are on Metal3, and on
-the north and south edges on Metal2 and Metal4. Buses run from bit 0 to
-their highest bit in the direction given.
+Each interface has its pins on the edge given in the following table. The
+edge and, for the video bus, the corridor are set by the floorplan. Along
+the edge the pin placer puts each pin next to the logic it serves, so the
+order within a group is not fixed. The positions in the table are those of
+the frozen layout, measured from the south-west corner of the die. Signal
+pins on the west and east edges are on Metal3, and on the north and south
+edges on Metal2 and Metal4.
 
-=================== ====== ========================== =====================================================
-Interface           Edge   Place                      Order
-=================== ====== ========================== =====================================================
-Pixel stream,       West   South part, within 550 um  North to south: ``clk``, ``rst_n``, ``pix_valid``,
-core clock and             of the south edge          ``pix_ready``, ``pix_config``, ``pix_band_start``,
-reset                                                 ``pix_row_end``, ``pix_plane_end``, ``pix_data``
-Video in            North  Within the corridor        West to east: ``vid_clk``, ``vid_rst_n``,
-                                                      ``vid_in_side``, ``vid_in_data``
-Video out           South  Within the corridor        West to east: ``vid_out_side``, ``vid_out_data``,
-                                                      each bit below its input bit
-Compressed stream   East   South part, beside the     North to south: ``cmp_tvalid``, ``cmp_tready``,
-                           FIFO                       ``cmp_tlast``, ``cmp_tdata``
-TAP and scan        East   North part, beside the TAP North to south: ``tck``, ``trst_n``, ``tms``,
-                                                      ``tdi``, ``tdo``, ``test_mode``, ``scan_en``, then
-                                                      ``scan_in[i]`` and ``scan_out[i]`` in pairs
-Supplies            North, Five taps a rail on each   ``VDD`` and ``VSS`` side by side, about 520 um apart
-                    south  edge, on TopMetal1
-=================== ====== ========================== =====================================================
+=================== ====== ===================================== ===================================================
+Interface           Edge   Place in the frozen layout            Pins
+=================== ====== ===================================== ===================================================
+Pixel stream        West   418 um to 739 um from the south edge  ``pix_valid``, ``pix_ready``, ``pix_config``,
+                                                                 ``pix_band_start``, ``pix_row_end``,
+                                                                 ``pix_plane_end``, ``pix_data``
+Core clock, reset   West   1,412 um from the south edge          ``clk``, ``rst_n``
+Video in            North  Within the corridor, 11 um to 129 um  ``vid_clk``, ``vid_rst_n``, ``vid_in_side``,
+                           from the west edge                    ``vid_in_data``
+Video out           South  Within the corridor, 24 um to 129 um  ``vid_out_side``, ``vid_out_data``
+                           from the west edge
+Compressed stream   East   138 um to 336 um from the south edge  ``cmp_tvalid``, ``cmp_tready``, ``cmp_tlast``,
+                                                                 ``cmp_tdata``
+Scan                East   851 um to 940 um from the south edge  ``scan_en``, ``scan_in[i]``, ``scan_out[i]``
+TAP                 East   1,256 um to 1,432 um from the south   ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+                           edge                                  ``test_mode``
+Supplies            North, Five taps a rail on each edge, on     ``VDD`` and ``VSS``, on the outermost straps of
+                    south  TopMetal1                             the rail and three between
+=================== ====== ===================================== ===================================================
 
-The abstract LEF view gives the exact pin shapes once the layout exists, and
-it wins over this table.
+The abstract LEF view gives the exact pin shapes of the frozen layout, and it
+wins over this table.
 
 3. Video corridor
 =================
@@ -64,11 +70,12 @@ north edge and leave it at the west end of the south edge.
 =========
 
 Each rail (``VDD`` and ``VSS``) has ten TopMetal1 pins, five along the north
-edge and five along the south edge, spaced evenly about 520 um apart. Each
-pin is the end of a TopMetal1 strap that crosses the block from north to
-south. The chip must feed every tap from its TopMetal2, which belongs to the
-chip. The SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the
-block.
+edge and five along the south edge. Each pin is the end of a TopMetal1 strap
+10 um wide that crosses the block from north to south. The straps of a rail
+are 180 um apart, and its pins sit on the outermost two and on three
+between them, about 600 um apart. The chip must feed every tap from its
+TopMetal2, which belongs to the chip. The SRAM array supply (``VDDARRAY!``)
+is joined to ``VDD`` inside the block.
 
 The block holds its static IR drop to 1.6% of 1.2 V at full load, measured
 from its taps. This is 2% at 1.25 times full-load power. The chip's own drop
@@ -159,10 +166,13 @@ BIST_CTRL after it has been seen at 0, and its end is seen in STATUS bit 0
 (``BIST_DONE``), with the result in bits 1 and 14 to 2. The core takes the
 request only between planes with the output drained.
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of
-equal length within one flop and about 810 flops each (estimate). They shift
-on ``tck`` at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture
-with ``scan_en`` low. The TAP is not scanned.
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
+the frozen layout they hold 6,911 scan flops, stitched by location after
+global placement into chains of 863 or 864 flops. Each chain begins and ends
+in a register on the TAP's ``tck`` branch, with a lockup latch between each
+end register and the chain. The chains shift on ``tck`` at 25 MHz with
+``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low. The
+TAP is not scanned.
 
 ``test_mode`` and ``scan_en`` are static. In mission mode the chip must tie
 both low, and it must change ``test_mode`` only while the block's clocks are
@@ -173,27 +183,24 @@ and video trees.
 =================
 
 The Makefile builds the views in the following table from a clean checkout.
-None exists yet, because the block has not been laid out, so every view is
-still to come.
 
-=================== ========================================================= ===========
-View                Content                                                   Status
-=================== ========================================================= ===========
-GDS                 Full layout with the kit's cells and the 13 SRAM macros   to come
-Final netlist       Routed Verilog netlist with scan and clock tree           to come
-Abstract LEF        Outline, pins and obstructions on Metal1 to TopMetal1     to come
-Liberty             One timing model a corner: ``slow_1p08V_125C``,           to come
-                    ``typ_1p20V_25C``, ``fast_1p32V_m40C``
-SPEF                Extracted parasitics a corner (slow with maximum RC,      to come
-                    typical, fast with minimum RC)
-SDC                 Constraints for the modes ``func``, ``shift`` and         to come
-                    ``bist``
-Power figures       Core-clock standard-cell power at idle, on a mostly       to come
-                    white band and on the halftone workload, and the SRAM
+=================== ========================================================= ===============
+View                Content                                                   Built by
+=================== ========================================================= ===============
+GDS                 Full layout with the kit's cells and the 13 SRAM macros   ``make gds``
+Final netlist       Routed Verilog netlist with scan and clock tree           ``make finish``
+Abstract LEF        Outline, pins and obstructions on Metal1 to TopMetal1     ``make views``
+Liberty             One timing model a corner, ``slow_1p08V_125C`` and        ``make views``
+                    ``fast_1p32V_m40C``, each written in a session of its
+                    own
+SPEF                Extracted parasitics of the final layout, one file for    ``make finish``
+                    both corners
+SDC                 Constraints of the final layout                           ``make finish``
+Power figures       Core-clock standard-cell power at idle, on a mostly       not measured
+                    white band and on the halftone workload, and the SRAM     yet
                     and video power beside it
-=================== ========================================================= ===========
+=================== ========================================================= ===============
 
 The Liberty models are written with no driving cell on the clock port, so
 the chip's own clock driver is not counted twice. Until the block is signed
-off, every figure in these notes that rests on the outline or on power is an
-estimate.
+off, every figure in these notes that rests on power is an estimate.

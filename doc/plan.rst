@@ -17,7 +17,8 @@ leave as a bit stream on a 32-bit AXI4-Stream. The print engine's 136-bit
 video bus passes through the block on its own clock, two cycles late.
 
 The block is flat, in IHP SG13G2, and runs at 120 MHz. It holds 13 SRAM
-macros and about 30,000 standard cells (estimate). Its ports, configuration,
+macros and 31,979 standard cells after synthesis, counted before scan
+insertion and the buffers that the layout adds. Its ports, configuration,
 coding rules and bit stream are those of *Band compressor: interface and
 coding*, and its pipeline (P0 to P14) and unit interfaces are those of *Band
 compressor: microarchitecture*. The views and pins that the chip sees are
@@ -42,26 +43,28 @@ Core-clock flops behind clock gates        at least 90%
 SRAMs enabled while idle                   none
 Static IR drop per rail at full load       at most 1.6% of 1.2 V
 Utilization of the frozen outline          52%
-Code table size                            64 symbols (32 to 96 accepted)
+Code table size                            32 to 96 symbols
 ========================================== ===================================
 
 The power figures are core-clock standard-cell power with the video bus
 excluded, taken on the routed netlist with activity from the testbench. Full
-load is the halftone workload.
+load is the halftone workload. The code tables are built with 32 symbols
+each, for the reason given in section 3.
 
 3. Units
 ========
 
 The units and their cell counts are given in the following table. The counts
-are estimates from the register counts of the plan and will be replaced by
-the figures of the first synthesis.
+are estimates made from the register counts before synthesis, except for the
+code tables, whose figure is taken from the two syntheses at 64 and 32
+symbols below.
 
 ======================== ============ ======================================= =======
 Unit                     Stages       Work                                      Cells
 ======================== ============ ======================================= =======
 ``input_stage``          P0, P1       Skid buffer, framing, word classes,       1,500
                                       credit check
-``config_registers``     P1           Control registers, both code tables       5,400
+``config_registers``     P1           Control registers, both code tables       6,300
 ``hash_index``           P1 to P5     Hash, head and link access, hits          2,000
 ``candidate_generator``  P5           Reloads, stream offsets, read requests    1,500
 ``history_memory``       P6 to P8     Bank arbitration, macro registers,        3,000
@@ -78,12 +81,26 @@ Unit                     Stages       Work                                      
 ``video_pipe``           ``vid_clk``  Two stages of 136 bits                      300
 Hold cells                            Delay cells into SRAM inputs              1,000
 Clock tree, repair                    Clock buffers, repair buffers             3,000
-Total                                                                          29,600
+Total (estimate)                                                               30,500
 ======================== ============ ======================================= =======
 
-The code tables move the total most. Each symbol adds about 42 cells to each
-of the two tables (21 register bits and their write select), so the accepted
-range of 32 to 96 symbols moves the total by about 2,700 cells either way.
+The cell counts of synthesis are given in the following table. They cover
+the design's standard cells before scan insertion, so the hold cells, the
+clock tree and the repair buffers are not in them.
+
+========================================== ============ ==========
+Synthesis                                  Symbols      Cells
+========================================== ============ ==========
+First synthesis                                  64         44,029
+First synthesis                                  32         37,728
+Current synthesis, with unit clock gates         32         31,979
+========================================== ============ ==========
+
+The code tables move the total most. Going from 64 to 32 symbols removed
+6,301 cells, about 98 cells a symbol in each of the two tables, against the
+42 that were estimated from the register bits and their write select. The
+design is therefore built with 32 symbols, the low end of the accepted range
+of 32 to 96, because that size comes nearest 30,000 cells.
 
 4. Memories
 ===========
@@ -215,9 +232,10 @@ enable is settled one cycle ahead and reaches the gate over a few microns,
 which answers the hazard of a root gate that sees an early clock against a
 late enable. The ungated registers must stay under 10% of the core flops.
 
-Behind the root gate every register is loaded under an enable, and synthesis
-turns these enables into clock gates. The groups are given in the following
-table, and every gate takes ``scan_en`` as its test enable.
+Behind the root gate every register is loaded under an enable, and these
+enables drive 80 unit clock gates instantiated in the RTL. The groups are
+given in the following table, and every gate takes ``scan_en`` as its test
+enable.
 
 ==================================== =================================================
 Registers                            Clocked while
@@ -230,6 +248,9 @@ Memory BIST and collars              a BIST run is active
 Slot valid bits, framing fields      every cycle that the root gate is open
 ==================================== =================================================
 
+After synthesis, 98.8% of the core-clock flops are behind clock gates,
+as counted from the enables of the synthesized netlist.
+
 Each SRAM's memory enable is high only in a cycle with an access. The enables
 leave registers at the macro pins like the addresses, so the enable logic has
 a whole cycle and no SRAM is enabled while idle.
@@ -240,16 +261,16 @@ a whole cycle and no SRAM is enabled while idle.
 7.1 Scan
 --------
 
-Every flop but the TAP's is a scan flop. The flops are stitched into eight
-chains of equal length within one flop, by location, after the first global
-placement. The block holds about 6,500 flops (estimate), so each chain is
-about 810 flops long. No chain ends on the first stage of a synchronizer.
+Every flop is a scan flop except those of the TAP, its reset synchronizer
+and the chain ends. In the frozen layout the 6,911 scan flops are stitched
+by location after global placement into eight chains of 863 or 864 flops.
+No chain ends on the first stage of a synchronizer.
 
 In test mode both clock muxes select ``tck``, so the core and video trees
 shift on ``tck`` after about 3.5 ns of insertion (estimate), while the pins
 see ``tck`` early. Each chain therefore starts and ends in a register on the
 TAP's own ``tck`` branch next to the test pins, with a lockup latch between
-the head register and the chain. The port registers in shift mode are then
+each end register and the chain. The port registers in shift mode are then
 all on one short branch, and the port skew check holds.
 
 7.2 Memory BIST
@@ -264,78 +285,103 @@ A run is taken only between planes with the output drained, as specified in
 8. Floorplan
 ============
 
-8.1 Outline
+8.1 RTL freeze
+--------------
+
+The RTL is frozen together with the outline below. A later change to the RTL
+needs a reason from a report, a review finding or a failing test.
+
+8.2 Outline
 -----------
 
-The outline is a 3:2 rectangle with its long side east-west, about 2,600 um
-by 1,730 um (estimate, derived in section 9.2). Its size is fixed at RTL
-freeze from the placed area at 52% utilization, counting cells and macros
-over the core. Signals use Metal1 to Metal5. The grid uses Metal5 and
-TopMetal1, and TopMetal2 belongs to the chip.
+The outline is a 3:2 rectangle with its long side east-west. It was fixed at
+RTL freeze from the placed area at 52% utilization, counting cells and
+macros over the core, as derived in section 9.2. Its figures in the frozen
+layout are given in the following table.
 
-8.2 Regions
+=============================== ===================================
+Figure                          Value
+=============================== ===================================
+Core                            2,614.08 um by 1,742.58 um
+Die                             2,634.24 um by 1,765.26 um
+Utilization at placement        52.03%
+=============================== ===================================
+
+Signals use Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip.
+
+8.3 Regions
 -----------
 
 The regions follow the data flow from the pixel pins on the west edge to the
 compressed-stream pins on the east edge. They are given in the following
-table from west to east.
+table from west to east. Places east-west are measured from the west edge of
+the die, which lies 10.08 um west of the core.
 
 ====================== ======================== ==================================================
 Region                 Place                    Contents
 ====================== ======================== ==================================================
-Video corridor         West edge, 120 um wide,  Video pipe only. First stage at the north end,
-                       full height              second at the south end.
-Hash column            From 140 um, 417 um      ``hash_head`` and ``hash_link`` pairs in the
+Video corridor         West edge of the core,   Video pipe only. First stage at the north end,
+                       120 um wide, full height second at the south end.
+Hash column            From 150 um, 417 um      ``hash_head`` and ``hash_link`` pairs in the
                        wide                     history channels
-History block          From 597 um, two         Eight banks in four rows, two channels of
+History block          From 647 um, two         Eight banks in four rows, two channels of
                        columns of 685 um        registers
-East region            From 2,028 um, about     Matchers and selector at the channel mouths,
-                       572 um wide              token queue, code tables, coder, packer, TAP
-Band below             South edge, about        Input stage (west), candidate generator and BIST
-                       550 um high              controller (middle), FIFO (under the east column)
+East region            From 2,118 um, 506 um    Matchers and selector at the channel mouths,
+                       wide                     token queue, code tables, coder, packer, TAP
+Band below             South edge of the core,  Input stage (west), candidate generator and BIST
+                       483 um high              controller (middle), FIFO (under the east column)
 ====================== ======================== ==================================================
 
 The corridor is kept free of macros and of every cell but the video pipe's.
 Its long wire from the north stage to the south stage has a whole video cycle.
 
-The two history channels are 120 um high. They hold the address, data,
+The two history channels are 170 um high. They hold the address, data,
 enable and capture registers of the banks whose pins face them, and they run
-on through the hash column, whose pairs face the same channels. Read data
-leaves the channels eastward on Metal3 and, over the east column, on Metal5.
-The matchers sit at the two channel mouths in the east region.
+on through the hash column, whose pairs face the same channels. They are
+taller than their registers need because the vias of each TopMetal1 strap to
+the rails take about a sixth of a channel's tracks where the strap crosses
+it. Read data leaves the channels eastward on Metal3 and, over the east
+column, on Metal5. The matchers sit at the two channel mouths in the east
+region.
 
-8.3 Macro placement
+The columns stand 80 um apart. Beside the banks these gaps are kept free of
+cells, because every north-south wire of the history block passes through
+them.
+
+8.4 Macro placement
 -------------------
 
 Macros are placed by script with the orientations R0 and MX only and halos
 of 20 um. Every macro has its pins on one long edge, and that edge faces a
-channel. The places are given in the following table. Each macro's west edge
-is measured from the block's west edge, and its top edge from the north edge,
-except for the FIFO, whose bottom edge is measured from the south edge.
+channel. The places in the frozen layout are given in the following table.
+Each macro's west edge is measured from the west edge of the die, and its
+top edge from the north edge of the core, except for the FIFO, whose bottom
+edge is measured from the south edge of the core.
 
 ==================== ============ ========== =============== =========================
 Instance             Orientation  Pins face  From west (um)  From north or south (um)
 ==================== ============ ========== =============== =========================
-``history_bank[0]``  R0           down                596.6  north, 20.0
-``history_bank[1]``  R0           down              1,322.1  north, 20.0
-``history_bank[2]``  MX           up                  596.6  north, 359.8
-``history_bank[3]``  MX           up                1,322.1  north, 359.8
-``history_bank[4]``  R0           down                596.6  north, 619.5
-``history_bank[5]``  R0           down              1,322.1  north, 619.5
-``history_bank[6]``  MX           up                  596.6  north, 959.3
-``history_bank[7]``  MX           up                1,322.1  north, 959.3
-``hash_head[0]``     R0           down                140.0  north, 20.0
-``hash_link[0]``     MX           up                  140.0  north, 359.8
-``hash_head[1]``     R0           down                140.0  north, 619.5
-``hash_link[1]``     MX           up                  140.0  north, 959.3
-``output_buffer``    MX           up                1,304.8  south, 20.0
+``history_bank[0]``  R0           down               646.72  north, 20.00
+``history_bank[1]``  R0           down             1,412.21  north, 20.00
+``history_bank[2]``  MX           up                 646.72  north, 409.77
+``history_bank[3]``  MX           up               1,412.21  north, 409.77
+``history_bank[4]``  R0           down               646.72  north, 649.54
+``history_bank[5]``  R0           down             1,412.21  north, 649.54
+``history_bank[6]``  MX           up                 646.72  north, 1,039.31
+``history_bank[7]``  MX           up               1,412.21  north, 1,039.31
+``hash_head[0]``     R0           down               150.08  north, 20.00
+``hash_link[0]``     MX           up                 150.08  north, 409.77
+``hash_head[1]``     R0           down               150.08  north, 649.54
+``hash_link[1]``     MX           up                 150.08  north, 1,039.31
+``output_buffer``    MX           up               1,412.21  south, 20.00
 ==================== ============ ========== =============== =========================
 
 The FIFO is wider than the east region, so it lies under the east history
-column with its east edge in line with the column's, near the
+column with its west edge in line with the column's, near the
 compressed-stream pins.
 
-8.4 Pins
+8.5 Pins
 --------
 
 The pins are placed by script on the edges given in the following table.
@@ -351,16 +397,20 @@ South     ``vid_out_*`` within the corridor, and the supply taps
 East      ``cmp_*`` in the south part, TAP and scan pins in the north part
 ========= =========================================================================
 
-8.5 Power grid
+8.6 Power grid
 --------------
 
-The grid has two layers. Metal5 stripes run east-west across the standard-cell
-rows and across every macro, where they join the macros' Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 straps run north to south over
-the whole height and join the Metal5 stripes and the Metal1 rails below.
+The grid has two layers. TopMetal1 straps 10 um wide run north to south over
+the whole height and join the Metal1 rails below. The straps of each rail
+are 180 um apart, and the first lies 60 um from the west edge of the core.
+Over every macro, Metal5 straps 4 um wide at a pitch of 40 um run east-west
+and join the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+and the TopMetal1 straps above them.
+
 Five TopMetal1 straps of each rail end in pins at the north and at the south
-edge. These ten pins a rail are the taps, spaced evenly about 520 um apart
-with the ``VDD`` and ``VSS`` taps side by side, and the chip feeds them from
+edge. They are the outermost straps of the rail and three between them, so
+the pins lie about 600 um apart, with the ``VDD`` and ``VSS`` taps side by
+side. These ten pins a rail are the taps, and the chip feeds them from
 TopMetal2.
 
 9. Sizes and margins
@@ -375,33 +425,34 @@ figure that follows from it is exact except where the cell area enters.
 9.2 Cell area and outline
 -------------------------
 
-The outline follows from the cell area in the steps below. The cell area is
-an estimate until the first synthesis with scan gives the real figure.
+The outline was fixed at RTL freeze from the detailed placement, in the
+steps below.
 
-1. About 6,500 registers (2,688 in the code tables, 1,120 in the token queue,
-   about 950 at the macros, 272 in the video pipe and about 1,500 in the
-   pipeline and control) take 63.5 um2 each as scan flops with reset, which
-   is 0.41 mm2.
-2. The other 23,500 cells average about 12 um2, which is 0.28 mm2.
-3. Cells and macros need 0.70 + 1.64 = 2.34 mm2, so the core at 52% is
-   4.50 mm2.
-4. A 3:2 rectangle of 4.50 mm2 is 2,598 um by 1,732 um, which is taken as
-   2,600 um by 1,730 um.
+1. The placed cells take 0.732 mm2 and the macros 1.638 mm2, which is
+   2.370 mm2.
+2. At 52% the core needs 4.558 mm2, and a 3:2 rectangle of that area is
+   2,614.7 um by 1,743.1 um.
+3. The nearest height on the kit's rows (3.78 um) is 461 rows, 1,742.58 um,
+   and 3:2 of it on the kit's sites (0.48 um) is 5,446 sites, 2,614.08 um.
+   The placed design fills 52.03% of this core.
+4. A margin of about 10 um on each side gives a die of 2,634.24 um by
+   1,765.26 um.
 
 9.3 Floorplan fit
 -----------------
 
-The regions of section 8.2 fit the outline as follows.
+The regions of section 8.3 fit the frozen core as follows.
 
-1. The history block takes 20 + 4 x 219.77 + 2 x 120 + 40 = 1,179 um from
-   the north edge, which leaves a band of 551 um below it, including the
-   20 um halo of the lowest banks.
-2. The hash pairs take 2 x (219.77 + 191.34) = 822 um of height in the same
-   channels and end 1,151 um below the north edge.
-3. Across the block, 120 + 20 + 416.64 + 40 + 2 x 685.49 + 40 + 20 = 2,028 um
-   is taken, which leaves 572 um for the east region.
+1. The history block takes 20 + 4 x 219.77 + 2 x 170 + 20 = 1,259.08 um from
+   the north edge of the core, which leaves a band of 483.50 um below it,
+   including the 20 um halo of the lowest banks.
+2. The hash pairs face the same channels, and the lower link ends
+   1,039.31 + 191.34 = 1,230.65 um below the north edge, above the bottom
+   of the lowest history row.
+3. Across the core, 120 + 20 + 416.64 + 80 + 2 x 685.49 + 80 + 20 =
+   2,107.62 um is taken, which leaves 506.46 um for the east region.
 4. The FIFO is 702.83 um wide, more than the east region, so it is placed
-   under the east history column, where 551 um of band height is free.
+   under the east history column, where 483 um of band height is free.
 
 9.4 Cycle budget
 ----------------
@@ -456,17 +507,18 @@ The crossbar (P8) is a whole cycle from the capture registers in the
 channels to the matchers in the east region. Its figures rest on the
 platform's layer resistance and capacitance and are estimates.
 
-1. The longest route runs from the west end of the west column to the east
-   region (1.43 mm), between the two channel mouths (0.60 mm) and into the
-   matchers (0.10 mm), about 2.1 mm.
+1. In the frozen floorplan the longest route runs from the west end of the
+   west column to the east region (1.47 mm), between the two channel mouths
+   (0.63 mm) and into the matchers (0.10 mm), about 2.2 mm.
 2. On Metal3 (1.54 ohm/um, 0.18 fF/um), a segment of 0.5 mm driven by an
    ``sg13g2_buf_4`` takes about 0.31 ns at the slow corner, so the route
-   takes 1.3 ns, or 1.4 ns derated.
+   takes about 1.4 ns with the derate.
 3. With 0.44 ns of clock to output, about 1.0 ns for the 16-way bank select
    and 0.40 ns of setup, the stage needs about 3.3 ns of 8.08 ns.
 4. Each channel carries the read data of two banks (128 bits) on Metal3
-   beside each column, against 285 tracks in 120 um. The west column's data
-   moves to Metal5 over the east column, where a macro row offers 520 tracks.
+   beside each column, against about 400 tracks in 170 um. The west column's
+   data moves to Metal5 over the east column, where a macro row offers 520
+   tracks.
 
 9.7 Hold into SRAM inputs
 -------------------------
@@ -506,11 +558,11 @@ is an estimate until the power scripts run on the routed netlist.
    the kit's typical access energies of 20 to 42 pJ at about six accesses a
    cycle, and about 35 mW in the cells and the video pipe. Each rail
    therefore carries about 50 mA.
-3. Each of the five tap straps of a rail carries about 10 mA. A strap 20 um
-   wide and 1,730 um long on TopMetal1 (0.021 ohm a square) is 1.8 ohm, and
-   fed from both ends with an even load it drops 10 mA x 1.8 ohm / 8 = 2.3 mV.
-4. Metal5 and the via stacks add about 1 mV, so the block drops about 3.3 mV
-   (0.3%), against 19.2 mV.
+3. Each of the five tap straps of a rail carries about 10 mA. A strap 10 um
+   wide and 1,765 um long on TopMetal1 (0.021 ohm a square) is 3.7 ohm, and
+   fed from both ends with an even load it drops 10 mA x 3.7 ohm / 8 = 4.6 mV.
+4. Metal5 and the via stacks add about 1 mV, so the block drops about 5.6 mV
+   (0.5%, estimate), against 19.2 mV.
 
 The drop is measured from the block's own taps. The chip's drop in TopMetal2
 up to the taps adds to it and is the chip's share.
