@@ -51,6 +51,13 @@ foreach bterm [$block getBTerms] {
 # Repair and legal placement
 # -----------------------------------------------------------------------------
 
+# Tie cells
+# A shared tie net gets a buffer tree from the fanout repair, and sign-off
+# holds that tree to the slew limit although it never switches. Each load
+# therefore gets a tie cell of its own, placed next to it.
+repair_tie_fanout -separation $place_tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $place_tie_separation sg13g2_tielo/L_LO
+
 # Repair before legalizing
 estimate_parasitics -placement
 repair_design_all_nets -case_ports

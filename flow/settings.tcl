@@ -103,6 +103,7 @@ set place_density           0.45
 set place_seed              1
 set place_port_buffer       sg13g2_buf_4
 set place_case_ports        {test_mode scan_en}
+set place_tie_separation    1.0
 
 # -----------------------------------------------------------------------------
 # Clock tree
