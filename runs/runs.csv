@@ -9,3 +9,4 @@ route,backend_run2,478b0dd,0.241,0.000,-0.003,10531,0,2410729,39912,stitched pla
 route,closure_run5,ae68e84,0.201,0.000,0.030,0,0,2425801,,port buffers; repairs after tree and global route; slew misses 27; adjustments 0.10/0.15/0/0
 route,closure_run8,ae68e84,,,,2,,,,adjustments 0.05/0.10/0/0; stopped at global route on overflow
 route,outline_frozen,2143dac,0.655,0.000,0.083,0,0,,,frozen 2614.08 x 1742.58 core; channels 170 um; gaps 80 um; from scratch to GDS in 6 min
+route,tie_per_load,ab8fd0e,0.959,0.000,0.091,0,0,,,sign-off slack and electrical only; 212 slew misses behind a tie cell; white 38.1% idle 3.9%
