@@ -43,13 +43,23 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
+# The die, not the core, is the 3:2 outline. Its height follows from the
+# width. The core's lower edge must lie on the row grid, so the margins
+# above and below it differ by less than a row.
 set margin_x [expr {ceil($floorplan_core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($floorplan_core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {round($die_width / $floorplan_aspect * $dbu) / double($dbu)}]
+set margin_south [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+set margin_north [expr {$die_height - $core_height - $margin_south}]
+puts [format "outline: die %.2f x %.2f um, margins %.2f south and %.2f north" \
+  $die_width $die_height $margin_south $margin_north]
+if {min($margin_south, $margin_north) < $floorplan_core_margin / 2} {
+  puts "outline: a margin above or below the core is under [expr {$floorplan_core_margin / 2}] um"
+  exit 1
+}
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_x $margin_south [expr {$margin_x + $core_width}] [expr {$margin_south + $core_height}]]
 
 # The platform's tracks miss the cell grid. Tracks at the site width across
 # and the row pitch upward are made before the pins are placed, so that

@@ -173,14 +173,18 @@ def check(def_path, settings_path):
     site_width, row_height = sites[settings["kit_site"]]
     margin = number(settings, "floorplan_core_margin")
     margin_x = math.ceil(margin / site_width - 1e-6) * site_width
-    margin_y = math.ceil(margin / row_height - 1e-6) * row_height
     die = design["die"]
-    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_height = math.ceil(float(settings["floorplan_core_size"][1]) / row_height - 1e-6) * row_height
+    margin_south = round(((die[3] - die[1]) - core_height) / 2 / row_height) * row_height
+    core = (die[0] + margin_x, die[1] + margin_south, die[2] - margin_x, die[1] + margin_south + core_height)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
-    aspect = core_width / core_height
-    rule("outline", abs(aspect - number(settings, "floorplan_aspect")) < 0.01,
-         "core %.1f x %.1f um, aspect %.3f" % (core_width, core_height, aspect))
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    aspect = die_width / die_height
+    rule("outline", abs(aspect - number(settings, "floorplan_aspect")) <= 0.0005,
+         "die %.2f x %.2f um, aspect %.4f, core %.2f x %.2f um"
+         % (die_width, die_height, aspect, core_width, core_height))
 
     components = design["components"]
     macros = {name: c for name, c in components.items() if c["master"] in macro_masters}

@@ -11,7 +11,7 @@ import sys
 from check_floorplan import read_lef_sizes, read_settings
 
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.0005
 TURNED = ("W", "E", "FW", "FE")
 
 
@@ -74,11 +74,11 @@ def check(def_path, settings_path):
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
-    long_side, short_side = max(core_width, core_height), min(core_width, core_height)
+    # The die is the block's outline. The core inside it is reported only.
+    long_side, short_side = max(die_width, die_height), min(die_width, die_height)
     ratio = long_side / short_side
-    error = ratio / ASPECT - 1.0
-    ratio_ok = abs(error) <= ASPECT_TOLERANCE
-    east_west = core_width > core_height
+    ratio_ok = abs(ratio - ASPECT) <= ASPECT_TOLERANCE
+    east_west = die_width > die_height
 
     # Utilization
     fill = set(settings.get("route_fill_cells", []))
@@ -109,7 +109,8 @@ def check(def_path, settings_path):
     line("core", "%.2f x %.2f um, ratio %.4f" % (core_width, core_height, core_width / core_height))
     line("margins", "west %.2f, east %.2f, south %.2f, north %.2f um"
          % (core[0] - die[0], die[2] - core[2], core[1] - die[1], die[3] - core[3]))
-    line("aspect", "%.4f against 3:2, off by %+.2f%% (limit 1%%)" % (ratio, 100 * error), ratio_ok)
+    line("aspect", "die %.5f against 3:2 (limit %.4f to %.4f)"
+         % (ratio, ASPECT - ASPECT_TOLERANCE, ASPECT + ASPECT_TOLERANCE), ratio_ok)
     line("long side", "east-west" if east_west else "north-south", east_west)
     line("cells", "%d standard cells, %.0f um2" % (cell_count, cell_area))
     line("macros", "%d macros, %.0f um2" % (macro_count, macro_area))

@@ -92,3 +92,22 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_input_words_per_cycle"   # halftone workload, FIGURE input_words_per_cycle
 min    = 0.75
+
+# Outline frozen at RTL freeze. The core holds the cells and macros at 52%
+# utilization (2,614.08 x 1,742.58 um), and the die around it is a 3:2
+# rectangle, long side east-west.
+[[goal]]
+figure = "core_area_um2"
+min    = 4550000
+max    = 4560000
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4600000
+max    = 4660000
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.4995
+max    = 1.5005

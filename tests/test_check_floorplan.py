@@ -96,11 +96,14 @@ class FloorplanCheck(unittest.TestCase):
         self.assertIn("scan chains", failed_rules(bad))
 
     def test_unbalanced_chains(self):
-        # One flop leaves chain 1 for chain 5, which then has three more.
+        # One flop leaves the shortest chain for the longest, which then has
+        # two more.
         chains = self.chains()
-        moved = self.scan_data(chains[1][10])
-        after = self.scan_data(chains[1][11])
-        into = self.scan_data(chains[5][400])
+        shortest = min(chains, key=lambda index: len(chains[index]))
+        longest = max(chains, key=lambda index: len(chains[index]) - (index == shortest))
+        moved = self.scan_data(chains[shortest][10])
+        after = self.scan_data(chains[shortest][11])
+        into = self.scan_data(chains[longest][400])
         bad = self.text.replace(moved, "\0moved").replace(after, "\0after").replace(into, "\0into")
         bad = bad.replace("\0moved", after).replace("\0after", into).replace("\0into", moved)
         failed = failed_rules(bad)

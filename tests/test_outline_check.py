@@ -65,19 +65,17 @@ class OutlineCheck(unittest.TestCase):
         self.assertRegex(report, r"long side\s+north-south\s+FAIL")
         self.assertRegex(report, r"aspect .* pass")
 
-    # One row stretched 2% of the core width to the east
-    def test_widened_core(self):
-        rows = re.findall(r"^ROW (\S+) (\S+) (\d+) (\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0", self.text, re.M)
-        right = max(int(x) + int(columns) * int(step) for _, _, x, _, _, columns, step in rows)
-        left = min(int(x) for _, _, x, _, _, _, _ in rows)
-        name, site, _, y, orientation, _, step = rows[0]
-        extra = (right - left) // 50 // int(step)
-        row = "ROW ROW_WIDE %s %d %s %s DO %d BY 1 STEP %s 0 ;\n" % (site, right, y, orientation, extra, step)
-        bad = self.text.replace("\nCOMPONENTS", "\n" + row + "COMPONENTS", 1)
+    # The die stretched by 0.1% to the east, the core left as it is
+    def test_widened_die(self):
+        def widen(match):
+            x0, y0, x1, y1 = (int(value) for value in match.groups())
+            return "DIEAREA ( %d %d ) ( %d %d )" % (x0, y0, x1 + (x1 - x0) // 1000, y1)
+
+        bad, count = re.subn(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", widen, self.text)
+        self.assertEqual(count, 1)
         status, report = run_check(bad)
         self.assertEqual(status, 1, report)
         self.assertRegex(report, r"aspect .* FAIL")
-
 
 if __name__ == "__main__":
     unittest.main()
