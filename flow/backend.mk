@@ -4,7 +4,7 @@
 
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
-.PHONY: cts groute route finish gds views layout layout-slack
+.PHONY: cts groute route eco finish gds views layout layout-slack
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -13,6 +13,7 @@ VIEWS_DIR := $(LAYOUT_DIR)/views
 CTS_STAMP    := $(call stamp,$(LAYOUT_DIR),cts,flow/setup.tcl flow/corners.tcl flow/clock.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,kit clock) $(CLOCK_TREE_OPTIONS))
 GROUTE_STAMP := $(call stamp,$(LAYOUT_DIR),groute,flow/setup.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,kit clock route))
 ROUTE_STAMP  := $(call stamp,$(LAYOUT_DIR),route,flow/route.tcl,$(call layout_settings,route))
+ECO_STAMP    := $(call stamp,$(LAYOUT_DIR),eco,flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,route eco finish))
 FINISH_STAMP := $(call stamp,$(LAYOUT_DIR),finish,flow/corners.tcl flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,finish))
 GDS_STAMP    := $(call stamp,$(LAYOUT_DIR),gds,flow/gds.py,$(MACROS))
 VIEWS_STAMP  := $(call stamp,$(LAYOUT_DIR),views,flow/views.tcl $(LAYOUT_SDC),$(call layout_settings,kit clock))
@@ -38,7 +39,12 @@ $(LAYOUT_DIR)/08_route.odb: $(ROUTE_STAMP) $(LAYOUT_DIR)/07_groute.odb
 	$(call layout_stage,flow/route.tcl,$(LAYOUT_DIR)/08_route.log)
 	cat $(LAYOUT_DIR)/08_route.rpt
 
-$(LAYOUT_DIR)/09_final.odb: $(FINISH_STAMP) $(LAYOUT_DIR)/08_route.odb
+# The last limit misses are repaired on the routed database.
+$(LAYOUT_DIR)/08_eco.odb: $(ECO_STAMP) $(LAYOUT_DIR)/08_route.odb
+	$(call layout_stage,flow/eco.tcl,$(LAYOUT_DIR)/08_eco.log)
+	cat $(LAYOUT_DIR)/08_eco.rpt
+
+$(LAYOUT_DIR)/09_final.odb: $(FINISH_STAMP) $(LAYOUT_DIR)/08_eco.odb
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/09_final.log)
 	cat $(LAYOUT_DIR)/09_final.timing.rpt
 
@@ -68,6 +74,8 @@ cts: $(LAYOUT_DIR)/06_cts.odb
 groute: $(LAYOUT_DIR)/07_groute.odb
 
 route: $(LAYOUT_DIR)/08_route.odb
+
+eco: $(LAYOUT_DIR)/08_eco.odb
 
 finish: $(LAYOUT_DIR)/09_final.odb
 

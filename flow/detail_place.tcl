@@ -15,10 +15,12 @@ set block [ord::get_db_block]
 # Every switching port gets a buffer of its own. buffer_ports passes over
 # the inputs held by case analysis, so those are buffered one by one.
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
-foreach port_name $place_case_ports {
+foreach port [get_ports $place_case_ports] {
+  set port_name [get_full_name $port]
+  set base [string map {[ _ ] {}} $port_name]
   set net [[$block findBTerm $port_name] getNet]
   insert_buffer -net [$net getName] -buffer_cell $place_port_buffer \
-    -buffer_name ${port_name}_port -net_name ${port_name}_buffered
+    -buffer_name ${base}_port -net_name ${base}_buffered
 }
 
 # A port buffer whose loads all lie in one video region joins that region.
@@ -50,13 +52,6 @@ foreach bterm [$block getBTerms] {
 # -----------------------------------------------------------------------------
 # Repair and legal placement
 # -----------------------------------------------------------------------------
-
-# Tie cells
-# A shared tie net gets a buffer tree from the fanout repair, and sign-off
-# holds that tree to the slew limit although it never switches. Each load
-# therefore gets a tie cell of its own, placed next to it.
-repair_tie_fanout -separation $place_tie_separation sg13g2_tiehi/L_HI
-repair_tie_fanout -separation $place_tie_separation sg13g2_tielo/L_LO
 
 # Repair before legalizing
 estimate_parasitics -placement

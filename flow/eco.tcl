@@ -1,9 +1,108 @@
 # =============================================================================
-# eco.tcl : changes on the frozen database
+# eco.tcl : slew and hold repair on the routed database
 # =============================================================================
 
 source flow/setup.tcl
-load_stage 05_detail
+load_stage 08_route
+source flow/corners.tcl
+set ::clock_tree_built 1
 load_constraints
+load_shift_mode
 
-save_stage 09_eco
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+
+# The repair reads the routed wires, because sign-off found SRAM inputs up
+# to a fifth slower than the global routes had promised.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $kit_platform/$finish_rc_rules
+write_spef $layout_dir/08_eco.before.spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $layout_dir/08_eco.before.spef
+}
+report_corners 08_eco.before
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/08_eco.before.limits.rpt
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net on a changed cell are routed again.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed routing
+# -----------------------------------------------------------------------------
+
+set bottom_layer [lindex $route_signal_layers 0]
+set top_layer [lindex $route_signal_layers end]
+detailed_route -output_drc $layout_dir/08_eco.drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+filler_placement $route_fill_cells
+global_connect
+check_placement
+
+set channel [open $layout_dir/08_eco.drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+set antenna_nets [check_antennas -report_file $layout_dir/08_eco.antenna.rpt]
+
+set report [open $layout_dir/08_eco.rpt w]
+puts $report [format "%-24s %12d" changed_cells [llength $changed]]
+puts $report [format "%-24s %12d" rerouted_nets [dict size $touched]]
+puts $report [format "%-24s %12d" router_violations $violations]
+puts $report [format "%-24s %12d" antenna_nets $antenna_nets]
+close $report
+puts [exec cat $layout_dir/08_eco.rpt]
+
+save_stage 08_eco

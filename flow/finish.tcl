@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/setup.tcl
-load_stage 08_route
+load_stage 08_eco
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_constraints

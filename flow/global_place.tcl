@@ -96,7 +96,134 @@ foreach net_name {VDD VSS} {
 # Placement
 # -----------------------------------------------------------------------------
 
+# A shared tie net gets a buffer tree from the placer's timing repair, and
+# sign-off holds that tree to the slew limit although it never switches.
+# Every constant pin therefore gets a tie cell of its own ahead of the first
+# timing-driven step, and the repairs are kept off the tie nets from here on.
+proc report_ties {label} {
+  set ties 0
+  set largest 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact {sg13g2_tiehi sg13g2_tielo} [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    incr ties
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set fanout [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        set largest [expr {max($largest, $fanout)}]
+      }
+    }
+  }
+  puts "tie cells $label: $ties, largest fanout $largest"
+}
+
+report_ties "before repair"
+
+# Synthesis puts buffers behind some tie cells, and their nets would keep a
+# tree. They are taken out, in passes, since they can stand in chains.
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set removed 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set names {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal] && [lsearch -exact $tie_masters [[[$source getInst] getMaster] getName]] >= 0} {
+          if {[string match sg13g2_inv_* $master_name]} {
+            puts "tie cells: inverter [$inst getName] behind a tie cell"
+            exit 1
+          }
+          lappend names [$inst getName]
+        }
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    break
+  }
+  remove_buffers {*}$names
+  incr removed [llength $names]
+}
+puts "tie cells: $removed buffers behind them removed"
+repair_tie_fanout -separation $place_tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $place_tie_separation sg13g2_tielo/L_LO
+foreach inst [$block getInsts] {
+  if {[lsearch -exact {sg13g2_tiehi sg13g2_tielo} [[$inst getMaster] getName]] >= 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+report_ties "after repair"
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+report_ties "after placement"
+
+# A tie cell for every pin costs three quarters of a point of utilization,
+# so neighbouring ties are merged once the loads are placed. Each kept tie
+# serves at most a few pins in one small square, which needs no buffer.
+# SRAM pins keep their own ties, because their slew limit is tighter.
+set tie_square [expr {round($place_tie_square * [$block getDbUnitsPerMicron])}]
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+  set squares [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set on_macro 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} { set on_macro 1 }
+        }
+      }
+    }
+    if {$on_macro} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend squares "[expr {$x / $tie_square}] [expr {$y / $tie_square}]" $inst
+  }
+  dict for {square ties} $squares {
+    for {set first 0} {$first < [llength $ties]} {incr first $place_tie_fanout} {
+      set group [lrange $ties $first [expr {$first + $place_tie_fanout - 1}]]
+      foreach iterm [[lindex $group 0] getITerms] {
+        if {[$iterm isOutputSignal]} { set kept_net [$iterm getNet] }
+      }
+      foreach tie [lrange $group 1 end] {
+        foreach iterm [$tie getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          $net setDoNotTouch 0
+          $kept_net setDoNotTouch 0
+          foreach load [$net getITerms] {
+            if {[$load getInst] ne $tie} {
+              $load disconnect
+              $load connect $kept_net
+            }
+          }
+          $iterm disconnect
+          odb::dbNet_destroy $net
+          $kept_net setDoNotTouch 1
+        }
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+}
+report_ties "after merging"
 
 estimate_parasitics -placement
 report_design_area

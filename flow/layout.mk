@@ -61,7 +61,7 @@ $(LAYOUT_DIR)/03_grid.odb: $(GRID_STAMP) $(LAYOUT_DIR)/02_scan.odb
 # endpoints, an illegal macro or an open supply.
 $(LAYOUT_DIR)/04_global.odb: $(GLOBAL_STAMP) $(LAYOUT_DIR)/03_grid.odb
 	$(call layout_stage,flow/global_place.tcl,$(LAYOUT_DIR)/04_global.log)
-	grep -E "^(Design area|worst slack|tns)" $(LAYOUT_DIR)/04_global.log
+	grep -E "^(tie cells|Design area|worst slack|tns)" $(LAYOUT_DIR)/04_global.log
 
 # Chains are cut in after the first global placement, so that they follow
 # the flops' places.

@@ -26,6 +26,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core_grid -layer $grid_strap_layer -width $grid_strap_width \
   -pitch $grid_strap_pitch -offset $grid_strap_offset -extend_to_boundary
+
+# The regular pitch puts no VDD strap inside the video corridor, and its
+# first stage then drew its current through 30 to 75 um of Metal1 rail.
+add_pdn_stripe -grid core_grid -layer $grid_strap_layer -width $grid_strap_width -nets VDD \
+  -pitch $grid_corridor_pitch -offset $grid_corridor_offset -number_of_straps 2 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers [list Metal1 $grid_strap_layer]
 
 # -----------------------------------------------------------------------------

@@ -89,6 +89,8 @@ set grid_strap_offset       60.0
 set grid_macro_layer        Metal5
 set grid_macro_width        4.0
 set grid_macro_pitch        40.0
+set grid_corridor_offset    15.0
+set grid_corridor_pitch     80.0
 set grid_taps               5
 
 # -----------------------------------------------------------------------------
@@ -102,8 +104,10 @@ set place_signal_layers     {Metal2 Metal5}
 set place_density           0.45
 set place_seed              1
 set place_port_buffer       sg13g2_buf_4
-set place_case_ports        {test_mode scan_en}
+set place_case_ports        {test_mode scan_en scan_in*}
 set place_tie_separation    1.0
+set place_tie_square       20.0
+set place_tie_fanout       8
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -137,6 +141,17 @@ set route_hold_margin       0.15
 set route_diode             sg13g2_antennanp
 set route_antenna_margin    10
 set route_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Sign-off read SRAM input slews up to 22% above the flow's extraction.
+set eco_slew_margin         25
+
+# Hold is repaired once more on extracted wires, to keep the fast corner's
+# margin of the earlier layouts in every mode.
+set eco_hold_margin         0.12
 
 # -----------------------------------------------------------------------------
 # Final views
