@@ -17,7 +17,7 @@ POWER_IDLE_LIMIT  := 0.15
 POWER_WHITE_LIMIT := 0.40
 POWER_GATED_SHARE := 0.90
 
-.PHONY: power sram-idle power-synth
+.PHONY: power sram-idle power-synth power-table power-table-test
 
 # ----------------------------------------------------------------------------
 # Views
@@ -73,6 +73,46 @@ power: $(POWER_TESTS:%=$(POWER_DIR)/%.saif) $(POWER_LAYOUT)
 
 sram-idle: $(POWER_DIR)/idle.saif
 	python3 scripts/sram_idle.py --netlist $(POWER_NETLIST) --activity $< | tee $(POWER_DIR)/sram_idle.txt
+
+# ----------------------------------------------------------------------------
+# Slow-corner table by part and load
+# ----------------------------------------------------------------------------
+
+# The activity comes from the rules above, run again with the table's own
+# folder, so it is stamped alike and reused while the netlist is the same.
+POWER_TABLE_DIR  ?= $(BUILD)/power_table
+POWER_TABLE_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+POWER_TABLE_RUNS  = $(foreach test,$(POWER_TESTS),--run $(test) $(POWER_TABLE_DIR)/$(test).saif)
+
+power-table: $(POWER_LAYOUT)
+	$(MAKE) --no-print-directory POWER_DIR=$(POWER_TABLE_DIR) $(POWER_TESTS:%=$(POWER_TABLE_DIR)/%.saif)
+	python3 scripts/power_table.py measure --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF) --clock-tree-built) --sdc constraints/$(TOP).sdc \
+	  --rc $(POWER_PLATFORM)/setRC.tcl $(POWER_LEFS:%=--lef %) $(POWER_TABLE_LIBS:%=--lib %) \
+	  --threads $(POWER_THREADS) $(POWER_TABLE_RUNS) --out $(POWER_TABLE_DIR)/report
+	python3 scripts/power_table.py table --netlist $(POWER_NETLIST) $(POWER_LEFS:%=--lef %) \
+	  $(POWER_TABLE_LIBS:%=--lib %) $(POWER_TABLE_RUNS) --full-load workload \
+	  --limit idle $(POWER_IDLE_LIMIT) --limit white $(POWER_WHITE_LIMIT) \
+	  --out $(POWER_TABLE_DIR)/report | tee $(POWER_TABLE_DIR)/table.txt
+
+# Each bad input must stop the table: a missing activity file, an instance
+# power file with a cut line, and a log without the timer's power report.
+POWER_TABLE_TEST = $(POWER_TABLE_DIR)/test
+
+power-table-test:
+	rm -rf $(POWER_TABLE_TEST) && mkdir -p $(POWER_TABLE_TEST)/cut $(POWER_TABLE_TEST)/report
+	cp $(POWER_TABLE_DIR)/report/*.power $(POWER_TABLE_DIR)/report/openroad.log $(POWER_TABLE_TEST)/cut/
+	sed -i '100s/ [^ ]*$$//' $(POWER_TABLE_TEST)/cut/idle.power
+	cp $(POWER_TABLE_DIR)/report/*.power $(POWER_TABLE_TEST)/report/
+	grep -v "^Total " $(POWER_TABLE_DIR)/report/openroad.log > $(POWER_TABLE_TEST)/report/openroad.log
+	for case in missing cut report; do \
+	  runs="$(POWER_TABLE_RUNS)"; out=$(POWER_TABLE_TEST)/$$case; \
+	  if [ $$case = missing ]; then runs="$${runs/idle.saif/absent.saif}"; out=$(POWER_TABLE_DIR)/report; fi; \
+	  if python3 scripts/power_table.py table --netlist $(POWER_NETLIST) $(POWER_LEFS:%=--lef %) \
+	       $(POWER_TABLE_LIBS:%=--lib %) $$runs --out $$out > $(POWER_TABLE_TEST)/$$case.log 2>&1; then \
+	    echo "power table passed the $$case case"; exit 1; fi; \
+	  echo "$$case: $$(tail -1 $(POWER_TABLE_TEST)/$$case.log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Synthesis of a trial netlist
