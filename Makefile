@@ -65,6 +65,8 @@ include signoff/scripts.mk
 include tools/power.mk
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/reports.mk
+-include flow/handoff.mk
 
 # Set by the layout flow where it names them otherwise.
 PLACE_TARGET   ?= place
