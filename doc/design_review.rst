@@ -234,3 +234,107 @@ timing, every port budget, the IR drop, idle power, the routing tracks in the
 corridor and channels, and the literal rate, and found them sound. The
 figures that the floorplan and timing rest on are derived again in *Band
 compressor: block plan*, section 9.
+
+4. Mutant survivors
+===================
+
+The sign-off command's mutant check changes one bit or drops one reset in
+the RTL, and a mutant is caught when some testbench run fails on it. The runs
+below are ``signoff run`` with ``--only lock,design,bench,coverage,mutants``,
+as ``make signoff-ci`` runs it, on commit b96e7da. The second run adds the
+testbench change of this section. Their figures are given in the following
+table.
+
+============================== ======================= =======================
+Run                            All mutants             Control mutants
+============================== ======================= =======================
+b96e7da                        28 of 30 (93.333 %)     17 of 20 (85 %)
+b96e7da and new testbench      28 of 30 (93.333 %)     18 of 20 (90 %)
+============================== ======================= =======================
+
+The survivors of the first run, and what became of each, are given in the
+following table. The run named is the one that fails on the mutant. Each
+change was also applied by hand to a copy of the RTL, and all twelve runs
+were repeated on it from a zero and an all-ones start.
+
+====== ================================== =========================== ============== ========
+Mutant Change                             Test                        Run            Caught
+====== ================================== =========================== ============== ========
+6      ``p5_run`` of the candidate        none, unobservable          none           no
+       generator never reset              (section 4.2)
+19     ``bist_idle`` of the power control none, unobservable          none           no
+       never reset                        (section 4.2)
+92     ``code_valid`` of the prefix coder reset pulse between two     reset_core     yes
+       never reset                        ``tck`` edges in test mode
+                                          with the output stalled
+                                          (section 4.1)
+97     ``command_write`` held at 1 in the none, unobservable          none           no
+       port A read of the BIST collar of  (section 4.3)
+       head bank 0
+107    ``p6_color`` of the candidate      none, unobservable          none           no
+       generator never reset              (section 4.2)
+====== ================================== =========================== ============== ========
+
+4.1 Resets without a clock edge
+-------------------------------
+
+In functional and BIST mode a lost reset is hidden. The root clock gate's enable
+resets to 1, and ``rst_n`` is released through two flops of the free-running
+clock, so every core register sees at least one clock edge while the reset
+is asserted. A register without a reset then loads the value of the stage
+before it, which is in reset. Test mode is different because ``rst_n``
+bypasses the synchronizer there, and a pulse inside one low phase of ``tck``
+is the whole reset.
+
+The ``reset_core`` run now ends in test mode with such a pulse, 5 ns after a
+falling edge of ``tck`` and 10 ns long. It comes during the literal case with
+``cmp_tready`` held low, once ``pix_ready`` has been low for 300 cycles, so
+the FIFO and the packer are full and the coder holds a literal. The run
+checks that ``pix_ready`` and ``cmp_tvalid`` are low during the pulse, that
+neither rises before the heads are clear, that no word of the stalled case
+follows, and that the small case then gives its expected output. With
+``code_valid`` kept through the pulse, the emptied packer takes the held
+33-bit literal at the first edge, and ``cmp_tvalid`` rises during the head
+clear.
+
+The change is kept as ``tb/mutants/code_valid_without_reset.patch``. Applied
+to a copy of the RTL it fails ``reset_core`` and no other run. The previous
+testbench passes all twelve runs on the same copy. Without the change the
+new ``reset_core`` passes on the synthesized and the final netlist, from
+three random starts and from all ones (``signoff run`` with ``--only
+gatesim``).
+
+4.2 Registers that no port can read
+-----------------------------------
+
+``p5_run`` and ``p6_color`` move down the candidate pipeline beside the
+stage's valid bit. Every reader from P5 to the match selector qualifies them
+with a reset valid bit (the pixel and match word terms, the write and request
+clock gates, and the selector's run word and length update). After a reset
+without an edge the stale bit travels beside a cleared valid bit and is
+overwritten from the stage before at the next edge, so no output differs.
+
+``bist_idle`` is read only by the BIST controller, and only together with
+``bist_pending`` in the idle state or in the last settle cycle. After any
+reset the controller is idle and ``armed`` is clear, so ``bist_pending`` is
+low at the first edge of the free-running clock, and that edge also
+computes ``bist_idle`` afresh.
+
+In shift mode the RTL holds only the chain ends, because the scan flops are
+added by the layout flow, so none of these registers reaches ``scan_out``
+either. The command's own proof ended undecided on all three, with no
+output changed in the five to seven cycles that it searched. The three
+mutants stay as survivors.
+
+4.3 Port A reads of head bank 0
+-------------------------------
+
+Port A of the head macros is their write port in functional mode, and its
+read data goes only to the BIST collar. The mutant drops the port A reads
+of March C- on head bank 0, so that collar compares nothing on port A. A
+fault-free macro returns exactly the expected data, so ``BIST_FAIL`` and
+``MACRO_FAIL`` bit 10 read 0 through the TAP with and without the mutant. A
+fault in the array is still found by the port B reads of the same macro, and
+only a defect in the port A read path, which no function uses, would be
+missed. The testbench cannot plant such a defect without reaching into the
+design, so the mutant stays as a survivor.

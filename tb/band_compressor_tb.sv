@@ -297,6 +297,14 @@ module band_compressor_tb;
     if (test_mode)
       check_core_edge();
 
+  // In test mode rst_n reaches the registers directly, so a pulse between
+  // two tck edges is never seen by check_core_edge and is noted here.
+  always @(negedge rst_n) begin
+    held_valid      = 1'b0;
+    core_ready_seen = 1'b0;
+    release_cycles  = 0;
+  end
+
   // Outputs move only on clock edges, so a change between edges shows a
   // combinational path from pix_valid, cmp_tready or the other inputs.
   realtime last_clk_edge = 0.0;
@@ -520,6 +528,18 @@ module band_compressor_tb;
   task automatic release_core_reset();
     core_posedge();
     #(core_period_ns() * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // Test mode only. The pulse lies inside one low phase of tck.
+  task automatic pulse_core_reset();
+    @(negedge tck);
+    #(TCK_PERIOD_NS * 0.125);
+    rst_n = 1'b0;
+    #(TCK_PERIOD_NS * 0.25);
+    if (pix_ready !== 1'b0 || cmp_tvalid !== 1'b0)
+      fail($sformatf("pix_ready %b and cmp_tvalid %b during a reset pulse between tck edges",
+                     pix_ready, cmp_tvalid));
     rst_n = 1'b1;
   endtask
 
@@ -866,6 +886,27 @@ module band_compressor_tb;
     release_core_reset();
     run_case("small", 0);
     video_traffic = 1'b0;
+
+    // Test mode takes rst_n past the synchronizer, so a pulse between two
+    // tck edges is the whole reset. It must clear a coder that holds a code
+    // for a full packer, as the reset above does.
+    set_test_mode(1'b1);
+    start_case("literals");
+    fork
+      play_case(0, FULL_FROM_WORD);
+      begin
+        wait_input_blocked(FULL_LOW_CYCLES);
+        $display("NOTE test-mode reset pulse after %0d of %0d input words and %0d output words",
+                 input_index - 1, input_count, output_index);
+        expect_active = 1'b0;
+        pulse_core_reset();
+        ready_mode = READY_HIGH;
+        stop_input = 1'b1;
+      end
+    join
+    wait_core_ready();
+    run_case("small", 0);
+    set_test_mode(1'b0);
   endtask
 
   // Returns once pix_ready has stayed low for the given number of cycles
@@ -874,7 +915,7 @@ module band_compressor_tb;
     int low;
     low = 0;
     while (low < cycles) begin
-      @(posedge clk);
+      core_posedge();
       if (ready_mode == READY_LOW && pix_valid === 1'b1 && pix_ready !== 1'b1)
         low++;
       else
