@@ -9,80 +9,100 @@ Band compressor: integration notes
 1. Block
 ========
 
-The band compressor is a flat hard block in IHP SG13G2. Its outline is a
-3:2 rectangle with its long side east-west, frozen at RTL freeze. In the
-frozen layout the die is 2,634.24 um by 1,765.26 um, and the core inside it
-2,614.08 um by 1,742.58 um. The block uses Metal1 to Metal5 for signals and
-Metal5 and TopMetal1 for its grid, so the chip may route over it on
+The band compressor is a flat hard block in IHP SG13G2. It codes the
+halftone bands of a laser printer's image controller, and the print
+engine's 136-bit video bus passes through it on its own clock. Its outline
+is a 3:2 rectangle with its long side east-west, frozen at RTL freeze. In
+the frozen layout the die is 2,634.24 um by 1,765.26 um, and the core inside
+it 2,614.08 um by 1,742.58 um. The block uses Metal1 to Metal5 for signals
+and Metal5 and TopMetal1 for its grid, so the chip may route over it on
 TopMetal2 only.
-Its function and ports are specified in *Band compressor: interface and
-coding*, and its floorplan and budgets in *Band compressor: block plan*.
+
+Its function, ports and registers are specified in *Band compressor:
+interface and coding*, and its floorplan and budgets in *Band compressor:
+block plan*.
 
 2. Pins
 =======
 
 Each interface has its pins on the edge given in the following table. The
-edge and, for the video bus, the corridor are set by the floorplan. Along
-the edge the pin placer puts each pin next to the logic it serves, so the
-order within a group is not fixed. The positions in the table are those of
-the frozen layout, measured from the south-west corner of the die. Signal
-pins on the west and east edges are on Metal3, and on the north and south
-edges on Metal2 and Metal4.
+floorplan sets the edge and, for the video bus, the corridor. Along the edge
+the pin placer puts each pin next to the logic it serves, so the order
+within a group is not fixed. The positions are those of the frozen layout
+(``make layout`` at commit 2143dac), measured from the south-west corner of
+the die.
 
-=================== ====== ===================================== ===================================================
-Interface           Edge   Place in the frozen layout            Pins
-=================== ====== ===================================== ===================================================
-Pixel stream        West   418 um to 739 um from the south edge  ``pix_valid``, ``pix_ready``, ``pix_config``,
-                                                                 ``pix_band_start``, ``pix_row_end``,
-                                                                 ``pix_plane_end``, ``pix_data``
-Core clock, reset   West   1,412 um from the south edge          ``clk``, ``rst_n``
-Video in            North  Within the corridor, 11 um to 129 um  ``vid_clk``, ``vid_rst_n``, ``vid_in_side``,
-                           from the west edge                    ``vid_in_data``
-Video out           South  Within the corridor, 24 um to 129 um  ``vid_out_side``, ``vid_out_data``
-                           from the west edge
-Compressed stream   East   138 um to 336 um from the south edge  ``cmp_tvalid``, ``cmp_tready``, ``cmp_tlast``,
-                                                                 ``cmp_tdata``
-Scan                East   851 um to 940 um from the south edge  ``scan_en``, ``scan_in[i]``, ``scan_out[i]``
-TAP                 East   1,256 um to 1,432 um from the south   ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
-                           edge                                  ``test_mode``
-Supplies            North, Five taps a rail on each edge, on     ``VDD`` and ``VSS``, on the outermost straps of
-                    south  TopMetal1                             the rail and three between
-=================== ====== ===================================== ===================================================
+=================== ====== =============== ===================================== ===============================================
+Interface           Edge   Layer           Place in the frozen layout            Pins
+=================== ====== =============== ===================================== ===============================================
+Pixel stream        West   Metal3          418 um to 739 um from the south edge  ``pix_valid``, ``pix_ready``, ``pix_config``,
+                                                                                 ``pix_band_start``, ``pix_row_end``,
+                                                                                 ``pix_plane_end``, ``pix_data``
+Core clock, reset   West   Metal3          1,412 um from the south edge          ``clk``, ``rst_n``
+Video in            North  Metal2, Metal4  Within the corridor, 11 um to 129 um  ``vid_clk``, ``vid_rst_n``, ``vid_in_side``,
+                                           from the west edge                    ``vid_in_data``
+Video out           South  Metal2, Metal4  Within the corridor, 24 um to 129 um  ``vid_out_side``, ``vid_out_data``
+                                           from the west edge
+Compressed stream   East   Metal3          138 um to 336 um from the south edge  ``cmp_tvalid``, ``cmp_tready``, ``cmp_tlast``,
+                                                                                 ``cmp_tdata``
+Scan                East   Metal3          851 um to 940 um from the south edge  ``scan_en``, ``scan_in[i]``, ``scan_out[i]``
+TAP                 East   Metal3          1,256 um to 1,432 um from the south   ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``,
+                                           edge                                  ``test_mode``
+Supplies            North, TopMetal1       Ten taps a rail, in section 3         ``VDD``, ``VSS``
+                    south
+=================== ====== =============== ===================================== ===============================================
 
-The abstract LEF view gives the exact pin shapes of the frozen layout, and it
-wins over this table.
+On the north and south edges the placer puts pins on both vertical layers. The abstract LEF view gives the exact pin shapes of the
+frozen layout, and it wins over this table.
 
-3. Video corridor
-=================
-
-The video bus passes through a corridor 120 um wide along the west edge, over
-the full height of the block. The corridor holds no macro and no cell but
-the two register stages of the video pipe. The first stage is placed at the
-north end beside the input pins and the second at the south end beside the
-output pins. The latency from ``vid_in_*`` to ``vid_out_*`` is exactly two
-``vid_clk`` cycles, as both neighbors budget, and the pipe shares no logic
-with the compressor.
-
-The chip's video bus should therefore meet the block at the west end of the
-north edge and leave it at the west end of the south edge.
-
-4. Supply
+3. Supply
 =========
 
-Each rail (``VDD`` and ``VSS``) has ten TopMetal1 pins, five along the north
-edge and five along the south edge. Each pin is the end of a TopMetal1 strap
-10 um wide that crosses the block from north to south. The straps of a rail
-are 180 um apart, and its pins sit on the outermost two and on three
-between them, about 600 um apart. The chip must feed every tap from its
-TopMetal2, which belongs to the chip. The SRAM array supply (``VDDARRAY!``)
-is joined to ``VDD`` inside the block.
+3.1 Taps
+--------
+
+Each rail (``VDD`` and ``VSS``) has ten pins on TopMetal1, five at the north
+edge and five at the south edge. Each pin is the end of a TopMetal1 strap
+that crosses the block from north to south, and it covers the strap's full
+width of 10 um and its last 10 um at the die edge. The straps of a rail are
+180 um apart. The centre of the first ``VSS`` strap lies 60 um east of the
+core's west edge, and each ``VDD`` strap lies 90 um east of a ``VSS``
+strap. The grid stage
+of the frozen layout reports 15 ``VSS`` straps and 14 ``VDD`` straps, and it
+puts the pins on the outermost two straps of each rail and on three between
+them.
+
+The centres of the taps are given in the following table, measured from the
+west edge of the die. They follow from the grid settings and the core width
+alone, and each north tap lies on the same strap as the south tap below it.
+
+====== ==========================================================
+Rail   Tap centres (um from the west edge)
+====== ==========================================================
+VDD    160.08, 700.08, 1,420.08, 1,960.08, 2,500.08
+VSS    70.08, 790.08, 1,330.08, 2,050.08, 2,590.08
+====== ==========================================================
+
+The SRAM array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block.
+The block has no other supply pin.
+
+3.2 TopMetal2 feed
+------------------
+
+TopMetal2 belongs to the chip, and the chip feeds each rail from it. The
+chip must run its ``VDD`` and ``VSS`` on TopMetal2 over all twenty taps and
+join each tap with TopVia2 inside the tap's 10 um by 10 um pin. The IR-drop
+budget of *Band compressor: block plan*, section 9.8, feeds each tap strap
+from both its ends, so every tap must be fed. Elsewhere the chip may route signals on
+TopMetal2 over the block.
 
 The block holds its static IR drop to 1.6% of 1.2 V at full load, measured
 from its taps. This is 2% at 1.25 times full-load power. The chip's own drop
-up to the taps adds to the block's and must be budgeted by the chip.
+up to the taps adds to the block's and must be budgeted by the chip. The
+current that the feed carries follows from the power figures of section 11.
 
-5. Clocks, resets and port budgets
-==================================
+4. Clocks and port budgets
+==========================
 
 The block has three primary clocks and no divided or forwarded clock. They
 are given in the following table.
@@ -99,26 +119,7 @@ Each clock pin is timed with 0.25 ns of setup and 0.05 ns of hold
 uncertainty. The port budgets count from the mean clock arrival at the
 block's own port registers. The chip must therefore balance its clock to
 the neighbors against that arrival, which the Liberty model gives as the
-clock pin's latency.
-
-The resets are given in the following table. Each is asserted
-asynchronously and released through a synchronizer of its own clock, and
-each may be asserted alone while the other domains run.
-
-============== ========== =====================================================================
-Reset          Domain     At the boundary
-============== ========== =====================================================================
-``rst_n``      Core       ``pix_ready`` and ``cmp_tvalid`` stay low from reset until the hash
-                          heads are clear, 512 core cycles after release.
-``vid_rst_n``  Video      Both video stages clear to 0.
-``trst_n``     TAP        The TAP returns to Test-Logic-Reset. A running BIST goes on.
-============== ========== =====================================================================
-
-No port accepts a transfer while the logic behind it is in reset. The
-effects of each reset are specified in *Band compressor: interface and
-coding*, section 6. In test mode the reset synchronizers are bypassed, so
-the reset pins then reach the registers directly and must be held high
-during shift.
+clock pin's latency (section 10).
 
 The port budgets are given in the following table, as external delays
 outside the block. Every port is driven by an ``sg13g2_buf_4`` and loaded
@@ -139,9 +140,65 @@ Ports              Clock         Modes                Input (min, max)   Output 
 
 ``tdo`` is driven on the falling edge of ``tck``. The path from that edge to
 the pin then has 40 - 16 - 0.25 - 20 = 3.75 ns, of which about 2.9 ns is left
-after the register and the output buffer (estimate).
+after the register and the output buffer (estimate). The reset inputs are
+bounded to one core period of wire with no hold check, and ``test_mode`` and
+``scan_en`` are static.
 
-6. Configuration
+5. Video bus
+============
+
+The video pipe has two register stages of 136 bits on ``vid_clk``, so
+``vid_out_data`` and ``vid_out_side`` carry ``vid_in_data`` and
+``vid_in_side`` exactly two ``vid_clk`` cycles later. The latency is fixed,
+because both neighbors budget for it, and the pipe shares no logic with the
+compressor. The core clock, the core reset and the core's traffic never
+change it.
+
+The bus passes through a corridor 120 um wide along the west edge, over the
+full height of the block. The corridor holds no macro and no cell but the two
+register stages. The first stage is placed at the north end beside the input
+pins and the second at the south end beside the output pins, so the long
+wire between them has a whole cycle. The chip's video bus should therefore
+meet the block at the west end of the north edge and leave it at the west end
+of the south edge.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock, so its clock must run for the release to
+take effect. Each may be asserted alone while the other domains run, and the
+releases are independent, so the order in which they rise, or their rising
+together, is free. What each reset does alone is given in the following
+table.
+
+============== ================================================ ================================================
+Reset          While asserted                                   After release
+============== ================================================ ================================================
+``rst_n``      Every core register clears. ``pix_ready``,       The core leaves reset on the second rising
+               ``cmp_tvalid``, ``cmp_tdata`` and ``cmp_tlast``  edge of ``clk`` and clears the hash heads in
+               are low. The configuration and code tables       the next 512 cycles, with ``pix_ready`` low.
+               return to their reset values, the words in the   The first word is taken in the first cycle
+               output FIFO and the status bits are lost, and a  that ``pix_ready`` is high. A BIST request
+               running BIST stops with its result cleared. The  still high is not taken until it has been
+               TAP and the video pipe run on.                   seen low.
+``vid_rst_n``  Both video stages and ``vid_out_*`` are 0. The   The pipe leaves reset on the second rising
+               core and the TAP run on.                         edge of ``vid_clk``. The first word sampled
+                                                                after that leaves two cycles later, and
+                                                                ``vid_out_*`` is 0 until then.
+``trst_n``     The TAP is in Test-Logic-Reset with IDCODE       The TAP leaves reset on the second rising edge
+               selected, the BIST request is 0, ``tdo`` is      of ``tck``. ``tms`` should be held high until
+               low, and the status synchronizers and the scan   then, as IEEE 1149.1 asks, so the controller
+               end registers (``scan_out``) are cleared. The    stays in Test-Logic-Reset. STATUS shows the
+               core and the video pipe run on, and a running    core's bits again two ``tck`` edges later.
+               BIST goes on to its end.
+============== ================================================ ================================================
+
+No port accepts a transfer while the logic behind it is in reset. In test
+mode the reset synchronizers are bypassed, so the reset pins then reach the
+registers directly and must be held high during shift and capture.
+
+7. Configuration
 ================
 
 The controller's firmware writes one configuration packet between planes
@@ -152,55 +209,152 @@ written. A stream reads column ``c + k`` of row ``r - PY``, with
 ``k = floor(S/32) + 1``, or ``k = S/32`` where ``S`` is a multiple of 32, and
 that read lies in the written bank when ``k - PY`` is a multiple of 8. If it
 does for both shifts and their ``k`` differ, stream 1 loses its read on every
-word. The code tables should be fitted to the plane's symbol
-counts, as ``model/cases.py`` does for the test cases.
+word. The code tables should be fitted to the plane's symbol counts, as the
+reference model does for the test cases.
 
-7. Test access
-==============
+A packet must end with ``pix_row_end`` on its last word. A packet that
+arrives inside a plane is dropped up to that word, and if the word never
+comes, the next packet is dropped as well (*Band compressor: interface and
+coding*, section 3.3).
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions (IDCODE, BIST_CTRL, STATUS and BYPASS), the IDCODE value
-``0x0B4C1001`` and the status bits are specified in *Band compressor:
-interface and coding*, section 7.1. A BIST run is started by writing 1 to
-BIST_CTRL after it has been seen at 0, and its end is seen in STATUS bit 0
-(``BIST_DONE``), with the result in bits 1 and 14 to 2. The core takes the
-request only between planes with the output drained.
+8. TAP
+======
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. In
-the frozen layout they hold 6,911 scan flops, stitched by location after
-global placement into chains of 863 or 864 flops. Each chain begins and ends
-in a register on the TAP's ``tck`` branch, with a lockup latch between each
-end register and the chain. The chains shift on ``tck`` at 25 MHz with
-``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low. The
-TAP is not scanned.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0001 in Capture-IR and selects IDCODE after ``trst_n`` and in
+Test-Logic-Reset. Its instructions are given in the following table.
 
-``test_mode`` and ``scan_en`` are static. In mission mode the chip must tie
-both low, and it must change ``test_mode`` only while the block's clocks are
-stopped or its resets asserted, because it switches the root of the core
-and video trees.
+============ ======= ========= ===========================================================
+Instruction  Code    Length    Data register
+============ ======= ========= ===========================================================
+IDCODE       0001    32        ``0x0B4C1001``: version 0, part 0xB4C1, manufacturer 0
+BIST_CTRL    0010    1         BIST request level, read back in Capture-DR
+STATUS       0011    32        BIST result and sticky error bits, read only
+BYPASS       1111    1         Captures 0. Every code not listed above also selects it.
+============ ======= ========= ===========================================================
 
-8. Hand-off views
-=================
+The block has no boundary-scan register, so code 0000 selects BYPASS and
+not EXTEST. The manufacturer field of the IDCODE is 0 and carries no JEDEC
+code. ``tdo`` changes on the falling edge of ``tck`` and is driven low
+outside Shift-IR and Shift-DR. It has no high-impedance state, so a chip
+that joins several TAPs on one TDO pin must select between them. The status
+bits are specified in *Band compressor: interface and coding*, section 7.1.
 
-The Makefile builds the views in the following table from a clean checkout.
+9. Test
+=======
 
-=================== ========================================================= ===============
-View                Content                                                   Built by
-=================== ========================================================= ===============
-GDS                 Full layout with the kit's cells and the 13 SRAM macros   ``make gds``
-Final netlist       Routed Verilog netlist with scan and clock tree           ``make finish``
-Abstract LEF        Outline, pins and obstructions on Metal1 to TopMetal1     ``make views``
-Liberty             One timing model a corner, ``slow_1p08V_125C`` and        ``make views``
-                    ``fast_1p32V_m40C``, each written in a session of its
-                    own
-SPEF                Extracted parasitics of the final layout, one file for    ``make finish``
-                    both corners
-SDC                 Constraints of the final layout                           ``make finish``
-Power figures       Core-clock standard-cell power at idle, on a mostly       not measured
-                    white band and on the halftone workload, and the SRAM     yet
-                    and video power beside it
-=================== ========================================================= ===============
+9.1 Memory BIST
+---------------
 
-The Liberty models are written with no driving cell on the clock port, so
-the chip's own clock driver is not counted twice. Until the block is signed
-off, every figure in these notes that rests on power is an estimate.
+The BIST runs March C- with solid data (up w0, up r0 w1, up r1 w0, down r0
+w1, down r1 w0, down r0) on all 13 macros at once, at the core clock. It
+tests port A of every macro over 512 addresses and then port B of the
+two-port macros. The FIFO's 256 words are tested in the same steps. A run
+takes 10,255 core cycles: 4 to settle, 10,240 for the two passes and 11 to
+drain and close, or about 85.5 us at 120 MHz.
+
+A run is started and read through the TAP in the steps below.
+
+1. Keep ``clk`` running and ``rst_n`` high. Stop the pixel stream after a
+   plane end and let the receiver take every word of the compressed stream.
+   The core takes a request only with no plane open and the pipeline, the
+   FIFO and the output register empty.
+2. Select BIST_CTRL and write 0, unless the request is known to be low, as
+   it is after ``trst_n``. The core takes a request only after it has seen
+   it low since its own reset and since the start of its previous run.
+3. Write 1 to BIST_CTRL. The core starts the run in its first idle cycle.
+   ``pix_ready`` is then low for the run and for the 512 cycles of head
+   clearing that follow it.
+4. Select STATUS and read it until bit 0 (``BIST_DONE``) is 1. Until then
+   bits 14 to 0 read 0.
+5. Read the result from the same word. Bit 1 (``BIST_FAIL``) is 0 when
+   every macro passed, and bits 14 to 2 mark the macros that failed.
+6. Write 0 to BIST_CTRL, so that the next run can be requested.
+
+The fail bits of STATUS are given in the following table.
+
+========= ===========================
+Bits      Macro
+========= ===========================
+2 to 9    ``history_bank[0..7]``
+10, 11    ``hash_head[0..1]``
+12, 13    ``hash_link[0..1]``
+14        ``output_buffer``
+========= ===========================
+
+The result holds until the next run starts or ``rst_n``. A ``trst_n`` does
+not clear it, and STATUS shows it again after the TAP's release. A run keeps
+the configuration, the code tables, the row number and status bits 15 to 19.
+It clears the history's row-valid flags, so the next plane refers to no row
+written before the run.
+
+9.2 Scan
+--------
+
+The block has eight scan chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``. In the frozen layout they hold 6,911 scan flops, stitched
+by location after global placement into seven chains of 864 flops and one of
+863. The stitch stage of the layout lists each chain with its length and its
+first and last flop, and the test program takes the lengths from that list
+for the final layout. The TAP, its reset synchronizer and the chain end
+registers are not scanned.
+
+Each chain begins and ends in a register clocked by ``tck`` directly, next to
+the test pins. A lockup latch, transparent while ``tck`` is low, sits between
+the head register and the first flop and between the last flop and the tail
+register. The layout adds one more at each point where a chain passes
+between the core and video clock trees. The chain flops see ``tck`` through the clock muxes and
+the trees, later than the end registers, and the latches absorb that skew.
+The scan data entering the chain, and leaving each added latch, passes an
+AND gate with ``scan_en``, and the tail register loads 0 while ``scan_en``
+is low.
+
+A chain of ``N`` flops gives the latencies in the following table, counted
+in rising edges of ``tck`` with ``scan_en`` high.
+
+=================================================== ===========
+Transfer                                            Edges
+=================================================== ===========
+``scan_in`` to flop ``k`` of the chain              ``k + 1``
+Full load of the chain                              ``N + 1``
+Captured value of the last flop to ``scan_out``     1
+Captured value of the first flop to ``scan_out``    ``N``
+``scan_in`` to ``scan_out``                         ``N + 2``
+=================================================== ===========
+
+The chains are run in the steps below.
+
+1. Assert ``rst_n`` and ``vid_rst_n``, set ``test_mode`` high, and release
+   both resets. ``test_mode`` switches the roots of the core and video trees
+   to ``tck``, and it must change only while the resets are asserted or the
+   clocks are stopped, because the clock muxes are plain multiplexers.
+2. Hold ``rst_n``, ``vid_rst_n`` and ``trst_n`` high and ``tms`` high. The
+   TAP shares ``tck``, and ``tms`` high keeps it in Test-Logic-Reset.
+   ``clk`` and ``vid_clk`` reach no register in test mode.
+3. Shift with ``scan_en`` high at up to 25 MHz. ``scan_in`` is taken on the
+   rising edge of ``tck`` and ``scan_out`` changes after it, both within the
+   16 ns budgets of section 4. Every clock gate is open while ``scan_en`` is
+   high.
+4. Capture with ``scan_en`` low for one or more ``tck`` pulses. Each clock
+   gate then follows its own enable, which the pattern sets.
+5. Unload with ``scan_en`` high again, overlapped with the next load.
+6. Leave test mode as it was entered, with both resets asserted.
+
+In mission mode the chip must tie ``test_mode`` and ``scan_en`` low.
+
+10. Clock insertion delays
+==========================
+
+The table of insertion delays from each clock pin to its registers follows
+from the final layout run.
+
+11. Power
+=========
+
+The table of idle, partial-load and full-load power follows from the final
+layout run.
+
+12. Hand-off views
+==================
+
+The table of views handed to the chip follows from the final layout run.

@@ -62,9 +62,25 @@ Port                Dir   Width Clock     Function
 
 A transfer takes place on ``pix_*`` in a cycle with ``pix_valid`` and
 ``pix_ready`` high, and on ``cmp_*`` in a cycle with ``cmp_tvalid`` and
-``cmp_tready`` high. ``pix_ready`` does not depend on ``pix_valid`` in the
-same cycle. Once ``cmp_tvalid`` is high it stays high, with ``cmp_tdata`` and
-``cmp_tlast`` unchanged, until the word is taken.
+``cmp_tready`` high. ``pix_ready`` and ``cmp_tvalid`` leave registers, so
+neither depends on the other side's signal in the same cycle. A word offered
+while ``pix_ready`` is low is not taken, and the source may change or
+withdraw it. While ``pix_ready`` is high the block takes every word offered,
+because its two-word input buffer then has room for it. Once ``cmp_tvalid``
+is high it stays high, with ``cmp_tdata`` and ``cmp_tlast`` unchanged, until
+the word is taken or ``rst_n`` is asserted.
+
+While the reset of its domain is asserted, each output holds the value given
+in the following table.
+
+============================================== ============== ======
+Outputs                                        Reset          Value
+============================================== ============== ======
+``pix_ready``                                  ``rst_n``      0
+``cmp_tvalid``, ``cmp_tdata``, ``cmp_tlast``   ``rst_n``      0
+``vid_out_data``, ``vid_out_side``             ``vid_rst_n``  0
+``tdo``, ``scan_out``                          ``trst_n``     0
+============================================== ============== ======
 
 3. Input stream
 ===============
@@ -139,13 +155,21 @@ ignored. A write of ``WIDTH``
 that changes its value clears every row-valid flag, because the columns past
 the old width of the stored rows were never written by them.
 
-A packet that arrives while no plane is open is held in the input stage, with
-``pix_ready`` low, until every token of the previous plane has left the bit
-packer. It is then applied word by word. A packet that arrives while a plane
-is open is consumed and dropped whole, and sets ``CONFIG_IN_PLANE``. This
-includes a packet that arrives while the words of a long row are being
-dropped, which does not end the drop. A pixel word that arrives before a
-packet's last word ends the packet.
+A configuration word that arrives while neither a plane nor a drop is open
+is held in the input stage, with ``pix_ready`` low, until every token of the previous plane
+has left the bit packer. It is then applied, and the next word can enter two
+cycles later. Each word is applied on its own, so a packet cut short by a
+pixel word keeps the words applied before it, and that pixel word opens a
+plane.
+
+A configuration word that arrives while a plane is open starts a drop and
+sets ``CONFIG_IN_PLANE``. The drop consumes and discards every configuration
+word up to and including one with ``pix_row_end`` high. Pixel words do not
+end it. They are coded as usual, and a drop still open when the plane ends
+goes on through the next packet up to its last word, even between planes,
+and sets ``CONFIG_IN_PLANE`` again. A packet that arrives while the words of
+a long row are being dropped is dropped in the same way, and it does not end
+the cutting of the row.
 
 4. Coding rules
 ===============
@@ -328,26 +352,63 @@ token. Literals take 33 bits, so a row of literals is accepted at about 31
 words in 32 cycles. The halftone workload is accepted at least at 0.75 words a
 cycle.
 
+``pix_ready`` is low in the cases given in the following table. In each of
+them a word offered at the port waits there, and no word is lost.
+
+================================= ===================================================
+Case                              ``pix_ready`` low
+================================= ===================================================
+Core reset                        From ``rst_n`` until the heads are clear (section 6)
+BIST run                          From the cycle after the run is taken until the
+                                  heads are clear after it (section 7.2)
+Short row                         While the padding words are made
+Configuration word between planes While the word waits for the previous plane to
+                                  leave the packer
+Input buffer full                 While the buffer holds two words that cannot enter,
+                                  because the token queue lacks room, a configuration
+                                  word has just been applied, or one of the cases
+                                  above holds the core
+================================= ===================================================
+
+The FIFO macro holds at most four words that end a plane. A fifth plane end
+waits in the packer until the first of them has moved on to the output
+registers, so with ``cmp_tready`` low a run of short planes stops the input
+before the FIFO is full.
+
 6. Resets
 =========
 
-Each clock domain has its own reset, and a reset of one domain leaves the
-others running. The resets are given in the following table.
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage synchronizer on its own clock. What each reset does alone
+is given in the following table. Edges are rising edges of the domain's
+clock, counted from the release of the reset pin. A release close to an edge
+can take one edge more.
 
-=========== ====================================================================
-Reset       Effect
-=========== ====================================================================
-``rst_n``   Core: pipeline, configuration, tables, status and BIST control. The
-            heads are then cleared in 512 cycles. ``pix_ready`` and
-            ``cmp_tvalid`` are low from reset until the heads are clear.
-``vid_rst_n`` Video pipe: both stages clear to 0.
-``trst_n``  TAP: controller to Test-Logic-Reset, instruction to IDCODE, the BIST
-            request to 0. A running BIST is not stopped.
-=========== ====================================================================
+============== ===================================================== ===================================================
+Reset          While asserted                                        After release
+============== ===================================================== ===================================================
+``rst_n``      Every core register clears: the pipeline and input    The core leaves reset on edge 2 and clears the 512
+               buffer, the configuration and both tables (to their   heads of each bank over edges 3 to 514.
+               reset values), the row number and row-valid flags,    ``pix_ready`` rises on edge 515, and the first
+               the FIFO pointers and output register, status bits    word is taken on the first edge at which it is
+               15 to 19, and the BIST control, enables and result.   offered from then on. A BIST request that is high
+               A running BIST stops. Words in the FIFO are lost.     is not taken until it has been seen low.
+``vid_rst_n``  Both video stages and ``vid_out_*`` are 0.            The pipe leaves reset on edge 2. The word sampled
+                                                                     on edge 3 is the first one passed, and
+                                                                     ``vid_out_*`` is 0 until it leaves.
+``trst_n``     The controller is in Test-Logic-Reset, the            The TAP leaves reset on edge 2. The status
+               instruction is IDCODE, and the BIST request,          synchronizers pass the core's bits again from
+               ``tdo``, the status synchronizers and the scan head   edge 4.
+               and tail registers are 0. A request not yet taken
+               is withdrawn, and a running BIST goes on.
+============== ===================================================== ===================================================
 
-Each reset is asserted asynchronously and released through a synchronizer of
-its own clock. The first transfer after ``rst_n`` is accepted in the first
-cycle that ``pix_ready`` is high.
+A reset of one domain leaves the others running, and no port accepts a
+transfer while the logic behind it is in reset. The domains share only the
+BIST request and the status word (section 7), so the releases are
+independent, and resets released together or in any order give the same
+state. In test mode the synchronizers are bypassed, and each reset pin reaches
+its registers directly.
 
 7. Test access
 ==============
@@ -355,20 +416,31 @@ cycle that ``pix_ready`` is high.
 7.1 TAP
 -------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions are given in the following table.
+The TAP follows IEEE 1149.1. Its registers are given in the following table.
+Every register shifts from ``tdi`` toward ``tdo``, least significant bit
+first, and takes its capture value in Capture-IR or Capture-DR.
 
-============ ======= ======= =====================================================
-Instruction  Code    Length  Data register
-============ ======= ======= =====================================================
-IDCODE       0001    32      ``0x0B4C1001``: part 0xB4C1, version 0, maker field 0
-BIST_CTRL    0010    1       BIST request level
-STATUS       0011    32      Status, as in the next table
-BYPASS       1111    1       Bypass; every other code also selects it
-============ ======= ======= =====================================================
+============ ====== ======= =============== ========================= ===================================
+Register     Code   Length  Reset           Capture                   Update
+============ ====== ======= =============== ========================= ===================================
+Instruction         4       IDCODE (0001)   0001                      Selects the data register
+IDCODE       0001   32                      ``0x0B4C1001``            None
+BIST_CTRL    0010   1       0               The request level         The request takes the bit shifted in
+STATUS       0011   32                      The status word           None
+BYPASS       1111   1                       0                         None
+============ ====== ======= =============== ========================= ===================================
 
-The status register is given in the following table. It is captured in
-Capture-DR through synchronizers.
+Every code not in the table selects BYPASS, 0000 included, because the block
+has no boundary-scan register. The IDCODE holds version 0 (bits 31:28), part
+0xB4C1 (bits 27:12), manufacturer 0 (bits 11:1) and 1 in bit 0. The
+instruction returns to IDCODE in Test-Logic-Reset, whether reached through
+``tms`` or ``trst_n``. The BIST request changes only on ``trst_n`` and on
+Update-DR with BIST_CTRL selected, so Test-Logic-Reset through ``tms`` leaves
+it as it was. ``tdo`` changes on the falling edge of ``tck``. It carries
+bit 0 of the selected register in Shift-IR and Shift-DR and is driven low in
+every other state, with no high-impedance state.
+
+The status word is given in the following table.
 
 ====== =================== ==========================================================
 Bits   Name                Meaning
@@ -377,7 +449,7 @@ Bits   Name                Meaning
 1      ``BIST_FAIL``       Some macro failed in the last BIST run
 14:2   ``MACRO_FAIL``      One bit a macro: history 0 to 7, heads 0 and 1, links 0 and 1,
                            output FIFO
-15     ``CONFIG_IN_PLANE`` A configuration packet arrived inside a plane and was dropped
+15     ``CONFIG_IN_PLANE`` A configuration word arrived inside a plane and was dropped
 16     ``ROW_SHORT``       A row was padded
 17     ``ROW_LONG``        A row was cut
 18     ``CONFIG_ERROR``    A configuration word was out of range
@@ -385,58 +457,149 @@ Bits   Name                Meaning
 31:20  reserved            0
 ====== =================== ==========================================================
 
-Status bits 15 to 19 are sticky until ``rst_n``.
+The status word is captured from two-stage synchronizers on ``tck``, so it
+shows the core's bits as they were two or three ``tck`` edges before
+Capture-DR. A bit that changes in that window reads as its old or its new
+value, and the next capture shows the new one. Bits 1 to 14 read 0 while
+``BIST_DONE`` is 0, which is before the first run, during a run and after
+``rst_n``. They settle at least five core cycles before ``BIST_DONE`` rises,
+so a capture that shows ``BIST_DONE`` high shows the final result. Bits 15 to
+19 are sticky until ``rst_n``, and no TAP access clears them.
 
 7.2 Memory BIST
 ---------------
 
-The BIST runs March C- on every port of all 13 macros at the core clock. The
-core takes a request only when no plane is open, the pipeline, the FIFO and the
-output register are empty, and the request has been seen low since the core's
-reset and since the previous run. For one cycle before and after each change of
-the macros' BIST enable, ``pix_ready`` and every memory enable are low. At the
-end the row-valid flags and FIFO pointers are cleared, the heads are cleared
-again, and ``BIST_FAIL`` settles two cycles before ``BIST_DONE`` rises.
-``BIST_DONE`` and ``BIST_FAIL`` hold until the next run starts or ``rst_n``.
+The BIST runs March C- with all-zero and all-one words on every port of all
+13 macros at the core clock. Its elements are up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0 and down r0, over addresses 0 to 511. It runs them on
+port A of every macro and then on port B of the ten two-port macros, all
+macros at once. The FIFO macro takes the steps for addresses 0 to 255 and
+skips the others. A collar at each macro compares every read and sets the
+macro's sticky fail bit on a mismatch.
+
+The core takes a request when the request is high and has been seen low since
+the core's reset and since the start of its previous run, and when the core
+is idle. The core is idle with no plane open, no word in the input buffer, the
+heads not being cleared, and the pipeline, token queue, coder, packer, FIFO
+and output register empty. The
+request crosses on the ungated core clock, so a request opens the root clock
+gate. A run then has the phases in the following table, counted in core
+cycles from the cycle after it is taken.
+
+=============== ======== ===================================================================
+Phase           Cycles   Action
+=============== ======== ===================================================================
+Settle          4        ``pix_ready`` and every functional memory enable are low
+March           10,240   5,120 steps on port A, then 5,120 on port B
+Close           11       The last reads are compared, the row-valid flags, FIFO pointers
+                         and output register are cleared, and ``BIST_DONE`` rises at the end
+Head clearing   512      The heads are cleared again, and ``pix_ready`` stays low
+=============== ======== ===================================================================
+
+The macros' BIST enable rises at the end of the first march cycle and falls
+three cycles before ``BIST_DONE`` rises, so ``pix_ready`` and every
+functional memory enable are low for at least three cycles on each side of
+it. ``BIST_DONE`` falls, and the result clears, at the start of the march of
+the next run. ``BIST_DONE``, ``BIST_FAIL`` and the macro bits otherwise hold
+until ``rst_n``.
+
+A word can be taken at the pixel port while a run is being taken, because
+``pix_ready`` falls only in the cycle after. The core is then busy again, and
+the run is abandoned at the end of its settle phase, before any macro access.
+``pix_ready`` rises, the word goes on, the result is unchanged, and the
+request stays pending until the core is next idle.
+
+A run keeps the configuration, both tables, the row number and status bits 15
+to 19. It overwrites the history, heads and links, and it clears the row-valid
+flags, so the next plane refers to no row written before the run.
 
 7.3 Scan
 --------
 
-With ``test_mode`` high every core and video register is clocked from ``tck``
-and the reset synchronizers are bypassed. With ``scan_en`` also high the eight
-chains shift from ``scan_in`` to ``scan_out``. The TAP is not scanned.
+With ``test_mode`` high both clock muxes pass ``tck`` to the core and video
+trees, and the reset synchronizers are bypassed. With ``scan_en`` also high
+every clock gate is open, and the eight chains shift on the rising edge of
+``tck``. Chain ``i`` runs from ``scan_in[i]`` through a head register, its
+scan flops and a tail register to ``scan_out[i]``, so a bit reaches
+``scan_out[i]`` ``N + 2`` rising edges after it was taken from
+``scan_in[i]``, where ``N`` is the chain's length. The head and tail
+registers are clocked by ``tck`` directly and cleared by ``trst_n``. The tail
+register loads 0 while ``scan_en`` is low, so ``scan_out`` is 0 in the
+functional modes. The TAP, its reset synchronizer and the head and tail
+registers are not scanned. The chain lengths and the test procedure are given
+in *Band compressor: integration notes*, section 9.2.
 
 8. Video pipe
 =============
 
 ``vid_out_data`` and ``vid_out_side`` are ``vid_in_data`` and ``vid_in_side``
-two ``vid_clk`` cycles later. The pipe shares no logic with the compressor.
+two ``vid_clk`` cycles later. A word sampled on a rising edge is driven from
+the next rising edge. The pipe shares no logic with the compressor, and with
+``test_mode`` high it is clocked from ``tck``.
 
 9. Where requests meet
 ======================
 
 The following table gives the outcome wherever two requests can meet on one
-resource.
+address or resource. Where the outcome depends on which comes first, the
+order is free and both outcomes are given.
 
-============================== ==========================================================
-Meeting                        Outcome
-============================== ==========================================================
-History write and reads, one   The write takes port A. Reads take the ports left, in the
-bank                           order of section 4.5. A third access is lost.
-Two reads of one address       Merged into one access. Both windows get the word.
-Head read and pending write,   The read is not issued. The pending write's data is used,
-one bucket                     as if the write had come first.
-Search and insert, one word    They use different banks and never meet.
-Link read and link write       They use different banks in any cycle.
-FIFO full                      The packer waits, then the coder, then ``pix_ready`` falls.
-FIFO empty                     ``cmp_tvalid`` stays low until a word has been written.
-Configuration and coder drain  The packet waits until the previous plane has left the
-                               packer. A packet inside a plane is dropped.
-BIST request and traffic       Taken only between planes with the output drained.
-                               ``pix_ready`` is low during the run.
-``rst_n`` alone                Core state is lost, including words in the FIFO. The TAP
-                               and video pipe run on. A BIST request still high is not
-                               taken until it has been seen low.
-``trst_n`` alone               The TAP resets. The core and a running BIST go on.
-``vid_rst_n`` alone            The video pipe clears. The core goes on.
-============================== ==========================================================
+================================ ================================================================
+Meeting                          Outcome
+================================ ================================================================
+History write and reads, one     The write takes port A. Reads take the ports left, in the
+bank                             order of section 4.5. A third access is lost.
+Two reads of one history address Merged into one access. Both windows get the word.
+History read and write, one      Never happens, because the written slot is never read.
+address
+Head read and pending write,     The read is not issued. The pending write's data is used,
+one bucket                       as if the write had come first.
+Search and insert, one word      They use different banks and never meet.
+Link read and link write         They use different banks in any cycle.
+Head clearing and traffic        ``pix_ready`` is low while the heads are cleared, so no
+                                 search or insert meets the clearing.
+FIFO write and read, one address The read is issued one cycle after the write at the earliest.
+FIFO full                        The packer waits, then the coder, then ``pix_ready`` falls.
+Fifth plane end in the FIFO      The packer waits until the first plane end has left the
+                                 FIFO macro (section 5).
+FIFO empty                       ``cmp_tvalid`` stays low until a word has been written.
+``cmp_tready`` low               ``cmp_tvalid``, ``cmp_tdata`` and ``cmp_tlast`` hold until
+                                 the word is taken.
+Pixel word and a stall           A word offered while ``pix_ready`` is low waits at the port
+                                 and may change. Every word offered while it is high is taken.
+Configuration word inside a      The word and the rest of its packet are dropped, and
+plane                            ``CONFIG_IN_PLANE`` is set (section 3.3). This holds for a
+                                 packet inside any plane of a band in flight.
+Configuration word between       The word waits until the previous plane has left the packer,
+planes                           then it is applied and the next plane uses it. A change of
+                                 ``WIDTH`` clears the row-valid flags, so that plane refers to
+                                 no earlier row of the band.
+Configuration word and BIST      Order free. A word in the input buffer keeps the core busy,
+request, between planes          so the run waits for the packet. A run taken first holds the
+                                 packet at the port until the heads are clear.
+BIST request inside a plane      ``pix_ready`` stays high. The run is taken when the plane has
+                                 ended and the core is idle (section 7.2).
+BIST request and a word taken    Order free. The run is abandoned before any macro access and
+in the same cycles               taken when the core is next idle (section 7.2).
+BIST request and a stalled       The run waits until the receiver has taken every word.
+output
+BIST request held high after a   No second run starts until the request has been seen low.
+run
+``rst_n`` during a BIST run      The run stops, the macros return to functional access, and
+                                 the result is cleared. The request is not taken again until
+                                 it has been seen low.
+``trst_n`` during a BIST run     The run goes on to its end, and STATUS shows its result after
+                                 the TAP's release.
+TAP capture of a status bit as   The capture reads the old or the new value, and the next
+it is set                        capture reads the new one.
+STATUS read during a BIST run    Bits 1 to 14 read 0 until ``BIST_DONE`` rises.
+Test-Logic-Reset through ``tms`` The instruction returns to IDCODE, and the BIST request keeps
+                                 its level.
+``rst_n`` alone                  Core state is lost, including words in the FIFO. The TAP and
+                                 the video pipe run on.
+``trst_n`` alone                 The TAP resets and a request not yet taken is withdrawn. The
+                                 core and a running BIST go on.
+``vid_rst_n`` alone              The video pipe clears. The core and the TAP go on.
+Resets released together         Order free. Each domain leaves reset on its own clock, and the
+                                 state is the same in any order (section 6).
+================================ ================================================================
