@@ -16,7 +16,7 @@ ROUTE_STAMP  := $(call stamp,$(LAYOUT_DIR),route,flow/route.tcl,$(call layout_se
 ECO_STAMP    := $(call stamp,$(LAYOUT_DIR),eco,flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,route eco finish))
 FINISH_STAMP := $(call stamp,$(LAYOUT_DIR),finish,flow/corners.tcl flow/finish.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC),$(call layout_settings,finish))
 GDS_STAMP    := $(call stamp,$(LAYOUT_DIR),gds,flow/gds.py,$(MACROS))
-VIEWS_STAMP  := $(call stamp,$(LAYOUT_DIR),views,flow/views.tcl $(LAYOUT_SDC),$(call layout_settings,kit clock))
+VIEWS_STAMP  := $(call stamp,$(LAYOUT_DIR),views,flow/views.tcl $(LAYOUT_SDC),$(call layout_settings,kit clock finish))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -48,7 +48,7 @@ $(LAYOUT_DIR)/09_final.odb: $(FINISH_STAMP) $(LAYOUT_DIR)/08_eco.odb
 	$(call layout_stage,flow/finish.tcl,$(LAYOUT_DIR)/09_final.log)
 	cat $(LAYOUT_DIR)/09_final.timing.rpt
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/09_final.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final_slow.spef $(LAYOUT_DIR)/final_fast.spef $(LAYOUT_DIR)/final.sdc: $(LAYOUT_DIR)/09_final.odb
 
 $(LAYOUT_DIR)/final.gds: $(GDS_STAMP) $(LAYOUT_DIR)/09_final.odb $(LAYOUT_DIR)/final.def
 	klayout -b -r flow/gds.py -rd def_path=$(LAYOUT_DIR)/final.def -rd gds_path=$@ \

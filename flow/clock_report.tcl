@@ -26,7 +26,7 @@ read_db $layout_dir/09_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/final.spef
+read_spef $layout_dir/final_$corner.spef
 
 # -----------------------------------------------------------------------------
 # Arrival at every sink

@@ -23,15 +23,13 @@ endef
 $(eval $(call handoff_view,$(TOP).gds,$(LAYOUT_DIR)/final.gds,layout with kit cells and SRAM macros))
 $(eval $(call handoff_view,$(TOP).v,$(LAYOUT_DIR)/final.v,routed netlist without fill cells))
 $(eval $(call handoff_view,$(TOP).lef,$(VIEWS_DIR)/$(TOP).lef,abstract))
-$(eval $(call handoff_view,$(TOP)_slow.lib,$(VIEWS_DIR)/$(TOP)_slow.lib,timing model at slow_1p08V_125C and nominal RC))
-$(eval $(call handoff_view,$(TOP)_fast.lib,$(VIEWS_DIR)/$(TOP)_fast.lib,timing model at fast_1p32V_m40C and nominal RC))
+$(eval $(call handoff_view,$(TOP)_slow.lib,$(VIEWS_DIR)/$(TOP)_slow.lib,timing model at slow_1p08V_125C with the slow SPEF))
+$(eval $(call handoff_view,$(TOP)_fast.lib,$(VIEWS_DIR)/$(TOP)_fast.lib,timing model at fast_1p32V_m40C with the fast SPEF))
 
-# One SPEF serves both corners, because the kit's extraction rules for this
-# flow hold one nominal model. The maximum and minimum rules derived from
-# Magic that the kit also ships are not used: on this layout they gave two
-# to three times the nominal capacitance, so they describe another model
-# rather than its corners.
-$(eval $(call handoff_view,$(TOP).spef,$(LAYOUT_DIR)/final.spef,nominal RC serving slow and fast because the kit's extraction rules for this flow hold one model))
+# The kit's extraction rules for this flow hold one nominal model, so each
+# corner's SPEF is the nominal extraction with its capacitance scaled.
+$(eval $(call handoff_view,$(TOP)_slow.spef,$(LAYOUT_DIR)/final_slow.spef,parasitics at slow_1p08V_125C: nominal extraction with capacitance times 1.12))
+$(eval $(call handoff_view,$(TOP)_fast.spef,$(LAYOUT_DIR)/final_fast.spef,parasitics at fast_1p32V_m40C: nominal extraction with capacitance times 0.88))
 $(eval $(call handoff_view,$(TOP)_func.sdc,$(LAYOUT_SDC),functional mode))
 $(eval $(call handoff_view,$(TOP)_shift.sdc,$(LAYOUT_SHIFT_SDC),scan shift mode))
 

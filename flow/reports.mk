@@ -13,7 +13,7 @@ CLOCK_CORNERS    := slow fast
 # -----------------------------------------------------------------------------
 
 # Each corner is timed in a session of its own, with only its own views.
-$(CLOCK_REPORT_DIR)/clock_%.txt: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.spef \
+$(CLOCK_REPORT_DIR)/clock_%.txt: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final_%.spef \
                                  flow/clock_report.tcl $(LAYOUT_SDC)
 	mkdir -p $(CLOCK_REPORT_DIR)
 	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR_RUN) flow/clock_report.tcl \

@@ -159,3 +159,4 @@ set eco_hold_margin         0.12
 
 set finish_rc_rules         IHP_rcx_patterns.rules
 set finish_corners          {slow fast}
+set finish_cap_scale        {slow 1.12 fast 0.88}

@@ -47,7 +47,7 @@ close $channel
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $layout_dir/final.spef
+read_spef $layout_dir/final_$corner.spef
 
 # -----------------------------------------------------------------------------
 # Views
