@@ -12,7 +12,9 @@ operation, once at limits, errors and mode changes, and once against the
 budgets, and only faults shown by a failing case were kept. Findings DR-01 to
 DR-16 come from that review. DR-17 to DR-20 come from a second reading of the
 plan as refined in *Band compressor: interface and coding* and *Band
-compressor: microarchitecture*. Every finding is fixed in the plan.
+compressor: microarchitecture*. Every finding is fixed in the plan. DR-21 was
+found after RTL freeze, when the RTL was held to the model on a packet cut
+short inside a plane, and is fixed in the RTL.
 
 1. Findings
 ===========
@@ -213,6 +215,18 @@ through a round trip.
        register with gaps.
      - ``+test=workload`` and ``+test=stalls`` match the model word by word;
        pass
+   * - DR-21
+     - A packet inside a plane loses its last word, so pixel words cut it
+       short. The input stage keeps dropping until a configuration word with
+       ``pix_row_end``, so the next packet between planes is dropped too and
+       the following plane is coded at the old ``WIDTH``.
+     - medium
+     - Any pixel word ends a packet, as in the model. The input stage drops
+       a configuration word only while a plane is open and keeps no drop
+       state.
+     - ``+test=config`` (small case with a cut packet, then the literal
+       case's ``WIDTH`` change) matches the model and STATUS; pass, and
+       fails before the fix at output word 62 with ``ROW_LONG`` set
 
 2. Residual case
 ================

@@ -212,10 +212,10 @@ does for both shifts and their ``k`` differ, stream 1 loses its read on every
 word. The code tables should be fitted to the plane's symbol counts, as the
 reference model does for the test cases.
 
-A packet must end with ``pix_row_end`` on its last word. A packet that
-arrives inside a plane is dropped up to that word, and if the word never
-comes, the next packet is dropped as well (*Band compressor: interface and
-coding*, section 3.3).
+A packet should end with ``pix_row_end`` on its last word. A packet that
+arrives inside a plane is dropped up to that word or up to the next pixel
+word, and sets ``CONFIG_IN_PLANE`` (*Band compressor: interface and coding*,
+section 3.3).
 
 8. TAP
 ======

@@ -155,21 +155,22 @@ ignored. A write of ``WIDTH``
 that changes its value clears every row-valid flag, because the columns past
 the old width of the stored rows were never written by them.
 
-A configuration word that arrives while neither a plane nor a drop is open
-is held in the input stage, with ``pix_ready`` low, until every token of the previous plane
+A packet ends with its word that has ``pix_row_end`` high, or earlier at the
+first pixel word that follows it, whether the packet is applied or dropped.
+That pixel word is taken as a pixel word in every rule.
+
+A configuration word that arrives while no plane is open is held in the
+input stage, with ``pix_ready`` low, until every token of the previous plane
 has left the bit packer. It is then applied, and the next word can enter two
 cycles later. Each word is applied on its own, so a packet cut short by a
 pixel word keeps the words applied before it, and that pixel word opens a
 plane.
 
-A configuration word that arrives while a plane is open starts a drop and
-sets ``CONFIG_IN_PLANE``. The drop consumes and discards every configuration
-word up to and including one with ``pix_row_end`` high. Pixel words do not
-end it. They are coded as usual, and a drop still open when the plane ends
-goes on through the next packet up to its last word, even between planes,
-and sets ``CONFIG_IN_PLANE`` again. A packet that arrives while the words of
-a long row are being dropped is dropped in the same way, and it does not end
-the cutting of the row.
+A configuration word that arrives while a plane is open is consumed and
+discarded, and sets ``CONFIG_IN_PLANE``. The rest of its packet is discarded
+in the same way. A packet that arrives while the words of a long row are
+being dropped is dropped in the same way, and it does not end the cutting of
+the row.
 
 4. Coding rules
 ===============
@@ -568,8 +569,9 @@ FIFO empty                       ``cmp_tvalid`` stays low until a word has been 
 Pixel word and a stall           A word offered while ``pix_ready`` is low waits at the port
                                  and may change. Every word offered while it is high is taken.
 Configuration word inside a      The word and the rest of its packet are dropped, and
-plane                            ``CONFIG_IN_PLANE`` is set (section 3.3). This holds for a
-                                 packet inside any plane of a band in flight.
+plane                            ``CONFIG_IN_PLANE`` is set. A pixel word ends the packet, so
+                                 a packet between planes after it is applied (section 3.3).
+                                 This holds for a packet inside any plane of a band in flight.
 Configuration word between       The word waits until the previous plane has left the packer,
 planes                           then it is applied and the next plane uses it. A change of
                                  ``WIDTH`` clears the row-valid flags, so that plane refers to

@@ -81,8 +81,6 @@ module input_stage (
   logic        marker_pending_next;
   logic        cutting;
   logic        cutting_next;
-  logic        dropping;
-  logic        dropping_next;
   logic [6:0]  row;
   logic [6:0]  row_next;
   logic [7:0]  column;
@@ -145,7 +143,7 @@ module input_stage (
   assign skid_load_tail   = skid_push & (skid_count == 2'd1) & ~skid_pop;
   assign skid_head_source = (skid_count == 2'd2) ? skid_entry[1] : skid_incoming;
 
-  assign held       = head_valid & head_config & ~dropping & ~plane_active & ~skid_pop;
+  assign held       = head_valid & head_config & ~plane_active & ~skid_pop;
   assign ready_next = (skid_count_next != 2'd2) & ~heads_clearing & ~bist_hold & ~padding_next & ~held & credit_ok;
 
   always_ff @(posedge free_clock or negedge reset_n) begin
@@ -225,7 +223,6 @@ module input_stage (
     pad_plane_end_next  = pad_plane_end;
     marker_pending_next = marker_pending;
     cutting_next        = cutting;
-    dropping_next       = dropping;
     row_next            = row;
     column_next         = column;
 
@@ -260,11 +257,12 @@ module input_stage (
 
     end else if (head_valid & head_config) begin
 
-      // Configuration packet
-      if (dropping | plane_active) begin
+      // Configuration packet. A pixel word ends a packet and is the only word
+      // that ends a plane, so a word is dropped while the plane is open and
+      // no drop state is kept.
+      if (plane_active) begin
         skid_pop      = 1'b1;
         flag_in_plane = 1'b1;
-        dropping_next = ~head_row_end;
       end else if (drained) begin
         skid_pop     = 1'b1;
         apply_config = 1'b1;
@@ -325,7 +323,6 @@ module input_stage (
       pad_plane_end  <= 1'b0;
       marker_pending <= 1'b0;
       cutting        <= 1'b0;
-      dropping       <= 1'b0;
       row            <= 7'd0;
       column         <= 8'd0;
     end else begin
@@ -334,7 +331,6 @@ module input_stage (
       pad_plane_end  <= pad_plane_end_next;
       marker_pending <= marker_pending_next;
       cutting        <= cutting_next;
-      dropping       <= dropping_next;
       row            <= row_next;
       column         <= column_next;
     end

@@ -25,6 +25,7 @@ module band_compressor_tb;
   localparam int          SCAN_MAX_LENGTH   = 2048;
   localparam int          SCAN_WINDOW       = 64;
   localparam logic [31:0] IDCODE_VALUE      = 32'h0B4C1001;
+  localparam int          CODE_SYMBOLS      = 32;
 
   localparam logic [3:0]  IR_IDCODE         = 4'b0001;
   localparam logic [3:0]  IR_BIST_CTRL      = 4'b0010;
@@ -208,6 +209,57 @@ module band_compressor_tb;
     for (int i = 1; i <= output_count; i++)
       if ($isunknown(output_words[i]))
         fail($sformatf("case %s: output entry %0d is missing", name, i));
+  endtask
+
+  // ==========================================================================
+  // Joined cases
+  // ==========================================================================
+
+  // Cases played back to back without a reset, with words of the bench's own
+  // between them. Each case after the first must start a band.
+  logic [35:0] joined_input   [0:CASE_DEPTH-1];
+  logic [32:0] joined_output  [0:CASE_DEPTH-1];
+  int          joined_inputs  = 0;
+  int          joined_outputs = 0;
+
+  function automatic logic [35:0] config_entry(input logic [3:0] target, input logic [6:0] index,
+                                               input logic [20:0] value, input logic last);
+    return {1'b1, 1'b0, last, 1'b0, target, index, value};
+  endfunction
+
+  task automatic join_word(input logic [35:0] entry);
+    if (joined_inputs >= CASE_DEPTH - 1) begin
+      fail("joined case is longer than the case arrays");
+      return;
+    end
+    joined_inputs++;
+    joined_input[joined_inputs] = entry;
+  endtask
+
+  task automatic join_inputs(input int first, input int last);
+    for (int i = first; i <= last; i++)
+      join_word(input_words[i]);
+  endtask
+
+  task automatic join_outputs();
+    if (joined_outputs + output_count >= CASE_DEPTH) begin
+      fail("joined output is longer than the case arrays");
+      return;
+    end
+    for (int i = 1; i <= output_count; i++)
+      joined_output[joined_outputs + i] = output_words[i];
+    joined_outputs += output_count;
+  endtask
+
+  task automatic start_joined(input string name);
+    for (int i = 1; i <= joined_inputs; i++)
+      input_words[i] = joined_input[i];
+    for (int i = 1; i <= joined_outputs; i++)
+      output_words[i] = joined_output[i];
+    input_count  = joined_inputs;
+    output_count = joined_outputs;
+    case_name    = name;
+    rewind_case();
   endtask
 
   // ==========================================================================
@@ -427,6 +479,10 @@ module band_compressor_tb;
 
   task automatic start_case(input string name);
     load_case(name);
+    rewind_case();
+  endtask
+
+  task automatic rewind_case();
     output_index  = 0;
     expect_active = 1'b1;
     input_index   = 1;
@@ -677,7 +733,6 @@ module band_compressor_tb;
   function automatic logic [4:0] predicted_status();
     logic [4:0]  flags;
     logic        plane_open;
-    logic        dropping;
     logic        cutting;
     int          width;
     int          column;
@@ -687,7 +742,6 @@ module band_compressor_tb;
     logic [20:0] value;
     flags       = '0;
     plane_open  = 1'b0;
-    dropping    = 1'b0;
     cutting     = 1'b0;
     width       = 256;
     column      = 0;
@@ -695,11 +749,11 @@ module band_compressor_tb;
     for (int i = 1; i <= input_count; i++) begin
       entry = input_words[i];
 
-      // Configuration words
+      // Configuration words. Every pixel word ends a packet, so a word is
+      // dropped if and only if a plane is open.
       if (entry[35]) begin
-        if (plane_open || dropping) begin
+        if (plane_open) begin
           flags[0] = 1'b1;
-          dropping = !entry[33];
         end else begin
           target = entry[31:28];
           index  = entry[27:21];
@@ -714,7 +768,7 @@ module band_compressor_tb;
                 default: flags[3] = 1'b1;
               endcase
             4'd1,
-            4'd2:    if (index >= 64 || value[20:16] > 16) flags[3] = 1'b1;
+            4'd2:    if (index >= CODE_SYMBOLS || value[20:16] > 16) flags[3] = 1'b1;
             default: flags[3] = 1'b1;
           endcase
         end
@@ -798,7 +852,50 @@ module band_compressor_tb;
   endtask
 
   task automatic test_config();
+    logic [31:0] status;
+    logic [4:0]  flags;
+    int          cut;
+
     run_case("mixed", 0);
+
+    // Packet cut short inside a plane, then a WIDTH change between planes.
+    // Dropped words change nothing and the second case starts a band, so
+    // the expected output is that of the two cases in turn.
+    reset_core();
+    joined_inputs  = 0;
+    joined_outputs = 0;
+
+    // Table symbol out of range
+    join_word(config_entry(4'd1, 7'(CODE_SYMBOLS + 8), 21'h4_0003, 1'b1));
+
+    // Two words without pix_row_end after row 1, column 3
+    load_case("small");
+    cut = 1;
+    while (cut < input_count && input_words[cut][35])
+      cut++;
+    cut += 19;
+    if (cut >= input_count || input_words[cut][35] || input_words[cut][32])
+      fail("case small has no pixel word inside its plane to cut a packet after");
+    join_inputs(1, cut);
+    join_word(config_entry(4'd0, 7'd0, 21'd20, 1'b0));
+    join_word(config_entry(4'd0, 7'd1, 21'd2, 1'b0));
+    join_inputs(cut + 1, input_count);
+    join_outputs();
+
+    // WIDTH 16 to 256 in the packet of the next case
+    load_case("literals");
+    join_inputs(1, input_count);
+    join_outputs();
+    start_joined("small with a cut packet, then literals");
+    play_case(0, 0);
+    wait_output_done();
+    $display("NOTE case %s: %0d input and %0d output words", case_name, input_count, output_index);
+
+    flags = predicted_status();
+    read_status(status);
+    $display("NOTE STATUS %08h, predicted bits 19:15 %05b, checked %05b", status, flags, status_mask);
+    if ((status[19:15] & status_mask) !== (flags & status_mask))
+      fail($sformatf("STATUS bits 19:15 are %05b, expected %05b", status[19:15], flags));
   endtask
 
   task automatic test_stalls();
