@@ -36,6 +36,36 @@ proc load_shift_mode {} {
 }
 
 # -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# The platform's rules hold one nominal model. Each corner's SPEF scales its
+# capacitance by the unit in the header, as the sign-off extraction does,
+# and each scene reads the SPEF of its corner.
+proc read_corner_parasitics {stem} {
+  global kit_platform finish_rc_rules finish_cap_scale
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $kit_platform/$finish_rc_rules
+  write_spef $stem.spef
+  set channel [open $stem.spef]
+  set nominal [read $channel]
+  close $channel
+  foreach {corner scale} $finish_cap_scale {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+      puts "parasitics: no capacitance unit of 1 PF in $stem.spef"
+      exit 1
+    }
+    set channel [open ${stem}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+  foreach scene [sta::scenes] {
+    set corner [expr {[string match *fast [$scene name]] ? "fast" : "slow"}]
+    read_spef -corner [$scene name] ${stem}_$corner.spef
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 

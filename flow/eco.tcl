@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : slew and hold repair on the routed database
+# eco.tcl : slew, setup and hold repair on the routed database
 # =============================================================================
 
 source flow/setup.tcl
@@ -17,12 +17,7 @@ set block [ord::get_db_block]
 
 # The repair reads the routed wires, because sign-off found SRAM inputs up
 # to a fifth slower than the global routes had promised.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_platform/$finish_rc_rules
-write_spef $layout_dir/08_eco.before.spef
-foreach scene [sta::scenes] {
-  read_spef -corner [$scene name] $layout_dir/08_eco.before.spef
-}
+read_corner_parasitics $layout_dir/08_eco.before
 report_corners 08_eco.before
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/08_eco.before.limits.rpt
 
@@ -38,6 +33,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move in legalization.

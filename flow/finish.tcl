@@ -23,27 +23,7 @@ write_sdc $layout_dir/final.sdc
 # Extraction
 # -----------------------------------------------------------------------------
 
-# The platform's rules hold one nominal model. Each corner's SPEF scales its
-# capacitance by the unit in the header, as the sign-off extraction does.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $kit_platform/$finish_rc_rules
-write_spef $layout_dir/final.spef
-set channel [open $layout_dir/final.spef]
-set nominal [read $channel]
-close $channel
-foreach {corner scale} $finish_cap_scale {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
-    puts "finish: no capacitance unit of 1 PF in final.spef"
-    exit 1
-  }
-  set channel [open $layout_dir/final_$corner.spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-}
-foreach scene [sta::scenes] {
-  set corner [expr {[string match *fast [$scene name]] ? "fast" : "slow"}]
-  read_spef -corner [$scene name] $layout_dir/final_$corner.spef
-}
+read_corner_parasitics $layout_dir/final
 
 # -----------------------------------------------------------------------------
 # Reports
