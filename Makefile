@@ -149,10 +149,11 @@ FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
 OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift bist-netlist \
                 power sram-idle outline-check outline-check-test
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff_full || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
 	    FOUR_STATE_NETLIST=$(FINAL_NETLIST) ACTIVITY_NETLIST=$(FINAL_NETLIST) \
