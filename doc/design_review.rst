@@ -352,3 +352,43 @@ fault in the array is still found by the port B reads of the same macro, and
 only a defect in the port A read path, which no function uses, would be
 missed. The testbench cannot plant such a defect without reaching into the
 design, so the mutant stays as a survivor.
+
+5. Covers on the final netlist
+==============================
+
+Every finding was covered once more on the final layout of commit b428681,
+by the whole sign-off run of that commit (``make signoff`` on a clean
+checkout) and by the project's own checks that it runs on the final
+netlist. The sign-off command's gate-level check ran all twelve testbench
+runs on the synthesized and on the final netlist, each from three random
+states and from all ones. The cover of each finding on the final netlist is
+given in the following table.
+
+========== ============================================================== =======
+Finding    Cover on the final netlist                                     Result
+========== ============================================================== =======
+DR-01      ``+test=config`` (mixed case), gate level                      passes
+DR-02      ``+test=config`` and ``+test=white``, gate level               pass
+DR-03      Bank-demand analysis of the model. No netlist run applies.     --
+DR-04      ``+test=config``, gate level                                   passes
+DR-05      ``+test=config``, gate level                                   passes
+DR-06      ``+test=stalls``, gate level                                   passes
+DR-07      ``+test=stalls``, gate level                                   passes
+DR-08      ``+test=bist``, ``+test=reset_core``, ``+test=reset_tap``,     pass
+           gate level
+DR-09      ``make four-state-netlist`` on the final netlist               passes
+DR-10      ``+test=config`` and ``+test=tap``, gate level                 pass
+DR-11      ``make enable-activity`` on the final netlist, 98.8% of        passes
+           core-clock flops behind gates
+DR-12      ``+test=bist``, gate level                                     passes
+DR-13      Sign-off shift-mode timing and port skew on the final layout,  pass
+           ``make scan-shift`` through the eight chains
+DR-14      Floorplan rules on the placed design of the same build         pass
+DR-15      ``+test=config``, gate level                                   passes
+DR-16      Sign-off hold at both corners in every mode, +0.139 ns worst   passes
+DR-17      ``+test=literals`` and ``+test=stalls``, gate level            pass
+DR-18      ``+test=config``, gate level                                   passes
+DR-19      ``+test=bist``, gate level                                     passes
+DR-20      ``+test=workload`` and ``+test=stalls``, gate level            pass
+DR-21      ``+test=config``, gate level                                   passes
+========== ============================================================== =======

@@ -303,7 +303,7 @@ layout are given in the following table.
 Figure                          Value
 =============================== ===================================
 Core                            2,614.08 um by 1,742.58 um
-Die                             2,634.24 um by 1,765.26 um
+Die                             2,634.24 um by 1,756.16 um (3:2)
 Utilization at placement        52.03%
 =============================== ===================================
 
@@ -403,14 +403,16 @@ East      ``cmp_*`` in the south part, TAP and scan pins in the north part
 The grid has two layers. TopMetal1 straps 10 um wide run north to south over
 the whole height and join the Metal1 rails below. The straps of each rail
 are 180 um apart, and the first lies 60 um from the west edge of the core.
+Two more ``VDD`` straps stand inside the video corridor, 15 um and 95 um
+from the west edge of the core, because the regular pitch leaves the
+corridor's ``VDD`` to the first strap east of it (section 9.8).
 Over every macro, Metal5 straps 4 um wide at a pitch of 40 um run east-west
 and join the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
 and the TopMetal1 straps above them.
 
 Five TopMetal1 straps of each rail end in pins at the north and at the south
 edge. They are the outermost straps of the rail and three between them, so
-the pins lie about 600 um apart, with the ``VDD`` and ``VSS`` taps side by
-side. These ten pins a rail are the taps, and the chip feeds them from
+the pins of a rail lie 495 um to 720 um apart. These ten pins a rail are the taps, and the chip feeds them from
 TopMetal2.
 
 9. Sizes and margins
@@ -435,8 +437,11 @@ steps below.
 3. The nearest height on the kit's rows (3.78 um) is 461 rows, 1,742.58 um,
    and 3:2 of it on the kit's sites (0.48 um) is 5,446 sites, 2,614.08 um.
    The placed design fills 52.03% of this core.
-4. A margin of about 10 um on each side gives a die of 2,634.24 um by
-   1,765.26 um.
+4. The outline is the die, so the die is the 3:2 rectangle. A margin of
+   10.08 um (21 sites) east and west gives a die 2,634.24 um wide, and 3:2
+   of that is 1,756.16 um. The core's lower edge must lie on the row grid,
+   so the 13.58 um left over is split into 7.56 um (two rows) south and
+   6.02 um north of the core. The die is 4.626 mm2 at a ratio of 1.5000.
 
 9.3 Floorplan fit
 -----------------
@@ -548,21 +553,37 @@ fast view is at -40 C. The fast corner pairs the two as they are.
 9.8 IR drop
 -----------
 
-The IR-drop limit and the expected drop follow in the steps below. The power
-is an estimate until the power scripts run on the routed netlist.
+The IR-drop limit and the expected drop follow in the steps below, with the
+figures measured by the sign-off command's static analysis on the final
+layout (whole run of commit b428681).
 
 1. The limit is 2% of 1.2 V (24 mV) at 1.25 times full-load power. Drop
    scales with current, so the limit at full load is 24 / 1.25 = 19.2 mV,
    which is 1.6%.
-2. Full load is about 60 mW (estimate). About 25 mW is in the SRAMs, from
-   the kit's typical access energies of 20 to 42 pJ at about six accesses a
-   cycle, and about 35 mW in the cells and the video pipe. Each rail
-   therefore carries about 50 mA.
-3. Each of the five tap straps of a rail carries about 10 mA. A strap 10 um
-   wide and 1,765 um long on TopMetal1 (0.021 ohm a square) is 3.7 ohm, and
-   fed from both ends with an even load it drops 10 mA x 3.7 ohm / 8 = 4.6 mV.
-4. Metal5 and the via stacks add about 1 mV, so the block drops about 5.6 mV
-   (0.5%, estimate), against 19.2 mV.
+2. Full load is 46.0 mW in the sign-off power analysis of the workload run,
+   so each rail carries about 38 mA.
+3. Each rail has five tap straps fed at both ends, so each of its ten taps
+   carries about 3.8 mA and each tap strap about 7.7 mA. A strap 10 um wide
+   and 1,756 um long on TopMetal1 (0.021 ohm a square) is 3.7 ohm, and fed
+   from both ends with an even load it drops 7.7 mA x 3.7 ohm / 8 = 3.5 mV.
+4. A cell between two straps of its rail draws its current along the Metal1
+   rail, 0.44 um wide at 0.135 ohm a square (0.31 ohm/um). Where the rail
+   runs 90 um to the nearest strap, as it does half way between two straps
+   of one rail, a row drawing 50 uA at its far end adds about 1.4 mV.
+5. The expected drop is therefore about 5 mV (0.4%), against 19.2 mV.
+
+The first layouts put no ``VDD`` strap inside the video corridor, because the
+regular pitch placed the first ``VDD`` strap 30 um east of it. The video pipe's
+first stage, 136 registers switching on every ``vid_clk`` edge in the
+corridor's north end, then drew its current through 30 um to 75 um of rail,
+and the drop there was 23.2 mV (1.93%) on ``VDD`` against 0.74% on ``VSS``,
+whose strap runs through the middle of the corridor. Two ``VDD`` straps inside
+the corridor (section 8.6) brought the worst ``VDD`` drop to 3.78 mV (0.31%)
+at a matcher clock buffer, as step 3 expects. The worst ``VSS`` drop is
+8.03 mV (0.67%) at a clock buffer in the history block, where the rail's taps
+lie 720 um apart. The drop maps of the final layout are in
+``doc/ir_drop_vdd.png`` and ``doc/ir_drop_vss.png`` (``scripts/drop_map.py``
+on the sign-off voltage files).
 
 The drop is measured from the block's own taps. The chip's drop in TopMetal2
 up to the taps adds to it and is the chip's share.
