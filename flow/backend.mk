@@ -4,7 +4,7 @@
 
 VIEWS_DIR := $(LAYOUT_DIR)/views
 
-.PHONY: cts groute route eco finish gds views layout layout-slack
+.PHONY: cts groute route eco finish gds views layout layout-slack picture-final
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -84,6 +84,10 @@ gds: $(LAYOUT_DIR)/final.gds
 views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 
 layout: gds views
+
+# The committed picture of the routed layout
+picture-final: $(LAYOUT_DIR)/final.gds
+	python3 scripts/gds_picture.py $< doc/layout.png
 
 layout-slack: $(LAYOUT_DIR)/final.gds
 	signoff run $(CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff_slack

@@ -7,6 +7,6 @@ place,place_repair,7b0f2f1,0.020,0.000,,,,728747,39956,repair_design and repair_
 route,backend_run1,94ad94e,-0.560,-6.130,0.071,10532,0,2638206,51700,first placement netlist; skew bounded at 0.25 ns; overflow against adjusted capacity
 route,backend_run2,478b0dd,0.241,0.000,-0.003,10531,0,2410729,39912,stitched placement; default tree; sign-off slack +0.182 setup and -0.055 hold
 route,closure_run5,ae68e84,0.201,0.000,0.030,0,0,2425801,,port buffers; repairs after tree and global route; slew misses 27; adjustments 0.10/0.15/0/0
-route,closure_run8,ae68e84,,,,2,,,,adjustments 0.05/0.10/0/0; stopped at global route on overflow
-route,outline_frozen,2143dac,0.655,0.000,0.083,0,0,,,frozen 2614.08 x 1742.58 core; channels 170 um; gaps 80 um; from scratch to GDS in 6 min
-route,tie_per_load,ab8fd0e,0.959,0.000,0.091,0,0,,,sign-off slack and electrical only; 212 slew misses behind a tie cell; white 38.1% idle 3.9%
+route,closure_run8,ae68e84,-0.129,-0.364,-0.011,2,,2425299,40702,adjustments 0.05/0.10/0/0; stopped at global route on overflow
+route,outline_frozen,2143dac,0.655,0.000,0.083,0,0,2419081,40201,frozen 2614.08 x 1742.58 core; channels 170 um; gaps 80 um; from scratch to GDS in 6 min
+route,tie_per_load,ab8fd0e,0.959,0.000,0.091,0,0,2416145,40388,sign-off slack and electrical only; 212 slew misses behind a tie cell; white 38.1% idle 3.9%
