@@ -10,3 +10,6 @@ route,closure_run5,ae68e84,0.201,0.000,0.030,0,0,2425801,,port buffers; repairs 
 route,closure_run8,ae68e84,-0.129,-0.364,-0.011,2,,2425299,40702,adjustments 0.05/0.10/0/0; stopped at global route on overflow
 route,outline_frozen,2143dac,0.655,0.000,0.083,0,0,2419081,40201,frozen 2614.08 x 1742.58 core; channels 170 um; gaps 80 um; from scratch to GDS in 6 min
 route,tie_per_load,ab8fd0e,0.959,0.000,0.091,0,0,2416145,40388,sign-off slack and electrical only; 212 slew misses behind a tie cell; white 38.1% idle 3.9%
+route,tie_cells_corridor,fdb8c90,0.304,0.000,0.141,0,0,2449000,41853,sign-off slack and electrical; 3:2 die; tie cells before placement; corridor VDD straps; ECO slew and hold; electrical 28/28
+route,input_stage_dr21,305e014,0.053,0.000,0.139,0,0,2438979,42577,sign-off slack electrical ir; input stage change DR-21; SRAM enable paths near zero
+route,final,e7d5dda,0.258,0.000,0.139,0,0,2439494,42577,whole sign-off run on b428681 (same layout): 28 checks pass; ECO setup 0.25 ns; VDD drop 0.315% VSS 0.67%
