@@ -86,6 +86,8 @@ set_false_path -hold -to $functional_outputs
 # A hold miss only moves a first stage's sample by one edge, which a two-flop
 # synchronizer takes from an asynchronous source anyway, and the second
 # stage, the only reader, feeds no scan flop and no output in this mode.
+# The scan shift run asserts it by disturbing every first stage and comparing
+# scan_out, tdo and the TAP state with an undisturbed copy (make scan-shift).
 set tap_synchronizers [get_pins {u_jtag_tap.*_sync*.first_stage*/D}]
 set_false_path -hold -to $tap_synchronizers
 

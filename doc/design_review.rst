@@ -392,3 +392,59 @@ DR-19      ``+test=bist``, gate level                                     passes
 DR-20      ``+test=workload`` and ``+test=stalls``, gate level            pass
 DR-21      ``+test=config``, gate level                                   passes
 ========== ============================================================== =======
+
+6. Timing exceptions and their cover
+====================================
+
+A multicycle path or a false path inside one clock rests on an argument
+about the design, so each needs a proof or a simulation that asserts it. The
+constraints hold no multicycle path and one false path inside one clock,
+which is given in the following table with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 35 35
+
+   * - Exception
+     - Mode
+     - Reason
+     - Cover
+   * - No hold check into the first stages of the TAP synchronizers
+       (``u_jtag_tap.*_sync*.first_stage*/D``), ``tck`` to ``tck``
+     - shift
+     - Routing the ``tck`` nets moves the TAP branch against the core tree
+       by more than the hold repair keeps in hand. The TAP is reset and
+       held in Test-Logic-Reset by ``tms`` while the chains shift, and the
+       second stages feed no scan flop and no output.
+     - ``make scan-shift``: every first stage takes a random value after
+       each rising edge of ``tck``, and ``scan_out``, ``tdo`` and the TAP
+       state must match an undisturbed copy of the netlist in the same
+       run. ``make scan-shift-disturb-test`` disturbs an observed flop
+       instead and must fail
+
+The netlist starts from unknown states, so the shift run asserts
+``trst_n`` before the first edge of ``tck``, as the integration notes ask.
+Test-Logic-Reset is taken as the state flops' value in reset, because
+synthesis inverted them (0000 in the final layout). Outputs are compared in
+the middle of each phase of ``tck``, and ``tdo`` must also be low.
+
+The runs on the final layout of commit b428681, with the changes of this
+section, give the figures in the following table. Each run has 1,796 rising
+edges and 3,591 samples. A disturbed value counts as flipped when the
+undisturbed copy held the other value, and as set when it held an unknown.
+
+=========================== ===================== ======= ======= ================ =========== ======
+Run                         Disturbed flops       Flipped Set     Samples changed  TAP outside Result
+                                                                  (scan_out, tdo)
+=========================== ===================== ======= ======= ================ =========== ======
+``scan-shift``              20 first stages       12,963  10,129  0, 0             0           pass
+``scan-shift-disturb-test`` last flop of chain 0  437     863     2,601, 0         0           fails
+``scan-shift-disturb-test`` ``tdo`` flop          857     0       0, 1,714         0           fails
+=========================== ===================== ======= ======= ================ =========== ======
+
+The other false paths and bounds are not inside one clock. They lie between
+``tck`` and ``clk``, which are asynchronous, or between a register and a
+port that has no budget in that mode (the reset inputs, ``scan_out`` in
+functional mode and the functional ports in shift mode). Their reasons are
+written beside them in the constraints, and the sign-off command's crossings
+and exceptions checks judge them. No simulation of the project covers them.

@@ -34,7 +34,7 @@ module scan_shift_tb;
   logic [127:0]  vid_out_data;
   logic [7:0]    vid_out_side;
   logic          tck            = 1'b0;
-  logic          trst_n         = 1'b1;
+  logic          trst_n         = 1'b0;
   logic          tms            = 1'b1;
   logic          tdi            = 1'b0;
   logic          tdo;
@@ -74,6 +74,41 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
+  // Undisturbed copy, for the synchronizer check
+  logic          twin_tdo;
+  logic [7:0]    twin_scan_out;
+
+  band_compressor twin (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pix_data       (pix_data),
+    .pix_valid      (pix_valid),
+    .pix_ready      (),
+    .pix_config     (pix_config),
+    .pix_band_start (pix_band_start),
+    .pix_row_end    (pix_row_end),
+    .pix_plane_end  (pix_plane_end),
+    .cmp_tdata      (),
+    .cmp_tvalid     (),
+    .cmp_tready     (cmp_tready),
+    .cmp_tlast      (),
+    .vid_clk        (vid_clk),
+    .vid_rst_n      (vid_rst_n),
+    .vid_in_data    (vid_in_data),
+    .vid_in_side    (vid_in_side),
+    .vid_out_data   (),
+    .vid_out_side   (),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (twin_tdo),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (twin_scan_out)
+  );
+
   always #(TCK_PERIOD / 2.0) tck = ~tck;
 
   // --------------------------------------------------------------------------
@@ -111,6 +146,7 @@ module scan_shift_tb;
   logic [15:0] pattern  [CHAINS];
   logic        sent     [CHAINS][MAX_CYCLES];
   logic        received [CHAINS][MAX_CYCLES];
+  bit          shifting = 1'b0;
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -119,6 +155,7 @@ module scan_shift_tb;
 
     // Cycle n's bit is set up while tck is low and taken at rising edge n.
     #1;
+    shifting = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain]       = pattern[chain][0];
@@ -133,9 +170,120 @@ module scan_shift_tb;
       end
     end
 
+    shifting = 1'b0;
     check();
+    check_disturbance();
     $finish;
   end
+
+  // --------------------------------------------------------------------------
+  // Synchronizer disturbance
+  // --------------------------------------------------------------------------
+
+  `include "scan_probes.svh"
+
+  // Synthesis may invert a state flop, so Test-Logic-Reset is taken as the
+  // state flops' value in reset.
+  logic [3:0] test_logic_reset;
+
+  // The TAP is reset before the first edge. With tms high it then holds
+  // Test-Logic-Reset, and the synchronizer check relies on that.
+  initial begin
+    #(TCK_PERIOD / 4.0);
+    test_logic_reset = tap_state;
+    trst_n = 1'b1;
+  end
+
+  string disturb_group;
+  string disturb_name;
+  int    disturbed_flops;
+  int    disturb_edges    = 0;
+  int    disturb_changes  = 0;
+  int    disturb_unknown  = 0;
+  int    samples          = 0;
+  int    scan_differ      = 0;
+  int    tdo_differ       = 0;
+  int    outside_reset    = 0;
+  real   first_difference = -1.0;
+
+  // +disturb=sync is the check. scan and tdo disturb one observed flop
+  // instead, to show that the check fails.
+  initial begin
+    if (!$value$plusargs("disturb=%s", disturb_group)) begin
+      disturb_group = "sync";
+    end
+    case (disturb_group)
+      "sync"  : disturbed_flops = SYNC_STAGES;
+      "scan"  : disturbed_flops = 1;
+      "tdo"   : disturbed_flops = 1;
+      default : $fatal(1, "scan shift: +disturb=%s is not sync, scan or tdo", disturb_group);
+    endcase
+    disturb_name = (disturb_group == "sync") ? "synchronizer first stages"
+                 : $sformatf("%s flop (%s)", disturb_group, group_flops(disturb_group));
+    force_group(disturb_group);
+  end
+
+  // Every disturbed flop takes a random value just after each rising edge,
+  // as if it had missed hold and taken either sample, and keeps it for the
+  // cycle. The twin's own value of the flop tells whether it changed.
+  always @(posedge tck) begin
+    #1;
+    if (shifting) begin
+      logic [SYNC_STAGES-1:0] undisturbed;
+      for (int bit_index = 0; bit_index < SYNC_STAGES; bit_index++) begin
+        disturb_value[bit_index] = $urandom_range(1, 0);
+      end
+      case (disturb_group)
+        "sync"  : undisturbed = sync_twin;
+        "scan"  : undisturbed = scan_twin;
+        default : undisturbed = tdo_twin;
+      endcase
+      for (int flop = 0; flop < disturbed_flops; flop++) begin
+        if (undisturbed[flop] === 1'bx) begin
+          disturb_unknown++;
+        end else if (disturb_value[flop] !== undisturbed[flop]) begin
+          disturb_changes++;
+        end
+      end
+      disturb_edges++;
+    end
+  end
+
+  // Outputs are sampled in the middle of each phase of tck.
+  always @(tck) begin
+    #(TCK_PERIOD / 4.0);
+    if (shifting) begin
+      samples++;
+      if (scan_out !== twin_scan_out) begin
+        scan_differ++;
+      end
+      if (tdo !== twin_tdo || tdo !== 1'b0) begin
+        tdo_differ++;
+      end
+      if (tap_state !== test_logic_reset) begin
+        outside_reset++;
+      end
+      if (first_difference < 0.0 && (scan_out !== twin_scan_out || tdo !== twin_tdo || tdo !== 1'b0
+                                     || tap_state !== test_logic_reset)) begin
+        first_difference = $realtime;
+      end
+    end
+  end
+
+  task automatic check_disturbance();
+    release_group(disturb_group);
+    if (scan_differ == 0 && tdo_differ == 0 && outside_reset == 0 && disturb_edges > 0
+        && !$isunknown(test_logic_reset)) begin
+      $display("SYNC DISTURB PASS: %0d %s disturbed on %0d edges, %0d values flipped and %0d set where unknown, scan_out and tdo unchanged in %0d samples, TAP in Test-Logic-Reset (%b)",
+               disturbed_flops, disturb_name, disturb_edges, disturb_changes, disturb_unknown, samples,
+               test_logic_reset);
+    end else begin
+      $display("SYNC DISTURB FAIL: %0d %s disturbed on %0d edges, %0d values flipped and %0d set where unknown, of %0d samples scan_out differs in %0d, tdo in %0d, TAP out of Test-Logic-Reset (%b) in %0d, first at %0.1f ns",
+               disturbed_flops, disturb_name, disturb_edges, disturb_changes, disturb_unknown, samples,
+               scan_differ, tdo_differ, test_logic_reset, outside_reset, first_difference);
+      $error("scan shift: disturbed %s changed the outputs or the TAP state", disturb_group);
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Check
