@@ -6,8 +6,45 @@
 Final layout: power by load and clock trees
 ===========================================
 
-1. Layout
-=========
+1. Final layout
+===============
+
+The two targets were first written and run on an intermediate layout,
+whose figures follow from section 2 on. They were run again on the final
+layout of commit b428681 (final DEF MD5 ``0b4ed106``), with the slow
+corner's SPEF (``final_slow.spef``, capacitance times 1.12) and each corner's
+SPEF for the clock trees::
+
+   make power-table POWER_DIR=build/power_table POWER_NETLIST=build/layout/final.v \
+        POWER_LAYOUT=build/layout/final.def POWER_SPEF=build/layout/final_slow.spef
+   make clock-report
+
+The final figures are given in the following tables, power in mW and insertion delay in ns.
+
+======== ========== ====== ========== =========== ======= =======
+Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
+======== ========== ====== ========== =========== ======= =======
+Full     22.516     16.452 1.892      7.450       0.065   41.222
+White    8.240      1.502  1.892      4.499       0.065   11.996
+Idle     0.803      0.021  1.892      1.598       0.063   3.078
+======== ========== ====== ========== =========== ======= =======
+
+The ratios are 3.6% at idle and 36.6% on the white band, against 15% and
+40%.
+
+=========== ====== ===== ========= ======== ====== ===== ================
+Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
+=========== ====== ===== ========= ======== ====== ===== ================
+``clk``     slow   6664  24        2.903    4.055  1.152 0.472
+``clk``     fast   6664  24        1.115    1.495  0.381 0.118
+``vid_clk`` slow   278   0         1.454    1.509  0.055 0.055
+``vid_clk`` fast   278   0         0.598    0.616  0.018 0.018
+``tck``     slow   120   0         3.601    3.827  0.226 0.226
+``tck``     fast   120   0         1.512    1.558  0.046 0.046
+=========== ====== ===== ========= ======== ====== ===== ================
+
+2. Intermediate layout
+======================
 
 Both tables were taken from one copy of the final routed layout, its
 database ``09_final.odb``, netlist, DEF, SPEF and SDC, placed in
@@ -44,7 +81,7 @@ took 1 min 53 s with the simulation of the three runs on the routed
 netlist. A second call with the same netlist reused the activity files and
 took 54 s.
 
-2. Power at the slow corner
+3. Power at the slow corner
 ===========================
 
 Power was computed by the timer from the routed netlist, its extracted
@@ -105,7 +142,7 @@ in all three runs. In these runs the testbench keeps ``vid_clk`` and
 of its clock tree and still registers, and it leaves out the bus's own
 data.
 
-3. Against the typical corner
+4. Against the typical corner
 =============================
 
 The project's own ratio check (``make power``) runs at the typical corner
@@ -131,7 +168,7 @@ figure, and the idle ratio moves from 4.2% to 4.3%. A slow-corner run with
 ideal clocks gave 1.5% to 1.7% more core power at each load and the same
 ratios to within a tenth of a point.
 
-4. Clock trees
+5. Clock trees
 ==============
 
 ``make clock-report`` times the final database with the final SPEF once
@@ -165,7 +202,7 @@ The script fails where a register clock pin is reached by no clock or a
 clock reaches no sink. With a SPEF cut short it stopped at ``read_spef``
 with a syntax error, and the target failed.
 
-5. Failure cases of the table
+6. Failure cases of the table
 =============================
 
 ``make power-table-test`` runs the table script on three bad inputs, and
@@ -179,7 +216,7 @@ The script also fails where an instance of the netlist has no power, where
 the instances and the timer's total differ by more than 2%, and where a
 clock net reaches a cell that is neither a tree cell nor a register.
 
-6. Not checked
+7. Not checked
 ==============
 
 The final SPEF holds the one nominal extraction of the finish stage, and
