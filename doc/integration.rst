@@ -119,8 +119,8 @@ Clock       Period    Edge         Use
 Each clock pin is timed with 0.25 ns of setup and 0.05 ns of hold
 uncertainty. The port budgets count from the mean clock arrival at the
 block's own port registers. The chip must therefore balance its clock to
-the neighbors against that arrival, which the Liberty model gives as the
-clock pin's latency (section 10).
+the neighbors against that arrival. The timing models' arcs include the
+block's clock tree, and their insertion delays are given in section 12.3.
 
 The port budgets are given in the following table, as external delays
 outside the block. Every port is driven by an ``sg13g2_buf_4`` and loaded
@@ -406,4 +406,101 @@ static drop measured by the sign-off command from the taps is 0.31% on
 12. Hand-off views
 ==================
 
-The views and their read-back follow from the release build.
+12.1 Views
+----------
+
+``make handoff`` builds the views in the following table from a clean
+checkout, through the layout targets ``gds`` and ``views``, into one folder
+(``build/handoff``). None of them is committed. Beside them it writes
+``manifest.csv``, which gives each file's size in bytes, its MD5, the commit
+it was built from (marked ``-dirty`` when the tree had changes) and its
+source, and in a last row the MD5 of the layout database. The release build
+of commit bff9c43 wrote the sizes below.
+
+========================== ============ =========================================================== =================
+File                       Bytes        Content                                                     Corner or mode
+========================== ============ =========================================================== =================
+band_compressor.gds        64,570,970   Layout with the kit's cells and the 13 SRAM macros
+band_compressor.v          8,248,512    Routed netlist with scan and clock tree, without fill cells
+band_compressor.lef        192,923      Abstract: outline, pins and obstructions
+band_compressor_slow.lib   923,435      Timing model                                                slow_1p08V_125C
+band_compressor_fast.lib   956,107      Timing model                                                fast_1p32V_m40C
+band_compressor_slow.spef  71,962,737   Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
+band_compressor_fast.spef  71,962,737   Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
+band_compressor_func.sdc   5,986        Constraints                                                 ``func``
+band_compressor_shift.sdc  4,704        Constraints                                                 ``shift``
+band_compressor_bist.sdc   6,691        Functional constraints followed by the BIST file            ``bist``
+========================== ============ =========================================================== =================
+
+The kit's extraction rules for this flow hold one nominal model, so each
+corner's SPEF is that extraction with its capacitance scaled in the header,
+as the block's sign-off scales it. Each timing model is written at one
+corner in a session of its own, with that corner's SPEF and from the
+functional constraints without their driving cells, so that the chip's
+clock driver is not counted twice.
+
+12.2 Constraints
+----------------
+
+The three SDC files are the block's own constraints of each mode. The port
+budgets count from the mean clock arrival at the block's registers through
+the procedure ``at_mean_arrival``, which each file sources from the sign-off
+installation (``/opt/signoff/sdc.tcl``), so the chip's timer must have it
+too. Before a clock tree is built the procedure gives the clock alone.
+
+12.3 Read-back
+--------------
+
+``make handoff-readback`` reads the abstract and each model back, one
+corner a session, with the kit's technology, cell and SRAM views, in a
+generated wrapper that holds the block once with every port brought out.
+Both views give the same 372 signal pins. Each port group's arcs are then
+compared with its budget in section 4, counted from the registers' clock
+arrival, with the uncertainty and derates of the constraints. The margins
+left at each group's worst port in the release build are given in the
+following table, in ns. Every group fits its budget at both corners, and
+``make handoff-readback-test`` shows the comparison failing on a model whose
+``cmp_tvalid`` arc is 5 ns longer.
+
+================== =========== ======================= ======== ========
+Ports              Clock       Check                   Slow     Fast
+================== =========== ======================= ======== ========
+``pix_*`` in       ``clk``     Setup                   +1.958   +3.717
+``pix_*`` in       ``clk``     Hold                    +0.583   +0.175
+``pix_*`` out      ``clk``     Clock to output, max    +3.341   +4.220
+``pix_*`` out      ``clk``     Clock to output, min    +0.969   +0.362
+``cmp_*`` in       ``clk``     Setup                   +0.460   +2.624
+``cmp_*`` in       ``clk``     Hold                    +0.699   +0.167
+``cmp_*`` out      ``clk``     Clock to output, max    +2.795   +3.386
+``cmp_*`` out      ``clk``     Clock to output, min    +0.461   +0.242
+``vid_in_*``       ``vid_clk`` Setup                   +4.014   +4.762
+``vid_in_*``       ``vid_clk`` Hold                    +0.391   +0.123
+``vid_out_*``      ``vid_clk`` Clock to output, max    +3.680   +4.332
+``vid_out_*``      ``vid_clk`` Clock to output, min    +0.617   +0.214
+``tms``, ``tdi``   ``tck``     Setup                   +21.575  +22.967
+``tms``, ``tdi``   ``tck``     Hold                    +0.643   +0.134
+``tdo``            ``tck``     Clock to output, max    +3.099   +3.423
+``tdo``            ``tck``     Clock to output, min    +20.229  +20.125
+================== =========== ======================= ======== ========
+
+The models' clock insertion, which the arcs above include, is given in the
+following table in ns. The chip should balance its neighbours' clocks to
+the maximum, which lies close to the late arrival at the registers that the
+port budgets count from.
+
+=========== ====== ======== ========
+Clock       Corner Minimum  Maximum
+=========== ====== ======== ========
+``clk``     slow   2.845    3.997
+``clk``     fast   1.096    1.477
+``vid_clk`` slow   1.347    1.402
+``vid_clk`` fast   0.567    0.584
+``tck``     slow   3.560    3.700
+``tck``     fast   1.529    1.529
+=========== ====== ======== ========
+
+The hold margins at the fast corner are the smallest, down to 0.123 ns at
+the video inputs. ``rst_n``, ``vid_rst_n``, ``trst_n`` and ``scan_out`` have
+arcs in the models but no port budget in the functional constraints, and
+the models hold the functional mode alone, so the scan ports must be timed
+with the shift constraints and the SPEF.

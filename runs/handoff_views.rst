@@ -6,8 +6,46 @@
 Hand-off views and read-back of the models
 =============================================
 
-1. Run
-======
+1. Release build
+================
+
+The targets were first written and run on an intermediate layout, whose
+record follows from section 2 on. In the release build they ran on a clean
+checkout of commit bff9c43 after ``make signoff``::
+
+   make handoff handoff-readback handoff-readback-test
+
+All three ended with status 0 in 15 s. The manifest names commit
+``bff9c4320e29768a59aff21a21973b40b74c2521`` without changes, and the
+release views now include a SPEF for each corner. The sizes and MD5 sums of
+the release views are given in the following table.
+
+========================== ============ ==================================
+File                       Bytes        MD5
+========================== ============ ==================================
+band_compressor.gds        64,570,970   af5643424c10a9afe70314833755a8a2
+band_compressor.v          8,248,512    b31adbf32c9e5e58083f02174d1e2625
+band_compressor.lef        192,923      e4e4c33176110e28174401afba50e5c1
+band_compressor_slow.lib   923,435      318e2fca01bca8eeb0e49212339296e8
+band_compressor_fast.lib   956,107      a0f660b9271add9f2fbd49700dd83143
+band_compressor_slow.spef  71,962,737   6886efe46460e1b3046b9017de7c2e8e
+band_compressor_fast.spef  71,962,737   fbac3ffd638ddb05e027b00a10f54196
+band_compressor_func.sdc   5,986        e049e8922e3741fdb6601e0a41014e87
+band_compressor_shift.sdc  4,704        ed04ed4759571d89a5e96a2d6e864f7f
+band_compressor_bist.sdc   6,691        634444f72ae0a9812f7e3db8778508f6
+========================== ============ ==================================
+
+Every port group fitted its budget at both corners. The smallest margins
+were the video inputs' hold at the fast corner (+0.123 ns) and the
+compressed stream's input setup at the slow corner (+0.460 ns). The altered
+model failed as required::
+
+   FAIL cmp_*:output slow clock_to_output_max margin -2.205 ns at cmp_tvalid
+
+The full table is in *Band compressor: integration notes*, section 12.3.
+
+2. Intermediate run
+===================
 
 The hand-off views were collected by ``make handoff`` from a copy of the
 final layout, with ``LAYOUT_DIR`` and ``HANDOFF_DIR`` set to a build folder
@@ -24,7 +62,7 @@ stage from the power grid on, and the rebuilt netlist, DEF, SPEF, abstract
 and timing models were identical by md5 to those of the main build of the
 same files. The flow therefore reproduces its views.
 
-2. Views
+3. Views
 ========
 
 The manifest (``manifest.csv`` beside the views) lists the files in the
@@ -45,7 +83,7 @@ band_compressor_shift.sdc 4,548        c936a6a0a6b063f13f6488c115ff8323   Scan s
 band_compressor_bist.sdc  6,691        634444f72ae0a9812f7e3db8778508f6   BIST mode, functional and BIST files merged
 ========================= ============ ================================== ===========================================
 
-3. Parasitics
+4. Parasitics
 =============
 
 The flow writes one SPEF, and it serves both corners. The kit's extraction
@@ -74,7 +112,7 @@ for the slow corner and 0.88 for the fast one. The hand-off SPEF and both
 timing models are at nominal RC, so the chip must apply its own RC corner
 to the SPEF, and the slow model is slightly optimistic against sign-off.
 
-4. Read-back
+5. Read-back
 ============
 
 Each corner is read back in a session of its own: the technology LEF, the
@@ -146,7 +184,7 @@ falling edge, so its window is half the ``tck`` period. ``rst_n``,
 ``vid_rst_n``, ``trst_n`` and ``scan_out`` have arcs but no port budget in
 the functional constraints, and are listed without a verdict.
 
-5. Reference latency
+6. Reference latency
 ====================
 
 The first version of the comparison took the latest insertion for every
@@ -172,7 +210,7 @@ cmp_* output setup  fast   3.599            3.460            3.470
 tms, tdi hold       fast   0.300            0.135            0.183
 =================== ====== ================ ================ ================
 
-6. Test of the comparison
+7. Test of the comparison
 =========================
 
 ``make handoff-readback-test`` adds 5 ns to every clock-to-output table of
@@ -183,7 +221,7 @@ then fails on that group alone, as the test requires::
    readback: FAILED
    read-back test: the altered model fails as expected
 
-7. Not checked
+8. Not checked
 ==============
 
 The timing models are written from the functional constraints only, so the
