@@ -27,9 +27,13 @@ PLACED_NETLIST := $(LAYOUT_DIR)/05_detail.v
 
 # Each stage is stamped with its scripts and the settings of its own groups,
 # so that an edit reruns the layout from the first stage that reads it.
+# Stamps hold committed files only. A built file such as the netlist is a
+# plain prerequisite, because a stamp is taken when make reads this file,
+# before the build has made it, and the next make call would then see it
+# change.
 layout_settings = $(shell grep -E '^set ($(subst $(space),|,$1))_' flow/settings.tcl | md5sum)
 
-FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(call layout_settings,kit floorplan macro pin))
+FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,$(call layout_settings,kit floorplan macro pin))
 SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap.tcl,$(call layout_settings,kit scan))
 GRID_STAMP      := $(call stamp,$(LAYOUT_DIR),grid,flow/setup.tcl flow/taps.tcl flow/power_grid.tcl,$(call layout_settings,kit macro grid))
 GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
