@@ -42,7 +42,7 @@ POWER_ROOT  = $(abspath $(POWER_DIR))
 POWER_CASES = $(wildcard tests/cases/*.hex)
 POWER_SIM   = $(SIM) sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
                 -nospecify -DFUNCTIONAL -f $(POWER_ROOT)/files.f --top $(BENCH_TOP) +period_ns=8.33
-POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_NETLIST) $(POWER_CASES) tb/band_compressor_tb.sv,$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS))
+POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_CASES) tb/band_compressor_tb.sv,$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS))
 
 $(POWER_DIR)/files.f: $(POWER_STAMP) $(POWER_NETLIST)
 	printf '%s\n' $(abspath $(POWER_NETLIST) $(POWER_MODELS) tb/band_compressor_tb.sv) > $@
