@@ -30,18 +30,28 @@ $(eval $(call handoff_view,$(TOP)_fast.lib,$(VIEWS_DIR)/$(TOP)_fast.lib,timing m
 # corner's SPEF is the nominal extraction with its capacitance scaled.
 $(eval $(call handoff_view,$(TOP)_slow.spef,$(LAYOUT_DIR)/final_slow.spef,parasitics at slow_1p08V_125C: nominal extraction with capacitance times 1.12))
 $(eval $(call handoff_view,$(TOP)_fast.spef,$(LAYOUT_DIR)/final_fast.spef,parasitics at fast_1p32V_m40C: nominal extraction with capacitance times 0.88))
-$(eval $(call handoff_view,$(TOP)_func.sdc,$(LAYOUT_SDC),functional mode))
-$(eval $(call handoff_view,$(TOP)_shift.sdc,$(LAYOUT_SHIFT_SDC),scan shift mode))
+# Each mode's constraints are written by the timer from the final layout at
+# each corner, so that the files stand alone. Budgets count from the
+# register nearest the mean clock arrival, which differs between corners.
+HANDOFF_MODE_SDC.func  := $(LAYOUT_SDC)
+HANDOFF_MODE_SDC.shift := $(LAYOUT_SHIFT_SDC)
+HANDOFF_MODE_SDC.bist  := $(LAYOUT_SDC) constraints/bist.sdc
 
-# BIST mode is the functional constraints with the macros' BIST ports
-# enabled, merged into one file.
-BIST_SDC_PARTS := $(LAYOUT_SDC) constraints/bist.sdc
-HANDOFF_FILES += $(HANDOFF_DIR)/$(TOP)_bist.sdc
-HANDOFF_ENTRIES += "$(HANDOFF_DIR)/$(TOP)_bist.sdc=$(subst $(space),+,$(BIST_SDC_PARTS))=memory BIST mode"
+# $(call handoff_sdc,MODE,CORNER,NOTE)
+define handoff_sdc
+HANDOFF_FILES += $(HANDOFF_DIR)/$(TOP)_$1_$2.sdc
+HANDOFF_ENTRIES += "$(HANDOFF_DIR)/$(TOP)_$1_$2.sdc=$(subst $(space),+,$(HANDOFF_MODE_SDC.$1) $(LAYOUT_DIR)/final_$2.spef)=$3"
+$(HANDOFF_DIR)/$(TOP)_$1_$2.sdc: flow/handoff_sdc.tcl $(HANDOFF_MODE_SDC.$1) $(LAYOUT_DIR)/09_final.odb $(LAYOUT_DIR)/final_$2.spef
+	mkdir -p $$(@D)
+	HANDOFF_CORNER=$2 HANDOFF_SDC_FILES="$(HANDOFF_MODE_SDC.$1)" HANDOFF_SDC_OUT=$$@ \
+	  $$(PNR_RUN) flow/handoff_sdc.tcl > $(LAYOUT_DIR)/handoff_$1_$2.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/handoff_$1_$2.log; rm -f $$@; exit 1; }
+	grep "^handoff sdc:" $(LAYOUT_DIR)/handoff_$1_$2.log
+endef
 
-$(HANDOFF_DIR)/$(TOP)_bist.sdc: $(BIST_SDC_PARTS)
-	mkdir -p $(@D)
-	cat $^ > $@
+$(foreach corner,slow fast,$(eval $(call handoff_sdc,func,$(corner),functional mode at the $(corner) corner)))
+$(foreach corner,slow fast,$(eval $(call handoff_sdc,shift,$(corner),scan shift mode at the $(corner) corner)))
+$(foreach corner,slow fast,$(eval $(call handoff_sdc,bist,$(corner),memory BIST mode at the $(corner) corner)))
 
 # -----------------------------------------------------------------------------
 # Hand-off
@@ -60,23 +70,28 @@ handoff: gds views $(HANDOFF_FILES)
 # $(call readback,CORNER,LIBERTY,FOLDER)
 define readback
 	mkdir -p $3
-	READBACK_CORNER=$1 READBACK_LEF=$(HANDOFF_DIR)/$(TOP).lef READBACK_LIBERTY=$2 READBACK_DIR=$3 \
+	READBACK_CORNER=$1 READBACK_SDC=$(HANDOFF_DIR)/$(TOP)_func_$1.sdc READBACK_LEF=$(HANDOFF_DIR)/$(TOP).lef READBACK_LIBERTY=$2 READBACK_DIR=$3 \
 	  $(PNR_RUN) flow/readback.tcl > $3/readback_$1.log 2>&1 || { tail -20 $3/readback_$1.log; exit 1; }
 endef
 
-$(READBACK_DIR)/arcs_%.tsv: flow/readback.tcl $(LAYOUT_SDC) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_%.lib
+$(READBACK_DIR)/arcs_%.tsv: flow/readback.tcl $(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_%.lib
 	$(call readback,$*,$(HANDOFF_DIR)/$(TOP)_$*.lib,$(READBACK_DIR))
 
+# Ports are reported in the groups of the interface specification.
+READBACK_GROUPS := pix_* cmp_* vid_in_* vid_out_*
+READBACK_COMPARE = python3 scripts/readback_compare.py $(READBACK_GROUPS:%=--group %)
+
 handoff-readback: $(READBACK_DIR)/arcs_slow.tsv $(READBACK_DIR)/arcs_fast.tsv
-	python3 scripts/readback_compare.py --sdc $(LAYOUT_SDC) --out $(READBACK_DIR)/readback.rst \
-	  --arcs slow=$(READBACK_DIR)/arcs_slow.tsv --arcs fast=$(READBACK_DIR)/arcs_fast.tsv
+	$(READBACK_COMPARE) --out $(READBACK_DIR)/readback.rst \
+	  --sdc slow=$(HANDOFF_DIR)/$(TOP)_func_slow.sdc --arcs slow=$(READBACK_DIR)/arcs_slow.tsv \
+	  --sdc fast=$(HANDOFF_DIR)/$(TOP)_func_fast.sdc --arcs fast=$(READBACK_DIR)/arcs_fast.tsv
 
 # The test adds 5 ns to every clock-to-output table of cmp_tvalid in a copy
 # of the slow model, and passes only if the comparison then fails on the
 # compressed stream's outputs and on nothing else.
 READBACK_TEST_DIR := $(READBACK_DIR)/altered
 
-handoff-readback-test: flow/readback.tcl $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib
+handoff-readback-test: flow/readback.tcl $(HANDOFF_DIR)/$(TOP)_func_slow.sdc $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_slow.lib
 	mkdir -p $(READBACK_TEST_DIR)
 	awk -v pin=cmp_tvalid -v shift=5.0 ' \
 	  /^    (pin|bus)\(/ { inside = index($$0, "pin(\"" pin "\")") > 0 } \
@@ -91,8 +106,8 @@ handoff-readback-test: flow/readback.tcl $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR
 	  { print }' $(HANDOFF_DIR)/$(TOP)_slow.lib > $(READBACK_TEST_DIR)/$(TOP)_slow.lib
 	! cmp -s $(HANDOFF_DIR)/$(TOP)_slow.lib $(READBACK_TEST_DIR)/$(TOP)_slow.lib
 	$(call readback,slow,$(READBACK_TEST_DIR)/$(TOP)_slow.lib,$(READBACK_TEST_DIR))
-	status=0; python3 scripts/readback_compare.py --sdc $(LAYOUT_SDC) --out $(READBACK_TEST_DIR)/readback.rst \
-	  --arcs slow=$(READBACK_TEST_DIR)/arcs_slow.tsv > $(READBACK_TEST_DIR)/compare.log 2>&1 || status=$$?; \
+	status=0; $(READBACK_COMPARE) --out $(READBACK_TEST_DIR)/readback.rst \
+	  --sdc slow=$(HANDOFF_DIR)/$(TOP)_func_slow.sdc --arcs slow=$(READBACK_TEST_DIR)/arcs_slow.tsv > $(READBACK_TEST_DIR)/compare.log 2>&1 || status=$$?; \
 	cat $(READBACK_TEST_DIR)/compare.log; \
 	failures=$$(grep -E "^FAIL " $(READBACK_TEST_DIR)/compare.log | cut -d" " -f1-4 | sort -u); \
 	[ $$status -eq 1 ] && [ "$$failures" = "FAIL cmp_*:output slow clock_to_output_max" ] \

@@ -153,21 +153,27 @@ if {[llength $combinational]} {
 # Constraints
 # -----------------------------------------------------------------------------
 
-# The clocks, drivers and loads are the block's own. Every external delay
-# is zero, so that each check's slack is the room left for the budget.
-set channel [open $::env(SDC_FILE)]
-set sdc_lines [split [read $channel] \n]
+# The clocks, drivers and loads are those of the handed-off constraints.
+# Every external delay is zero, so that each check's slack is the room left
+# for the budget.
+set sdc_file $::env(READBACK_SDC)
+set channel [open $sdc_file]
+set sdc_lines [split [string map [list "\\\n" " "] [read $channel]] \n]
 close $channel
-set driver_words {}
+set drivers [dict create]
 foreach line $sdc_lines {
+  if {[regexp {^\s*(source|read_sdc|include)\M} $line]} {
+    puts "FAILED readback: $sdc_file reads another file: $line"
+    exit 1
+  }
   if {[regexp {^\s*create_clock\M} $line] || [regexp {^\s*set_load\M} $line]} {
     eval $line
-  } elseif {[regexp {^\s*set_driving_cell\s+(.*)\[all_inputs\]\s*$} $line -> words]} {
-    set driver_words $words
+  } elseif {[regexp {^\s*set_driving_cell\s.*\[get_ports \{([^\}]+)\}\]\s*$} $line -> port]} {
+    dict set drivers $port $line
   }
 }
-if {![llength [all_clocks]] || ![llength $driver_words]} {
-  puts "FAILED readback: no clocks or drivers in $::env(SDC_FILE)"
+if {![llength [all_clocks]] || ![dict size $drivers]} {
+  puts "FAILED readback: no clocks or drivers in $sdc_file"
   exit 1
 }
 
@@ -177,7 +183,11 @@ dict for {port clock_name} $port_clock {
     exit 1
   }
   if {[dict get $library_ports $port] eq "input"} {
-    set_driving_cell {*}$driver_words [get_ports $port]
+    if {![dict exists $drivers $port]} {
+      puts "FAILED readback: $port has no driving cell in $sdc_file"
+      exit 1
+    }
+    eval [dict get $drivers $port]
     set_input_delay 0.0 -clock $clock_name [get_ports $port]
   } else {
     set_output_delay 0.0 -clock $clock_name [get_ports $port]

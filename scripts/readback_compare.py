@@ -9,14 +9,13 @@ import fnmatch
 import re
 import sys
 
-DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+(?:\{\*\}\$(\w+)|-clock\s+(\w+))\s+-(max|min)\s+"
-                   r"([-0-9.]+)\s+(\$\w+|\[get_ports\s+[^\]]+\])\s*$")
-PORTS = re.compile(r"^\[get_ports\s+(?:-filter\s+\"direction\s*==\s*(input|output)\"\s+)?(\{[^}]*\}|\S+)\s*\]$")
+DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+([-0-9.]+)\s+-clock\s+\[get_clocks\s+\{(\w+)\}\]\s+"
+                   r"-(max|min)\s+-add_delay\s+(?:-reference_pin\s+\[get_pins\s+\{([^}]+)\}\]\s+)?"
+                   r"\[get_ports\s+\{([^}]+)\}\]\s*$")
 CLOCK = re.compile(r"^create_clock\s+-name\s+(\w+)\s+-period\s+([0-9.]+)\s")
-UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+\[all_clocks\]\s*$")
-DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s*$")
-VARIABLE = re.compile(r"^set\s+(\w+)\s+(\[.*\])\s*$")
-ARRIVAL = re.compile(r"^\[at_mean_arrival\s+(\w+)\]$")
+UNCERTAINTY = re.compile(r"^set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s+(\w+)\s*$")
+DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$")
+OTHER_FILE = re.compile(r"^(source|read_sdc|include)\s")
 
 
 class ReadError(Exception):
@@ -27,84 +26,86 @@ class ReadError(Exception):
 # Port budgets of the constraints
 # -----------------------------------------------------------------------------
 
-def read_ports(text, variables):
-    if text.startswith("$"):
-        if text[1:] not in variables or variables[text[1:]][0] != "ports":
-            raise ReadError(f"{text} names no port list")
-        return variables[text[1:]][1:]
-    match = PORTS.match(text)
-    if not match:
-        raise ReadError(f"unread port list {text}")
-    return match.group(1), match.group(2).strip("{}").split()
-
-
-def read_budgets(path):
+# The constraints are those that the timer wrote from the final layout, with
+# one delay statement for each port and bound.
+def read_budgets(path, patterns):
     with open(path) as handle:
         lines = handle.read().replace("\\\n", " ").splitlines()
 
     periods = {}
     uncertainty = {}
     derate = {}
-    variables = {}
-    groups = {}
+    references = {}
+    ports = {}
     for number, line in enumerate(lines, 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         try:
+            if OTHER_FILE.match(line):
+                raise ReadError("the constraints read another file")
             match = CLOCK.match(line)
             if match:
                 periods[match.group(1)] = float(match.group(2))
                 continue
             match = UNCERTAINTY.match(line)
             if match:
-                uncertainty[match.group(1)] = float(match.group(2))
+                uncertainty.setdefault(match.group(3), {})[match.group(1)] = float(match.group(2))
                 continue
             match = DERATE.match(line)
             if match:
                 derate[match.group(1)] = float(match.group(2))
                 continue
-            match = VARIABLE.match(line)
-            if match:
-                name, value = match.groups()
-                arrival = ARRIVAL.match(value)
-                if arrival:
-                    variables[name] = ("clock", arrival.group(1))
-                elif value.startswith("[get_ports"):
-                    variables[name] = ("ports",) + read_ports(value, variables)
-                continue
             if line.startswith(("set_input_delay", "set_output_delay")):
                 match = DELAY.match(line)
                 if not match:
                     raise ReadError("unread external delay")
-                command, clock_variable, clock_name, side, value, port_text = match.groups()
-                if clock_variable:
-                    if clock_variable not in variables or variables[clock_variable][0] != "clock":
-                        raise ReadError(f"${clock_variable} names no clock")
-                    clock_name = variables[clock_variable][1]
+                command, value, clock_name, side, reference, port = match.groups()
                 direction = "input" if command == "set_input_delay" else "output"
-                filtered, patterns = read_ports(port_text, variables)
-                if filtered and filtered != direction:
-                    raise ReadError(f"{direction} delay on {filtered} ports")
-                label = ",".join(patterns) + ":" + direction
-                group = groups.setdefault(label, {"label": label, "direction": direction, "clock": clock_name,
-                                                  "patterns": patterns})
-                if group["clock"] != clock_name:
-                    raise ReadError(f"{label} has delays to {group['clock']} and {clock_name}")
-                group[side] = float(value)
+                entry = ports.setdefault(port, {"direction": direction, "clock": clock_name})
+                if entry["clock"] != clock_name:
+                    raise ReadError(f"{port} has delays to {entry['clock']} and {clock_name}")
+                if side in entry:
+                    raise ReadError(f"{port} has two -{side} delays")
+                entry[side] = float(value)
+                if reference:
+                    references.setdefault(clock_name, set()).add(reference)
         except ReadError as error:
             raise ReadError(f"{path}:{number}: {error}: {line}")
 
-    for label, group in groups.items():
-        if "max" not in group or "min" not in group:
-            raise ReadError(f"{path}: {label} lacks a -max or -min delay")
-        if group["clock"] not in periods:
-            raise ReadError(f"{path}: {label} is timed to {group['clock']}, which has no create_clock")
-    if set(uncertainty) != {"setup", "hold"}:
-        raise ReadError(f"{path}: no setup and hold uncertainty for all clocks")
+    # Ports of one group of the specification share their budgets. The
+    # others are grouped by name where their budgets are equal.
+    groups = {}
+    for port, entry in sorted(ports.items()):
+        if "max" not in entry or "min" not in entry:
+            raise ReadError(f"{path}: {port} lacks a -max or -min delay")
+        if entry["clock"] not in periods:
+            raise ReadError(f"{path}: {port} is timed to {entry['clock']}, which has no create_clock")
+        pattern = next((pattern for pattern in patterns if fnmatch.fnmatchcase(port, pattern)), None)
+        key = (pattern,) if pattern else (entry["direction"], entry["clock"], entry["min"], entry["max"])
+        key += (entry["direction"],)
+        group = groups.setdefault(key, {"direction": entry["direction"], "clock": entry["clock"],
+                                        "min": entry["min"], "max": entry["max"], "patterns": set()})
+        if (group["clock"], group["min"], group["max"]) != (entry["clock"], entry["min"], entry["max"]):
+            raise ReadError(f"{path}: {port} has other budgets than the rest of {pattern}")
+        group["patterns"].add(pattern or re.sub(r"\[\d+\]$", "", port))
+    for group in groups.values():
+        group["patterns"] = sorted(group["patterns"])
+        group["label"] = ",".join(group["patterns"]) + ":" + group["direction"]
+
+    for clock in periods:
+        if set(uncertainty.get(clock, {})) != {"setup", "hold"}:
+            raise ReadError(f"{path}: no setup and hold uncertainty for {clock}")
     if set(derate) != {"early", "late"}:
-        raise ReadError(f"{path}: no early and late cell derate")
-    return periods, uncertainty, derate, list(groups.values())
+        raise ReadError(f"{path}: no early and late derate")
+    for clock, pins in references.items():
+        if len(pins) != 1:
+            raise ReadError(f"{path}: the budgets of {clock} count from {len(pins)} reference pins")
+    references = {clock: pins.pop() for clock, pins in references.items()}
+    order = {pattern: index for index, pattern in enumerate(patterns)}
+    ordered = sorted(groups.values(), key=lambda group: (order.get(group["patterns"][0], len(order)),
+                                                          group["clock"], group["label"]))
+    return periods, uncertainty, derate, references, ordered
 
 
 # -----------------------------------------------------------------------------
@@ -187,7 +188,7 @@ def compare(groups, corner, arcs, insertion_table, uncertainty, derate, problems
                 problems.append(f"{corner}: {name} is timed to {port['clock']} in the model and to {group['clock']} "
                                 f"in the constraints")
                 continue
-            margins = port_margins(port, group, late, early, uncertainty)
+            margins = port_margins(port, group, late, early, uncertainty[group["clock"]])
             if margins is None:
                 problems.append(f"{corner}: {name} lacks an arc of {group['label']}")
                 continue
@@ -217,25 +218,35 @@ CHECK_NAMES = {"setup": "setup", "hold": "hold", "clock_to_output_max": "clock t
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", action="append", required=True, help="CORNER=FILE of the handed-off constraints")
     parser.add_argument("--arcs", action="append", required=True, help="CORNER=FILE from the read-back")
+    parser.add_argument("--group", action="append", default=[], help="port pattern of one group")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     problems = []
     results = []
     insertions = []
+    reference_rows = []
+    settings = set()
     unbudgeted = set()
     try:
-        periods, uncertainty, derate, groups = read_budgets(arguments.sdc)
+        constraints = dict(entry.partition("=")[::2] for entry in arguments.sdc)
         for entry in arguments.arcs:
             corner, _, path = entry.partition("=")
+            if corner not in constraints:
+                raise ReadError(f"no constraints given for the {corner} corner")
+            periods, uncertainty, derate, references, groups = read_budgets(constraints[corner], arguments.group)
             arcs, insertion_table = read_arcs(path)
             results += compare(groups, corner, arcs, insertion_table, uncertainty, derate, problems)
             for clock in sorted(periods):
                 if (clock, "insertion_min") in insertion_table:
                     insertions.append([clock, corner, f"{insertion_table[(clock, 'insertion_min')]:.3f}",
                                        f"{insertion_table[(clock, 'insertion_max')]:.3f}"])
+                reference_rows.append([clock, corner, references.get(clock, "none")])
+                settings.add(f"{clock}: uncertainty {uncertainty[clock]['setup']:.2f} ns setup and "
+                             f"{uncertainty[clock]['hold']:.2f} ns hold")
+            settings.add(f"derates: {derate['early']:.2f} early and {derate['late']:.2f} late")
             for name, port in arcs.items():
                 if not any(port["direction"] == group["direction"]
                            and any(fnmatch.fnmatchcase(name, pattern) for pattern in group["patterns"])
@@ -255,9 +266,9 @@ def main():
     headers = ["Ports", "Clock", "Check", "Corner", "Pin arc", "Insertion", "Register arc", "Budget", "Window",
                "Margin", "Result"]
     text = [table(headers, rows), "",
-            f"Uncertainty: {uncertainty['setup']:.2f} ns setup, {uncertainty['hold']:.2f} ns hold. "
-            f"Derates: {derate['early']:.2f} early, {derate['late']:.2f} late.", "",
-            table(["Clock", "Corner", "Insertion, min", "Insertion, max"], insertions)]
+            "Constraints: " + ", ".join(sorted(settings)) + ".", "",
+            table(["Clock", "Corner", "Insertion, min", "Insertion, max"], insertions), "",
+            table(["Clock", "Corner", "Budgets count from"], reference_rows)]
     if unbudgeted:
         text += ["", "Ports with arcs and no port budget: " + ", ".join(sorted(unbudgeted)) + "."]
     with open(arguments.out, "w") as handle:
