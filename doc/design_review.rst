@@ -256,20 +256,26 @@ The sign-off command's mutant check changes one bit or drops one reset in
 the RTL, and a mutant is caught when some testbench run fails on it. The runs
 below are ``signoff run`` with ``--only lock,design,bench,coverage,mutants``,
 as ``make signoff-ci`` runs it, on commit b96e7da. The second run adds the
-testbench change of this section. Their figures are given in the following
-table.
+testbench change of this section. The third is ``signoff run`` with
+``--only lock,design,bench,mutants`` on the testbench of release 1.0.1, which
+also predicts ``CONFIG_ERROR`` for ``S0`` and ``S1`` and plays the tables
+case in ``+test=config``. Its RTL is that of release 1.0, which differs from
+commit b96e7da only by the input stage fix of DR-21. The figures are given
+in the following table.
 
 ============================== ======================= =======================
 Run                            All mutants             Control mutants
 ============================== ======================= =======================
 b96e7da                        28 of 30 (93.333 %)     17 of 20 (85 %)
 b96e7da and new testbench      28 of 30 (93.333 %)     18 of 20 (90 %)
+Release 1.0.1 testbench        28 of 30 (93.333 %)     18 of 20 (90 %)
 ============================== ======================= =======================
 
 The survivors of the first run, and what became of each, are given in the
 following table. The run named is the one that fails on the mutant. Each
 change was also applied by hand to a copy of the RTL, and all twelve runs
-were repeated on it from a zero and an all-ones start.
+were repeated on it from a zero and an all-ones start. The release 1.0.1
+run leaves the same survivors 6, 19, 97 and 107.
 
 ====== ================================== =========================== ============== ========
 Mutant Change                             Test                        Run            Caught
@@ -282,9 +288,9 @@ Mutant Change                             Test                        Run       
        never reset                        ``tck`` edges in test mode
                                           with the output stalled
                                           (section 4.1)
-97     ``command_write`` held at 1 in the none, unobservable          none           no
-       port A read of the BIST collar of  (section 4.3)
-       head bank 0
+97     ``command_write`` held at 1 in the planted port A read fault,  none           no
+       port A read of the BIST collar of  rejected by the sign-off
+       head bank 0                        design check (section 4.3)
 107    ``p6_color`` of the candidate      none, unobservable          none           no
        generator never reset              (section 4.2)
 ====== ================================== =========================== ============== ========
@@ -338,7 +344,8 @@ In shift mode the RTL holds only the chain ends, because the scan flops are
 added by the layout flow, so none of these registers reaches ``scan_out``
 either. The command's own proof ended undecided on all three, with no
 output changed in the five to seven cycles that it searched. The three
-mutants stay as survivors.
+mutants stay as survivors, and the release 1.0.1 run leaves all three
+uncaught, as the argument above expects.
 
 4.3 Port A reads of head bank 0
 -------------------------------
@@ -350,8 +357,20 @@ fault-free macro returns exactly the expected data, so ``BIST_FAIL`` and
 ``MACRO_FAIL`` bit 10 read 0 through the TAP with and without the mutant. A
 fault in the array is still found by the port B reads of the same macro, and
 only a defect in the port A read path, which no function uses, would be
-missed. The testbench cannot plant such a defect without reaching into the
-design, so the mutant stays as a survivor.
+missed.
+
+Such a defect was planted for release 1.0.1 by forcing bit 6 of ``A_DOUT`` of
+the kit model ``u_hash_index.head_bank[0].head.macro`` to 1 from the testbench
+during a BIST run. On the RTL the run read ``BIST_DONE``, ``BIST_FAIL`` and
+``MACRO_FAIL`` bit 10 with every other macro bit 0, and a run after the force
+was released passed. With the mutant applied by hand to a copy of the RTL the
+same run read ``BIST_DONE`` alone (STATUS 0x00000001) and failed, so the
+plant catches the mutant. The sign-off command's design check does not accept
+a testbench that reaches inside the design. It failed on the force and its
+release (item ``bench/inside``), which stops the bench, coverage and mutant
+checks, so the plant is not in the testbench and the mutant stays a survivor.
+Only another bench of the same top, named in the sign-off configuration, or a
+check of the project's own could hold it.
 
 5. Covers on the final netlist
 ==============================

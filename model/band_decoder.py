@@ -28,12 +28,16 @@ class Configuration:
                        2: [(index, bits) for index in range(symbols)]}
 
     def apply(self, word):
+        """Apply one configuration word. True when it changes WIDTH, which
+        leaves no earlier row valid."""
         target = word >> 28
         index = (word >> 21) & 0x7F
         value = word & 0x1FFFFF
         if target == 0:
             if index == 0 and 1 <= value <= 256:
+                changed = value != self.width
                 self.width = value
+                return changed
             elif index == 1 and 1 <= value <= 15:
                 self.period = value
             elif index in (2, 3) and value < 512:
@@ -44,6 +48,7 @@ class Configuration:
                     self.shift1 = shift
         elif target in (1, 2) and index < self.symbols and value >> 16 <= 16:
             self.tables[target][index] = (value & 0xFFFF, value >> 16)
+        return False
 
     def code_map(self, target):
         codes = {}
@@ -63,27 +68,27 @@ class Configuration:
 
 def input_planes(transfers, symbols=32):
     """Return the planes as rows of words after padding and cutting, and the
-    configuration packets applied between planes as (plane, words) pairs."""
+    configuration words applied between planes as (plane, words) pairs."""
     configuration = Configuration(symbols)
     planes = []
     packets = []
     packet = None
-    packet_applies = False
     plane = None
     row = None
     dropping = False
 
     for data, config, band_start, row_end, plane_end in transfers:
+
+        # Each word between planes is applied as it arrives, so a packet cut
+        # short by a pixel word keeps the words before that pixel word.
         if config:
-            if packet is None:
-                packet = []
-                packet_applies = plane is None
-            packet.append(data)
-            if row_end:
-                if packet_applies:
-                    for word in packet:
-                        configuration.apply(word)
+            if plane is None:
+                if packet is None:
+                    packet = []
                     packets.append((len(planes), packet))
+                packet.append(data)
+                configuration.apply(data)
+            if row_end:
                 packet = None
             continue
         packet = None
@@ -165,25 +170,26 @@ def split_planes(output):
 
 def decode(output, packets, symbols=32):
     """Rebuild every plane from the output words (data, tlast) and the
-    configuration packets applied between planes."""
+    configuration words applied between planes."""
     configuration = Configuration(symbols)
     schedule = {}
     for plane, words in packets:
         schedule.setdefault(plane, []).extend(words)
 
     rows = []
-    widths = []
+    first_valid = 0
     planes = []
     for plane, words in enumerate(split_planes(output)):
         for word in schedule.get(plane, []):
-            configuration.apply(word)
+            if configuration.apply(word):
+                first_valid = len(rows)
         first_row = len(rows)
-        decode_plane(BitReader(words), configuration, rows, widths)
+        decode_plane(BitReader(words), configuration, rows, first_valid)
         planes.append(rows[first_row:])
     return planes
 
 
-def decode_plane(reader, configuration, rows, widths):
+def decode_plane(reader, configuration, rows, first_valid):
     width = configuration.width
     last = configuration.symbols - 1
     length_codes = configuration.code_map(1)
@@ -203,7 +209,7 @@ def decode_plane(reader, configuration, rows, widths):
             length = read_length()
             distance, shift = read_offset(reader, configuration, offset_codes)
             reference = len(rows) - distance
-            if reference < 0 or widths[reference] != width:
+            if reference < first_valid:
                 raise DecodeError("copy from a row that is not valid")
             source = rows[reference]
             if len(row) + length > width:
@@ -232,7 +238,6 @@ def decode_plane(reader, configuration, rows, widths):
 
         if len(row) == width:
             rows.append(row)
-            widths.append(width)
             row = []
 
 

@@ -436,12 +436,56 @@ def merge_band(stream, generator):
     stream.plane(rows)
 
 
+TABLES_WIDTH = 24
+TABLES_PLANE_ROWS = 10
+TABLES_SCREEN = (12, 5, 6)
+
+
+def tables_tone(x, y):
+    return 0.5 + 0.9 * math.sin(x / 120 + y / 70)
+
+
+def reordered(table):
+    """The same code words given to the symbols in reverse order."""
+    return table[::-1]
+
+
+def tables(fitted):
+    period_x, step, period_y = TABLES_SCREEN
+    picture = screened_rows(3 * TABLES_PLANE_ROWS, TABLES_WIDTH, period_x, step,
+                            period_y, tables_tone)
+    planes = [picture[first:first + TABLES_PLANE_ROWS]
+              for first in range(0, len(picture), TABLES_PLANE_ROWS)]
+    length_table, offset_table = fixed_tables()
+    stream = Stream()
+    stream.configure(TABLES_WIDTH, period_y, -step, 7, fitted)
+    stream.plane(planes[0])
+
+    # Second plane of the band, after another length table, the screen
+    # shifts swapped and one table word out of range
+    words = [config_word(0, 2, 7), config_word(0, 3, -step & 0x1FF)]
+    words += [config_word(1, symbol, table_value(*entry))
+              for symbol, entry in enumerate(length_table)]
+    words.insert(10, config_word(1, SYMBOLS + 3, table_value(1, 1)))
+    stream.packet(words)
+    stream.plane(planes[1], band_start=False)
+
+    # Third plane, after another offset table in a packet that the plane's
+    # first pixel word cuts short. Every word before that pixel word applies.
+    for symbol, entry in enumerate(reordered(offset_table)):
+        stream.transfers.append(Transfer(config_word(2, symbol, table_value(*entry)),
+                                         config=True))
+    stream.plane(planes[2], band_start=False)
+    return stream.transfers, "one band in three planes with new tables between them"
+
+
 CASES = {
     "halftone": halftone,
     "white": white,
     "literals": literals,
     "mixed": mixed,
     "small": small,
+    "tables": tables,
 }
 
 

@@ -139,6 +139,64 @@ class RoundTrip(unittest.TestCase):
 
 
 # -----------------------------------------------------------------------------
+# Configuration between planes
+# -----------------------------------------------------------------------------
+
+class TablesBetweenPlanes(unittest.TestCase):
+
+    # Tables case planes: 0 starts the band, 1 follows a full packet, 2
+    # follows a packet that its first pixel word cuts short.
+
+    def test_planes_share_one_band(self):
+        transfers, _ = committed("tables")
+        pixels = [transfer for transfer in transfers if not transfer.config]
+        self.assertEqual(sum(transfer.plane_end for transfer in pixels), 3)
+        self.assertTrue(pixels[0].band_start)
+        self.assertFalse(any(transfer.band_start for transfer in pixels[1:]))
+
+    def test_packets_change_tables_between_planes(self):
+        transfers, _ = committed("tables")
+        _, packets = band_decoder.input_planes(transfers, SYMBOLS)
+        self.assertEqual([plane for plane, _ in packets], [0, 1, 2])
+        configuration = band_decoder.Configuration(SYMBOLS)
+        seen = []
+        for _, words in packets:
+            for word in words:
+                configuration.apply(word)
+            seen.append((configuration.shift0, configuration.shift1,
+                         list(configuration.tables[1]), list(configuration.tables[2])))
+        self.assertNotEqual(seen[0][:3], seen[1][:3])
+        self.assertEqual(seen[1][3], seen[0][3])
+        self.assertEqual(seen[2][:3], seen[1][:3])
+        self.assertNotEqual(seen[2][3], seen[1][3])
+
+        last = max(index for index, transfer in enumerate(transfers) if transfer.config)
+        self.assertFalse(transfers[last].row_end)
+        self.assertFalse(transfers[last + 1].config)
+
+    def test_copies_reach_back_across_new_tables(self):
+        case = built("tables")
+        for plane in (1, 2):
+            with self.subTest(plane=plane):
+                first = plane_rows(case, plane)[0]
+                back = {(token.distance, token.shift) for token in case.model.tokens
+                        if token.plane == plane and token.kind == "copy"
+                        and token.row - token.distance < first}
+                self.assertIn((6, 7), back)
+
+    def test_cut_packet_applied_late_fails(self):
+        # A decoder that waits for pix_row_end never applies the cut packet
+        transfers, output = committed("tables")
+        planes, packets = band_decoder.input_planes(transfers, SYMBOLS)
+        late = [(plane, words) for plane, words in packets if plane != 2]
+        try:
+            decoded = band_decoder.decode(output, late, SYMBOLS)
+        except band_decoder.DecodeError:
+            decoded = None
+        self.assertNotEqual(decoded, planes)
+
+
+# -----------------------------------------------------------------------------
 # Reset, BIST and stale memories
 # -----------------------------------------------------------------------------
 
@@ -223,13 +281,23 @@ class Framing(unittest.TestCase):
         model = BandModel(SYMBOLS)
         for word in (config_word(0, 1, 0), config_word(0, 1, 16),
                      config_word(0, 0, 257), config_word(0, 4, 1),
+                     config_word(0, 2, 512), config_word(0, 3, 512),
+                     config_word(0, 2, (1 << 21) - 1), config_word(0, 3, (1 << 21) - 1),
                      config_word(1, SYMBOLS, 0), config_word(2, 0, 17 << 16),
                      config_word(3, 0, 0)):
             model.feed(word, config=True, row_end=True)
         self.assertEqual((model.width, model.period), (256, 1))
+        self.assertEqual((model.shift0, model.shift1), (0, 0))
         self.assertEqual(model.length_table, band_model.reset_table(SYMBOLS))
         self.assertEqual(model.offset_table, band_model.reset_table(SYMBOLS))
         self.assertTrue(model.status & band_model.CONFIG_ERROR)
+
+    def test_largest_shift_is_taken(self):
+        model = BandModel(SYMBOLS)
+        for index in (2, 3):
+            model.feed(config_word(0, index, 511), config=True, row_end=True)
+        self.assertEqual((model.shift0, model.shift1), (-1, -1))
+        self.assertFalse(model.status & band_model.CONFIG_ERROR)
 
     def test_mixed_sets_every_status_bit(self):
         self.assertEqual(built("mixed").summary["status"], 0x1F << 15)

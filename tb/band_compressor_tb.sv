@@ -26,6 +26,7 @@ module band_compressor_tb;
   localparam int          SCAN_WINDOW       = 64;
   localparam logic [31:0] IDCODE_VALUE      = 32'h0B4C1001;
   localparam int          CODE_SYMBOLS      = 32;
+  localparam logic [20:0] SHIFT_VALUES [3]  = '{21'd511, 21'd512, 21'h1F_FFFF};
 
   localparam logic [3:0]  IR_IDCODE         = 4'b0001;
   localparam logic [3:0]  IR_BIST_CTRL      = 4'b0010;
@@ -764,7 +765,7 @@ module band_compressor_tb;
                 7'd0:    if (value == 0 || value > 256) flags[3] = 1'b1; else width = int'(value);
                 7'd1:    if (value == 0 || value > 15) flags[3] = 1'b1;
                 7'd2,
-                7'd3:    if (value[20:9] != 0) status_mask[3] = 1'b0;
+                7'd3:    if (value > 511) flags[3] = 1'b1;
                 default: flags[3] = 1'b1;
               endcase
             4'd1,
@@ -852,11 +853,14 @@ module band_compressor_tb;
   endtask
 
   task automatic test_config();
-    logic [31:0] status;
-    logic [4:0]  flags;
-    int          cut;
+    int cut;
 
     run_case("mixed", 0);
+
+    // New tables between the planes of one band, the last packet cut short
+    reset_core();
+    run_case("tables", 0);
+    check_status_flags();
 
     // Packet cut short inside a plane, then a WIDTH change between planes.
     // Dropped words change nothing and the second case starts a band, so
@@ -890,12 +894,33 @@ module band_compressor_tb;
     play_case(0, 0);
     wait_output_done();
     $display("NOTE case %s: %0d input and %0d output words", case_name, input_count, output_index);
+    check_status_flags();
 
+    // S0 and S1 at the top of their range and beyond, one word after each reset
+    foreach (SHIFT_VALUES[i])
+      for (int index = 2; index <= 3; index++) begin
+        reset_core();
+        joined_inputs  = 0;
+        joined_outputs = 0;
+        join_word(config_entry(4'd0, 7'(index), SHIFT_VALUES[i], 1'b1));
+        start_joined($sformatf("S%0d written with %0d", index - 2, SHIFT_VALUES[i]));
+        play_case(0, 0);
+        wait_output_done();
+        check_status_flags();
+      end
+  endtask
+
+  // STATUS bits 19:15 against the rules for the case just played
+  task automatic check_status_flags();
+    logic [31:0] status;
+    logic [4:0]  flags;
     flags = predicted_status();
     read_status(status);
-    $display("NOTE STATUS %08h, predicted bits 19:15 %05b, checked %05b", status, flags, status_mask);
+    $display("NOTE case %s: STATUS %08h, predicted bits 19:15 %05b, checked %05b",
+             case_name, status, flags, status_mask);
     if ((status[19:15] & status_mask) !== (flags & status_mask))
-      fail($sformatf("STATUS bits 19:15 are %05b, expected %05b", status[19:15], flags));
+      fail($sformatf("case %s: STATUS bits 19:15 are %05b, expected %05b",
+                     case_name, status[19:15], flags));
   endtask
 
   task automatic test_stalls();
