@@ -1,5 +1,5 @@
 # ============================================================================
-# bist.mk : memory BIST runs on the routed netlist
+# bist.mk : memory BIST runs with planted faults
 # ============================================================================
 
 BIST_DIR      ?= $(BUILD)/bist
@@ -7,18 +7,19 @@ BIST_NETLIST  ?= $(BUILD)/layout/final.v
 BIST_THREADS  := 3
 BIST_CELLS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+BIST_DESIGN    = --netlist $(abspath $(BIST_NETLIST)) --cells $(BIST_CELLS)
 
 # Planted fault, held at 1 in the pattern's bits of one word
 BIST_PLANT    ?= link_1
 BIST_ADDRESS  ?= 200
 BIST_PATTERN  ?= 0x0400
 
-.PHONY: bist-netlist
+.PHONY: bist-netlist bist-head-plant
 
 # $(call bist_run,FOLDER,PREPARE OPTIONS,EXTRA TOPS)
 define bist_run
-	python3 scripts/bist_netlist.py prepare --netlist $(abspath $(BIST_NETLIST)) \
-	  --cells $(BIST_CELLS) --macros $(MACRO_MODELS) --bench $(abspath tb/bist_netlist_tb.sv) \
+	python3 scripts/bist_netlist.py prepare $(BIST_DESIGN) \
+	  --macros $(MACRO_MODELS) --bench $(abspath tb/bist_netlist_tb.sv) \
 	  --out $(abspath $1) $2
 	/usr/bin/time -f "$(notdir $1) run: %e s, %M kB" -o $(abspath $1)/time.txt \
 	  $(SIM) sim --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) -nospecify -DFUNCTIONAL \
@@ -37,3 +38,23 @@ bist-netlist:
 	$(call bist_run,$(BIST_DIR)/planted,--plant $(BIST_PLANT) --address $(BIST_ADDRESS) --pattern $(BIST_PATTERN),--top bist_plant)
 	python3 scripts/bist_netlist.py judge --clean $(BIST_DIR)/clean/run.log \
 	  --planted $(BIST_DIR)/planted/run.log --plant $(BIST_PLANT)
+
+# ----------------------------------------------------------------------------
+# Port A read fault of head bank 0 on the RTL
+# ----------------------------------------------------------------------------
+
+BIST_HEAD_DIR     ?= $(BUILD)/bist_plant
+BIST_RTL          ?= $(RTL_FILES)
+BIST_HEAD_PLANT   ?= head_0
+BIST_HEAD_PATTERN ?= 0x0040
+
+# Port A of a head macro is read only by its BIST collar, so a fault on that
+# read data is the one way to show that the collar compares it. The bench
+# drives top-level ports only, so it runs on the RTL, and BIST_RTL may name a
+# patched copy.
+bist-head-plant: BIST_DESIGN = --rtl $(abspath $(BIST_RTL)) --cells $(abspath tb/kit_cells.sv)
+bist-head-plant:
+	$(call bist_run,$(BIST_HEAD_DIR)/clean)
+	$(call bist_run,$(BIST_HEAD_DIR)/planted,--plant $(BIST_HEAD_PLANT) --plant-kind port_a --pattern $(BIST_HEAD_PATTERN),--top bist_plant)
+	python3 scripts/bist_netlist.py judge --name "BIST HEAD PLANT" --clean $(BIST_HEAD_DIR)/clean/run.log \
+	  --planted $(BIST_HEAD_DIR)/planted/run.log --plant head_0
