@@ -147,7 +147,7 @@ FINAL_NETLIST = $(LAYOUT_DIR)/final.v
 FINAL_DEF     = $(LAYOUT_DIR)/final.def
 FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
 OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift scan-shift-disturb-test bist-netlist \
-                power sram-idle outline-check outline-check-test
+                bist-head-plant power sram-idle outline-check outline-check-test
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff:

@@ -277,23 +277,25 @@ change was also applied by hand to a copy of the RTL, and all twelve runs
 were repeated on it from a zero and an all-ones start. The release 1.0.1
 run leaves the same survivors 6, 19, 97 and 107.
 
-====== ================================== =========================== ============== ========
-Mutant Change                             Test                        Run            Caught
-====== ================================== =========================== ============== ========
-6      ``p5_run`` of the candidate        none, unobservable          none           no
+====== ================================== =========================== =================== ========
+Mutant Change                             Test                        Run                 Caught
+====== ================================== =========================== =================== ========
+6      ``p5_run`` of the candidate        none, unobservable          none                no
        generator never reset              (section 4.2)
-19     ``bist_idle`` of the power control none, unobservable          none           no
+19     ``bist_idle`` of the power control none, unobservable          none                no
        never reset                        (section 4.2)
-92     ``code_valid`` of the prefix coder reset pulse between two     reset_core     yes
+92     ``code_valid`` of the prefix coder reset pulse between two     reset_core          yes
        never reset                        ``tck`` edges in test mode
                                           with the output stalled
                                           (section 4.1)
-97     ``command_write`` held at 1 in the planted port A read fault,  none           no
-       port A read of the BIST collar of  rejected by the sign-off
-       head bank 0                        design check (section 4.3)
-107    ``p6_color`` of the candidate      none, unobservable          none           no
+97     ``command_write`` held at 1 in the port A read fault planted   ``bist-head-plant`` no
+       port A read of the BIST collar of  on head bank 0 in the
+       head bank 0                        simulation model, an own
+                                          check outside the
+                                          testbench (section 4.3)
+107    ``p6_color`` of the candidate      none, unobservable          none                no
        generator never reset              (section 4.2)
-====== ================================== =========================== ============== ========
+====== ================================== =========================== =================== ========
 
 4.1 Resets without a clock edge
 -------------------------------
@@ -354,23 +356,54 @@ Port A of the head macros is their write port in functional mode, and its
 read data goes only to the BIST collar. The mutant drops the port A reads
 of March C- on head bank 0, so that collar compares nothing on port A. A
 fault-free macro returns exactly the expected data, so ``BIST_FAIL`` and
-``MACRO_FAIL`` bit 10 read 0 through the TAP with and without the mutant. A
-fault in the array is still found by the port B reads of the same macro, and
-only a defect in the port A read path, which no function uses, would be
-missed.
+STATUS bit 10, the ``MACRO_FAIL`` bit of head bank 0, read 0 through the TAP
+with and without the mutant. A fault in the array is still found by the port
+B reads of the same macro, and only a defect in the port A read path, which
+no function uses, would be missed.
 
-Such a defect was planted for release 1.0.1 by forcing bit 6 of ``A_DOUT`` of
-the kit model ``u_hash_index.head_bank[0].head.macro`` to 1 from the testbench
-during a BIST run. On the RTL the run read ``BIST_DONE``, ``BIST_FAIL`` and
-``MACRO_FAIL`` bit 10 with every other macro bit 0, and a run after the force
-was released passed. With the mutant applied by hand to a copy of the RTL the
-same run read ``BIST_DONE`` alone (STATUS 0x00000001) and failed, so the
-plant catches the mutant. The sign-off command's design check does not accept
-a testbench that reaches inside the design. It failed on the force and its
+For release 1.0.1 such a defect was planted by forcing bit 6 of ``A_DOUT``
+of ``u_hash_index.head_bank[0].head.macro`` to 1 from the testbench. It
+caught the mutant, but the sign-off design check rejected the force and its
 release (item ``bench/inside``), which stops the bench, coverage and mutant
-checks, so the plant is not in the testbench and the mutant stays a survivor.
-Only another bench of the same top, named in the sign-off configuration, or a
-check of the project's own could hold it.
+checks, so the force was taken out again.
+
+The plant is now held by the own check ``make bist-head-plant``. It runs the
+BIST testbench, which drives only the top-level ports and reads the result
+through the TAP, on the RTL twice. The first run is clean. In the second,
+a copy of the kit's two-port core model, written for the run, holds bit 6 of
+the port A read data at 1, and a parameter enables this for the instance of
+head bank 0 alone. The check passes when the clean run passes on all 13 macros
+and the planted run fails with STATUS bit 10 as the only macro bit. The RTL
+files are a make variable, so the check also runs on a patched copy. Both
+runs together take about 2 s.
+
+The fault ``bist_head_port_a_read`` of the sign-off configuration applies
+mutant 97 to the RTL with ``tests/faults/bist_head_port_a_read.patch``.
+Every macro has its own instance of one collar module, so the patch adds a
+parameter that holds ``command_write`` at 1 in the port A read decode and
+sets it for generate index 8 (head bank 0) only. The check was run on the
+RTL of commit 24f3de7 and on the copies given in the following table.
+
+================================ ============ ============== =====================
+Design                           Clean STATUS Planted STATUS Check
+================================ ============ ============== =====================
+Committed RTL                    0x00000001   0x00000403     passes
+Mutant 97, patched by hand       0x00000001   0x00000001     fails
+Mutant 97, copy of the sign-off  0x00000001   0x00000001     fails, fault caught
+Plant on head bank 1             0x00000001   0x00000803     fails
+================================ ============ ============== =====================
+
+The sign-off run was ``signoff run`` with ``--only faults``, and it passed
+its one item with the line ``planted run: PASS, failing macros: none
+(planted in head_0)``. The plant on head bank 1 shows that the check fails
+when the wrong macro reports.
+
+The sign-off mutants figure stays 28 of 30, with mutant 97 a survivor,
+because the command's mutant check runs only the testbench, and the
+testbench cannot hold the plant for two reasons. The design check rejects a
+testbench that reaches inside the design (item ``bench/inside``), and the
+mutant runs simulate a flattened netlist, in which the hierarchical path to
+the macro's model that the plant names does not exist.
 
 5. Covers on the final netlist
 ==============================

@@ -417,20 +417,23 @@ it was built from (marked ``-dirty`` when the tree had changes) and its
 source, and in a last row the MD5 of the layout database. The release build
 of commit bff9c43 wrote the sizes below.
 
-========================== ============ =========================================================== =================
-File                       Bytes        Content                                                     Corner or mode
-========================== ============ =========================================================== =================
-band_compressor.gds        64,570,970   Layout with the kit's cells and the 13 SRAM macros
-band_compressor.v          8,248,512    Routed netlist with scan and clock tree, without fill cells
-band_compressor.lef        192,923      Abstract: outline, pins and obstructions
-band_compressor_slow.lib   923,435      Timing model                                                slow_1p08V_125C
-band_compressor_fast.lib   956,107      Timing model                                                fast_1p32V_m40C
-band_compressor_slow.spef  71,962,737   Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
-band_compressor_fast.spef  71,962,737   Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
-band_compressor_func.sdc   5,986        Constraints                                                 ``func``
-band_compressor_shift.sdc  4,704        Constraints                                                 ``shift``
-band_compressor_bist.sdc   6,691        Functional constraints followed by the BIST file            ``bist``
-========================== ============ =========================================================== =================
+============================== ========== =========================================================== ===============
+File                           Bytes      Content                                                     Corner or mode
+============================== ========== =========================================================== ===============
+band_compressor.gds            64,570,970 Layout with the kit's cells and the 13 SRAM macros
+band_compressor.v              8,248,512  Routed netlist with scan and clock tree, without fill cells
+band_compressor.lef            192,923    Abstract: outline, pins and obstructions
+band_compressor_slow.lib       923,435    Timing model                                                slow_1p08V_125C
+band_compressor_fast.lib       956,107    Timing model                                                fast_1p32V_m40C
+band_compressor_slow.spef      71,962,737 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
+band_compressor_fast.spef      71,962,737 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
+band_compressor_func_slow.sdc  157,707    Constraints as timed (section 12.2)                         ``func``, slow
+band_compressor_func_fast.sdc  162,087    Constraints as timed                                        ``func``, fast
+band_compressor_shift_slow.sdc 75,335     Constraints as timed                                        ``shift``, slow
+band_compressor_shift_fast.sdc 75,031     Constraints as timed                                        ``shift``, fast
+band_compressor_bist_slow.sdc  159,719    Constraints as timed                                        ``bist``, slow
+band_compressor_bist_fast.sdc  164,099    Constraints as timed                                        ``bist``, fast
+============================== ========== =========================================================== ===============
 
 The kit's extraction rules for this flow hold one nominal model, so each
 corner's SPEF is that extraction with its capacitance scaled in the header,
@@ -442,17 +445,28 @@ clock driver is not counted twice.
 12.2 Constraints
 ----------------
 
-The three SDC files are the block's own constraints of each mode. The port
-budgets count from the mean clock arrival at the block's registers through
-the procedure ``at_mean_arrival``, which each file sources from the sign-off
-installation (``/opt/signoff/sdc.tcl``), so the chip's timer must have it
-too. Before a clock tree is built the procedure gives the clock alone.
+Each SDC file is written by the timer from the final layout, for one mode at
+one corner, after the block's own constraints of that mode have been read
+with that corner's SPEF. It reads no other file. It holds the clocks with
+their uncertainty, the case analysis, the exceptions, the derates, the
+drivers and loads, and one input or output delay statement for each port and
+bound, with the budget of section 4 as a number.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, whose insertion delays are given in section 10. Each delay
+statement therefore names a reference pin: the clock pin of the register
+whose arrival lies nearest that mean. The register is chosen on the
+extracted tree of each corner, so the slow and fast files of a mode name
+different registers. The chip's timer must read the file of the corner that
+it times. The project's own constraints compute the reference pin with a
+procedure of the sign-off installation, which the handed-off files do not
+need.
 
 12.3 Read-back
 --------------
 
 ``make handoff-readback`` reads the abstract and each model back, one
-corner a session, with the kit's technology, cell and SRAM views, in a
+corner a session, with the functional SDC file of that corner, with the kit's technology, cell and SRAM views, in a
 generated wrapper that holds the block once with every port brought out.
 Both views give the same 372 signal pins. Each port group's arcs are then
 compared with its budget in section 4, counted from the registers' clock

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# bist_netlist.py : inputs and verdict of the netlist BIST runs
+# bist_netlist.py : inputs and verdict of the planted BIST runs
 # =============================================================================
 
 import argparse
@@ -21,9 +21,18 @@ INSTANCES = {
     "fifo":    "u_output_fifo.buffer.macro",
 }
 
+# Kit cells behind the RTL wrappers
+CELLS = {
+    "history": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "head":    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "link":    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "fifo":    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+}
+
 CORES = {"RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
 
 WRITE = re.compile(r"^(\s*)(mem_arr|memory)\[(\w+)\]\s*<=\s*(.+);\s*$", re.M)
+READ_A = re.compile(r"^(\s*)assign\s+A_DOUT\s*=\s*(\w+)\s*;\s*$", re.M)
 RESULT = re.compile(r"^macro\s+(\d+)\s+fail\s+(\S+)\s+(\w+)\s*$", re.M)
 
 
@@ -34,31 +43,45 @@ def instance_name(macro):
     return INSTANCES[kind] % bank
 
 
+def cell_name(macro):
+    return CELLS[macro.partition("_")[0]]
+
+
 # =============================================================================
 # Planted fault
 # =============================================================================
 
 # The kit's two-port core declares P_FORCE_ERROR, P_ERROR_ADDR and
 # P_ERROR_PATTERN but never reads them, and the single-port core lacks them.
-# The run's copy declares them in both and holds the pattern's bits of the
-# word at P_ERROR_ADDR at 1 on every write.
-def faulty_core(source, target):
+# The run's copy declares them in both. A cell fault holds the pattern's bits
+# of the word at P_ERROR_ADDR at 1 on every write. A port A fault holds the
+# pattern's bits of A_DOUT at 1 on every read, at any address, and leaves the
+# array and port B alone.
+def faulty_core(source, target, kind):
     with open(source) as handle:
         text = handle.read()
+    declared = "P_FORCE_ERROR" in text
 
-    text, writes = WRITE.subn(r"\1\2[\3] <= (\4) | stuck_bits(\3);", text)
-    if writes == 0:
-        raise SystemExit("bist netlist: no array write found in %s" % source)
+    if kind == "cell":
+        text, changes = WRITE.subn(r"\1\2[\3] <= (\4) | stuck_bits(\3);", text)
+    else:
+        text, changes = READ_A.subn(r"\1assign A_DOUT = \2 | "
+                                    r"((P_FORCE_ERROR != 0) ? P_ERROR_PATTERN : {P_DATA_WIDTH{1'b0}});",
+                                    text)
+    if changes == 0:
+        raise SystemExit("bist netlist: no %s found in %s"
+                         % ("array write" if kind == "cell" else "A_DOUT assignment", source))
 
     declarations = ""
-    if "P_FORCE_ERROR" not in text:
+    if not declared:
         declarations += ("parameter P_FORCE_ERROR = 0;\n"
                          "parameter [P_ADDR_WIDTH:0] P_ERROR_ADDR = 0;\n"
                          "parameter [P_DATA_WIDTH-1:0] P_ERROR_PATTERN = 0;\n")
-    declarations += ("\nfunction [P_DATA_WIDTH-1:0] stuck_bits(input [P_ADDR_WIDTH-1:0] address);\n"
-                     "    stuck_bits = (P_FORCE_ERROR != 0 && address == P_ERROR_ADDR) ?\n"
-                     "                 P_ERROR_PATTERN : {P_DATA_WIDTH{1'b0}};\n"
-                     "endfunction\n\n")
+    if kind == "cell":
+        declarations += ("\nfunction [P_DATA_WIDTH-1:0] stuck_bits(input [P_ADDR_WIDTH-1:0] address);\n"
+                         "    stuck_bits = (P_FORCE_ERROR != 0 && address == P_ERROR_ADDR) ?\n"
+                         "                 P_ERROR_PATTERN : {P_DATA_WIDTH{1'b0}};\n"
+                         "endfunction\n\n")
 
     # Declarations go after the last parameter line of the module header.
     parameters = list(re.finditer(r"^\s*parameter\b.*$", text, re.M))
@@ -69,7 +92,7 @@ def faulty_core(source, target):
 
     with open(target, "w") as handle:
         handle.write(text)
-    return writes
+    return changes
 
 
 def core_of(netlist, instance):
@@ -85,30 +108,42 @@ def prepare(arguments):
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
 
-    cells = []
-    for source in arguments.cells:
-        target = os.path.join(out, os.path.basename(source))
-        delayed_models(source, target)
-        cells.append(target)
+    # Design and cell models
+    if arguments.netlist:
+        design = [arguments.netlist]
+        cells = []
+        for source in arguments.cells:
+            target = os.path.join(out, os.path.basename(source))
+            delayed_models(source, target)
+            cells.append(target)
+    else:
+        design = arguments.rtl
+        cells = arguments.cells
 
     macros = [os.path.abspath(path) for path in arguments.macros]
     extra = []
     if arguments.plant:
         instance = instance_name(arguments.plant)
-        cell, ports = core_of(arguments.netlist, instance)
+        if arguments.netlist:
+            cell, ports = core_of(arguments.netlist, instance)
+            path = "%s.dut.\\%s " % (arguments.top, instance)
+        else:
+            cell = cell_name(arguments.plant)
+            ports = re.search(r"_(1P|2P)_", cell).group(1)
+            path = "%s.dut.%s" % (arguments.top, instance)
         words, bits = (int(size) for size in re.search(r"_(\d+)x(\d+)_", cell).groups())
         if arguments.address >= words or arguments.pattern >> bits:
             raise SystemExit("bist netlist: word %d bits %x lie outside %s"
                              % (arguments.address, arguments.pattern, cell))
         core = "i_SRAM_%s_behavioral_bm_bist" % ports
-        for index, path in enumerate(macros):
-            name = os.path.basename(path)
+        for index, source in enumerate(macros):
+            name = os.path.basename(source)
             if name in CORES:
                 target = os.path.join(out, name)
-                faulty_core(path, target)
+                faulty_core(source, target, arguments.plant_kind)
                 macros[index] = target
 
-        scope = "%s.dut.\\%s .%s" % (arguments.top, instance, core)
+        scope = "%s.%s" % (path, core)
         plant = os.path.join(out, "plant.sv")
         with open(plant, "w") as handle:
             handle.write("module bist_plant;\n")
@@ -117,11 +152,14 @@ def prepare(arguments):
             handle.write("  defparam %s.P_ERROR_PATTERN = 32'h%08x;\n" % (scope, arguments.pattern))
             handle.write("endmodule\n")
         extra.append(plant)
-        print("bist netlist: %s (%s) word %d bits %08x stuck at 1"
-              % (arguments.plant, cell, arguments.address, arguments.pattern))
+        if arguments.plant_kind == "cell":
+            where = "word %d bits %08x" % (arguments.address, arguments.pattern)
+        else:
+            where = "A_DOUT bits %08x" % arguments.pattern
+        print("bist netlist: %s (%s) %s stuck at 1" % (arguments.plant, cell, where))
 
     with open(os.path.join(out, "files.f"), "w") as handle:
-        for path in [arguments.netlist] + cells + macros + [arguments.bench] + extra:
+        for path in design + cells + macros + [arguments.bench] + extra:
             handle.write(os.path.abspath(path) + "\n")
     return 0
 
@@ -152,10 +190,10 @@ def judge(arguments):
     print("planted run: %s, failing macros: %s (planted in %s)"
           % (planted_final or "no verdict", " ".join(planted_failing) or "none", arguments.plant))
     if clean_good and planted_good:
-        print("BIST NETLIST PASS: every macro passes, and the planted fault fails %s alone"
-              % arguments.plant)
+        print("%s PASS: every macro passes, and the planted fault fails %s alone"
+              % (arguments.name, arguments.plant))
         return 0
-    print("BIST NETLIST FAIL")
+    print("%s FAIL" % arguments.name)
     return 1
 
 
@@ -164,13 +202,16 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     setup = commands.add_parser("prepare")
-    setup.add_argument("--netlist", required=True)
+    design = setup.add_mutually_exclusive_group(required=True)
+    design.add_argument("--netlist")
+    design.add_argument("--rtl", nargs="+")
     setup.add_argument("--cells", required=True, nargs="+")
     setup.add_argument("--macros", required=True, nargs="+")
     setup.add_argument("--bench", required=True)
     setup.add_argument("--top", default="bist_netlist_tb")
     setup.add_argument("--out", required=True)
     setup.add_argument("--plant", choices=MACROS)
+    setup.add_argument("--plant-kind", choices=["cell", "port_a"], default="cell")
     setup.add_argument("--address", type=int, default=200)
     setup.add_argument("--pattern", type=lambda text: int(text, 0), default=0x0400)
 
@@ -178,6 +219,7 @@ def main():
     verdict.add_argument("--clean", required=True)
     verdict.add_argument("--planted", required=True)
     verdict.add_argument("--plant", required=True, choices=MACROS)
+    verdict.add_argument("--name", default="BIST NETLIST")
 
     arguments = parser.parse_args()
     if arguments.command == "prepare":

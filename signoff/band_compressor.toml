@@ -91,3 +91,13 @@ from   = ["u_memory_bist.bist_done*", "u_memory_bist.bist_fail*", "u_memory_bist
 modes  = ["func", "bist"]
 reason = "BIST results and sticky status bits are levels that the TAP captures through two-flop synchronizers on tck"
 
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "bist_head_port_a_read"
+patch   = "tests/faults/bist_head_port_a_read.patch"
+command = "make bist-head-plant"
+says    = "failing macros: none (planted in head_0)"
