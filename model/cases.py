@@ -267,6 +267,23 @@ def small(tables):
     return stream.transfers, "four rows of sixteen words with screen and hash copies"
 
 
+def defaults(tables):
+    # No configuration packet: WIDTH 256, PY 1, S0 and S1 0 and the reset
+    # code tables of both kinds
+    generator = random.Random(11)
+    width = 256
+    row0 = [WHITE] * width
+    for column in range(20, width, 37):
+        row0[column] = random_word(generator, 0.2)
+    row1 = list(row0)
+    row1[60:70] = [BLACK] * 10
+    row2 = [random_word(generator) for _ in range(8)] + row0[8:]
+    row3 = pixel_shifted(row1, 3, width)
+    stream = Stream()
+    stream.plane([row0, row1, row2, row3])
+    return stream.transfers, "four rows with the configuration and code tables of reset"
+
+
 # Directed words of the mixed case
 DR01_X = 0x5A3C0F96
 DR01_Y = 0x00C3A511
@@ -486,6 +503,7 @@ CASES = {
     "mixed": mixed,
     "small": small,
     "tables": tables,
+    "defaults": defaults,
 }
 
 

@@ -58,6 +58,10 @@ class CaseFiles(unittest.TestCase):
                 self.assertEqual((directory / f"{name}.out.hex").read_text(),
                                  cases.render_output(case))
 
+    def test_defaults_case_has_no_configuration(self):
+        transfers, _ = committed("defaults")
+        self.assertFalse(any(transfer.config for transfer in transfers))
+
     def test_committed_output_is_model_output(self):
         for name in cases.CASES:
             with self.subTest(case=name):
@@ -67,6 +71,8 @@ class CaseFiles(unittest.TestCase):
     def test_every_case_starts_with_full_configuration(self):
         length = 4 + 2 * SYMBOLS
         for name in cases.CASES:
+            if name == "defaults":
+                continue
             with self.subTest(case=name):
                 transfers, _ = committed(name)
                 head = transfers[:length]

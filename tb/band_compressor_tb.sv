@@ -956,6 +956,13 @@ module band_compressor_tb;
   logic tap_reads_done = 1'b0;
 
   task automatic test_reset_core();
+
+    // The configuration and both code tables as they leave reset. The hash
+    // heads keep entries across bands, which a fresh model does not have,
+    // so the next case starts from a reset too.
+    run_case("defaults", 0);
+    reset_core();
+
     video_traffic = 1'b1;
     start_case("halftone");
     fork
@@ -1008,6 +1015,10 @@ module band_compressor_tb;
     release_core_reset();
     run_case("small", 0);
     video_traffic = 1'b0;
+
+    // A core reset after written tables restores those of reset
+    reset_core();
+    run_case("defaults", 0);
 
     // Test mode takes rst_n past the synchronizer, so a pulse between two
     // tck edges is the whole reset. It must clear a coder that holds a code
@@ -1381,9 +1392,16 @@ module band_compressor_tb;
 
     // Every domain starts in reset
     #1.0;
-    rst_n     = 1'b0;
     vid_rst_n = 1'b0;
     trst_n    = 1'b0;
+
+    // The core reset waits until its synchronizer output has risen, so that
+    // the internal reset falls. A two-state simulator starts every flop at 0
+    // and otherwise never clears a flop whose clock is gated off in reset,
+    // such as the code tables, WIDTH and PY.
+    repeat (3) @(posedge clk);
+    #1.0;
+    rst_n     = 1'b0;
     repeat (4) @(posedge clk);
     core_judged = 1'b1;
     repeat (4) @(posedge vid_clk);
