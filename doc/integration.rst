@@ -415,7 +415,7 @@ checkout, through the layout targets ``gds`` and ``views``, into one folder
 ``manifest.csv``, which gives each file's size in bytes, its MD5, the commit
 it was built from (marked ``-dirty`` when the tree had changes) and its
 source, and in a last row the MD5 of the layout database. The release build
-of commit bff9c43 wrote the sizes below.
+of commit 74cd623 (release 1.0.1) wrote the sizes below.
 
 ============================== ========== =========================================================== ===============
 File                           Bytes      Content                                                     Corner or mode

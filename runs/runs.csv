@@ -13,3 +13,4 @@ route,tie_per_load,ab8fd0e,0.959,0.000,0.091,0,0,2416145,40388,sign-off slack an
 route,tie_cells_corridor,fdb8c90,0.304,0.000,0.141,0,0,2449000,41853,sign-off slack and electrical; 3:2 die; tie cells before placement; corridor VDD straps; ECO slew and hold; electrical 28/28
 route,input_stage_dr21,305e014,0.053,0.000,0.139,0,0,2438979,42577,sign-off slack electrical ir; input stage change DR-21; SRAM enable paths near zero
 route,final,e7d5dda,0.258,0.000,0.139,0,0,2439494,42577,whole sign-off run on b428681 (same layout): 28 checks pass; ECO setup 0.25 ns; VDD drop 0.315% VSS 0.67%
+route,release_1_0_1,74cd623,0.258,0.000,0.139,0,0,2439494,42577,release build on a clean checkout: SIGNOFF PASS with 31 checks; layout of the record (DEF MD5 0b4ed106)
