@@ -11,6 +11,7 @@ POWER_TESTS   := workload white idle
 POWER_NETLIST ?= $(PLACED_NETLIST)
 POWER_LAYOUT  ?= $(PLACED_DEF)
 POWER_SPEF    ?=
+POWER_BENCH   ?= tb/band_compressor_tb.sv
 
 # Specification limits
 POWER_IDLE_LIMIT  := 0.15
@@ -42,10 +43,10 @@ POWER_ROOT  = $(abspath $(POWER_DIR))
 POWER_CASES = $(wildcard tests/cases/*.hex)
 POWER_SIM   = $(SIM) sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
                 -nospecify -DFUNCTIONAL -f $(POWER_ROOT)/files.f --top $(BENCH_TOP) +period_ns=8.33
-POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_CASES) tb/band_compressor_tb.sv,$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS))
+POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_CASES) $(POWER_BENCH),$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS))
 
 $(POWER_DIR)/files.f: $(POWER_STAMP) $(POWER_NETLIST)
-	printf '%s\n' $(abspath $(POWER_NETLIST) $(POWER_MODELS) tb/band_compressor_tb.sv) > $@
+	printf '%s\n' $(abspath $(POWER_NETLIST) $(POWER_MODELS) $(POWER_BENCH)) > $@
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/files.f
 	$(POWER_SIM) +test=$* > $(POWER_DIR)/$*.log 2>&1 || { tail -5 $(POWER_DIR)/$*.log; exit 1; }

@@ -15,11 +15,12 @@ CELL_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 # ----------------------------------------------------------------------------
 
 FOUR_STATE_DIR ?= $(VERIFY_DIR)/four_state
-FOUR_STATE_RTL ?= $(RTL_FILES)
+FOUR_STATE_RTL   ?= $(RTL_FILES)
+FOUR_STATE_BENCH ?= tb/four_state_tb.sv
 
 four-state:
 	mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(FOUR_STATE_RTL) $(MACRO_MODELS) tb/kit_cells.sv tb/four_state_tb.sv \
+	printf '%s\n' $(FOUR_STATE_RTL) $(MACRO_MODELS) tb/kit_cells.sv $(FOUR_STATE_BENCH) \
 	  > $(FOUR_STATE_DIR)/files.f
 	$(SIM) sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -DFUNCTIONAL \
 	  -f $(FOUR_STATE_DIR)/files.f --top four_state_tb > $(FOUR_STATE_DIR)/run.log 2>&1; \
@@ -31,7 +32,7 @@ FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 four-state-netlist: $(FOUR_STATE_NETLIST)
 	mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(FOUR_STATE_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/four_state_tb.sv \
+	printf '%s\n' $(FOUR_STATE_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE_BENCH) \
 	  > $(FOUR_STATE_DIR)/netlist_files.f
 	$(SIM) sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -nospecify -DFUNCTIONAL \
 	  -f $(FOUR_STATE_DIR)/netlist_files.f --top four_state_tb > $(FOUR_STATE_DIR)/netlist.log 2>&1; \
@@ -43,13 +44,14 @@ four-state-netlist: $(FOUR_STATE_NETLIST)
 
 ACTIVITY_DIR     ?= $(VERIFY_DIR)/activity
 ACTIVITY_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+ACTIVITY_BENCH   ?= tb/band_compressor_tb.sv
 ACTIVITY_TESTS   := white workload
 
 enable-activity: $(ACTIVITY_NETLIST)
 	mkdir -p $(ACTIVITY_DIR)
 	python3 scripts/enable_activity.py prepare $(ACTIVITY_NETLIST) \
 	  --map $(ACTIVITY_DIR)/map.json --probe $(ACTIVITY_DIR)/enable_probe.sv
-	printf '%s\n' $(ACTIVITY_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) tb/band_compressor_tb.sv \
+	printf '%s\n' $(ACTIVITY_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(ACTIVITY_BENCH) \
 	  $(ACTIVITY_DIR)/enable_probe.sv > $(ACTIVITY_DIR)/files.f
 	for test in $(ACTIVITY_TESTS); do \
 	  /usr/bin/time -f "$$test: %e s" -o $(ACTIVITY_DIR)/$$test.time \
