@@ -425,15 +425,17 @@ first, and takes its capture value in Capture-IR or Capture-DR.
 Register     Code   Length  Reset           Capture                   Update
 ============ ====== ======= =============== ========================= ===================================
 Instruction         4       IDCODE (0001)   0001                      Selects the data register
-IDCODE       0001   32                      ``0x0B4C1001``            None
+IDCODE       0001   32                      ``0x0B4C1001`` or         None
+                                            ``0x1B4C1001``
 BIST_CTRL    0010   1       0               The request level         The request takes the bit shifted in
 STATUS       0011   32                      The status word           None
 BYPASS       1111   1                       0                         None
 ============ ====== ======= =============== ========================= ===================================
 
 Every code not in the table selects BYPASS, 0000 included, because the block
-has no boundary-scan register. The IDCODE holds version 0 (bits 31:28), part
-0xB4C1 (bits 27:12), manufacturer 0 (bits 11:1) and 1 in bit 0. The
+has no boundary-scan register. The IDCODE holds the version (bits 31:28), part
+0xB4C1 (bits 27:12), manufacturer 0 (bits 11:1) and 1 in bit 0. The version is
+0 in release 1.0 (``0x0B4C1001``) and 1 in release 1.1 (``0x1B4C1001``). The
 instruction returns to IDCODE in Test-Logic-Reset, whether reached through
 ``tms`` or ``trst_n``. The BIST request changes only on ``trst_n`` and on
 Update-DR with BIST_CTRL selected, so Test-Logic-Reset through ``tms`` leaves
@@ -464,8 +466,31 @@ Capture-DR. A bit that changes in that window reads as its old or its new
 value, and the next capture shows the new one. Bits 1 to 14 read 0 while
 ``BIST_DONE`` is 0, which is before the first run, during a run and after
 ``rst_n``. They settle at least five core cycles before ``BIST_DONE`` rises,
-so a capture that shows ``BIST_DONE`` high shows the final result. Bits 15 to
-19 are sticky until ``rst_n``, and no TAP access clears them.
+so a capture that shows ``BIST_DONE`` high shows the final result. No TAP
+access clears bits 15 to 19. In release 1.0 they are sticky until ``rst_n``.
+From release 1.1 each band also clears them, so that the status read after a
+band shows what went wrong in that band alone. The rule of release 1.1 is as
+follows.
+
+* The bits clear on the pixel word with ``pix_band_start`` high that opens a
+  plane, when the input stage takes that word. Words are taken in order, so
+  every flag raised by an earlier word is cleared, and every flag raised by a
+  later word is kept.
+* A flag that the band-start word raises itself reads as set afterwards. The
+  only such flag is ``ROW_SHORT``, for a band-start word that carries
+  ``pix_row_end`` at a column below ``W-1``.
+* A word with ``pix_band_start`` high that does not open a plane clears
+  nothing and sets ``BAND_IN_PLANE``. This holds for a dropped word too.
+* A configuration word between planes is applied before the first pixel word
+  of the band that follows, so a ``CONFIG_ERROR`` that it raises is cleared
+  when that band starts. Software that checks a band's configuration reads
+  STATUS after the packet and before the band's first pixel word.
+* A capture within the synchronizer window of the clear reads each of bits 15
+  to 19 as its old or its new value, bit by bit, and the next capture reads
+  the new ones.
+
+A BIST run and the TAP's resets leave bits 15 to 19 as they are in both
+releases.
 
 7.2 Memory BIST
 ---------------
