@@ -228,11 +228,17 @@ Test-Logic-Reset. Its instructions are given in the following table.
 ============ ======= ========= ===========================================================
 Instruction  Code    Length    Data register
 ============ ======= ========= ===========================================================
-IDCODE       0001    32        ``0x0B4C1001``: version 0, part 0xB4C1, manufacturer 0
+IDCODE       0001    32        ``0x0B4C1001`` in release 1.0, ``0x1B4C1001`` in 1.1
 BIST_CTRL    0010    1         BIST request level, read back in Capture-DR
-STATUS       0011    32        BIST result and sticky error bits, read only
+STATUS       0011    32        BIST result and error bits, read only
 BYPASS       1111    1         Captures 0. Every code not listed above also selects it.
 ============ ======= ========= ===========================================================
+
+The IDCODE holds part 0xB4C1 and manufacturer 0, and its version field
+tells the releases apart. The error bits 15 to 19 of STATUS are sticky until
+``rst_n`` in release 1.0. In release 1.1 the first pixel word of each band
+also clears them, so that firmware reads each band's errors alone (interface
+specification, section 7.1).
 
 The block has no boundary-scan register, so code 0000 selects BYPASS and
 not EXTEST. The manufacturer field of the IDCODE is 0 and carries no JEDEC

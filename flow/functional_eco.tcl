@@ -315,11 +315,22 @@ global_route -start_incremental
 repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
 
 # Setup is repaired up to the start's own worst slack, so that a load that
-# the new cones add to a critical net gives no margin away. Only sizes and
-# buffers are used, because other moves may touch the clock tree.
+# the new cones add to a critical net gives no margin away. Logic cells are
+# sized only within their footprint and registers not at all, so that no
+# start cell leaves its place, and other moves may touch the clock tree.
 set setup_margin [expr {max($eco_setup_margin, $start_setup)}]
 puts "eco: setup repaired to [format %.3f $setup_margin] ns"
-repair_timing -setup -setup_margin $setup_margin -sequence size,buffer
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -setup -setup_margin $setup_margin -sequence size,buffer -match_cell_footprint
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 
 # Hold is repaired only below its margin, because the repair otherwise pads
 # paths all over the block that the change never touched.

@@ -237,8 +237,10 @@ def main():
         print(f"FAILED eco cones: {error}")
         return 1
 
-    # Logic cells that the layout flow removed or renamed can't be read, so
-    # their function is copied too.
+    # Only registers, clock gates, macros, ports and ties are taken from the
+    # start database. Timing repair there has rebuilt logic cells under their
+    # old names, so a logic cell's name does not give its function, and the
+    # cones are copied back to the registers.
     layout_types = {}
     with open(arguments.layout_netlist) as handle:
         for line in handle:
@@ -264,19 +266,18 @@ def main():
         print(f"FAILED eco cones: registers or macro pins differ: {extra}")
         return 1
 
-    # Every net function of the start netlist, with the driver that the
-    # layout most likely still holds: a register, port or logic cell before
-    # a buffer.
+    # Every register, port and macro output of the start netlist
     known = {}
     for net, driver in start_drivers.items():
         if driver[0] == "cell" and start_cells[driver[1]]["type"] in ("sg13g2_tiehi", "sg13g2_tielo"):
             continue
         digest = start_hash.of(net)
         if driver[0] == "cell":
-            cell_type = layout_types.get(driver[1])
-            if cell_type is None or SIZE.sub("", cell_type) != SIZE.sub("", start_cells[driver[1]]["type"]):
-                if not is_boundary(start_cells[driver[1]]["type"]):
-                    continue
+            if not is_boundary(start_cells[driver[1]]["type"]):
+                continue
+            if driver[1] not in layout_types:
+                print(f"FAILED eco cones: the start database has no {driver[1]}")
+                return 1
         buffered = driver[0] == "cell" and is_buffer(start_cells[driver[1]]["type"])
         if digest not in known or (known[digest][1] and not buffered):
             known[digest] = (driver, buffered)

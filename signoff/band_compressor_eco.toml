@@ -47,22 +47,22 @@ reason = "logic cells of the old status and IDCODE cones that the patch leaves w
 # -----------------------------------------------------------------------------
 
 # Bounds from the patch's synthesized size, taken before the layout ECO:
-# 6 changed register inputs, 105 cone cells, 105 new and 88 reused nets,
-# so 199 nets get a new pin. Repair and tie cells may add half the cone
-# again, and a tenth of the cone may be resized. Start cells keep their
-# places. The router may move the wires of as many neighbours as there are
-# nets with a new pin.
+# 6 changed register inputs whose cones are copied back to the registers,
+# 173 cells, 173 new and 91 reused nets, so 270 nets get a new pin. Repair
+# and tie cells may add half the cone again, and a tenth of the cone may be
+# resized. Start cells keep their places. The router may move the wires of
+# as many neighbours as there are nets with a new pin.
 [[goal]]
 figure = "cells_added"
-max    = 158
+max    = 260
 
 [[goal]]
 figure = "cells_removed"
-max    = 105
+max    = 173
 
 [[goal]]
 figure = "cells_resized"
-max    = 11
+max    = 17
 
 [[goal]]
 figure = "cells_moved"
@@ -70,7 +70,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 398
+max    = 540
 
 [power]
 workload = "test=workload"
