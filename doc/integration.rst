@@ -524,3 +524,16 @@ the video inputs. ``rst_n``, ``vid_rst_n``, ``trst_n`` and ``scan_out`` have
 arcs in the models but no port budget in the functional constraints, and
 the models hold the functional mode alone, so the scan ports must be timed
 with the shift constraints and the SPEF.
+
+13. Releases
+============
+
+Releases 1.0 and 1.0.1 are the same layout, and the views of section 12 are
+theirs. Release 1.1 is a functional ECO on that layout: the error bits 15 to
+19 of STATUS clear when a band starts, and the IDCODE reads ``0x1B4C1001``
+(section 8). Its ports, pins, outline, placement of every kept cell and
+clock tree are those of 1.0, so the LEF abstract and the port budgets do not
+change. ``make eco-handoff`` writes the views of 1.1 from the ECO's database
+into ``build/eco/handoff``, in the files and forms of section 12, and ``make
+eco-handoff-readback`` reads them back as in section 12.3.
+

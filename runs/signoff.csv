@@ -24,3 +24,28 @@ band_compressor,setup_slack_ns,0.257539
 band_compressor,synth_cells,31972
 band_compressor,timed_endpoints,54161
 band_compressor,wire_length_um,3.96639e+06
+band_compressor_eco,bench_bist_ready_low_cycles,10767
+band_compressor_eco,bench_cycles,10264
+band_compressor_eco,bench_idle_end_ns,30400.3
+band_compressor_eco,bench_idle_start_ns,5410.3
+band_compressor_eco,bench_input_words_per_cycle,1
+band_compressor_eco,bench_literal_words_per_cycle,0.973
+band_compressor_eco,bench_white_end_ns,73949.6
+band_compressor_eco,bench_white_start_ns,5701.9
+band_compressor_eco,bench_white_words_per_cycle,1
+band_compressor_eco,bench_workload_end_ns,91009.4
+band_compressor_eco,bench_workload_start_ns,5701.9
+band_compressor_eco,cell_area_um2,802992
+band_compressor_eco,core_area_um2,4.55524e+06
+band_compressor_eco,die_area_um2,4.62615e+06
+band_compressor_eco,die_aspect,1.5
+band_compressor_eco,excepted_endpoints,5680
+band_compressor_eco,exceptions,22
+band_compressor_eco,hold_slack_ns,0.138765
+band_compressor_eco,max_delays_ns,48.33
+band_compressor_eco,period_ns,8.33
+band_compressor_eco,power_mw,46.0078
+band_compressor_eco,setup_slack_ns,0.285148
+band_compressor_eco,synth_cells,31989
+band_compressor_eco,timed_endpoints,54161
+band_compressor_eco,wire_length_um,3.9852e+06
