@@ -40,6 +40,25 @@ set channel [open $edits_file]
 set edit_lines [split [string trim [read $channel]] \n]
 close $channel
 
+# Slack of every start pin that a net read by the new cones drives, so that
+# a path that the new loads make slower can be found after the route
+set start_loads [dict create]
+foreach line $edit_lines {
+  lassign [split $line] kind name pin_name reference first second
+  if {$kind ne "connect" || $reference ne "pin"} continue
+  set driver [$block findInst $first]
+  if {$driver eq "NULL" || [set driver_iterm [$driver findITerm $second]] eq "NULL"} continue
+  set net [$driver_iterm getNet]
+  if {$net eq "NULL" || [dict exists $start_loads [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [get_pins -quiet [$iterm getName]]
+    if {$load eq ""} continue
+    dict set start_loads [$net getName] [$iterm getName] \
+      [list [get_property $load slack_max] [get_property $load slack_min]]
+  }
+}
+
 proc eco_fail {message} {
   puts "FAILED functional eco: $message"
   exit 1
@@ -312,36 +331,106 @@ foreach inst [$block getInsts] {
   dict set patched_masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
+
+# A start path that the new loads made slower gets them behind a buffer of
+# their own, so that its pins see one load again.
+set isolation_buffer sg13g2_buf_1
+proc slack_lost {before after} {
+  return [expr {[string is double -strict $after] && [string is double -strict $before]
+                && $after < $before - 0.001}]
+}
+set isolated 0
+dict for {net_name loads} $start_loads {
+  set slower 0
+  dict for {pin_name slacks} $loads {
+    set load [get_pins -quiet $pin_name]
+    if {$load eq ""} continue
+    lassign $slacks setup_before hold_before
+    if {[slack_lost $setup_before [get_property $load slack_max]]
+        || [slack_lost $hold_before [get_property $load slack_min]]} {
+      set slower 1
+    }
+  }
+  if {!$slower} continue
+  set new_loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal] && [string match eco_* [[$iterm getInst] getName]]} {
+      lappend new_loads [get_pins [$iterm getName]]
+    }
+  }
+  if {![llength $new_loads]} continue
+
+  # The buffer stands at the driver, so that the start net gains the least wire
+  set driver_location {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set micron [[[$block getDb] getTech] getDbUnitsPerMicron]
+        set driver_location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      }
+    }
+  }
+  insert_buffer -buffer_cell $isolation_buffer -load_pins $new_loads {*}[expr {[llength $driver_location] ? [list -location $driver_location] : {}}] \
+    -buffer_name eco_isolation_$isolated -net_name eco_isolation_net_$isolated
+  incr isolated
+}
+puts "eco: $isolated nets with slower start paths get their new loads behind a buffer"
 
 # Setup is repaired up to the start's own worst slack, so that a load that
 # the new cones add to a critical net gives no margin away. Logic cells are
 # sized only within their footprint and registers not at all, so that no
 # start cell leaves its place, and other moves may touch the clock tree.
-set setup_margin [expr {max($eco_setup_margin, $start_setup)}]
-puts "eco: setup repaired to [format %.3f $setup_margin] ns"
-set held {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-repair_timing -setup -setup_margin $setup_margin -sequence size,buffer -match_cell_footprint
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-
 # Hold is repaired only below its margin, because the repair otherwise pads
 # paths all over the block that the change never touched.
-set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "eco: worst hold slack [format %.3f $hold_worst] ns"
-if {$hold_worst < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+set setup_margin [expr {max($eco_setup_margin, $start_setup)}]
+puts "eco: setup repaired to [format %.3f $setup_margin] ns"
+
+proc repair_round {} {
+  global block setup_margin eco_slew_margin eco_hold_margin
+  repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence size,buffer -match_cell_footprint
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "eco: worst hold slack [format %.3f $hold_worst] ns"
+  if {$hold_worst < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 }
+
+repair_round
 set touched [dict create]
 legalize_and_route $patched_masters touched
 set rerouted [lsort -unique [concat $rerouted [dict keys $touched]]]
+
+# New cells and nets have no extracted wires until they are routed, so the
+# repair is taken again on the routed result until setup holds the start's
+# slack, at most twice.
+for {set round 2} {$round <= 3} {incr round} {
+  read_corner_parasitics $layout_dir/08_eco.round$round
+  report_corners 08_eco.round$round
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "eco: round $round, worst setup slack [format %.3f $setup_worst] ns"
+  if {$setup_worst >= $setup_margin - 0.001} break
+  set round_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_round
+  set touched [dict create]
+  legalize_and_route $round_masters touched
+  set rerouted [lsort -unique [concat $rerouted [dict keys $touched]]]
+}
 
 filler_placement $route_fill_cells
 global_connect
