@@ -35,7 +35,7 @@ band_compressor_eco,bench_white_start_ns,5701.9
 band_compressor_eco,bench_white_words_per_cycle,1
 band_compressor_eco,bench_workload_end_ns,91009.4
 band_compressor_eco,bench_workload_start_ns,5701.9
-band_compressor_eco,cell_area_um2,802992
+band_compressor_eco,cell_area_um2,803538
 band_compressor_eco,core_area_um2,4.55524e+06
 band_compressor_eco,die_area_um2,4.62615e+06
 band_compressor_eco,die_aspect,1.5
@@ -44,8 +44,8 @@ band_compressor_eco,exceptions,22
 band_compressor_eco,hold_slack_ns,0.138765
 band_compressor_eco,max_delays_ns,48.33
 band_compressor_eco,period_ns,8.33
-band_compressor_eco,power_mw,46.0078
-band_compressor_eco,setup_slack_ns,0.285148
+band_compressor_eco,power_mw,46.0121
+band_compressor_eco,setup_slack_ns,0.284747
 band_compressor_eco,synth_cells,31989
 band_compressor_eco,timed_endpoints,54161
-band_compressor_eco,wire_length_um,3.9852e+06
+band_compressor_eco,wire_length_um,3.98985e+06
