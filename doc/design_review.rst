@@ -14,7 +14,10 @@ DR-16 come from that review. DR-17 to DR-20 come from a second reading of the
 plan as refined in *Band compressor: interface and coding* and *Band
 compressor: microarchitecture*. Every finding is fixed in the plan. DR-21 was
 found after RTL freeze, when the RTL was held to the model on a packet cut
-short inside a plane, and is fixed in the RTL.
+short inside a plane, and is fixed in the RTL. DR-22 was found in the
+testbench of release 1.0.1 while a case was written with the code tables of
+reset. DR-23 comes from a reading of the release 1.1 change against the
+interface specification.
 
 1. Findings
 ===========
@@ -227,6 +230,31 @@ through a round trip.
      - ``+test=config`` (small case with a cut packet, then the literal
        case's ``WIDTH`` change) matches the model and STATUS; pass, and
        fails before the fix at output word 62 with ``ROW_LONG`` set
+   * - DR-22
+     - The testbench asserted ``rst_n`` at 1 ns, before any clock edge.
+       A two-state simulator starts every flop at 0, so the core reset from
+       the synchronizer never fell, and the code tables, ``WIDTH`` and
+       ``PY``, whose clocks are gated in reset, kept 0. Every case wrote
+       them first, so their reset values went untested.
+     - medium
+     - The testbench holds ``rst_n`` high for three clock edges at the
+       start. The RTL was right and is unchanged.
+     - ``+test=reset_core`` (defaults case after power-up and after a core
+       reset) matches the model; pass, and fails without the fix at output
+       word 0
+   * - DR-23
+     - Release 1.1 clears the status bits when a band starts. A
+       ``CONFIG_ERROR`` from a packet sent between bands is then cleared by
+       the band that the packet configures, before firmware reads that
+       band's status.
+     - low
+     - The interface specification states the rule and the read that
+       catches the error: STATUS after the packet and before the band's
+       first pixel word. No flop may be added in an ECO that keeps ports and
+       flop count.
+     - Release 1.1 ``+test=tap`` band status sequence (error before a band,
+       then the band start); pass on the patched RTL and the ECO's netlist,
+       fails on release 1.0
 
 2. Residual case
 ================

@@ -535,5 +535,9 @@ theirs. Release 1.1 is a functional ECO on that layout: the error bits 15 to
 clock tree are those of 1.0, so the LEF abstract and the port budgets do not
 change. ``make eco-handoff`` writes the views of 1.1 from the ECO's database
 into ``build/eco/handoff``, in the files and forms of section 12, and ``make
-eco-handoff-readback`` reads them back as in section 12.3.
+eco-handoff-readback`` reads them back as in section 12.3. In the release
+build of commit a580b78 the LEF of 1.1 had the MD5 of 1.0's, every port
+group fitted its budget at both corners, and no margin of section 12.3
+moved by more than 0.015 ns. The smallest stayed the video inputs' hold at
+the fast corner (+0.123 ns).
 

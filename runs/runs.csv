@@ -14,3 +14,4 @@ route,tie_cells_corridor,fdb8c90,0.304,0.000,0.141,0,0,2449000,41853,sign-off sl
 route,input_stage_dr21,305e014,0.053,0.000,0.139,0,0,2438979,42577,sign-off slack electrical ir; input stage change DR-21; SRAM enable paths near zero
 route,final,e7d5dda,0.258,0.000,0.139,0,0,2439494,42577,whole sign-off run on b428681 (same layout): 28 checks pass; ECO setup 0.25 ns; VDD drop 0.315% VSS 0.67%
 route,release_1_0_1,74cd623,0.258,0.000,0.139,0,0,2439494,42577,release build on a clean checkout: SIGNOFF PASS with 31 checks; layout of the record (DEF MD5 0b4ed106)
+eco,release_1_1,a580b78,0.285,0.000,0.139,0,0,2441409,42819,functional ECO on the 1.0 database, release build: SIGNOFF PASS 31 checks on the ECO configuration; 260 cells added, 18 removed, 0 moved; shift setup 16 ps below 1.0
