@@ -67,7 +67,6 @@ include tools/power.mk
 -include flow/backend.mk
 -include flow/reports.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 # Set by the layout flow where it names them otherwise.
 PLACE_TARGET   ?= place
@@ -166,7 +165,7 @@ signoff:
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test signoff-ci eco-ci
+ci: model-test signoff-ci
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test
 

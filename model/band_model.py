@@ -36,6 +36,8 @@ ROW_SHORT       = 1 << 16
 ROW_LONG        = 1 << 17
 CONFIG_ERROR    = 1 << 18
 BAND_IN_PLANE   = 1 << 19
+BAND_FLAGS      = (CONFIG_IN_PLANE | ROW_SHORT | ROW_LONG | CONFIG_ERROR
+                   | BAND_IN_PLANE)
 
 TOKEN_KINDS = ("literal", "copy", "white", "black", "end")
 
@@ -289,6 +291,7 @@ class BandModel:
         if band_start:
             self.row = 0
             self.row_valid = [False] * HISTORY_SLOTS
+            self.status &= ~BAND_FLAGS
         for index, shift in zip(SCREEN_STREAMS, (self.shift0, self.shift1)):
             stream = self.streams[index]
             stream.loaded = True

@@ -42,6 +42,15 @@ def plane_rows(case, plane):
                    if record.plane == plane})
 
 
+def raised_flags(transfers):
+    model = BandModel(SYMBOLS)
+    raised = 0
+    for transfer in transfers:
+        model.feed(*transfer)
+        raised |= model.status
+    return raised
+
+
 # -----------------------------------------------------------------------------
 # Case files
 # -----------------------------------------------------------------------------
@@ -49,14 +58,17 @@ def plane_rows(case, plane):
 class CaseFiles(unittest.TestCase):
 
     def test_files_equal_fresh_generation(self):
+        # The committed files were written by release 1.0, whose status line
+        # holds every flag that the case raises, band starts or not.
         for name in cases.CASES:
             with self.subTest(case=name):
                 case = built(name)
                 directory = cases.CASE_DIRECTORY
+                sticky = dict(case.summary, status=raised_flags(case.transfers))
                 self.assertEqual((directory / f"{name}.in.hex").read_text(),
                                  cases.render_input(case))
                 self.assertEqual((directory / f"{name}.out.hex").read_text(),
-                                 cases.render_output(case))
+                                 cases.render_output(case._replace(summary=sticky)))
 
     def test_defaults_case_has_no_configuration(self):
         transfers, _ = committed("defaults")
@@ -306,7 +318,119 @@ class Framing(unittest.TestCase):
         self.assertFalse(model.status & band_model.CONFIG_ERROR)
 
     def test_mixed_sets_every_status_bit(self):
-        self.assertEqual(built("mixed").summary["status"], 0x1F << 15)
+        case = built("mixed")
+        self.assertEqual(raised_flags(case.transfers), band_model.BAND_FLAGS)
+        self.assertEqual(case.summary["status"], 0)
+
+
+# -----------------------------------------------------------------------------
+# Status bits cleared by a band start
+# -----------------------------------------------------------------------------
+
+class BandStatus(unittest.TestCase):
+
+    WIDTH = 4
+    BAD_PERIOD = config_word(0, 1, 0)
+
+    def packet(self, *words):
+        return ([Transfer(word, True) for word in words[:-1]]
+                + [Transfer(words[-1], True, row_end=True)])
+
+    def row(self, first, band_start=False, plane_end=False):
+        words = [Transfer(first + column) for column in range(self.WIDTH)]
+        words[0] = words[0]._replace(band_start=band_start)
+        words[-1] = words[-1]._replace(row_end=True, plane_end=plane_end)
+        return words
+
+    # Every flag in one band, the last one from a packet between planes
+    def every_flag(self):
+        return (self.packet(config_word(0, 0, self.WIDTH))
+                + self.row(0x100, band_start=True)
+                + self.packet(config_word(0, 1, 2))
+                + [Transfer(0x200, row_end=True)]
+                + [Transfer(0x300 + column) for column in range(self.WIDTH)]
+                + [Transfer(0x3FF, row_end=True)]
+                + self.row(0x400)[:1]
+                + [Transfer(0x401, band_start=True)]
+                + self.row(0x400, plane_end=True)[2:]
+                + self.packet(self.BAD_PERIOD))
+
+    def status_after(self, transfers):
+        model = BandModel(SYMBOLS)
+        model.run(transfers)
+        return model.status
+
+    def test_one_band_raises_every_flag(self):
+        self.assertEqual(self.status_after(self.every_flag()),
+                         band_model.BAND_FLAGS)
+
+    def test_band_start_clears_every_flag(self):
+        transfers = self.every_flag() + self.row(0x500, band_start=True)
+        self.assertEqual(self.status_after(transfers), 0)
+
+    def test_band_start_keeps_its_own_short_row(self):
+        transfers = self.every_flag() + [
+            Transfer(0x500, band_start=True, row_end=True),
+            *self.row(0x600, plane_end=True)]
+        self.assertEqual(self.status_after(transfers), band_model.ROW_SHORT)
+
+    def test_later_words_raise_flags_again(self):
+        transfers = self.every_flag() + [
+            *self.row(0x500, band_start=True),
+            Transfer(0x600, row_end=True),
+            Transfer(0x700, band_start=True, plane_end=True)]
+        self.assertEqual(self.status_after(transfers),
+                         band_model.ROW_SHORT | band_model.BAND_IN_PLANE)
+
+    def test_error_before_band_start_is_cleared(self):
+        base = (self.packet(config_word(0, 0, self.WIDTH))
+                + self.row(0x100, band_start=True, plane_end=True))
+        whole = self.packet(config_word(0, 1, 2), self.BAD_PERIOD)
+        cut = [Transfer(config_word(0, 1, 2), True), Transfer(self.BAD_PERIOD, True)]
+        for name, between in (("whole", whole), ("cut", cut)):
+            with self.subTest(packet=name):
+                self.assertEqual(self.status_after(base + between),
+                                 band_model.CONFIG_ERROR)
+                later = base + between + self.row(0x200, band_start=True, plane_end=True)
+                self.assertEqual(self.status_after(later), 0)
+
+    def test_error_inside_band_is_kept(self):
+        transfers = (self.packet(config_word(0, 0, self.WIDTH))
+                     + self.row(0x100, band_start=True, plane_end=True)
+                     + self.packet(self.BAD_PERIOD)
+                     + self.row(0x200, plane_end=True))
+        self.assertEqual(self.status_after(transfers), band_model.CONFIG_ERROR)
+
+    def test_band_start_inside_plane_clears_nothing(self):
+        transfers = (self.packet(config_word(0, 0, self.WIDTH))
+                     + self.row(0x100, band_start=True)
+                     + [Transfer(0x200, row_end=True)]
+                     + [Transfer(0x300, band_start=True)]
+                     + self.row(0x300, plane_end=True)[1:])
+        self.assertEqual(self.status_after(transfers),
+                         band_model.ROW_SHORT | band_model.BAND_IN_PLANE)
+
+    def test_dropped_band_start_clears_nothing(self):
+        long_row = [Transfer(0x200 + column) for column in range(self.WIDTH)]
+        transfers = (self.packet(config_word(0, 0, self.WIDTH))
+                     + self.row(0x100, band_start=True)
+                     + long_row
+                     + [Transfer(0x2FF, band_start=True, row_end=True)]
+                     + self.row(0x300, plane_end=True))
+        self.assertEqual(self.status_after(transfers),
+                         band_model.ROW_LONG | band_model.BAND_IN_PLANE)
+
+    def test_plane_without_band_start_clears_nothing(self):
+        transfers = self.every_flag() + self.row(0x500, plane_end=True)
+        self.assertEqual(self.status_after(transfers), band_model.BAND_FLAGS)
+
+    def test_bist_and_reset(self):
+        model = BandModel(SYMBOLS)
+        model.run(self.every_flag())
+        model.bist()
+        self.assertEqual(model.status, band_model.BAND_FLAGS)
+        model.reset()
+        self.assertEqual(model.status, 0)
 
 
 # -----------------------------------------------------------------------------

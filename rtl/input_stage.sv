@@ -435,11 +435,17 @@ module input_stage (
   // Status
   // ==========================================================================
 
+  // The word that opens a band clears the flags of the band before, and
+  // any flag that it raises itself is kept.
+  logic band_opened;
+
+  assign band_opened = enter & enter_plane_start & word_band;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       status <= 5'd0;
     else
-      status <= status | {flag_band, config_error, flag_long, flag_short, flag_in_plane};
+      status <= (band_opened ? 5'd0 : status) | {flag_band, config_error, flag_long, flag_short, flag_in_plane};
   end
 
   assign status_flags = status;

@@ -5,7 +5,7 @@
 module jtag_tap
   import band_compressor_pkg::MACRO_COUNT;
 #(
-  parameter logic [31:0] IDCODE_VALUE = 32'h0B4C1001
+  parameter logic [31:0] IDCODE_VALUE = 32'h1B4C1001
 ) (
   input  logic                   tck,
   input  logic                   reset_n,
