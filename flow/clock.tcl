@@ -1,13 +1,57 @@
 # =============================================================================
-# clock.tcl : clock trees, timing repair and hold repair
+# clock.tcl : clock trees, reset tree, timing repair and hold repair
 # =============================================================================
+#
+# The trees follow the plan's clocking section. CLOCK_SRAM_OFFSET and
+# CLOCK_OUT_DIR let the SRAM arrival study build the stage with another
+# arrival into a folder of its own; the flow sets neither.
 
 source flow/setup.tcl
 load_stage 05_detail
 source flow/corners.tcl
 load_constraints
 
+set block [ord::get_db_block]
+if {[info exists ::env(CLOCK_OUT_DIR)]} {
+  set layout_dir $::env(CLOCK_OUT_DIR)
+  file mkdir $layout_dir
+}
+set out_dir $layout_dir
+set sram_offset $clock_sram_offset
+if {[info exists ::env(CLOCK_SRAM_OFFSET)]} {
+  set sram_offset $::env(CLOCK_SRAM_OFFSET)
+}
+puts "clock plan: SRAM clock pins at $sram_offset against the registers"
+
 set placed_cells [count_cells]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# Each macro's functional and BIST clock pins. With a number, the tree
+# builds that offset against the registers' arrival as skew at these pins
+# and takes the latency off again; with "library" it balances each macro's
+# Liberty insertion delay, as the earlier layouts did.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins [get_pins "[get_full_name [get_cells [$inst getName]]]/$pin_name"]
+    }
+  }
+}
+puts "clock plan: [llength $sram_clock_pins] SRAM clock pins"
+
+set tree_options {}
+if {$sram_offset ne "library"} {
+  set_clock_latency $sram_offset $sram_clock_pins
+  lappend tree_options -latency_as_skew
+}
 
 # -----------------------------------------------------------------------------
 # Trees
@@ -16,19 +60,17 @@ set placed_cells [count_cells]
 # One call builds the core tree through the test clock mux, the root gate and
 # the unit gates, the video tree through its own mux to both ends of the
 # corridor, and the TAP branch of tck. The kit limits every clock driver to a
-# fanout of 8, so leaf clusters are held to that size. The SRAM clock pins
-# are sinks of the same trees and are balanced with their Liberty insertion
-# delay against the flops.
-set tree_options {}
-if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
-  set tree_options $::env(CLOCK_TREE_OPTIONS)
-}
+# fanout of 8, so leaf clusters are held to that size; their span and the
+# slew aim let them fill up to it.
 clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance \
+  -max_slew $clock_max_slew \
   {*}$tree_options
 
+if {$sram_offset ne "library"} {
+  unset_clock_latency $sram_clock_pins
+}
 set tree_cells [count_cells]
 
 # -----------------------------------------------------------------------------
@@ -42,8 +84,8 @@ load_shift_mode
 estimate_parasitics -placement
 
 report_corners 06_cts.tree
-report_clock_skew > $layout_dir/06_cts.skew.rpt
-report_clock_skew -hold >> $layout_dir/06_cts.skew.rpt
+report_clock_skew > $out_dir/06_cts.skew.rpt
+report_clock_skew -hold >> $out_dir/06_cts.skew.rpt
 
 # -----------------------------------------------------------------------------
 # Limits, setup and hold repair
@@ -70,9 +112,9 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 report_corners 06_cts
-report_clock_skew > $layout_dir/06_cts.skew.rpt
-report_clock_skew -hold >> $layout_dir/06_cts.skew.rpt
-puts [exec cat $layout_dir/06_cts.skew.rpt]
+report_clock_skew > $out_dir/06_cts.skew.rpt
+report_clock_skew -hold >> $out_dir/06_cts.skew.rpt
+puts [exec cat $out_dir/06_cts.skew.rpt]
 
 report_added_cells tree $placed_cells $tree_cells
 report_added_cells design_repair $tree_cells $design_cells
@@ -80,11 +122,59 @@ report_added_cells setup_repair $design_cells $setup_cells
 report_added_cells hold_repair $setup_cells $hold_cells
 report_design_area
 
-report_checks -path_delay max -scene slow -fields {slew cap fanout} > $layout_dir/06_cts.setup.rpt
-report_checks -path_delay min -scene slow -fields {slew cap fanout} > $layout_dir/06_cts.hold.rpt
-report_checks -path_delay min -scene fast -fields {slew cap fanout} >> $layout_dir/06_cts.hold.rpt
-report_checks -path_delay min -scene shift_fast -fields {slew cap fanout} >> $layout_dir/06_cts.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $layout_dir/06_cts.limits.rpt
+# Paths into and out of the SRAMs, and the hold cells on SRAM inputs, for
+# the SRAM arrival study
+proc worst_pin_slack {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no timed path at [llength $pins] SRAM pins"
+  }
+  return $worst
+}
+proc total_cells {counts} {
+  return [tcl::mathop::+ {*}[dict values $counts]]
+}
+set sram_cells [get_cells -filter "ref_name =~ RM_*" *]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input && is_clock == 0"]
+set hold_on_sram 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          incr hold_on_sram
+          break
+        }
+      }
+    }
+  }
+}
+set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
+set study [open $out_dir/06_cts.sram.rpt w]
+puts $study [format "%-28s %s" sram_offset_ns $sram_offset]
+puts $study [format "%-28s %.3f" setup_into_srams_ns [worst_pin_slack $sram_inputs max]]
+puts $study [format "%-28s %.3f" setup_out_of_srams_ns [worst_pin_slack $sram_outputs max]]
+puts $study [format "%-28s %.3f" hold_into_srams_ns [worst_pin_slack $sram_inputs min]]
+puts $study [format "%-28s %d" hold_cells_at_sram_inputs $hold_on_sram]
+puts $study [format "%-28s %d" hold_cells_all [expr {[total_cells $hold_cells] - [total_cells $setup_cells]}]]
+puts $study [format "%-28s %d" tree_cells_added [expr {[total_cells $tree_cells] - [total_cells $placed_cells]}]]
+close $study
+puts [exec cat $out_dir/06_cts.sram.rpt]
+
+report_checks -path_delay max -scene slow -fields {slew cap fanout} > $out_dir/06_cts.setup.rpt
+report_checks -path_delay min -scene slow -fields {slew cap fanout} > $out_dir/06_cts.hold.rpt
+report_checks -path_delay min -scene fast -fields {slew cap fanout} >> $out_dir/06_cts.hold.rpt
+report_checks -path_delay min -scene shift_fast -fields {slew cap fanout} >> $out_dir/06_cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/06_cts.limits.rpt
 
 save_stage 06_cts
 write_def $layout_dir/06_cts.def

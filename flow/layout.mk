@@ -38,7 +38,7 @@ SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap
 GRID_STAMP      := $(call stamp,$(LAYOUT_DIR),grid,flow/setup.tcl flow/taps.tcl flow/power_grid.tcl,$(call layout_settings,kit macro grid))
 GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
 STITCH_STAMP    := $(call stamp,$(LAYOUT_DIR),stitch,flow/setup.tcl flow/scan_stitch.tcl,$(call layout_settings,kit scan))
-DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit place))
+DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_place.tcl flow/reset_tree.tcl $(LAYOUT_SDC),$(call layout_settings,kit place))
 
 # $(call layout_stage,SCRIPT,LOG)
 define layout_stage

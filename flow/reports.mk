@@ -22,3 +22,45 @@ $(CLOCK_REPORT_DIR)/clock_%.txt: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT
 clock-report: $(CLOCK_CORNERS:%=$(CLOCK_REPORT_DIR)/clock_%.txt)
 	awk 'FNR > 1 || NR == 1' $^ > $(CLOCK_REPORT_DIR)/clock_report.txt
 	cat $(CLOCK_REPORT_DIR)/clock_report.txt
+
+# -----------------------------------------------------------------------------
+# Clock map and tree picture
+# -----------------------------------------------------------------------------
+
+# CLOCK_STAGE=05_detail gives the sink map of the placed design, and a stage
+# with a tree gives the tree's cells, levels and leaf fanouts.
+CLOCK_STAGE ?= 09_final
+CLOCK_MAP    = $(CLOCK_LAYOUT_DIR)/clock_map_$(CLOCK_STAGE)
+
+.PHONY: clock-map clock-picture clock-sram-study
+
+clock-map: $(CLOCK_LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_map.tcl scripts/clock_map.py
+	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MAP=$(CLOCK_MAP) $(PNR_RUN) flow/clock_map.tcl \
+	  > $(CLOCK_MAP).log 2>&1 || { tail -20 $(CLOCK_MAP).log; exit 1; }
+	python3 scripts/clock_map.py $(CLOCK_MAP).tsv --report $(CLOCK_MAP).rpt
+
+# The committed picture of the core tree of the final layout, cells coloured
+# by their level
+clock-picture: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.def
+	$(MAKE) clock-map CLOCK_STAGE=09_final
+	python3 scripts/clock_map.py $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
+	  --picture $(CLOCK_LAYOUT_DIR)/final.def doc/clock_tree.png > /dev/null
+
+# -----------------------------------------------------------------------------
+# SRAM arrival study
+# -----------------------------------------------------------------------------
+
+# The tree stage built from the placed design with each arrival of the SRAM
+# clock pins, each into a folder of its own; the flow builds the arrival
+# that flow/settings.tcl names.
+CLOCK_STUDY_DIR     := $(LAYOUT_DIR)/sram_study
+CLOCK_STUDY_OFFSETS := library -0.3 0.0
+
+$(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt: $(LAYOUT_DIR)/05_detail.odb flow/clock.tcl flow/corners.tcl
+	mkdir -p $(CLOCK_STUDY_DIR)/$*
+	CLOCK_SRAM_OFFSET=$* CLOCK_OUT_DIR=$(CLOCK_STUDY_DIR)/$* $(PNR_RUN) flow/clock.tcl \
+	  > $(CLOCK_STUDY_DIR)/$*/06_cts.log 2>&1 || { tail -40 $(CLOCK_STUDY_DIR)/$*/06_cts.log; exit 1; }
+
+clock-sram-study: $(CLOCK_STUDY_OFFSETS:%=$(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt)
+	paste $^ | awk '{ printf "%-28s", $$1; for (i = 2; i <= NF; i += 2) printf " %10s", $$i; printf "\n" }' \
+	  | tee $(CLOCK_STUDY_DIR)/study.txt

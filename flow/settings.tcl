@@ -106,16 +106,32 @@ set place_seed              1
 set place_port_buffer       sg13g2_buf_4
 set place_case_ports        {test_mode scan_en scan_in*}
 set place_tie_separation    1.0
-set place_tie_square       20.0
+set place_tie_square       50.0
 set place_tie_fanout       8
+
+# The core reset is built as a tree from its synchronizer (flow/reset_tree.tcl).
+set place_reset_stage      {u_core_reset_sync.second_stage$_DFF_PN0_}
+set place_reset_fanout     8
+set place_reset_leaf       sg13g2_buf_4
+set place_reset_cell       sg13g2_buf_16
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# Leaves are filled to the kit's fanout limit of 8 over a span of up to
+# 200 um, and the tree aims at 150 ps of slew at the register pins at the slow
+# corner (about 100 ps at the typical one, against sign-off's 150 ps). The
+# plan's clocking section gives the reasons and the runs.
 set clock_cluster_size      8
-set clock_cluster_diameter  60.0
-set clock_buffer_distance   160.0
+set clock_cluster_diameter  200.0
+set clock_max_slew          0.15
+
+# Arrival of the SRAM clock pins against the registers, in ns (negative is
+# earlier), or "library" for the balance on each macro's Liberty insertion
+# delay of the earlier layouts.
+set clock_sram_offset       library
+
 set clock_hold_margin       0.10
 set clock_fast_corner       fast_1p32V_m40C
 set clock_fast_sram_corner  fast_1p32V_m55C
