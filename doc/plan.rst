@@ -221,6 +221,223 @@ Mode       Case analysis                                           Clocks timed
            macros = 1
 ========== ======================================================= ===================================
 
+5.4 Clock trees
+---------------
+
+This section is the plan of the clock trees from release 1.2 on. The sink
+map comes from the placed design (``make clock-map CLOCK_STAGE=05_detail``),
+and the trees are built by ``flow/clock.tcl`` with the settings of the
+"Clock tree" group in ``flow/settings.tcl``. Figures of runs name the run
+record *Band compressor: clock trees of release 1.2*.
+
+5.4.1 Sink map
+~~~~~~~~~~~~~~
+
+The clock networks of the placed design are given in the following table.
+A level counts the cells between the clock pin and the sink.
+
+=========== ====== ======= ========== =============================================
+Clock       Flops  Latches SRAM pins  Structure before the tree
+=========== ====== ======= ========== =============================================
+``clk``     6,636  4       48         Test clock mux, root gate, 79 unit gates
+``vid_clk`` 274    4       0          Test clock mux
+``tck``     104    16      0          Inverter to the falling-edge ``tdo`` flop;
+                                      the test inputs of both clock muxes
+=========== ====== ======= ========== =============================================
+
+The sinks of ``clk`` lie at three levels behind the clock pin:
+
+1. Behind the test clock mux alone (the ungated branch), 83 sinks: the 72
+   skid-buffer flops and two count flops of the input stage beside the pixel
+   pins, the root-gate enable register, the core reset synchronizer, the
+   BIST request synchronizer and its ``armed`` flop, ``bist_idle`` and one
+   lockup latch.
+2. Behind the root gate alone, 299 flops (slot valid bits and framing fields,
+   pointers and capture enables, spread over the whole core) and the 48 SRAM
+   clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``; the two
+   hash-link macros have port A only). The root gate is the 80th gate of
+   section 6, beside the 79 unit gates below.
+3. Behind the root gate and one of the 79 unit gates, 6,258 flops. The gates
+   hold 9 to 1,120 flops: the token queue storage 1,120, the two code tables
+   673 and 672, the candidate generator's request stage 184, the history
+   read stage 128, and 74 gates of 9 to 99 flops. By unit: configuration
+   registers 1,375 flops, token queue 1,120, memory BIST collars 1,037,
+   history memory 704, candidate generator 649, hash index 269, output FIFO
+   204, prefix coder 196, each matcher 103, and the rest in the selector,
+   packer, token queue control and input stage. Three of the four ``clk``
+   latches are lockup latches where a scan chain changes from one gate's
+   branch to another's; the fourth is on the ungated branch.
+
+The ``clk`` pin stands at the west edge, 1,413 um above the die's south edge
+(integration notes, section 2), and the core test clock mux beside it. The
+placer puts the root gate beside its enable register, 854 um from the west
+edge and 440 um above the south edge, south-west of the register mass,
+whose centre lies near 1,440 um and 650 um. The unit gates stand among
+their registers after the tree is built, up to 60 um from the centre of
+their sinks.
+
+5.4.2 Core tree (``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built in one call of the tree builder on the placed design,
+with these rules:
+
+- **Mux and root gate.** The test clock mux stays at the ``clk`` pin, so that
+  the pin drives a few microns. The root gate stays beside its enable
+  register, which the placer keeps a few microns from the gate, as
+  section 6 requires. The trunk from the mux to the root gate is the tree
+  builder's: in the final layout the clock map gives its cells, and the
+  run record its delay.
+- **Levels and drivers.** Below the root gate the builder spreads the net
+  over the core as a tree of inverters and buffers. The upper levels use
+  sizes 16 and 8, the leaves sizes 2 to 8 chosen by load. The levels are
+  given in the run record's tree table for each run.
+- **Unit gates.** Each gate is a sink of the root gate's tree, at level 5
+  to 8, and the builder moves it to the centre of its own sinks before it
+  builds the gate's subtree.
+- **Leaves.** A leaf drives at most 8 sinks, the kit's fanout limit, over a
+  span of at most 200 um (``clock_cluster_diameter``). The tree aims at a
+  slew of 150 ps at the register pins at the slow corner
+  (``clock_max_slew``), about 100 ps at the typical corner against
+  sign-off's limit of 150 ps. The earlier layouts used a span of 60 um and
+  the builder's own aim of 84 ps, and their leaves held 3.7 sinks on
+  average.
+- **Gated against ungated.** The builder balances each branch behind a gate
+  against the rest of the tree. The ungated branch and the root gate's
+  direct sinks are shallow, so they are balanced by the levels of their own
+  subtrees and not by chains: a leaf driver with one load is counted in
+  each run, and the 1.0 tree had 105 of them.
+- **No skew on purpose.** No ``-max_skew``, ``-may_skew`` or
+  ``-useful_skew`` is given. A bound of 0.15 ns on all skew made the tree
+  three to five levels deeper at the tree stage, because it also bounds the
+  SRAM clock pins.
+
+The following were tried at the tree stage and left out: moving each unit
+gate and the root gate to the centre of its sinks before the tree (0.1 to
+0.3 ns later latest arrival in three pairs of runs, since the builder moves
+the gates itself and the root gate's trunk grew longer); a tree of buffers
+alone (0.3 ns later); a span of 80 um (300 more buffers).
+
+5.4.3 SRAM clock pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The arrival at the 48 SRAM clock pins is set by ``clock_sram_offset``:
+either ``library``, where the builder balances each macro's Liberty
+insertion delay against the registers (the macros' clock pins then arrive
+early by about that delay), or an offset in ns against the registers'
+arrival, which the builder builds as skew at those pins. An early SRAM
+clock gives the read paths (SRAM clock to capture register) its lead and
+takes it from the paths into the SRAMs, and it eases hold at the SRAM
+inputs, whose hold at the slow corner is up to 1.02 ns (section 9.7).
+
+The following table gives the tree-stage runs of the three arrivals on the
+same placed design: the worst setup slack of the
+paths into the SRAM inputs and out of the SRAM outputs, the hold slack at
+the SRAM inputs, and the hold cells that repair added, at the SRAM inputs
+and in all (``make clock-sram-study`` on the placed design of commit
+d72c33c, with the hold margin of 0.10 ns that the stage repairs to).
+
+============================== ========= ========= =========
+Figure                         Balanced  -0.3 ns   Registers
+                               (library)           (0.0 ns)
+============================== ========= ========= =========
+Setup into the SRAMs (ns)      +0.920    +0.598    +0.391
+Setup out of the SRAMs (ns)    +0.697    +0.443    +0.217
+Hold at the SRAM inputs (ns)   +0.100    +0.100    +0.100
+Hold cells at SRAM inputs      99        164       209
+Hold cells in all              357       628       744
+Tree cells added               1,530     1,578     1,479
+============================== ========= ========= =========
+
+The study loads the functional and shift-mode scenes at the slow and fast
+corners, not bist mode, and has one run for each arrival, so differences
+smaller than the spread between tree-builder runs (up to 0.3 ns of latest
+arrival at the tree stage) do not rank the arrivals. Sign-off judges bist
+mode and both corners on the built tree.
+
+The balanced arrival is kept (``clock_sram_offset library``): it has the
+best setup both into and out of the SRAMs and the fewest hold cells. At the
+registers' arrival the read paths lose their lead and the SRAM inputs ask
+for their full hold, which takes about twice as many hold cells. That the
+paths into the SRAMs also lose setup at a later arrival, where the capture
+edge comes later, is consistent with the hold cells that repair puts on
+those same inputs; the runs do not separate the two causes.
+
+5.4.4 Video tree (``vid_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The video clock enters at the north end of the corridor through its own test
+clock mux, beside the pin. Its 274 flops and 4 lockup latches stand in the
+corridor's two stages, 136 flops at the north end and 136 at the south end,
+1,500 um apart. The builder's tree runs down the corridor and has one level
+count for every sink; its skew at the tree stage was 26 ps.
+
+5.4.5 TAP tree (``tck``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tck`` enters on the east edge. In functional mode it clocks the TAP, the
+scan heads and tails and the lockup latches at the chain ends (104 flops,
+16 latches), all in the north part of the east region. In shift mode both
+test clock muxes pass ``tck``, so the whole core tree and the video tree
+shift on ``tck`` behind their muxes. The port registers of shift mode are
+all on the TAP's own branch, and sign-off holds them within 2% of the
+40 ns period (0.8 ns) of the mean arrival over all shift-mode registers,
+which is the core tree's. The builder therefore delays the TAP branch to
+about the core tree's arrival through the mux; the lockup latches at each
+chain's two ends take the rest of the skew between the branch and the core
+tree. The branch is about 50 cells and its depth (20 to 22 cells at the tree
+stage) follows from that delay: the ``tck`` pin is 2,600 um from the core
+mux.
+
+5.4.6 Core reset tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves the synchronizer through the test-mode mux of
+``reset_sync`` and reaches 1,929 pins: reset pins and the logic that reads
+the reset. In the 1.0 layout placement and timing repair buffered it as
+chains of up to 32 buffers, mostly of the smallest size. From 1.2 on,
+``flow/reset_tree.tcl`` takes those buffers out in the detailed placement
+stage and builds a tree from the top down: the pins are split by place
+into at most 8 compact groups, each with a buffer at its centre
+(``sg13g2_buf_16`` above the leaves, ``sg13g2_buf_4`` at the leaves), and
+each group again until a buffer drives at most 8 pins. That is 3 levels and
+328 buffers. The buffers keep their size, and limit repair may put
+repeaters only on the tree's long nets, which run round the macros; from
+then on the tree's cells and nets are held against later repairs, which
+had shrunk the buffers to the smallest size and strung repeaters behind
+them. Recovery and removal of every register that the reset reaches are
+timed in every mode at both corners by sign-off's slack check.
+
+5.4.7 Targets
+~~~~~~~~~~~~~
+
+The targets of the clock work are given in the following table beside the
+figures of the 1.0 layout. The sign-off command reports power and slack,
+and signoff/band_compressor.toml holds these as goals; the clock report
+(``make clock-report``), the clock map (``make clock-map``) and the power
+table (``make power-table``) give the rest.
+
+=================================================== ============== ===========
+Figure                                              1.0            1.2 target
+=================================================== ============== ===========
+``clk`` latest register insertion, slow             4.055 ns       <= 2.8 ns
+``clk`` register skew, slow                         0.472 ns       <= 0.30 ns
+Cells from ``clk`` to any sink                      27             <= 16
+Most cells by which two registers' ways differ      24             <= 16
+Tree cells on ``clk`` (power table's trace)         3,012          <= 1,800
+Clock-tree power, full load, slow                   7.450 mW       <= 5.2 mW
+Sign-off power at full load                         46.00 mW       <= 43.0 mW
+White band / full core power (typical)              37.1%          <= 35%
+Idle / full core power (typical)                    3.5%           <= 3.5%
+Setup slack, every mode and corner                  +0.258 ns      >= +0.30 ns
+Hold slack, every mode and corner                   +0.139 ns      >= 0
+=================================================== ============== ===========
+
+"Most cells by which two registers' ways differ" is the tree builder's
+CTS-0935 count, which it reports only above 16; the clock map gives a
+bound over every pair of sinks, which is larger, because it also pairs
+registers that no path joins.
+
 6. Power structure
 ==================
 
@@ -230,7 +447,9 @@ activity flags: pixel input valid, a slot anywhere from P1 to P14, the output
 register full, the FIFO not empty, a BIST request, and BIST active. The
 enable is settled one cycle ahead and reaches the gate over a few microns,
 which answers the hazard of a root gate that sees an early clock against a
-late enable. The ungated registers must stay under 10% of the core flops.
+late enable. The enable register resets to 1, the enable also holds the
+gate open while the hash heads are cleared after ``rst_n``, and the gate's
+test enable is ``scan_en``, so that the gate is open in shift mode. The ungated registers must stay under 10% of the core flops.
 
 Behind the root gate every register is loaded under an enable, and these
 enables drive 80 unit clock gates instantiated in the RTL. The groups are
@@ -501,9 +720,12 @@ Macro                          Access     Derated    Margin
 ============================== ========== ========== ===========
 
 The 0.73 ns of a history bank must cover the skew between the macro's clock
-pin and its capture registers and a wire of a few tens of microns. The macro
-and its registers therefore hang on one branch of the tree, and no read
-output drives any other load.
+pin and its capture registers and a wire of a few tens of microns, and no
+read output drives any other load. The macros' clock pins hang on the root
+gate's tree and their capture registers behind unit gates; from release 1.2
+the clock pins arrive early by the balance on the macro's insertion delay
+(section 5.4.3), which gives the read path its lead, and the margin is
+judged by timing of the built tree.
 
 9.6 Crossbar wire
 -----------------

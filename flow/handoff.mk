@@ -113,3 +113,9 @@ handoff-readback-test: flow/readback.tcl $(HANDOFF_DIR)/$(TOP)_func_slow.sdc $(H
 	[ $$status -eq 1 ] && [ "$$failures" = "FAIL cmp_*:output slow clock_to_output_max" ] \
 	  || { echo "read-back test: the altered model was not caught as expected"; exit 1; }
 	echo "read-back test: the altered model fails as expected"
+
+# The LEF abstract's outline and signal pins against the frozen pins of
+# release 1.0 (flow/pins_frozen.tcl)
+.PHONY: handoff-pins
+handoff-pins: $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/frozen_pins.py --check-lef $<

@@ -35,6 +35,16 @@ def read_settings(path):
     return settings
 
 
+def read_frozen_pins(path):
+    """{port: (layer, x, y, width, height)} of the frozen pin table."""
+    with open(path) as handle:
+        text = handle.read()
+    rows = re.findall(r"^\s*\{(\S+) (\S+) (-?[\d.]+) (-?[\d.]+) ([\d.]+) ([\d.]+)\}\s*$", text, re.M)
+    if not rows:
+        raise ValueError("no rows in " + path)
+    return {name: (layer, float(x), float(y), float(w), float(h)) for name, layer, x, y, w, h in rows}
+
+
 def number(settings, name):
     return float(settings[name])
 
@@ -355,6 +365,25 @@ def check(def_path, settings_path):
             if not ok:
                 misplaced.append("%s (%s)" % (name, side))
     rule("pin sides", not misplaced, "%d pins off their side %s" % (len(misplaced), " ".join(misplaced[:4])))
+
+    # Frozen pins: every signal pin as the table of release 1.0 gives it
+    frozen = read_frozen_pins(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pins_frozen.tcl"))
+    moved = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        row = frozen.pop(name, None)
+        shape = pin["shapes"][0] if len(pin["shapes"]) == 1 else None
+        if row is None or shape is None:
+            moved.append(name)
+            continue
+        layer, x0, y0, x1, y1 = shape
+        centre_x, centre_y, width, height = row[1:]
+        if layer != row[0] or max(abs((x0 + x1) / 2 - centre_x), abs((y0 + y1) / 2 - centre_y),
+                                   abs(x1 - x0 - width), abs(y1 - y0 - height)) > 1e-3:
+            moved.append(name)
+    moved += sorted(frozen)
+    rule("frozen pins", not moved, "%d pins off their frozen place or missing %s" % (len(moved), " ".join(moved[:4])))
 
     # Routing layers and grid
     low_layer, high_layer = settings["place_signal_layers"]

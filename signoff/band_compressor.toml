@@ -101,3 +101,22 @@ name    = "bist_head_port_a_read"
 patch   = "tests/faults/bist_head_port_a_read.patch"
 command = "make bist-head-plant"
 says    = "failing macros: none (planted in head_0)"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# The targets of release 1.2 that the sign-off command reports, set before
+# the run that judges them. The clock report, the clock map and the power
+# table measure the others (Band compressor: block plan, section 5.4.7).
+[[goal]]
+figure = "power_mw"
+max    = 43.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0

@@ -72,6 +72,15 @@ class FloorplanCheck(unittest.TestCase):
         bad = self.text.replace(block, re.sub(r"PLACED \( \d+ ", "PLACED ( 0 ", block))
         self.assertIn("pin sides", failed_rules(bad))
 
+    def test_pin_moved_along_its_edge(self):
+        # One track along the same edge keeps the side and leaves the frozen place.
+        block = re.search(r"- clk \+ NET.*?;", self.text, re.S).group(0)
+        bad = self.text.replace(block, re.sub(r"PLACED \( (\d+) (\d+) \)",
+                                              lambda m: "PLACED ( %s %d )" % (m.group(1), int(m.group(2)) + 420),
+                                              block))
+        self.assertNotEqual(bad, self.text)
+        self.assertEqual(failed_rules(bad), {"frozen pins"})
+
     def test_plain_flop(self):
         line = self.component_line(r"\S*u_output_fifo\S* sg13g2_sdfrbpq_1")
         bad = self.text.replace(line, line.replace("sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_1"))

@@ -1,0 +1,154 @@
+.. ===========================================================================
+.. clock_release_1_2.rst : clock trees of release 1.2
+.. ===========================================================================
+
+=======================================
+Band compressor: clock trees of release 1.2
+=======================================
+
+1. Scope
+========
+
+Release 1.2 holds the function of release 1.1 in the source (the four
+patches of release 1.1 applied to ``rtl/`` and ``model/``, and the locked
+testbench and cases) and rebuilds the layout with clock trees built to the
+plan of *Band compressor: block plan*, section 5.4. Die, core, pins and
+macro places are those of release 1.0. This record gives each run that
+decided something, failed ones too, with its cause and what followed, the
+SRAM arrival study, and the figures of the routed layout against release
+1.0.
+
+Unless a row says otherwise, tree-stage figures come from the tree builder's
+own report (CTS-0102, CTS-0901) and from the timer on placement parasitics
+at the slow corner, with the registers' arrival taken midway between early
+and late. Final figures come from the clock report, the clock map and the
+power table on the routed layout, and from the sign-off command.
+
+2. Runs of the tree alone
+=========================
+
+Each run below builds the trees on one placed design and times them; no
+repair follows. The first three used the placed design of release 1.0, the
+rest the placement of release 1.2 with ties merged over 50 um (A), or with
+registers placed for their clock as well (B, ``set_opt_config
+-area_per_power 1`` before global placement).
+
+==== ===== ================================== ======= ======== =============== ======= ==========================================
+Run  Place Tree options (besides 8 a leaf)    Buffers Depth    Registers (ns)  Wire    What it decided
+                                                      (cells)                  (mm)
+==== ===== ================================== ======= ======== =============== ======= ==========================================
+T1   1.0   span 60 um, distance 160 um (1.0)  2,445   17 to 27 3.411 to 3.623  229.6   Baseline: SRAM pins 0.6 ns early
+T2   1.0   span 150 um                        1,687   11 to 18 2.263 to 2.374  222.0   A wider span fills the leaves
+T3   1.0   span 150, ``-max_skew 0.15``       1,657   16 to 19 2.483 to 2.565  232.1   The bound holds the SRAM pins at the
+                                                                                       registers and deepens the tree: left out
+T4   1.0   T3, SRAM latency -0.4 as skew      1,836   14 to 20 2.620 to 2.673  252.7   The builder builds a set SRAM offset
+                                                                                       (pins 0.40 ns before the registers)
+T5   A     span 150, ``-max_skew 0.15``       1,654   18 to 21 3.059 to 3.173  236.0   As T3
+T6   B     span 150, ``-max_skew 0.15``       1,638   16 to 19 2.406 to 2.546  219.9
+T7   B     T6, gates moved to their sinks     1,662   21 to 24 2.720 to 2.840  214.9   Moving gates: later, deeper; left out
+T8   B     T7, mux at pin, buffers only       1,483   15 to 18 3.181 to 3.293  227.9   Buffer-only trees are slower: left out
+T9   A     span 150                           1,762   14 to 21 2.432 to 2.577  221.9
+T10  A     T9, ungated loads behind a buffer  1,704   14 to 22 2.750 to 2.869  228.3   The builder took the buffer out
+T11  A     span 200, slew aim 150 ps, moves   1,441   11 to 18 2.632 to 2.795  227.3   A slew aim of 150 ps: fewer levels
+T12  A     span 200, slew aim 190 ps, moves   1,421   8 to 16  2.525 to 2.661  214.3
+T13  A     span 200, slew aim 150 ps          1,373   9 to 16  2.230 to 2.402  215.9   Chosen: no moves, 150 ps
+T14  A     span 300, slew aim 150 ps, moves   1,357   9 to 15  2.538 to 2.698  216.8
+T15  A     span 200, slew aim 190 ps          1,331   8 to 13  2.758 to 2.903  222.9   190 ps: later here, within the spread
+==== ===== ================================== ======= ======== =============== ======= ==========================================
+
+Runs with one setting changed differ by up to 0.3 ns of latest arrival,
+so a single pair does not rank two settings that close. Three settings
+held in every pair that compared them: moving the unit gates and the root
+gate to the centres of their sinks made the tree later (T6 against T7, and
+the pairs behind T11 and T13), since the builder moves the unit gates to
+their sinks itself and a moved root gate lengthens the trunk from the pin;
+a bound on all skew made it deeper (T2 against T3); and the slew aim of
+150 ps with a span of 200 um cut the buffers by a fifth against the
+builder's own aim of 84 ps (T9 against T13).
+
+3. SRAM arrival study
+=====================
+
+``make clock-sram-study`` builds the tree stage, with its repairs, from the
+placed design of commit d72c33c with three arrivals of the SRAM clock
+pins. Its table is in the plan's section 5.4.3: the balanced arrival has
+setup +0.920 ns into the SRAMs and +0.697 ns out of them, and 99 hold cells
+at the SRAM inputs (357 in all), against +0.391 ns, +0.217 ns, 209 and 744
+at the registers' arrival, and figures between them at 0.3 ns early. The
+balanced arrival is kept. An earlier study on placement A without the reset
+tree ranked the three the same way (setup out of the SRAMs +0.735, +0.496
+and +0.218 ns; hold cells in all 274, 832 and 770).
+
+4. Core reset tree
+==================
+
+The 1.0 layout reached the 1,930 pins of the core reset through 399 buffers,
+up to 24 deep. In the placed design of 1.2 before the change, 392 buffers
+stood behind the reset mux, in chains of up to 32 of the smallest buffer
+(``rebuffer`` and ``fanout`` cells of placement's timing repair).
+
+============================== ======= ================= =====================================================
+Run                            Buffers Pins by buffers   Cause and what followed
+                                       on the way
+============================== ======= ================= =====================================================
+R1 bottom-up clusters of 8      518     6 to 25           Repair shrank the tree's buffers to the smallest size
+                                                          and strung repeaters and fanout buffers behind them
+R2 top-down split into 8        508     5 to 21           Same cause: 224 of the tree's buffers at the
+   compact groups                                         smallest size
+R3 R2 with the tree's cells     328     3 (all pins)      Slews up to 2.37 ns at the tree's upper buffers
+   held before limit repair                               (limit 1.0 ns), since no repeater could be added
+R4 R2, cells held, repeaters    485     5 to 9 (1,629),   Kept: electrical check passes. 300 pins stand
+   on long nets, then all held          11 to 19 (300)    behind repeaters on nets that run round the macros
+============================== ======= ================= =====================================================
+
+The tree is ``flow/reset_tree.tcl``, called in the detailed placement
+stage. Recovery and removal are judged by the sign-off command in every
+mode at both corners; the worst recovery path at the slow corner of the
+flow's final timing had +3.81 ns.
+
+5. Layouts
+==========
+
+Each layout below went through routing, the final extraction and the
+sign-off command's slack, electrical and power checks (``signoff run
+--only``); L1 also through a whole run (section 7).
+
+==== ===================================================== ======== ======== ======= ======== ==================
+Run  Change against L1                                     Setup    Hold     Power   Clock    Result
+                                                           (ns)     (ns)     (mW)    trees
+                                                                                     (mW)
+==== ===================================================== ======== ======== ======= ======== ==================
+L1   Commit d72c33c: the plan of section 5.4               +0.355   +0.119   43.9    5.914    Kept
+L2   Registers placed for their clock (``-area_per_power   +0.458   +0.128   44.079  --       Latest insertion
+     1`` at global placement)                                                                  2.716 ns; left out
+L3   Spare setup slack given back for power on the         +0.332   +0.117   43.766  --       848 hold buffers
+     extracted wires before the ECO's setup repair                                             added; left out
+L4   Slack beyond the target spent on area and power in    +0.271   +0.123   44.014  --       Worse; left out
+     placement and repair (``-spend_slack 1``)
+==== ===================================================== ======== ======== ======= ======== ==================
+
+The power of L1 splits as follows in the slow-corner power table at full
+load: clock trees 5.914 mW (``clk`` 5.176, ``vid_clk`` 0.612, ``tck``
+0.126). Of ``clk``'s 5.176 mW, the root gate's tree to the 79 unit gates,
+the 299 flops and the 48 SRAM clock pins draws 1.984 mW, the unit gates'
+subtrees 2.600 mW, the gates 0.225 mW and the mux's trunk and ungated
+branch 0.361 mW. On the white band the root gate's tree still draws the
+same 1.984 mW, which is 65% of ``clk``'s 3.053 mW there: it runs whenever
+the root gate is open, and the white band keeps it open. Of the cells that
+the layout adds, timing repair's 7,840 ``rebuffer`` cells draw 2.78 mW and
+the 1,995 hold cells 0.19 mW.
+
+6. Against release 1.0
+======================
+
+AGAINST_TABLE
+
+7. Whole sign-off run
+=====================
+
+WHOLE_RUN
+
+8. Open
+=======
+
+OPEN_ITEMS
