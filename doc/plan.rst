@@ -239,19 +239,19 @@ A level counts the cells between the clock pin and the sink.
 =========== ====== ======= ========== =============================================
 Clock       Flops  Latches SRAM pins  Structure before the tree
 =========== ====== ======= ========== =============================================
-``clk``     6,636  4       48         Test clock mux, root gate, 79 unit gates
-``vid_clk`` 274    4       0          Test clock mux
+``clk``     6,636  3       48         Test clock mux, root gate, 79 unit gates
+``vid_clk`` 274    3       0          Test clock mux
 ``tck``     104    16      0          Inverter to the falling-edge ``tdo`` flop;
                                       the test inputs of both clock muxes
 =========== ====== ======= ========== =============================================
 
 The sinks of ``clk`` lie at three levels behind the clock pin:
 
-1. Behind the test clock mux alone (the ungated branch), 83 sinks: the 72
-   skid-buffer flops and two count flops of the input stage beside the pixel
-   pins, the root-gate enable register, the core reset synchronizer, the
-   BIST request synchronizer and its ``armed`` flop, ``bist_idle`` and one
-   lockup latch.
+1. Behind the test clock mux alone (the ungated branch), 82 flops: the 72
+   skid-buffer flops, two count flops and ``pix_ready`` of the input stage
+   beside the pixel pins, the root-gate enable register, the core reset
+   synchronizer, the BIST request synchronizer and its ``armed`` flop, and
+   ``bist_idle``.
 2. Behind the root gate alone, 299 flops (slot valid bits and framing fields,
    pointers and capture enables, spread over the whole core) and the 48 SRAM
    clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``, ``B_BIST_CLK``; the two
@@ -264,15 +264,17 @@ The sinks of ``clk`` lie at three levels behind the clock pin:
    registers 1,375 flops, token queue 1,120, memory BIST collars 1,037,
    history memory 704, candidate generator 649, hash index 269, output FIFO
    204, prefix coder 196, each matcher 103, and the rest in the selector,
-   packer, token queue control and input stage. Three of the four ``clk``
-   latches are lockup latches where a scan chain changes from one gate's
-   branch to another's; the fourth is on the ungated branch.
+   packer, token queue control and input stage. The three ``clk`` latches
+   and the three ``vid_clk`` latches are lockup latches where a scan chain
+   changes from one branch to another; which branches they join follows
+   the stitch by place.
 
-The ``clk`` pin stands at the west edge, 1,413 um above the die's south edge
-(integration notes, section 2), and the core test clock mux beside it. The
-placer puts the root gate beside its enable register, 854 um from the west
-edge and 440 um above the south edge, south-west of the register mass,
-whose centre lies near 1,440 um and 650 um. The unit gates stand among
+The ``clk`` pin stands at the west edge, 818.58 um above the die's south
+edge (section 8.5, frozen with the pins of release 1.0), and the core test
+clock mux beside it at 158 um and 815 um. The placer puts the root gate
+beside its enable register at 916 um and 452 um, south-west of the
+register mass, whose centre lies near 1,500 um and 630 um (places from the
+die's south-west corner). The unit gates stand among
 their registers after the tree is built, up to 60 um from the centre of
 their sinks.
 
@@ -283,30 +285,40 @@ The tree is built in one call of the tree builder on the placed design,
 with these rules:
 
 - **Mux and root gate.** The test clock mux stays at the ``clk`` pin, so that
-  the pin drives a few microns. The root gate stays beside its enable
-  register, which the placer keeps a few microns from the gate, as
-  section 6 requires. The trunk from the mux to the root gate is the tree
-  builder's: in the final layout the clock map gives its cells, and the
-  run record its delay.
+  the pin drives a few microns. The tree builder moves each gate to the
+  centre of its sinks before it builds the gate's subtree, the root gate
+  too: in the final layout of release 1.2 the root gate stands at 1,530 um
+  and 743 um, about 900 um from its enable register, which the placer keeps
+  at 909 um and 459 um. The enable therefore no longer reaches the gate
+  over a few microns (section 6); its clock-gating check is timed instead,
+  with +5.11 ns of setup and +2.56 ns of hold at the slow corner in
+  functional mode (sign-off timing of the layout of commit fc4124f). The
+  trunk from the mux to the root gate is the builder's: a size-16 buffer at
+  the pin, a size-16 inverter at 807 um and a size-4 inverter beside the
+  root gate, which is the fifth cell from the pin.
 - **Levels and drivers.** Below the root gate the builder spreads the net
-  over the core as a tree of inverters and buffers. The upper levels use
-  sizes 16 and 8, the leaves sizes 2 to 8 chosen by load. The levels are
-  given in the run record's tree table for each run.
-- **Unit gates.** Each gate is a sink of the root gate's tree, at level 5
-  to 8, and the builder moves it to the centre of its own sinks before it
-  builds the gate's subtree.
+  over the core as a tree of buffers of sizes 8 and 16 (levels 6 to 12 from
+  the pin), with 30 buffers of size 1 among them as delay where a branch
+  is short, and the unit gates' subtrees as inverters of sizes 2 to 16
+  (levels 12 to 15), chosen by load.
+- **Unit gates.** Each gate is a sink of the root gate's tree. In the final
+  layout they stand 10 to 13 cells from the pin (49 at 11), and their
+  subtrees add 2 to 4 levels, so that every flop and latch, the ungated
+  branch's too, is 13 to 15 cells from the pin, and the SRAM clock pins 9
+  to 12 (the clock map of the final layout).
 - **Leaves.** A leaf drives at most 8 sinks, the kit's fanout limit, over a
   span of at most 200 um (``clock_cluster_diameter``). The tree aims at a
   slew of 150 ps at the register pins at the slow corner
   (``clock_max_slew``), about 100 ps at the typical corner against
   sign-off's limit of 150 ps. The earlier layouts used a span of 60 um and
   the builder's own aim of 84 ps, and their leaves held 3.7 sinks on
-  average.
+  average; in the final layout of 1.2 they hold 6.9, and 628 of 974 leaves
+  hold 8.
 - **Gated against ungated.** The builder balances each branch behind a gate
   against the rest of the tree. The ungated branch and the root gate's
   direct sinks are shallow, so they are balanced by the levels of their own
   subtrees and not by chains: a leaf driver with one load is counted in
-  each run, and the 1.0 tree had 105 of them.
+  each run; the 1.0 tree had 105 of them, the final 1.2 tree 31.
 - **No skew on purpose.** No ``-max_skew``, ``-may_skew`` or
   ``-useful_skew`` is given. A bound of 0.15 ns on all skew made the tree
   three to five levels deeper at the tree stage, because it also bounds the
@@ -385,8 +397,8 @@ all on the TAP's own branch, and sign-off holds them within 2% of the
 which is the core tree's. The builder therefore delays the TAP branch to
 about the core tree's arrival through the mux; the lockup latches at each
 chain's two ends take the rest of the skew between the branch and the core
-tree. The branch is about 50 cells and its depth (20 to 22 cells at the tree
-stage) follows from that delay: the ``tck`` pin is 2,600 um from the core
+tree. The branch is 47 cells in the final layout and its depth (19 to 20
+cells) follows from that delay: the ``tck`` pin is 2,600 um from the core
 mux.
 
 5.4.6 Core reset tree
@@ -445,9 +457,11 @@ Idle power is held by the root clock gate. Its enable is a register on the
 ungated clock, placed beside the gate and loaded with the OR of registered
 activity flags: pixel input valid, a slot anywhere from P1 to P14, the output
 register full, the FIFO not empty, a BIST request, and BIST active. The
-enable is settled one cycle ahead and reaches the gate over a few microns,
-which answers the hazard of a root gate that sees an early clock against a
-late enable. The enable register resets to 1, the enable also holds the
+enable is settled one cycle ahead, which answers the hazard of a root gate
+that sees an early clock against a late enable. From release 1.2 the tree
+builder moves the gate toward the centre of its sinks, away from the
+register, and the clock-gating check on the enable is timed in every mode
+and corner (section 5.4.2). The enable register resets to 1, the enable also holds the
 gate open while the hash heads are cleared after ``rst_n``, and the gate's
 test enable is ``scan_en``, so that the gate is open in shift mode. The ungated registers must stay under 10% of the core flops.
 

@@ -95,6 +95,13 @@ repair_design_all_nets -case_ports
 set design_cells [count_cells]
 
 repair_timing -setup
+
+# Slack beyond what the routed layout needs is given back for power: the
+# repair removes and shrinks buffers and cells off the late paths, and a
+# second setup repair restores the tree stage's margin. The setup read here
+# is about 0.3 ns better than at sign-off.
+repair_timing -recover_power $clock_recover_power
+repair_timing -setup -setup_margin $clock_setup_margin
 set setup_cells [count_cells]
 
 # The SRAM inputs ask for up to 1 ns of hold at the slow corner, and a

@@ -64,3 +64,13 @@ $(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt: $(LAYOUT_DIR)/05_detail.odb flow/clock.tcl
 clock-sram-study: $(CLOCK_STUDY_OFFSETS:%=$(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt)
 	paste $^ | awk '{ printf "%-28s", $$1; for (i = 2; i <= NF; i += 2) printf " %10s", $$i; printf "\n" }' \
 	  | tee $(CLOCK_STUDY_DIR)/study.txt
+
+# The clock tree's power by branch, from the power table's instance power
+# of each load (make power-table on the final layout first)
+CLOCK_POWER_DIR ?= $(BUILD)/power_table/report
+
+.PHONY: clock-power
+clock-power: $(CLOCK_LAYOUT_DIR)/09_final.odb
+	$(MAKE) clock-map CLOCK_STAGE=09_final > /dev/null
+	python3 scripts/clock_map.py $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
+	  $(foreach load,workload white idle,--power $(load)=$(CLOCK_POWER_DIR)/$(load).power) | tail -5

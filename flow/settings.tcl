@@ -132,6 +132,11 @@ set clock_max_slew          0.15
 # delay of the earlier layouts.
 set clock_sram_offset       library
 
+# Spare setup slack is given back for power at the tree stage, down to a
+# margin that leaves about 0.3 ns at sign-off.
+set clock_recover_power     100
+set clock_setup_margin      0.5
+
 set clock_hold_margin       0.10
 set clock_fast_corner       fast_1p32V_m40C
 set clock_fast_sram_corner  fast_1p32V_m55C

@@ -111,23 +111,36 @@ flow's final timing had +3.81 ns.
 
 Each layout below went through routing, the final extraction and the
 sign-off command's slack, electrical and power checks (``signoff run
---only``); L1 also through a whole run (section 7).
+--only``). L1 to L4 placed the pins anew by their connections, which moved
+364 of 372 signal pins against release 1.0 (design review DR-24); their
+figures compare the changes with each other, and none of them is a
+release. From L5 on, the pins are those of 1.0.
 
-==== ===================================================== ======== ======== ======= ======== ==================
-Run  Change against L1                                     Setup    Hold     Power   Clock    Result
-                                                           (ns)     (ns)     (mW)    trees
-                                                                                     (mW)
-==== ===================================================== ======== ======== ======= ======== ==================
-L1   Commit d72c33c: the plan of section 5.4               +0.355   +0.119   43.9    5.914    Kept
-L2   Registers placed for their clock (``-area_per_power   +0.458   +0.128   44.079  --       Latest insertion
-     1`` at global placement)                                                                  2.716 ns; left out
-L3   Spare setup slack given back for power on the         +0.332   +0.117   43.766  --       848 hold buffers
-     extracted wires before the ECO's setup repair                                             added; left out
-L4   Slack beyond the target spent on area and power in    +0.271   +0.123   44.014  --       Worse; left out
-     placement and repair (``-spend_slack 1``)
-==== ===================================================== ======== ======== ======= ======== ==================
+==== ===================================================== ======== ======== ======= ==================
+Run  Change                                                Setup    Hold     Power   Result
+                                                           (ns)     (ns)     (mW)
+==== ===================================================== ======== ======== ======= ==================
+L1   Commit d72c33c: the plan of section 5.4               +0.355   +0.119   43.900  Pins moved
+L2   L1, registers placed for their clock                  +0.458   +0.128   44.079  Worse power
+     (``-area_per_power 1`` at global placement)
+L3   L1, spare setup slack given back for power on the     +0.332   +0.117   43.766  848 hold buffers
+     extracted wires before the ECO's setup repair                                   added
+L4   L1, slack beyond the target spent on area and power   +0.271   +0.123   44.014  Worse power
+     in placement and repair (``-spend_slack 1``)
+L5   Commit fc4124f: L1 with the pins of release 1.0       +0.618   +0.120   43.774  Pins frozen
+L6   L5, spare slack given back for power at the tree      +0.666   +0.128   43.658  Kept
+     stage, then setup repaired to 0.5 ns there
+==== ===================================================== ======== ======== ======= ==================
 
-The power of L1 splits as follows in the slow-corner power table at full
+Against the power target of 43.0 mW, L2, L3, L4 and L6 are the four
+attempts after the plan's tree (L1, L5), each aimed at a different part of
+the power: the clock tree's leaf wire (L2), the sizes of cells on paths with
+slack, once on routed wires (L3) and once before routing (L6), and the
+buffers of placement's timing repair (L4). The two that gave power back
+took 0.12 to 0.13 mW each. L6 removed 1,052 buffers and shrank 1,146 cells
+at the tree stage and is kept.
+
+The power of L5 splits as follows in the slow-corner power table at full
 load: clock trees 5.914 mW (``clk`` 5.176, ``vid_clk`` 0.612, ``tck``
 0.126). Of ``clk``'s 5.176 mW, the root gate's tree to the 79 unit gates,
 the 299 flops and the 48 SRAM clock pins draws 1.984 mW, the unit gates'

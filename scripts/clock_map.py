@@ -11,7 +11,9 @@
 #   - the sink map of clk: for each clock gate and for the gates' parents,
 #     the unit, the gate's place, its sinks and their spread and centre.
 # With --picture it draws the tree over the die and macros of a DEF: each
-# tree cell as a square coloured by its level, joined to its driver.
+# tree cell as a square coloured by its level, joined to its driver. With
+# --power LOAD=FILE (the instance power files of the power table) it splits
+# the power of clk's tree cells by branch.
 
 import argparse
 import collections
@@ -178,6 +180,45 @@ def sink_map(rows):
     return lines
 
 
+def power_split(rows, label, path):
+    """clk tree-cell power of one load by branch, in mW."""
+    power = {}
+    with open(path) as channel:
+        for line in channel:
+            parts = line.split()
+            if len(parts) != 5:
+                sys.exit(f"{path}: unparsed line: {line.rstrip()}")
+            power[parts[0].replace("\\", "")] = float(parts[4])
+    cells = {row["instance"].replace("\\", ""): row for row in rows
+             if row["clock"] == "clk" and row["kind"] in KINDS_TREE}
+
+    def gate_above(name):
+        while name in cells and cells[name]["kind"] in ("buffer", "inverter"):
+            name = cells[name]["driver"].replace("\\", "")
+        return name
+
+    parts = collections.Counter()
+    missing = []
+    for name, row in cells.items():
+        if name not in power:
+            missing.append(name)
+            continue
+        if row["kind"] == "mux":
+            branch = "mux"
+        elif row["kind"] == "gate":
+            branch = "root gate" if "root_gate" in name else "unit gates"
+        else:
+            owner = gate_above(row["driver"].replace("\\", ""))
+            branch = ("trunk and ungated branch" if cells.get(owner, {}).get("kind") == "mux"
+                      else "root gate's tree" if "root_gate" in owner else "unit gates' subtrees")
+        parts[branch] += power[name] * 1e3
+    if missing:
+        sys.exit(f"{path}: no power for {len(missing)} tree cells, first {missing[0]}")
+    total = sum(parts.values())
+    return [f"clk tree power, {label} (mW): "
+            + ", ".join(f"{key} {value:.3f}" for key, value in parts.items()) + f"; all {total:.3f}"]
+
+
 def picture(rows, def_file, png_file, clock, width):
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import check_floorplan as floorplan
@@ -257,10 +298,14 @@ def main():
     parser.add_argument("--picture", nargs=2, metavar=("DEF", "PNG"))
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--power", action="append", default=[], metavar="LOAD=FILE")
     arguments = parser.parse_args()
 
     rows = read_map(arguments.map_file)
     lines = tree_figures(rows) + [""] + sink_map(rows)
+    for item in arguments.power:
+        label, path = item.split("=", 1)
+        lines += [""] + power_split(rows, label, path)
     text = "\n".join(lines) + "\n"
     if arguments.report:
         with open(arguments.report, "w") as channel:
