@@ -353,61 +353,70 @@ In mission mode the chip must tie ``test_mode`` and ``scan_en`` low.
 ==========================
 
 The insertion delay of each clock tree, from the clock pin to the clock pins
-of its flops, latches and SRAMs, is given in the following table in ns. Each
-figure is the rising-edge arrival midway between early and late arrival,
-with the final layout's parasitics of the corner (``make clock-report`` on
-the final layout of commit b428681, each corner in a session of its own).
+of its flops, latches and SRAMs, is given in the following table in ns for
+release 1.2. Each figure is the rising-edge arrival midway between early
+and late arrival, with the final layout's parasitics of the corner (``make
+clock-report`` on the final layout of commit 411f10d, final DEF MD5
+``d786cbb0``, each corner in a session of its own).
 
 =========== ====== ===== ========= ======== ====== ===== ================
 Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
 =========== ====== ===== ========= ======== ====== ===== ================
-``clk``     slow   6664  24        2.903    4.055  1.152 0.472
-``clk``     fast   6664  24        1.115    1.495  0.381 0.118
-``vid_clk`` slow   278   0         1.454    1.509  0.055 0.055
-``vid_clk`` fast   278   0         0.598    0.616  0.018 0.018
-``tck``     slow   120   0         3.601    3.827  0.226 0.226
-``tck``     fast   120   0         1.512    1.558  0.046 0.046
+``clk``     slow   6663  24        1.509    2.409  0.900 0.242
+``clk``     fast   6663  24        0.632    0.989  0.357 0.103
+``vid_clk`` slow   277   0         0.977    1.010  0.033 0.033
+``vid_clk`` fast   277   0         0.397    0.416  0.019 0.019
+``tck``     slow   120   0         2.564    2.753  0.189 0.189
+``tck``     fast   120   0         1.099    1.126  0.027 0.027
 =========== ====== ===== ========= ======== ====== ===== ================
 
-The SRAM clock pins are the earliest sinks of ``clk``. They arrive up to
-1.15 ns before the latest register at the slow corner, which the SRAM read
-paths take as useful skew and the sign-off timing includes.
+The SRAM clock pins are the earliest sinks of ``clk``: the tree balances
+each macro's Liberty insertion delay against the registers (*Band
+compressor: block plan*, section 5.4.3), so they arrive up to 0.90 ns before
+the latest register at the slow corner, which the SRAM read paths take as
+useful skew and the sign-off timing includes. The ``SRAM pins`` column counts
+the macros' functional clock pins; each macro's BIST clock pins hang on
+the same nets. In release 1.0 the latest register arrived at 4.055 ns and
+the registers' skew was 0.472 ns at the slow corner.
 
 11. Power
 =========
 
-The power of the final layout at the slow corner (1.08 V, 125 C) with ``clk``
-at 8.33 ns is given in the following table in mW, for the three loads of the
-testbench (``make power-table`` on the final layout of commit b428681, with
-its slow-corner parasitics). The core cells are every standard cell on
-``clk``, which is the specification's figure. The clock trees overlap the
-core cells and the video pipe, and leakage is that of the whole block. The
-testbench holds the video bus still in these runs, so the video figure is
-that of its clock and registers alone. No figure rests on a typical-only or
-abstract model, because the kit's slow SRAM views carry internal power and
-leakage of their own.
+The power of the final layout of release 1.2 at the slow corner (1.08 V,
+125 C) with ``clk`` at 8.33 ns is given in the following table in mW, for
+the three loads of the testbench (``make power-table`` on the final layout
+of commit 411f10d, with its slow-corner parasitics). The core cells are
+every standard cell on ``clk``, which is the specification's figure. The
+clock trees overlap the core cells and the video pipe, and leakage is that
+of the whole block. The testbench holds the video bus still in these runs,
+so the video figure is that of its clock and registers alone. No figure
+rests on a typical-only or abstract model, because the kit's slow SRAM views
+carry internal power and leakage of their own.
 
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     22.516     16.452 1.892      7.450       0.065   41.222
-White    8.240      1.502  1.892      4.499       0.065   11.996
-Idle     0.803      0.021  1.892      1.598       0.063   3.078
+Full     20.860     16.451 1.614      5.804       0.063   39.186
+White    7.591      1.502  1.614      3.615       0.063   10.968
+Idle     0.678      0.021  1.614      1.103       0.061   2.573
 ======== ========== ====== ========== =========== ======= =======
 
-The core-cell power at idle and on a mostly white band is given against full
-load in the following table.
+Of the clock trees at full load, ``clk`` draws 5.001 mW, ``vid_clk`` 0.667
+and ``tck`` 0.136. Release 1.0 drew 41.222 mW in all and 7.450 mW in its
+clock trees at full load. The core-cell power at idle and on a mostly white
+band is given against full load in the following table (slow corner; the
+typical-corner ratios of ``make power`` are in the README).
 
 ============== ===== =======
 Ratio          Value Limit
 ============== ===== =======
-Idle / full    3.6%  <= 15%
-White / full   36.6% <= 40%
+Idle / full    3.2%  <= 15%
+White / full   36.4% <= 40%
 ============== ===== =======
 
-At full load the block draws about 38 mA from each rail at 1.08 V. The
-static drop measured by the sign-off command from the taps is 0.31% on
-``VDD`` and 0.67% on ``VSS``, against 1.6%.
+At full load the sign-off power analysis gives 43.658 mW for the block,
+about 40 mA from each rail at 1.08 V. The static drop measured by the
+sign-off command from the taps is given in the README.
 
 12. Hand-off views
 ==================
@@ -528,16 +537,30 @@ with the shift constraints and the SPEF.
 13. Releases
 ============
 
-Releases 1.0 and 1.0.1 are the same layout, and the views of section 12 are
-theirs. Release 1.1 is a functional ECO on that layout: the error bits 15 to
-19 of STATUS clear when a band starts, and the IDCODE reads ``0x1B4C1001``
-(section 8). Its ports, pins, outline, placement of every kept cell and
-clock tree are those of 1.0, so the LEF abstract and the port budgets do not
-change. ``make eco-handoff`` writes the views of 1.1 from the ECO's database
-into ``build/eco/handoff``, in the files and forms of section 12, and ``make
-eco-handoff-readback`` reads them back as in section 12.3. In the release
-build of commit a580b78 the LEF of 1.1 had the MD5 of 1.0's, every port
-group fitted its budget at both corners, and no margin of section 12.3
-moved by more than 0.015 ns. The smallest stayed the video inputs' hold at
-the fast corner (+0.123 ns).
+Releases 1.0 and 1.0.1 are the same layout. Release 1.1 is a functional ECO
+on that layout: the error bits 15 to 19 of STATUS clear when a band starts,
+and the IDCODE reads ``0x1B4C1001`` (section 8). Its ports, pins, outline,
+placement of every kept cell and clock tree are those of 1.0, so the LEF
+abstract and the port budgets do not change. In the release build of
+commit a580b78 the LEF of 1.1 had the MD5 of 1.0's, every port group
+fitted its budget at both corners, and no margin of section 12.3 moved by
+more than 0.015 ns.
 
+Release 1.2 has the behaviour of release 1.1, now in the source, and a new
+layout inside the same die and pins. Its clock trees, insertion delays and
+power are those of sections 10 and 11, and the views of section 12 are its
+own; their port budgets are unchanged and their margins are read back as in
+section 12.3. The LEF abstract's outline and every signal pin equal 1.0's
+(``make handoff-pins``); the pins' antenna figures follow the new routing.
+Integration changes nothing but timing: the insertion delays of section 10
+and the Liberty views of 1.2.
+
+=========== ============================= ==================================
+Release     Behaviour                     Layout and timing
+=========== ============================= ==================================
+1.0, 1.0.1  Status bits 15 to 19 sticky     Layout of 1.0 (DEF MD5 0b4ed106)
+            until ``rst_n``
+1.1         Status bits cleared per band, ECO on the layout of 1.0
+            IDCODE version 1
+1.2         As 1.1                        Layout of 1.2 (DEF MD5 d786cbb0)
+=========== ============================= ==================================

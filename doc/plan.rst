@@ -324,6 +324,11 @@ with these rules:
   three to five levels deeper at the tree stage, because it also bounds the
   SRAM clock pins.
 
+After the tree, the stage repairs limits and setup, gives setup slack
+beyond a margin of 0.5 ns back for power (``clock_recover_power``,
+``clock_setup_margin``), and repairs hold. The tree itself is not changed
+by these repairs.
+
 The following were tried at the tree stage and left out: moving each unit
 gate and the root gate to the centre of its sinks before the tree (0.1 to
 0.3 ns later latest arrival in three pairs of runs, since the builder moves

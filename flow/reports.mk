@@ -74,3 +74,9 @@ clock-power: $(CLOCK_LAYOUT_DIR)/09_final.odb
 	$(MAKE) clock-map CLOCK_STAGE=09_final > /dev/null
 	python3 scripts/clock_map.py $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
 	  $(foreach load,workload white idle,--power $(load)=$(CLOCK_POWER_DIR)/$(load).power) | tail -5
+
+# Cells that the layout added, by class; ADDED_CELLS_AGAINST names other
+# final netlists for columns beside it, such as an earlier release's.
+.PHONY: added-cells
+added-cells: $(CLOCK_LAYOUT_DIR)/final.v
+	python3 scripts/added_cells.py $< $(ADDED_CELLS_AGAINST)

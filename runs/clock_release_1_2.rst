@@ -2,9 +2,9 @@
 .. clock_release_1_2.rst : clock trees of release 1.2
 .. ===========================================================================
 
-=======================================
+===========================================
 Band compressor: clock trees of release 1.2
-=======================================
+===========================================
 
 1. Scope
 ========
@@ -137,8 +137,11 @@ attempts after the plan's tree (L1, L5), each aimed at a different part of
 the power: the clock tree's leaf wire (L2), the sizes of cells on paths with
 slack, once on routed wires (L3) and once before routing (L6), and the
 buffers of placement's timing repair (L4). The two that gave power back
-took 0.12 to 0.13 mW each. L6 removed 1,052 buffers and shrank 1,146 cells
-at the tree stage and is kept.
+took 0.12 to 0.13 mW each. In L6 the recovery removed 1,052 buffers, added
+419 and resized 671 cells (area 0.3% less, setup read at the tree stage
+from +0.786 to +0.383 ns), and the setup repair behind it to a margin of
+0.5 ns removed 64, added 143 and resized 1,702: 554 buffers fewer in all.
+L6 is kept (final DEF MD5 ``d786cbb0``, commit 411f10d).
 
 The power of L5 splits as follows in the slow-corner power table at full
 load: clock trees 5.914 mW (``clk`` 5.176, ``vid_clk`` 0.612, ``tck``
@@ -154,7 +157,51 @@ the 1,995 hold cells 0.19 mW.
 6. Against release 1.0
 ======================
 
-AGAINST_TABLE
+The figures of the kept layout (L6, commit 411f10d, final DEF MD5
+``d786cbb0``) are given in the following table beside those of release
+1.0 and the targets of release 1.2.
+
+========================================== =========== =========== =========== ======================================
+Figure                                     1.0         1.2 target  1.2         Run
+========================================== =========== =========== =========== ======================================
+``clk`` latest register insertion, slow    4.055 ns    <= 2.8 ns   2.409 ns    ``make clock-report``
+``clk`` register skew, slow                0.472 ns    <= 0.30 ns  0.242 ns    ``make clock-report``
+Cells from ``clk`` to any sink             27          <= 16       15          ``make clock-map`` (final)
+Most cells by which two registers' ways    24          <= 16       16 or fewer tree builder: no CTS-0935 (it warns
+differ                                                                         above 16); every pair of sinks: 20
+Tree cells on ``clk``                      3,012       <= 1,800    1,392       ``make clock-map``, power table trace
+Clock-tree power, full load, slow          7.450 mW    <= 5.2 mW   5.804 mW    ``make power-table``: missed
+Sign-off power at full load                46.00 mW    <= 43.0 mW  43.658 mW   sign-off ``power``: missed
+White band / full core power (typical)     37.1%       <= 35%      WHITE_TYP   ``make power``: WHITE_RESULT
+Idle / full core power (typical)           3.5%        <= 3.5%     IDLE_TYP    ``make power``
+Setup, every mode and corner               +0.258 ns   >= +0.30 ns SETUP_W     sign-off ``slack``
+Hold, every mode and corner                +0.139 ns   >= 0        HOLD_W      sign-off ``slack``
+Cells added by the layout (all classes)    19,182      <= 19,182   15,983      ``make added-cells``
+========================================== =========== =========== =========== ======================================
+
+The cells that the layout added are given by class in the following table
+(``make added-cells`` on the final netlists of 1.0 and 1.2).
+
+=========== ======= =======
+Class       1.0     1.2
+=========== ======= =======
+clock       2,630   1,411
+rebuffer    8,243   7,885
+remap       0       285
+hold        2,299   1,798
+fanout      771     819
+load_slew   389     386
+max_cap     19      0
+input       177     176
+output      180     180
+reset_tree  0       328
+tie         4,474   2,715
+All         19,182  15,983
+=========== ======= =======
+
+The ``clk`` tree cells of 1.2 are 221 buffers, 1,090 inverters, the 80
+gates and the mux; 974 leaf drivers hold 6.87 sinks each, 628 of them 8.
+
 
 7. Whole sign-off run
 =====================
