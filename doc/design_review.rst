@@ -583,6 +583,38 @@ DR-20      ``+test=workload`` and ``+test=stalls``, gate level            pass
 DR-21      ``+test=config``, gate level                                   passes
 ========== ============================================================== =======
 
+The findings of the clock plan, DR-24 to DR-35, were covered on the final
+layout of release 1.2 (the layout of commit 411f10d), by the whole sign-off
+run recorded in commit b4d4599 and by the project's own checks in the same
+build, as given in the following table.
+
+========== ============================================================== =======
+Finding    Cover on the final layout of release 1.2                       Result
+========== ============================================================== =======
+DR-24      Floorplan check ``frozen pins`` (0 of 372 pins off),           pass
+           ``make handoff-pins`` on the hand-off LEF
+DR-25      Clock map: 9 to 15 cells from ``clk`` to every sink            met
+DR-26      Sign-off ``clocks`` (92 ps clock slew at the typical corner)   pass
+           and ``slack`` in every mode and corner
+DR-27      Sign-off ``slack`` in bist mode at both corners                pass
+DR-28      Sign-off ``slack``: setup +0.666 ns worst over every path,     pass
+           SRAM read paths among them
+DR-29      Sign-off ``clocks`` (port skew 0.207 ns) and port paths        pass
+DR-30      Sign-off shift-mode hold at both corners; ``make scan-shift``  pass
+           through the eight chains on the final netlist
+DR-31      ``tdo`` output setup +3.311 ns (func) and +3.494 ns (shift)    pass
+           at the slow corner
+DR-32      ``make scan-shift`` on the final netlist; ``+test=reset_core`` pass
+           at gate level (sign-off ``gatesim``)
+DR-33      Sign-off ``electrical`` and ``constrained``; core reset        pass
+           recovery +3.706 ns and removal +1.247 ns at the slow corner,
+           +6.396 ns and +0.378 ns at the fast corner (func)
+DR-34      Power table and ``make power``: the power targets of 1.2 are   missed,
+           missed and listed in ``signoff/pending``                       listed
+DR-35      Clock map of the placed design: 6,636 flops, 3 latches, 48     met
+           SRAM pins, 80 gates on ``clk``
+========== ============================================================== =======
+
 6. Timing exceptions and their cover
 ====================================
 

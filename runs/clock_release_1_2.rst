@@ -172,10 +172,10 @@ differ                                                                         a
 Tree cells on ``clk``                      3,012       <= 1,800    1,392       ``make clock-map``, power table trace
 Clock-tree power, full load, slow          7.450 mW    <= 5.2 mW   5.804 mW    ``make power-table``: missed
 Sign-off power at full load                46.00 mW    <= 43.0 mW  43.658 mW   sign-off ``power``: missed
-White band / full core power (typical)     37.1%       <= 35%      WHITE_TYP   ``make power``: WHITE_RESULT
-Idle / full core power (typical)           3.5%        <= 3.5%     IDLE_TYP    ``make power``
-Setup, every mode and corner               +0.258 ns   >= +0.30 ns SETUP_W     sign-off ``slack``
-Hold, every mode and corner                +0.139 ns   >= 0        HOLD_W      sign-off ``slack``
+White band / full core power (typical)     37.1%       <= 35%      36.9%       ``make power``: missed
+Idle / full core power (typical)           3.5%        <= 3.5%     3.2%        ``make power``
+Setup, every mode and corner               +0.258 ns   >= +0.30 ns +0.666 ns   sign-off ``slack``
+Hold, every mode and corner                +0.139 ns   >= 0        +0.128 ns   sign-off ``slack``
 Cells added by the layout (all classes)    19,182      <= 19,182   15,983      ``make added-cells``
 ========================================== =========== =========== =========== ======================================
 
@@ -206,9 +206,40 @@ gates and the mux; 974 leaf drivers hold 6.87 sinks each, 628 of them 8.
 7. Whole sign-off run
 =====================
 
-WHOLE_RUN
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the project's build on
+the layout of commit 411f10d ended SIGNOFF OPEN: 29 checks passed, and the
+goals check is open on ``power_mw`` alone (43.658 mW against 43.0), which
+``signoff/pending`` lists. Frozen, rebuilt and levels are not applicable,
+and record was written (commit b4d4599). Among the figures: setup +0.666 ns,
+hold +0.128 ns, IR drop 0.28% on ``VDD`` and 0.70% on ``VSS``, clock slew
+92 ps at the typical corner, coverage 99.445% of lines and 96.341% of
+branches, mutants 28 of 30 and 18 of 20, DRC and LVS clean. Every own check
+passed on the final netlist: four-state on the RTL and the netlist, 98.8%
+of core-clock flops behind gates, scan shift through the eight chains with
+the synchronizer disturbance, BIST on the netlist and with the head plant,
+idle 3.2% and white 36.9% at the typical corner, no SRAM enabled while idle,
+and the outline.
+
+The hand-off views of this layout read back with every port group within
+its budget at both corners; the smallest margins are the video inputs' hold
+(+0.126 ns) and the TAP inputs' hold (+0.131 ns) at the fast corner. The LEF
+abstract's outline and all 372 signal pins equal those of release 1.0
+(``make handoff-pins``); the same check fails on the LEF of L1, with 364
+pins moved.
+
+RELEASE_BUILD
 
 8. Open
 =======
 
-OPEN_ITEMS
+* Power at full load (43.658 mW against 43.0), the clock trees' power
+  (5.804 mW against 5.2) and the white-band ratio (36.9% against 35%) are
+  missed and stand in ``signoff/pending``; section 5 gives the attempts.
+* The reset tree has 300 of its 1,929 pins behind repeaters on nets that
+  run round the macros, 10 to 17 buffers from the mux; the rest are 5 to 9.
+* The SRAM arrival study has one run for each arrival and no bist-mode
+  scenes (design review DR-27).
+* The tree builder moves the root gate 900 um from its enable register; the
+  clock-gating check on the enable is timed and passes with margin
+  (block plan, section 5.4.2), but the plan's earlier rule of a few microns
+  no longer holds.

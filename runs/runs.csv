@@ -15,3 +15,10 @@ route,input_stage_dr21,305e014,0.053,0.000,0.139,0,0,2438979,42577,sign-off slac
 route,final,e7d5dda,0.258,0.000,0.139,0,0,2439494,42577,whole sign-off run on b428681 (same layout): 28 checks pass; ECO setup 0.25 ns; VDD drop 0.315% VSS 0.67%
 route,release_1_0_1,74cd623,0.258,0.000,0.139,0,0,2439494,42577,release build on a clean checkout: SIGNOFF PASS with 31 checks; layout of the record (DEF MD5 0b4ed106)
 eco,release_1_1,a580b78,0.285,0.000,0.139,0,0,2441409,42819,functional ECO on the 1.0 database, release build: SIGNOFF PASS 31 checks on the ECO configuration; 260 cells added, 18 removed, 0 moved; shift setup 16 ps below 1.0
+cts,tree_sram_study,d72c33c,0.697,0.000,0.100,,,,,tree stage with three SRAM arrivals (make clock-sram-study): balanced kept; registers' arrival +0.217 ns out of the SRAMs and 744 hold cells against 357
+route,clock_L1,d72c33c,0.355,0.000,0.119,0,0,,,first 1.2 layout (signoff --only): clk latest 2.485 ns skew 0.275 ns; 43.9 mW; pins moved by a placement anew (364 of 372)
+route,clock_L2,d72c33c,0.458,0.000,0.128,0,0,,,L1 with registers placed for their clock: 44.079 mW; latest insertion 2.716 ns; left out
+route,clock_L3,d72c33c,0.332,0.000,0.117,0,0,,,L1 with slack given back for power on routed wires: 43.766 mW; 848 hold buffers added; left out
+route,clock_L4,d72c33c,0.271,0.000,0.123,0,0,,,L1 with slack spent on area and power in placement: 44.014 mW; left out
+route,clock_L5,fc4124f,0.618,0.000,0.120,0,0,,,pins of 1.0 (frozen table): 43.774 mW; clk latest 2.422 ns skew 0.250 ns
+route,clock_L6,411f10d,0.666,0.000,0.128,0,0,2411898,43745,slack given back for power at the tree stage; whole run SIGNOFF OPEN (29 pass; power goal 43.658 mW pending); DEF MD5 d786cbb0; clk latest 2.409 ns skew 0.242 ns
