@@ -486,30 +486,30 @@ generated wrapper that holds the block once with every port brought out.
 Both views give the same 372 signal pins. Each port group's arcs are then
 compared with its budget in section 4, counted from the registers' clock
 arrival, with the uncertainty and derates of the constraints. The margins
-left at each group's worst port in the release build are given in the
-following table, in ns. Every group fits its budget at both corners, and
+left at each group's worst port for the layout of release 1.2 (final DEF
+MD5 ``d786cbb0``) are given in the following table, in ns. Every group fits its budget at both corners, and
 ``make handoff-readback-test`` shows the comparison failing on a model whose
 ``cmp_tvalid`` arc is 5 ns longer.
 
 ================== =========== ======================= ======== ========
 Ports              Clock       Check                   Slow     Fast
 ================== =========== ======================= ======== ========
-``pix_*`` in       ``clk``     Setup                   +1.958   +3.717
-``pix_*`` in       ``clk``     Hold                    +0.583   +0.175
-``pix_*`` out      ``clk``     Clock to output, max    +3.341   +4.220
-``pix_*`` out      ``clk``     Clock to output, min    +0.969   +0.362
-``cmp_*`` in       ``clk``     Setup                   +0.460   +2.624
-``cmp_*`` in       ``clk``     Hold                    +0.699   +0.167
-``cmp_*`` out      ``clk``     Clock to output, max    +2.795   +3.386
-``cmp_*`` out      ``clk``     Clock to output, min    +0.461   +0.242
-``vid_in_*``       ``vid_clk`` Setup                   +4.014   +4.762
-``vid_in_*``       ``vid_clk`` Hold                    +0.391   +0.123
-``vid_out_*``      ``vid_clk`` Clock to output, max    +3.680   +4.332
-``vid_out_*``      ``vid_clk`` Clock to output, min    +0.617   +0.214
-``tms``, ``tdi``   ``tck``     Setup                   +21.575  +22.967
-``tms``, ``tdi``   ``tck``     Hold                    +0.643   +0.134
-``tdo``            ``tck``     Clock to output, max    +3.099   +3.423
-``tdo``            ``tck``     Clock to output, min    +20.229  +20.125
+``pix_*`` in       ``clk``     Setup                   +1.332   +3.381
+``pix_*`` in       ``clk``     Hold                    +0.548   +0.228
+``pix_*`` out      ``clk``     Clock to output, max    +3.643   +4.385
+``pix_*`` out      ``clk``     Clock to output, min    +0.818   +0.237
+``cmp_*`` in       ``clk``     Setup                   +0.775   +2.653
+``cmp_*`` in       ``clk``     Hold                    +0.605   +0.212
+``cmp_*`` out      ``clk``     Clock to output, max    +2.825   +3.491
+``cmp_*`` out      ``clk``     Clock to output, min    +0.512   +0.161
+``vid_in_*``       ``vid_clk`` Setup                   +4.053   +4.781
+``vid_in_*``       ``vid_clk`` Hold                    +0.429   +0.126
+``vid_out_*``      ``vid_clk`` Clock to output, max    +3.630   +4.337
+``vid_out_*``      ``vid_clk`` Clock to output, min    +0.687   +0.227
+``tms``, ``tdi``   ``tck``     Setup                   +21.977  +23.083
+``tms``, ``tdi``   ``tck``     Hold                    +0.581   +0.131
+``tdo``            ``tck``     Clock to output, max    +3.222   +3.473
+``tdo``            ``tck``     Clock to output, min    +20.204  +20.118
 ================== =========== ======================= ======== ========
 
 The models' clock insertion, which the arcs above include, is given in the
@@ -520,15 +520,15 @@ port budgets count from.
 =========== ====== ======== ========
 Clock       Corner Minimum  Maximum
 =========== ====== ======== ========
-``clk``     slow   2.845    3.997
-``clk``     fast   1.096    1.477
-``vid_clk`` slow   1.347    1.402
-``vid_clk`` fast   0.567    0.584
-``tck``     slow   3.560    3.700
-``tck``     fast   1.529    1.529
+``clk``     slow   1.456    2.356
+``clk``     fast   0.615    0.972
+``vid_clk`` slow   0.878    0.911
+``vid_clk`` fast   0.368    0.387
+``tck``     slow   2.519    2.686
+``tck``     fast   1.093    1.102
 =========== ====== ======== ========
 
-The hold margins at the fast corner are the smallest, down to 0.123 ns at
+The hold margins at the fast corner are the smallest, down to 0.126 ns at
 the video inputs. ``rst_n``, ``vid_rst_n``, ``trst_n`` and ``scan_out`` have
 arcs in the models but no port budget in the functional constraints, and
 the models hold the functional mode alone, so the scan ports must be timed
