@@ -69,14 +69,15 @@ class FloorplanCheck(unittest.TestCase):
 
     def test_output_pin_on_west_edge(self):
         block = re.search(r"- cmp_tdata\[0\] \+ NET.*?;", self.text, re.S).group(0)
-        bad = self.text.replace(block, re.sub(r"PLACED \( \d+ ", "PLACED ( 0 ", block))
+        bad = self.text.replace(block, re.sub(r"(PLACED|FIXED) \( \d+ ", r"\1 ( 0 ", block))
+        self.assertNotEqual(bad, self.text)
         self.assertIn("pin sides", failed_rules(bad))
 
     def test_pin_moved_along_its_edge(self):
         # One track along the same edge keeps the side and leaves the frozen place.
         block = re.search(r"- clk \+ NET.*?;", self.text, re.S).group(0)
-        bad = self.text.replace(block, re.sub(r"PLACED \( (\d+) (\d+) \)",
-                                              lambda m: "PLACED ( %s %d )" % (m.group(1), int(m.group(2)) + 420),
+        bad = self.text.replace(block, re.sub(r"(PLACED|FIXED) \( (\d+) (\d+) \)",
+                                              lambda m: "%s ( %s %d )" % (m.group(1), m.group(2), int(m.group(3)) + 420),
                                               block))
         self.assertNotEqual(bad, self.text)
         self.assertEqual(failed_rules(bad), {"frozen pins"})
