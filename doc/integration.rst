@@ -430,24 +430,24 @@ checkout, through the layout targets ``gds`` and ``views``, into one folder
 ``manifest.csv``, which gives each file's size in bytes, its MD5, the commit
 it was built from (marked ``-dirty`` when the tree had changes) and its
 source, and in a last row the MD5 of the layout database. The release build
-of commit 74cd623 (release 1.0.1) wrote the sizes below.
+of commit b4d4599 (release 1.2) wrote the sizes below.
 
 ============================== ========== =========================================================== ===============
 File                           Bytes      Content                                                     Corner or mode
 ============================== ========== =========================================================== ===============
-band_compressor.gds            64,570,970 Layout with the kit's cells and the 13 SRAM macros
-band_compressor.v              8,248,512  Routed netlist with scan and clock tree, without fill cells
-band_compressor.lef            192,923    Abstract: outline, pins and obstructions
-band_compressor_slow.lib       923,435    Timing model                                                slow_1p08V_125C
-band_compressor_fast.lib       956,107    Timing model                                                fast_1p32V_m40C
-band_compressor_slow.spef      71,962,737 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
-band_compressor_fast.spef      71,962,737 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
-band_compressor_func_slow.sdc  157,707    Constraints as timed (section 12.2)                         ``func``, slow
-band_compressor_func_fast.sdc  162,087    Constraints as timed                                        ``func``, fast
-band_compressor_shift_slow.sdc 75,335     Constraints as timed                                        ``shift``, slow
-band_compressor_shift_fast.sdc 75,031     Constraints as timed                                        ``shift``, fast
-band_compressor_bist_slow.sdc  159,719    Constraints as timed                                        ``bist``, slow
-band_compressor_bist_fast.sdc  164,099    Constraints as timed                                        ``bist``, fast
+band_compressor.gds            63,471,348 Layout with the kit's cells and the 13 SRAM macros
+band_compressor.v              7,832,767  Routed netlist with scan and clock tree, without fill cells
+band_compressor.lef            186,140    Abstract: outline, pins and obstructions
+band_compressor_slow.lib       933,943    Timing model                                                slow_1p08V_125C
+band_compressor_fast.lib       948,704    Timing model                                                fast_1p32V_m40C
+band_compressor_slow.spef      71,150,329 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
+band_compressor_fast.spef      71,150,329 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
+band_compressor_func_slow.sdc  156,721    Constraints as timed (section 12.2)                         ``func``, slow
+band_compressor_func_fast.sdc  157,305    Constraints as timed                                        ``func``, fast
+band_compressor_shift_slow.sdc 75,221     Constraints as timed                                        ``shift``, slow
+band_compressor_shift_fast.sdc 74,993     Constraints as timed                                        ``shift``, fast
+band_compressor_bist_slow.sdc  158,733    Constraints as timed                                        ``bist``, slow
+band_compressor_bist_fast.sdc  159,317    Constraints as timed                                        ``bist``, fast
 ============================== ========== =========================================================== ===============
 
 The kit's extraction rules for this flow hold one nominal model, so each

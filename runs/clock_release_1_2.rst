@@ -227,7 +227,17 @@ abstract's outline and all 372 signal pins equal those of release 1.0
 (``make handoff-pins``); the same check fails on the LEF of L1, with 364
 pins moved.
 
-RELEASE_BUILD
+The release build of commit b4d4599 ran on a clean checkout beside the
+project's folder, with an empty ``HOME``: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release``, then ``make handoff handoff-readback
+handoff-readback-test handoff-pins``. It rebuilt the layout with final DEF
+MD5 ``d786cbb0``, the same as the project build. The sign-off command ended
+SIGNOFF FAIL: 30 checks passed, record among them (27 figures within 2% of
+``runs/signoff.csv``), and goals failed on ``power_mw`` alone, which the
+release bars do not let stand open although ``signoff/pending`` lists it.
+Every own check passed on the final netlist, and the hand-off views read
+back as in the project build, with the same LEF (MD5 ``2b6d4ae9``) and
+margins. ``tools/logs/release_1_2.txt`` holds the log lines.
 
 8. Open
 =======
