@@ -384,10 +384,11 @@ those same inputs; the runs do not separate the two causes.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The video clock enters at the north end of the corridor through its own test
-clock mux, beside the pin. Its 274 flops and 4 lockup latches stand in the
-corridor's two stages, 136 flops at the north end and 136 at the south end,
-1,500 um apart. The builder's tree runs down the corridor and has one level
-count for every sink; its skew at the tree stage was 26 ps.
+clock mux, beside the pin. Its 274 flops (the two stages of 136 flops, at
+the corridor's north and south ends 1,500 um apart, and the two flops of
+its reset synchronizer) and 3 lockup latches stand in the corridor. The builder's tree runs down the corridor, with 7 cells
+from the pin to every sink; in the final layout its skew is 0.033 ns at the
+slow corner (integration notes, section 10).
 
 5.4.5 TAP tree (``tck``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
