@@ -49,11 +49,11 @@ equiv-placed: EQUIV_CONSTANTS := {scan_en: 0, test_mode: 0}
 # Any x of the reference must be matched exactly by the netlist.
 EQUIV_GOLDEN_X := free
 
-# $(call equivalence,NETLIST,FOLDER)
+# $(call equivalence,NETLIST,FOLDER[,RTL FOLDER,RTL FILES])
 define equivalence
 	rm -rf $2 && mkdir -p $2/in
-	$(SYNTH) ref --top $(TOP) -I rtl $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
-	  -o $2/in/reference.v --findings $2/findings.txt $(RTL_FILES) > $2/reference.log 2>&1 \
+	$(SYNTH) ref --top $(TOP) -I $(or $3,rtl) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
+	  -o $2/in/reference.v --findings $2/findings.txt $(or $4,$(RTL_FILES)) > $2/reference.log 2>&1 \
 	  || { tail -20 $2/reference.log; exit 1; }
 	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
 	  -e '/^module $(TOP)\s*\(/,/\);/{s/\bscan_out\s*,\s*//;t;s/,?\s*\bscan_out\b//}' $1 > $2/in/netlist.v
@@ -99,3 +99,24 @@ check-tools:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed on this machine" >&2; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------------
+# Equivalence with the previous release
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist of the working RTL against the RTL of the last
+# release, taken from its commit. Registers are paired by name, so a change
+# that only moves registers behind clock gates must pass here; the pins
+# that differ are listed in the job's report.
+PREVIOUS_RELEASE     := 411f10d
+PREVIOUS_RTL_DIR      = $(SYNTH_DIR)/previous/rtl
+PREVIOUS_RTL_FILES    = $(addprefix $(SYNTH_DIR)/previous/,$(shell git show $(PREVIOUS_RELEASE):rtl/files.f 2>/dev/null \
+                          | sed -e 's|//.*||' -e 's|\#.*||'))
+
+.PHONY: equiv-previous
+
+equiv-previous: $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(SYNTH_DIR)/previous && mkdir -p $(SYNTH_DIR)/previous
+	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(SYNTH_DIR)/previous
+	test -n "$(PREVIOUS_RTL_FILES)"
+	$(call equivalence,$<,$(SYNTH_DIR)/equiv_previous,$(PREVIOUS_RTL_DIR),$(PREVIOUS_RTL_FILES))
