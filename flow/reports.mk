@@ -1,5 +1,5 @@
 # =============================================================================
-# reports.mk : clock tree figures of the final layout
+# reports.mk : clock tree and power figures of the final layout
 # =============================================================================
 
 CLOCK_LAYOUT_DIR ?= $(LAYOUT_DIR)
@@ -80,3 +80,34 @@ clock-power: $(CLOCK_LAYOUT_DIR)/09_final.odb
 .PHONY: added-cells
 added-cells: $(CLOCK_LAYOUT_DIR)/final.v
 	python3 scripts/added_cells.py $< $(ADDED_CELLS_AGAINST)
+
+# -----------------------------------------------------------------------------
+# Power by cause
+# -----------------------------------------------------------------------------
+
+# The final layout's power broken down by cause (scripts/power_breakdown.py),
+# from the slow-corner power table of each load (make power-table on the
+# final layout first) and, with BREAKDOWN_SIGNOFF naming a whole sign-off
+# run's folder, from the sign-off power check at its own corner.
+BREAKDOWN_DIR      ?= $(BUILD)/power_breakdown
+BREAKDOWN_SIGNOFF  ?=
+BREAKDOWN_LOADS    := workload white
+BREAKDOWN_SLOW_LIBS = $(MACRO_LIBS_SLOW) $(CELL_LIB_SLOW)
+
+.PHONY: power-breakdown
+power-breakdown: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.v
+	$(MAKE) clock-map CLOCK_STAGE=09_final > /dev/null
+	mkdir -p $(BREAKDOWN_DIR)
+	python3 scripts/power_breakdown.py --netlist $(CLOCK_LAYOUT_DIR)/final.v \
+	  --clock-map $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv $(BREAKDOWN_SLOW_LIBS:%=--lib %) \
+	  --title "Slow corner, power table of the final layout" \
+	  $(foreach load,$(BREAKDOWN_LOADS),--run $(load) $(CLOCK_POWER_DIR)/$(load).power $(CLOCK_POWER_DIR)/$(load).pins.saif) \
+	  > $(BREAKDOWN_DIR)/slow.txt
+	tail -1 $(BREAKDOWN_DIR)/slow.txt
+	$(if $(BREAKDOWN_SIGNOFF),python3 scripts/power_breakdown.py --netlist $(CLOCK_LAYOUT_DIR)/final.v \
+	  --clock-map $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
+	  $(foreach lib,$(wildcard $(BREAKDOWN_SIGNOFF)/power/macro*.lib),--lib $(lib)) \
+	  --lib $(shell sed -n 's/.*set ::so::libs \[list "\([^"]*\)".*/\1/p' $(BREAKDOWN_SIGNOFF)/power/power.tcl) \
+	  --title "Sign-off power check, its corner and workload" \
+	  --run signoff $(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
+	  > $(BREAKDOWN_DIR)/signoff.txt && tail -1 $(BREAKDOWN_DIR)/signoff.txt)
