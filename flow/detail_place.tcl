@@ -50,6 +50,62 @@ foreach bterm [$block getBTerms] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Centre of the cells on a gate's output, in database units
+proc load_centre {inst} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x_pin y_pin
+    if {!$found} {
+      set box [$load getBBox]
+      set x_pin [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y_pin [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x + $x_pin}]
+    set y [expr {$y + $y_pin}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock gate [$inst getName] drives nothing"
+  }
+  return [list [expr {int($x / $count)}] [expr {int($y / $count)}] $count]
+}
+
+set load_gates 0
+foreach inst [$block getInsts] {
+  if {![string match $place_load_gates [$inst getName]]} {
+    continue
+  }
+  lassign [load_centre $inst] x y count
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr load_gates
+}
+puts "load gates placed at their registers' centre: $load_gates"
+
+set root_gate [$block findInst $place_root_gate]
+set root_enable [$block findInst $place_root_enable]
+if {$root_gate eq "NULL" || $root_enable eq "NULL"} {
+  error "root gate $place_root_gate or its enable register $place_root_enable not found"
+}
+lassign [load_centre $root_gate] x y count
+set dbu [$block getDbUnitsPerMicron]
+$root_gate setLocation $x $y
+$root_enable setLocation [expr {$x - int($place_root_spacing * $dbu) - [[$root_enable getMaster] getWidth]}] $y
+$root_gate setPlacementStatus PLACED
+$root_enable setPlacementStatus PLACED
+puts [format "root gate at (%.1f, %.1f) um, the centre of its %d loads" \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+
+# -----------------------------------------------------------------------------
 # Core reset tree
 # -----------------------------------------------------------------------------
 
@@ -94,6 +150,10 @@ repair_timing -setup -setup_margin 0.1
 
 detailed_placement
 check_placement
+
+# The tree builder may not move the root gate away from its enable register.
+$root_gate setPlacementStatus FIRM
+$root_enable setPlacementStatus FIRM
 
 # -----------------------------------------------------------------------------
 # Reports

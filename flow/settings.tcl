@@ -109,6 +109,15 @@ set place_tie_separation    1.0
 set place_tie_square       50.0
 set place_tie_fanout       8
 
+# Clock gates placed by the flow. Each load gate sits at the centre of the
+# registers that it clocks. The root gate and its enable register sit side
+# by side at the centre of the root gate's sinks and are fixed before the
+# tree is built, so the enable path stays short at both corners.
+set place_load_gates       {*_load_gate.gate_cell}
+set place_root_gate        u_root_gate.gate_cell
+set place_root_enable      {u_power_control.root_enable$_DFF_PP1_}
+set place_root_spacing     6.0
+
 # The core reset is built as a tree from its synchronizer (flow/reset_tree.tcl).
 set place_reset_stage      {u_core_reset_sync.second_stage$_DFF_PN0_}
 set place_reset_fanout     8
