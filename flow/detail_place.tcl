@@ -91,19 +91,23 @@ foreach inst [$block getInsts] {
 }
 puts "load gates placed at their registers' centre: $load_gates"
 
+set root_anchor [$block findInst $place_root_anchor]
 set root_gate [$block findInst $place_root_gate]
 set root_enable [$block findInst $place_root_enable]
-if {$root_gate eq "NULL" || $root_enable eq "NULL"} {
-  error "root gate $place_root_gate or its enable register $place_root_enable not found"
+if {$root_anchor eq "NULL" || $root_gate eq "NULL" || $root_enable eq "NULL"} {
+  error "clock mux, root gate or root enable register not found"
 }
-lassign [load_centre $root_gate] x y count
 set dbu [$block getDbUnitsPerMicron]
+set spacing [expr {int($place_root_spacing * $dbu)}]
+set anchor [$root_anchor getBBox]
+set x [expr {[$anchor xMax] + $spacing}]
+set y [$anchor yMin]
 $root_gate setLocation $x $y
-$root_enable setLocation [expr {$x - int($place_root_spacing * $dbu) - [[$root_enable getMaster] getWidth]}] $y
+$root_enable setLocation [expr {$x + [[$root_gate getMaster] getWidth] + $spacing}] $y
 $root_gate setPlacementStatus PLACED
 $root_enable setPlacementStatus PLACED
-puts [format "root gate at (%.1f, %.1f) um, the centre of its %d loads" \
-  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+puts [format "root gate at (%.1f, %.1f) um, beside the clock mux" \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
 # -----------------------------------------------------------------------------
 # Core reset tree

@@ -111,9 +111,11 @@ set place_tie_fanout       8
 
 # Clock gates placed by the flow. Each load gate sits at the centre of the
 # registers that it clocks. The root gate and its enable register sit side
-# by side at the centre of the root gate's sinks and are fixed before the
-# tree is built, so the enable path stays short at both corners.
+# by side next to the clock mux and are fixed before the tree is built, so
+# the enable path stays short at both corners and an idle core stops the
+# whole trunk from the mux on.
 set place_load_gates       {*_load_gate.gate_cell}
+set place_root_anchor      u_core_clock_mux.mux_cell
 set place_root_gate        u_root_gate.gate_cell
 set place_root_enable      {u_power_control.root_enable$_DFF_PP1_}
 set place_root_spacing     6.0
