@@ -459,20 +459,30 @@ registers that no path joins.
 6. Power structure
 ==================
 
+6.1 Clock gates
+---------------
+
 Idle power is held by the root clock gate. Its enable is a register on the
-ungated clock, placed beside the gate and loaded with the OR of registered
-activity flags: pixel input valid, a slot anywhere from P1 to P14, the output
-register full, the FIFO not empty, a BIST request, and BIST active. The
-enable is settled one cycle ahead, which answers the hazard of a root gate
-that sees an early clock against a late enable. From release 1.2 the tree
-builder moves the gate toward the centre of its sinks, away from the
-register, and the clock-gating check on the enable is timed in every mode
-and corner (section 5.4.2). The enable register resets to 1, the enable also holds the
-gate open while the hash heads are cleared after ``rst_n``, and the gate's
-test enable is ``scan_en``, so that the gate is open in shift mode. The ungated registers must stay under 10% of the core flops.
+ungated clock, loaded with the OR of registered activity flags: pixel input
+valid, a slot anywhere from P1 to P14, the output register full, the FIFO
+not empty, a BIST request, and BIST active. The enable is settled one cycle
+ahead, which answers the hazard of a root gate that sees an early clock
+against a late enable. The enable register resets to 1, the enable also
+holds the gate open while the hash heads are cleared after ``rst_n``, and
+the gate's test enable is ``scan_en``, so that the gate is open in shift
+mode. The ungated registers must stay under 10% of the core flops.
+
+From release 1.3 the placement script puts the root gate and its enable
+register side by side next to the clock mux, 6 um apart, and fixes both
+before the tree is built. The enable path is then a few microns long at
+both corners, and an idle core stops the whole trunk from the mux on,
+where in 1.2 the tree builder had moved the gate 900 um from its register
+and about 1,300 um of trunk ran ahead of it. Only the ungated registers'
+branch (the skid buffer, the enable registers and the synchronizers) keeps
+running while idle.
 
 Behind the root gate every register is loaded under an enable, and these
-enables drive 80 unit clock gates instantiated in the RTL. The groups are
+enables drive the unit clock gates instantiated in the RTL. The groups are
 given in the following table, and every gate takes ``scan_en`` as its test
 enable.
 
@@ -484,15 +494,255 @@ Code tables                          a configuration word writes them
 Macro address, data and capture      the macro's memory enable is high
 Selector, token queue, coder, packer a token is present
 Memory BIST and collars              a BIST run is active
-Slot valid bits, framing fields      every cycle that the root gate is open
+Slot valid bits, framing fields      their value changes (load gates, from 1.3)
 ==================================== =================================================
 
-After synthesis, 98.8% of the core-clock flops are behind clock gates,
-as counted from the enables of the synthesized netlist.
+Up to release 1.2 the slot valid bits and framing fields, 299 flops, sat
+behind the root gate alone and were clocked in every cycle that the root
+gate was open, on a white band too. From 1.3 they sit behind load gates
+(section 6.5), whose enables are exact: a load gate's enable is low only
+when the next value of every register behind it equals its present value,
+for any state and input, so no reachable-state argument is needed and the
+registers keep their function exactly. Each load gate is placed by the
+flow at the centre of the registers that it clocks (instances named
+``*_load_gate``).
 
-Each SRAM's memory enable is high only in a cycle with an access. The enables
-leave registers at the macro pins like the addresses, so the enable logic has
-a whole cycle and no SRAM is enabled while idle.
+Each SRAM's memory enable is high only in a cycle with an access, so no SRAM
+is enabled while idle. From 1.3 the history write data reaches only the
+bank being written, and the other banks' data pins are held at 0
+(section 6.4).
+
+6.2 Power by cause in release 1.2
+---------------------------------
+
+The power of the final layout of release 1.2 was broken down by cause
+from the timer's power of every instance and the activity of every pin
+(``make power-breakdown`` on the layout of commit 411f10d, slow-corner
+power table with the workload and white runs of the testbench, and the
+sign-off power check at its own corner). The following table gives the
+classes, in mW at the slow corner.
+
+========================================== ========= =========
+Class                                      Full load White band
+========================================== ========= =========
+Registers behind unit gates                9.312     1.984
+History SRAMs                              8.555     1.352
+Link SRAMs                                 4.093     0.036
+Head SRAMs                                 3.675     0.046
+Timing-repair buffers (``rebuffer``)       2.803     0.625
+``clk`` tree below the unit gates          2.681     0.575
+``clk`` tree below the root gate alone     1.787     1.788
+Logic of synthesis                         1.431     0.463
+Registers behind the root gate alone       1.302     1.207
+``vid_clk`` and ``tck`` registers          1.104     1.089
+Other clock tree (``vid_clk``, ``tck``,    1.336     1.253
+mux and ungated trunk, gate cells)
+Other                                      1.107     0.550
+Block                                      39.186    10.968
+========================================== ========= =========
+
+The root gate's tree draws the same 1.79 mW on a white band as at full
+load, because a white band keeps the root gate open. Its cells' power was
+shared over the sinks below each cell by their input capacitance, which
+gives the following table (mW, slow corner, either load).
+
+=============================================== ===== ========== =====
+Sinks of the root gate's tree                   Pins  Capacitance mW
+=============================================== ===== ========== =====
+Registers on the root gate alone                299   822 fF     1.129
+Unit gates                                      79    364 fF     0.454
+SRAM clock pins                                 24    91 fF      0.103
+SRAM BIST clock pins                            24    91 fF      0.102
+=============================================== ===== ========== =====
+
+Of the 1.129 mW, 0.654 mW is drawn by tree cells that drive nothing but
+those registers. With their own 1.302 mW the 299 registers cost about
+2.4 mW at full load and on the white band alike. Their outputs change in
+0 to 0.22 of cycles at full load, and in 0 to 0.12 on the white band: the
+valid and framing bits hold 1 through a band, and the pointers, counters
+and BIST state change rarely.
+
+The SRAMs' internal power was computed pin by pin as the timer computes
+it, and equals the timer's figure for every macro. The following table
+gives the largest parts at full load (mW, slow corner).
+
+================================================ =========
+SRAM part                                        Full load
+================================================ =========
+History port B reads                             3.813
+History port A reads and writes                  3.646
+Link reads and writes                            3.910
+Head reads and writes                            3.609
+History port A data pins                         0.625
+History port B clock edges without an access     0.314
+History port A clock edges without an access     0.101
+All SRAM clock pins, the tree's share            0.205
+================================================ =========
+
+Two points qualify these figures. First, the timer takes the conditions
+of the macro's power tables as products of independent pin duties, so
+a port whose read and memory enables are the same signal is counted at
+the square of its duty (a head read port at 0.79 is counted as 0.62),
+while history port B, whose read pin is tied high, is counted in full.
+Second, a clock edge costs a macro nothing in its tables unless a read or
+write pin is high, and the BIST clock pins see no BIST enables in
+functional mode, so their own internal power is 0.
+
+The timing-repair buffers (7,885 cells, 2.80 mW) carry the hash key from
+P3 (59 cells, 0.18 mW), the window words to the matchers (0.15 mW), the
+history bank selects and the history capture registers' outputs to the
+matcher crossbar (about 0.6 mW in all). These are the paths across the
+floorplan that the specification names as its known risk.
+
+6.3 Changes of release 1.3
+--------------------------
+
+Each change follows from a line of section 6.2, and the following table
+gives its predicted saving in mW at the slow corner. The predictions take
+the load gates open in 0.15 of cycles at full load and 0.08 on the white
+band, from the registers' change rates.
+
+=========================================== ===================== ========= =========
+Change                                      Cause in section 6.2  Full load White band
+=========================================== ===================== ========= =========
+Root-alone registers behind load gates      registers 1.302 mW    -1.45     -1.50
+                                            and tree 0.654 mW
+History write data to the written bank      port A data pins      -0.40     -0.06
+only                                        0.625 mW
+Root gate and its enable register beside    ungated trunk         0         0
+the clock mux                               0.297 mW              (idle -0.2)
+=========================================== ===================== ========= =========
+
+The following were examined and left out:
+
+- **Gating SRAM clocks without an access, or a read pin that follows the
+  memory enable on history port B.** The clock edges that cost the macro
+  power are those of history port B with its read pin high (0.31 mW) and
+  the wire to the clock pins (about 0.03 mW of marginal load). Either
+  change would also lower the timer's count of port B reads from 3.81 mW
+  to about 0.5 mW, because the timer multiplies the clock, memory enable
+  and read duties, while the reads themselves stay. A change whose
+  measured saving would be mostly that is left out, so that the sign-off
+  figure keeps counting the history reads as in 1.2.
+- **A gate for the BIST clock pins.** They sit beside the functional clock
+  pins on each macro, so a gate saves only their 3.8 fF each (13 uW for
+  all 24) and costs a gate's 5 fF on each macro.
+- **A gate between the root gate and the pipeline's unit gates.** It would
+  save about 0.3 mW on the white band and little at full load, where those
+  gates are open in 0.79 of cycles, and it adds a level to paths that are
+  already 15 cells from the pin against the bound of 16.
+- **Fewer timing-repair buffers.** They serve the crossbar between the
+  history macros and the matchers and the hash key's fanout, which the
+  floorplan sets; no RTL change removes them without a new floorplan.
+
+6.4 History write data
+----------------------
+
+The history write data of P6 went to the port A data pins of all eight
+banks, so each bank's 32 data pins changed on every write to any bank,
+about 10 pin changes a cycle at full load. The macro's tables charge a
+data pin's change with or without an access. From 1.3 each bank sees the
+data only in a cycle in which it is written, and 0 otherwise, so its pins
+change about 3.5 times a cycle. The macro ignores its data pins without a
+write, so the block's function is unchanged.
+
+6.5 Load gates
+--------------
+
+The 299 registers that sat behind the root gate alone in 1.2 now sit
+behind 18 new load gates (259 flops) or behind unit gates that already
+existed (25 flops). Each enable is of one of two kinds:
+
+- **change**: the enable is the OR, over the registers behind the gate, of
+  next value XOR present value, so it is high exactly when one of them is
+  about to change;
+- **load**: the enable is the OR of the conditions under which any register
+  behind the gate loads a new value, as the register's own code states them;
+  a late term may be replaced by an earlier one that is high whenever it is
+  (marked *stand-in*), which keeps the gate open more often but never less.
+
+Either way the enable is low only when no register behind the gate would
+change, for any state and input, so the function is unchanged.
+
+The following table gives the new gates with their open share in the
+testbench's white and workload runs on the synthesized netlist
+(``make enable-activity``, run on the RTL of release 1.3).
+
+============================================= ===== ====== =================================================== ===== ========
+Load gate                                     Flops Kind   Enable                                              White Workload
+============================================= ===== ====== =================================================== ===== ========
+``u_input_stage.framing_load_gate``           34    load   configuration word, width change, flush, error,     0.008 0.008
+                                                           row or plane edge, band start, cut (stand-in for
+                                                           the credit)
+``u_input_stage.flight_load_gate``            14    change the in-flight valid chain and slot valid            0.001 0.001
+``u_candidate_generator.flag_load_gate``      28    change valid, marker, row-end and plane-start flags,    0.035 0.035
+                                                           P2 to P9
+``u_candidate_generator.run_load_gate``       8     change run flags P2 to P9, or a valid flag moves        0.259 0.081
+``u_candidate_generator.color_load_gate``     8     change color flags P2 to P9, or a valid flag moves      0.124 0.866
+``u_candidate_generator.result_load_gate``    16    change older match results, on a pixel in P9            0.012 0.692
+``u_candidate_generator.state_load_gate``     11    change request and write valids, hash-loaded flags,     0.123 0.063
+                                                           plane count, previous match word
+``u_hash_index.flag_load_gate``               8     change stage valid and read-issued flags P2 to P5       0.211 0.126
+``u_hash_index.clear_load_gate``              10    load   flush, or head clearing without BIST hold           0.000 0.000
+``u_history_memory.capture_load_gate``        16    change capture enables of ports A and B                 0.140 0.858
+``u_history_memory.grant_load_gate``          12    change grants P7, P8 and P9                             0.197 0.260
+``u_history_memory.bank_load_gate``           16    load   any request granted                                 0.078 0.853
+``u_match_selector.state_load_gate``          8     change run and copy state, token valids, match result;  0.150 0.862
+                                                           open on every match word
+``u_token_queue.pointer_load_gate``           16    load   a token written, or the queue holds one (stand-in   0.195 0.233
+                                                           for the coder's read)
+``u_output_fifo.write_pointer_load_gate``     17    load   flush, word from the packer (stand-in for the       0.151 0.181
+                                                           accept), write pending, last word pending
+``u_output_fifo.read_pointer_load_gate``      21    load   flush, FIFO not empty (stand-in for the issue),      0.196 0.225
+                                                           read or sample in flight
+``u_output_fifo.landing_pointer_load_gate``   7     load   flush, sample, landed word, output valid            0.196 0.225
+``u_memory_bist.sequence_load_gate``          9     load   BIST request pending or BIST active                 0.000 0.000
+============================================= ===== ====== =================================================== ===== ========
+
+The other 25 registers joined gates that already existed, whose enables
+were widened so that the enable still covers every load: the matchers'
+stored-word gate takes the stored valid flag (4 flops), the bit packer's
+buffer gate takes the fill level and end flag (8 flops), and each BIST
+collar's gate takes its sticky fail flag, with the clear and the last
+capture and compare added to its enable (13 flops).
+
+Fifteen registers stay behind the root gate alone: the input stage's
+column counter (8 flops), which changes with every word, the four
+matchers' working flags and three hand-shake flags of the prefix coder.
+
+The slot flags of the input stage (marker, run, color, row end and plane
+start) are reset from 1.3, because the candidate generator's load gates
+compare them with the P2 flags from the first cycle after reset; without a
+reset an unknown flag would keep a gate's enable unknown in a four-state
+run of the netlist.
+
+6.6 Targets of release 1.3
+--------------------------
+
+Release 1.3 keeps the targets of section 5.4.7 and the specification's,
+and is judged on its routed final layout by the following table. The
+sign-off command reports the power and the slacks, which
+signoff/band_compressor.toml holds as goals; the clock report, the clock
+map, the power table, the power ratios (``make power``) and the added-cell
+count give the rest.
+
+=================================================== ================ ============
+Figure                                              1.2              1.3 target
+=================================================== ================ ============
+Sign-off power at full load                         43.658 mW        <= 43.0 mW
+Clock-tree power, full load, slow power table       5.804 mW         <= 5.2 mW
+White band / full core-cell power (typical)         36.9%            <= 35%
+Idle / full core-cell power (typical)               3.2%             <= 3.5%
+SRAM power, full load and white band, by group      16.451/1.502 mW  reported
+Core-clock flops behind clock gates                 98.8%            >= 98.8%
+Setup slack, every mode and corner                  +0.666 ns        >= +0.30 ns
+Hold slack, every mode and corner                   +0.128 ns        >= 0
+``clk`` latest register insertion, slow             2.409 ns         <= 2.8 ns
+``clk`` register skew, slow                         0.242 ns         <= 0.30 ns
+Cells from ``clk`` to any sink                      15               <= 16
+Tree cells on ``clk``                               1,392            <= 1,800
+Cells that the layout adds, all classes             15,983           <= 15,983
+=================================================== ================ ============
 
 7. Test
 =======
