@@ -51,14 +51,16 @@ module bist_collar
   // Collar clock
   // ------------------------------------------------------------------------
 
-  // The gate also stays open for a capture still due after a run, so the
-  // compare behaves as it would on the plain clock.
+  // The gate also stays open for a capture or compare still due after a run
+  // and for a clear, so the capture registers and the sticky fail behave as
+  // they would on the plain clock.
   logic a_check_macro;
+  logic a_check_capture;
   logic b_check_due;
   logic collar_enable;
   logic collar_clock;
 
-  assign collar_enable = active | a_check_macro | b_check_due;
+  assign collar_enable = active | clear | a_check_macro | a_check_capture | b_check_due;
 
   clock_gate collar_gate (
     .clock       (clock),
@@ -114,7 +116,6 @@ module bist_collar
   // Port A capture and compare
   // ------------------------------------------------------------------------
 
-  logic                  a_check_capture;
   logic                  expect_macro;
   logic                  expect_capture;
   logic [DATA_WIDTH-1:0] a_capture;
@@ -190,7 +191,7 @@ module bist_collar
     assign drive.b_address = 9'(address);
     assign drive.b_data    = {32{data}};
     assign b_mismatch      = b_check_capture && (b_capture != {DATA_WIDTH{expect_capture}});
-    assign b_check_due     = b_check_macro;
+    assign b_check_due     = b_check_macro | b_check_capture;
   end else begin : g_no_port_b
     assign drive.b_enable  = 1'b0;
     assign drive.b_write   = 1'b0;
@@ -205,7 +206,7 @@ module bist_collar
   // Sticky fail
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge collar_clock or negedge reset_n) begin
     if (!reset_n) begin
       fail <= 1'b0;
     end else if (clear) begin

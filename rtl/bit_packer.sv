@@ -78,17 +78,8 @@ module bit_packer (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      fill        <= 7'd0;
-      end_pending <= 1'b0;
-    end else begin
-      fill        <= fill_next;
-      end_pending <= end_emitted | (accept & code_last);
-    end
-  end
-
-  // Bits past the fill level are kept at zero
+  // The fill level and end flag change only with a word out or a code in,
+  // so they share the buffer's gate.
   logic buffer_enable;
   logic buffer_clock;
 
@@ -101,6 +92,17 @@ module bit_packer (
     .gated_clock (buffer_clock)
   );
 
+  always_ff @(posedge buffer_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fill        <= 7'd0;
+      end_pending <= 1'b0;
+    end else begin
+      fill        <= fill_next;
+      end_pending <= end_emitted | (accept & code_last);
+    end
+  end
+
+  // Bits past the fill level are kept at zero
   always_ff @(posedge buffer_clock or negedge reset_n) begin
     if (!reset_n)
       buffer <= '0;

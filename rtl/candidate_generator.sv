@@ -129,48 +129,6 @@ module candidate_generator (
   logic        p4_near_row_ok;
   logic        p4_far_row_ok;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      p2_valid       <= 1'b0;
-      p2_marker      <= 1'b0;
-      p2_run         <= 1'b0;
-      p2_color       <= 1'b0;
-      p2_row_end     <= 1'b0;
-      p2_plane_start <= 1'b0;
-      p3_valid       <= 1'b0;
-      p3_marker      <= 1'b0;
-      p3_run         <= 1'b0;
-      p3_color       <= 1'b0;
-      p3_row_end     <= 1'b0;
-      p3_plane_start <= 1'b0;
-      p4_valid       <= 1'b0;
-      p4_marker      <= 1'b0;
-      p4_run         <= 1'b0;
-      p4_color       <= 1'b0;
-      p4_row_end     <= 1'b0;
-      p4_plane_start <= 1'b0;
-    end else begin
-      p2_valid       <= slot_valid;
-      p2_marker      <= slot_marker;
-      p2_run         <= slot_run;
-      p2_color       <= slot_color;
-      p2_row_end     <= slot_row_end;
-      p2_plane_start <= slot_plane_start;
-      p3_valid       <= p2_valid;
-      p3_marker      <= p2_marker;
-      p3_run         <= p2_run;
-      p3_color       <= p2_color;
-      p3_row_end     <= p2_row_end;
-      p3_plane_start <= p2_plane_start;
-      p4_valid       <= p3_valid;
-      p4_marker      <= p3_marker;
-      p4_run         <= p3_run;
-      p4_color       <= p3_color;
-      p4_row_end     <= p3_row_end;
-      p4_plane_start <= p3_plane_start;
-    end
-  end
-
   logic p1_pixel;
   logic p2_pixel;
   logic p3_pixel;
@@ -348,24 +306,6 @@ module candidate_generator (
   logic        p5_near_row_ok;
   logic        p5_far_row_ok;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      p5_valid       <= 1'b0;
-      p5_marker      <= 1'b0;
-      p5_run         <= 1'b0;
-      p5_color       <= 1'b0;
-      p5_row_end     <= 1'b0;
-      p5_plane_start <= 1'b0;
-    end else begin
-      p5_valid       <= p4_valid;
-      p5_marker      <= p4_marker;
-      p5_run         <= p4_run;
-      p5_color       <= p4_color;
-      p5_row_end     <= p4_row_end;
-      p5_plane_start <= p4_plane_start;
-    end
-  end
-
   logic p4_pixel;
   logic p5_clock;
 
@@ -395,6 +335,7 @@ module candidate_generator (
   logic p5_match_word;
   logic write_clock;
   logic request_clock;
+  logic state_clock;
 
   assign p5_pixel      = p5_valid && !p5_marker;
   assign p5_match_word = p5_pixel && !p5_run;
@@ -446,7 +387,7 @@ module candidate_generator (
   assign steer_allowed = !p5_plane_start && (plane_count == 3'd5);
   assign steer         = steer_allowed ? selected_result : 4'b0000;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       plane_count <= 3'd0;
     end else if (p5_pixel) begin
@@ -458,7 +399,23 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic result_change;
+  logic result_clock;
+
+  assign result_change = p9_pixel
+                         && ((older_result[0] != match_result)
+                             || (older_result[1] != older_result[0])
+                             || (older_result[2] != older_result[1])
+                             || (older_result[3] != older_result[2]));
+
+  clock_gate result_load_gate (
+    .clock       (clock),
+    .enable      (result_change),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int j = 0; j < 4; j++) begin
         older_result[j] <= 4'b0000;
@@ -527,7 +484,7 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int j = 0; j < 2; j++) begin
         hash_loaded[j] <= 1'b0;
@@ -572,7 +529,7 @@ module candidate_generator (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       request_valid <= 4'b0000;
       write_valid   <= 1'b0;
@@ -624,7 +581,7 @@ module candidate_generator (
                          && (previous_row == p5_row)
                          && ({1'b0, previous_column} + 9'd1 == {1'b0, p5_column});
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       previous_match_word <= 1'b0;
     end else if (p5_pixel) begin
@@ -636,6 +593,23 @@ module candidate_generator (
     previous_row    <= p5_row;
     previous_column <= p5_column;
   end
+
+  // Stream state clock
+  logic state_change;
+
+  assign state_change = (request_valid != next_request)
+                        || (write_valid != p5_pixel)
+                        || (p5_pixel && (hash_loaded[0] != hash_now_loaded[0]))
+                        || (p5_pixel && (hash_loaded[1] != hash_now_loaded[1]))
+                        || (p5_pixel && (p5_plane_start || (plane_count != 3'd5)))
+                        || (p5_pixel && (previous_match_word == p5_run));
+
+  clock_gate state_load_gate (
+    .clock       (clock),
+    .enable      (state_change),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
 
   logic [3:0] next_loaded;
   logic [3:0] next_row_ok;
@@ -747,52 +721,6 @@ module candidate_generator (
     .gated_clock (p9_clock)
   );
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      p6_valid     <= 1'b0;
-      p6_marker    <= 1'b0;
-      p6_run       <= 1'b0;
-      p6_color     <= 1'b0;
-      p6_row_end   <= 1'b0;
-      p7_valid     <= 1'b0;
-      p7_marker    <= 1'b0;
-      p7_run       <= 1'b0;
-      p7_color     <= 1'b0;
-      p7_row_end   <= 1'b0;
-      p8_valid     <= 1'b0;
-      p8_marker    <= 1'b0;
-      p8_run       <= 1'b0;
-      p8_color     <= 1'b0;
-      p8_row_end   <= 1'b0;
-      p9_valid     <= 1'b0;
-      word_marker  <= 1'b0;
-      word_run     <= 1'b0;
-      word_color   <= 1'b0;
-      word_row_end <= 1'b0;
-    end else begin
-      p6_valid     <= p5_valid;
-      p6_marker    <= p5_marker;
-      p6_run       <= p5_run;
-      p6_color     <= p5_color;
-      p6_row_end   <= p5_row_end;
-      p7_valid     <= p6_valid;
-      p7_marker    <= p6_marker;
-      p7_run       <= p6_run;
-      p7_color     <= p6_color;
-      p7_row_end   <= p6_row_end;
-      p8_valid     <= p7_valid;
-      p8_marker    <= p7_marker;
-      p8_run       <= p7_run;
-      p8_color     <= p7_color;
-      p8_row_end   <= p7_row_end;
-      p9_valid     <= p8_valid;
-      word_marker  <= p8_marker;
-      word_run     <= p8_run;
-      word_color   <= p8_color;
-      word_row_end <= p8_row_end;
-    end
-  end
-
   always_ff @(posedge request_clock) begin
     p6_data        <= p5_data;
     p6_loaded      <= next_loaded;
@@ -838,6 +766,184 @@ module candidate_generator (
 
   assign window_valid = p8_match_word;
   assign word_valid   = p9_valid;
+
+  // --------------------------------------------------------------------------
+  // P2 to P9: slot flags
+  // --------------------------------------------------------------------------
+
+  // The flags shift in every cycle but mostly hold through a band, so each
+  // group is clocked only when some stage differs from the one before it.
+  // Colors follow the data and runs change often on a white band, so both
+  // have gates of their own.
+  logic [7:0] valid_stage;
+  logic [7:0] valid_feed;
+  logic [7:0] marker_stage;
+  logic [7:0] marker_feed;
+  logic [7:0] row_end_stage;
+  logic [7:0] row_end_feed;
+  logic [3:0] plane_start_stage;
+  logic [3:0] plane_start_feed;
+  logic [7:0] run_stage;
+  logic [7:0] run_feed;
+  logic [7:0] color_stage;
+  logic [7:0] color_feed;
+
+  assign valid_stage       = {p9_valid, p8_valid, p7_valid, p6_valid, p5_valid, p4_valid, p3_valid, p2_valid};
+  assign valid_feed        = {p8_valid, p7_valid, p6_valid, p5_valid, p4_valid, p3_valid, p2_valid, slot_valid};
+  assign marker_stage      = {word_marker, p8_marker, p7_marker, p6_marker, p5_marker, p4_marker, p3_marker, p2_marker};
+  assign marker_feed       = {p8_marker, p7_marker, p6_marker, p5_marker, p4_marker, p3_marker, p2_marker, slot_marker};
+  assign row_end_stage     = {word_row_end, p8_row_end, p7_row_end, p6_row_end, p5_row_end, p4_row_end, p3_row_end, p2_row_end};
+  assign row_end_feed      = {p8_row_end, p7_row_end, p6_row_end, p5_row_end, p4_row_end, p3_row_end, p2_row_end, slot_row_end};
+  assign plane_start_stage = {p5_plane_start, p4_plane_start, p3_plane_start, p2_plane_start};
+  assign plane_start_feed  = {p4_plane_start, p3_plane_start, p2_plane_start, slot_plane_start};
+  assign run_stage         = {word_run, p8_run, p7_run, p6_run, p5_run, p4_run, p3_run, p2_run};
+  assign run_feed          = {p8_run, p7_run, p6_run, p5_run, p4_run, p3_run, p2_run, slot_run};
+  assign color_stage       = {word_color, p8_color, p7_color, p6_color, p5_color, p4_color, p3_color, p2_color};
+  assign color_feed        = {p8_color, p7_color, p6_color, p5_color, p4_color, p3_color, p2_color, slot_color};
+
+  logic flag_change;
+  logic run_change;
+  logic color_change;
+  logic flag_clock;
+  logic run_clock;
+  logic color_clock;
+
+  logic valid_change;
+
+  assign valid_change = valid_stage != valid_feed;
+  assign flag_change  = valid_change
+                        || (marker_stage != marker_feed)
+                        || (row_end_stage != row_end_feed)
+                        || (plane_start_stage != plane_start_feed);
+  assign run_change   = run_stage != run_feed;
+  assign color_change = color_stage != color_feed;
+
+  clock_gate flag_load_gate (
+    .clock       (clock),
+    .enable      (flag_change),
+    .test_enable (scan_en),
+    .gated_clock (flag_clock)
+  );
+
+  clock_gate run_load_gate (
+    .clock       (clock),
+    .enable      (run_change),
+    .test_enable (scan_en),
+    .gated_clock (run_clock)
+  );
+
+  clock_gate color_load_gate (
+    .clock       (clock),
+    .enable      (color_change),
+    .test_enable (scan_en),
+    .gated_clock (color_clock)
+  );
+
+  always_ff @(posedge flag_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      p2_valid       <= 1'b0;
+      p2_marker      <= 1'b0;
+      p2_row_end     <= 1'b0;
+      p2_plane_start <= 1'b0;
+      p3_valid       <= 1'b0;
+      p3_marker      <= 1'b0;
+      p3_row_end     <= 1'b0;
+      p3_plane_start <= 1'b0;
+      p4_valid       <= 1'b0;
+      p4_marker      <= 1'b0;
+      p4_row_end     <= 1'b0;
+      p4_plane_start <= 1'b0;
+      p5_valid       <= 1'b0;
+      p5_marker      <= 1'b0;
+      p5_row_end     <= 1'b0;
+      p5_plane_start <= 1'b0;
+      p6_valid       <= 1'b0;
+      p6_marker      <= 1'b0;
+      p6_row_end     <= 1'b0;
+      p7_valid       <= 1'b0;
+      p7_marker      <= 1'b0;
+      p7_row_end     <= 1'b0;
+      p8_valid       <= 1'b0;
+      p8_marker      <= 1'b0;
+      p8_row_end     <= 1'b0;
+      p9_valid       <= 1'b0;
+      word_marker    <= 1'b0;
+      word_row_end   <= 1'b0;
+    end else begin
+      p2_valid       <= slot_valid;
+      p2_marker      <= slot_marker;
+      p2_row_end     <= slot_row_end;
+      p2_plane_start <= slot_plane_start;
+      p3_valid       <= p2_valid;
+      p3_marker      <= p2_marker;
+      p3_row_end     <= p2_row_end;
+      p3_plane_start <= p2_plane_start;
+      p4_valid       <= p3_valid;
+      p4_marker      <= p3_marker;
+      p4_row_end     <= p3_row_end;
+      p4_plane_start <= p3_plane_start;
+      p5_valid       <= p4_valid;
+      p5_marker      <= p4_marker;
+      p5_row_end     <= p4_row_end;
+      p5_plane_start <= p4_plane_start;
+      p6_valid       <= p5_valid;
+      p6_marker      <= p5_marker;
+      p6_row_end     <= p5_row_end;
+      p7_valid       <= p6_valid;
+      p7_marker      <= p6_marker;
+      p7_row_end     <= p6_row_end;
+      p8_valid       <= p7_valid;
+      p8_marker      <= p7_marker;
+      p8_row_end     <= p7_row_end;
+      p9_valid       <= p8_valid;
+      word_marker    <= p8_marker;
+      word_row_end   <= p8_row_end;
+    end
+  end
+
+  always_ff @(posedge run_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      p2_run   <= 1'b0;
+      p3_run   <= 1'b0;
+      p4_run   <= 1'b0;
+      p5_run   <= 1'b0;
+      p6_run   <= 1'b0;
+      p7_run   <= 1'b0;
+      p8_run   <= 1'b0;
+      word_run <= 1'b0;
+    end else begin
+      p2_run   <= slot_run;
+      p3_run   <= p2_run;
+      p4_run   <= p3_run;
+      p5_run   <= p4_run;
+      p6_run   <= p5_run;
+      p7_run   <= p6_run;
+      p8_run   <= p7_run;
+      word_run <= p8_run;
+    end
+  end
+
+  always_ff @(posedge color_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      p2_color   <= 1'b0;
+      p3_color   <= 1'b0;
+      p4_color   <= 1'b0;
+      p5_color   <= 1'b0;
+      p6_color   <= 1'b0;
+      p7_color   <= 1'b0;
+      p8_color   <= 1'b0;
+      word_color <= 1'b0;
+    end else begin
+      p2_color   <= slot_color;
+      p3_color   <= p2_color;
+      p4_color   <= p3_color;
+      p5_color   <= p4_color;
+      p6_color   <= p5_color;
+      p7_color   <= p6_color;
+      p8_color   <= p7_color;
+      word_color <= p8_color;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Window shifts and stream offsets

@@ -109,12 +109,25 @@ module hash_index
 
   logic        clearing;
   logic [8:0]  clear_address;
+  logic        flag_clock;
 
   // ==========================================================================
   // Head clearing
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic clear_enable;
+  logic clear_clock;
+
+  assign clear_enable = bist_flush | (clearing & ~bist_hold);
+
+  clock_gate clear_load_gate (
+    .clock       (clock),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gated_clock (clear_clock)
+  );
+
+  always_ff @(posedge clear_clock or negedge reset_n) begin
     if (!reset_n) begin
       clearing      <= 1'b1;
       clear_address <= 9'd0;
@@ -129,6 +142,28 @@ module hash_index
   end
 
   assign heads_clearing = clearing;
+
+  // ==========================================================================
+  // Stage flags
+  // ==========================================================================
+
+  // The valid and read flags are loaded in every cycle but hold through long
+  // stretches, so their clock opens only when a flag is about to change.
+  logic flag_change;
+
+  assign flag_change = (p2_valid ^ p1_match)
+                       | (p3_valid ^ p2_valid)
+                       | (p4_valid ^ p3_valid)
+                       | (p5_valid ^ p4_valid)
+                       | (|(p2_read_issued ^ head_read_enable))
+                       | (|(p4_link_read ^ (link_enable & ~link_write)));
+
+  clock_gate flag_load_gate (
+    .clock       (clock),
+    .enable      (flag_change),
+    .test_enable (scan_en),
+    .gated_clock (flag_clock)
+  );
 
   // ==========================================================================
   // P1: hash, head reads
@@ -162,7 +197,7 @@ module hash_index
   assign head_write_address = clearing ? clear_address : p2_hash;
   assign head_write_data    = clearing ? 16'h0000 : pending_entry;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge flag_clock or negedge reset_n) begin
     if (!reset_n) begin
       p2_valid       <= 1'b0;
       p2_read_issued <= 2'b00;
@@ -239,7 +274,7 @@ module hash_index
   // P3: tag check, link address, link write data
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge flag_clock or negedge reset_n) begin
     if (!reset_n)
       p3_valid <= 1'b0;
     else
@@ -332,7 +367,7 @@ module hash_index
   // P4: link access
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge flag_clock or negedge reset_n) begin
     if (!reset_n) begin
       p4_valid     <= 1'b0;
       p4_link_read <= 2'b00;
@@ -363,7 +398,7 @@ module hash_index
   // P5: key check and hits
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge flag_clock or negedge reset_n) begin
     if (!reset_n)
       p5_valid <= 1'b0;
     else

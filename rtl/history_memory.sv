@@ -143,7 +143,9 @@ module history_memory
 
   // The macro's own input latch is the P6 register: its setup time is
   // negative, so the arbitration drives the pins directly and the read data
-  // is captured one cycle later, at the end of P7.
+  // is captured one cycle later, at the end of P7. The write data reaches
+  // only the bank being written and is 0 at the others, whose data pins then
+  // stay still; a bank ignores its data pins without a write.
   logic [7:0]  a_enable;
   logic [7:0]  a_write;
   logic [7:0]  a_read;
@@ -159,7 +161,7 @@ module history_memory
       a_read[b]       = next_a_read[b];
       b_enable[b]     = next_b_enable[b];
       a_address[b]    = next_a_address[b];
-      a_write_data[b] = write_data;
+      a_write_data[b] = next_a_write[b] ? write_data : 32'd0;
       b_address[b]    = next_b_address[b];
     end
   end
@@ -201,8 +203,19 @@ module history_memory
   logic [7:0]  b_capture_enable;
   logic [31:0] a_capture [8];
   logic [31:0] b_capture [8];
+  logic        capture_change;
+  logic        capture_enable_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign capture_change = ((a_enable & a_read) != a_capture_enable) || (b_enable != b_capture_enable);
+
+  clock_gate capture_load_gate (
+    .clock       (clock),
+    .enable      (capture_change),
+    .test_enable (scan_en),
+    .gated_clock (capture_enable_clock)
+  );
+
+  always_ff @(posedge capture_enable_clock or negedge reset_n) begin
     if (!reset_n) begin
       a_capture_enable <= 8'd0;
       b_capture_enable <= 8'd0;
@@ -257,7 +270,34 @@ module history_memory
   logic [3:0][7:0] a_select;
   logic [3:0][7:0] b_select;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Grants and banks
+  logic grant_change;
+  logic bank_enable;
+  logic grant_clock;
+  logic bank_clock;
+
+  assign grant_change = (granted != p7_granted) || (p7_granted != p8_granted) || (p8_granted != read_granted);
+
+  // The bank registers have no reset, so their enable must not depend on
+  // their own value: from an unknown start it would never open in a
+  // four-state simulation of the netlist.
+  assign bank_enable = |granted;
+
+  clock_gate grant_load_gate (
+    .clock       (clock),
+    .enable      (grant_change),
+    .test_enable (scan_en),
+    .gated_clock (grant_clock)
+  );
+
+  clock_gate bank_load_gate (
+    .clock       (clock),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clock (bank_clock)
+  );
+
+  always_ff @(posedge grant_clock or negedge reset_n) begin
     if (!reset_n) begin
       p7_granted   <= 4'd0;
       p8_granted   <= 4'd0;
@@ -269,7 +309,7 @@ module history_memory
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge bank_clock) begin
     for (int i = 0; i < 4; i++) begin
       if (granted[i]) begin
         p7_bank[i]   <= request_bank[i];

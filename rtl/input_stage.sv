@@ -176,7 +176,21 @@ module input_stage (
 
   assign in_flight_next = in_flight + {3'd0, enter} - {3'd0, flight[STAGES_AHEAD]};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The valid chain is steady through a band, so its gate opens only on a
+  // change. With every stage equal to enter, in_flight holds as well.
+  logic flight_enable;
+  logic flight_clock;
+
+  assign flight_enable = (enter ^ slot_valid) | (|({flight[STAGES_AHEAD-1:1], slot_valid} ^ flight));
+
+  clock_gate flight_load_gate (
+    .clock       (clock),
+    .enable      (flight_enable),
+    .test_enable (scan_en),
+    .gated_clock (flight_clock)
+  );
+
+  always_ff @(posedge flight_clock or negedge reset_n) begin
     if (!reset_n) begin
       flight    <= '0;
       in_flight <= 4'd0;
@@ -316,7 +330,34 @@ module input_stage (
     end
   end
 
+  // The column moves with every word, so it stays on the core clock
   always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      column <= 8'd0;
+    else
+      column <= column_next;
+  end
+
+  // The flags, row, row-valid flags, status and configuration strobe change
+  // only at a row or plane edge, a band start, a configuration word or a
+  // flush. The enable leaves out credit_ok, which is late and already drives
+  // the slot gate, so it also opens while a word waits for credit.
+  logic framing_enable;
+  logic framing_clock;
+
+  assign framing_enable = config_write_q | width_changed | bist_flush | config_error
+                        | (slot_valid & slot_row_end)
+                        | (~stall & (column_last | marker_pending
+                                     | (head_valid & (head_config | head_band_start | word_end | cutting | ~plane_active))));
+
+  clock_gate framing_load_gate (
+    .clock       (clock),
+    .enable      (framing_enable),
+    .test_enable (scan_en),
+    .gated_clock (framing_clock)
+  );
+
+  always_ff @(posedge framing_clock or negedge reset_n) begin
     if (!reset_n) begin
       plane_active   <= 1'b0;
       padding        <= 1'b0;
@@ -324,7 +365,6 @@ module input_stage (
       marker_pending <= 1'b0;
       cutting        <= 1'b0;
       row            <= 7'd0;
-      column         <= 8'd0;
     end else begin
       plane_active   <= plane_active_next;
       padding        <= padding_next;
@@ -332,7 +372,6 @@ module input_stage (
       marker_pending <= marker_pending_next;
       cutting        <= cutting_next;
       row            <= row_next;
-      column         <= column_next;
     end
   end
 
@@ -348,7 +387,7 @@ module input_stage (
       row_valid_next = '0;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge framing_clock or negedge reset_n) begin
     if (!reset_n)
       row_valid <= '0;
     else
@@ -359,7 +398,7 @@ module input_stage (
   // Slot register (P1)
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge flight_clock or negedge reset_n) begin
     if (!reset_n)
       slot_valid <= 1'b0;
     else
@@ -394,21 +433,34 @@ module input_stage (
 
   assign slot_data = slot_run ? {32{slot_color}} : slot_match_data;
 
+  // The flags are reset, because the pipeline's load gates compare them
+  // with the stages behind them from the first cycle on.
+  always_ff @(posedge slot_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_marker      <= 1'b0;
+      slot_run         <= 1'b0;
+      slot_color       <= 1'b0;
+      slot_row_end     <= 1'b0;
+      slot_plane_start <= 1'b0;
+    end else begin
+      slot_marker      <= enter_marker;
+      slot_run         <= enter_run;
+      slot_color       <= enter_color;
+      slot_row_end     <= enter_row_end;
+      slot_plane_start <= enter_plane_start;
+    end
+  end
+
   always_ff @(posedge slot_clock) begin
-    slot_marker      <= enter_marker;
-    slot_run         <= enter_run;
-    slot_color       <= enter_color;
-    slot_row         <= enter_row;
-    slot_column      <= enter_column;
-    slot_row_end     <= enter_row_end;
-    slot_plane_start <= enter_plane_start;
+    slot_row    <= enter_row;
+    slot_column <= enter_column;
   end
 
   // ==========================================================================
   // Configuration words
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge framing_clock or negedge reset_n) begin
     if (!reset_n)
       config_write_q <= 1'b0;
     else
@@ -441,7 +493,7 @@ module input_stage (
 
   assign band_opened = enter & enter_plane_start & word_band;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge framing_clock or negedge reset_n) begin
     if (!reset_n)
       status <= 5'd0;
     else

@@ -92,6 +92,31 @@ module match_selector
     .gated_clock (copy_clock)
   );
 
+  // The state clock opens on every match word, to keep the match path out of
+  // its enable as well. For any other word the enable compares the next state,
+  // which then does not depend on the matches, with the present one.
+  logic plain_old_emitted;
+  logic plain_new_emitted;
+  logic state_enable;
+  logic state_clock;
+
+  assign plain_old_emitted = (run_open && (marker || (run_word && (run_color != word_color))))
+                             || (copy_open && (run_word || marker));
+  assign plain_new_emitted = marker || (run_word && word_row_end);
+  assign state_enable      = match_word
+                             || (pixel && (|match_result))
+                             || (token_valid[0] != (plain_old_emitted || plain_new_emitted))
+                             || (token_valid[1] != (plain_old_emitted && plain_new_emitted))
+                             || (word_valid && (run_open != (run_word && !word_row_end)))
+                             || (word_valid && copy_open);
+
+  clock_gate state_load_gate (
+    .clock       (clock),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
   // --------------------------------------------------------------------------
   // Copy continuation
   // --------------------------------------------------------------------------
@@ -194,7 +219,7 @@ module match_selector
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       token_valid <= 2'b00;
     end else begin
@@ -224,7 +249,7 @@ module match_selector
   // State
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       run_open  <= 1'b0;
       copy_open <= 1'b0;
@@ -249,7 +274,7 @@ module match_selector
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge state_clock or negedge reset_n) begin
     if (!reset_n) begin
       match_result <= 4'b0000;
     end else if (pixel) begin

@@ -98,7 +98,7 @@ module matcher (
   assign match       = working && row_ok && read_ok && trail_ok;
 
   // Last read word, the trailing word of the next window
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge stored_clock or negedge reset_n) begin
     if (!reset_n) begin
       stored_valid <= 1'b0;
     end else if (working) begin

@@ -87,7 +87,20 @@ module memory_bist
   logic [2:0]  wait_count;
   logic        march_last;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Sequence clock
+  logic sequence_enable;
+  logic sequence_clock;
+
+  assign sequence_enable = bist_pending | bist_active;
+
+  clock_gate sequence_load_gate (
+    .clock       (clock),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clock (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       state      <= IDLE;
       wait_count <= '0;
@@ -147,7 +160,7 @@ module memory_bist
   assign abort       = settle_last && !bist_idle;
   assign finish      = (state == CLOSE);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       running <= 1'b0;
     end else if (start) begin
@@ -177,7 +190,7 @@ module memory_bist
   // ------------------------------------------------------------------------
 
   // Hold from the first settle cycle to the close cycle
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_hold <= 1'b0;
     end else if (state == IDLE && bist_pending && bist_idle) begin
@@ -332,7 +345,7 @@ module memory_bist
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_done <= 1'b0;
     end else if (start) begin

@@ -85,7 +85,22 @@ module output_fifo
   assign word_ready = (used != 9'd256) & ~last_full & ~bist_hold;
   assign accept     = word_valid & word_ready;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The write pointer and the last-word queue load only for a word from the
+  // packer, a pending last word or a flush. word_valid stands in for accept,
+  // whose FIFO count is late.
+  logic write_pointer_enable;
+  logic write_pointer_clock;
+
+  assign write_pointer_enable = bist_flush | word_valid | write_enable_q | (last_count != 3'd0);
+
+  clock_gate write_pointer_load_gate (
+    .clock       (clock),
+    .enable      (write_pointer_enable),
+    .test_enable (scan_en),
+    .gated_clock (write_pointer_clock)
+  );
+
+  always_ff @(posedge write_pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer  <= 9'd0;
       write_enable_q <= 1'b0;
@@ -123,7 +138,7 @@ module output_fifo
   assign read_is_last = (last_count != 3'd0) & (last_position[last_read] == read_pointer[7:0]);
   assign last_pop     = issue & read_is_last;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge write_pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
       last_write <= 2'd0;
       last_read  <= 2'd0;
@@ -164,7 +179,22 @@ module output_fifo
   assign move_out  = (landing_count != 2'd0) & (~out_valid | cmp_tready);
   assign issue     = (read_pointer != write_pointer) & (in_flight < 3'(LANDING_DEPTH) + {2'd0, move_out}) & ~bist_hold;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The read side moves only while the FIFO holds a word or a read is in
+  // flight. The pointer compare stands in for issue, which waits on
+  // cmp_tready.
+  logic read_pointer_enable;
+  logic read_pointer_clock;
+
+  assign read_pointer_enable = bist_flush | (read_pointer != write_pointer) | read_enable_q | sampled;
+
+  clock_gate read_pointer_load_gate (
+    .clock       (clock),
+    .enable      (read_pointer_enable),
+    .test_enable (scan_en),
+    .gated_clock (read_pointer_clock)
+  );
+
+  always_ff @(posedge read_pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_pointer  <= 9'd0;
       read_enable_q <= 1'b0;
@@ -181,7 +211,7 @@ module output_fifo
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge read_pointer_clock) begin
     if (issue) begin
       read_address_q <= read_pointer[7:0];
       issued_last    <= read_is_last;
@@ -218,7 +248,20 @@ module output_fifo
   // Capture registers
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The landing indices and the output valid move only around a landed word
+  logic landing_pointer_enable;
+  logic landing_pointer_clock;
+
+  assign landing_pointer_enable = bist_flush | sampled | (landing_count != 2'd0) | out_valid;
+
+  clock_gate landing_pointer_load_gate (
+    .clock       (clock),
+    .enable      (landing_pointer_enable),
+    .test_enable (scan_en),
+    .gated_clock (landing_pointer_clock)
+  );
+
+  always_ff @(posedge landing_pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
       landing_write <= 2'd0;
       landing_read  <= 2'd0;
@@ -260,7 +303,7 @@ module output_fifo
   // Output register
   // ==========================================================================
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge landing_pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
     end else if (bist_flush) begin

@@ -76,7 +76,21 @@ module token_queue (
 
   assign take = queue_read & queue_valid;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // queue_valid stands in for take, because queue_read comes late from the
+  // coder and already drives its token gate.
+  logic pointer_enable;
+  logic pointer_clock;
+
+  assign pointer_enable = storage_enable | queue_valid;
+
+  clock_gate pointer_load_gate (
+    .clock       (clock),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clock (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= 5'd0;
       read_pointer  <= 5'd0;
