@@ -250,7 +250,8 @@ def report(tree, runs):
         print(f"NOTE {label}: {cycles} core-clock cycles ({window}), bench "
               + ("passed" if passed else "FAILED on this netlist"))
         print(f"FIGURE {label}_clocked_flop_fraction {fraction:.3f}")
-    return gated / total if total else 0.0
+    failed = [label for label, _, _, _, passed, _, _, _ in results if not passed]
+    return (gated / total if total else 0.0), failed
 
 
 # -----------------------------------------------------------------------------
@@ -287,10 +288,17 @@ def main():
         return
 
     tree = json.load(open(arguments.map))
-    share = report(tree, arguments.run)
+    share, failed = report(tree, arguments.run)
+    status = 0
     if share < arguments.min_share:
         print(f"FAIL gated flop share {share:.3f} is below {arguments.min_share:.2f}")
-        sys.exit(1)
+        status = 1
+    # Duties from a run whose bench failed describe a broken netlist
+    for label in failed:
+        print(f"FAIL the bench failed on this netlist in the {label} run")
+        status = 1
+    if status:
+        sys.exit(status)
     print("PASS")
 
 
