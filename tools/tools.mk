@@ -58,7 +58,7 @@ define equivalence
 	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
 	  -e '/^module $(TOP)\s*\(/,/\);/{s/\bscan_out\s*,\s*//;t;s/,?\s*\bscan_out\b//}' $1 > $2/in/netlist.v
 	cp -r $(SYNTH_DIR)/hints $2/in/hints
-	printf '%s\n' \
+	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
 	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
@@ -104,19 +104,78 @@ check-tools:
 # Equivalence with the previous release
 # ----------------------------------------------------------------------------
 
-# The synthesized netlist of the working RTL against the RTL of the last
-# release, taken from its commit. Registers are paired by name, so a change
-# that only moves registers behind clock gates must pass here; the pins
-# that differ are listed in the job's report.
-PREVIOUS_RELEASE     := 411f10d
-PREVIOUS_RTL_DIR      = $(SYNTH_DIR)/previous/rtl
-PREVIOUS_RTL_FILES    = $(addprefix $(SYNTH_DIR)/previous/,$(shell git show $(PREVIOUS_RELEASE):rtl/files.f 2>/dev/null \
-                          | sed -e 's|//.*||' -e 's|\#.*||'))
+# Each unit whose file changed since the last release is synthesized alone
+# from the working RTL and proved against that release's RTL of the unit,
+# from any power-up state and for any input. A job over the whole block ran
+# out of its budget, while a unit takes seconds. PREVIOUS_PATCH names the
+# changes made to the old RTL first, each with its reason in the patch.
+PREVIOUS_RELEASE := 411f10d
+PREVIOUS_PATCH   := tools/equiv_previous.patch
+PREVIOUS_DIR      = $(SYNTH_DIR)/previous
+PREVIOUS_UNITS    = $(filter-out %_pkg,$(basename $(notdir $(shell git diff --name-only $(PREVIOUS_RELEASE) -- 'rtl/*.sv'))))
+PREVIOUS_RTL      = rtl
+RTL_LIST          = $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f)
 
-.PHONY: equiv-previous
+# $(call unit_equivalence,UNIT,FOLDER)
+define unit_equivalence
+	rm -rf $2 && mkdir -p $2/in
+	$(SYNTH) --top $1 $(EQUIV_LIBS:%=--lib %) --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --same-polarity \
+	  --stages $2/stages -o $2/in/netlist.v $(RTL_LIST:rtl/%=$(PREVIOUS_RTL)/%) > $2/synth.log 2>&1 \
+	  || { tail -20 $2/synth.log; exit 1; }
+	$(SYNTH) ref --top $1 -I $(PREVIOUS_DIR)/rtl $(EQUIV_LIBS:%=--lib %) -o $2/in/reference.v \
+	  --findings $2/findings.txt $(RTL_LIST:%=$(PREVIOUS_DIR)/%) > $2/reference.log 2>&1 \
+	  || { tail -20 $2/reference.log; exit 1; }
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $1" \
+	  "verilog_design2_top: $1" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: $(EQUIV_GOLDEN_X)" \
+	  "coarse_cells: true" \
+	  "clock: [clock]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "log_file: detail.log" \
+	  "report_json: report.json" > $2/job.yaml
+	cd "$$(readlink -f $2)" && /usr/bin/time -f "%e s" -o time.txt $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; printf '%-22s %s, %s\n' $1 "$$(grep -hs "Verdict" detail.log | tail -1 | sed -E 's/.*Verdict: ([A-Z-]+ \(exit [0-9]+\)).*/\1/')" \
+	  "$$(tail -1 time.txt)"; exit $$status
+endef
 
-equiv-previous: $(SYNTH_DIR)/$(TOP).v
-	rm -rf $(SYNTH_DIR)/previous && mkdir -p $(SYNTH_DIR)/previous
-	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(SYNTH_DIR)/previous
-	test -n "$(PREVIOUS_RTL_FILES)"
-	$(call equivalence,$<,$(SYNTH_DIR)/equiv_previous,$(PREVIOUS_RTL_DIR),$(PREVIOUS_RTL_FILES))
+.PHONY: previous-rtl equiv-previous equiv-previous-test
+
+previous-rtl:
+	rm -rf $(PREVIOUS_DIR) && mkdir -p $(PREVIOUS_DIR)
+	git archive $(PREVIOUS_RELEASE) rtl | tar -x -C $(PREVIOUS_DIR)
+	$(if $(PREVIOUS_PATCH),patch -s -p1 -d $(PREVIOUS_DIR) < $(PREVIOUS_PATCH))
+
+equiv-previous: previous-rtl
+	test -n "$(PREVIOUS_UNITS)"
+	failed=0; \
+	for unit in $(PREVIOUS_UNITS); do \
+	  $(MAKE) --no-print-directory equiv-previous-unit UNIT=$$unit || failed=$$((failed + 1)); \
+	done; \
+	echo "equivalence with release $(PREVIOUS_RELEASE): $(words $(PREVIOUS_UNITS)) units, $$failed not proved"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: equiv-previous-unit
+equiv-previous-unit:
+	$(call unit_equivalence,$(UNIT),$(SYNTH_DIR)/equiv_previous/$(UNIT))
+
+# The job must fail on an enable that misses a load: the candidate
+# generator's stream-state gate without its previous-match-word term.
+equiv-previous-test: previous-rtl
+	rm -rf $(SYNTH_DIR)/equiv_previous_test && mkdir -p $(SYNTH_DIR)/equiv_previous_test
+	cp -r rtl $(SYNTH_DIR)/equiv_previous_test/rtl
+	sed -i "s/|| (p5_pixel \&\& (previous_match_word == p5_run));/|| 1'b0;/" \
+	  $(SYNTH_DIR)/equiv_previous_test/rtl/candidate_generator.sv
+	! grep -q "previous_match_word == p5_run" $(SYNTH_DIR)/equiv_previous_test/rtl/candidate_generator.sv
+	if $(MAKE) --no-print-directory equiv-previous-unit UNIT=candidate_generator \
+	     PREVIOUS_RTL=$(SYNTH_DIR)/equiv_previous_test/rtl SYNTH_DIR=$(SYNTH_DIR); then \
+	  echo "equivalence passed an enable that misses a load"; exit 1; fi
+	echo "equivalence test: fails as it should"
