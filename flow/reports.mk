@@ -82,6 +82,44 @@ added-cells: $(CLOCK_LAYOUT_DIR)/final.v
 	python3 scripts/added_cells.py $< $(ADDED_CELLS_AGAINST)
 
 # -----------------------------------------------------------------------------
+# Clock-gate enable checks
+# -----------------------------------------------------------------------------
+
+# The setup and hold slack of every clock gate's enable on the final layout,
+# one run for each corner and mode.
+GATING_DIR   ?= $(CLOCK_LAYOUT_DIR)/gating
+GATING_RUNS  := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
+GATING_SDC_func  := constraints/$(TOP).sdc
+GATING_SDC_shift := constraints/shift.sdc
+GATING_SDC_bist  := constraints/$(TOP).sdc constraints/bist.sdc
+
+.PHONY: gating-report
+gating-report: $(GATING_RUNS:%=$(GATING_DIR)/%.txt)
+	@for run in $(GATING_RUNS); do printf '%-11s ' $$run; tail -1 $(GATING_DIR)/$$run.txt; done
+
+$(GATING_DIR)/%.txt: $(CLOCK_LAYOUT_DIR)/09_final.odb flow/gating_report.tcl $(LAYOUT_SDC)
+	mkdir -p $(GATING_DIR)
+	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) GATING_CORNER=$(lastword $(subst _, ,$*)) \
+	  GATING_SDC="$(GATING_SDC_$(firstword $(subst _, ,$*)))" GATING_REPORT=$@.part \
+	  $(PNR_RUN) flow/gating_report.tcl > $(GATING_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(GATING_DIR)/$*.log; exit 1; }
+	mv $@.part $@
+
+# The report must fail on a gate whose enable misses its check: the
+# functional constraints with the core clock cut to 2 ns.
+.PHONY: gating-report-test
+gating-report-test: $(CLOCK_LAYOUT_DIR)/09_final.odb flow/gating_report.tcl
+	mkdir -p $(GATING_DIR)/test
+	sed -E 's/(create_clock -name clk +-period) [0-9.]+/\1 2.0/' constraints/$(TOP).sdc > $(GATING_DIR)/test/short.sdc
+	grep -q "period 2.0 \[get_ports clk\]" $(GATING_DIR)/test/short.sdc
+	if LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) GATING_CORNER=slow GATING_SDC=$(GATING_DIR)/test/short.sdc \
+	     GATING_REPORT=$(GATING_DIR)/test/short.txt $(PNR_RUN) flow/gating_report.tcl > $(GATING_DIR)/test/short.log 2>&1; then \
+	  echo "gating report passed a 2 ns core clock"; exit 1; fi
+	grep -q "fails" $(GATING_DIR)/test/short.txt
+	tail -1 $(GATING_DIR)/test/short.txt
+	echo "gating report test: fails as it should"
+
+# -----------------------------------------------------------------------------
 # Power by cause
 # -----------------------------------------------------------------------------
 
