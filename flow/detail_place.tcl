@@ -91,23 +91,33 @@ foreach inst [$block getInsts] {
 }
 puts "load gates placed at their registers' centre: $load_gates"
 
-set root_anchor [$block findInst $place_root_anchor]
+# The root gate sits beside its anchor, or at the centre of its own loads
+# where the anchor is "loads", and its enable register beside it.
 set root_gate [$block findInst $place_root_gate]
 set root_enable [$block findInst $place_root_enable]
-if {$root_anchor eq "NULL" || $root_gate eq "NULL" || $root_enable eq "NULL"} {
-  error "clock mux, root gate or root enable register not found"
+if {$root_gate eq "NULL" || $root_enable eq "NULL"} {
+  error "root gate or root enable register not found"
 }
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {int($place_root_spacing * $dbu)}]
-set anchor [$root_anchor getBBox]
-set x [expr {[$anchor xMax] + $spacing}]
-set y [$anchor yMin]
+if {$place_root_anchor eq "loads"} {
+  lassign [load_centre $root_gate] x y count
+  set where "at the centre of its $count loads"
+} else {
+  set root_anchor [$block findInst $place_root_anchor]
+  if {$root_anchor eq "NULL"} {
+    error "root gate anchor $place_root_anchor not found"
+  }
+  set anchor [$root_anchor getBBox]
+  set x [expr {[$anchor xMax] + $spacing}]
+  set y [$anchor yMin]
+  set where "beside $place_root_anchor"
+}
 $root_gate setLocation $x $y
 $root_enable setLocation [expr {$x + [[$root_gate getMaster] getWidth] + $spacing}] $y
 $root_gate setPlacementStatus PLACED
 $root_enable setPlacementStatus PLACED
-puts [format "root gate at (%.1f, %.1f) um, beside the clock mux" \
-  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+puts [format "root gate at (%.1f, %.1f) um, %s" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $where]
 
 # -----------------------------------------------------------------------------
 # Core reset tree

@@ -39,6 +39,14 @@ clock-map: $(CLOCK_LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_map.tcl scripts/clo
 	  > $(CLOCK_MAP).log 2>&1 || { tail -20 $(CLOCK_MAP).log; exit 1; }
 	python3 scripts/clock_map.py $(CLOCK_MAP).tsv --report $(CLOCK_MAP).rpt
 
+# Most cells by which the clock ways of two registers differ, over the pairs
+# that a data path joins (the clock map bounds it over every pair)
+.PHONY: clock-pairs
+clock-pairs: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.v scripts/clock_pairs.py
+	$(MAKE) clock-map CLOCK_STAGE=09_final > /dev/null
+	python3 scripts/clock_pairs.py $(CLOCK_LAYOUT_DIR)/final.v $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
+	  --report $(CLOCK_LAYOUT_DIR)/clock_pairs.txt
+
 # The committed picture of the core tree of the final layout, cells coloured
 # by their level
 clock-picture: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.def
