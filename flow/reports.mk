@@ -140,6 +140,9 @@ BREAKDOWN_SIGNOFF  ?=
 BREAKDOWN_LOADS    := workload white
 BREAKDOWN_SLOW_LIBS = $(MACRO_LIBS_SLOW) $(CELL_LIB_SLOW)
 
+# The cell library that the sign-off power check read
+BREAKDOWN_SIGNOFF_CELLS = $(if $(BREAKDOWN_SIGNOFF),$(shell sed -n 's/.*set ::so::libs \[list "\([^"]*\)".*/\1/p' $(BREAKDOWN_SIGNOFF)/power/power.tcl))
+
 .PHONY: power-breakdown
 power-breakdown: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.v
 	$(MAKE) clock-map CLOCK_STAGE=09_final > /dev/null
@@ -150,10 +153,10 @@ power-breakdown: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.v
 	  $(foreach load,$(BREAKDOWN_LOADS),--run $(load) $(CLOCK_POWER_DIR)/$(load).power $(CLOCK_POWER_DIR)/$(load).pins.saif) \
 	  > $(BREAKDOWN_DIR)/slow.txt
 	tail -1 $(BREAKDOWN_DIR)/slow.txt
-	$(if $(BREAKDOWN_SIGNOFF),python3 scripts/power_breakdown.py --netlist $(CLOCK_LAYOUT_DIR)/final.v \
-	  --clock-map $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
-	  $(foreach lib,$(wildcard $(BREAKDOWN_SIGNOFF)/power/macro*.lib),--lib $(lib)) \
-	  --lib $(shell sed -n 's/.*set ::so::libs \[list "\([^"]*\)".*/\1/p' $(BREAKDOWN_SIGNOFF)/power/power.tcl) \
-	  --title "Sign-off power check, its corner and workload" \
-	  --run signoff $(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
-	  > $(BREAKDOWN_DIR)/signoff.txt && tail -1 $(BREAKDOWN_DIR)/signoff.txt)
+	if [ -n "$(BREAKDOWN_SIGNOFF)" ]; then \
+	  python3 scripts/power_breakdown.py --netlist $(CLOCK_LAYOUT_DIR)/final.v \
+	    --clock-map $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
+	    $(foreach lib,$(wildcard $(BREAKDOWN_SIGNOFF)/power/macro*.lib),--lib $(lib)) --lib $(BREAKDOWN_SIGNOFF_CELLS) \
+	    --title "Sign-off power check, its corner and workload" \
+	    --run signoff $(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
+	    > $(BREAKDOWN_DIR)/signoff.txt && tail -1 $(BREAKDOWN_DIR)/signoff.txt; fi
