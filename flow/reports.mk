@@ -47,6 +47,11 @@ clock-pairs: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.v script
 	python3 scripts/clock_pairs.py $(CLOCK_LAYOUT_DIR)/final.v $(CLOCK_LAYOUT_DIR)/clock_map_09_final.tsv \
 	  --report $(CLOCK_LAYOUT_DIR)/clock_pairs.txt
 
+# Buffers between the core reset mux and each reset pin of the final netlist
+.PHONY: reset-depth
+reset-depth: $(CLOCK_LAYOUT_DIR)/final.v scripts/reset_depth.py
+	python3 scripts/reset_depth.py $< --report $(CLOCK_LAYOUT_DIR)/reset_depth.txt
+
 # The committed picture of the core tree of the final layout, cells coloured
 # by their level
 clock-picture: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.def
