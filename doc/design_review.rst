@@ -20,7 +20,12 @@ reset. DR-23 comes from a reading of the release 1.1 change against the
 interface specification. DR-24 to DR-35 come from a reading of the clock plan
 of release 1.2 (*Band compressor: block plan*, section 5.4) against the
 requirements alone, made without the layout or the runs, in which
-concrete cases were worked through the plan.
+concrete cases were worked through the plan. DR-36 to DR-45 come from a
+reading of the power structure of release 1.3 (*Band compressor: block
+plan*, section 6) against the requirements alone, without the RTL or the
+runs, through a white band, an idle gap, a band start after idle, BIST
+between planes, scan shift with every new gate and each new enable in the
+first cycle after a core reset.
 
 1. Findings
 ===========
@@ -365,6 +370,91 @@ through a round trip.
        the four lockup latches where chains change tree.
      - Clock map of the placed design (``make clock-map
        CLOCK_STAGE=05_detail``)
+   * - DR-36
+     - The plan said that every load-gate enable is exact, but argued none
+       of the stand-in terms, and the flush was not among the enables of
+       the token queue's pointers, the history banks or the BIST sequence.
+     - high
+     - Section 6.5 gives each enable with its kind. The flush reaches
+       those registers only through terms that the enables hold.
+     - ``make equiv-previous``: each of the 11 changed units synthesized
+       alone and proved equal to its RTL of release 1.2 from any power-up
+       state and for any input; ``make equiv-previous-test`` fails on a
+       stream-state enable without one of its terms
+   * - DR-37
+     - An unreset register in a change enable keeps the gate's enable
+       unknown in a four-state run, the gated registers never load a known
+       value again, and the control outputs stay unknown.
+     - high
+     - The slot flags of the input stage are reset. No other gate enable
+       stays unknown in the four-state runs of the netlist.
+     - ``make four-state-netlist`` on the synthesized and the final
+       netlist, and the gate-level testbench runs of
+       ``make enable-activity``; the first synthesized netlist without the
+       slot-flag reset failed both
+   * - DR-38
+     - The change enables of the match results and the selector state
+       take the next value of the P9 loop, which the specification fixes
+       at one cycle, and add a compare and an OR before the gate.
+     - high
+     - The selector's gate opens on every match word, so the match path
+       does not reach its enable.
+     - ``make gating-report`` on the final layout: the enable checks of
+       every gate at both corners in each mode; sign-off ``slack``
+   * - DR-39
+     - The plan did not say how the new enables are timed in each mode
+       and corner, and ``scan_en`` is held in every mode, so its path to
+       the test enables is timed in none.
+     - medium
+     - Section 6.5 names the report. ``scan_en`` is a static test signal
+       whose tree is repaired for slew and load, as for the 80 gates of
+       1.2.
+     - ``make gating-report`` (func, shift and bist at both corners);
+       sign-off ``electrical``; ``make scan-shift`` on the final netlist
+   * - DR-40
+     - The root gate's enable names neither a FIFO read in flight nor the
+       end of a BIST run, so an idle core could strand the last word, lose
+       the last compare or never set done.
+     - medium
+     - None needed: the root enable is that of 1.2, and the registers
+       behind the new gates load as they did.
+     - ``make equiv-previous``; ``+test=idle`` and ``+test=bist`` at RTL
+       and at gate level (sign-off ``bench`` and ``gatesim``)
+   * - DR-41
+     - The plan did not say that the tree builder keeps the root gate where
+       the flow puts it, and the far ungated registers still need a trunk.
+     - medium
+     - The gate and its enable register are held before the tree is built.
+     - Clock map of the final layout (root gate beside the mux, the
+       ungated branch and its power) and ``make clock-pairs``
+   * - DR-42
+     - The predictions of section 6.3 took the registers' own change rates
+       as the gates' open shares, while a gate opens when any of its
+       registers changes.
+     - medium
+     - None: the measured savings are recorded beside the predictions.
+     - ``make power-breakdown`` on the final layout of 1.3 against 1.2
+   * - DR-43
+     - The clock-tree power target has little margin against the tree's
+       own gates, and the added-cell bound has none against variation
+       between tree runs.
+     - low
+     - None: the targets are those of the job.
+     - Power table and ``make added-cells`` on the final layout
+   * - DR-44
+     - Driving 0 to the banks that are not written costs two changes per
+       set bit and write, where holding the last word would cost the
+       Hamming distance.
+     - low
+     - None: holding would need a register per bank.
+     - ``make power-breakdown``: history port A data pins before and after
+   * - DR-45
+     - A change enable stuck at 1 changes no function, so such a fault or
+       mutant cannot be caught.
+     - low
+     - None: it is listed.
+     - Sign-off ``mutants`` (mutant 105 of the hash index's flag enable is
+       proved equivalent and not counted)
 
 2. Residual case
 ================
@@ -613,6 +703,44 @@ DR-34      Power table and ``make power``: the power targets of 1.2 are   missed
            missed and listed in ``signoff/pending``                       listed
 DR-35      Clock map of the placed design: 6,636 flops, 3 latches, 48     met
            SRAM pins, 80 gates on ``clk``
+========== ============================================================== =======
+
+The findings of the power plan of release 1.3, DR-36 to DR-45, were covered
+on the final layout of release 1.3 by the release build of commit
+8b4947f (whole sign-off run and own checks) and by the runs named, as
+given in the following table.
+
+========== ============================================================== =======
+Finding    Cover on the final layout of release 1.3                       Result
+========== ============================================================== =======
+DR-36      ``make equiv-previous``: 11 units equal to 1.2's RTL from any  pass
+           power-up state; ``make equiv-previous-test`` fails on a
+           stream-state enable without one of its terms
+DR-37      ``make four-state-netlist`` on the final netlist; the first    pass
+           synthesized netlist of 1.3, without the slot-flag reset,
+           failed with ``pix_ready`` unknown
+DR-38      ``make gating-report``: 98 gates, worst enable setup           pass
+           +0.781 ns (history capture gate) at the slow corner; the
+           match-result gate +5.195 ns and the selector's state gate
+           +3.150 ns; sign-off setup +0.506 ns over every path
+DR-39      ``make gating-report`` in func, shift and bist at both         pass
+           corners: worst hold +0.281 ns (fast), none untimed;
+           ``make gating-report-test`` fails 79 gates under a 2 ns clock
+DR-40      Sign-off ``bench`` and ``gatesim`` (``+test=idle`` and         pass
+           ``+test=bist`` at RTL and gate level); ``make equiv-previous``
+DR-41      Clock map: root gate at 170.6 um, 818.4 um, 19 um from the     met
+           mux; ungated branch of 82 registers, 0.234 mW at every load;
+           joined registers' ways differ by up to 25 cells (open)
+DR-42      ``make power-breakdown``: -1.39 mW measured at full load       met
+           against -1.45 predicted, -1.64 mW on the white band against
+           -1.50 (run record of 1.3, section 3)
+DR-43      Power table: clock trees 5.231 mW against 5.2 (open, in        missed
+           ``signoff/pending``); ``make added-cells``: 15,725 against
+           15,983
+DR-44      ``make power-breakdown``: history port A data pins 0.239 mW    met
+           at full load against 0.625 mW in 1.2
+DR-45      Sign-off ``mutants``: 29 of 30 and 19 of 20 caught; mutant     listed
+           105 (a change-enable term held at 1) proved equivalent
 ========== ============================================================== =======
 
 6. Timing exceptions and their cover

@@ -354,38 +354,39 @@ In mission mode the chip must tie ``test_mode`` and ``scan_en`` low.
 
 The insertion delay of each clock tree, from the clock pin to the clock pins
 of its flops, latches and SRAMs, is given in the following table in ns for
-release 1.2. Each figure is the rising-edge arrival midway between early
+release 1.3. Each figure is the rising-edge arrival midway between early
 and late arrival, with the final layout's parasitics of the corner (``make
-clock-report`` on the final layout of commit 411f10d, final DEF MD5
-``d786cbb0``, each corner in a session of its own).
+clock-report`` on the final layout of release 1.3, each corner in a session
+of its own).
 
 =========== ====== ===== ========= ======== ====== ===== ================
 Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
 =========== ====== ===== ========= ======== ====== ===== ================
-``clk``     slow   6663  24        1.509    2.409  0.900 0.242
-``clk``     fast   6663  24        0.632    0.989  0.357 0.103
-``vid_clk`` slow   277   0         0.977    1.010  0.033 0.033
-``vid_clk`` fast   277   0         0.397    0.416  0.019 0.019
-``tck``     slow   120   0         2.564    2.753  0.189 0.189
-``tck``     fast   120   0         1.099    1.126  0.027 0.027
+``clk``     slow   6664  24        1.460    2.475  1.015 0.268
+``clk``     fast   6664  24        0.606    0.974  0.368 0.088
+``vid_clk`` slow   278   0         0.976    1.008  0.032 0.032
+``vid_clk`` fast   278   0         0.407    0.428  0.021 0.021
+``tck``     slow   120   0         2.659    2.760  0.101 0.101
+``tck``     fast   120   0         1.101    1.168  0.067 0.067
 =========== ====== ===== ========= ======== ====== ===== ================
 
 The SRAM clock pins are the earliest sinks of ``clk``: the tree balances
 each macro's Liberty insertion delay against the registers (*Band
-compressor: block plan*, section 5.4.3), so they arrive up to 0.90 ns before
+compressor: block plan*, section 5.4.3), so they arrive up to 1.0 ns before
 the latest register at the slow corner, which the SRAM read paths take as
 useful skew and the sign-off timing includes. The ``SRAM pins`` column counts
 the macros' functional clock pins; each macro's BIST clock pins hang on
-the same nets. In release 1.0 the latest register arrived at 4.055 ns and
-the registers' skew was 0.472 ns at the slow corner.
+the same nets. In release 1.2 the latest register arrived at 2.409 ns with
+a register skew of 0.242 ns at the slow corner, and in release 1.0 at
+4.055 ns with 0.472 ns.
 
 11. Power
 =========
 
-The power of the final layout of release 1.2 at the slow corner (1.08 V,
+The power of the final layout of release 1.3 at the slow corner (1.08 V,
 125 C) with ``clk`` at 8.33 ns is given in the following table in mW, for
 the three loads of the testbench (``make power-table`` on the final layout
-of commit 411f10d, with its slow-corner parasitics). The core cells are
+of release 1.3, with its slow-corner parasitics). The core cells are
 every standard cell on ``clk``, which is the specification's figure. The
 clock trees overlap the core cells and the video pipe, and leakage is that
 of the whole block. The testbench holds the video bus still in these runs,
@@ -396,27 +397,29 @@ carry internal power and leakage of their own.
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     20.860     16.451 1.614      5.804       0.063   39.186
-White    7.591      1.502  1.614      3.615       0.063   10.968
-Idle     0.678      0.021  1.614      1.103       0.061   2.573
+Full     19.203     16.065 1.594      5.231       0.064   37.133
+White    5.915      1.430  1.594      2.893       0.063   9.209
+Idle     0.627      0.021  1.594      1.035       0.062   2.512
 ======== ========== ====== ========== =========== ======= =======
 
-Of the clock trees at full load, ``clk`` draws 5.001 mW, ``vid_clk`` 0.667
-and ``tck`` 0.136. Release 1.0 drew 41.222 mW in all and 7.450 mW in its
-clock trees at full load. The core-cell power at idle and on a mostly white
-band is given against full load in the following table (slow corner; the
-typical-corner ratios of ``make power`` are in the README).
+Of the clock trees at full load, ``clk`` draws 4.439 mW, ``vid_clk`` 0.646
+and ``tck`` 0.146. The 1.2 layout drew 39.186 mW at full load, 10.968 mW on
+the white band and 2.573 mW at idle, with 5.804 mW in its clock trees at
+full load. The core-cell power at idle and on a mostly white band is given
+against full load in the following table (slow corner; the typical-corner
+ratios of ``make power`` are in the README).
 
 ============== ===== =======
 Ratio          Value Limit
 ============== ===== =======
-Idle / full    3.2%  <= 15%
-White / full   36.4% <= 40%
+Idle / full    3.3%  <= 15%
+White / full   30.8% <= 40%
 ============== ===== =======
 
-At full load the sign-off power analysis gives 43.658 mW for the block,
-about 40 mA from each rail at 1.08 V. The static drop measured by the
-sign-off command from the taps is given in the README.
+At full load the sign-off power analysis, at its typical corner (1.20 V,
+25 C), gives 41.868 mW for the block, about 35 mA from each rail
+(43.658 mW in 1.2). The static drop
+measured by the sign-off command from the taps is given in the README.
 
 12. Hand-off views
 ==================
@@ -430,24 +433,24 @@ checkout, through the layout targets ``gds`` and ``views``, into one folder
 ``manifest.csv``, which gives each file's size in bytes, its MD5, the commit
 it was built from (marked ``-dirty`` when the tree had changes) and its
 source, and in a last row the MD5 of the layout database. The release build
-of commit b4d4599 (release 1.2) wrote the sizes below.
+of commit 8b4947f (release 1.3) wrote the sizes below.
 
 ============================== ========== =========================================================== ===============
 File                           Bytes      Content                                                     Corner or mode
 ============================== ========== =========================================================== ===============
-band_compressor.gds            63,471,348 Layout with the kit's cells and the 13 SRAM macros
-band_compressor.v              7,832,767  Routed netlist with scan and clock tree, without fill cells
-band_compressor.lef            186,140    Abstract: outline, pins and obstructions
-band_compressor_slow.lib       933,943    Timing model                                                slow_1p08V_125C
-band_compressor_fast.lib       948,704    Timing model                                                fast_1p32V_m40C
-band_compressor_slow.spef      71,150,329 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
-band_compressor_fast.spef      71,150,329 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
-band_compressor_func_slow.sdc  156,721    Constraints as timed (section 12.2)                         ``func``, slow
-band_compressor_func_fast.sdc  157,305    Constraints as timed                                        ``func``, fast
-band_compressor_shift_slow.sdc 75,221     Constraints as timed                                        ``shift``, slow
-band_compressor_shift_fast.sdc 74,993     Constraints as timed                                        ``shift``, fast
-band_compressor_bist_slow.sdc  158,733    Constraints as timed                                        ``bist``, slow
-band_compressor_bist_fast.sdc  159,317    Constraints as timed                                        ``bist``, fast
+band_compressor.gds            63,927,954 Layout with the kit's cells and the 13 SRAM macros
+band_compressor.v              7,943,938  Routed netlist with scan and clock tree, without fill cells
+band_compressor.lef            185,241    Abstract: outline, pins and obstructions
+band_compressor_slow.lib       929,220    Timing model                                                slow_1p08V_125C
+band_compressor_fast.lib       950,217    Timing model                                                fast_1p32V_m40C
+band_compressor_slow.spef      71,862,435 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
+band_compressor_fast.spef      71,862,435 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
+band_compressor_func_slow.sdc  162,311    Constraints as timed (section 12.2)                         ``func``, slow
+band_compressor_func_fast.sdc  158,427    Constraints as timed                                        ``func``, fast
+band_compressor_shift_slow.sdc 74,993     Constraints as timed                                        ``shift``, slow
+band_compressor_shift_fast.sdc 75,373     Constraints as timed                                        ``shift``, fast
+band_compressor_bist_slow.sdc  164,323    Constraints as timed                                        ``bist``, slow
+band_compressor_bist_fast.sdc  160,439    Constraints as timed                                        ``bist``, fast
 ============================== ========== =========================================================== ===============
 
 The kit's extraction rules for this flow hold one nominal model, so each
@@ -486,30 +489,30 @@ generated wrapper that holds the block once with every port brought out.
 Both views give the same 372 signal pins. Each port group's arcs are then
 compared with its budget in section 4, counted from the registers' clock
 arrival, with the uncertainty and derates of the constraints. The margins
-left at each group's worst port for the layout of release 1.2 (final DEF
-MD5 ``d786cbb0``) are given in the following table, in ns. Every group fits its budget at both corners, and
+left at each group's worst port for the layout of release 1.3 (final DEF
+MD5 ``b18e132a``) are given in the following table, in ns. Every group fits its budget at both corners, and
 ``make handoff-readback-test`` shows the comparison failing on a model whose
 ``cmp_tvalid`` arc is 5 ns longer.
 
 ================== =========== ======================= ======== ========
 Ports              Clock       Check                   Slow     Fast
 ================== =========== ======================= ======== ========
-``pix_*`` in       ``clk``     Setup                   +1.332   +3.381
-``pix_*`` in       ``clk``     Hold                    +0.548   +0.228
-``pix_*`` out      ``clk``     Clock to output, max    +3.643   +4.385
-``pix_*`` out      ``clk``     Clock to output, min    +0.818   +0.237
-``cmp_*`` in       ``clk``     Setup                   +0.775   +2.653
-``cmp_*`` in       ``clk``     Hold                    +0.605   +0.212
-``cmp_*`` out      ``clk``     Clock to output, max    +2.825   +3.491
-``cmp_*`` out      ``clk``     Clock to output, min    +0.512   +0.161
-``vid_in_*``       ``vid_clk`` Setup                   +4.053   +4.781
-``vid_in_*``       ``vid_clk`` Hold                    +0.429   +0.126
-``vid_out_*``      ``vid_clk`` Clock to output, max    +3.630   +4.337
-``vid_out_*``      ``vid_clk`` Clock to output, min    +0.687   +0.227
-``tms``, ``tdi``   ``tck``     Setup                   +21.977  +23.083
-``tms``, ``tdi``   ``tck``     Hold                    +0.581   +0.131
-``tdo``            ``tck``     Clock to output, max    +3.222   +3.473
-``tdo``            ``tck``     Clock to output, min    +20.204  +20.118
+``pix_*`` in       ``clk``     Setup                   +1.869   +3.661
+``pix_*`` in       ``clk``     Hold                    +0.609   +0.193
+``pix_*`` out      ``clk``     Clock to output, max    +3.383   +4.247
+``pix_*`` out      ``clk``     Clock to output, min    +1.031   +0.364
+``cmp_*`` in       ``clk``     Setup                   +0.508   +2.608
+``cmp_*`` in       ``clk``     Hold                    +0.716   +0.193
+``cmp_*`` out      ``clk``     Clock to output, max    +2.830   +3.442
+``cmp_*`` out      ``clk``     Clock to output, min    +0.515   +0.209
+``vid_in_*``       ``vid_clk`` Setup                   +3.995   +4.761
+``vid_in_*``       ``vid_clk`` Hold                    +0.452   +0.140
+``vid_out_*``      ``vid_clk`` Clock to output, max    +3.816   +4.397
+``vid_out_*``      ``vid_clk`` Clock to output, min    +0.579   +0.183
+``tms``, ``tdi``   ``tck``     Setup                   +21.375  +22.833
+``tms``, ``tdi``   ``tck``     Hold                    +1.048   +0.345
+``tdo``            ``tck``     Clock to output, max    +3.113   +3.485
+``tdo``            ``tck``     Clock to output, min    +20.312  +20.101
 ================== =========== ======================= ======== ========
 
 The models' clock insertion, which the arcs above include, is given in the
@@ -520,15 +523,15 @@ port budgets count from.
 =========== ====== ======== ========
 Clock       Corner Minimum  Maximum
 =========== ====== ======== ========
-``clk``     slow   1.456    2.356
-``clk``     fast   0.615    0.972
-``vid_clk`` slow   0.878    0.911
-``vid_clk`` fast   0.368    0.387
-``tck``     slow   2.519    2.686
-``tck``     fast   1.093    1.102
+``clk``     slow   1.408    2.423
+``clk``     fast   0.589    0.957
+``vid_clk`` slow   0.874    0.906
+``vid_clk`` fast   0.377    0.398
+``tck``     slow   2.635    2.697
+``tck``     fast   1.119    1.145
 =========== ====== ======== ========
 
-The hold margins at the fast corner are the smallest, down to 0.126 ns at
+The hold margins at the fast corner are the smallest, down to 0.140 ns at
 the video inputs. ``rst_n``, ``vid_rst_n``, ``trst_n`` and ``scan_out`` have
 arcs in the models but no port budget in the functional constraints, and
 the models hold the functional mode alone, so the scan ports must be timed
@@ -555,6 +558,16 @@ section 12.3. The LEF abstract's outline and every signal pin equal 1.0's
 Integration changes nothing but timing: the insertion delays of section 10
 and the Liberty views of 1.2.
 
+Release 1.3 has the behaviour of releases 1.1 and 1.2 and a new layout
+inside the same die, core, macro places and pins. It moves 284 registers
+behind new clock gates and sends the history write data only to the bank
+being written, which takes the block's power at full load from 39.19 to
+37.13 mW and on the white band from 10.97 to 9.21 mW in the slow-corner
+table. Nothing changes for the integrator but timing and power: the
+insertion delays of section 10, the power of section 11 and the Liberty
+views of 1.3. The LEF abstract's outline and every signal pin equal
+1.0's (``make handoff-pins``).
+
 =========== ============================= ==================================
 Release     Behaviour                     Layout and timing
 =========== ============================= ==================================
@@ -563,4 +576,5 @@ Release     Behaviour                     Layout and timing
 1.1         Status bits cleared per band, ECO on the layout of 1.0
             IDCODE version 1
 1.2         As 1.1                        Layout of 1.2 (DEF MD5 d786cbb0)
+1.3         As 1.1                        Layout of 1.3 (DEF MD5 b18e132a)
 =========== ============================= ==================================

@@ -286,26 +286,27 @@ with these rules:
 
 - **Mux and root gate.** The test clock mux stays at the ``clk`` pin, so that
   the pin drives a few microns. The tree builder moves each gate to the
-  centre of its sinks before it builds the gate's subtree, the root gate
-  too: in the final layout of release 1.2 the root gate stands at 1,530 um
-  and 743 um, about 900 um from its enable register, which the placer keeps
-  at 909 um and 459 um. The enable therefore no longer reaches the gate
-  over a few microns (section 6); its clock-gating check is timed instead,
-  with +5.11 ns of setup and +2.56 ns of hold at the slow corner in
-  functional mode (sign-off timing of the layout of commit fc4124f). The
-  trunk from the mux to the root gate is the builder's: a size-16 buffer at
-  the pin, a size-16 inverter at 807 um and a size-4 inverter beside the
-  root gate, which is the fifth cell from the pin.
+  centre of its sinks before it builds the gate's subtree, but not the root
+  gate: from release 1.3 the placement script puts the root gate and its
+  enable register beside the mux and holds both (section 6.1). In the final
+  layout of 1.3 the gate stands at 170.6 um and 818.4 um, 19 um from the
+  mux, and its enable's clock-gating check has +5.21 ns of setup and
+  +2.50 ns of hold at the slow corner and +6.96 ns and +0.94 ns at the fast
+  corner in functional mode (``make gating-report``). In 1.2 the builder
+  had moved the gate 900 um from its register, behind about 1,300 um of
+  ungated trunk.
 - **Levels and drivers.** Below the root gate the builder spreads the net
   over the core as a tree of buffers of sizes 8 and 16 (levels 6 to 12 from
   the pin), with 30 buffers of size 1 among them as delay where a branch
   is short, and the unit gates' subtrees as inverters of sizes 2 to 16
   (levels 12 to 15), chosen by load.
 - **Unit gates.** Each gate is a sink of the root gate's tree. In the final
-  layout they stand 10 to 13 cells from the pin (49 at 11), and their
+  layout of 1.2 they stand 10 to 13 cells from the pin (49 at 11), and their
   subtrees add 2 to 4 levels, so that every flop and latch, the ungated
   branch's too, is 13 to 15 cells from the pin, and the SRAM clock pins 9
-  to 12 (the clock map of the final layout).
+  to 12 (the clock map of the final layout). In 1.3, with the 18 load
+  gates, the flops and latches are 12 to 14 cells from the pin and the
+  SRAM clock pins 7 to 9.
 - **Leaves.** A leaf drives at most 8 sinks, the kit's fanout limit, over a
   span of at most 200 um (``clock_cluster_diameter``). The tree aims at a
   slew of 150 ps at the register pins at the slow corner
@@ -451,10 +452,12 @@ Setup slack, every mode and corner                  +0.258 ns      >= +0.30 ns
 Hold slack, every mode and corner                   +0.139 ns      >= 0
 =================================================== ============== ===========
 
-"Most cells by which two registers' ways differ" is the tree builder's
-CTS-0935 count, which it reports only above 16; the clock map gives a
-bound over every pair of sinks, which is larger, because it also pairs
-registers that no path joins.
+"Most cells by which two registers' ways differ" was judged in 1.2 by the
+tree builder's CTS-0935 count, which it reports only above 16. From 1.3
+the target is judged over the register pairs that a data path joins
+(``make clock-pairs``), because only those pairs see the difference in a
+timing check. The clock map gives a bound over every pair of sinks, which
+is larger because it also pairs registers that no path joins.
 
 6. Power structure
 ==================
@@ -546,14 +549,14 @@ load, because a white band keeps the root gate open. Its cells' power was
 shared over the sinks below each cell by their input capacitance, which
 gives the following table (mW, slow corner, either load).
 
-=============================================== ===== ========== =====
+=============================================== ===== =========== =====
 Sinks of the root gate's tree                   Pins  Capacitance mW
-=============================================== ===== ========== =====
-Registers on the root gate alone                299   822 fF     1.129
-Unit gates                                      79    364 fF     0.454
-SRAM clock pins                                 24    91 fF      0.103
-SRAM BIST clock pins                            24    91 fF      0.102
-=============================================== ===== ========== =====
+=============================================== ===== =========== =====
+Registers on the root gate alone                299   822 fF      1.129
+Unit gates                                      79    364 fF      0.454
+SRAM clock pins                                 24    91 fF       0.103
+SRAM BIST clock pins                            24    91 fF       0.102
+=============================================== ===== =========== =====
 
 Of the 1.129 mW, 0.654 mW is drawn by tree cells that drive nothing but
 those registers. With their own 1.302 mW the 299 registers cost about
@@ -602,16 +605,16 @@ gives its predicted saving in mW at the slow corner. The predictions take
 the load gates open in 0.15 of cycles at full load and 0.08 on the white
 band, from the registers' change rates.
 
-=========================================== ===================== ========= =========
-Change                                      Cause in section 6.2  Full load White band
-=========================================== ===================== ========= =========
-Root-alone registers behind load gates      registers 1.302 mW    -1.45     -1.50
+=========================================== ===================== =========== ==========
+Change                                      Cause in section 6.2  Full load   White band
+=========================================== ===================== =========== ==========
+Root-alone registers behind load gates      registers 1.302 mW    -1.45       -1.50
                                             and tree 0.654 mW
-History write data to the written bank      port A data pins      -0.40     -0.06
+History write data to the written bank      port A data pins      -0.40       -0.06
 only                                        0.625 mW
-Root gate and its enable register beside    ungated trunk         0         0
-the clock mux                               0.297 mW              (idle -0.2)
-=========================================== ===================== ========= =========
+Root gate and its enable register beside    ungated trunk         0 (idle     0
+the clock mux                               0.297 mW              -0.2)
+=========================================== ===================== =========== ==========
 
 The following were examined and left out:
 
@@ -665,39 +668,39 @@ Either way the enable is low only when no register behind the gate would
 change, for any state and input, so the function is unchanged.
 
 The following table gives the new gates with their open share in the
-testbench's white and workload runs on the synthesized netlist
-(``make enable-activity``, run on the RTL of release 1.3).
+testbench's white and workload runs on the final netlist of release 1.3
+(``make enable-activity``).
 
-============================================= ===== ====== =================================================== ===== ========
-Load gate                                     Flops Kind   Enable                                              White Workload
-============================================= ===== ====== =================================================== ===== ========
-``u_input_stage.framing_load_gate``           34    load   configuration word, width change, flush, error,     0.008 0.008
-                                                           row or plane edge, band start, cut (stand-in for
-                                                           the credit)
-``u_input_stage.flight_load_gate``            14    change the in-flight valid chain and slot valid            0.001 0.001
-``u_candidate_generator.flag_load_gate``      28    change valid, marker, row-end and plane-start flags,    0.035 0.035
-                                                           P2 to P9
-``u_candidate_generator.run_load_gate``       8     change run flags P2 to P9, or a valid flag moves        0.259 0.081
-``u_candidate_generator.color_load_gate``     8     change color flags P2 to P9, or a valid flag moves      0.124 0.866
-``u_candidate_generator.result_load_gate``    16    change older match results, on a pixel in P9            0.012 0.692
-``u_candidate_generator.state_load_gate``     11    change request and write valids, hash-loaded flags,     0.123 0.063
-                                                           plane count, previous match word
-``u_hash_index.flag_load_gate``               8     change stage valid and read-issued flags P2 to P5       0.211 0.126
-``u_hash_index.clear_load_gate``              10    load   flush, or head clearing without BIST hold           0.000 0.000
-``u_history_memory.capture_load_gate``        16    change capture enables of ports A and B                 0.140 0.858
-``u_history_memory.grant_load_gate``          12    change grants P7, P8 and P9                             0.197 0.260
-``u_history_memory.bank_load_gate``           16    load   any request granted                                 0.078 0.853
-``u_match_selector.state_load_gate``          8     change run and copy state, token valids, match result;  0.150 0.862
-                                                           open on every match word
-``u_token_queue.pointer_load_gate``           16    load   a token written, or the queue holds one (stand-in   0.195 0.233
-                                                           for the coder's read)
-``u_output_fifo.write_pointer_load_gate``     17    load   flush, word from the packer (stand-in for the       0.151 0.181
-                                                           accept), write pending, last word pending
-``u_output_fifo.read_pointer_load_gate``      21    load   flush, FIFO not empty (stand-in for the issue),      0.196 0.225
-                                                           read or sample in flight
-``u_output_fifo.landing_pointer_load_gate``   7     load   flush, sample, landed word, output valid            0.196 0.225
-``u_memory_bist.sequence_load_gate``          9     load   BIST request pending or BIST active                 0.000 0.000
-============================================= ===== ====== =================================================== ===== ========
+=========================================== ===== ====== ============================================== ===== ========
+Load gate                                   Flops Kind   Enable                                         White Workload
+=========================================== ===== ====== ============================================== ===== ========
+``u_input_stage.framing_load_gate``         34    load   configuration word, width change, flush,       0.008 0.008
+                                                         error, row or plane edge, band start, cut
+                                                         (stand-in for the credit)
+``u_input_stage.flight_load_gate``          14    change the in-flight valid chain and slot valid       0.001 0.001
+``u_candidate_generator.flag_load_gate``    28    change valid, marker, row-end and plane-start flags,  0.035 0.035
+                                                         P2 to P9
+``u_candidate_generator.run_load_gate``     8     change run flags, P2 to P9                            0.259 0.081
+``u_candidate_generator.color_load_gate``   8     change colour flags, P2 to P9                         0.123 0.866
+``u_candidate_generator.result_load_gate``  16    change older match results, on a pixel in P9          0.012 0.692
+``u_candidate_generator.state_load_gate``   11    change request and write valids, hash-loaded flags,   0.123 0.063
+                                                         plane count, previous match word
+``u_hash_index.flag_load_gate``             8     change stage valid and read-issued flags, P2 to P5    0.211 0.126
+``u_hash_index.clear_load_gate``            10    load   flush, or head clearing without BIST hold      0.000 0.000
+``u_history_memory.capture_load_gate``      16    change capture enables of ports A and B               0.140 0.858
+``u_history_memory.grant_load_gate``        12    change grants of P7, P8 and P9                        0.197 0.260
+``u_history_memory.bank_load_gate``         16    load   any request granted                            0.078 0.853
+``u_match_selector.state_load_gate``        8     change run and copy state, token valids, match        0.150 0.862
+                                                         result; open on every match word
+``u_token_queue.pointer_load_gate``         16    load   a token written, or the queue holds one        0.195 0.233
+                                                         (stand-in for the coder's read)
+``u_output_fifo.write_pointer_load_gate``   17    load   flush, word from the packer (stand-in for the  0.151 0.181
+                                                         accept), write pending, last word pending
+``u_output_fifo.read_pointer_load_gate``    21    load   flush, FIFO not empty (stand-in for the        0.196 0.225
+                                                         issue), read or sample in flight
+``u_output_fifo.landing_pointer_load_gate`` 7     load   flush, sample, landed word, output valid       0.196 0.225
+``u_memory_bist.sequence_load_gate``        9     load   BIST request pending or BIST active            0.000 0.000
+=========================================== ===== ====== ============================================== ===== ========
 
 The other 25 registers joined gates that already existed, whose enables
 were widened so that the enable still covers every load: the matchers'
@@ -740,6 +743,8 @@ Hold slack, every mode and corner                   +0.128 ns        >= 0
 ``clk`` latest register insertion, slow             2.409 ns         <= 2.8 ns
 ``clk`` register skew, slow                         0.242 ns         <= 0.30 ns
 Cells from ``clk`` to any sink                      15               <= 16
+Most cells by which two joined registers' ways      20               <= 16
+differ (``make clock-pairs``)
 Tree cells on ``clk``                               1,392            <= 1,800
 Cells that the layout adds, all classes             15,983           <= 15,983
 =================================================== ================ ============

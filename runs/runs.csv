@@ -22,3 +22,7 @@ route,clock_L3,d72c33c,0.332,0.000,0.117,0,0,,,L1 with slack given back for powe
 route,clock_L4,d72c33c,0.271,0.000,0.123,0,0,,,L1 with slack spent on area and power in placement: 44.014 mW; left out
 route,clock_L5,fc4124f,0.618,0.000,0.120,0,0,,,pins of 1.0 (frozen table): 43.774 mW; clk latest 2.422 ns skew 0.250 ns
 route,clock_L6,411f10d,0.666,0.000,0.128,0,0,2411898,43745,slack given back for power at the tree stage; whole run SIGNOFF OPEN (29 pass; power goal 43.658 mW pending); DEF MD5 d786cbb0; clk latest 2.409 ns skew 0.242 ns
+route,power_L1,c900f15,0.506,0.000,0.129,0,0,778367,44032,load gates and history write data to the written bank (RTL before the run and colour enables dropped a redundant term): power_mw 41.868 mW; clock trees 5.231 mW (slow table); clk latest 2.475 ns skew 0.268 ns
+route,power_L2,824fadd,0.311,0.000,0.146,0,0,,,L1 with a tree slew aim of 200 ps (layout timer): clock trees 5.250 mW; clk skew 0.360 ns latest 2.643 ns; left out
+route,power_L3,824fadd,0.652,0.000,0.143,0,0,,,L1 with the root gate at the centre of its loads (layout timer): clock trees 5.118 mW (vid_clk and tck trees 0.12 mW lower); clk skew 0.407 ns latest 2.821 ns; left out
+route,power_L4,8b4947f,0.506,0.000,0.129,0,0,778367,44032,kept: same power table as L1; whole run with --record SIGNOFF FAIL on rtl (fixed by a retimed entry) and the stale power_mw pending row; DEF MD5 b18e132a
