@@ -269,7 +269,8 @@ module candidate_generator (
   logic [1:0]      p5_screen_read_inside;
   logic [1:0]      p5_screen_trail_inside;
   logic [1:0][2:0] p5_screen_bank;
-  logic [1:0][8:0] p5_screen_address;
+  logic [3:0]      p5_screen_slot;
+  logic [1:0][4:0] p5_screen_word;
 
   logic            screen_clock;
 
@@ -285,8 +286,9 @@ module candidate_generator (
       p5_screen_read_inside[i]  <= screen_read_inside[i];
       p5_screen_trail_inside[i] <= screen_trail_inside[i];
       p5_screen_bank[i]         <= screen_read_column[i][2:0] + p4_screen_slot[2:0];
-      p5_screen_address[i]      <= {p4_screen_slot, screen_read_column[i][7:3]};
+      p5_screen_word[i]         <= screen_read_column[i][7:3];
     end
+    p5_screen_slot <= p4_screen_slot;
   end
 
   // --------------------------------------------------------------------------
@@ -518,7 +520,7 @@ module candidate_generator (
     for (int i = 0; i < 2; i++) begin
       next_request[i] = p5_match_word && p5_screen_read_inside[i];
       next_bank[i]    = p5_screen_bank[i];
-      next_address[i] = p5_screen_address[i];
+      next_address[i] = {p5_screen_slot, p5_screen_word[i]};
       next_class[i]   = steer[i] ? CLASS_MATCHED : CLASS_SCREEN;
     end
     for (int j = 0; j < 2; j++) begin
@@ -551,20 +553,20 @@ module candidate_generator (
 
   logic        write_run;
   logic        write_color;
-  logic [31:0] write_match_data;
+  logic [6:0]  previous_row;
+  logic [7:0]  previous_column;
+  logic [31:0] p6_data;
 
   always_ff @(posedge write_clock) begin
-    write_bank    <= p5_column[2:0] + p5_row[2:0];
-    write_address <= {p5_row[3:0], p5_column[7:3]};
-    write_run     <= p5_run;
-    write_color   <= p5_color;
+    write_bank  <= p5_column[2:0] + p5_row[2:0];
+    write_run   <= p5_run;
+    write_color <= p5_color;
   end
 
-  always_ff @(posedge request_clock) begin
-    write_match_data <= p5_data;
-  end
-
-  assign write_data = write_run ? {32{write_color}} : write_match_data;
+  // The match word of the history write is the one in P6, and its address
+  // comes from the place of the last pixel word.
+  assign write_address = {previous_row[3:0], previous_column[7:3]};
+  assign write_data    = write_run ? {32{write_color}} : p6_data;
 
   // --------------------------------------------------------------------------
   // P5: window descriptors
@@ -573,8 +575,6 @@ module candidate_generator (
   // The trailing word of a screen window is the previous read of the stream,
   // which is only the word needed when that read was for (r, c-1).
   logic       previous_match_word;
-  logic [6:0] previous_row;
-  logic [7:0] previous_column;
   logic       trail_follows;
 
   assign trail_follows = previous_match_word
@@ -646,12 +646,11 @@ module candidate_generator (
   logic        p6_run;
   logic        p6_color;
   logic        p6_row_end;
-  logic [31:0] p6_data;
   logic [3:0]  p6_loaded;
-  logic [3:0]  p6_row_ok;
+  logic [2:0]  p6_row_ok;
   logic [3:0]  p6_read_white;
   logic [3:0]  p6_trail_white;
-  logic [3:0]  p6_trail_carry;
+  logic [2:0]  p6_trail_carry;
   logic [3:0]  p6_reloaded;
   logic [1:0]  p6_far;
   logic [1:0][8:0] p6_offset;
@@ -663,10 +662,10 @@ module candidate_generator (
   logic        p7_row_end;
   logic [31:0] p7_data;
   logic [3:0]  p7_loaded;
-  logic [3:0]  p7_row_ok;
+  logic [2:0]  p7_row_ok;
   logic [3:0]  p7_read_white;
   logic [3:0]  p7_trail_white;
-  logic [3:0]  p7_trail_carry;
+  logic [2:0]  p7_trail_carry;
   logic [3:0]  p7_reloaded;
   logic [1:0]  p7_far;
   logic [1:0][8:0] p7_offset;
@@ -677,6 +676,8 @@ module candidate_generator (
   logic        p8_color;
   logic        p8_row_end;
   logic [3:0]  p8_reloaded;
+  logic [2:0]  p8_row_ok;
+  logic [2:0]  p8_trail_carry;
   logic [1:0]  p8_far;
   logic [1:0][8:0] p8_offset;
 
@@ -724,10 +725,10 @@ module candidate_generator (
   always_ff @(posedge request_clock) begin
     p6_data        <= p5_data;
     p6_loaded      <= next_loaded;
-    p6_row_ok      <= next_row_ok;
+    p6_row_ok      <= next_row_ok[3:1];
     p6_read_white  <= next_read_white;
     p6_trail_white <= next_trail_white;
-    p6_trail_carry <= next_trail_carry;
+    p6_trail_carry <= next_trail_carry[3:1];
     p6_reloaded    <= next_reloaded;
     p6_far         <= hash_now_far;
     p6_offset      <= hash_now_offset;
@@ -748,14 +749,19 @@ module candidate_generator (
   always_ff @(posedge p8_clock) begin
     window_word        <= p7_data;
     window_loaded      <= p7_loaded;
-    window_row_ok      <= p7_row_ok;
+    p8_row_ok          <= p7_row_ok;
     window_read_white  <= p7_read_white;
     window_trail_white <= p7_trail_white;
-    window_trail_carry <= p7_trail_carry;
+    p8_trail_carry     <= p7_trail_carry;
     p8_reloaded        <= p7_reloaded;
     p8_far             <= p7_far;
     p8_offset          <= p7_offset;
   end
+
+  // Both screen streams take the same row and trail flags, so P6 to P8 hold
+  // them once, in the lowest bit.
+  assign window_row_ok      = {p8_row_ok[2:1], {2{p8_row_ok[0]}}};
+  assign window_trail_carry = {p8_trail_carry[2:1], {2{p8_trail_carry[0]}}};
 
   always_ff @(posedge p9_clock) begin
     word_data       <= window_word;

@@ -42,6 +42,7 @@ module matcher (
 
   logic        working;
   logic [31:0] pattern;
+  logic [31:1] mask_high;
   logic [31:0] read_mask;
   logic        whole_word;
   logic        row_ok;
@@ -69,8 +70,7 @@ module matcher (
 
   always_ff @(posedge window_clock) begin
     pattern           <= rotated;
-    read_mask         <= mask;
-    whole_word        <= window_shift == 5'd0;
+    mask_high         <= mask[31:1];
     row_ok            <= window_row_ok;
     read_white        <= window_read_white;
     trail_white       <= window_trail_white;
@@ -78,6 +78,11 @@ module matcher (
     white_read_equal  <= (rotated & mask) == 32'd0;
     white_trail_equal <= (rotated & ~mask) == 32'd0;
   end
+
+  // Bit 0 of the mask is set at every shift, and bit 31 only for the whole
+  // word, so neither needs a register of its own.
+  assign read_mask  = {mask_high, 1'b1};
+  assign whole_word = mask_high[31];
 
   // --------------------------------------------------------------------------
   // P9: compare

@@ -149,6 +149,7 @@ module prefix_coder
   logic        lookup_offset_escape;
   logic        far_bit;
   logic        sign_bit;
+  logic [7:1]  lookup_step_high;
   logic [7:0]  lookup_step_size;
   logic        lookup_clock;
 
@@ -171,9 +172,12 @@ module prefix_coder
     lookup_hash_coded       <= hash_coded;
     lookup_offset_escape    <= offset_escape;
     far_bit                 <= distance == 4'd3;
-    sign_bit                <= step_negative;
-    lookup_step_size        <= step_size;
+    lookup_step_high        <= step_size[7:1];
   end
+
+  // The sign and the lowest step bit are bits of the token word itself.
+  assign sign_bit         = lookup_word[13];
+  assign lookup_step_size = {lookup_step_high, lookup_word[5]};
 
   logic        is_literal;
   logic        has_length;

@@ -58,21 +58,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chain wiring, lockup latches and their enable gates are added by the layout flow; the RTL holds only the chain ends"
 
-# From release 1.3 synthesis simplifies the enable of the candidate
-# generator's stream-state load gate with registers that it finds equal from
-# reset on (an equivalence job with registers paired by name points at that
-# enable). The registers behind the gate, and those whose next state reads
-# them, then differ from the RTL only in states that reset never reaches.
-# The equivalence job of make equiv proves the netlist equal to the RTL with
-# registers free.
-[[retimed]]
-registers = ["request_valid*", "u_candidate_generator.request_*", "u_candidate_generator.hash_loaded*",
-             "u_candidate_generator.p6_loaded*", "u_candidate_generator.p6_reloaded*",
-             "u_history_memory.p7_bank*", "u_history_memory.p7_granted*", "u_history_memory.p7_port_b*",
-             "u_history_memory.a_capture_enable*", "u_history_memory.b_capture_enable*",
-             "u_power_control.root_enable*", "u_power_control.bist_idle*"]
-reason = "next states differ from the RTL only in unreachable states; make equiv proves the netlist equal to the RTL with registers free"
-
 [[allow]]
 what   = "latch"
 names  = ["u_scan_access.g_head*", "u_scan_access.g_tail*", "scan_lockup_*"]
