@@ -71,6 +71,10 @@ read_rtl {*}$read_options {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/band_compressor.sdc
 
+# The two screen matchers hold the same working flag. Each keeps its own, as
+# the block plan gives it, so that no logic reads one in place of the other.
+set_dont_touch [get_cells {g_matcher[0].u_matcher/working g_matcher[1].u_matcher/working}]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

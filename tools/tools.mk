@@ -106,11 +106,15 @@ check-tools:
 
 # Each unit whose file changed since the last release is synthesized alone
 # from the working RTL and proved against that release's RTL of the unit,
-# from any power-up state and for any input. A job over the whole block ran
-# out of its budget, while a unit takes seconds. PREVIOUS_PATCH names the
-# changes made to the old RTL first, each with its reason in the patch.
-PREVIOUS_RELEASE := 411f10d
-PREVIOUS_PATCH   := tools/equiv_previous.patch
+# for any input, from any power-up state. A job over the whole block ran out
+# of its budget, while a unit takes seconds. Units that no longer hold a
+# register that the release held twice (PREVIOUS_RESET_UNITS) can match the
+# release only from reset, so their jobs start with reset_n low for two
+# clocks. PREVIOUS_PATCH may name changes made to the old RTL first, each
+# with its reason in the patch.
+PREVIOUS_RELEASE     := 8b4947f
+PREVIOUS_PATCH       :=
+PREVIOUS_RESET_UNITS := candidate_generator matcher prefix_coder
 PREVIOUS_DIR      = $(SYNTH_DIR)/previous
 PREVIOUS_UNITS    = $(filter-out %_pkg,$(basename $(notdir $(shell git diff --name-only $(PREVIOUS_RELEASE) -- 'rtl/*.sv'))))
 PREVIOUS_RTL      = rtl
@@ -142,6 +146,7 @@ define unit_equivalence
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "log_file: detail.log" \
 	  "report_json: report.json" > $2/job.yaml
+	$(if $(filter $1,$(PREVIOUS_RESET_UNITS)),printf '%s\n' "reset: {reset_n: 0}" "reset_cycles: 2" >> $2/job.yaml)
 	cd "$$(readlink -f $2)" && /usr/bin/time -f "%e s" -o time.txt $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; printf '%-22s %s, %s\n' $1 "$$(grep -hs "Verdict" detail.log | tail -1 | sed -E 's/.*Verdict: ([A-Z-]+ \(exit [0-9]+\)).*/\1/')" \
 	  "$$(tail -1 time.txt)"; exit $$status
