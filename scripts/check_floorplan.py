@@ -15,6 +15,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["Metal5", "TopMetal1"]
 TOLERANCE = 1.0
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+SPARE = re.compile(r"spare_g\d+_")
 
 
 # -----------------------------------------------------------------------------
@@ -95,6 +96,7 @@ def read_def(path):
             "master": master,
             "place": (float(place.group(2)) / units, float(place.group(3)) / units,
                       place.group(4)) if place else None,
+            "status": place.group(1) if place else None,
             "halo": [float(v) / units for v in halo.groups()] if halo else None,
         }
 
@@ -163,6 +165,15 @@ def matches(name, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
 
 
+def core_box(die, settings, sites):
+    """The core as the floorplan derives it from the die and the settings."""
+    site_width, row_height = sites[settings["kit_site"]]
+    margin_x = math.ceil(number(settings, "floorplan_core_margin") / site_width - 1e-6) * site_width
+    core_height = math.ceil(float(settings["floorplan_core_size"][1]) / row_height - 1e-6) * row_height
+    margin_south = round(((die[3] - die[1]) - core_height) / 2 / row_height) * row_height
+    return (die[0] + margin_x, die[1] + margin_south, die[2] - margin_x, die[1] + margin_south + core_height)
+
+
 # -----------------------------------------------------------------------------
 # Rules
 # -----------------------------------------------------------------------------
@@ -180,13 +191,8 @@ def check(def_path, settings_path):
         results.append((name, bool(ok), message))
 
     # Outline and utilization
-    site_width, row_height = sites[settings["kit_site"]]
-    margin = number(settings, "floorplan_core_margin")
-    margin_x = math.ceil(margin / site_width - 1e-6) * site_width
     die = design["die"]
-    core_height = math.ceil(float(settings["floorplan_core_size"][1]) / row_height - 1e-6) * row_height
-    margin_south = round(((die[3] - die[1]) - core_height) / 2 / row_height) * row_height
-    core = (die[0] + margin_x, die[1] + margin_south, die[2] - margin_x, die[1] + margin_south + core_height)
+    core = core_box(die, settings, sites)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     die_width = die[2] - die[0]
@@ -199,14 +205,17 @@ def check(def_path, settings_path):
     components = design["components"]
     macros = {name: c for name, c in components.items() if c["master"] in macro_masters}
     cells = {name: c for name, c in components.items() if c["master"] not in macro_masters}
-    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
+    # Spare cells are added to the frozen outline and counted apart.
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in cells.items() if not SPARE.match(n))
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in cells.items() if SPARE.match(n))
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = number(settings, "floorplan_utilization")
     band = number(settings, "floorplan_placed_band")
     rule("utilization", abs(utilization - target) <= band,
-         "%.2f%% of the core, allowed %.1f%% to %.1f%%"
-         % (100 * utilization, 100 * (target - band), 100 * (target + band)))
+         "%.2f%% of the core, allowed %.1f%% to %.1f%%, spare cells %.2f%% more"
+         % (100 * utilization, 100 * (target - band), 100 * (target + band),
+            100 * spare_area / (core_width * core_height)))
 
     # Macros
     boxes = {}
@@ -430,7 +439,7 @@ def check(def_path, settings_path):
     for members in chains.values():
         for member in members:
             chained[member] = chained.get(member, 0) + 1
-    scan_flops = [name for name, cell in cells.items() if cell["master"] in scan]
+    scan_flops = [name for name, cell in cells.items() if cell["master"] in scan and not SPARE.match(name)]
     missing = [name for name in scan_flops if name not in chained]
     repeated = [name for name, times in chained.items() if times > 1]
     rule("scan flops in chains", scan_flops and not missing and not repeated,
