@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/setup.tcl
-load_stage 04_stitch
+load_stage 04_spare
 load_constraints
 
 set block [ord::get_db_block]

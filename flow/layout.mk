@@ -38,6 +38,7 @@ SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap
 GRID_STAMP      := $(call stamp,$(LAYOUT_DIR),grid,flow/setup.tcl flow/taps.tcl flow/power_grid.tcl,$(call layout_settings,kit macro grid))
 GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
 STITCH_STAMP    := $(call stamp,$(LAYOUT_DIR),stitch,flow/setup.tcl flow/scan_stitch.tcl,$(call layout_settings,kit scan))
+SPARE_STAMP     := $(call stamp,$(LAYOUT_DIR),spare,flow/setup.tcl flow/spare_cells.tcl $(LAYOUT_SDC),$(call layout_settings,kit spare))
 DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_place.tcl flow/reset_tree.tcl $(LAYOUT_SDC),$(call layout_settings,kit place))
 
 # $(call layout_stage,SCRIPT,LOG)
@@ -73,7 +74,13 @@ $(LAYOUT_DIR)/04_stitch.odb: $(STITCH_STAMP) $(LAYOUT_DIR)/04_global.odb
 	$(call layout_stage,flow/scan_stitch.tcl,$(LAYOUT_DIR)/04_stitch.log)
 	grep -E "^scan (chain|stitch)" $(LAYOUT_DIR)/04_stitch.log
 
-$(LAYOUT_DIR)/05_detail.odb: $(DETAIL_STAMP) $(LAYOUT_DIR)/04_stitch.odb
+# Spare groups are fixed ahead of the detailed placement, which then
+# legalizes the design around them.
+$(LAYOUT_DIR)/04_spare.odb $(LAYOUT_DIR)/04_spare.def &: $(SPARE_STAMP) $(LAYOUT_DIR)/04_stitch.odb $(NETLIST)
+	$(call layout_stage,flow/spare_cells.tcl,$(LAYOUT_DIR)/04_spare.log)
+	grep -E "^spare (groups|cells)" $(LAYOUT_DIR)/04_spare.log
+
+$(LAYOUT_DIR)/05_detail.odb: $(DETAIL_STAMP) $(LAYOUT_DIR)/04_spare.odb
 	$(call layout_stage,flow/detail_place.tcl,$(LAYOUT_DIR)/05_detail.log)
 	cat $(LAYOUT_DIR)/05_detail.rpt
 

@@ -127,6 +127,46 @@ set place_reset_leaf       sg13g2_buf_4
 set place_reset_cell       sg13g2_buf_16
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Every group holds this mix (master and count by kind). Drives of 2 reach
+# a few hundred um of wire; the flop is the scan flop with reset, so that a
+# new register can join a chain by metal.
+set spare_mix_inv           {sg13g2_inv_2      2}
+set spare_mix_buf           {sg13g2_buf_2      1}
+set spare_mix_nand2         {sg13g2_nand2_2    2}
+set spare_mix_nor2          {sg13g2_nor2_2     2}
+set spare_mix_and2          {sg13g2_and2_2     1}
+set spare_mix_or2           {sg13g2_or2_2      1}
+set spare_mix_xor2          {sg13g2_xor2_1     1}
+set spare_mix_xnor2         {sg13g2_xnor2_1    1}
+set spare_mix_a21oi         {sg13g2_a21oi_2    1}
+set spare_mix_o21ai         {sg13g2_o21ai_1    1}
+set spare_mix_mux2          {sg13g2_mux2_2     1}
+set spare_mix_flop          {sg13g2_sdfrbpq_1  2}
+
+# Inputs are held low, and the flops' reset high, by ties of the group's
+# own within the kit's fanout limit.
+set spare_tie_low           sg13g2_tielo
+set spare_tie_high          sg13g2_tiehi
+set spare_high_pins         {RESET_B}
+set spare_tie_fanout        8
+
+# Every core register lies within spare_reach of a group's centre at global
+# placement, which leaves room under the limit for detailed placement.
+set spare_clock             clk
+set spare_reach             200.0
+set spare_limit             250.0
+set spare_share             {0.01 0.02}
+set spare_rows              2
+set spare_bin               20.0
+set spare_iterations        50
+set spare_count_step        2
+set spare_spacing           20.0
+set spare_hold_flops        0
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
