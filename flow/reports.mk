@@ -165,3 +165,23 @@ power-breakdown: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final.v
 	    --title "Sign-off power check, its corner and workload" \
 	    --run signoff $(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SIGNOFF)/activity/activity.tcl \
 	    > $(BREAKDOWN_DIR)/signoff.txt && tail -1 $(BREAKDOWN_DIR)/signoff.txt; fi
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The spare groups of the placed design, or of SPARE_DEF, against the places
+# that the spare stage fixed
+SPARE_DEF   ?= $(PLACED_DEF)
+SPARE_START := $(LAYOUT_DIR)/04_spare.def
+
+.PHONY: spare-report spare-report-test spare-picture
+spare-report: $(SPARE_DEF) $(SPARE_START) $(NETLIST)
+	python3 scripts/spare_report.py $(SPARE_DEF) $(NETLIST) --start $(SPARE_START)
+
+spare-report-test: $(SPARE_DEF) $(SPARE_START) $(NETLIST)
+	SPARE_DEF=$(SPARE_DEF) SPARE_START=$(SPARE_START) NETLIST=$(NETLIST) \
+	  python3 -m unittest discover -s tests -p "test_spare_report.py"
+
+spare-picture: $(SPARE_DEF)
+	python3 scripts/layout_picture.py $(SPARE_DEF) $(BUILD)/spares.png --spares

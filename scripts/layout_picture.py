@@ -16,6 +16,7 @@ import check_floorplan as floorplan  # noqa: E402
 
 # Layer, frame and fill colour, dither pattern, from the top of the stack
 STYLES = [
+    ("SPARES",   0xd02020, 0xd02020, 0),
     ("PINS",     0xd09020, 0xd09020, 0),
     ("MACROS",   0x303848, 0x5a6478, 0),
     ("VIDEO",    0x2f7fbf, 0x2f7fbf, 0),
@@ -31,6 +32,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--spares", action="store_true", help="mark the spare cell groups")
     arguments = parser.parse_args()
 
     settings = floorplan.read_settings(arguments.settings)
@@ -61,6 +63,10 @@ def main():
             continue
         kind = "MACROS" if component["master"] in masters else "VIDEO" if pattern in name else "CELLS"
         top.shapes(layers[kind]).insert(box(*floorplan.box_of(component, sizes)))
+
+        # Spare cells are drawn larger than they are, as pins are.
+        if arguments.spares and floorplan.SPARE.match(name):
+            top.shapes(layers["SPARES"]).insert(box(*floorplan.box_of(component, sizes)).enlarged(10000, 10000))
 
     # Pins are drawn larger than they are, or they vanish at this scale.
     for pin in design["pins"].values():
