@@ -164,7 +164,10 @@ set spare_bin               20.0
 set spare_iterations        50
 set spare_count_step        2
 set spare_spacing           20.0
-set spare_hold_flops        0
+
+# The tree builder can stop on a held flop (ODB-0370). It passed with the
+# spare flops held, whose clock pins are tied.
+set spare_hold_flops        1
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -390,8 +390,8 @@ if {[llength $groups] > $most_groups} {
 # Hold
 # -----------------------------------------------------------------------------
 
-# Flops are held only with spare_hold_flops, because the tree builder stops
-# on a held flop.
+# Flops are held only with spare_hold_flops, because the tree builder can
+# stop on a held flop.
 set held 0
 foreach inst [$block getInsts] {
   if {![string match spare_g* [$inst getName]]} {
