@@ -184,3 +184,47 @@ equiv-previous-test: previous-rtl
 	     PREVIOUS_RTL=$(SYNTH_DIR)/equiv_previous_test/rtl SYNTH_DIR=$(SYNTH_DIR); then \
 	  echo "equivalence passed an enable that misses a load"; exit 1; fi
 	echo "equivalence test: fails as it should"
+
+# ----------------------------------------------------------------------------
+# Registers held twice
+# ----------------------------------------------------------------------------
+
+# Synthesis under the free register policy joins every register that holds
+# the value of another from reset on, and its stage record names each
+# joined register and its twin. Only the copies that the block plan keeps
+# on purpose may be joined there.
+TWINS_KEPT := g_matcher[1].u_matcher/working
+TWINS_DIR   = $(SYNTH_DIR)/twins
+
+# $(call register_twins,FOLDER,SOURCE FOLDER)
+define register_twins
+	rm -rf $1 && mkdir -p $1
+	sed -e 's/^set_register_policy keep/set_register_policy free/' -e '/^set_keep_registers/d' \
+	  -e '/^set_dont_touch/d' $(SYNTH_SCRIPT) > $1/free.tcl
+	cd $2 && $(SYNTH) $(abspath $1)/free.tcl $(abspath $1)/out rtl/files.f > $(abspath $1)/synth.log 2>&1 \
+	  || { tail -20 $(abspath $1)/synth.log; exit 1; }
+	awk -F'\t' '$$2 == "merged" && $$1 != "stage" { print $$1 " joins " $$6 }' $1/out/stages/ladder.txt > $1/joined.txt
+	awk -v kept="$(TWINS_KEPT)" 'BEGIN { split(kept, names, " "); for (i in names) skip[names[i]] = 1 } \
+	  !($$1 in skip)' $1/joined.txt > $1/unexpected.txt
+	echo "registers joined: $$(wc -l < $1/joined.txt), kept on purpose: $(words $(TWINS_KEPT)), others: $$(wc -l < $1/unexpected.txt)"
+	head -20 $1/unexpected.txt
+	test ! -s $1/unexpected.txt
+endef
+
+.PHONY: register-twins register-twins-test
+
+register-twins: $(SYNTH_SCRIPT) $(RTL_FILES)
+	$(call register_twins,$(TWINS_DIR),.)
+
+# Release 1.3 held eleven values twice, so the check must fail on its RTL.
+register-twins-test:
+	rm -rf $(TWINS_DIR)_test && mkdir -p $(TWINS_DIR)_test/source
+	git archive 8b4947f rtl constraints | tar -x -C $(TWINS_DIR)_test/source
+	if $(MAKE) --no-print-directory register-twins-run TWINS_RUN_DIR=$(TWINS_DIR)_test/run \
+	     TWINS_SOURCE=$(TWINS_DIR)_test/source; then \
+	  echo "the twin check passed the 1.3 RTL"; exit 1; fi
+	echo "twin check test: fails as it should"
+
+.PHONY: register-twins-run
+register-twins-run:
+	$(call register_twins,$(TWINS_RUN_DIR),$(TWINS_SOURCE))
