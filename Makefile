@@ -167,7 +167,7 @@ floorplan-rules: $(PLACED_DEF)
 
 ci: model-test signoff-ci
 	$(MAKE) $(PLACE_TARGET)
-	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test
+	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(BUILD)/signoff_*

@@ -132,7 +132,8 @@ set place_reset_cell       sg13g2_buf_16
 
 # Every group holds this mix (master and count by kind). Drives of 2 reach
 # a few hundred um of wire; the flop is the scan flop with reset, so that a
-# new register can join a chain by metal.
+# new register can join a chain by metal, and the delay cell mends hold on
+# a new short path.
 set spare_mix_inv           {sg13g2_inv_2      2}
 set spare_mix_buf           {sg13g2_buf_2      1}
 set spare_mix_nand2         {sg13g2_nand2_2    2}
@@ -145,6 +146,7 @@ set spare_mix_a21oi         {sg13g2_a21oi_2    1}
 set spare_mix_o21ai         {sg13g2_o21ai_1    1}
 set spare_mix_mux2          {sg13g2_mux2_2     1}
 set spare_mix_flop          {sg13g2_sdfrbpq_1  2}
+set spare_mix_delay         {sg13g2_dlygate4sd3_1 1}
 
 # Inputs are held low, and the flops' reset high, by ties of the group's
 # own within the kit's fanout limit.
