@@ -124,42 +124,32 @@ puts [format "root gate at (%.1f, %.1f) um, %s" [expr {double($x) / $dbu}] [expr
 # -----------------------------------------------------------------------------
 
 source flow/reset_tree.tcl
-set reset_mux [build_reset_tree $block $place_reset_stage $place_reset_fanout \
-  $place_reset_leaf $place_reset_cell]
+set reset_mux [build_reset_tree $block $place_reset_stage [dict create \
+  fanout $place_reset_fanout leaf $place_reset_leaf cell $place_reset_cell \
+  span $place_reset_span gap $place_reset_gap halo $macro_halo]]
 
-# -----------------------------------------------------------------------------
-# Repair and legal placement
-# -----------------------------------------------------------------------------
-
-# The reset tree's buffers keep their size: repairs of slew and load had
-# shrunk them to the smallest size, and the repeaters behind them made
-# chains of up to 14 buffers again. Repair may still put repeaters on the
-# tree's long nets, and from then on all its cells and nets are held.
-proc hold_reset_tree {mux} {
-  set held 0
-  foreach net [reset_tree_nets $mux] {
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$mux getName]} {
-        [$iterm getInst] setDoNotTouch 1
-      }
-    }
-    incr held
-  }
-  return $held
-}
+# The whole tree is held before any repair. Limit repair had put repeaters
+# of mixed sizes on its long nets, up to ten in a row, since the tree came
+# with none of its own.
+set held 0
 foreach net [reset_tree_nets $reset_mux] {
+  $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ne [$reset_mux getName]} {
       [$iterm getInst] setDoNotTouch 1
     }
   }
+  incr held
 }
+puts "reset tree: $held nets held"
+
+# -----------------------------------------------------------------------------
+# Repair and legal placement
+# -----------------------------------------------------------------------------
 
 # Repair before legalizing
 estimate_parasitics -placement
 repair_design_all_nets -case_ports
-puts "reset tree: [hold_reset_tree $reset_mux] nets held"
 repair_timing -setup -setup_margin 0.1
 
 detailed_placement

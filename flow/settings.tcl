@@ -121,10 +121,15 @@ set place_root_enable      {u_power_control.root_enable$_DFF_PP1_}
 set place_root_spacing     6.0
 
 # The core reset is built as a tree from its synchronizer (flow/reset_tree.tcl).
+# Groups are cut first at gaps of more than place_reset_gap without pins,
+# which the macro rows leave, and a load further than place_reset_span from
+# its driver gets a repeater of the tree's cell on the way.
 set place_reset_stage      {u_core_reset_sync.second_stage$_DFF_PN0_}
 set place_reset_fanout     8
 set place_reset_leaf       sg13g2_buf_4
 set place_reset_cell       sg13g2_buf_16
+set place_reset_gap        100.0
+set place_reset_span       500.0
 
 # -----------------------------------------------------------------------------
 # Clock tree
