@@ -187,8 +187,10 @@ set route_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 set eco_slew_margin         25
 
 # Setup is repaired to a margin on extracted wires, since the SRAM address
-# and enable paths read up to 0.6 ns worse here than at global route.
-set eco_setup_margin        0.25
+# and enable paths read up to 0.6 ns worse here than at global route. At
+# 0.25 a history bank's address path was left at +0.27 ns by sign-off,
+# under the goal of +0.30.
+set eco_setup_margin        0.35
 
 # Hold is repaired once more on extracted wires, to keep the fast corner's
 # margin of the earlier layouts in every mode.

@@ -26,3 +26,4 @@ route,power_L1,c900f15,0.506,0.000,0.129,0,0,778367,44032,load gates and history
 route,power_L2,824fadd,0.311,0.000,0.146,0,0,,,L1 with a tree slew aim of 200 ps (layout timer): clock trees 5.250 mW; clk skew 0.360 ns latest 2.643 ns; left out
 route,power_L3,824fadd,0.652,0.000,0.143,0,0,,,L1 with the root gate at the centre of its loads (layout timer): clock trees 5.118 mW (vid_clk and tck trees 0.12 mW lower); clk skew 0.407 ns latest 2.821 ns; left out
 route,power_L4,8b4947f,0.506,0.000,0.129,0,0,778367,44032,kept: same power table as L1; whole run with --record SIGNOFF FAIL on rtl (fixed by a retimed entry) and the stale power_mw pending row; DEF MD5 b18e132a
+route,reset_tree_1_4,1a99dd0+,0.403,0.000,0.127,0,0,,,core reset tree built with its repeaters and held before repair: pins 4 to 7 buffers from the mux (1.3: 5 to 24); eco setup margin 0.35; slack and electrical only
