@@ -121,10 +121,15 @@ set place_root_enable      {u_power_control.root_enable$_DFF_PP1_}
 set place_root_spacing     6.0
 
 # The core reset is built as a tree from its synchronizer (flow/reset_tree.tcl).
+# Groups are cut first at gaps of more than place_reset_gap without pins,
+# which the macro rows leave, and a load further than place_reset_span from
+# its driver gets a repeater of the tree's cell on the way.
 set place_reset_stage      {u_core_reset_sync.second_stage$_DFF_PN0_}
 set place_reset_fanout     8
 set place_reset_leaf       sg13g2_buf_4
 set place_reset_cell       sg13g2_buf_16
+set place_reset_gap        100.0
+set place_reset_span       500.0
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -227,8 +232,10 @@ set route_fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 set eco_slew_margin         25
 
 # Setup is repaired to a margin on extracted wires, since the SRAM address
-# and enable paths read up to 0.6 ns worse here than at global route.
-set eco_setup_margin        0.25
+# and enable paths read up to 0.6 ns worse here than at global route. At
+# 0.25 a history bank's address path was left at +0.27 ns by sign-off,
+# under the goal of +0.30.
+set eco_setup_margin        0.35
 
 # Hold is repaired once more on extracted wires, to keep the fast corner's
 # margin of the earlier layouts in every mode.
