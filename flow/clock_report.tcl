@@ -41,8 +41,15 @@ set number {(-?[0-9][-0-9.eE+]*|---)}
 set arrival "\\((\\S+) \\^\\) r $number:$number f $number:$number"
 set sinks [dict create]
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set cell [$pin instance]
+
+  # Spare flops have their clock pins tied low and belong to no tree.
+  if {[string match spare_g* [get_full_name $cell]]} {
+    incr spare_flops
+    continue
+  }
   if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
     continue
   }
@@ -63,6 +70,7 @@ foreach pin [all_registers -clock_pins] {
     lappend unclocked [get_full_name $pin]
   }
 }
+puts "spare flops left out: $spare_flops"
 if {[llength $unclocked] > 0} {
   error "[llength $unclocked] register clock pins are reached by no clock: [lrange $unclocked 0 9]"
 }

@@ -106,15 +106,15 @@ says    = "failing macros: none (planted in head_0)"
 # Goals
 # -----------------------------------------------------------------------------
 
-# The targets of release 1.3 that the sign-off command reports, set before
-# the run that judges them; they are those of 1.2. The clock report, the
-# clock map, the power table and the power ratios measure the others
-# (Band compressor: block plan, sections 5.4.7 and 6.6). The command's own
-# clock_latency_ns and clock_skew_ns count other pins than the plan's
-# register insertion and skew, so they are not goals here.
+# The targets of release 1.4 that the sign-off command reports, set before
+# the run that judges them. The clock report, the clock map, the power
+# table, the power ratios, the reset depth and the spare report measure the
+# others (Band compressor: block plan, sections 5.4.6, 5.4.7, 6.6 and 10).
+# The command's own clock_latency_ns and clock_skew_ns count other pins than
+# the plan's register insertion and skew, so they are not goals here.
 [[goal]]
 figure = "power_mw"
-max    = 43.0
+max    = 42.0
 
 [[goal]]
 figure = "setup_slack_ns"
