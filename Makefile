@@ -147,7 +147,7 @@ FINAL_NETLIST = $(LAYOUT_DIR)/final.v
 FINAL_DEF     = $(LAYOUT_DIR)/final.def
 FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
 OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift scan-shift-disturb-test bist-netlist \
-                bist-head-plant power sram-idle outline-check outline-check-test
+                bist-head-plant power sram-idle outline-check outline-check-test spare-report
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff:
@@ -158,7 +158,7 @@ signoff:
 	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
 	    FOUR_STATE_NETLIST=$(FINAL_NETLIST) ACTIVITY_NETLIST=$(FINAL_NETLIST) \
 	    POWER_NETLIST=$(FINAL_NETLIST) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) \
-	    OUTLINE_DEF=$(FINAL_DEF) || { echo "own check failed: $$check"; status=1; }; \
+	    OUTLINE_DEF=$(FINAL_DEF) SPARE_DEF=$(FINAL_DEF) || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
