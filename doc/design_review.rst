@@ -25,7 +25,12 @@ reading of the power structure of release 1.3 (*Band compressor: block
 plan*, section 6) against the requirements alone, without the RTL or the
 runs, through a white band, an idle gap, a band start after idle, BIST
 between planes, scan shift with every new gate and each new enable in the
-first cycle after a core reset.
+first cycle after a core reset. DR-46 to DR-60 come from a reading of the
+spare cell and ECO sections of release 1.4 (*Band compressor: block plan*,
+sections 9.4 and 10) against the requirements alone, through five cases: a
+status bit in the bit packer, a term on a load gate's enable, the IDCODE
+version, a qualifier on the P9 loop and an ECO flop in scan. Most of their
+covers belong to the ECO job on the 1.4 database, which is not run here.
 
 1. Findings
 ===========
@@ -455,6 +460,81 @@ through a round trip.
      - None: it is listed.
      - Sign-off ``mutants`` (mutant 105 of the hash index's flag enable is
        proved equivalent and not counted)
+   * - DR-46
+     - A status bit added in the bit packer is clocked from the packer's gated clock, whose enable covers only the fill level and end flag, so a set or clear while that gate is closed is lost.
+     - high
+     - The change table of section 10.2 adds an OR2 into the gate's enable, and section 10.3 widens the enable by the flop's set and clear terms.
+     - Plan text; the ECO job's testbench case that sets and clears the bit with the gate closed (not run here)
+   * - DR-47
+     - The read of a new status bit by the TAP crosses into ``tck``, and a used spare flop keeps its spare name, which the equivalence check cannot pair with the RTL register.
+     - medium
+     - Section 10.3: the bit is read through the existing status synchronizers, and a used flop takes the RTL register's name.
+     - Sign-off crossings and equiv on the ECO netlist (the ECO job)
+   * - DR-48
+     - A new flop hung on a leaf clock net with up to 250 um of new wire changes that leaf's slew and insertion for every flop on it.
+     - medium
+     - Section 10.3: the flop takes a leaf of its own domain within 50 um, and the leaf is listed under ``except`` of the ECO's frozen table.
+     - Sign-off slack in every mode at both corners on the ECO layout (the ECO job)
+   * - DR-49
+     - A term added to a load gate's enable 250 um from its spare: the plan gave nothing to judge the enable's slack against the spare's cost.
+     - high
+     - Section 10.2 derives the 250 um from time (about 0.5 ns at the slow corner, estimate) and allows a change by metal only where the base layout's slack is larger.
+     - ``make gating-report`` on the 1.4 layout gives every gate's enable slack at both corners
+   * - DR-50
+     - A term on a gate enable from a flop on an earlier branch can miss hold at the fast corner, and a term that holds a gate open breaks the idle and white-band ratios.
+     - medium
+     - Section 10.3 runs the gating report and the power ratios on the ECO netlist.
+     - ``make gating-report`` (hold, fast) and ``make power-ratios`` on the ECO netlist (the ECO job)
+   * - DR-51
+     - The cycle budget names the P9 loop as the tightest path, but gate enables built from P9 results and clock OCV are not in it, and its register figures assume 20 fF, not a spare's wire.
+     - high
+     - Section 10.2 refers changes to the measured slack of the base layout, which the slack report and the gating report give.
+     - Sign-off slack and ``make gating-report`` on the 1.4 layout
+   * - DR-52
+     - A qualifier on the P9 match-continue loop through a spare 250 um away: the plan gives no loop slack, and the qualifier would go on both kept working flags.
+     - high
+     - Section 10.2: a path with less slack than the spare's cost, such as a qualifier inside the P9 loop, needs new base layers.
+     - Plan text; the sign-off slack report of 1.4 lists the loop's paths
+   * - DR-53
+     - An IDCODE bit is folded into the TAP's capture logic, so no constant net is left to invert, and the groups were placed by core registers only.
+     - medium
+     - Section 10.2: a changed constant takes a gate of the new function at each bit; the TAP's registers lie within about 210 um of a group.
+     - ``make spare-report`` distances on the 1.4 layout; the testbench's TAP read on the ECO netlist (the ECO job)
+   * - DR-54
+     - A new flop that stays off the chains breaks full scan, and a cut at the nearest flop can land beside a lockup latch, a chain end or a flop of another clock.
+     - high
+     - Section 10.3: the flop always joins a chain between two flops on its own leaf, away from lockup latches and chain ends, the shorter chain first.
+     - ``make scan-shift`` with chain lengths read from the ECO netlist, shift hold at the fast corner (the ECO job)
+   * - DR-55
+     - A new flop on the video clock would take the core reset.
+     - low
+     - Section 10.3: the reset comes from the flop's own domain.
+     - Plan text; ``+test=reset_video`` on the ECO netlist (the ECO job)
+   * - DR-56
+     - The list of registers held twice could not be counted, named ``previous_row`` on both sides, and left the matchers' row and trail copies unprotected.
+     - medium
+     - Section 10.1 lists each removed register with its width and twin (56 bits) and says why the matcher copies are not joined.
+     - ``make register-twins``: 1 joined register, the kept working flag; ``make register-twins-test`` fails on the 1.3 RTL (56 bits)
+   * - DR-57
+     - Holding the kept working flags against synthesis might stop their sizing; screen stream 1 alone can no longer change by metal.
+     - medium
+     - Section 10.1: the hold applies in synthesis only, and a change to one screen stream alone is not a metal-only change.
+     - Plan text; the final netlist sizes the flags' drivers
+   * - DR-58
+     - Spread is judged as a straight line to a group's centre, a second change of one kind has no bound on distance, and the share rule and the coverage rule may conflict.
+     - medium
+     - Section 10.2: the count stays within 2% and coverage is reached within it; the 250 um is derived from time. Route length and the second group are left to the ECO's mapping step.
+     - ``make spare-report`` on the 1.4 layout (share, groups, farthest register)
+   * - DR-59
+     - A reset default of 1 cannot be made with an inverter on a constant, the mix had no delay cell for hold, and some cells are of drive 1.
+     - low
+     - Section 10.2: a reset default of 1 is a spare flop with inverters on D and Q, a delay cell joins the mix, and the drive-1 cells are those that the kit has only at drive 1.
+     - ``make spare-report``: 17 kinds-and-counts in every group
+   * - DR-60
+     - Comparing the patched synthesis with the base netlist needs scan and spares held out, and new internal names differ.
+     - medium
+     - Section 10.3: new logic drives a named net, and the job holds scan_en and test_mode low and leaves the spare cells out.
+     - Plan text; the ECO job's equivalence run
 
 2. Residual case
 ================
@@ -741,6 +821,42 @@ DR-44      ``make power-breakdown``: history port A data pins 0.239 mW    met
            at full load against 0.625 mW in 1.2
 DR-45      Sign-off ``mutants``: 29 of 30 and 19 of 20 caught; mutant     listed
            105 (a change-enable term held at 1) proved equivalent
+========== ============================================================== =======
+
+The findings on the spare cell and ECO sections of release 1.4, DR-46 to
+DR-60, are covered as given in the following table. Where the cover is a
+run on an ECO database, it belongs to the ECO job and is not run here, and
+the finding is only fixed in the plan.
+
+========== ============================================================== =======
+Finding    Cover in release 1.4                                           Result
+========== ============================================================== =======
+DR-46      Block plan, sections 10.2 and 10.3 (enable widened with the    plan
+           bit); the ECO job's testbench case is not run here
+DR-47      Block plan, section 10.3; crossings and equiv on an ECO        plan
+           netlist not run here
+DR-48      Block plan, section 10.3; not run here                         plan
+DR-49      ``make gating-report`` on the final layout of 1.4 gives every  plan
+           gate's enable slack at both corners; the 0.5 ns cost of a
+           spare is an estimate
+DR-50      Block plan, section 10.3; not run here                         plan
+DR-51      Sign-off slack of 1.4: setup +0.637 ns at its worst path,      plan
+           every mode and corner
+DR-52      Block plan, section 10.2 (a P9 loop qualifier needs new base   plan
+           layers)
+DR-53      ``make spare-report``: TAP registers within about 210 um of a  plan
+           group; the TAP read of a new IDCODE is the ECO job's
+DR-54      Block plan, section 10.3; ``make scan-shift`` on an ECO        plan
+           netlist not run here
+DR-55      Block plan, section 10.3                                       plan
+DR-56      ``make register-twins``: 1 joined register (the kept flag);    pass
+           ``make register-twins-test`` fails on the 1.3 RTL (56 bits)
+DR-57      Block plan, section 10.1                                       plan
+DR-58      ``make spare-report`` on the final layout: 36 groups, 1.88%,   pass
+           farthest core register 198.4 um
+DR-59      ``make spare-report``: every group holds the 13 kinds of the   pass
+           mix, delay cell included
+DR-60      Block plan, section 10.3; not run here                         plan
 ========== ============================================================== =======
 
 6. Timing exceptions and their cover

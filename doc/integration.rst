@@ -568,6 +568,13 @@ insertion delays of section 10, the power of section 11 and the Liberty
 views of 1.3. The LEF abstract's outline and every signal pin equal
 1.0's (``make handoff-pins``).
 
+Release 1.4 has the behaviour of 1.3 and a new layout inside the same die,
+core, macro places and pins, laid as a base for metal-only changes. Nothing
+changes at the pins or in the port budgets, and the views of section 12 are
+its own. It holds 36 groups of spare cells (section 14), its core reset
+tree reaches every pin through 4 to 7 buffers, and registers that held the
+value of another are gone.
+
 =========== ============================= ==================================
 Release     Behaviour                     Layout and timing
 =========== ============================= ==================================
@@ -577,4 +584,41 @@ Release     Behaviour                     Layout and timing
             IDCODE version 1
 1.2         As 1.1                        Layout of 1.2 (DEF MD5 d786cbb0)
 1.3         As 1.1                        Layout of 1.3 (DEF MD5 b18e132a)
+1.4         As 1.1                        Layout of 1.4 (DEF MD5 97e49883),
+                                          with spare cells
 =========== ============================= ==================================
+
+14. Spare cells
+===============
+
+The layout holds 36 groups of 17 spare cells for metal-only changes, given
+in the following table. Each group has its own five ``sg13g2_tielo`` and
+one ``sg13g2_tiehi``, which tie every input: logic inputs and the flops'
+D, SCD, SCE and CLK low, RESET_B high. Outputs are open. The cells are
+FIXED and named ``spare_gNN_KIND_I`` (ties ``spare_gNN_tielo_I`` and
+``spare_gNN_tiehi_I``), and they are in the hand-off netlist, the DEF and
+the GDS. They must be kept through integration:
+a tool that removes unloaded or constant cells must be told to leave
+``spare_*``, since the next change of the block is made on them.
+
+============================ ======= =========================================
+Cell                         Count   Note
+============================ ======= =========================================
+``sg13g2_inv_2``             2       per group
+``sg13g2_buf_2``             1
+``sg13g2_nand2_2``           2
+``sg13g2_nor2_2``            2
+``sg13g2_and2_2``            1
+``sg13g2_or2_2``             1
+``sg13g2_xor2_1``            1
+``sg13g2_xnor2_1``           1
+``sg13g2_a21oi_2``           1
+``sg13g2_o21ai_1``           1
+``sg13g2_mux2_2``            1
+``sg13g2_sdfrbpq_1``         2       clock tied low, off the trees and chains
+``sg13g2_dlygate4sd3_1``     1
+============================ ======= =========================================
+
+The spare flops have no clock, so a timer that lists unclocked registers
+names them (72 pins). They add leakage only, which the power figures of
+section 11 include.

@@ -412,20 +412,27 @@ mux.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core reset leaves the synchronizer through the test-mode mux of
-``reset_sync`` and reaches 1,929 pins: reset pins and the logic that reads
-the reset. In the 1.0 layout placement and timing repair buffered it as
-chains of up to 32 buffers, mostly of the smallest size. From 1.2 on,
-``flow/reset_tree.tcl`` takes those buffers out in the detailed placement
-stage and builds a tree from the top down: the pins are split by place
-into at most 8 compact groups, each with a buffer at its centre
-(``sg13g2_buf_16`` above the leaves, ``sg13g2_buf_4`` at the leaves), and
-each group again until a buffer drives at most 8 pins. That is 3 levels and
-328 buffers. The buffers keep their size, and limit repair may put
-repeaters only on the tree's long nets, which run round the macros; from
-then on the tree's cells and nets are held against later repairs, which
-had shrunk the buffers to the smallest size and strung repeaters behind
-them. Recovery and removal of every register that the reset reaches are
-timed in every mode at both corners by sign-off's slack check.
+``reset_sync`` and reaches 1,934 pins: reset pins and the logic that reads
+the reset. ``flow/reset_tree.tcl`` takes out the buffers that synthesis and
+placement put behind the mux, in the detailed placement stage, and builds a
+tree from the top down. One ``sg13g2_buf_16`` beside the mux drives the
+tree. The pins are split into at most 8 compact groups, each with a buffer
+at its centre (``sg13g2_buf_16`` above the leaves, ``sg13g2_buf_4`` at the
+leaves), and each group again until a buffer drives at most 8 pins. A split
+first cuts at any gap of more than 100 um without pins, which only the
+macro rows leave, so that no group spans a macro row. A buffer place that
+falls on a macro or its halo moves to the halo's edge, and a load more than
+500 um from its driver gets a repeater of the tree's cell on the way.
+
+For 1,934 pins that gives 4 levels of 1, 8, 64 and 274 buffers and 20
+repeaters, 367 cells in all. Every pin is 4 buffers from the mux, or up to
+3 repeaters more on the nets that cross the macro columns, so at most 7.
+The whole tree is held before limit repair, and no later stage adds a cell
+to it. In release 1.3 limit repair ran before the tree was held and added
+179 repeaters on the long nets of groups that spanned macro rows, which put
+331 pins 10 to 24 buffers from the mux. Recovery and removal of every
+register that the reset reaches are timed in every mode at both corners by
+sign-off's slack check.
 
 5.4.7 Targets
 ~~~~~~~~~~~~~
@@ -756,8 +763,8 @@ Cells that the layout adds, all classes             15,983           <= 15,983
 --------
 
 Every flop is a scan flop except those of the TAP, its reset synchronizer
-and the chain ends. In the frozen layout the 6,911 scan flops are stitched
-by location after global placement into eight chains of 863 or 864 flops.
+and the chain ends. From release 1.4 the 6,845 scan flops are stitched by
+location after global placement into eight chains of 855 or 856 flops.
 No chain ends on the first stage of a synchronizer.
 
 In test mode both clock muxes select ``tck``, so the core and video trees
@@ -1102,3 +1109,181 @@ bounded by the bit packer and the token queue, as follows.
    workload must reach 0.75 words a cycle.
 4. After ``rst_n`` the heads are cleared in 512 cycles before the first word
    is accepted.
+
+10. Engineering changes
+=======================
+
+10.1 Registers held once
+------------------------
+
+Synthesis joins registers that hold the same value from reset on, and it
+may read either copy. The sign-off rtl check pairs registers by name, so a
+copy that logic reads in place of its twin leaves the two differing in
+states that reset never reaches. Release 1.3 held 56 register bits twice.
+They were found by a synthesis run under the free register policy, whose
+stage record names each joined bit and its twin (``make register-twins``).
+From release 1.4 each value has one register, and its readers take it from
+there, as given in the following table.
+
+=============================================== ====== ===============================================
+Register of 1.3, removed                        Bits   Twin, read from 1.4 on
+=============================================== ====== ===============================================
+``write_address[4:0]``                          5      ``previous_column[7:3]`` (same clock, same data)
+``write_address[8:5]``                          4      ``previous_row[3:0]``
+``write_match_data``                            32     ``p6_data`` (same clock, same data)
+``p5_screen_address[17:14]`` (stream 1 slot)    4      ``p5_screen_slot``, shared with stream 0
+Row and trail flags of screen stream 1, P6 to   6      Stream 0's flags (both streams take the same
+P8                                                     row and the same trailing word)
+Matcher ``whole_word`` (two screen matchers)    2      ``read_mask[31]``
+Prefix coder ``sign_bit``                       1      ``lookup_word[13]``
+Prefix coder ``lookup_step_size[0]``            1      ``lookup_word[5]``
+Matcher ``working`` of screen matcher 1         1      Kept on purpose, see below
+=============================================== ====== ===============================================
+
+The matchers' fixed mask bit ``read_mask[0]``, which is 1 at every shift,
+is no longer a register either.
+
+One copy is kept on purpose. The two screen matchers take the same window
+valid bit, so their ``working`` flags are equal. Each matcher keeps its
+own, placed with its compare logic in the one-cycle P9 loop, and synthesis
+is told not to join the two or read one for the other. The hold applies in
+synthesis only, so the layout still sizes and buffers them. The row and
+trail registers inside the two screen matchers are equal too, but they
+sit behind clock gates of their own and synthesis does not join them.
+``make register-twins`` fails on any joined register other than the kept
+flag.
+
+Because the two screen streams now share their slot and flag registers, a
+change that applies to one screen stream alone needs new registers in P6
+to P8 and is not a metal-only change.
+
+10.2 Spare cells
+----------------
+
+A late change to a block like this one adds or alters a few gates at one
+point. The spare cells are sized from the kinds of change that the block
+can expect, given in the following table with the cells each takes.
+
+========================================================= =====================================
+Change                                                    Cells
+========================================================= =====================================
+A term added to a register's or clock gate's enable       AND2 or OR2, or NAND2 and an inverter,
+                                                          or AOI21 / OAI21 where it merges with
+                                                          an inversion
+A status bit or flag with its own flop with reset         1 flop, OR2 for the set, AOI21 or
+                                                          AND2 for the clear, MUX2 into the
+                                                          read path, and an OR2 into its clock
+                                                          gate's enable where that gate may be
+                                                          closed when the bit sets or clears
+A constant changed (IDCODE, a reset default)              A gate of the new function in place of
+                                                          the folded one at each changed bit; a
+                                                          reset default of 1 as a spare flop
+                                                          with inverters on D and Q
+A control signal inverted or qualified                    Inverter, or NAND2 / NOR2 / AND2
+A mux added on a data bit                                 MUX2, and a gate for its select
+A compare or parity bit changed                           XOR2 or XNOR2
+A new net of a few hundred um                             Buffer
+A new short path that misses hold                         Delay cell
+========================================================= =====================================
+
+A change of this kind takes at most one flop and six gates. Each group
+therefore holds the mix below, which covers one such change on its own,
+and a larger change draws on the next group as well. The gates are of
+drive 2 where the kit has it, since a spare may drive a net of a few
+hundred um. The flop is the scan flop with reset that the design uses, so
+that a new flop times like its neighbours and can join a scan chain by
+metal.
+
+====================== ======= =================================================
+Cell                   Count   Use
+====================== ======= =================================================
+``sg13g2_inv_2``       2       Inversions, reset defaults
+``sg13g2_buf_2``       1       Long new nets
+``sg13g2_nand2_2``     2       Qualifiers, enable terms
+``sg13g2_nor2_2``      2       Qualifiers, enable terms
+``sg13g2_and2_2``      1       Enable terms
+``sg13g2_or2_2``       1       Set terms, enable terms
+``sg13g2_xor2_1``      1       Compares, parity (drive 1 only in the kit)
+``sg13g2_xnor2_1``     1       Compares, parity (drive 1 only in the kit)
+``sg13g2_a21oi_2``     1       Set and clear of a flag
+``sg13g2_o21ai_1``     1       Set and clear of a flag (drive 1 only in the kit)
+``sg13g2_mux2_2``      1       Data bit mux, read path
+``sg13g2_sdfrbpq_1``   2       New flag or status bit with reset
+``sg13g2_dlygate4sd3_1`` 1     Hold on a new short path
+Ties                   6       Five ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+====================== ======= =================================================
+
+No clock gate is kept spare. A new flop is clocked from a leaf net of its
+unit's clock, and a new clock gate would need a tree branch of its own,
+which a metal-only change cannot balance.
+
+Every input is tied through the group's own ties, at most 8 pins a tie
+(the library's fanout limit): logic inputs and the flops' D, SCD, SCE and
+CLK low, RESET_B high. Outputs stay open. The flops are therefore off the
+clock trees and the scan chains and are never reset, and every output is
+static. Cells and nets are named ``spare_gNN_KIND_I`` and
+``spare_gNN_tielo_I``, so that a query by name finds a group and a kind.
+
+The groups are placed by ``flow/spare_cells.tcl`` after global placement
+and scan stitching, and fixed before detailed placement, which legalizes
+the design around them. Their centres come from a k-means of the core
+registers' places, weighted by their count in 20 um bins, so they lie
+denser where the control logic is. Each centre is moved onto free rows
+clear of macros, halos and the video regions, and a group is added at any
+register that is still more than 200 um from a centre. That margin below
+the 250 um target covers the moves of detailed placement. The count is
+kept to 1% to 2% of the synthesized cells, and coverage is reached within
+it. The TAP's registers are not core registers but lie within about
+210 um of a group. The video pipe's registers, in their fenced regions,
+lie up to about 480 um from one, so a change there takes its spares from
+the nearest group or is not made by metal alone.
+
+The 250 um is set by time. A spare at that distance adds about 500 um of
+Metal2 and Metal3 and one gate of drive 2 to the path, about 0.5 ns at the
+slow corner (estimate from the wire figures of section 9.6). A change by
+metal alone is therefore made only on a path or enable with more setup
+slack than that in the base layout, which the sign-off slack report and
+``make gating-report`` give at both corners. A path with less, such as
+a qualifier inside the P9 loop, needs new base layers.
+
+10.3 Metal-only ECO
+-------------------
+
+A change on this base keeps the base layers, with every cell in its place,
+and patches the metal. It is made in these steps.
+
+1. The RTL and testbench change is written as a patch in ``eco/``, with
+   the model change and a test for it, and the testbench passes on the
+   patched copy. New logic drives a named net, so that the netlists can be
+   compared at it.
+2. The patched RTL is synthesized with the release's script. The points
+   that differ are found by an equivalence job of the new netlist against
+   the base netlist with registers paired by name, scan_en and test_mode
+   held low and the spare cells left out, and only the gates between those
+   points and unchanged signals are taken, not their cones.
+3. Each new gate is mapped on the nearest free spare of its function, by
+   route length from the pins that it joins. A gate that the mix does not
+   hold is built from spares (an AND3 as a NAND2 and a NOR2 with an
+   inverter).
+4. A layout script of OpenROAD commands, readable line by line, finds its
+   objects by name and query, cuts the nets, joins the spare pins, takes
+   the used spares off their ties and gives a used flop the RTL register's
+   name. It removes no cell and moves none.
+5. Only the changed nets are routed, incrementally, with the other wires
+   kept.
+6. The ECO's own sign-off configuration holds a ``[frozen]`` table with the
+   base layers, placement, clock tree and pins kept, and lists the used
+   spares and a clock leaf that gains a flop under ``except`` with the
+   reason. The full sign-off then runs as for a release, with the gating
+   report, the power ratios and the scan shift run on the ECO netlist.
+
+A new flop takes its clock from a leaf net of its own domain's tree within
+50 um, and its reset from the nearest leaf of its own domain's reset tree.
+If the leaf's clock gate may be closed when the flop must load, the gate's
+enable is widened by the flop's set and clear terms. The flop joins a scan
+chain by metal: the chain is cut between two flops on the same leaf net,
+away from lockup latches and chain ends, and a chain of 855 flops is
+taken first. The scan shift run then counts each chain's length from the
+ECO netlist, and shift-mode hold is met at the fast corner. A status bit
+that the TAP reads crosses into ``tck`` through the existing status
+synchronizers, which the sign-off crossings check judges.

@@ -27,3 +27,6 @@ route,power_L2,824fadd,0.311,0.000,0.146,0,0,,,L1 with a tree slew aim of 200 ps
 route,power_L3,824fadd,0.652,0.000,0.143,0,0,,,L1 with the root gate at the centre of its loads (layout timer): clock trees 5.118 mW (vid_clk and tck trees 0.12 mW lower); clk skew 0.407 ns latest 2.821 ns; left out
 route,power_L4,8b4947f,0.506,0.000,0.129,0,0,778367,44032,kept: same power table as L1; whole run with --record SIGNOFF FAIL on rtl (fixed by a retimed entry) and the stale power_mw pending row; DEF MD5 b18e132a
 route,reset_tree_1_4,1a99dd0+,0.403,0.000,0.127,0,0,,,core reset tree built with its repeaters and held before repair: pins 4 to 7 buffers from the mux (1.3: 5 to 24); eco setup margin 0.35; slack and electrical only
+route,spare_I1,329e736,0.535,0.000,0.126,0,,,,RTL without twins and spare groups on the 1.3 reset tree: power_mw 41.568 mW; rtl structure equiv slack electrical power clocks pass
+route,spare_I2,955ba4a,0.637,0.000,0.125,0,,,,kept: new reset tree (4 to 7 buffers) and 36 spare groups of 17 cells: power_mw 41.525 mW; clock trees 5.089 mW; clk register skew 0.332 ns (missed); DEF MD5 97e49883
+route,skew_I3,955ba4a+,0.476,0.000,0.141,0,,,,I2 with the tree builder's skew bounded to 0.25 ns (flow report): clk register skew 0.366 ns latest 2.425 ns; taken back
