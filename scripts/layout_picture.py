@@ -16,13 +16,13 @@ import check_floorplan as floorplan  # noqa: E402
 
 # Layer, frame and fill colour, dither pattern, from the top of the stack
 STYLES = [
-    ("SPARES",   0xd02020, 0xd02020, 0),
-    ("PINS",     0xd09020, 0xd09020, 0),
-    ("MACROS",   0x303848, 0x5a6478, 0),
-    ("VIDEO",    0x2f7fbf, 0x2f7fbf, 0),
-    ("CELLS",    0x98a4b4, 0x98a4b4, 0),
-    ("CORRIDOR", 0x2f7fbf, 0x2f7fbf, 1),
     ("DIE",      0x000000, 0x000000, 1),
+    ("CORRIDOR", 0x2f7fbf, 0x2f7fbf, 1),
+    ("CELLS",    0x98a4b4, 0x98a4b4, 0),
+    ("VIDEO",    0x2f7fbf, 0x2f7fbf, 0),
+    ("MACROS",   0x303848, 0x5a6478, 0),
+    ("PINS",     0xd09020, 0xd09020, 0),
+    ("SPARES",   0xd02020, 0xd02020, 0),
 ]
 
 
