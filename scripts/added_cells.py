@@ -7,7 +7,8 @@
 # cells (clkbuf, clkload), timing repair (rebuffer, remap), hold repair
 # (hold), limit repair (fanout, load_slew, max_cap), port buffers (input,
 # output) and the core reset tree (reset_tree). Tie cells are counted by
-# their masters. Fill, decap and antenna cells are left out.
+# their masters. Spare cells and their ties (spare_gNN_*) are counted apart
+# and not added in. Fill, decap and antenna cells are left out.
 #
 #   python3 scripts/added_cells.py FINAL.v [FINAL.v ...]
 
@@ -31,6 +32,9 @@ def count(path):
             name = name.lstrip("\\")
             if master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
                 continue
+            if re.match(r"spare_g\d+_", name):
+                counts["spare"] += 1
+                continue
             if master in ("sg13g2_tiehi", "sg13g2_tielo"):
                 counts["tie"] += 1
                 continue
@@ -49,9 +53,9 @@ def main():
         sys.exit("usage: added_cells.py FINAL.v [FINAL.v ...]")
     tables = [count(path) for path in sys.argv[1:]]
     print("%-12s" % "class" + "".join("%12s" % f"netlist {i + 1}" for i in range(len(tables))))
-    for name in CLASSES + ("netlist",):
+    for name in CLASSES + ("netlist", "spare"):
         print("%-12s" % name + "".join("%12d" % table[name] for table in tables))
-    print("%-12s" % "added" + "".join("%12d" % sum(v for k, v in table.items() if k != "netlist")
+    print("%-12s" % "added" + "".join("%12d" % sum(v for k, v in table.items() if k not in ("netlist", "spare"))
                                      for table in tables))
     return 0
 
