@@ -10,20 +10,20 @@ band_compressor,bench_white_start_ns,5701.9
 band_compressor,bench_white_words_per_cycle,1
 band_compressor,bench_workload_end_ns,91009.4
 band_compressor,bench_workload_start_ns,5701.9
-band_compressor,cell_area_um2,778367
+band_compressor,cell_area_um2,786845
 band_compressor,core_area_um2,4.55524e+06
 band_compressor,die_area_um2,4.62615e+06
 band_compressor,die_aspect,1.5
-band_compressor,excepted_endpoints,5690
+band_compressor,excepted_endpoints,5694
 band_compressor,exceptions,22
-band_compressor,hold_slack_ns,0.129359
+band_compressor,hold_slack_ns,0.124656
 band_compressor,max_delays_ns,48.33
 band_compressor,period_ns,8.33
-band_compressor,power_mw,41.8676
-band_compressor,setup_slack_ns,0.506377
-band_compressor,synth_cells,32492
-band_compressor,timed_endpoints,54230
-band_compressor,wire_length_um,3.98018e+06
+band_compressor,power_mw,41.5246
+band_compressor,setup_slack_ns,0.637296
+band_compressor,synth_cells,32551
+band_compressor,timed_endpoints,53860
+band_compressor,wire_length_um,4.01801e+06
 band_compressor_eco,bench_bist_ready_low_cycles,10767
 band_compressor_eco,bench_cycles,10264
 band_compressor_eco,bench_idle_end_ns,30400.3
