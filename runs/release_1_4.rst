@@ -122,3 +122,55 @@ I2 is the release layout (final DEF MD5 ``97e49883``). Its clock trees draw
 5.089 mW at full load in the slow-corner power table against 5.231 mW in
 1.3, which is 0.14 mW lower, a little more than the 0.12 mW by which
 layouts vary; the ``vid_clk`` tree alone gives 0.078 mW of it.
+
+5. Release build
+================
+
+The release build ran in a clean checkout beside the project's folder, with
+the lock copied beside it and an empty ``HOME``. Its build folder started
+empty at commit 955ba4a, where the layout (final DEF MD5 ``97e49883``, the
+same as the project build's), the hand-off views, their read-back and the
+slow-corner power table were made. The checkout was then moved to commit
+e092386, which adds only documents, report scripts and the renewed
+``runs/signoff.csv``, so no stage was rebuilt, and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` ran there. The targets of the job are given in
+the following table beside 1.3's figures.
+
+=========================================== =============== =============== ============================
+Figure                                      1.3             1.4 target      1.4
+=========================================== =============== =============== ============================
+Sign-off rtl check                          pass, 12 moved  pass, none      pass, none moved, no points
+                                            groups                          on random cycles
+Most buffers from the core reset mux        24              <= 12           7
+Spare cells, share of synthesized cells     none            1% to 2%        1.88%, 36 full groups
+Farthest core register from a full group    none            <= 250 um       198.4 um
+Sign-off power at full load                 41.868 mW       <= 42.0 mW      41.525 mW
+Setup, every mode and corner                +0.506 ns       >= +0.30 ns     +0.637 ns
+Hold, every mode and corner                 +0.129 ns       >= 0            +0.125 ns
+White band / idle core power (typical)      31.0% / 3.2%    <= 35% / 3.5%   31.4% / 3.4%
+Core-clock flops behind clock gates         98.8%           >= 98.8%        98.8%
+``clk`` latest insertion; register skew     2.475; 0.268 ns <= 2.8; 0.30 ns 2.263; 0.332 ns (skew missed)
+Cells added by the layout, spares apart     15,725          <= 15,983       15,768
+Clock-tree power, full load, slow           5.231 mW        <= 5.2 mW       5.089 mW
+Clock ways of joined registers              25 cells        <= 16           25 cells (open)
+=========================================== =============== =============== ============================
+
+The verdict and the own checks of the release build:
+
+=============================== =====================================================
+Run                             Verdict
+=============================== =====================================================
+Sign-off, release bars          SIGNOFF PASS, 31 checks (record, goals, faults, drc
+                                in 1,453 s, lvs, rtl with none moved). Not
+                                applicable: frozen, rebuilt, levels
+Own checks on the final netlist pass: four-state RTL and netlist, enable activity,
+                                scan shift and its disturbance test, BIST and both
+                                plants, power ratios, SRAMs idle, outline, spare
+                                report
+Hand-off                        pass: views, read-back within every budget (smallest
+                                +0.125 ns), altered model fails, 372 of 372 pins
+=============================== =====================================================
+
+The ``clk`` register skew of 0.332 ns stands in ``signoff/pending`` after
+two attempts, not three: a third was not run in this job. The clock trees'
+power is met on this layout, so its row is removed.
