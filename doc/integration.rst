@@ -407,7 +407,8 @@ and ``tck`` 0.146. The 1.2 layout drew 39.186 mW at full load, 10.968 mW on
 the white band and 2.573 mW at idle, with 5.804 mW in its clock trees at
 full load. The core-cell power at idle and on a mostly white band is given
 against full load in the following table (slow corner; the typical-corner
-ratios of ``make power`` are in the README).
+ratios of ``make power`` are in *Band compressor: release notes*, release
+1.3).
 
 ============== ===== =======
 Ratio          Value Limit

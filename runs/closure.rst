@@ -149,9 +149,9 @@ idle 3.5% and white 37.1% of full load, no SRAM enabled in idle, outline
 7. Not checked
 ==============
 
-The release run, with the lock compared, is recorded in the README. The run
-table's rows were completed by rebuilding their layouts, which reproduced
-each row's timing and overflow. The row ``closure_run5`` could not be
-rebuilt, because its commit already holds the exception of run 7 and the
-adjustments of run 8, and a rebuild with run 5's adjustments overflowed by
-one track. Its cell count stays empty.
+The release run, with the lock compared, is recorded in *Band compressor:
+release notes*, release 1.0. The run table's rows were completed by
+rebuilding their layouts, which reproduced each row's timing and overflow.
+The row ``closure_run5`` could not be rebuilt, because its commit already
+holds the exception of run 7 and the adjustments of run 8, and a rebuild
+with run 5's adjustments overflowed by one track. Its cell count stays empty.

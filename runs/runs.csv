@@ -14,7 +14,7 @@ route,tie_cells_corridor,fdb8c90,0.304,0.000,0.141,0,0,2449000,41853,sign-off sl
 route,input_stage_dr21,305e014,0.053,0.000,0.139,0,0,2438979,42577,sign-off slack electrical ir; input stage change DR-21; SRAM enable paths near zero
 route,final,e7d5dda,0.258,0.000,0.139,0,0,2439494,42577,whole sign-off run on b428681 (same layout): 28 checks pass; ECO setup 0.25 ns; VDD drop 0.315% VSS 0.67%
 route,release_1_0_1,74cd623,0.258,0.000,0.139,0,0,2439494,42577,release build on a clean checkout: SIGNOFF PASS with 31 checks; layout of the record (DEF MD5 0b4ed106)
-eco,release_1_1,a580b78,0.285,0.000,0.139,0,0,2441409,42819,functional ECO on the 1.0 database, release build: SIGNOFF PASS 31 checks on the ECO configuration; 260 cells added, 18 removed, 0 moved; shift setup 16 ps below 1.0
+eco,release_1_1,a580b78,0.285,0.000,0.139,0,0,2441409,42819,functional ECO on the 1.0 database; release build: SIGNOFF PASS 31 checks on the ECO configuration; 260 cells added 18 removed 0 moved; shift setup 16 ps below 1.0
 cts,tree_sram_study,d72c33c,0.697,0.000,0.100,,,,,tree stage with three SRAM arrivals (make clock-sram-study): balanced kept; registers' arrival +0.217 ns out of the SRAMs and 744 hold cells against 357
 route,clock_L1,d72c33c,0.355,0.000,0.119,0,0,,,first 1.2 layout (signoff --only): clk latest 2.485 ns skew 0.275 ns; 43.9 mW; pins moved by a placement anew (364 of 372)
 route,clock_L2,d72c33c,0.458,0.000,0.128,0,0,,,L1 with registers placed for their clock: 44.079 mW; latest insertion 2.716 ns; left out
@@ -26,7 +26,7 @@ route,power_L1,c900f15,0.506,0.000,0.129,0,0,778367,44032,load gates and history
 route,power_L2,824fadd,0.311,0.000,0.146,0,0,,,L1 with a tree slew aim of 200 ps (layout timer): clock trees 5.250 mW; clk skew 0.360 ns latest 2.643 ns; left out
 route,power_L3,824fadd,0.652,0.000,0.143,0,0,,,L1 with the root gate at the centre of its loads (layout timer): clock trees 5.118 mW (vid_clk and tck trees 0.12 mW lower); clk skew 0.407 ns latest 2.821 ns; left out
 route,power_L4,8b4947f,0.506,0.000,0.129,0,0,778367,44032,kept: same power table as L1; whole run with --record SIGNOFF FAIL on rtl (fixed by a retimed entry) and the stale power_mw pending row; DEF MD5 b18e132a
-route,reset_tree_1_4,1a99dd0+,0.403,0.000,0.127,0,0,,,core reset tree built with its repeaters and held before repair: pins 4 to 7 buffers from the mux (1.3: 5 to 24); eco setup margin 0.35; slack and electrical only
-route,spare_I1,329e736,0.535,0.000,0.126,0,,,,RTL without twins and spare groups on the 1.3 reset tree: power_mw 41.568 mW; rtl structure equiv slack electrical power clocks pass
-route,spare_I2,955ba4a,0.637,0.000,0.125,0,,,,kept: new reset tree (4 to 7 buffers) and 36 spare groups of 17 cells: power_mw 41.525 mW; clock trees 5.089 mW; clk register skew 0.332 ns (missed); DEF MD5 97e49883
-route,skew_I3,955ba4a+,0.476,0.000,0.141,0,,,,I2 with the tree builder's skew bounded to 0.25 ns (flow report): clk register skew 0.366 ns latest 2.425 ns; taken back
+route,reset_tree_1_4,1a99dd0+,0.403,0.000,0.127,0,0,,,core reset tree built with its repeaters and held before repair: pins 4 to 7 buffers from the mux (1.3: 5 to 24); eco setup margin 0.35; slack and electrical only; cell area and count not recorded: sign-off checked slack and electrical only and the layout reports were replaced by later layouts
+route,spare_I1,329e736,0.535,0.000,0.126,0,,,,RTL without twins and spare groups on the 1.3 reset tree: power_mw 41.568 mW; rtl structure equiv slack electrical power clocks pass; DRC and cell area not measured: sign-off ran only the seven checks above and the layout reports were replaced by I2
+route,spare_I2,955ba4a,0.637,0.000,0.125,0,0,786845,44912,kept: new reset tree (4 to 7 buffers) and 36 spare groups of 17 cells: power_mw 41.525 mW; clock trees 5.089 mW; clk register skew 0.332 ns (missed); DEF MD5 97e49883; DRC and area from the whole sign-off run on this DEF (drc and router violations 0); area of standard cells (2424716 um2 with the 13 macros)
+route,skew_I3,955ba4a+,0.476,0.000,0.141,0,,,,I2 with the tree builder's skew bounded to 0.25 ns (flow report): clk register skew 0.366 ns latest 2.425 ns; taken back; DRC and cell area not measured: no sign-off run (slack from the flow report) and the layout reports were replaced when I2 was rebuilt

@@ -1,0 +1,498 @@
+.. ===========================================================================
+.. release_notes.rst : releases of the band compressor, newest first
+.. ===========================================================================
+
+==============================
+Band compressor: release notes
+==============================
+
+The band compressor is a flat hard block in IHP SG13G2, and each release
+of it keeps the die, core, macro places and pins of release 1.0. The RTL
+was changed after freeze for a failing test against the reference model
+(design review DR-21), to take in the function of release 1.1, for the
+power of release 1.3 and to hold each register value once in release 1.4,
+and equivalence proves each change to keep the function unit by unit. The
+README lists every release with its commit, its verdict and the commands
+that rebuild it.
+
+1. Release 1.4
+==============
+
+Release 1.4 has the function of 1.3 and a new layout inside the die, core,
+macro places and pins of 1.0, laid as a base for metal-only changes
+(integration notes, sections 13 and 14). The testbench and cases are the
+locked ones of 1.1. The run record *Release 1.4: base layout for
+metal-only ECOs* gives the causes, the fixes and every run that decided
+something.
+
+* Registers that held the value of another are gone: 56 bits in 1.3, among
+  them the history write address and match word (*Band compressor: block
+  plan*, section 10.1). The sign-off rtl check now passes with no
+  registers listed as moved, and ``make register-twins`` guards it. The
+  changed units are proved equal to 1.3's RTL from reset
+  (``make equiv-previous``).
+* The core reset tree is built with its own repeaters, cut at the gaps of
+  the macro rows and held before repair, so every reset pin is 4 to 7
+  buffers from the mux (block plan, section 5.4.6).
+* 36 groups of 17 spare cells with their own ties are placed by a query in
+  the flow after scan stitching and fixed before detailed placement
+  (block plan, section 10.2). Section 10.3 of the plan gives the method of
+  the next, metal-only change, and a reading of both sections gave design
+  review rows DR-46 to DR-60.
+
+.. image:: spares.png
+   :width: 600
+
+The spare groups of the final layout of 1.4 are marked in red above
+(``make spare-picture`` on the final DEF), beside the macros in grey and the
+video corridor in blue.
+
+The targets of the job are given in the following table beside 1.3's
+figures, from the final layout of the release build.
+
+========================================== =============== =============== =============== ===================================
+Figure                                     1.3             1.4 target      1.4             Run
+========================================== =============== =============== =============== ===================================
+Sign-off rtl check                         pass with 12    pass with none  pass with none  sign-off rtl
+                                           moved groups
+Most buffers from the core reset mux       24              <= 12           7               ``make reset-depth``
+Spare cells, share of synthesized cells    none            1% to 2%, full  1.88%, 36       ``make spare-report``
+                                                           mix per group   groups, full
+Farthest core register from a full group   none            <= 250 um       198.4 um        ``make spare-report``
+Sign-off power at full load                41.868 mW       <= 42.0 mW      41.525 mW       sign-off power
+Setup, every mode and corner               +0.506 ns       >= +0.30 ns     +0.637 ns       sign-off slack
+Hold, every mode and corner                +0.129 ns       >= 0            +0.125 ns       sign-off slack
+White band / full core power (typical)     31.0%           <= 35%          31.4%           ``make power``
+Idle / full core power (typical)           3.2%            <= 3.5%         3.4%            ``make power``
+Core-clock flops behind clock gates        98.8%           >= 98.8%        98.8%           ``make enable-activity``
+``clk`` latest register insertion, slow    2.475 ns        <= 2.8 ns       2.263 ns        ``make clock-report``
+``clk`` register skew, slow                0.268 ns        <= 0.30 ns      0.332 ns        ``make clock-report``: missed
+Cells added by the layout, spares apart    15,725          <= 15,983       15,768          ``make added-cells``
+Clock-tree power, full load, slow          5.231 mW        <= 5.2 mW       5.089 mW        ``make power-table``
+Most cells by which the ways of two        25              <= 16           25              ``make clock-pairs``: missed
+registers joined by a path differ
+========================================== =============== =============== =============== ===================================
+
+The release build ran in a clean checkout beside the project's folder with
+the lock copied beside it and an empty ``HOME``. Its build folder started
+empty at commit 955ba4a, where the layout and the hand-off views were made;
+the checkout then moved to commit e092386, which adds only documents,
+report scripts and the renewed ``runs/signoff.csv``, and no stage was
+rebuilt there (``tools/logs/release_1_4.txt``). It gave the following.
+
+=============================== =====================================================
+Run                             Verdict
+=============================== =====================================================
+Sign-off, release bars          SIGNOFF PASS: 31 checks passed, among them lock,
+                                record (27 figures within 2%), goals, faults, drc,
+                                lvs, slack, clocks, electrical, ir, equiv, rtl (no
+                                registers listed as moved), crossings, gatesim and
+                                mutants (29 of 30, 19 of 20). Not applicable:
+                                frozen, rebuilt, levels.
+Layout                          final DEF MD5 ``97e49883``, the same as the project
+                                build's
+Four-state, RTL and netlist     pass
+Clock-enable activity           pass, 98.8% of core-clock flops behind gates
+Scan shift, eight chains        pass, and the synchronizer disturbance passes;
+                                the disturbance test fails as it must
+BIST on the final netlist       pass on all 13 macros, the planted fault fails
+                                ``link_1`` alone
+BIST with the head plant, RTL   pass, the port A read fault fails ``head_0`` alone
+Power ratios (typical)          pass, idle 3.4%, white 31.4%
+SRAMs idle                      pass, none of 48 enables
+Outline                         pass, die 1.5000
+Spare report, final layout      pass, 0 of 7 rules failed
+Hand-off views and read-back    pass, every port group within its budget at both
+                                corners (smallest margin +0.125 ns, video inputs'
+                                hold, fast), and the altered model fails
+Hand-off pins                   pass, outline and 372 signal pins equal 1.0's
+Power table (slow), final       clock trees 5.089 mW at full load, block 36.822 mW
+=============================== =====================================================
+
+The ``clk`` register skew of the 1.4 layout, 0.332 ns, misses the plan's
+0.30 ns and stands in ``signoff/pending`` after two attempts. ``make
+equiv``, ``make equiv-previous`` (three units from reset), ``make
+register-twins`` and the locked testbench pass on the 1.4 RTL. The known
+weaknesses of 1.3 stand: the mutant survivors (design review, section 4),
+the video bus held still in the power runs, and the video pipe's registers,
+which lie up to about 480 um from a spare group.
+
+2. Release 1.3
+==============
+
+Release 1.3 has the function of releases 1.1 and 1.2 and a new layout
+inside the die, core, macro places and pins of 1.0, so that integration
+changes nothing but timing and power (integration notes, section 13). The
+testbench and cases are the locked ones of 1.1.
+
+* The power of the 1.2 layout was broken down by cause (``make
+  power-breakdown``; *Band compressor: block plan*, section 6.2), and the
+  changes were chosen from it (block plan, section 6.3).
+* 284 of the 299 registers that sat behind the root gate alone, and were
+  clocked in every cycle that it was open, on a white band too, now sit
+  behind 18 new load gates and three widened unit gates. Each enable is
+  high whenever a register behind it would change (block plan, section 6.5).
+* The history write data reaches only the bank being written, so the other
+  banks' data pins stay still.
+* The input stage's slot flags are reset, so that the new enables are known
+  from reset in four-state runs.
+* The root gate and its enable register stand beside the clock mux, placed
+  and held by the placement script, so that an idle core stops the trunk.
+* Each changed unit is proved equal to its RTL of 1.2 from any power-up
+  state (``make equiv-previous``), and every clock gate's enable is timed
+  in each mode and corner (``make gating-report``). A reading of the plan
+  against the requirements gave design review rows DR-36 to DR-45.
+
+.. image:: clock_tree.png
+   :width: 600
+
+The core clock tree of release 1.3 is drawn above (``make clock-picture``).
+Each tree cell is coloured by its level from the ``clk`` pin (blue 1 to 5,
+green 6 to 8, orange 9 to 12, purple and pink 13 to 14) and joined to its
+driver, over the macros, and the grey dots are register clock pins.
+
+The targets of the job are given in the following table beside 1.2's
+figures, from the final layout of the release build. The run record
+*Band compressor: power work of release 1.3* gives the breakdown before
+and after, each change's predicted and measured saving, and every run that
+decided something.
+
+========================================== =========== =========== =============== ===================================
+Figure                                     1.2         1.3 target  1.3             Run
+========================================== =========== =========== =============== ===================================
+Sign-off power at full load                43.658 mW   <= 43.0 mW  41.868 mW       sign-off power
+Clock-tree power, full load, slow          5.804 mW    <= 5.2 mW   5.231 mW        ``make power-table``: missed
+White band / full core power (typical)     36.9%       <= 35%      31.0%           ``make power``
+Idle / full core power (typical)           3.2%        <= 3.5%     3.2%            ``make power``
+SRAMs, full load / white band, slow        16.451 /    reported    16.065 /        ``make power-table``
+                                           1.502 mW                1.430 mW
+History SRAMs, full load / white band      8.555 /     reported    8.169 /         ``make power-breakdown``
+                                           1.352 mW                1.280 mW
+Link, head and FIFO SRAMs, full load       4.093,      reported    4.093, 3.675,   ``make power-breakdown``
+                                           3.675,                  0.129 mW
+                                           0.128 mW
+Core-clock flops behind clock gates        98.8%       >= 98.8%    98.8%           ``make enable-activity``
+Setup, every mode and corner               +0.666 ns   >= +0.30 ns +0.506 ns       sign-off slack
+Hold, every mode and corner                +0.128 ns   >= 0        +0.129 ns       sign-off slack
+``clk`` latest register insertion, slow    2.409 ns    <= 2.8 ns   2.475 ns        ``make clock-report``
+``clk`` register skew, slow                0.242 ns    <= 0.30 ns  0.268 ns        ``make clock-report``
+Cells from ``clk`` to any sink             15          <= 16       14              ``make clock-map``
+Most cells by which the ways of two        20          <= 16       25              ``make clock-pairs``: missed
+registers joined by a path differ
+Tree cells on ``clk``                      1,392       <= 1,800    1,498           ``make clock-map``
+Cells added by the layout (all classes)    15,983      <= 15,983   15,725          ``make added-cells``
+========================================== =========== =========== =============== ===================================
+
+The release build of commit 8b4947f on a clean checkout, with the lock
+beside it and an empty ``HOME``, gave the following. The power table, clock
+report, clock map and the other reports of the table above ran in the same
+build after it.
+
+=============================== =====================================================
+Run                             Verdict
+=============================== =====================================================
+Sign-off, release bars          SIGNOFF PASS: 31 checks passed, among them lock,
+                                record (27 figures within 2%), goals, faults, drc,
+                                lvs, slack, clocks, electrical, ir, equiv, rtl,
+                                crossings, gatesim and mutants (29 of 30, 19 of
+                                20). Not applicable: frozen, rebuilt, levels.
+Layout                          final DEF MD5 ``b18e132a``, the same as the project
+                                build's
+Four-state, RTL and netlist     pass
+Clock-enable activity           pass, 98.8% of core-clock flops behind gates
+Scan shift, eight chains        pass, and the synchronizer disturbance passes;
+                                the disturbance test fails as it must
+BIST on the final netlist       pass on all 13 macros, the planted fault fails
+                                ``link_1`` alone
+BIST with the head plant, RTL   pass, the port A read fault fails ``head_0`` alone
+Power ratios (typical)          pass, idle 3.2%, white 31.0%
+SRAMs idle                      pass, none of 48 enables
+Outline                         pass, die 1.5000
+Hand-off views and read-back    pass, every port group within its budget at both
+                                corners (smallest margin +0.140 ns, video inputs'
+                                hold, fast), and the altered model fails
+Hand-off pins                   pass, outline and 372 signal pins equal 1.0's
+=============================== =====================================================
+
+The sign-off configuration lists the registers of the candidate generator's
+stream-state gate, and those that read them, as moved by synthesis: the
+sign-off rtl check compares them on random cycles (6 of 24,639 points),
+because synthesis builds that gate's enable from registers that it finds
+equal from reset on, and ``make equiv`` proves the netlist equal to the RTL
+with registers free (*Band compressor tools*, section 3). The known
+weaknesses of 1.2 stand: the mutant survivors (design review, section 4),
+the video bus held still in the power runs, and the testbench's expected
+output per case while the hash heads keep entries across a band start. The
+core reset now has 331 of its 1,934 pins 10 to 24 buffers from its mux
+(``make reset-depth``; 317 at 10 to 17 on the 1.2 layout), and recovery and
+removal are met in every mode and corner.
+
+3. Release 1.2
+==============
+
+Release 1.2 has the function of release 1.1 and a new layout inside the
+die, core, macro places and pins of 1.0, so that integration changes
+nothing but timing (integration notes, section 13).
+
+* The four patches of release 1.1 are applied to ``rtl/`` and ``model/``,
+  and ``tb/`` and ``tests/cases/`` are the locked ones. The ECO's patches,
+  configuration and scripts are removed, since they no longer apply.
+* The clock trees follow *Band compressor: block plan*, section 5.4: leaves
+  filled toward the fanout limit of 8 over a span of 200 um at a slew aim
+  of 150 ps, the SRAM clock pins balanced on their Liberty insertion delay
+  as the three-arrival study chose (``make clock-sram-study``), and no skew
+  bound that deepens the tree. A reading of the plan against the
+  requirements gave design review rows DR-24 to DR-35.
+* The core reset is a held tree of three levels (328 buffers, with
+  repeaters on long nets) in place of chains of up to 32 buffers.
+* Ties are merged over squares of 50 um (2,715 ties against 4,474), and
+  spare setup slack is given back for power at the tree stage.
+* Every signal pin is placed from a table of 1.0's pins. The first 1.2
+  layouts placed the pins anew and moved 364 of 372 (DR-24); the floorplan
+  check and ``make handoff-pins`` now hold the layout and the LEF abstract
+  to the table.
+
+The targets of the clock work are given in the following table beside 1.0's
+figures, from the layout of commit 411f10d, which the release build rebuilt
+unchanged (final DEF MD5 ``d786cbb0``). The run record *Band compressor:
+clock trees of release 1.2* gives every run that decided something, the
+SRAM arrival study and the attempts on power.
+
+========================================== =========== =========== =========== ===================================
+Figure                                     1.0         1.2 target  1.2         Run
+========================================== =========== =========== =========== ===================================
+``clk`` latest register insertion, slow    4.055 ns    <= 2.8 ns   2.409 ns    ``make clock-report``
+``clk`` register skew, slow                0.472 ns    <= 0.30 ns  0.242 ns    ``make clock-report``
+Cells from ``clk`` to any sink             27          <= 16       15          ``make clock-map``
+Most cells by which two registers' ways    24          <= 16       16 or fewer tree builder (no CTS-0935)
+differ
+Tree cells on ``clk``                      3,012       <= 1,800    1,392       ``make clock-map``
+Clock-tree power, full load, slow          7.450 mW    <= 5.2 mW   5.804 mW    ``make power-table``: missed
+Sign-off power at full load                46.00 mW    <= 43.0 mW  43.658 mW   sign-off power: missed
+White band / full core power (typical)     37.1%       <= 35%      36.9%       ``make power``: missed
+Idle / full core power (typical)           3.5%        <= 3.5%     3.2%        ``make power``
+Setup, every mode and corner               +0.258 ns   >= +0.30 ns +0.666 ns   sign-off slack
+Hold, every mode and corner                +0.139 ns   >= 0        +0.128 ns   sign-off slack
+Cells added by the layout                  19,182      <= 19,182   15,983      ``make added-cells``
+========================================== =========== =========== =========== ===================================
+
+The three misses stand in ``signoff/pending`` with their figures and
+causes. Four layouts after the plan's tree aimed at power, each at a
+different part of it: registers placed for their clock, slack given back
+for power on routed wires, slack spent on area in placement, and slack
+given back for power at the tree stage. Two gave back 0.12 to 0.13 mW and
+two cost power. At full load the SRAMs draw 16.45 mW of the slow-corner
+table's 39.19 mW, and the root gate's tree 1.79 mW whenever the root gate
+is open, on the white band too; neither changes without the RTL. With the
+power goal open, the sign-off command's release bars cannot pass, so the
+release build's verdict is SIGNOFF FAIL, on that goal alone.
+
+The release build of commit b4d4599 on a clean checkout, with the lock
+beside it and an empty ``HOME``, gave the following.
+
+=============================== =====================================================
+Run                             Verdict
+=============================== =====================================================
+Sign-off, release bars          SIGNOFF FAIL: 30 checks passed, among them lock,
+                                record (27 figures within 2%), faults, drc, lvs,
+                                slack, clocks, electrical, ir, equiv, crossings,
+                                gatesim and mutants (28 of 30, 18 of 20); goals
+                                failed on ``power_mw`` (43.658 mW against 43.0),
+                                which ``signoff/pending`` lists. Not applicable:
+                                frozen, rebuilt, levels.
+Layout                          final DEF MD5 ``d786cbb0``, the same as the project
+                                build's
+Four-state, RTL and netlist     pass
+Clock-enable activity           pass, 98.8% of core-clock flops behind gates
+Scan shift, eight chains        pass, and the synchronizer disturbance passes;
+                                the disturbance test fails as it must
+BIST on the final netlist       pass on all 13 macros, the planted fault fails
+                                ``link_1`` alone
+BIST with the head plant, RTL   pass, the port A read fault fails ``head_0`` alone
+Power ratios (typical)          pass, idle 3.2%, white 36.9%
+SRAMs idle                      pass, none of 48 enables
+Outline                         pass, die 1.5000
+Hand-off views and read-back    pass, every port group within its budget at both
+                                corners (smallest margin +0.126 ns, video inputs'
+                                hold, fast), and the altered model fails
+Hand-off pins                   pass, outline and 372 signal pins equal 1.0's
+=============================== =====================================================
+
+The known weaknesses of 1.0.1 and 1.1 stand: four mutant survivors (design
+review, section 4), the video bus held still in the power runs, and the
+testbench's expected output per case while the hash heads keep entries
+across a band start. The core reset has 300 of its 1,929 pins behind
+repeaters 10 to 17 buffers from the mux, and the tree builder moves the
+root gate 900 um from its enable register, whose clock-gating check is
+timed and met (clock run record of 1.2, section 8).
+
+4. Release 1.1
+==============
+
+Release 1.1 changes the function in two points. The status bits 15 to 19
+clear when a band starts, so that firmware reads each band's errors alone,
+and the IDCODE reads ``0x1B4C1001`` (interface specification, section 7.1).
+It is a functional ECO on the routed database of 1.0. At its commit the RTL,
+scripts and layout of 1.0 stay as they are, and the change stands as
+patches in ``eco/`` that make applies to a copy. A scripted stage
+(``flow/functional_eco.tcl``) copies the cones of the six changed registers
+from the patched netlist into the 1.0 database, removes the logic left
+without a load, places only the new cells, routes the touched nets again
+and repairs slew and setup on the extracted wires. Its own sign-off
+configuration (``signoff/band_compressor_eco.toml``) includes the same
+locked limits, holds the 1.0 database as its frozen start and bounds the
+size of the change. The run record *Release 1.1: functional ECO on 1.0*
+records the ECO.
+
+At commit a580b78 ``make signoff`` builds and signs off release 1.0 (1.0.1's
+scripts), and ``make eco-signoff`` builds the 1.0 database if needed,
+applies the ECO and signs off release 1.1. From release 1.2 on, the
+function of 1.1 is in the source and the ECO's patches, configuration and
+scripts are no longer in the repository; release 1.1 is rebuilt from its
+commit.
+
+The release build of commit a580b78 rebuilt the 1.0 database unchanged
+(final DEF MD5 ``0b4ed106``) and the ECO's database with final DEF MD5
+``a63fe45f``, the same as the ECO's earlier run in the project's own build.
+Every own check passed on the ECO's final netlist, and the hand-off views of
+1.1 read back with every port group within its budget at both corners. The
+targets of the ECO's release run are given in the following table. The
+figures that the ECO leaves as they are (outline, IR drop within 0.001%,
+power ratios, coverage, mutants) equal those of release 1.0.
+
+=========================================== =============== ===================== ======================================
+Target                                      Limit           Measured, 1.1         Run
+=========================================== =============== ===================== ======================================
+Setup, every mode and corner                >= 0            +0.285 ns             sign-off slack
+Hold, every mode and corner                 >= 0            +0.139 ns             sign-off slack
+Slew, capacitance, fanout                   no pin over     none over, 28 items   sign-off electrical
+Static IR drop at full load                 <= 1.6%         0.67% (VSS),          sign-off ir
+                                                            0.31% (VDD)
+DRC, LVS                                    clean           clean                 sign-off drc, lvs
+Equivalence with the patched netlist        pass            7,023 registers       sign-off equiv
+Frozen start kept                           pass            ports, pins, outline, sign-off frozen
+                                                            placement, clock tree
+Size of the change                          goals of the    260 added, 18         sign-off goals
+                                            configuration   removed, 1 resized,
+                                                            0 moved
+Mutants caught, all / control               >= 85%, >= 70%  29/30, 19/20          sign-off mutants
+Idle and white-band power / full load       <= 15%, <= 40%  3.5%, 37.1%           ``make power`` on the ECO's netlist
+=========================================== =============== ===================== ======================================
+
+The ECO's setup slack is 27 ps better than that of 1.0 in functional and
+BIST modes, and hold is unchanged. Shift mode lost 16 ps of setup at the
+slow corner (17.075 to 17.059 ns) and 8 ps at the fast, on the TAP's path
+to ``tdo``, whose state register now also drives a buffer in front of the
+IDCODE capture cone. Only a larger register, which would move, could take
+this back, so it stands open with its figures.
+
+5. Release 1.0.1
+================
+
+Release 1.0.1 keeps the RTL, the floorplan and the layout of 1.0. It
+changes the following.
+
+* ``make signoff`` lays the design out once. A stage stamp had hashed the
+  synthesized netlist when make read the makefiles, before synthesis had
+  written it, so the own checks' make calls found the stamp changed and laid
+  the design out a second time. Stamps now hold committed files only.
+* The hand-off SDC files are written by the timer from the final layout, one
+  for each mode and corner, and read no other file (integration notes,
+  section 12.2). The read-back reads them.
+* The testbench predicts ``CONFIG_ERROR`` for ``S0`` and ``S1`` of 512 and
+  more, at 511, 512 and 2**21-1. A tables case changes both code tables
+  between the planes of one band, and the reference decoder applies each
+  configuration word between planes as it arrives.
+* The testbench lets the core reset fall after its synchronizer has risen.
+  Before, a two-state simulator started that reset at 0 and never cleared the
+  flops whose clock is gated in reset (the code tables, ``WIDTH`` and
+  ``PY``). Every case wrote those before use, so nothing failed, but their
+  reset values went untested. A defaults case now checks them after power-up
+  and after a core reset.
+* ``make bist-head-plant`` runs memory BIST on the RTL with a port A read
+  fault on head bank 0, and the sign-off fault entry shows it failing on the
+  change of mutant 97 (design review, section 4.3).
+
+The verdict of each part of the 1.0.1 release build is given in the
+following table. No layout stage ran after the sign-off verdict, and
+the run record *Release 1.0.1 build* gives the log lines.
+
+=============================== =====================================================
+Run                             Verdict
+=============================== =====================================================
+Sign-off, release bars          SIGNOFF PASS: 31 checks passed, among them lock,
+                                record, faults, drc, lvs, slack, electrical, ir,
+                                equiv, crossings, gatesim and mutants (28 of 30,
+                                18 of 20). Not applicable: frozen, rebuilt and
+                                levels, which the configuration does not use.
+Four-state, RTL and netlist     pass
+Clock-enable activity           pass, 98.8% of core-clock flops behind gates
+Scan shift, eight chains        pass, and the synchronizer disturbance passes
+Scan disturbance test           the check fails on a scan flop and on ``tdo``, as
+                                it must
+BIST on the final netlist       pass on all 13 macros, the planted fault fails
+                                ``link_1`` alone
+BIST with the head plant, RTL   pass, the port A read fault fails ``head_0`` alone
+Power ratios (typical)          pass, idle 3.5%, white 37.1%
+SRAMs idle                      pass, none of 48 enables
+Outline                         pass, die 1.5000
+Hand-off views and read-back    pass, every port group within its budget at both
+                                corners, and the altered model fails
+=============================== =====================================================
+
+Nothing was open in ``signoff/pending`` at release 1.0.1. The following
+weaknesses were known and written down. Three mutants survive because no
+port shows them in any mode, and a fourth is caught only by the project's
+own check (design review, section 4). The video pipe's power is measured
+with the video bus held still. One row of the run table could not be rebuilt
+for its cell count. The testbench's expected output for cases played one
+after another is that of each case alone, but the hash heads keep their
+entries across a band start, so a case can code differently after another
+band. The testbench resets the core after the defaults case for this reason.
+
+6. Release 1.0
+==============
+
+Release 1.0 is the first release, built at commit bff9c43. Its release
+build ended SIGNOFF PASS with 30 checks, and frozen, rebuilt, levels and
+faults were not applicable. The layouts of 1.0 and 1.0.1 are identical
+(final DEF MD5 ``0b4ed106``), with setup +0.258 ns, hold +0.139 ns and
+46.0 mW at full load in the sign-off power analysis.
+
+The targets of the specification are given in the following table against
+the final layout of 1.0. The sign-off figures come from the whole run
+``make signoff`` on a clean checkout of commit b428681, and the project's
+own checks ran in that same build on the final netlist. The release build
+of commit bff9c43 gave the same figures.
+
+=========================================== =============== ===================== ======================================
+Target                                      Limit           Measured, 1.0         Run
+=========================================== =============== ===================== ======================================
+Halftone input rate                         >= 0.75 words   1.000 words a cycle   sign-off bench, ``+test=workload``
+Setup, every mode and corner                >= 0            +0.258 ns             sign-off slack
+Hold, every mode and corner                 >= 0            +0.139 ns             sign-off slack
+Slew, capacitance, fanout                   no pin over     none over, 28 items   sign-off electrical
+Static IR drop at full load                 <= 1.6%         0.67% (VSS),          sign-off ir
+                                                            0.31% (VDD)
+DRC, LVS                                    clean           clean                 sign-off drc, lvs
+Equivalence, crossings, constraints         pass            pass                  sign-off equiv, crossings, sdc
+Cells (synthesis)                           <= 60,000       31,972                sign-off size
+Outline                                     3:2 die         1.5000, 4.626 mm2     sign-off goals, ``make outline-check``
+Core-clock flops behind clock gates         >= 90%          98.8%                 ``make enable-activity``
+Idle power / full load                      <= 15%          3.5%                  ``make power`` (typical corner)
+White-band power / full load                <= 40%          37.1%                 ``make power`` (typical corner)
+No SRAM enabled while idle                  none            none of 48 enables    ``make sram-idle``
+Scan shift through eight chains             passes          passes                ``make scan-shift``
+Memory BIST on every macro                  passes          passes, planted fault ``make bist-netlist``
+                                                            caught
+No unknown control output after reset       none            none                  ``make four-state``, ``four-state-netlist``
+Line and branch coverage                    >= 90%          99.4% / 96.3%         sign-off coverage
+Mutants caught, all / control               >= 85%, >= 70%  28/30, 18/20          sign-off mutants
+=========================================== =============== ===================== ======================================
+
+The slow-corner power table gives idle 3.6% and white 36.6% of full load
+(``make power-table``). Nothing was open in ``signoff/pending``. Four
+mutants survive, because no port shows them in any mode, and the design
+review argues each. The testbench's status prediction did not check
+``CONFIG_ERROR`` for ``S0`` and ``S1`` values of 512 and more, which
+release 1.0.1 added.
