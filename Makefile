@@ -67,6 +67,7 @@ include tools/power.mk
 -include flow/backend.mk
 -include flow/reports.mk
 -include flow/handoff.mk
+-include flow/metal_eco.mk
 
 # Set by the layout flow where it names them otherwise.
 PLACE_TARGET   ?= place
@@ -165,7 +166,7 @@ signoff:
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test signoff-ci
+ci: model-test signoff-ci eco-ci
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 

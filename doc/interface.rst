@@ -392,7 +392,7 @@ Reset          While asserted                                        After relea
                buffer, the configuration and both tables (to their   heads of each bank over edges 3 to 514.
                reset values), the row number and row-valid flags,    ``pix_ready`` rises on edge 515, and the first
                the FIFO pointers and output register, status bits    word is taken on the first edge at which it is
-               15 to 19, and the BIST control, enables and result.   offered from then on. A BIST request that is high
+               15 to 20, and the BIST control, enables and result.   offered from then on. A BIST request that is high
                A running BIST stops. Words in the FIFO are lost.     is not taken until it has been seen low.
 ``vid_rst_n``  Both video stages and ``vid_out_*`` are 0.            The pipe leaves reset on edge 2. The word sampled
                                                                      on edge 3 is the first one passed, and
@@ -425,8 +425,9 @@ first, and takes its capture value in Capture-IR or Capture-DR.
 Register     Code   Length  Reset           Capture                   Update
 ============ ====== ======= =============== ========================= ===================================
 Instruction         4       IDCODE (0001)   0001                      Selects the data register
-IDCODE       0001   32                      ``0x0B4C1001`` or         None
-                                            ``0x1B4C1001``
+IDCODE       0001   32                      ``0x0B4C1001``,           None
+                                            ``0x1B4C1001`` or
+                                            ``0x2B4C1001``
 BIST_CTRL    0010   1       0               The request level         The request takes the bit shifted in
 STATUS       0011   32                      The status word           None
 BYPASS       1111   1                       0                         None
@@ -435,7 +436,9 @@ BYPASS       1111   1                       0                         None
 Every code not in the table selects BYPASS, 0000 included, because the block
 has no boundary-scan register. The IDCODE holds the version (bits 31:28), part
 0xB4C1 (bits 27:12), manufacturer 0 (bits 11:1) and 1 in bit 0. The version is
-0 in release 1.0 (``0x0B4C1001``) and 1 in release 1.1 (``0x1B4C1001``). The
+0 in release 1.0 (``0x0B4C1001``), 1 in releases 1.1 to 1.4 (``0x1B4C1001``)
+and 2 in release 1.4.1 (``0x2B4C1001``), which is a change in the metal layers
+of release 1.4. The
 instruction returns to IDCODE in Test-Logic-Reset, whether reached through
 ``tms`` or ``trst_n``. The BIST request changes only on ``trst_n`` and on
 Update-DR with BIST_CTRL selected, so Test-Logic-Reset through ``tms`` leaves
@@ -457,7 +460,9 @@ Bits   Name                Meaning
 17     ``ROW_LONG``        A row was cut
 18     ``CONFIG_ERROR``    A configuration word was out of range
 19     ``BAND_IN_PLANE``   ``pix_band_start`` came on a word that did not open a plane
-31:20  reserved            0
+20     ``INPUT_HELD``      A pixel word was offered and not taken (release 1.4.1 on,
+                           0 before)
+31:21  reserved            0
 ====== =================== ==========================================================
 
 The status word is captured from two-stage synchronizers on ``tck``, so it
@@ -491,6 +496,38 @@ follows.
 
 A BIST run and the TAP's resets leave bits 15 to 19 as they are in both
 releases.
+
+From release 1.4.1 bit 20 (``INPUT_HELD``) tells software whether the input
+held the pixel stream during a band. A held stream backs up the screening
+unit, and a long hold can starve the print engine's video. Up to release 1.4
+the bit reads 0. The rule of release 1.4.1 is as follows.
+
+* The bit is set by every ``clk`` cycle in which ``pix_valid`` is high,
+  ``pix_config`` is low and ``pix_ready`` is low, and by nothing else. It
+  reads 1 from the next rising edge of ``clk`` on. Every cause of a low
+  ``pix_ready`` counts alike: token queue room, the padding of a short row, a
+  configuration word that waits for the planes before it, a BIST run, and the
+  head clear after ``rst_n``. A configuration word that is offered and not
+  taken sets nothing.
+* The bit clears with bits 15 to 19, in the cycle in which the input stage
+  takes the band-start word that opens a plane out of its two-word input
+  buffer. That cycle is the one after the word's handshake at the port when
+  the input buffer is otherwise empty, the core is not stalled and the token
+  queue has room, and it is later otherwise. A hold in that cycle or later is
+  kept, and a hold in an earlier cycle is cleared. A hold of the band-start
+  word itself is therefore cleared, and so is a hold of a later word that
+  ends before the band-start word leaves the input buffer. A hold that lasts
+  into that cycle is kept.
+* A word with ``pix_band_start`` high that does not open a plane clears
+  nothing, as for bits 15 to 19.
+* ``rst_n`` clears the bit. ``vid_rst_n``, ``trst_n``, Test-Logic-Reset and a
+  BIST run leave it as it is, although a pixel word offered during a BIST run
+  or during the head clear sets it.
+* The TAP captures the bit through a two-stage synchronizer on ``tck``, like
+  bits 15 to 19. ``trst_n`` clears that synchronizer, so a capture in the
+  first three ``tck`` edges after the release of ``trst_n`` can read 0 for a
+  set bit. A capture within the synchronizer window of a set or a clear reads
+  the old or the new value, and the next capture reads the new one.
 
 7.2 Memory BIST
 ---------------

@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import sys
 import tempfile
 
@@ -23,7 +24,45 @@ STYLES = [
     ("MACROS",   0x303848, 0x5a6478, 0),
     ("PINS",     0xd09020, 0xd09020, 0),
     ("SPARES",   0xd02020, 0xd02020, 0),
+    ("WIRES",    0x10a040, 0x10a040, 0),
+    ("USED",     0x10a040, 0x10a040, 0),
 ]
+
+
+def read_plan(path):
+    """Used spares and changed nets of a metal-only change's plan report."""
+    spares, nets, renamed = set(), set(), {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "spare":
+                spares.add(fields[1])
+            elif len(fields) == 2 and fields[0] == "net":
+                nets.add(fields[1])
+            elif len(fields) == 3 and fields[0] == "rename":
+                renamed[fields[1]] = fields[2].replace("\\", "")
+    return {renamed.get(name, name) for name in spares}, nets
+
+
+def read_wires(def_path, names):
+    """Segments (x0, y0, x1, y1) in um of the routed wires of some nets."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    segments = []
+    for block in section.split("\n    - ")[1:] if "\n    - " in section else re.split(r"\n\s*- ", section)[1:]:
+        name = block.split()[0].replace("\\", "")
+        if name not in names:
+            continue
+        for route in re.split(r"\b(?:ROUTED|NEW)\b", block)[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", route):
+                previous = points[-1] if points else (0.0, 0.0)
+                points.append((previous[0] if x == "*" else float(x) / units,
+                               previous[1] if y == "*" else float(y) / units))
+            segments += [(a[0], a[1], b[0], b[1]) for a, b in zip(points, points[1:])]
+    return segments
 
 
 def main():
@@ -33,7 +72,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--spares", action="store_true", help="mark the spare cell groups")
+    parser.add_argument("--eco", help="plan report of a metal-only change: its used spares and new wires")
     arguments = parser.parse_args()
+    used, changed_nets = read_plan(arguments.eco) if arguments.eco else (set(), set())
 
     settings = floorplan.read_settings(arguments.settings)
     masters = [settings[key] for key in ("macro_history", "macro_head", "macro_link", "macro_fifo")]
@@ -67,6 +108,13 @@ def main():
         # Spare cells are drawn larger than they are, as pins are.
         if arguments.spares and floorplan.SPARE.match(name):
             top.shapes(layers["SPARES"]).insert(box(*floorplan.box_of(component, sizes)).enlarged(10000, 10000))
+        if name.replace("\\", "") in used:
+            top.shapes(layers["USED"]).insert(box(*floorplan.box_of(component, sizes)).enlarged(12000, 12000))
+
+    # Wires of the changed nets, widened to show at this scale
+    if changed_nets:
+        for x0, y0, x1, y1 in read_wires(arguments.def_file, changed_nets):
+            top.shapes(layers["WIRES"]).insert(box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)).enlarged(2500, 2500))
 
     # Pins are drawn larger than they are, or they vanish at this scale.
     for pin in design["pins"].values():

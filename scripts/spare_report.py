@@ -124,8 +124,22 @@ def group_centres(design, sizes, groups):
 # Report
 # -----------------------------------------------------------------------------
 
-def report(def_path, netlist_path, settings_path, start_path=None):
+def read_used(path):
+    """{start name: final name} of the spares that an ECO plan used."""
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "spare":
+                used.setdefault(fields[1], fields[1])
+            elif len(fields) == 3 and fields[0] == "rename":
+                used[fields[1]] = fields[2].replace("\\", "")
+    return used
+
+
+def report(def_path, netlist_path, settings_path, start_path=None, used=None):
     """Prints the tables and returns the rules as (name, ok, message)."""
+    used = used or {}
     settings = floorplan.read_settings(settings_path)
     macro_masters = [settings[key] for key in ("macro_history", "macro_head", "macro_link", "macro_fifo")]
     lefs = [settings["kit_platform"] + "/lef/sg13g2_tech.lef", settings["kit_platform"] + "/lef/sg13g2_stdcell.lef"]
@@ -143,9 +157,16 @@ def report(def_path, netlist_path, settings_path, start_path=None):
 
     pin_net = pin_nets(nets)
 
-    # Groups
-    groups = spare_groups(components)
+    # Groups, with the used spares under the names that the change gave them
+    renamed = {final: start for start, final in used.items() if final != start}
+    groups = spare_groups(list(components) + [start for start, final in used.items()
+                                               if final != start and final in components])
+    for members in groups.values():
+        members[:] = [(kind, used.get(name, name)) for kind, name in members if used.get(name, name) in components]
     spares = {name for members in groups.values() for _, name in members}
+    used_names = {used[start] for start in used if used[start] in components}
+    missing_used = sorted(start for start in used if used[start] not in components)
+    kind_of = {name: kind for members in groups.values() for kind, name in members}
 
     lacking = []
     for group, members in sorted(groups.items()):
@@ -156,10 +177,13 @@ def report(def_path, netlist_path, settings_path, start_path=None):
         for kind, name in members:
             if kind not in mix and kind not in TIE_KINDS:
                 lacking.append("g%02d unknown %s" % (group, name))
-    complete = [group for group, members in groups.items()
-                if not any(entry.startswith("g%02d " % group) for entry in lacking)]
-    rule("group mix", groups and not lacking,
-         "%d groups, %d with the whole mix %s" % (len(groups), len(complete), "; ".join(lacking[:3])))
+    partial = sorted({group for group, members in groups.items() for _, name in members if name in used_names})
+    complete = [group for group, members in groups.items() if group not in partial
+                and not any(entry.startswith("g%02d " % group) for entry in lacking)]
+    rule("group mix", groups and not lacking and not missing_used,
+         "%d groups, %d with the whole mix free, %d partial (g%s) %s"
+         % (len(groups), len(complete), len(partial), " g".join("%02d" % group for group in partial),
+            "; ".join(lacking[:3] + missing_used[:3])))
 
     # Pins: outputs open, inputs on the group's own ties within the fanout
     high_pins = settings["spare_high_pins"]
@@ -168,9 +192,16 @@ def report(def_path, netlist_path, settings_path, start_path=None):
     fanout = int(settings["spare_tie_fanout"])
     connected = []
     untied = []
+    unused_outputs = []
     for name in sorted(spares):
-        kind = SPARE.match(name).group(2)
+        kind = kind_of[name]
         if kind in TIE_KINDS:
+            continue
+        if name in used_names:
+            for pin, direction in lef_pins[components[name]["master"]].items():
+                net = pin_net.get((name, pin))
+                if net is None or (direction == "OUTPUT" and len(nets[net]) < 2):
+                    unused_outputs.append("%s/%s" % (name, pin))
             continue
         for pin, direction in lef_pins[components[name]["master"]].items():
             net = pin_net.get((name, pin))
@@ -190,6 +221,10 @@ def report(def_path, netlist_path, settings_path, start_path=None):
          "%d spare inputs not on a spare tie of their level within %d pins %s"
          % (len(untied), fanout, " ".join(untied[:3])))
 
+    if used:
+        rule("used connected", used_names and not unused_outputs,
+             "%d used spares, %d pins open %s" % (len(used_names), len(unused_outputs), " ".join(unused_outputs[:3])))
+
     loose = [name for name in sorted(spares) if components[name]["status"] != "FIXED"]
     rule("spares fixed", spares and not loose,
          "%d of %d spare cells and ties not FIXED %s" % (len(loose), len(spares), " ".join(loose[:3])))
@@ -197,14 +232,15 @@ def report(def_path, netlist_path, settings_path, start_path=None):
     if start_path:
         start = floorplan.read_def(start_path)["components"]
         started = {name for name in start if SPARE.match(name)}
-        moved = [name for name in sorted(spares | started)
-                 if name not in start or name not in components or start[name]["place"] != components[name]["place"]]
+        moved = [name for name in sorted(started)
+                 if used.get(name, name) not in components
+                 or start[name]["place"] != components[used.get(name, name)]["place"]]
         rule("spares unmoved", started and not moved,
              "%d of %d spare places differ from %s %s"
              % (len(moved), len(started), os.path.basename(start_path), " ".join(moved[:3])))
 
     # Share
-    counted = [name for name in spares if SPARE.match(name).group(2) in mix]
+    counted = [name for name in spares if kind_of[name] in mix]
     ties = len(spares) - len(counted)
     synthesized = synthesized_cells(netlist_path)
     share = len(counted) / synthesized
@@ -225,7 +261,7 @@ def report(def_path, netlist_path, settings_path, start_path=None):
     spare_area = sum(area(name) for name in spares)
     cell_area = sum(area(name) for name, c in components.items() if c["master"] not in macro_masters) - spare_area
 
-    registers = core_registers(design, sizes, lef_pins, settings["spare_clock"], spares)
+    registers = core_registers(design, sizes, lef_pins, settings["spare_clock"], spares - used_names)
     centres = group_centres(design, sizes, groups)
     reachable = {group: centres[group] for group in complete if group in centres}
     nearest_count = {group: 0 for group in groups}
@@ -239,9 +275,14 @@ def report(def_path, netlist_path, settings_path, start_path=None):
         farthest[group] = max(farthest[group], distance)
         worst = max(worst, distance)
     limit = float(settings["spare_limit"])
-    rule("register reach", registers and worst <= limit,
-         "%d core registers on %s, farthest %.1f um from a whole group, limit %.0f um"
-         % (len(registers), settings["spare_clock"], worst, limit))
+    # A metal-only change leaves partial groups, which no base-layer change
+    # refills, so after one the reach is reported and not judged.
+    reach = "%d core registers on %s, farthest %.1f um from a whole group, limit %.0f um" \
+            % (len(registers), settings["spare_clock"], worst, limit)
+    if used:
+        print("reach after the change: " + reach)
+    else:
+        rule("register reach", registers and worst <= limit, reach)
 
     # Tables
     print("Spare cells by kind")
@@ -252,12 +293,20 @@ def report(def_path, netlist_path, settings_path, start_path=None):
         print("%-8s %-18s %9s %7d" % (kind, master, count or "-", total))
     print()
     print("Spare groups")
-    print("%-6s %9s %9s %6s %5s %10s %12s" % ("group", "x_um", "y_um", "cells", "ties", "registers", "farthest_um"))
+    print("%-6s %9s %9s %6s %5s %5s %10s %12s" % ("group", "x_um", "y_um", "cells", "ties", "used",
+                                                 "registers", "farthest_um"))
     for group, members in sorted(groups.items()):
         x, y = centres.get(group, (float("nan"), float("nan")))
         tie_count = sum(1 for kind, _ in members if kind in TIE_KINDS)
-        print("g%02d    %9.1f %9.1f %6d %5d %10d %12.1f"
-              % (group, x, y, len(members) - tie_count, tie_count, nearest_count[group], farthest[group]))
+        used_count = sum(1 for _, name in members if name in used_names)
+        print("g%02d    %9.1f %9.1f %6d %5d %5d %10d %12.1f"
+              % (group, x, y, len(members) - tie_count, tie_count, used_count, nearest_count[group], farthest[group]))
+    if used_names:
+        print()
+        print("Used spares")
+        for start_name, name in sorted(used.items()):
+            if name in components:
+                print("%-24s %-52s %s" % (start_name, name, components[name]["master"]))
     print()
     print("Utilization, cells and macros over the core (placement report)")
     print("%-34s %8.2f%%" % ("without spare cells", 100 * (cell_area + macro_area) / core_area))
@@ -275,8 +324,10 @@ def main():
     parser.add_argument("netlist", help="synthesized netlist, for the cell count")
     parser.add_argument("--start", help="DEF of the spare stage, whose places must hold")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used", help="plan report of a metal-only change, which names the spares it used")
     arguments = parser.parse_args()
-    results = report(arguments.def_file, arguments.netlist, arguments.settings, arguments.start)
+    used = read_used(arguments.used) if arguments.used else None
+    results = report(arguments.def_file, arguments.netlist, arguments.settings, arguments.start, used)
     for name, ok, message in results:
         print("%-4s %-16s %s" % ("pass" if ok else "FAIL", name, message))
     failed = sum(1 for _, ok, _ in results if not ok)
