@@ -1221,8 +1221,9 @@ Every input is tied through the group's own ties, at most 8 pins a tie
 (the library's fanout limit): logic inputs and the flops' D, SCD, SCE and
 CLK low, RESET_B high. Outputs stay open. The flops are therefore off the
 clock trees and the scan chains and are never reset, and every output is
-static. Cells and nets are named ``spare_gNN_KIND_I`` and
-``spare_gNN_tielo_I``, so that a query by name finds a group and a kind.
+static. Cells are named ``spare_gNN_KIND_I`` (the ties ``spare_gNN_tielo_I``
+and ``spare_gNN_tiehi_0``) and the tie nets ``spare_gNN_low_I`` and
+``spare_gNN_high_0``, so that a query by name finds a group and a kind.
 
 The groups are placed by ``flow/spare_cells.tcl`` after global placement
 and scan stitching, and fixed before detailed placement, which legalizes
@@ -1277,13 +1278,73 @@ and patches the metal. It is made in these steps.
    reason. The full sign-off then runs as for a release, with the gating
    report, the power ratios and the scan shift run on the ECO netlist.
 
-A new flop takes its clock from a leaf net of its own domain's tree within
-50 um, and its reset from the nearest leaf of its own domain's reset tree.
-If the leaf's clock gate may be closed when the flop must load, the gate's
-enable is widened by the flop's set and clear terms. The flop joins a scan
-chain by metal: the chain is cut between two flops on the same leaf net,
-away from lockup latches and chain ends, and a chain of 855 flops is
-taken first. The scan shift run then counts each chain's length from the
-ECO netlist, and shift-mode hold is met at the fast corner. A status bit
-that the TAP reads crosses into ``tck`` through the existing status
-synchronizers, which the sign-off crossings check judges.
+Where a point's new function is its old one with a term added or taken
+out, the patch keeps the old gates and joins the term at the point, which
+takes fewer spares than the synthesized gates between the point and the
+unchanged nets. Both forms are proved by the sign-off equivalence and rtl
+checks of the final netlist.
+
+A new flop takes its clock from the leaf net of its own domain's tree
+nearest a free spare flop, among the leaves with room for it under the
+fanout limit of 8, and its reset from the nearest net of its own domain's
+reset tree with room. The first use (release 1.4.1) found no leaf within
+the 50 um first planned: the nearest framing-clock leaf was 66.8 um from a
+spare flop, and every ``tck`` leaf beside the TAP already drove 8 flops.
+The added clock wire is short against the leaf's own, and its effect on
+skew is read from the sign-off clock figures of the change. If the leaf's
+clock gate may be closed when the flop must load, the gate's enable is
+widened by the flop's set and clear terms. The flop joins a scan chain by
+metal: the chain is cut between two flops on the same leaf net, where one
+feeds the other's scan input through wires and buffers alone, and a chain
+of 855 flops is taken where the leaf has such a link. The scan shift run
+then counts each chain's length from the ECO netlist, and shift-mode hold
+is met at the fast corner. A status bit that the TAP reads crosses into
+``tck`` through a new two-flop synchronizer of spare flops, named as the
+RTL's, on the ``tck`` leaf of the other status synchronizers' first
+stages, which the sign-off crossings check then judges like the others.
+
+10.4 Change of release 1.4.1
+----------------------------
+
+Release 1.4.1 adds STATUS bit 20 (``INPUT_HELD``) and sets the IDCODE
+version to 2 (*Band compressor: interface and coding*, section 7.1) by the
+method of section 10.3 on the release 1.4 database.
+
+The comparison of the patched RTL's netlist with the base netlist, with
+registers paired by name and ``scan_en`` and ``test_mode`` low, gave two
+points that differ (the next states of ``data_shift[28]`` and
+``data_shift[29]``), three registers without a partner (the flag and the
+two synchronizer stages) and two points that rest on them (the next state
+of ``data_shift[20]`` and the framing gate's enable). A simulation of both
+netlists from shared register and port values (4,096 vectors) names the
+base nets that carry each point's inputs. The patch at each point is given
+in the following table.
+
+======================== ============================================ =========================================
+Point                    New function in base nets                    Spares (group)
+======================== ============================================ =========================================
+Flag set term            ``held_n = ~(pix_valid & ~(pix_config |     NOR2, NAND2 (g35); a buffer on
+                         pix_ready))``                                ``pix_config`` (g13)
+Flag next state          ``held_n ? flag & ~band_opened : 1``         Inverter, OAI21 (g35)
+Flag                     Scan flop with reset on a framing-clock     Flop (g35), 66.8 um from
+                         leaf, in scan chain 1                        ``clknet_leaf_3`` of the framing gate
+Framing gate enable      ``enable | (input_held & ~flag)``            NOR2, OR2 (g35)
+Synchronizer             Two stages on the ``tck`` leaf of the other  Flops (g35, g28), at most 131.5 um
+                         first stages, reset from the TAP's tree      from ``clknet_leaf_2_tck``
+``data_shift[20]``       ``D | (status select & flags_sync[5] &       NAND2, NOR2, OR2 (g11); buffers
+                         ~hold select)``                              (g16, g08, g29, g11) on the way
+``data_shift[28]``       The IDCODE capture term tied off             Input ``C1`` moved to a low tie (g11)
+``data_shift[29]``       ``D | IDCODE capture``                       MUX2 with ``A1`` on a high tie (g11)
+======================== ============================================ =========================================
+
+The synthesized netlist's own gates between these points and the base
+nets were 11, three of a kind that the mix lacks (AOI22 and AOI221), which
+would have taken about 17 spares built from the mix. The patch takes 18
+spares in seven groups, of which five are buffers on the two nets that
+cross the die (the ``pix_config`` input to the input stage, and the
+synchronized bit from beside the input stage to the TAP, 2,160 um in
+four spans of at most 700 um). The base had at least 4.11 ns of setup and
+0.17 ns of hold slack at each point, against an estimate of 0.5 ns for a
+spare at 250 um (section 10.2), so each path was made by metal. The plan
+run's estimate and the slack after routing are in the run record of
+release 1.4.1.

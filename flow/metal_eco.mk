@@ -105,6 +105,28 @@ $(ECO_LAYOUT)/views/$(TOP)_fast.lib: flow/views.tcl $(ECO_LAYOUT)/09_final.odb
 $(ECO_CHAINS): scripts/scan_chains.py $(ECO_FINAL)
 	python3 scripts/scan_chains.py --netlist $(ECO_FINAL) --out $@
 
+# Slack through every point of the change after routing, one session for
+# each corner and mode
+ECO_PATH_POINTS := u_input_stage.framing_load_gate.gate_cell/GATE u_input_stage.status_input_held\$$_DFF_PP0_/D \
+                   u_jtag_tap.g_flag_sync\[5\].u_sync.first_stage\$$_DFF_PP0_/D \
+                   u_jtag_tap.g_flag_sync\[5\].u_sync.second_stage\$$_DFF_PP0_/D \
+                   u_jtag_tap.data_shift\[20\]\$$_DFFE_PP0P_/D u_jtag_tap.data_shift\[28\]\$$_DFFE_PP0P_/D \
+                   u_jtag_tap.data_shift\[29\]\$$_DFFE_PP0P_/D u_input_stage.cutting\$$_DFFE_PP0P_/SCD \
+                   u_input_stage.status_input_held\$$_DFF_PP0_/SCD
+ECO_PATH_RUNS   := func_slow func_fast shift_slow shift_fast
+ECO_PATH_SDC_func  := constraints/$(TOP).sdc
+ECO_PATH_SDC_shift := constraints/shift.sdc
+
+$(ECO_LAYOUT)/paths/%.txt: flow/eco_paths.tcl $(ECO_LAYOUT)/09_final.odb
+	mkdir -p $(@D)
+	LAYOUT_DIR=$(ECO_LAYOUT) PATHS_CORNER=$(lastword $(subst _, ,$*)) PATHS_REPORT=$@ \
+	  PATHS_SDC="$(ECO_PATH_SDC_$(firstword $(subst _, ,$*)))" PATHS_POINTS='$(ECO_PATH_POINTS)' \
+	  $(PNR_RUN) flow/eco_paths.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATH_RUNS:%=$(ECO_LAYOUT)/paths/%.txt)
+	@for run in $(ECO_PATH_RUNS); do echo "== $$run"; cat $(ECO_LAYOUT)/paths/$$run.txt; done
+
 eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/views/$(TOP).lef $(ECO_LAYOUT)/views/$(TOP)_slow.lib \
             $(ECO_LAYOUT)/views/$(TOP)_fast.lib $(ECO_CHAINS)
 

@@ -53,7 +53,7 @@ def read_wires(def_path, names):
     segments = []
     for block in section.split("\n    - ")[1:] if "\n    - " in section else re.split(r"\n\s*- ", section)[1:]:
         name = block.split()[0].replace("\\", "")
-        if name not in names:
+        if name not in {entry.replace("\\", "") for entry in names}:
             continue
         for route in re.split(r"\b(?:ROUTED|NEW)\b", block)[1:]:
             points = []
