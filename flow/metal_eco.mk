@@ -194,6 +194,11 @@ eco-handoff: eco-layout
 eco-handoff-readback: eco-handoff
 	$(ECO_HANDOFF_MAKE) handoff-readback handoff-readback-test
 
+# The abstract's outline and signal pins against 1.0's frozen pins and
+# against the LEF of the base, which must fail once a pin is moved
 eco-handoff-pins: eco-handoff
 	$(ECO_HANDOFF_MAKE) handoff-pins
-	python3 scripts/readback_compare.py --lef-equal $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/handoff/$(TOP).lef
+	python3 scripts/lef_compare.py $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/handoff/$(TOP).lef
+	sed -E '0,/^\s*RECT /s/^(\s*RECT\s+)([0-9.]+)/\1999.999/' $(ECO_DIR)/handoff/$(TOP).lef > $(ECO_DIR)/moved_pin.lef
+	! python3 scripts/lef_compare.py $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/moved_pin.lef > $(ECO_DIR)/moved_pin.txt
+	tail -1 $(ECO_DIR)/moved_pin.txt
