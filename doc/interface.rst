@@ -508,7 +508,9 @@ the bit reads 0. The rule of release 1.4.1 is as follows.
   ``pix_ready`` counts alike: token queue room, the padding of a short row, a
   configuration word that waits for the planes before it, a BIST run, and the
   head clear after ``rst_n``. A configuration word that is offered and not
-  taken sets nothing.
+  taken sets nothing. While ``rst_n`` is asserted, and up to the edge on
+  which the core leaves reset (section 6), the flag is held clear and a
+  hold sets nothing.
 * The bit clears with bits 15 to 19, in the cycle in which the input stage
   takes the band-start word that opens a plane out of its two-word input
   buffer. That cycle is the one after the word's handshake at the port when
@@ -524,9 +526,10 @@ the bit reads 0. The rule of release 1.4.1 is as follows.
   BIST run leave it as it is, although a pixel word offered during a BIST run
   or during the head clear sets it.
 * The TAP captures the bit through a two-stage synchronizer on ``tck``, like
-  bits 15 to 19. ``trst_n`` clears that synchronizer, so a capture in the
-  first three ``tck`` edges after the release of ``trst_n`` can read 0 for a
-  set bit. A capture within the synchronizer window of a set or a clear reads
+  bits 15 to 19. ``trst_n`` clears that synchronizer, which passes the bit
+  again from the fourth ``tck`` edge after the release (section 6). Selecting
+  STATUS after ``trst_n`` takes longer than that, so the first capture reads
+  the bit. A capture within the synchronizer window of a set or a clear reads
   the old or the new value, and the next capture reads the new one.
 
 7.2 Memory BIST

@@ -181,10 +181,26 @@ proc output_net {inst name} {
 
 # A chain of spare buffers from a driver's place to a load's place, each
 # taken from the group nearest the straight way on, at most max_span apart.
+# A free buffer within shield_span of the driver is taken first, so that
+# the base net and a weak driver see one short load.
+set shield_span 150.0
 proc buffer_chain {net from to max_span label} {
-  global free_spares plan
+  global free_spares plan shield_span
   set point $from
   set step 0
+  set nearest ""
+  foreach inst [dict get $free_spares buf] {
+    if {$nearest eq "" || [distance [centre $inst] $from] < [distance [centre $nearest] $from]} {
+      set nearest $inst
+    }
+  }
+  if {$nearest ne "" && [distance [centre $nearest] $from] <= $shield_span && [distance $from $to] > $shield_span} {
+    set buffer [take_spare buf [centre $nearest] "$label buffer $step, beside the driver"]
+    join_pin $buffer A $net
+    set net [output_net $buffer ${label}_$step]
+    set point [centre $buffer]
+    incr step
+  }
   while {[distance $point $to] > $max_span} {
     set best ""
     foreach inst [dict get $free_spares buf] {
