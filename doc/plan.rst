@@ -764,7 +764,10 @@ Cells that the layout adds, all classes             15,983           <= 15,983
 
 Every flop is a scan flop except those of the TAP, its reset synchronizer
 and the chain ends. From release 1.4 the 6,845 scan flops are stitched by
-location after global placement into eight chains of 855 or 856 flops.
+location after global placement into eight chains of 855 or 856 flops
+(855 to 857 from release 1.4.1, section 10.4). The two synchronizer
+stages that 1.4.1 adds are spare scan flops with their scan enable tied
+low, off the chains like the TAP's other flops.
 No chain ends on the first stage of a synchronizer.
 
 In test mode both clock muxes select ``tck``, so the core and video trees
@@ -1245,7 +1248,14 @@ slow corner (estimate from the wire figures of section 9.6). A change by
 metal alone is therefore made only on a path or enable with more setup
 slack than that in the base layout, which the sign-off slack report and
 ``make gating-report`` give at both corners. A path with less, such as
-a qualifier inside the P9 loop, needs new base layers.
+a qualifier inside the P9 loop, needs new base layers. A new term is a new
+path, judged from its own start points, which a late input port can make
+far slower than the old path it joins. The plan run of the change
+(``make eco-plan``) times every changed point with the new gates on
+estimated wires, at both corners for setup and hold, before the change is
+routed, and the change is made by metal only if those slacks meet the
+margins. A spare flop has drive 1, so a long net from it starts at a spare
+buffer beside it.
 
 10.3 Metal-only ECO
 -------------------
@@ -1290,10 +1300,13 @@ fanout limit of 8, and its reset from the nearest net of its own domain's
 reset tree with room. The first use (release 1.4.1) found no leaf within
 the 50 um first planned: the nearest framing-clock leaf was 66.8 um from a
 spare flop, and every ``tck`` leaf beside the TAP already drove 8 flops.
-The added clock wire is short against the leaf's own, and its effect on
-skew is read from the sign-off clock figures of the change. If the leaf's
-clock gate may be closed when the flop must load, the gate's enable is
-widened by the flop's set and clear terms. The flop joins a scan chain by
+The added clock wire is not small: in 1.4.1 the ``tck`` leaf grew from 40
+to 286 um and the framing-clock leaf from 119 to 182 um. Its effect on
+insertion and skew is read from ``make clock-report`` on the changed
+layout, and the timing from the sign-off slack check. If a clock gate on
+the flop's clock path may be closed when the flop must load, that gate's
+enable is widened by the flop's set and clear terms. Every gate on the
+path counts, the root gate as well as the leaf's unit gate. The flop joins a scan chain by
 metal: the chain is cut between two flops on the same leaf net, where one
 feeds the other's scan input through wires and buffers alone, and a chain
 of 855 flops is taken where the leaf has such a link. The scan shift run
@@ -1339,12 +1352,37 @@ Synchronizer             Two stages on the ``tck`` leaf of the other  Flops (g35
 
 The synthesized netlist's own gates between these points and the base
 nets were 11, three of a kind that the mix lacks (AOI22 and AOI221), which
-would have taken about 17 spares built from the mix. The patch takes 18
-spares in seven groups, of which five are buffers on the two nets that
-cross the die (the ``pix_config`` input to the input stage, and the
-synchronized bit from beside the input stage to the TAP, 2,160 um in
-four spans of at most 700 um). The base had at least 4.11 ns of setup and
-0.17 ns of hold slack at each point, against an estimate of 0.5 ns for a
-spare at 250 um (section 10.2), so each path was made by metal. The plan
-run's estimate and the slack after routing are in the run record of
-release 1.4.1.
+would have taken about 17 spares built from the mix. The patch takes 20
+spares in nine groups, of which seven are buffers on the two nets that
+cross the die. The ``pix_config`` input reaches the input stage through a
+buffer beside its input buffer (g31) and one on the way (g18). The
+synchronized bit leaves the second stage through a buffer beside it (g28)
+and reaches the TAP through four more (g16, g08, g29, g11), 2,854 um of
+routed wire in spans of up to 892 um, with no slew, capacitance or fanout
+limit reached (sign-off electrical check).
+
+Both synchronizer stages are placed beside the input stage, on the ``tck``
+leaf of the other status bits' first stages, because every ``tck`` leaf
+beside the TAP already drives 8 flops. The other status bits place their
+second stage beside the TAP, so their long net runs between the stages,
+while that of bit 20 runs after them. The path between the stages is then
+short (38.85 ns of setup slack), and the capture timing of the interface
+specification, section 7.1, is the same.
+
+The flag joins scan chain 1, between ``padding`` and ``cutting`` on its own
+leaf, which takes that chain from 856 to 857 flops. The leaf has no scan
+link on a chain of 855 flops. The chains are then 855 to 857 flops long.
+
+The flag sits behind the root gate as well as the framing gate. The root
+gate opens whenever a word is offered, and ``pix_ready`` is low only while
+the core is busy, clearing its heads or running BIST, with the root gate
+open. Only the framing gate's enable is therefore widened. This rests on
+reasoning, and the testbench cases for holds during BIST, the head clear
+and mid-band run on the RTL and the final netlist.
+
+The base had at least 4.11 ns of setup and 0.17 ns of hold slack at each
+changed point. The new term from ``pix_config`` and ``pix_valid`` (3.3 ns
+input delay) left the framing gate's enable 2.28 ns of setup slack at the
+slow corner and the flag's data input 0.14 ns of hold slack at the fast
+corner, both met. Every point's slack before and after routing is in the
+run record of release 1.4.1.
