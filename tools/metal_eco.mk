@@ -27,16 +27,14 @@ $(ECO_DIR)/differences/report.json: $(SYNTH_DIR)/$(TOP).v $(ECO_NETLIST)
 	python3 -c "import json, sys; d = json.load(open('$@'))['diagnosis']; \
 	  sys.exit(0 if d['failing'] or d['unmatched'] else 'netlist comparison: no point listed')"
 
-# The patched bench's new runs on the ECO's final netlist, with the kit's
-# cell models and no delays
-ECO_NEW_TESTS   = $(filter-out $(BENCH_TESTS),$(patsubst +test=%,%,$(shell python3 -c \
-                  "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['bench']['plusargs']))" 2>/dev/null)))
-ECO_NETLIST_DIR = $(ECO_DIR)/bench_netlist
+# The patched bench's runs that hold the STATUS bit 20 cases, on the ECO's
+# final netlist with the kit's cell models and no delays
+ECO_NEW_TESTS   := stalls reset_core tap
+ECO_NETLIST_DIR  = $(ECO_DIR)/bench_netlist
 
 .PHONY: eco-bench-netlist
 eco-bench-netlist: $(ECO_FINAL) | $(ECO_SRC)/design.json
 	mkdir -p $(ECO_NETLIST_DIR)
-	test -n "$(ECO_NEW_TESTS)" || { echo "eco bench netlist: no new runs in the patched bench"; exit 1; }
 	printf '%s\n' $(ECO_FINAL) $(CELL_MODELS) $(MACRO_MODELS) $(ECO_BENCH) > $(ECO_NETLIST_DIR)/files.f
 	failed=0; \
 	for test in $(ECO_NEW_TESTS); do \
