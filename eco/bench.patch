@@ -118,8 +118,8 @@
 +    if (release_edges < 4)
 +      release_edges++;
 +
-+    // Holds. One in the first three edges after rst_n may meet the core
-+    // still in reset.
++    // Holds. The core leaves reset on the second edge after rst_n, or on the
++    // third after a release close to an edge, and a hold sets nothing up to it.
 +    hold = pix_valid === 1'b1 && pix_config === 1'b0 && pix_ready === 1'b0;
 +    if (pix_valid === 1'b1 && pix_config === 1'b1 && pix_ready === 1'b0)
 +      config_holds++;
@@ -129,9 +129,9 @@
 +      pixel_holds++;
 +      if (band_pending) begin
 +        band_hold = 1'b1;
-+      end else if (cycle < clear_cycle) begin
-+        // cleared by the band start still in the input buffer
-+      end else if (release_edges <= 3) begin
++      end else if (cycle < clear_cycle || release_edges <= 2) begin
++        // cleared by the band start still in the input buffer, or in reset
++      end else if (release_edges == 3) begin
 +        held_known = held_known && held_bit;
 +        held_bit   = 1'b1;
 +      end else begin
@@ -238,7 +238,27 @@
    endtask
  
    task automatic test_stalls();
-@@ -1283,8 +1464,9 @@
+@@ -1096,7 +1277,7 @@
+   // The TAP reset is released through a synchronizer, and IEEE 1149.1 asks
+   // for TMS high while TRST* rises, so the access starts with three cycles
+   // in Test-Logic-Reset.
+-  task automatic tap_reset_then_idcode();
++  task automatic pulse_tap_reset();
+     logic unused;
+     @(posedge tck);
+     #10.0;
+@@ -1107,6 +1288,10 @@
+     trst_n = 1'b1;
+     repeat (3) tap_step(1'b1, 1'b0, unused);
+     tap_step(1'b0, 1'b0, unused);
++  endtask
++
++  task automatic tap_reset_then_idcode();
++    pulse_tap_reset();
+     check_idcode("in the first cycles after trst_n");
+   endtask
+ 
+@@ -1283,8 +1468,9 @@
      $display("NOTE STATUS %08h, predicted bits 19:15 %05b, checked %05b", status, flags, status_mask);
      if ((status[19:15] & status_mask) !== (flags & status_mask))
        fail($sformatf("STATUS bits 19:15 are %05b, expected %05b", status[19:15], flags));
@@ -249,7 +269,7 @@
      read_status(status);
      if ((status[19:15] & status_mask) !== (flags & status_mask))
        fail("STATUS bits 19:15 did not hold on a second read");
-@@ -1321,6 +1503,12 @@
+@@ -1321,6 +1507,12 @@
      end
    endtask
  
@@ -262,7 +282,7 @@
    // A row of white words, short or long when words differs from BAND_WIDTH,
    // with pix_band_start on band_column (none if negative)
    task automatic join_white_row(input int words, input int band_column, input logic plane_end);
-@@ -1341,13 +1529,21 @@
+@@ -1341,13 +1533,21 @@
    // Plays the joined words and checks the whole STATUS word after them
    task automatic play_band_words(input string name, input logic [4:0] flags);
      logic [31:0] status;
@@ -287,7 +307,7 @@
      joined_inputs  = 0;
      joined_outputs = 0;
    endtask
-@@ -1357,8 +1553,7 @@
+@@ -1357,8 +1557,7 @@
      joined_outputs = 0;
  
      // Every flag in one band, the last from a packet after its plane
@@ -297,7 +317,7 @@
      join_white_row(BAND_WIDTH, 0, 1'b0);
      join_word(config_entry(4'd0, 7'd1, 21'd2, 1'b1));
      join_white_row(1, -1, 1'b0);
-@@ -1485,6 +1680,485 @@
+@@ -1485,6 +1684,489 @@
    endtask
  
    // ==========================================================================
@@ -588,6 +608,10 @@
 +    joined_outputs = 0;
 +    expect_held("after trst_n in mid-traffic", 1'b1);
 +
++    // STATUS selected straight after trst_n
++    pulse_tap_reset();
++    expect_held("in the first STATUS capture after trst_n", 1'b1);
++
 +    // vid_rst_n alone in mid-traffic, with STATUS captured in the first tck cycle after it
 +    video_traffic = 1'b1;
 +    video_words   = 0;
@@ -783,7 +807,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -1528,13 +2202,25 @@
+@@ -1528,13 +2210,25 @@
        "white":       test_white();
        "idle":        test_idle();
        "config":      test_config();
