@@ -30,7 +30,13 @@ spare cell and ECO sections of release 1.4 (*Band compressor: block plan*,
 sections 9.4 and 10) against the requirements alone, through five cases: a
 status bit in the bit packer, a term on a load gate's enable, the IDCODE
 version, a qualifier on the P9 loop and an ECO flop in scan. Most of their
-covers belong to the ECO job on the 1.4 database, which is not run here.
+covers belong to the ECO job on the 1.4 database, which is not run here. DR-61 to
+DR-75 come from a reading of the metal-only change of release 1.4.1 (the
+interface rule of STATUS bit 20, *Band compressor: block plan*, sections 7,
+10.2 to 10.4, and the change's plan and path reports) against the
+requirements alone, without the RTL, through a hold around a band-start
+take, the set term's path from the pixel input budget, the long nets, the
+chain cut, the synchronizer and a reset of each domain alone.
 
 1. Findings
 ===========
@@ -535,6 +541,82 @@ through a round trip.
      - medium
      - Section 10.3: new logic drives a named net, and the job holds scan_en and test_mode low and leaves the spare cells out.
      - Plan text; the ECO job's equivalence run
+
+   * - DR-61
+     - The cycle in which the band-start word is taken out of the input buffer is not seen at the ports, so a hold near it can be predicted only with a cycle model of the buffer and the token queue.
+     - medium
+     - The interface rule names that cycle for the plain case (the cycle after the handshake, with the buffer otherwise empty, no stall and token room) and says that it is later otherwise. The testbench cases hold words well before and well after it, and the held band-start word.
+     - Patched testbench runs ``stalls``, ``reset_core`` and ``tap`` on the patched RTL and the final netlist
+   * - DR-62
+     - A hold of a later word that ends before the band-start word leaves the buffer may not be reachable, since a hold lasts while ``pix_ready`` is low.
+     - low
+     - It is reachable in principle, when the end marker of the previous plane waits for token room while the band-start word waits behind it and ``pix_ready`` rises in the take cycle. The rule keeps the sentence.
+     - None: no testbench case drives it, and it is listed
+   * - DR-63
+     - The plan judged a metal change by the base slack at the point, but a new term from a late port is a new path (the framing gate's enable lost 1.8 ns at the slow corner).
+     - high
+     - Section 10.2: a new term is judged from its own start points by the plan run, before routing.
+     - ``make eco-plan`` (2.45 ns estimated) and ``make eco-paths`` (2.28 ns routed) at the framing gate's enable, slow corner
+   * - DR-64
+     - Hold on the new paths was not judged, and ``pix_valid`` has an input delay of 0.
+     - medium
+     - The plan run and the path report give hold at both corners.
+     - ``make eco-paths``: flag data input +0.14 ns hold at the fast corner, every point met
+   * - DR-65
+     - The plan quoted the long net's length between placements, not its routed length.
+     - low
+     - Section 10.4 gives the routed length (2,854 um, spans up to 892 um).
+     - Sign-off electrical on the ECO layout: no slew, capacitance or fanout limit reached
+   * - DR-66
+     - The ``pix_config`` repeater sat at the far end of the input net, so the base paths on that net lost up to 0.28 ns.
+     - medium
+     - The buffer chain starts with a spare buffer beside the driver (g31), so the base net gains 51 um of wire.
+     - Sign-off slack on the ECO layout (setup +0.637 ns, unchanged); the base path's own slack after the fix was not read separately
+   * - DR-67
+     - A drive-1 spare flop drove 631 um of the synchronized bit's net.
+     - low
+     - A buffer beside the second stage (g28) now drives the net, and section 10.2 says so.
+     - Route of ``u_jtag_tap.flags_sync_5``: 26 um; sign-off electrical
+   * - DR-68
+     - The chains are now 855 to 857 flops, and the plan asked for a chain of 855 first.
+     - low
+     - The flag's leaf has no link on a chain of 855 flops, which section 10.4 records, and section 7.1 gives the new lengths.
+     - ``make scan-shift`` on the final netlist with the lengths read from it (chain 1 of 857)
+   * - DR-69
+     - The new stages are scan flops with scan enable tied low, unlike the other synchronizers' flops, and no crossings result was quoted.
+     - medium
+     - The crossings check judges them with the other status synchronizers.
+     - Sign-off crossings on the ECO configuration
+   * - DR-70
+     - Bit 20's synchronizer has both stages beside the input stage, while the other bits have their second stage beside the TAP.
+     - low
+     - Section 10.4 gives the reason (no ``tck`` leaf with room beside the TAP) and the short path between the stages.
+     - ``make eco-paths``: second stage +38.85 ns setup, slow
+   * - DR-71
+     - The flag's reset net now drives 8 pins, the fanout limit.
+     - low
+     - Accepted: the limit is met.
+     - Sign-off electrical on the ECO layout
+   * - DR-72
+     - The rule did not say that holds in reset set nothing, and its caveat on a capture in the first three ``tck`` edges after ``trst_n`` cannot be reached through the TAP.
+     - medium
+     - The interface rule says both.
+     - Patched testbench run ``reset_core``: each reset alone in mid-traffic, with an access in the first cycle after it
+   * - DR-73
+     - The flag is behind the root gate as well as the framing gate, and only the framing gate's enable was widened.
+     - medium
+     - The root gate opens when a word is offered, and ``pix_ready`` is low only while the core is busy, clears its heads or runs BIST, with the root gate open (reasoning, section 10.4).
+     - Patched testbench cases of holds in BIST, in the head clear and mid-band, on the RTL and the final netlist
+   * - DR-74
+     - The added clock wire was called short, but the ``tck`` leaf grew from 40 to 286 um.
+     - low
+     - Section 10.3 gives the growth and reads its effect from the clock report.
+     - ``make clock-report`` on the ECO layout: ``tck`` register skew 0.125 ns (1.4: 0.074), ``clk`` unchanged at 0.332 ns
+   * - DR-75
+     - The size goals' comment counted the nets of an earlier plan.
+     - low
+     - The comment gives the plan's 55 nets and 20 new nets.
+     - Sign-off goals: nets rerouted within 110
 
 2. Residual case
 ================

@@ -1353,7 +1353,7 @@ Synchronizer             Two stages on the ``tck`` leaf of the other  Flops (g35
 The synthesized netlist's own gates between these points and the base
 nets were 11, three of a kind that the mix lacks (AOI22 and AOI221), which
 would have taken about 17 spares built from the mix. The patch takes 20
-spares in nine groups, of which seven are buffers on the two nets that
+spares in eight groups, of which seven are buffers on the two nets that
 cross the die. The ``pix_config`` input reaches the input stage through a
 buffer beside its input buffer (g31) and one on the way (g18). The
 synchronized bit leaves the second stage through a buffer beside it (g28)
