@@ -31,7 +31,7 @@ sections 9.4 and 10) against the requirements alone, through five cases: a
 status bit in the bit packer, a term on a load gate's enable, the IDCODE
 version, a qualifier on the P9 loop and an ECO flop in scan. Most of their
 covers belong to the ECO job on the 1.4 database, which is not run here. DR-61 to
-DR-75 come from a reading of the metal-only change of release 1.4.1 (the
+DR-76 come from a reading of the metal-only change of release 1.4.1 (the
 interface rule of STATUS bit 20, *Band compressor: block plan*, sections 7,
 10.2 to 10.4, and the change's plan and path reports) against the
 requirements alone, without the RTL, through a hold around a band-start
@@ -617,6 +617,11 @@ through a round trip.
      - low
      - The comment gives the plan's 55 nets and 20 new nets.
      - Sign-off goals: nets rerouted within 110
+   * - DR-76
+     - A version of the patched RTL that clears bit 20 one cycle after the band-start take passes every run: after an idle band start the late clear changes nothing at the pixel port, and the capture window hides it at the TAP.
+     - medium
+     - None: it is listed. Five other one-line changes of the bit (no clear, a held configuration word setting it, a reset value of 1, a clear by the BIST flush, the bit in position 21) fail the patched runs.
+     - Patched testbench runs on the six changed RTL copies; the late clear survives
 
 2. Residual case
 ================

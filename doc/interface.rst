@@ -508,14 +508,16 @@ the bit reads 0. The rule of release 1.4.1 is as follows.
   ``pix_ready`` counts alike: token queue room, the padding of a short row, a
   configuration word that waits for the planes before it, a BIST run, and the
   head clear after ``rst_n``. A configuration word that is offered and not
-  taken sets nothing. While ``rst_n`` is asserted, and up to the edge on
-  which the core leaves reset (section 6), the flag is held clear and a
-  hold sets nothing.
+  taken sets nothing. While ``rst_n`` is asserted, and up to and including
+  the edge on which the core leaves reset (section 6), the flag is held
+  clear and a hold sets nothing.
 * The bit clears with bits 15 to 19, in the cycle in which the input stage
   takes the band-start word that opens a plane out of its two-word input
   buffer. That cycle is the one after the word's handshake at the port when
-  the input buffer is otherwise empty, the core is not stalled and the token
-  queue has room, and it is later otherwise. A hold in that cycle or later is
+  the input buffer is otherwise empty, the previous plane has entered the
+  pipeline, no configuration word is being applied, no BIST run or head
+  clear holds the input and the token queue has room. It is later
+  otherwise. A hold in that cycle or later is
   kept, and a hold in an earlier cycle is cleared. A hold of the band-start
   word itself is therefore cleared, and so is a hold of a later word that
   ends before the band-start word leaves the input buffer. A hold that lasts
