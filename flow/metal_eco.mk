@@ -111,7 +111,7 @@ ECO_PATH_POINTS := u_input_stage.framing_load_gate.gate_cell/GATE u_input_stage.
                    u_jtag_tap.g_flag_sync\[5\].u_sync.first_stage\$$_DFF_PP0_/D \
                    u_jtag_tap.g_flag_sync\[5\].u_sync.second_stage\$$_DFF_PP0_/D \
                    u_jtag_tap.data_shift\[20\]\$$_DFFE_PP0P_/D u_jtag_tap.data_shift\[28\]\$$_DFFE_PP0P_/D \
-                   u_jtag_tap.data_shift\[29\]\$$_DFFE_PP0P_/D u_input_stage.cutting\$$_DFFE_PP0P_/SCD \
+                   u_jtag_tap.data_shift\[29\]\$$_DFFE_PP0P_/D u_memory_bist.g_collar\[6\].u_collar.address\[3\]\$$_DFFE_PP_/SCD \
                    u_input_stage.status_input_held\$$_DFF_PP0_/SCD
 ECO_PATH_RUNS   := func_slow func_fast shift_slow shift_fast
 ECO_PATH_SDC_func  := constraints/$(TOP).sdc

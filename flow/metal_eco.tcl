@@ -338,65 +338,7 @@ point_slacks base $changed_points
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
-# Input stage: INPUT_HELD flag
-# -----------------------------------------------------------------------------
-
-set gate_cell u_input_stage.framing_load_gate.gate_cell
-set framing_leaves [clock_leaves [pin_net $gate_cell GCLK] 0]
-lassign [leaf_flop $framing_leaves 1] framing_leaf flag_flops flag_clock_um
-set flag [lindex $flag_flops 0]
-dict set free_spares flop [lsearch -all -inline -not -exact [dict get $free_spares flop] $flag]
-lappend used_spares [list [$flag getName] flop "INPUT_HELD flag on [$framing_leaf getName]"]
-set flag_place [centre $flag]
-puts $plan [format "spare %-22s flop   at %7.1f %7.1f  %5.1f um from leaf %s" [$flag getName] {*}$flag_place \
-              $flag_clock_um [$framing_leaf getName]]
-
-# Clock, and reset from the nearest register of that leaf
-untie $flag {D CLK RESET_B}
-join_pin $flag CLK $framing_leaf
-join_pin $flag RESET_B [reset_net_near $flag_place {u_input_stage.*} [list $flag]]
-set flag_net [output_net $flag u_input_stage.status_input_held]
-
-# Set term: pix_valid & ~pix_config & ~pix_ready, as its complement
-lassign [port_buffer_net pix_valid] valid_buffer valid_net
-lassign [port_buffer_net pix_config] config_buffer config_net
-set ready_net [pin_net {u_input_stage.pix_ready$_DFF_PP0_} Q]
-set config_far [buffer_chain $config_net [centre $config_buffer] $flag_place 650.0 eco_pix_config]
-
-set nor_free [take_spare nor2 $flag_place "~pix_config & ~pix_ready"]
-join_pin $nor_free A $config_far
-join_pin $nor_free B $ready_net
-set free_net [output_net $nor_free eco_input_free]
-
-set nand_held [take_spare nand2 $flag_place "~input_held"]
-join_pin $nand_held A $valid_net
-join_pin $nand_held B $free_net
-set held_n_net [output_net $nand_held u_input_stage.input_held_n]
-
-# Next state: input_held | (flag & ~band_opened)
-set band_opened_net [named_net u_input_stage._0381_]
-set inv_flag [take_spare inv $flag_place "~flag"]
-join_pin $inv_flag A $flag_net
-set flag_n_net [output_net $inv_flag eco_input_held_flag_n]
-set next_gate [take_spare o21ai $flag_place "flag next state"]
-join_pin $next_gate A1 $flag_n_net
-join_pin $next_gate A2 $band_opened_net
-join_pin $next_gate B1 $held_n_net
-join_pin $flag D [output_net $next_gate eco_input_held_next]
-
-# Framing gate enable widened by input_held & ~flag
-set gate_net [pin_net $gate_cell GATE]
-set nor_term [take_spare nor2 $flag_place "input_held & ~flag"]
-join_pin $nor_term A $held_n_net
-join_pin $nor_term B $flag_net
-set term_net [output_net $nor_term eco_framing_term]
-set or_enable [take_spare or2 [centre [instance $gate_cell]] "framing gate enable"]
-join_pin $or_enable A $gate_net
-join_pin $or_enable B $term_net
-join_pin [instance $gate_cell] GATE [output_net $or_enable u_input_stage.framing_enable]
-
-# -----------------------------------------------------------------------------
-# Scan chain cut
+# Scan chains
 # -----------------------------------------------------------------------------
 
 # Chains by their end flops, as stitched. A flop's chain is found by
@@ -447,31 +389,109 @@ proc scan_predecessor {inst} {
   return ""
 }
 
-# Between two flops of the flag's leaf, linked Q to SCD with nothing
-# between, on a chain of 855 flops where one is there
-set best_cut ""
-foreach iterm [$framing_leaf getITerms] {
-  set load [$iterm getInst]
-  if {$load eq $flag || ![string match sg13g2_sdf* [[$load getMaster] getName]]} continue
-  set driver [scan_predecessor $load]
-  if {$driver eq "" || [[$driver findITerm CLK] getNet] ne $framing_leaf} continue
-  set chain [chain_of_flop $load]
-  if {$chain eq ""} continue
-  set cost [expr {[distance [centre $load] $flag_place] + [distance [centre $driver] $flag_place]}]
-  set key [expr {([dict get $chain_lengths $chain] == 855 ? 0 : 10000) + $cost}]
-  if {$best_cut eq "" || [lindex $best_cut 0] > $key} {
-    set best_cut [list $key $driver $load [[$load findITerm SCD] getNet] $chain]
+# The scan link nearest a place between two flops of the core clock's
+# tree, Q to SCD through wires and buffers alone, on a shortest chain, so
+# that the chains stay balanced within one flop. The trees of the core
+# clock share their root in shift mode, and sign-off times shift hold on
+# the new links.
+set shortest_chain [tcl::mathfunc::min {*}[dict values $chain_lengths]]
+proc core_clocked {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  return [expr {$clock ne "NULL" && [string match clknet_* [$clock getName]]
+                && ![string match *tck* [$clock getName]] && ![string match *vid* [$clock getName]]}]
+}
+
+proc chain_cut {place radius} {
+  global chain_lengths shortest_chain
+  set best ""
+  foreach load [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdf* [[$load getMaster] getName]] || [distance [centre $load] $place] > $radius} continue
+    if {[string match spare_* [$load getName]] || ![core_clocked $load]} continue
+    set driver [scan_predecessor $load]
+    if {$driver eq "" || ![core_clocked $driver]} continue
+    set chain [chain_of_flop $load]
+    if {$chain eq "" || [dict get $chain_lengths $chain] != $shortest_chain} continue
+    set cost [expr {[distance [centre $load] $place] + [distance [centre $driver] $place]}]
+    if {$best eq "" || [lindex $best 0] > $cost} {
+      set best [list $cost $driver $load [[$load findITerm SCD] getNet] $chain]
+    }
   }
+  return $best
 }
+
+# -----------------------------------------------------------------------------
+# Input stage: INPUT_HELD flag
+# -----------------------------------------------------------------------------
+
+set gate_cell u_input_stage.framing_load_gate.gate_cell
+set framing_leaves [clock_leaves [pin_net $gate_cell GCLK] 0]
+
+lassign [leaf_flop $framing_leaves 1] framing_leaf flag_flops flag_clock_um
+set best_cut [chain_cut [centre [lindex $flag_flops 0]] 3000.0]
 if {$best_cut eq ""} {
-  eco_fail "no chain link between two flops of [$framing_leaf getName]"
+  eco_fail "no scan link on a chain of $shortest_chain flops within 300 um of the flag"
 }
-lassign $best_cut key chain_driver chain_load chain_net chain
+set flag [lindex $flag_flops 0]
+dict set free_spares flop [lsearch -all -inline -not -exact [dict get $free_spares flop] $flag]
+lappend used_spares [list [$flag getName] flop "INPUT_HELD flag on [$framing_leaf getName]"]
+set flag_place [centre $flag]
+puts $plan [format "spare %-22s flop   at %7.1f %7.1f  %5.1f um from leaf %s" [$flag getName] {*}$flag_place \
+              $flag_clock_um [$framing_leaf getName]]
+
+# Clock, and reset from the nearest register of that leaf
+untie $flag {D CLK RESET_B}
+join_pin $flag CLK $framing_leaf
+join_pin $flag RESET_B [reset_net_near $flag_place {u_input_stage.*} [list $flag]]
+set flag_net [output_net $flag u_input_stage.status_input_held]
+
+# Scan chain cut
+lassign $best_cut cost chain_driver chain_load chain_net chain
 puts $plan "chain $chain of [dict get $chain_lengths $chain] flops cut between [$chain_driver getName] and [$chain_load getName] on [$chain_net getName]"
+# The link may lie some hundred um away, so both new scan nets start at a
+# spare buffer beside their driver.
 untie $flag {SCD SCE}
-join_pin $flag SCD $chain_net
 join_pin $flag SCE [[$chain_load findITerm SCE] getNet]
-join_pin $chain_load SCD $flag_net
+[$chain_load findITerm SCD] disconnect
+join_pin $flag SCD [buffer_chain $chain_net [centre [driver_of $chain_net]] $flag_place 700.0 eco_scan_to_flag]
+join_pin $chain_load SCD [buffer_chain $flag_net $flag_place [centre $chain_load] 700.0 eco_scan_from_flag]
+
+# Set term: pix_valid & ~pix_config & ~pix_ready, as its complement
+lassign [port_buffer_net pix_valid] valid_buffer valid_net
+lassign [port_buffer_net pix_config] config_buffer config_net
+set ready_net [pin_net {u_input_stage.pix_ready$_DFF_PP0_} Q]
+set config_far [buffer_chain $config_net [centre $config_buffer] $flag_place 650.0 eco_pix_config]
+
+set nor_free [take_spare nor2 $flag_place "~pix_config & ~pix_ready"]
+join_pin $nor_free A $config_far
+join_pin $nor_free B $ready_net
+set free_net [output_net $nor_free eco_input_free]
+
+set nand_held [take_spare nand2 $flag_place "~input_held"]
+join_pin $nand_held A $valid_net
+join_pin $nand_held B $free_net
+set held_n_net [output_net $nand_held u_input_stage.input_held_n]
+
+# Next state: input_held | (flag & ~band_opened)
+set band_opened_net [named_net u_input_stage._0381_]
+set inv_flag [take_spare inv $flag_place "~flag"]
+join_pin $inv_flag A $flag_net
+set flag_n_net [output_net $inv_flag eco_input_held_flag_n]
+set next_gate [take_spare o21ai $flag_place "flag next state"]
+join_pin $next_gate A1 $flag_n_net
+join_pin $next_gate A2 $band_opened_net
+join_pin $next_gate B1 $held_n_net
+join_pin $flag D [output_net $next_gate eco_input_held_next]
+
+# Framing gate enable widened by input_held & ~flag
+set gate_net [pin_net $gate_cell GATE]
+set nor_term [take_spare nor2 $flag_place "input_held & ~flag"]
+join_pin $nor_term A $held_n_net
+join_pin $nor_term B $flag_net
+set term_net [output_net $nor_term eco_framing_term]
+set or_enable [take_spare or2 [centre [instance $gate_cell]] "framing gate enable"]
+join_pin $or_enable A $gate_net
+join_pin $or_enable B $term_net
+join_pin [instance $gate_cell] GATE [output_net $or_enable u_input_stage.framing_enable]
 
 # -----------------------------------------------------------------------------
 # TAP: synchronizer and capture of bit 20

@@ -39,7 +39,7 @@ reason = "metal-only change of release 1.4.1: three spare flops take the names o
 # Goals from the plan of the change (make eco-plan), set before it was
 # routed. No cell is added, removed, moved or resized. The three spare flops
 # that take RTL registers' names count as removed and added. The script
-# changes 55 nets: 20 new nets, the base nets that gain or lose a pin, the
+# changes 56 nets: 21 new nets, the base nets that gain or lose a pin, the
 # clock leaves and reset nets of the new flops and the spares' tie nets. The
 # router may move the wires of as many neighbours again where a new wire
 # needs their track.
@@ -61,7 +61,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 110
+max    = 112
 
 [power]
 workload = "test=workload"
