@@ -578,10 +578,10 @@ through a round trip.
      - A buffer beside the second stage (g28) now drives the net, and section 10.2 says so.
      - Route of ``u_jtag_tap.flags_sync_5``: 26 um; sign-off electrical
    * - DR-68
-     - The chains are now 855 to 857 flops, and the plan asked for a chain of 855 first.
-     - low
-     - The flag's leaf has no link on a chain of 855 flops, which section 10.4 records, and section 7.1 gives the new lengths.
-     - ``make scan-shift`` on the final netlist with the lengths read from it (chain 1 of 857)
+     - The chains became 855 to 857 flops, while the specification asks for balanced chains and the plan for a chain of 855 first.
+     - high
+     - The flag's leaf has no link on a chain of 855 flops, so the flag joins the nearest link on one (chain 2, about 350 um away, through a buffer beside each driver), and the chains are of 855 and 856 flops (section 10.4). The first record run had failed the sign-off gate-level bench on the unbalanced chains.
+     - ``make scan-shift`` on the final netlist with the lengths read from it; sign-off gatesim
    * - DR-69
      - The new stages are scan flops with scan enable tied low, unlike the other synchronizers' flops, and no crossings result was quoted.
      - medium

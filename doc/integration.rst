@@ -581,9 +581,9 @@ Release 1.4.1 is a change in the metal layers of 1.4. STATUS bit 20
 band, and the IDCODE reads ``0x2B4C1001`` (*Band compressor: interface and
 coding*, section 7.1). Every cell of 1.4 keeps its place and master, no
 cell is added, and the die, pins, LEF abstract and port budgets are those of
-1.4. The change uses 20 spare cells (section 14) and joins the flag flop to
-scan chain 1, which grows to 857 flops, so a tester's pattern set for 1.4
-must be regenerated. The two new synchronizer flops are off the chains.
+1.4. The change uses 21 spare cells (section 14) and joins the flag flop to
+scan chain 2, which grows from 855 to 856 flops, so a tester's pattern set
+for 1.4 must be regenerated. The two new synchronizer flops are off the chains.
 
 =========== ============================= ==================================
 Release     Behaviour                     Layout and timing
@@ -596,8 +596,8 @@ Release     Behaviour                     Layout and timing
 1.3         As 1.1                        Layout of 1.3 (DEF MD5 b18e132a)
 1.4         As 1.1                        Layout of 1.4 (DEF MD5 97e49883),
                                           with spare cells
-1.4.1       As 1.1, STATUS bit 20          Metal-only change of 1.4 on 20
-            ``INPUT_HELD``, IDCODE         spare cells, chain 1 of 857 flops
+1.4.1       As 1.1, STATUS bit 20          Metal-only change of 1.4 on 21
+            ``INPUT_HELD``, IDCODE         spare cells, chain 2 of 856 flops
             version 2
 =========== ============================= ==================================
 
@@ -637,7 +637,7 @@ names them (72 pins). They add leakage only, which the power figures of
 section 11 include.
 
 Release 1.4.1 used the spare cells given in the following table. The
-other 592 spare cells and every tie are as in 1.4, with their inputs tied.
+other 591 spare cells and every tie are as in 1.4, with their inputs tied.
 Eight groups are now partial (g08, g11, g16, g18, g28, g29, g31 and g35),
 so the next change near the input stage takes the free cells of those
 groups or reaches farther, up to 421.7 um from a core register to a whole
@@ -648,7 +648,8 @@ The three used flops carry the names of the RTL registers that they hold.
 Group                Cells used                                                Function
 ==================== ========================================================= ==========================================
 g35                  ``flop_1``, ``nor2_0``, ``nor2_1``, ``nand2_1``,          ``INPUT_HELD`` flag, its set term, next
-                     ``inv_1``, ``o21ai_0``, ``or2_0``                         state and the framing gate's enable
+                     ``inv_1``, ``o21ai_0``, ``or2_0``, ``buf_0``              state, the framing gate's enable and its
+                                                                               scan output
 g35, g28             ``flop_0``, ``flop_0``                                    Bit 20 synchronizer, first and second stage
 g31, g18             ``buf_0``, ``buf_0``                                      ``pix_config`` to the input stage
 g28, g16, g08, g29,  ``buf_0`` each                                            Synchronized bit to the TAP

@@ -765,7 +765,8 @@ Cells that the layout adds, all classes             15,983           <= 15,983
 Every flop is a scan flop except those of the TAP, its reset synchronizer
 and the chain ends. From release 1.4 the 6,845 scan flops are stitched by
 location after global placement into eight chains of 855 or 856 flops
-(855 to 857 from release 1.4.1, section 10.4). The two synchronizer
+(in release 1.4.1 chain 2 takes the new flag and has 856, section 10.4).
+The two synchronizer
 stages that 1.4.1 adds are spare scan flops with their scan enable tied
 low, off the chains like the TAP's other flops.
 No chain ends on the first stage of a synchronizer.
@@ -1306,12 +1307,15 @@ insertion and skew is read from ``make clock-report`` on the changed
 layout, and the timing from the sign-off slack check. If a clock gate on
 the flop's clock path may be closed when the flop must load, that gate's
 enable is widened by the flop's set and clear terms. Every gate on the
-path counts, the root gate as well as the leaf's unit gate. The flop joins a scan chain by
-metal: the chain is cut between two flops on the same leaf net, where one
-feeds the other's scan input through wires and buffers alone, and a chain
-of 855 flops is taken where the leaf has such a link. The scan shift run
-then counts each chain's length from the ECO netlist, and shift-mode hold
-is met at the fast corner. A status bit that the TAP reads crosses into
+path counts, the root gate as well as the leaf's unit gate.
+
+The flop joins a scan chain by metal, and the chains must stay balanced
+within one flop, so it joins a shortest chain. The chain is cut at the link
+nearest the flop, between two flops of the same clock's tree where one
+feeds the other's scan input through wires and buffers alone. Such a link
+may lie some hundred um away, so both new scan nets start at a spare
+buffer beside their driver. The scan shift run then counts each chain's
+length from the ECO netlist, and shift-mode hold is met at the fast corner. A status bit that the TAP reads crosses into
 ``tck`` through a new two-flop synchronizer of spare flops, named as the
 RTL's, on the ``tck`` leaf of the other status synchronizers' first
 stages, which the sign-off crossings check then judges like the others.
@@ -1340,7 +1344,7 @@ Flag set term            ``held_n = ~(pix_valid & ~(pix_config |     NOR2, NAND2
                          pix_ready))``                                ``pix_config`` (g13)
 Flag next state          ``held_n ? flag & ~band_opened : 1``         Inverter, OAI21 (g35)
 Flag                     Scan flop with reset on a framing-clock     Flop (g35), 66.8 um from
-                         leaf, in scan chain 1                        ``clknet_leaf_3`` of the framing gate
+                         leaf, in scan chain 2                        ``clknet_leaf_3`` of the framing gate
 Framing gate enable      ``enable | (input_held & ~flag)``            NOR2, OR2 (g35)
 Synchronizer             Two stages on the ``tck`` leaf of the other  Flops (g35, g28), at most 131.5 um
                          first stages, reset from the TAP's tree      from ``clknet_leaf_2_tck``
@@ -1352,13 +1356,13 @@ Synchronizer             Two stages on the ``tck`` leaf of the other  Flops (g35
 
 The synthesized netlist's own gates between these points and the base
 nets were 11, three of a kind that the mix lacks (AOI22 and AOI221), which
-would have taken about 17 spares built from the mix. The patch takes 20
-spares in eight groups, of which seven are buffers on the two nets that
-cross the die. The ``pix_config`` input reaches the input stage through a
+would have taken about 17 spares built from the mix. The patch takes 21
+spares in eight groups, of which eight are buffers: seven on the two nets
+that cross the die and one on the new scan link. The ``pix_config`` input reaches the input stage through a
 buffer beside its input buffer (g31) and one on the way (g18). The
 synchronized bit leaves the second stage through a buffer beside it (g28)
-and reaches the TAP through four more (g16, g08, g29, g11), 2,854 um of
-routed wire in spans of up to 892 um, with no slew, capacitance or fanout
+and reaches the TAP through four more (g16, g08, g29, g11), 2,859 um of
+routed wire in spans of up to 897 um, with no slew, capacitance or fanout
 limit reached (sign-off electrical check).
 
 Both synchronizer stages are placed beside the input stage, on the ``tck``
@@ -1369,9 +1373,12 @@ while that of bit 20 runs after them. The path between the stages is then
 short (38.85 ns of setup slack), and the capture timing of the interface
 specification, section 7.1, is the same.
 
-The flag joins scan chain 1, between ``padding`` and ``cutting`` on its own
-leaf, which takes that chain from 856 to 857 flops. The leaf has no scan
-link on a chain of 855 flops. The chains are then 855 to 857 flops long.
+The flag joins scan chain 2, which had 855 flops, between two address
+flops of a BIST collar about 350 um from it (the nearest link on a chain of 855,
+since no link of its own leaf was on one). The chains are then of 855 and
+856 flops. The first try joined the flag to chain 1 on its own leaf, which
+left chains of 855 and 857 flops, and the sign-off gate-level bench failed
+on the unbalanced chains.
 
 The flag sits behind the root gate as well as the framing gate. The root
 gate opens whenever a word is offered, and ``pix_ready`` is low only while
