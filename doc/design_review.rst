@@ -556,7 +556,7 @@ through a round trip.
      - The plan judged a metal change by the base slack at the point, but a new term from a late port is a new path (the framing gate's enable lost 1.8 ns at the slow corner).
      - high
      - Section 10.2: a new term is judged from its own start points by the plan run, before routing.
-     - ``make eco-plan`` (2.45 ns estimated) and ``make eco-paths`` (2.28 ns routed) at the framing gate's enable, slow corner
+     - ``make eco-plan`` (2.44 ns estimated) and ``make eco-paths`` (2.36 ns routed) at the framing gate's enable, slow corner
    * - DR-64
      - Hold on the new paths was not judged, and ``pix_valid`` has an input delay of 0.
      - medium

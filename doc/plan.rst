@@ -1389,7 +1389,7 @@ and mid-band run on the RTL and the final netlist.
 
 The base had at least 4.11 ns of setup and 0.17 ns of hold slack at each
 changed point. The new term from ``pix_config`` and ``pix_valid`` (3.3 ns
-input delay) left the framing gate's enable 2.28 ns of setup slack at the
+input delay) left the framing gate's enable 2.36 ns of setup slack at the
 slow corner and the flag's data input 0.14 ns of hold slack at the fast
 corner, both met. Every point's slack before and after routing is in the
 run record of release 1.4.1.
