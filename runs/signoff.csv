@@ -35,17 +35,17 @@ band_compressor_eco,bench_white_start_ns,5701.9
 band_compressor_eco,bench_white_words_per_cycle,1
 band_compressor_eco,bench_workload_end_ns,91009.4
 band_compressor_eco,bench_workload_start_ns,5701.9
-band_compressor_eco,cell_area_um2,803538
+band_compressor_eco,cell_area_um2,786845
 band_compressor_eco,core_area_um2,4.55524e+06
 band_compressor_eco,die_area_um2,4.62615e+06
 band_compressor_eco,die_aspect,1.5
-band_compressor_eco,excepted_endpoints,5680
+band_compressor_eco,excepted_endpoints,5709
 band_compressor_eco,exceptions,22
-band_compressor_eco,hold_slack_ns,0.138765
+band_compressor_eco,hold_slack_ns,0.124655
 band_compressor_eco,max_delays_ns,48.33
 band_compressor_eco,period_ns,8.33
-band_compressor_eco,power_mw,46.0121
-band_compressor_eco,setup_slack_ns,0.284747
-band_compressor_eco,synth_cells,31989
-band_compressor_eco,timed_endpoints,54161
-band_compressor_eco,wire_length_um,3.98985e+06
+band_compressor_eco,power_mw,41.5335
+band_compressor_eco,setup_slack_ns,0.637078
+band_compressor_eco,synth_cells,33231
+band_compressor_eco,timed_endpoints,53881
+band_compressor_eco,wire_length_um,4.02727e+06
