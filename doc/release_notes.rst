@@ -15,7 +15,62 @@ and equivalence proves each change to keep the function unit by unit. The
 README lists every release with its commit, its verdict and the commands
 that rebuild it.
 
-1. Release 1.4
+1. Release 1.4.1
+================
+
+Release 1.4.1 is a change in the metal layers of release 1.4 (integration
+notes, sections 13 and 14). STATUS bit 20 (``INPUT_HELD``) records whether
+a pixel word was offered and not taken during a band, and the IDCODE reads
+``0x2B4C1001`` (*Band compressor: interface and coding*, section 7.1). The
+RTL, testbench, model and cases of 1.4 stay as they are, and the change
+stands in ``eco/`` as patches that ``make`` applies to a copy. The run
+record *Release 1.4.1: metal-only change on the 1.4 spares* gives the
+points of difference, the spares and nets, the slack of each new path and
+every run that decided something.
+
+* The points of difference were found by a register-paired comparison of
+  the patched synthesis with the base, and their inputs among the base
+  nets by simulation of both netlists. Each point keeps its old logic and
+  gains the new term (*Band compressor: block plan*, section 10.4).
+* ``flow/metal_eco.tcl`` maps the change on 21 spare cells of eight
+  groups, cuts and joins the nets, takes the used spares off their ties,
+  gives the three used flops the RTL registers' names and routes the 56
+  changed nets alone. No cell is added, moved or resized.
+* The flag joins scan chain 2, so the chains stay balanced at 855 and 856
+  flops. The new synchronizer sits beside the input stage on the ``tck``
+  leaf of the other status bits' first stages.
+* The first use of the method corrected the plan: a new term is judged by
+  its own path, every clock gate on a new flop's clock path counts, long
+  nets from a spare start at a buffer beside their driver, and the chain
+  cut keeps the chains balanced. A fresh reading of the change gave design
+  review DR-61 to DR-76.
+
+The targets of release 1.4.1 are given in the following table with 1.4's
+figures, from the whole run with ``--record`` on the ECO's final layout
+(DEF MD5 ``5fc3f2f9``) and the own checks on its netlist.
+
+=========================================== ============== =============================== ===========================
+Figure                                      1.4            1.4.1                           Target
+=========================================== ============== =============================== ===========================
+Frozen check (base layers, placement,       n/a            pass                            pass
+pins, outline, clock tree)
+Cells added / removed / moved / resized     n/a            3 / 3 / 0 / 0 (the renamed      0 / 0 / 0 / 0, renamed
+                                                           spare flops)                    spares apart
+Spare cells used                            0              21 in 8 groups                  as the plan
+Nets rerouted                               n/a            57                              <= 112
+rtl and equiv (patched RTL)                 pass           pass, no ``[[retimed]]``        pass
+Setup, every mode and corner                +0.637 ns      +0.637 ns; the new paths        >= +0.30 ns
+                                                           +2.36 ns and more
+Hold, every mode and corner                 +0.125 ns      +0.125 ns                       >= 0
+``power_mw``                                41.525 mW      41.533 mW                       <= 42.0 mW
+White band / idle (typical)                 31.4% / 3.4%   31.4% / 3.4%                    <= 35% / <= 3.5%
+Gated flops                                 98.8%          98.8%                           >= 98.8%
+Scan                                        8 chains of    8 chains of 855 and 856, the    8 chains, flag in one,
+                                            855 or 856     flag in chain 2, shift passes   shift passes
+Pins against 1.0                            372 of 372     372 of 372                      372 of 372
+=========================================== ============== =============================== ===========================
+
+2. Release 1.4
 ==============
 
 Release 1.4 has the function of 1.3 and a new layout inside the die, core,
@@ -117,7 +172,37 @@ weaknesses of 1.3 stand: the mutant survivors (design review, section 4),
 the video bus held still in the power runs, and the video pipe's registers,
 which lie up to about 480 um from a spare group.
 
-2. Release 1.3
+The targets of the specification against the final layout of release 1.4
+are given in the following table, from the release build of commit
+e092386 (final DEF MD5 ``97e49883``).
+
+=========================================== =============== ===================== ======================================
+Target                                      Limit           Measured              Run
+=========================================== =============== ===================== ======================================
+Halftone input rate                         >= 0.75 words   1.000 words a cycle   sign-off bench, ``+test=workload``
+Setup, every mode and corner                >= 0            +0.637 ns             sign-off slack
+Hold, every mode and corner                 >= 0            +0.125 ns             sign-off slack
+Slew, capacitance, fanout                   no pin over     none over, 28 items   sign-off electrical
+Static IR drop at full load                 <= 1.6%         0.59% (VSS),          sign-off ir
+                                                            0.31% (VDD)
+DRC, LVS                                    clean           clean                 sign-off drc, lvs
+Equivalence, crossings, constraints         pass            pass                  sign-off equiv, crossings, sdc
+Cells (synthesis)                           <= 60,000       32,551                sign-off size
+Outline                                     3:2 die         1.5000, 4.626 mm2     sign-off goals, ``make outline-check``
+Pins                                        those of 1.0    372 of 372            floorplan check, ``make handoff-pins``
+Core-clock flops behind clock gates         >= 90%          98.8%                 ``make enable-activity``
+Idle power / full load                      <= 15%          3.4%                  ``make power`` (typical corner)
+White-band power / full load                <= 40%          31.4%                 ``make power`` (typical corner)
+No SRAM enabled while idle                  none            none of 48 enables    ``make sram-idle``
+Scan shift through eight chains             passes          passes                ``make scan-shift``
+Memory BIST on every macro                  passes          passes, planted fault ``make bist-netlist``,
+                                                            caught                ``make bist-head-plant``
+No unknown control output after reset       none            none                  ``make four-state``, ``four-state-netlist``
+Line and branch coverage                    >= 90%          99.5% / 96.4%         sign-off coverage
+Mutants caught, all / control               >= 85%, >= 70%  29/30, 19/20          sign-off mutants
+=========================================== =============== ===================== ======================================
+
+3. Release 1.3
 ==============
 
 Release 1.3 has the function of releases 1.1 and 1.2 and a new layout
@@ -227,7 +312,7 @@ core reset now has 331 of its 1,934 pins 10 to 24 buffers from its mux
 (``make reset-depth``; 317 at 10 to 17 on the 1.2 layout), and recovery and
 removal are met in every mode and corner.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 has the function of release 1.1 and a new layout inside the
@@ -326,7 +411,7 @@ repeaters 10 to 17 buffers from the mux, and the tree builder moves the
 root gate 900 um from its enable register, whose clock-gating check is
 timed and met (clock run record of 1.2, section 8).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 changes the function in two points. The status bits 15 to 19
@@ -386,7 +471,7 @@ to ``tdo``, whose state register now also drives a buffer in front of the
 IDCODE capture cone. Only a larger register, which would move, could take
 this back, so it stands open with its figures.
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
 Release 1.0.1 keeps the RTL, the floorplan and the layout of 1.0. It
@@ -450,7 +535,7 @@ after another is that of each case alone, but the hash heads keep their
 entries across a band start, so a case can code differently after another
 band. The testbench resets the core after the defaults case for this reason.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the first release, built at commit bff9c43. Its release

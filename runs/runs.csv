@@ -30,3 +30,9 @@ route,reset_tree_1_4,1a99dd0+,0.403,0.000,0.127,0,0,,,core reset tree built with
 route,spare_I1,329e736,0.535,0.000,0.126,0,,,,RTL without twins and spare groups on the 1.3 reset tree: power_mw 41.568 mW; rtl structure equiv slack electrical power clocks pass; DRC and cell area not measured: sign-off ran only the seven checks above and the layout reports were replaced by I2
 route,spare_I2,955ba4a,0.637,0.000,0.125,0,0,786845,44912,kept: new reset tree (4 to 7 buffers) and 36 spare groups of 17 cells: power_mw 41.525 mW; clock trees 5.089 mW; clk register skew 0.332 ns (missed); DEF MD5 97e49883; DRC and area from the whole sign-off run on this DEF (drc and router violations 0); area of standard cells (2424716 um2 with the 13 macros)
 route,skew_I3,955ba4a+,0.476,0.000,0.141,0,,,,I2 with the tree builder's skew bounded to 0.25 ns (flow report): clk register skew 0.366 ns latest 2.425 ns; taken back; DRC and cell area not measured: no sign-off run (slack from the flow report) and the layout reports were replaced when I2 was rebuilt
+eco,eco141_E1,4026fba-,0.567,0.000,0.138,,,,,metal-only change on the 1.4 database (flow report): 16 spares; synchronizer on a tck leaf beside the TAP; fanout 10 on the leaf and 9 on a reset net; taken back; overflow and DRC not measured (incremental route only)
+eco,eco141_E2,4026fba-,0.567,0.000,0.138,,,,,leaves and reset nets with room; sign-off equiv and rtl fail on data_shift[20] (capture term without the hold select); frozen except names unmatched; signoff --only
+eco,eco141_E3,4026fba,0.637,0.000,0.125,,,,,capture term with the hold select: frozen equiv rtl crossings slack electrical power sdc pass (signoff --only); power_mw 41.534 mW; 18 spares; own checks pass; DRC not run
+eco,eco141_E4,6fcf748,0.567,0.000,0.138,,,,,buffer beside each long net's driver (flow report): 20 spares 55 nets
+eco,eco141_E5,f979256,,,,,,,,E4 whole run with --record stopped after gatesim failed on scan chains of 855 and 857 flops (not balanced)
+eco,eco141_E6,7cdb2ce,0.637,0.000,0.125,,0,786850,44912,kept: flag in chain 2 (855 to 856 flops); 21 spares 56 nets; whole run with --record SIGNOFF PASS 31 checks; frozen 3 added 3 removed 0 moved 0 resized 57 rerouted; power_mw 41.533 mW; DEF MD5 5fc3f2f9; overflow not measured (incremental route)
