@@ -177,6 +177,51 @@ eco-ci: eco-copy
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
 
 # -----------------------------------------------------------------------------
+# Variants of the change
+# -----------------------------------------------------------------------------
+
+# Each patch of eco/variants/ changes one thing of bit 20 in the patched
+# copy: the gate enable not widened, no clear, a held configuration word
+# setting the bit, a reset value of 1, a clear by the BIST flush, the bit in
+# position 21, and a clear one cycle late. The runs that hold the bit 20
+# cases must fail on each, except on the variants listed as surviving
+# (design review DR-76), which run all twelve runs and must pass them, so
+# that the listing stays true.
+ECO_VARIANTS          := $(basename $(notdir $(sort $(wildcard eco/variants/*.patch))))
+ECO_VARIANTS_LISTED   := late_clear
+ECO_VARIANT_DIR        = $(ECO_DIR)/variants
+ECO_VARIANT_SOURCES    = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+
+.PHONY: eco-variants
+eco-variants: $(ECO_VARIANTS:%=$(ECO_VARIANT_DIR)/%.result)
+	@cat $^; failed=$$(grep -c "^FAIL" $^ | awk -F: '{n += $$NF} END {print n}'); \
+	echo "eco variants: $$failed of $(words $(ECO_VARIANTS)) not as expected"; [ $$failed -eq 0 ]
+
+ECO_VARIANT_LISTING = $(call stamp,$(ECO_VARIANT_DIR),listing,,$(ECO_VARIANTS_LISTED) $(ECO_NEW_TESTS))
+
+$(ECO_VARIANT_DIR)/%.result: eco/variants/%.patch $(ECO_SRC)/design.json $(ECO_VARIANT_LISTING)
+	rm -rf $(ECO_VARIANT_DIR)/$* && mkdir -p $(ECO_VARIANT_DIR)/$*
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_VARIANT_DIR)/$*/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_VARIANT_DIR)/$* < $< > /dev/null
+	cd $(ECO_VARIANT_DIR)/$* && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir obj -o ../bench $(ECO_VARIANT_SOURCES) > build.log 2>&1 \
+	  || { tail -30 build.log; exit 1; }
+	cd $(ECO_VARIANT_DIR)/$* && \
+	if echo " $(ECO_VARIANTS_LISTED) " | grep -q " $* "; then runs="$(BENCH_TESTS)"; else runs="$(ECO_NEW_TESTS)"; fi; \
+	failing=""; for test in $$runs; do \
+	  timeout 120 ./bench +test=$$test +period_ns=8.33 > $$test.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$test.log | tail -1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$test.log; then \
+	    failing="$$failing $$test"; fi; \
+	done; \
+	if echo " $(ECO_VARIANTS_LISTED) " | grep -q " $* "; then \
+	  if [ -z "$$failing" ]; then echo "pass $*: survives every run, as listed" > ../$*.result; \
+	  else echo "FAIL $*: listed as surviving, caught by$$failing" > ../$*.result; fi; \
+	else \
+	  if [ -n "$$failing" ]; then echo "pass $*: caught by$$failing" > ../$*.result; \
+	  else echo "FAIL $*: survives$$runs" > ../$*.result; fi; \
+	fi
+
+# -----------------------------------------------------------------------------
 # Hand-off
 # -----------------------------------------------------------------------------
 
