@@ -565,7 +565,7 @@ through a round trip.
    * - DR-65
      - The plan quoted the long net's length between placements, not its routed length.
      - low
-     - Section 10.4 gives the routed length (2,854 um, spans up to 892 um).
+     - Section 10.4 gives the routed length (2,859 um with the second stage's own net, spans up to 897 um, from the final DEF of the release build).
      - Sign-off electrical on the ECO layout: no slew, capacitance or fanout limit reached
    * - DR-66
      - The ``pix_config`` repeater sat at the far end of the input net, so the base paths on that net lost up to 0.28 ns.
@@ -620,8 +620,8 @@ through a round trip.
    * - DR-76
      - A version of the patched RTL that clears bit 20 one cycle after the band-start take passes every run: after an idle band start the late clear changes nothing at the pixel port, and the capture window hides it at the TAP.
      - medium
-     - None: it is listed. Five other one-line changes of the bit (no clear, a held configuration word setting it, a reset value of 1, a clear by the BIST flush, the bit in position 21) fail the patched runs.
-     - Patched testbench runs on the six changed RTL copies; the late clear survives
+     - None: it is listed. Five other one-line changes of the bit (no clear, a held configuration word setting it, a reset value of 1, a clear by the BIST flush, the bit in position 21) and the gate enable without the widened term fail the patched runs.
+     - ``make eco-variants``: each of the six other changes fails at least one of the runs ``stalls``, ``reset_core`` and ``tap``; the late clear passes all twelve runs, and the target fails if a listed change is caught or another survives
 
 2. Residual case
 ================
@@ -946,6 +946,63 @@ DR-59      ``make spare-report``: every group holds the 13 kinds of the   pass
 DR-60      Block plan, section 10.3; not run here                         plan
 ========== ============================================================== =======
 
+Release 1.4.1 made the first metal-only change by the method that DR-46 to
+DR-60 reviewed. The findings are covered on its final layout as given in the
+following table. The runs are those of the release build of commit c0efb6a
+(``make eco-signoff`` under the release bars and the own checks on the
+ECO's final netlist) and ``make eco-variants`` on the patched RTL, which
+builds six one-line changes of bit 20 and one of its gate enable. Where the
+change did not follow the plan, the result says so.
+
+========== ============================================================== =======
+Finding    Cover on the final layout of release 1.4.1                     Result
+========== ============================================================== =======
+DR-46      The framing gate's enable is widened by the set term while     pass
+           the flag is clear. ``make eco-variants``: without the widened
+           term the run ``reset_core`` fails; the patched runs pass on
+           the RTL and on the final netlist
+DR-47      Sign-off ``crossings`` (8 of 8) and ``equiv`` (6,961 of 6,961  pass
+           registers' next states) on the ECO configuration; the three
+           used flops carry the RTL registers' names
+DR-48      The flag is 66.8 um from its leaf and the synchronizer up to   missed
+           131.5 um (plan: 50 um); sign-off slack in every mode at both
+           corners: setup +0.637 ns, hold +0.125 ns; ``tck`` register
+           skew 0.124 ns (1.4: 0.074)
+DR-49      ``make eco-plan`` and ``make eco-paths``: framing gate enable  pass
+           +2.44 ns estimated and +2.36 ns routed at the slow corner
+           (base +4.11); the 0.5 ns estimate did not hold for a term
+           from a port (DR-63)
+DR-50      ``make gating-report`` on the ECO layout: worst enable hold    pass
+           +0.308 ns (fast), none untimed; ``make power``: idle 3.4%,
+           white band 31.4%
+DR-51      Sign-off slack on the ECO layout: setup +0.637 ns at the       pass
+           same path as 1.4
+DR-52      Release 1.4.1 touches no P9 path                               n/a
+DR-53      The IDCODE version bits are rebuilt from a spare MUX2 and a    pass
+           tie at the capture term; ``make eco-bench-netlist`` run
+           ``tap`` reads ``0x2B4C1001`` on the final netlist, and the
+           four-state run on the netlist expects it
+DR-54      The flag joins chain 2 (855 to 856 flops) about 350 um from    pass
+           its leaf (DR-68); ``make scan-shift`` with the lengths read
+           from the ECO netlist passes, and ``make eco-paths`` gives
+           shift hold +0.39 ns at the flag and +0.26 ns at the next
+           flop at the fast corner
+DR-55      Release 1.4.1 adds no flop on ``vid_clk``; sign-off            pass
+           ``gatesim`` passes ``+test=reset_video`` on the final netlist
+DR-56      Not rerun: the ECO adds one register, which has no twin        n/a
+DR-57      Sign-off ``frozen``: 0 cells resized                           pass
+DR-58      ``make eco-spare-report``: 21 used spares connected, 28 whole  missed
+           and 8 partial groups, the farthest core register 421.7 um
+           from a whole group (``signoff/pending``); route lengths are
+           in the run record of 1.4.1
+DR-59      The change needed no reset default of 1 and no delay cell;     pass
+           the mix held every function that the change needed
+DR-60      ``make eco-points``: 2 points and 3 registers without          pass
+           partner with ``scan_en`` and ``test_mode`` low and the spares
+           left out; sign-off ``equiv`` and ``rtl`` pass on the patched
+           RTL
+========== ============================================================== =======
+
 6. Timing exceptions and their cover
 ====================================
 
@@ -994,6 +1051,13 @@ Run                         Disturbed flops       Flipped Set     Samples change
 ``scan-shift-disturb-test`` last flop of chain 0  437     863     2,601, 0         0           fails
 ``scan-shift-disturb-test`` ``tdo`` flop          857     0       0, 1,714         0           fails
 =========================== ===================== ======= ======= ================ =========== ======
+
+Release 1.4.1 adds the first stage of bit 20's synchronizer beside the input
+stage. In its release build (commit c0efb6a) ``make scan-shift`` on the
+ECO's final netlist disturbed 21 first stages on 1,780 edges, flipped 14,454
+values and set 8,158 where unknown, and ``scan_out`` and ``tdo`` were
+unchanged in all 3,559 samples with the TAP in Test-Logic-Reset: pass. The
+disturbance test failed on both observed flops, as it must.
 
 The other false paths and bounds are not inside one clock. They lie between
 ``tck`` and ``clk``, which are asynchronous, or between a register and a

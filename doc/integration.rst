@@ -584,6 +584,10 @@ cell is added, and the die, pins, LEF abstract and port budgets are those of
 1.4. The change uses 21 spare cells (section 14) and joins the flag flop to
 scan chain 2, which grows from 855 to 856 flops, so a tester's pattern set
 for 1.4 must be regenerated. The two new synchronizer flops are off the chains.
+In the release build of commit c0efb6a the LEF abstract of 1.4.1 had the
+outline and the 372 signal pins of 1.4 (0 differences), and every port
+group fitted its budget at both corners, the smallest margin being
++0.125 ns (video inputs' hold at the fast corner), as in 1.4.
 
 =========== ============================= ==================================
 Release     Behaviour                     Layout and timing

@@ -1198,24 +1198,24 @@ hundred um. The flop is the scan flop with reset that the design uses, so
 that a new flop times like its neighbours and can join a scan chain by
 metal.
 
-====================== ======= =================================================
-Cell                   Count   Use
-====================== ======= =================================================
-``sg13g2_inv_2``       2       Inversions, reset defaults
-``sg13g2_buf_2``       1       Long new nets
-``sg13g2_nand2_2``     2       Qualifiers, enable terms
-``sg13g2_nor2_2``      2       Qualifiers, enable terms
-``sg13g2_and2_2``      1       Enable terms
-``sg13g2_or2_2``       1       Set terms, enable terms
-``sg13g2_xor2_1``      1       Compares, parity (drive 1 only in the kit)
-``sg13g2_xnor2_1``     1       Compares, parity (drive 1 only in the kit)
-``sg13g2_a21oi_2``     1       Set and clear of a flag
-``sg13g2_o21ai_1``     1       Set and clear of a flag (drive 1 only in the kit)
-``sg13g2_mux2_2``      1       Data bit mux, read path
-``sg13g2_sdfrbpq_1``   2       New flag or status bit with reset
-``sg13g2_dlygate4sd3_1`` 1     Hold on a new short path
-Ties                   6       Five ``sg13g2_tielo`` and one ``sg13g2_tiehi``
-====================== ======= =================================================
+========================== ======= =================================================
+Cell                       Count   Use
+========================== ======= =================================================
+``sg13g2_inv_2``           2       Inversions, reset defaults
+``sg13g2_buf_2``           1       Long new nets
+``sg13g2_nand2_2``         2       Qualifiers, enable terms
+``sg13g2_nor2_2``          2       Qualifiers, enable terms
+``sg13g2_and2_2``          1       Enable terms
+``sg13g2_or2_2``           1       Set terms, enable terms
+``sg13g2_xor2_1``          1       Compares, parity (drive 1 only in the kit)
+``sg13g2_xnor2_1``         1       Compares, parity (drive 1 only in the kit)
+``sg13g2_a21oi_2``         1       Set and clear of a flag
+``sg13g2_o21ai_1``         1       Set and clear of a flag (drive 1 only in the kit)
+``sg13g2_mux2_2``          1       Data bit mux, read path
+``sg13g2_sdfrbpq_1``       2       New flag or status bit with reset
+``sg13g2_dlygate4sd3_1``   1       Hold on a new short path
+Ties                       6       Five ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+========================== ======= =================================================
 
 No clock gate is kept spare. A new flop is clocked from a leaf net of its
 unit's clock, and a new clock gate would need a tree branch of its own,
@@ -1340,10 +1340,10 @@ in the following table.
 ======================== ============================================ =========================================
 Point                    New function in base nets                    Spares (group)
 ======================== ============================================ =========================================
-Flag set term            ``held_n = ~(pix_valid & ~(pix_config |     NOR2, NAND2 (g35); a buffer on
-                         pix_ready))``                                ``pix_config`` (g13)
+Flag set term            ``held_n = ~(pix_valid & ~(pix_config |      NOR2, NAND2 (g35); buffers on
+                         pix_ready))``                                ``pix_config`` (g31, g18)
 Flag next state          ``held_n ? flag & ~band_opened : 1``         Inverter, OAI21 (g35)
-Flag                     Scan flop with reset on a framing-clock     Flop (g35), 66.8 um from
+Flag                     Scan flop with reset on a framing-clock      Flop (g35), 66.8 um from
                          leaf, in scan chain 2                        ``clknet_leaf_3`` of the framing gate
 Framing gate enable      ``enable | (input_held & ~flag)``            NOR2, OR2 (g35)
 Synchronizer             Two stages on the ``tck`` leaf of the other  Flops (g35, g28), at most 131.5 um

@@ -46,8 +46,9 @@ every run that decided something.
   review DR-61 to DR-76.
 
 The targets of release 1.4.1 are given in the following table with 1.4's
-figures, from the whole run with ``--record`` on the ECO's final layout
-(DEF MD5 ``5fc3f2f9``) and the own checks on its netlist.
+figures, from the release build of commit c0efb6a described below (the ECO's
+final layout, DEF MD5 ``5fc3f2f9``, the same as that of the record run) and
+the own checks on its netlist.
 
 =========================================== ============== =============================== ===========================
 Figure                                      1.4            1.4.1                           Target
@@ -69,6 +70,73 @@ Scan                                        8 chains of    8 chains of 855 and 8
                                             855 or 856     flag in chain 2, shift passes   shift passes
 Pins against 1.0                            372 of 372     372 of 372                      372 of 372
 =========================================== ============== =============================== ===========================
+
+The release build ran in a clean checkout of commit c0efb6a beside the
+project's folder, with the lock copied beside it, an empty ``HOME`` and an
+empty build folder. ``make eco-signoff THREADS=8 SIGNOFF_FLAGS=--release``
+rebuilt the 1.4 database, made the change and ran the whole sign-off on the
+ECO configuration and the own checks on the ECO's final netlist (21 min 19 s
+in all); ``make eco-handoff eco-handoff-readback eco-handoff-pins`` then
+wrote and read back the hand-off views, and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` ran the whole sign-off of the 1.4 configuration on
+the rebuilt base (``tools/logs/release_1_4_1.txt``). It gave the following.
+
+=============================== =====================================================
+Run                             Verdict
+=============================== =====================================================
+Base layout                     final DEF MD5 ``97e49883``, bit for bit that of 1.4
+ECO layout                      final DEF MD5 ``5fc3f2f9``, netlist MD5 ``6806383b``,
+                                the same as the record run's
+Sign-off of the ECO             SIGNOFF PASS: 32 checks passed, among them lock,
+configuration, release bars     frozen (ports, pins, pin order, outline, placement,
+                                base layers and clock tree: 0 changes outside the
+                                listed exceptions), goals (3 cells added, 3 removed,
+                                0 moved, 0 resized, 57 nets rerouted), record (27
+                                figures within 2%), faults, drc, lvs, slack
+                                (setup +0.637 ns, hold +0.125 ns), electrical, ir
+                                (0.59%, VSS), equiv, rtl, crossings, gatesim (twelve
+                                runs on both netlists from four start states),
+                                coverage (99.45% / 96.6%) and mutants (29 of 30, 19
+                                of 20). Not applicable: rebuilt, levels.
+Sign-off of the 1.4             SIGNOFF PASS: 31 checks passed, record and goals
+configuration, release bars     among them, on the rebuilt base; every own check
+                                passes on its final netlist. Not applicable:
+                                frozen, rebuilt, levels
+Four-state, RTL and netlist     pass
+Clock-enable activity           pass, 98.8% of 6,572 core-clock flops behind gates
+Scan shift, eight chains        pass, chains of 855 and 856 flops read from the
+                                netlist; 21 synchronizer first stages disturbed,
+                                pass; the disturbance test fails as it must
+BIST on the final netlist       pass on all 13 macros, the planted fault fails
+                                ``link_1`` alone
+BIST with the head plant, RTL   pass, the port A read fault fails ``head_0`` alone
+Power ratios (typical)          pass, idle 3.4%, white 31.4% (0.801 and 7.435 of
+                                23.687 mW)
+SRAMs idle                      pass, none of 48 enables
+Outline                         pass, die 1.5000
+Gating report                   98 gates, worst enable setup +0.567 ns (slow),
+                                hold +0.308 ns (fast), none failing or untimed
+Reset depth                     4 to 7 buffers (4:603, 5:1061, 6:207, 7:63)
+Clock report                    ``clk`` register skew 0.332 ns, ``tck`` 0.124 ns
+Spare report, ECO layout        pass, 21 used spares connected, 0 of 7 rules failed;
+                                farthest core register 421.7 um from a whole group
+Bit 20 runs on the netlist      ``stalls``, ``reset_core`` and ``tap`` pass
+Hand-off views and read-back    pass, every port group within its budget at both
+                                corners (smallest margin +0.125 ns, video inputs'
+                                hold, fast), and the altered model fails
+Hand-off pins                   pass, frozen pins 372 of 372 with 0 problems; the
+                                LEF's outline and 372 signal pins equal 1.4's (0
+                                differences), and a moved pin fails the comparison
+=============================== =====================================================
+
+``make eco-variants`` on the patched RTL, run in the project's folder at
+commit 3f77e66, which adds the target, builds seven changed versions of bit 20: the gate
+enable without the widened term, no clear, a held configuration word setting
+the bit, a reset value of 1, a clear by the BIST flush and the bit in
+position 21 each fail at least one of the runs ``stalls``, ``reset_core`` and
+``tap``, and a clear one cycle late passes all twelve runs, as design review
+DR-76 lists. With the no-clear version listed as surviving, the target
+fails.
 
 2. Release 1.4
 ==============

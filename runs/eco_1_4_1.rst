@@ -73,29 +73,29 @@ free spares by query, in the order of the following table, which the plan
 report ``08_eco.plan.rpt`` of the final run lists with each spare's place.
 Route lengths are the routed wire of each new net in the final DEF.
 
-============================== =================== ====================================== =========
-Function                       Spare               Output net                             Route um
-============================== =================== ====================================== =========
-``pix_config`` repeater        ``g31_buf_0``       ``eco_pix_config_0``                   309
-``pix_config`` repeater        ``g18_buf_0``       ``eco_pix_config_1``                   605
-``~pix_config & ~pix_ready``   ``g35_nor2_1``      ``eco_input_free``                     9
-``~input_held``                ``g35_nand2_1``     ``u_input_stage.input_held_n``         11
-``~flag``                      ``g35_inv_1``       ``eco_input_held_flag_n``              21
-Flag next state                ``g35_o21ai_0``     ``eco_input_held_next``                16
-Flag                           ``g35_flop_1``      ``u_input_stage.status_input_held``    65
-``input_held & ~flag``         ``g35_nor2_0``      ``eco_framing_term``                   9
-Framing gate enable            ``g35_or2_0``       ``u_input_stage.framing_enable``       73
-Flag's scan output             ``g35_buf_0``       ``eco_scan_from_flag_0``               782
-Synchronizer, first stage      ``g35_flop_0``      ``...g_flag_sync[5].u_sync.first_stage`` 248
-Synchronizer, second stage     ``g28_flop_0``      ``u_jtag_tap.flags_sync_5``            26
-Synchronized bit to the TAP    ``g28``, ``g16``,   ``eco_flags_sync_5_0`` to ``_4``       2,833
+============================== =================== ========================================= =========
+Function                       Spare               Output net                                Route um
+============================== =================== ========================================= =========
+``pix_config`` repeater        ``g31_buf_0``       ``eco_pix_config_0``                      309
+``pix_config`` repeater        ``g18_buf_0``       ``eco_pix_config_1``                      605
+``~pix_config & ~pix_ready``   ``g35_nor2_1``      ``eco_input_free``                        9
+``~input_held``                ``g35_nand2_1``     ``u_input_stage.input_held_n``            11
+``~flag``                      ``g35_inv_1``       ``eco_input_held_flag_n``                 21
+Flag next state                ``g35_o21ai_0``     ``eco_input_held_next``                   16
+Flag                           ``g35_flop_1``      ``u_input_stage.status_input_held``       65
+``input_held & ~flag``         ``g35_nor2_0``      ``eco_framing_term``                      9
+Framing gate enable            ``g35_or2_0``       ``u_input_stage.framing_enable``          73
+Flag's scan output             ``g35_buf_0``       ``eco_scan_from_flag_0``                  782
+Synchronizer, first stage      ``g35_flop_0``      ``...g_flag_sync[5].u_sync.first_stage``  248
+Synchronizer, second stage     ``g28_flop_0``      ``u_jtag_tap.flags_sync_5``               26
+Synchronized bit to the TAP    ``g28``, ``g16``,   ``eco_flags_sync_5_0`` to ``_4``          2,833
                                ``g08``, ``g29``,
                                ``g11`` ``buf_0``
-``~(status select & bit)``     ``g11_nand2_1``     ``eco_status_bit20_n``                 8
-Capture term of bit 20         ``g11_nor2_1``      ``eco_capture_bit20``                  6
-``data_shift[20]`` next state  ``g11_or2_0``       ``eco_shift20_next``                   175
-``data_shift[29]`` next state  ``g11_mux2_0``      ``eco_shift29_next``                   224
-============================== =================== ====================================== =========
+``~(status select & bit)``     ``g11_nand2_1``     ``eco_status_bit20_n``                    8
+Capture term of bit 20         ``g11_nor2_1``      ``eco_capture_bit20``                     6
+``data_shift[20]`` next state  ``g11_or2_0``       ``eco_shift20_next``                      175
+``data_shift[29]`` next state  ``g11_mux2_0``      ``eco_shift29_next``                      224
+============================== =================== ========================================= =========
 
 Input ``C1`` of ``u_jtag_tap._314_``, the capture term of ``data_shift[28]``,
 moved to the low tie ``spare_g11_low_4``, and the multiplexer's ``A1`` is on
@@ -106,6 +106,12 @@ of ``g_flag_sync[1]``. Scan chain 2 (855 flops) is cut between the BIST
 collar flops ``g_collar[4].address[3]`` and ``g_collar[6].address[3]``,
 whose link net ``net22917`` now ends at the flag's scan input (984 um), and
 the flag's scan output reaches the collar through ``g35_buf_0``.
+
+The used spares and the new wires of the final layout are drawn in green in
+the following picture (``make eco-picture``), over the macros in dark grey.
+
+.. image:: ../doc/eco_1_4_1.png
+   :width: 600
 
 The script changes 56 nets: 21 new, the base nets that gain or lose a pin,
 the two clock leaves, two reset nets and the spares' tie nets. The router
@@ -160,7 +166,11 @@ a spare's cost did not apply to it (design review DR-63).
 
 The whole run ``make eco-signoff`` with ``--record`` on the ECO's final
 layout (E6 below, DEF MD5 ``5fc3f2f9``) ended SIGNOFF PASS with 31 checks
-(not applicable: rebuilt, levels, record). Its main lines are these.
+(not applicable: rebuilt, levels, record). The release build of commit
+c0efb6a (R1 below) rebuilt the same layout from an empty build folder and
+ended SIGNOFF PASS under the release bars with 32 checks, the record check
+among them, with the same figures. The main lines of the release build are
+these.
 
 .. code-block:: text
 
@@ -172,11 +182,13 @@ layout (E6 below, DEF MD5 ``5fc3f2f9``) ended SIGNOFF PASS with 31 checks
    PASS  gatesim      24 of 24 items passed
    PASS  electrical   28 of 28 items passed     worst slew 0.8225 ns (at most 1) at
                                                  u_input_stage.status_input_held$_DFF_PP0_/SCE
-   PASS  drc          3 of 3 items passed, 3975 s
+   PASS  drc          3 of 3 items passed, 768 s
    PASS  lvs          13 of 13 items passed
    PASS  goals        15 of 15 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       27 of 27 items passed
    figures: power_mw=41.533 setup_slack_ns=0.63708 hold_slack_ns=0.12466 synth_cells=33231
-   SIGNOFF PASS band_compressor_eco: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS band_compressor_eco: 32 passed; not applicable: rebuilt, levels
 
 The frozen check counted 3 cells added and 3 removed (the three spare flops
 under their new names), 0 moved and 0 resized, and 57 nets rerouted,
@@ -186,8 +198,9 @@ collar that the chain cut reached. Coverage is 99.45% of lines and 96.6%
 of branches, and the mutant check caught 29 of 30 and 19 of 20, with the
 survivors of 1.4 (19 and 98).
 
-Every own check passed on the ECO's final netlist in the same build, as
-given in the following table with the figures of 1.4.
+Every own check passed on the ECO's final netlist in the record build and
+again in the release build, with the same figures, as given in the
+following table with the figures of 1.4.
 
 =================================== ================================= =================================
 Check                               1.4                               1.4.1
@@ -213,6 +226,24 @@ The new cases fail on the 1.4 RTL, where every check that expects bit 20
 set reads 0 and the IDCODE reads ``0x1B4C1001``, and pass on the patched
 RTL (all twelve runs) and on the final netlist.
 
+``make eco-variants`` builds seven changed versions of the patched RTL and
+runs the bench on each, as given in the following table. A version listed
+as surviving must pass all twelve runs, and any other must fail one of the
+three runs that hold the bit 20 cases. With the no-clear version listed as
+surviving, the target failed, as it must.
+
+======================================= ========================================= ============
+Version                                 Runs that fail                            Result
+======================================= ========================================= ============
+Gate enable without the widened term    ``reset_core``                            caught
+No clear at the band start              ``stalls``, ``reset_core``, ``tap``       caught
+A held configuration word sets the bit  ``stalls``                                caught
+Reset value 1                           ``stalls``, ``reset_core``, ``tap``       caught
+Cleared by the BIST flush               ``reset_core``                            caught
+The bit in position 21                  ``stalls``, ``reset_core``, ``tap``       caught
+Clear one cycle late                    none of the twelve                        listed (DR-76)
+======================================= ========================================= ============
+
 6. Runs
 =======
 
@@ -222,14 +253,14 @@ Each run that decided something is given in the following table, in order.
 Run  Layout                                                           Result
 ==== ================================================================ ==================================================
 E1   16 spares; synchronizer on a ``tck`` leaf beside the TAP; flag   Flow limits report: fanout 10 on
-     in chain 1; bit 20 captured by AND2 and OR2                       ``clkbuf_leaf_6_tck`` and 9 on a reset net (limit
+     in chain 1; bit 20 captured by AND2 and OR2                      ``clkbuf_leaf_6_tck`` and 9 on a reset net (limit
                                                                       8); taken back
-E2   Leaves and reset nets with room: the synchronizer on              Sign-off ``equiv`` and ``rtl`` fail on
-     ``clknet_leaf_2_tck``                                             ``data_shift[20]``: the capture term lacked the
+E2   Leaves and reset nets with room: the synchronizer on             Sign-off ``equiv`` and ``rtl`` fail on
+     ``clknet_leaf_2_tck``                                            ``data_shift[20]``: the capture term lacked the
                                                                       hold select; ``frozen`` lists 17 except names that
                                                                       match no change
-E3   Capture term with the hold select (NAND2, NOR2, OR2); frozen      ``frozen``, ``equiv``, ``rtl``, ``crossings``,
-     exceptions on the renamed flops alone; 18 spares, 52 nets         ``slack``, ``electrical``, ``power``, ``sdc`` pass
+E3   Capture term with the hold select (NAND2, NOR2, OR2); frozen     ``frozen``, ``equiv``, ``rtl``, ``crossings``,
+     exceptions on the renamed flops alone; 18 spares, 52 nets        ``slack``, ``electrical``, ``power``, ``sdc`` pass
                                                                       (``--only``); the own checks pass, four-state
                                                                       after the IDCODE patch
 E4   A spare buffer beside each long net's driver (design review      Flow timing unchanged; 20 spares, 55 nets
@@ -238,6 +269,11 @@ E5   E4, whole run with ``--record``                                  ``gatesim`
                                                                       cycles are not balanced``; run stopped
 E6   The flag in chain 2 (855 flops) through a buffer beside each     Whole run with ``--record``: SIGNOFF PASS, 31
      driver; 21 spares, 56 nets                                       checks; own checks pass
+R1   Release build of commit c0efb6a from an empty build folder,      Base DEF MD5 ``97e49883``, ECO DEF MD5
+     the lock beside it and an empty ``HOME``                         ``5fc3f2f9``; SIGNOFF PASS, 32 checks, under the
+                                                                      release bars; own checks, hand-off read-back and
+                                                                      pins pass; ``make signoff`` on the base: SIGNOFF
+                                                                      PASS, 31 checks, own checks pass
 ==== ================================================================ ==================================================
 
 7. Failed or unchecked
@@ -258,6 +294,10 @@ E6   The flag in chain 2 (855 flops) through a buffer beside each     Whole run 
   (design review DR-76). A hold of a later word that ends before the
   band-start word leaves the input buffer is not driven by any case
   (DR-62).
-* The release build did not rerun the whole sign-off of the 1.4
-  configuration; it rebuilt the 1.4 database bit for bit (DEF MD5
-  ``97e49883``), whose sign-off is that of release 1.4.
+* The record run E6 did not rerun the whole sign-off of the 1.4
+  configuration; the release build R1 did, on the base that it rebuilt bit
+  for bit (DEF MD5 ``97e49883``): SIGNOFF PASS with 31 checks under the
+  release bars, and every own check passed on the base's final netlist.
+* The flag's scan enable has the worst slew of the design, 0.8225 ns
+  against the limit of 1 ns at the slow corner, since its net comes from
+  the BIST collar that the chain cut reached about 350 um away.

@@ -2,9 +2,9 @@
 .. placement_first.rst : first placements and the history bank pins
 .. ===========================================================================
 
-==================================
+===================================
 First placements, history bank pins
-==================================
+===================================
 
 1. Runs
 =======

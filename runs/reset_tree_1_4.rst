@@ -2,9 +2,9 @@
 .. reset_tree_1_4.rst : core reset tree built with its own repeaters
 .. ===========================================================================
 
-==================================================
+===================================================
 Band compressor: core reset tree with its repeaters
-==================================================
+===================================================
 
 1. Cause
 ========

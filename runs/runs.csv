@@ -36,3 +36,4 @@ eco,eco141_E3,4026fba,0.637,0.000,0.125,,,,,capture term with the hold select: f
 eco,eco141_E4,6fcf748,0.567,0.000,0.138,,,,,buffer beside each long net's driver (flow report): 20 spares 55 nets
 eco,eco141_E5,f979256,,,,,,,,E4 whole run with --record stopped after gatesim failed on scan chains of 855 and 857 flops (not balanced)
 eco,eco141_E6,7cdb2ce,0.637,0.000,0.125,,0,786850,44912,kept: flag in chain 2 (855 to 856 flops); 21 spares 56 nets; whole run with --record SIGNOFF PASS 31 checks; frozen 3 added 3 removed 0 moved 0 resized 57 rerouted; power_mw 41.533 mW; DEF MD5 5fc3f2f9; overflow not measured (incremental route)
+eco,release_1_4_1,c0efb6a,0.637,0.000,0.125,,0,786850,44912,release build on a clean checkout: base DEF MD5 97e49883 rebuilt; ECO DEF MD5 5fc3f2f9; SIGNOFF PASS 32 checks on the ECO configuration under the release bars; frozen 3 added 3 removed 0 moved 0 resized 57 rerouted; base make signoff SIGNOFF PASS 31 checks; overflow not measured (incremental route)

@@ -34,7 +34,7 @@ Bit packer               842   with coder
 Video pipe               273   300
 TAP                      264   500
 Power, resets, muxes      45
-Total                 44,029   about 30,000
+Total                  44,029  about 30,000
 ====================== ======= =============
 
 2. Code table size
