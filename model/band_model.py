@@ -38,6 +38,8 @@ CONFIG_ERROR    = 1 << 18
 BAND_IN_PLANE   = 1 << 19
 BAND_FLAGS      = (CONFIG_IN_PLANE | ROW_SHORT | ROW_LONG | CONFIG_ERROR
                    | BAND_IN_PLANE)
+INPUT_HELD      = 1 << 20
+IDCODE          = 0x2B4C1001
 
 TOKEN_KINDS = ("literal", "copy", "white", "black", "end")
 
@@ -51,6 +53,33 @@ Token = collections.namedtuple(
 WordRecord = collections.namedtuple(
     "WordRecord",
     "plane row column word run hits reloaded reads matched tokens")
+
+
+# -----------------------------------------------------------------------------
+# Input hold flag
+# -----------------------------------------------------------------------------
+
+class InputHeld:
+    """STATUS bit 20, stepped once a core clock cycle.
+
+    The word-level model has no cycles, so the bit is kept apart from it. A
+    step takes the port in that cycle and whether the input stage takes a
+    plane-opening band-start word out of its input buffer in it.
+    """
+
+    def __init__(self):
+        self.value = False
+
+    def reset(self):
+        self.value = False
+
+    def step(self, valid, config, ready, band_take=False):
+        held = valid and not config and not ready
+        self.value = (self.value and not band_take) or held
+        return self.value
+
+    def status(self):
+        return INPUT_HELD if self.value else 0
 
 
 # -----------------------------------------------------------------------------

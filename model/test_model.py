@@ -620,6 +620,39 @@ class RowsAndMerges(unittest.TestCase):
                                      if token.plane == 8 and token.kind == "copy")
         self.assertEqual(copies, {(6, 1, 64): 8, (5, 1, 0): 16, (6, 1, 32): 8})
 
+class InputHeldFlag(unittest.TestCase):
+
+    def steps(self, cycles):
+        flag = band_model.InputHeld()
+        return [flag.step(*cycle) for cycle in cycles]
+
+    def test_hold_sets(self):
+        self.assertEqual(self.steps([(1, 0, 1), (1, 0, 0), (0, 0, 0)]), [False, True, True])
+
+    def test_held_configuration_word_sets_nothing(self):
+        self.assertEqual(self.steps([(1, 1, 0), (0, 0, 0)]), [False, False])
+
+    def test_idle_port_sets_nothing(self):
+        self.assertEqual(self.steps([(0, 0, 0), (0, 1, 0), (0, 0, 1)]), [False, False, False])
+
+    def test_take_clears_earlier_holds(self):
+        self.assertEqual(self.steps([(1, 0, 0), (1, 0, 1), (0, 0, 1, True)]), [True, True, False])
+
+    def test_hold_in_take_cycle_is_kept(self):
+        self.assertEqual(self.steps([(1, 0, 0), (1, 0, 0, True), (0, 0, 1)]), [True, True, True])
+
+    def test_reset_clears(self):
+        flag = band_model.InputHeld()
+        flag.step(1, 0, 0)
+        flag.reset()
+        self.assertEqual(flag.status(), 0)
+        flag.step(1, 0, 0)
+        self.assertEqual(flag.status(), band_model.INPUT_HELD)
+
+    def test_status_bit_and_version(self):
+        self.assertEqual(band_model.INPUT_HELD, 1 << 20)
+        self.assertEqual(band_model.IDCODE >> 28, 2)
+
 
 if __name__ == "__main__":
     unittest.main()

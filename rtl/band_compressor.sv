@@ -200,7 +200,7 @@ module band_compressor
   logic                            heads_clearing;
   logic                            plane_open;
   logic                            drain_done;
-  logic [4:0]                      status_flags;
+  logic [5:0]                      status_flags;
 
   // Activity
   logic                            input_active;

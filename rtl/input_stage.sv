@@ -31,7 +31,7 @@ module input_stage (
   input  logic        drain_done,
   input  logic [5:0]  queue_free,
   output logic        plane_open,
-  output logic [4:0]  status_flags,
+  output logic [5:0]  status_flags,
   output logic        active,
 
   // Slot bus
@@ -88,6 +88,8 @@ module input_stage (
   logic [15:0] row_valid;
   logic [15:0] row_valid_next;
   logic [4:0]  status;
+  logic        input_held;
+  logic        status_input_held;
   logic        config_write_q;
   logic [31:0] config_word_q;
 
@@ -346,6 +348,7 @@ module input_stage (
   logic framing_clock;
 
   assign framing_enable = config_write_q | width_changed | bist_flush | config_error
+                        | (input_held & ~status_input_held)
                         | (slot_valid & slot_row_end)
                         | (~stall & (column_last | marker_pending
                                      | (head_valid & (head_config | head_band_start | word_end | cutting | ~plane_active))));
@@ -500,7 +503,18 @@ module input_stage (
       status <= (band_opened ? 5'd0 : status) | {flag_band, config_error, flag_long, flag_short, flag_in_plane};
   end
 
-  assign status_flags = status;
+  // A pixel word offered and not taken. The flag sits on the framing gate,
+  // whose enable takes the set term while the flag is clear.
+  assign input_held = pix_valid & ~pix_config & ~pix_ready;
+
+  always_ff @(posedge framing_clock or negedge reset_n) begin
+    if (!reset_n)
+      status_input_held <= 1'b0;
+    else
+      status_input_held <= (band_opened ? 1'b0 : status_input_held) | input_held;
+  end
+
+  assign status_flags = {status_input_held, status};
   assign plane_open   = plane_active | padding | marker_pending;
   assign active       = head_valid | slot_valid | padding | marker_pending | config_write_q;
 

@@ -5,7 +5,7 @@
 module jtag_tap
   import band_compressor_pkg::MACRO_COUNT;
 #(
-  parameter logic [31:0] IDCODE_VALUE = 32'h1B4C1001
+  parameter logic [31:0] IDCODE_VALUE = 32'h2B4C1001
 ) (
   input  logic                   tck,
   input  logic                   reset_n,
@@ -18,7 +18,7 @@ module jtag_tap
   input  logic                   bist_done,
   input  logic                   bist_fail,
   input  logic [MACRO_COUNT-1:0] bist_macro_fail,
-  input  logic [4:0]             status_flags
+  input  logic [5:0]             status_flags
 );
 
   // ------------------------------------------------------------------------
@@ -88,7 +88,7 @@ module jtag_tap
   logic                   done_sync;
   logic                   fail_sync;
   logic [MACRO_COUNT-1:0] macro_fail_sync;
-  logic [4:0]             flags_sync;
+  logic [5:0]             flags_sync;
 
   sync_cell u_done_sync (
     .clock    (tck),
@@ -113,7 +113,7 @@ module jtag_tap
     );
   end
 
-  for (genvar flag = 0; flag < 5; flag++) begin : g_flag_sync
+  for (genvar flag = 0; flag < 6; flag++) begin : g_flag_sync
     sync_cell u_sync (
       .clock    (tck),
       .reset_n  (reset_n),
@@ -126,7 +126,7 @@ module jtag_tap
   // marks them as stable.
   logic [31:0] status;
 
-  assign status = {12'd0,
+  assign status = {11'd0,
                    flags_sync,
                    macro_fail_sync & {MACRO_COUNT{done_sync}},
                    fail_sync & done_sync,
