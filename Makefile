@@ -14,6 +14,19 @@ SYNTH_DIR := $(BUILD)/synth
 BENCH_DIR := $(BUILD)/bench
 CONFIG    := signoff/$(TOP).toml
 
+# Speed grades. One RTL and one layout serve both: the flow closes the
+# layout at the faster grade's core period, and each sign-off configuration
+# times it at its own (Band compressor: block plan, speed grade section).
+# CORE_PERIOD_NS is the constraints' one variable; own timing runs set it
+# per grade in their recipes.
+GRADES             := 120 130
+GRADE_PERIOD.120   := 8.33
+GRADE_PERIOD.130   := 7.69
+GRADE_CONFIG.120   := signoff/band_compressor.toml
+GRADE_CONFIG.130   := signoff/band_compressor_130.toml
+FLOW_CORE_PERIOD   := $(GRADE_PERIOD.130)
+export CORE_PERIOD_NS := $(FLOW_CORE_PERIOD)
+
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 

@@ -7,10 +7,24 @@
 # clock arrival at the registers instead of the clock port.
 
 # ----------------------------------------------------------------------------
+# Core period of the speed grade
+# ----------------------------------------------------------------------------
+
+# The core period is the one variable of the constraints. Each sign-off
+# configuration sets CORE_PERIOD_NS in its modes' variables (8.33 ns for
+# 120 MHz, 7.69 ns for 130 MHz), and the Makefile sets it for synthesis,
+# the layout flow and the project's own timing runs. A run that leaves it
+# unset stops here rather than time a grade that nobody chose.
+if {![info exists ::env(CORE_PERIOD_NS)] || ![string is double -strict $::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS must give the core period of the speed grade in ns"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 8.33 [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name vid_clk -period 10.0 [get_ports vid_clk]
 create_clock -name tck     -period 40.0 [get_ports tck]
 
@@ -113,7 +127,7 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # Each reset is asserted at any time and released through a synchronizer of
 # its own clock. Bound the wire to one core period and drop the hold check.
-set_max_delay -ignore_clock_latency 8.33 -from [get_ports {rst_n vid_rst_n trst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n vid_rst_n trst_n}]
 
 # No hold check on reset inputs
 set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]
@@ -125,10 +139,10 @@ set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]
 # The BIST request, the status word and BIST done and fail cross only through
 # two-flop synchronizers. Bound each direction to one core period, so that the
 # bits of one word arrive within a core cycle of each other, and drop hold.
-set_max_delay -ignore_clock_latency 8.33 -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
 
 # Status and results into tck
-set_max_delay -ignore_clock_latency 8.33 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
 
 # No hold check into clk
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -3,6 +3,18 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Core period of the speed grade
+# ----------------------------------------------------------------------------
+
+# No core clock runs in shift, but the reset inputs keep the bound of one
+# core period that the functional constraints give them, from the same
+# variable (see band_compressor.sdc).
+if {![info exists ::env(CORE_PERIOD_NS)] || ![string is double -strict $::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS must give the core period of the speed grade in ns"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
@@ -97,7 +109,7 @@ set_false_path -hold -to $tap_synchronizers
 
 # With the synchronizers bypassed each reset reaches its registers directly.
 # Bound the wire to one core period and drop the hold check.
-set_max_delay -ignore_clock_latency 8.33 -from [get_ports {rst_n vid_rst_n trst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n vid_rst_n trst_n}]
 
 # No hold check on reset inputs
 set_false_path -hold -from [get_ports {rst_n vid_rst_n trst_n}]

@@ -31,7 +31,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/05_detail.v
 # plain prerequisite, because a stamp is taken when make reads this file,
 # before the build has made it, and the next make call would then see it
 # change.
-layout_settings = $(shell grep -E '^set ($(subst $(space),|,$1))_' flow/settings.tcl | md5sum)
+layout_settings = $(shell grep -E '^set ($(subst $(space),|,$1))_' flow/settings.tcl | md5sum) period $(FLOW_CORE_PERIOD)
 
 FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_frozen.tcl,$(call layout_settings,kit floorplan macro pin))
 SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap.tcl,$(call layout_settings,kit scan))
@@ -43,7 +43,7 @@ DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_
 
 # $(call layout_stage,SCRIPT,LOG)
 define layout_stage
-	$(PNR_RUN) $1 > $2 2>&1 || { tail -40 $2; exit 1; }
+	CORE_PERIOD_NS=$(FLOW_CORE_PERIOD) $(PNR_RUN) $1 > $2 2>&1 || { tail -40 $2; exit 1; }
 endef
 
 # -----------------------------------------------------------------------------
