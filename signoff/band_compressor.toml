@@ -1,120 +1,43 @@
 # =============================================================================
-# band_compressor.toml : sign-off configuration of the band compressor
+# band_compressor.toml : sign-off of the 120 MHz grade
 # =============================================================================
 
-include = "signoff/band_compressor.limits.toml"
-design  = "design.json"
-
-[vars]
-layout = "build/layout"
-
-[files]
-synth = "build/synth/band_compressor.v"
-def   = "$layout/final.def"
-gds   = "$layout/final.gds"
-
-[power]
-workload = "test=workload"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+include = ["signoff/band_compressor.limits.toml", "signoff/band_compressor_common.toml"]
 
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
+# The one layout is closed at 7.69 ns. Each grade times it at its own core
+# period, which the constraints read from CORE_PERIOD_NS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/band_compressor.sdc"]
+vars = { CORE_PERIOD_NS = "8.33" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.33" }
 
 [[mode]]
 name = "bist"
 sdc  = ["constraints/band_compressor.sdc", "constraints/bist.sdc"]
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chain wiring, lockup latches and their enable gates are added by the layout flow; the RTL holds only the chain ends"
-
-[[allow]]
-what   = "latch"
-names  = ["u_scan_access.g_head*", "u_scan_access.g_tail*", "scan_lockup_*"]
-reason = "lockup latches at the chain ends and where a chain changes clock tree, transparent while their clock is low so that shift has no hold race between trees"
-
-# -----------------------------------------------------------------------------
-# Crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "vid_rst_n", "trst_n"]
-modes  = ["func", "bist"]
-reason = "each reset is asserted at any time and released through a reset synchronizer of its own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "vid_rst_n", "trst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds every reset still while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_jtag_tap.bist_request*"]
-modes  = ["func", "bist"]
-reason = "the BIST request level crosses from tck into the core through a two-flop synchronizer on the ungated clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_memory_bist.bist_done*", "u_memory_bist.bist_fail*", "u_memory_bist.g_collar*.u_collar.fail*", "u_input_stage.status*"]
-modes  = ["func", "bist"]
-reason = "BIST results and sticky status bits are levels that the TAP captures through two-flop synchronizers on tck"
-
-
-# -----------------------------------------------------------------------------
-# Faults
-# -----------------------------------------------------------------------------
-
-[[fault]]
-name    = "bist_head_port_a_read"
-patch   = "tests/faults/bist_head_port_a_read.patch"
-command = "make bist-head-plant"
-says    = "failing macros: none (planted in head_0)"
+vars = { CORE_PERIOD_NS = "8.33" }
 
 # -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
 
-# The targets of release 1.4 that the sign-off command reports, set before
-# the run that judges them. The clock report, the clock map, the power
-# table, the power ratios, the reset depth and the spare report measure the
-# others (Band compressor: block plan, sections 5.4.6, 5.4.7, 6.6 and 10).
-# The command's own clock_latency_ns and clock_skew_ns count other pins than
-# the plan's register insertion and skew, so they are not goals here.
+# Targets of release 1.5 at 120 MHz that the sign-off command reports. The
+# clock report, the clock map, the power ratios, the gating report, the
+# reset depth and the spare report measure the others (Band compressor:
+# block plan, sections 5.4, 6.6, 10 and 11). The command's own
+# clock_latency_ns and clock_skew_ns count other pins than the plan's
+# register insertion and skew, so they are not goals here.
 [[goal]]
 figure = "power_mw"
-max    = 42.0
+max    = 43.0
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -1,0 +1,61 @@
+# =============================================================================
+# grades.mk : path classes of a layout at each speed grade
+# =============================================================================
+
+PATHS_LAYOUT_DIR ?= $(LAYOUT_DIR)
+PATHS_DIR        ?= $(BUILD)/path_classes
+PATHS_MODES      := func shift bist
+PATHS_CORNERS    := slow fast
+
+PATHS_SDC.func  := $(LAYOUT_SDC)
+PATHS_SDC.shift := $(LAYOUT_SHIFT_SDC)
+PATHS_SDC.bist  := $(LAYOUT_SDC) constraints/bist.sdc
+
+# Setup goal of each grade on every path (hold 0 at both)
+PATHS_GOAL.120 := 0.30
+PATHS_GOAL.130 := 0.10
+
+.PHONY: path-classes path-classes-test
+
+# -----------------------------------------------------------------------------
+# Worst path to each endpoint
+# -----------------------------------------------------------------------------
+
+# $(call path_run,GRADE,MODE,CORNER)
+define path_run
+$(PATHS_DIR)/$1/$2_$3.tsv: $(PATHS_LAYOUT_DIR)/09_final.odb $(PATHS_LAYOUT_DIR)/final_$3.spef flow/path_classes.tcl $(PATHS_SDC.$2)
+	mkdir -p $(PATHS_DIR)/$1
+	LAYOUT_DIR=$(PATHS_LAYOUT_DIR) PATHS_CORNER=$3 PATHS_MODE=$2 PATHS_SDC="$(PATHS_SDC.$2)" \
+	  PATHS_OUT=$$@.part CORE_PERIOD_NS=$(GRADE_PERIOD.$1) $(PNR_RUN) flow/path_classes.tcl \
+	  > $(PATHS_DIR)/$1/$2_$3.log 2>&1 || { tail -20 $(PATHS_DIR)/$1/$2_$3.log; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),\
+  $(eval $(call path_run,$(grade),$(mode),$(corner))))))
+
+# -----------------------------------------------------------------------------
+# Class tables
+# -----------------------------------------------------------------------------
+
+# One table of setup and one of hold for each grade, over every mode and
+# corner. Classes below their goal are listed, not failed: the sign-off
+# slack check judges the layout.
+path-classes: $(foreach grade,$(GRADES),$(PATHS_DIR)/$(grade)/classes.rst)
+
+define class_table
+$(PATHS_DIR)/$1/classes.rst: scripts/path_classes.py \
+    $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(PATHS_DIR)/$1/$(mode)_$(corner).tsv))
+	python3 scripts/path_classes.py $$(filter %.tsv,$$^) --setup-goal $(PATHS_GOAL.$1) --report $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call class_table,$(grade))))
+
+# The sorting must fail on a run file it cannot read.
+path-classes-test: $(PATHS_DIR)/130/func_slow.tsv
+	mkdir -p $(PATHS_DIR)/test
+	head -5 $< > $(PATHS_DIR)/test/cut.tsv
+	printf 'setup\t0.1\tonly three fields\n' >> $(PATHS_DIR)/test/cut.tsv
+	if python3 scripts/path_classes.py $(PATHS_DIR)/test/cut.tsv --setup-goal 0.10 \
+	     --report $(PATHS_DIR)/test/cut.rst > $(PATHS_DIR)/test/cut.log 2>&1; then \
+	  echo "path classes passed a line it cannot read"; exit 1; fi
+	grep -q "cannot be read" $(PATHS_DIR)/test/cut.log
+	echo "path classes test: fails as it should"
