@@ -438,7 +438,8 @@ has no boundary-scan register. The IDCODE holds the version (bits 31:28), part
 0xB4C1 (bits 27:12), manufacturer 0 (bits 11:1) and 1 in bit 0. The version is
 0 in release 1.0 (``0x0B4C1001``), 1 in releases 1.1 to 1.4 (``0x1B4C1001``)
 and 2 in release 1.4.1 (``0x2B4C1001``), which is a change in the metal layers
-of release 1.4. The
+of release 1.4. Release 1.5 keeps version 2, because its function is that of
+release 1.4.1 and only its speed grades are new. The
 instruction returns to IDCODE in Test-Logic-Reset, whether reached through
 ``tms`` or ``trst_n``. The BIST request changes only on ``trst_n`` and on
 Update-DR with BIST_CTRL selected, so Test-Logic-Reset through ``tms`` leaves
