@@ -81,6 +81,7 @@ include tools/power.mk
 -include flow/reports.mk
 -include flow/handoff.mk
 -include flow/metal_eco.mk
+-include tb/input_held.mk
 
 # Set by the layout flow where it names them otherwise.
 PLACE_TARGET   ?= place
