@@ -416,6 +416,8 @@ def command_report(arguments):
     flops, gated = gated_share(instances)
     share = gated / flops if flops else 0.0
     core = {label: totals[label].get("core", [0.0] * 4)[3] for label, _ in runs}
+    if arguments.period_ns:
+        print(f"FIGURE core_period_ns {arguments.period_ns:g}")
     for label, _ in runs:
         print(f"FIGURE {label}_core_power_mw {core[label] * 1e3:.3f}")
     print(f"FIGURE core_clock_flops {flops}")
@@ -470,6 +472,7 @@ def main():
     report.add_argument("--full-load", default="workload")
     report.add_argument("--limit", nargs=2, action="append", default=[], metavar=("LABEL", "RATIO"))
     report.add_argument("--min-gated-share", type=float, default=0.9)
+    report.add_argument("--period-ns", type=float, help="core clock period of the runs")
     report.add_argument("--openroad", default="openroad")
     report.add_argument("--threads", type=int, default=4)
     report.add_argument("--out", required=True)

@@ -340,8 +340,11 @@ def command_table(arguments):
         figures[label] = {part: round(parts[label][part] * 1e3, 4) for part in PARTS}
         figures[label]["trees"] = {clock: round(trees[label][clock] * 1e3, 4) for clock in CLOCK_ROOTS}
 
-    text = [f"Corner: {corner[0]} V, {corner[1]:g} C",
-            f"Clock trees: {len(owner)} cells", ""]
+    text = [f"Corner: {corner[0]} V, {corner[1]:g} C"]
+    if arguments.period_ns:
+        text.append(f"Core clock: {arguments.period_ns:g} ns")
+        figures["core_period_ns"] = arguments.period_ns
+    text += [f"Clock trees: {len(owner)} cells", ""]
     text += [power_rst, "", tree_rst, "", ratio_rst, ""]
     for reason in reasons:
         text.append(f"NOTE estimate: {reason}")
@@ -386,6 +389,7 @@ def main():
     table.add_argument("--run", nargs=2, action="append", required=True, metavar=("LABEL", "SAIF"))
     table.add_argument("--full-load", default="workload")
     table.add_argument("--limit", nargs=2, action="append", default=[], metavar=("LABEL", "RATIO"))
+    table.add_argument("--period-ns", type=float, help="core clock period of the runs")
     table.add_argument("--out", required=True)
 
     arguments = parser.parse_args()
