@@ -2,7 +2,7 @@
 # bist.mk : memory BIST runs with planted faults
 # ============================================================================
 
-BIST_DIR      ?= $(BUILD)/bist
+BIST_DIR      ?= $(BUILD)/bist$(GRADE_SUFFIX)
 BIST_NETLIST  ?= $(BUILD)/layout/final.v
 BIST_THREADS  := 3
 BIST_CELLS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -16,10 +16,28 @@ BIST_PATTERN  ?= 0x0400
 
 .PHONY: bist-netlist bist-head-plant
 
+# ----------------------------------------------------------------------------
+# Bench at the grade's core clock
+# ----------------------------------------------------------------------------
+
+# The bench is locked and runs clk at the first grade's period, so every
+# other grade runs a copy that differs in that one line.
+BIST_BENCH_DIR ?= $(BUILD)/bist_bench
+BIST_BENCH      = $(if $(GRADE_SUFFIX),$(BIST_BENCH_DIR)/bist_netlist_tb$(GRADE_SUFFIX).sv,tb/bist_netlist_tb.sv)
+bench_period    = ^\s*localparam real CLK_PERIOD\s*=\s*$(subst .,\.,$1);
+
+# $(call bist_bench,FILE,PERIOD)
+define bist_bench
+	mkdir -p $(dir $1)
+	sed -E 's/^(\s*localparam real CLK_PERIOD\s*=\s*)[0-9.]+;/\1$2;/' tb/bist_netlist_tb.sv > $1
+	[ "$$(grep -cE '$(call bench_period,$2)' $1)" = 1 ] \
+	  || { echo "bist bench: CLK_PERIOD was not set to $2 ns in $1"; rm -f $1; exit 1; }
+endef
+
 # $(call bist_run,FOLDER,PREPARE OPTIONS,EXTRA TOPS)
 define bist_run
 	python3 scripts/bist_netlist.py prepare $(BIST_DESIGN) \
-	  --macros $(MACRO_MODELS) --bench $(abspath tb/bist_netlist_tb.sv) \
+	  --macros $(MACRO_MODELS) --bench $(abspath $(BIST_BENCH)) \
 	  --out $(abspath $1) $2
 	/usr/bin/time -f "$(notdir $1) run: %e s, %M kB" -o $(abspath $1)/time.txt \
 	  $(SIM) sim --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) -nospecify -DFUNCTIONAL \
@@ -34,6 +52,10 @@ endef
 # stands and is not a prerequisite, so that the run never starts a layout.
 bist-netlist:
 	test -f $(BIST_NETLIST) || { echo "bist netlist: no $(BIST_NETLIST)"; exit 1; }
+	$(if $(GRADE_SUFFIX),$(call bist_bench,$(BIST_BENCH),$(GRADE_PERIOD)))
+	grep -qE '$(call bench_period,$(GRADE_PERIOD))' $(BIST_BENCH) \
+	  || { echo "bist netlist: $(BIST_BENCH) does not run clk at $(GRADE_PERIOD) ns"; exit 1; }
+	echo "bist netlist: clk at $(GRADE_PERIOD) ns ($(BIST_BENCH))"
 	$(call bist_run,$(BIST_DIR)/clean)
 	$(call bist_run,$(BIST_DIR)/planted,--plant $(BIST_PLANT) --address $(BIST_ADDRESS) --pattern $(BIST_PATTERN),--top bist_plant)
 	python3 scripts/bist_netlist.py judge --clean $(BIST_DIR)/clean/run.log \
@@ -53,6 +75,7 @@ BIST_HEAD_PATTERN ?= 0x0040
 # drives top-level ports only, so it runs on the RTL, and BIST_RTL may name a
 # patched copy.
 bist-head-plant: BIST_DESIGN = --rtl $(abspath $(BIST_RTL)) --cells $(abspath tb/kit_cells.sv)
+bist-head-plant: BIST_BENCH = tb/bist_netlist_tb.sv
 bist-head-plant:
 	$(call bist_run,$(BIST_HEAD_DIR)/clean)
 	$(call bist_run,$(BIST_HEAD_DIR)/planted,--plant $(BIST_HEAD_PLANT) --plant-kind port_a --pattern $(BIST_HEAD_PATTERN),--top bist_plant)

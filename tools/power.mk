@@ -2,7 +2,25 @@
 # power.mk : power runs, ratios and idle memory enables
 # ============================================================================
 
-POWER_DIR     ?= $(BUILD)/power
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# GRADE sets the core period of the power runs and of the other own runs
+# that time the core clock. The first grade keeps the plain folder names and
+# every other grade adds its own, as the sign-off folders do.
+GRADE        ?= $(firstword $(GRADES))
+GRADE_PERIOD  = $(GRADE_PERIOD.$(GRADE))
+grade_suffix  = $(if $(filter-out $(firstword $(GRADES)),$1),_$1)
+GRADE_SUFFIX  = $(call grade_suffix,$(GRADE))
+
+$(if $(GRADE_PERIOD),,$(error GRADE must be one of $(GRADES), not $(GRADE)))
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+POWER_DIR     ?= $(BUILD)/power$(GRADE_SUFFIX)
 POWER_THREADS := 4
 POWER_TESTS   := workload white idle
 
@@ -42,8 +60,8 @@ POWER_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 POWER_ROOT  = $(abspath $(POWER_DIR))
 POWER_CASES = $(wildcard tests/cases/*.hex)
 POWER_SIM   = $(SIM) sim --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
-                -nospecify -DFUNCTIONAL -f $(POWER_ROOT)/files.f --top $(BENCH_TOP) +period_ns=8.33
-POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_CASES) $(POWER_BENCH),$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS))
+                -nospecify -DFUNCTIONAL -f $(POWER_ROOT)/files.f --top $(BENCH_TOP) +period_ns=$(GRADE_PERIOD)
+POWER_STAMP = $(call stamp,$(POWER_DIR),activity,$(POWER_CASES) $(POWER_BENCH),$(abspath $(POWER_NETLIST)) $(TOOL_VERSIONS) period $(GRADE_PERIOD))
 
 $(POWER_DIR)/files.f: $(POWER_STAMP) $(POWER_NETLIST)
 	printf '%s\n' $(abspath $(POWER_NETLIST) $(POWER_MODELS) $(POWER_BENCH)) > $@
@@ -65,12 +83,14 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/files.f
 # ----------------------------------------------------------------------------
 
 power: $(POWER_TESTS:%=$(POWER_DIR)/%.saif) $(POWER_LAYOUT)
-	python3 scripts/power_ratios.py report --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
-	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc constraints/$(TOP).sdc --rc $(POWER_PLATFORM)/setRC.tcl \
+	CORE_PERIOD_NS=$(GRADE_PERIOD) python3 scripts/power_ratios.py report \
+	  --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --sdc constraints/$(TOP).sdc --rc $(POWER_PLATFORM)/setRC.tcl \
 	  $(POWER_LEFS:%=--lef %) $(POWER_LIBS:%=--lib %) --threads $(POWER_THREADS) \
 	  $(foreach test,$(POWER_TESTS),--run $(test) $(POWER_DIR)/$(test).saif) \
 	  --full-load workload --limit idle $(POWER_IDLE_LIMIT) --limit white $(POWER_WHITE_LIMIT) \
-	  --min-gated-share $(POWER_GATED_SHARE) --out $(POWER_DIR)/report | tee $(POWER_DIR)/report.txt
+	  --min-gated-share $(POWER_GATED_SHARE) --period-ns $(GRADE_PERIOD) --out $(POWER_DIR)/report \
+	  | tee $(POWER_DIR)/report.txt
 
 sram-idle: $(POWER_DIR)/idle.saif
 	python3 scripts/sram_idle.py --netlist $(POWER_NETLIST) --activity $< | tee $(POWER_DIR)/sram_idle.txt
@@ -81,19 +101,23 @@ sram-idle: $(POWER_DIR)/idle.saif
 
 # The activity comes from the rules above, run again with the table's own
 # folder, so it is stamped alike and reused while the netlist is the same.
-POWER_TABLE_DIR  ?= $(BUILD)/power_table
+# This make brings the netlist up to date, and the inner one takes it as it
+# stands, because make options such as -o do not pass to an inner make.
+POWER_TABLE_DIR  ?= $(BUILD)/power_table$(GRADE_SUFFIX)
 POWER_TABLE_LIBS := $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
 POWER_TABLE_RUNS  = $(foreach test,$(POWER_TESTS),--run $(test) $(POWER_TABLE_DIR)/$(test).saif)
 
-power-table: $(POWER_LAYOUT)
-	$(MAKE) --no-print-directory POWER_DIR=$(POWER_TABLE_DIR) $(POWER_TESTS:%=$(POWER_TABLE_DIR)/%.saif)
-	python3 scripts/power_table.py measure --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
+power-table: $(POWER_NETLIST) $(POWER_LAYOUT)
+	$(MAKE) --no-print-directory POWER_DIR=$(POWER_TABLE_DIR) $(POWER_TESTS:%=$(POWER_TABLE_DIR)/%.saif) \
+	  -o $(POWER_NETLIST)
+	CORE_PERIOD_NS=$(GRADE_PERIOD) python3 scripts/power_table.py measure \
+	  --netlist $(POWER_NETLIST) --layout $(POWER_LAYOUT) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF) --clock-tree-built) --sdc constraints/$(TOP).sdc \
 	  --rc $(POWER_PLATFORM)/setRC.tcl $(POWER_LEFS:%=--lef %) $(POWER_TABLE_LIBS:%=--lib %) \
 	  --threads $(POWER_THREADS) $(POWER_TABLE_RUNS) --out $(POWER_TABLE_DIR)/report
 	python3 scripts/power_table.py table --netlist $(POWER_NETLIST) $(POWER_LEFS:%=--lef %) \
 	  $(POWER_TABLE_LIBS:%=--lib %) $(POWER_TABLE_RUNS) --full-load workload \
-	  --limit idle $(POWER_IDLE_LIMIT) --limit white $(POWER_WHITE_LIMIT) \
+	  --limit idle $(POWER_IDLE_LIMIT) --limit white $(POWER_WHITE_LIMIT) --period-ns $(GRADE_PERIOD) \
 	  --out $(POWER_TABLE_DIR)/report | tee $(POWER_TABLE_DIR)/table.txt
 
 # Each bad input must stop the table: a missing activity file, an instance
