@@ -157,25 +157,54 @@ signoff-ci:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # The whole sign-off: the flow from the committed files to GDS and views,
-# the command's full run, then the project's own checks on the final layout.
+# the command's full run at each grade on that one layout, then the
+# project's own checks on it.
 FINAL_NETLIST = $(LAYOUT_DIR)/final.v
 FINAL_DEF     = $(LAYOUT_DIR)/final.def
 FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
 OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift scan-shift-disturb-test bist-netlist \
                 bist-head-plant power sram-idle outline-check outline-check-test spare-report
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Checks that time the core clock run once for each grade, into the grade's
+# own folders, and the others run once.
+OWN_GRADE_CHECKS = power gating-report clock-report bist-netlist
+OWN_ONCE_CHECKS  = $(filter-out $(OWN_GRADE_CHECKS),$(OWN_CHECKS))
+OWN_CHECK_FILES  = SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
+                   FOUR_STATE_NETLIST=$(FINAL_NETLIST) ACTIVITY_NETLIST=$(FINAL_NETLIST) \
+                   POWER_NETLIST=$(FINAL_NETLIST) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) \
+                   OUTLINE_DEF=$(FINAL_DEF) SPARE_DEF=$(FINAL_DEF)
+SIGNOFF_FAILED   = $(BUILD)/signoff_failed.txt
+
+# The bench of the input-held flag joins the checks wherever its make file
+# is read.
+HELD_CHECK = LC_ALL=C $(MAKE) -n bench-held 2>&1 | grep -q "No rule to make target .bench-held."
+
+# The command's runs stand on lines of their own, so that make -n prints
+# them and does not start them. SIGNOFF_FLAGS=--record writes each run's
+# figures to runs/signoff.csv.
 signoff:
 	$(MAKE) gds views
-	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
-	    FOUR_STATE_NETLIST=$(FINAL_NETLIST) ACTIVITY_NETLIST=$(FINAL_NETLIST) \
-	    POWER_NETLIST=$(FINAL_NETLIST) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) \
-	    OUTLINE_DEF=$(FINAL_DEF) SPARE_DEF=$(FINAL_DEF) || { echo "own check failed: $$check"; status=1; }; \
+	rm -f $(SIGNOFF_FAILED)
+	$(foreach grade,$(GRADES),CORE_PERIOD_NS=$(GRADE_PERIOD.$(grade)) signoff run $(GRADE_CONFIG.$(grade)) \
+	  -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full$(call grade_suffix,$(grade)) \
+	  || echo "sign-off run failed: $(GRADE_CONFIG.$(grade)) (grade $(grade))" >> $(SIGNOFF_FAILED); )
+	failed=0; \
+	$(foreach grade,$(GRADES),$(foreach check,$(OWN_GRADE_CHECKS), \
+	  $(MAKE) $(check) GRADE=$(grade) CORE_PERIOD_NS=$(GRADE_PERIOD.$(grade)) $(OWN_CHECK_FILES) \
+	  || { echo "own check failed: $(check) (grade $(grade))"; failed=$$((failed + 1)); }; )) \
+	for check in $(OWN_ONCE_CHECKS); do \
+	  $(MAKE) $$check $(OWN_CHECK_FILES) || { echo "own check failed: $$check (grade all)"; failed=$$((failed + 1)); }; \
 	done; \
-	exit $$status
+	if ! $(HELD_CHECK); then \
+	  $(MAKE) bench-held $(OWN_CHECK_FILES) || { echo "own check failed: bench-held (grade all)"; failed=$$((failed + 1)); }; \
+	elif [ -f tb/input_held.mk ]; then \
+	  echo "own check failed: bench-held (grade all), tb/input_held.mk is not read"; failed=$$((failed + 1)); \
+	else \
+	  echo "own check not in this checkout: bench-held"; \
+	fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); failed=$$((failed + $$(wc -l < $(SIGNOFF_FAILED)))); fi; \
+	echo "sign-off: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
-set_thread_count $route_threads
+set_thread_count $kit_threads
 
 set layout_dir $::env(LAYOUT_DIR)
 set corner $::env(HANDOFF_CORNER)
@@ -49,4 +49,18 @@ foreach line [split $text \n] {
     exit 1
   }
 }
-puts "handoff sdc: $out_file, [llength [split $text \n]] lines, $corner corner"
+
+# The core clock must be written at the grade's period. Shift mode has no
+# core clock.
+set core_period $::env(CORE_PERIOD_NS)
+if {[llength [get_clocks -quiet clk]]} {
+  if {![regexp -line {^\s*create_clock\s+-name\s+clk\s+-period\s+([0-9.]+)} $text -> written_period]} {
+    puts "FAILED handoff sdc: $out_file holds no period of clk"
+    exit 1
+  }
+  if {abs($written_period - $core_period) > 1e-4} {
+    puts "FAILED handoff sdc: clk is written at $written_period ns, not at $core_period ns"
+    exit 1
+  }
+}
+puts "handoff sdc: $out_file, [llength [split $text \n]] lines, $corner corner, core period $core_period ns"

@@ -2,8 +2,10 @@
 # reports.mk : clock tree and power figures of the final layout
 # =============================================================================
 
+# Runs that read the constraints time the core clock at the period of
+# GRADE, and a grade other than the first writes folders of its own.
 CLOCK_LAYOUT_DIR ?= $(LAYOUT_DIR)
-CLOCK_REPORT_DIR ?= $(CLOCK_LAYOUT_DIR)/clock_report
+CLOCK_REPORT_DIR ?= $(CLOCK_LAYOUT_DIR)/clock_report$(GRADE_SUFFIX)
 CLOCK_CORNERS    := slow fast
 
 .PHONY: clock-report
@@ -16,10 +18,12 @@ CLOCK_CORNERS    := slow fast
 $(CLOCK_REPORT_DIR)/clock_%.txt: $(CLOCK_LAYOUT_DIR)/09_final.odb $(CLOCK_LAYOUT_DIR)/final_%.spef \
                                  flow/clock_report.tcl $(LAYOUT_SDC)
 	mkdir -p $(CLOCK_REPORT_DIR)
-	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CLOCK_CORNER=$* CLOCK_REPORT=$@ $(PNR_RUN) flow/clock_report.tcl \
-	  > $(CLOCK_REPORT_DIR)/clock_$*.log 2>&1 || { tail -40 $(CLOCK_REPORT_DIR)/clock_$*.log; exit 1; }
+	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CORE_PERIOD_NS=$(GRADE_PERIOD) CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	  $(PNR_RUN) flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_$*.log 2>&1 \
+	  || { tail -40 $(CLOCK_REPORT_DIR)/clock_$*.log; exit 1; }
 
 clock-report: $(CLOCK_CORNERS:%=$(CLOCK_REPORT_DIR)/clock_%.txt)
+	echo "clock report: grade $(GRADE), clk at $(GRADE_PERIOD) ns"
 	awk 'FNR > 1 || NR == 1' $^ > $(CLOCK_REPORT_DIR)/clock_report.txt
 	cat $(CLOCK_REPORT_DIR)/clock_report.txt
 
@@ -80,7 +84,7 @@ clock-sram-study: $(CLOCK_STUDY_OFFSETS:%=$(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt)
 
 # The clock tree's power by branch, from the power table's instance power
 # of each load (make power-table on the final layout first)
-CLOCK_POWER_DIR ?= $(BUILD)/power_table/report
+CLOCK_POWER_DIR ?= $(POWER_TABLE_DIR)/report
 
 .PHONY: clock-power
 clock-power: $(CLOCK_LAYOUT_DIR)/09_final.odb
@@ -100,7 +104,7 @@ added-cells: $(CLOCK_LAYOUT_DIR)/final.v
 
 # The setup and hold slack of every clock gate's enable on the final layout,
 # one run for each corner and mode.
-GATING_DIR   ?= $(CLOCK_LAYOUT_DIR)/gating
+GATING_DIR   ?= $(CLOCK_LAYOUT_DIR)/gating$(GRADE_SUFFIX)
 GATING_RUNS  := func_slow func_fast shift_slow shift_fast bist_slow bist_fast
 GATING_SDC_func  := constraints/$(TOP).sdc
 GATING_SDC_shift := constraints/shift.sdc
@@ -108,24 +112,27 @@ GATING_SDC_bist  := constraints/$(TOP).sdc constraints/bist.sdc
 
 .PHONY: gating-report
 gating-report: $(GATING_RUNS:%=$(GATING_DIR)/%.txt)
+	@echo "gating report: grade $(GRADE), clk at $(GRADE_PERIOD) ns"
 	@for run in $(GATING_RUNS); do printf '%-11s ' $$run; tail -1 $(GATING_DIR)/$$run.txt; done
 
 $(GATING_DIR)/%.txt: $(CLOCK_LAYOUT_DIR)/09_final.odb flow/gating_report.tcl $(LAYOUT_SDC)
 	mkdir -p $(GATING_DIR)
-	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) GATING_CORNER=$(lastword $(subst _, ,$*)) \
+	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CORE_PERIOD_NS=$(GRADE_PERIOD) GATING_CORNER=$(lastword $(subst _, ,$*)) \
 	  GATING_SDC="$(GATING_SDC_$(firstword $(subst _, ,$*)))" GATING_REPORT=$@.part \
 	  $(PNR_RUN) flow/gating_report.tcl > $(GATING_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(GATING_DIR)/$*.log; exit 1; }
 	mv $@.part $@
 
 # The report must fail on a gate whose enable misses its check: the
-# functional constraints with the core clock cut to 2 ns.
+# functional constraints with the core clock cut to 2 ns. The period is set
+# through the constraints' own variable, so the test first makes sure that
+# the core clock still takes it.
 .PHONY: gating-report-test
 gating-report-test: $(CLOCK_LAYOUT_DIR)/09_final.odb flow/gating_report.tcl
 	mkdir -p $(GATING_DIR)/test
-	sed -E 's/(create_clock -name clk +-period) [0-9.]+/\1 2.0/' constraints/$(TOP).sdc > $(GATING_DIR)/test/short.sdc
-	grep -q "period 2.0 \[get_ports clk\]" $(GATING_DIR)/test/short.sdc
-	if LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) GATING_CORNER=slow GATING_SDC=$(GATING_DIR)/test/short.sdc \
+	grep -qE '^set core_period \$$::env\(CORE_PERIOD_NS\)' constraints/$(TOP).sdc
+	grep -qE '^create_clock -name clk +-period \$$core_period ' constraints/$(TOP).sdc
+	if LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CORE_PERIOD_NS=2.0 GATING_CORNER=slow GATING_SDC=constraints/$(TOP).sdc \
 	     GATING_REPORT=$(GATING_DIR)/test/short.txt $(PNR_RUN) flow/gating_report.tcl > $(GATING_DIR)/test/short.log 2>&1; then \
 	  echo "gating report passed a 2 ns core clock"; exit 1; fi
 	grep -q "fails" $(GATING_DIR)/test/short.txt
@@ -140,7 +147,7 @@ gating-report-test: $(CLOCK_LAYOUT_DIR)/09_final.odb flow/gating_report.tcl
 # from the slow-corner power table of each load (make power-table on the
 # final layout first) and, with BREAKDOWN_SIGNOFF naming a whole sign-off
 # run's folder, from the sign-off power check at its own corner.
-BREAKDOWN_DIR      ?= $(BUILD)/power_breakdown
+BREAKDOWN_DIR      ?= $(BUILD)/power_breakdown$(GRADE_SUFFIX)
 BREAKDOWN_SIGNOFF  ?=
 BREAKDOWN_LOADS    := workload white
 BREAKDOWN_SLOW_LIBS = $(MACRO_LIBS_SLOW) $(CELL_LIB_SLOW)
