@@ -209,7 +209,7 @@ signoff:
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test signoff-ci eco-ci
+ci: model-test signoff-ci
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 

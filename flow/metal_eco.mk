@@ -1,25 +1,59 @@
 # =============================================================================
-# metal_eco.mk : release 1.4.1, a metal-only change of release 1.4
+# metal_eco.mk : metal-only change on the release database
 # =============================================================================
+
+# A change is given by its folder under eco/ (ECO_PATCH_DIR=eco/NAME),
+# which holds its patches, change.mk and its layout script change.tcl.
+# Without one, every target of this file stops.
+ECO_TARGETS := eco-copy eco-synth eco-points eco-plan eco-layout eco-paths eco-signoff eco-bench-netlist \
+               eco-spare-report eco-picture eco-handoff eco-handoff-readback eco-handoff-pins
+
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(strip $(ECO_PATCH_DIR)),)
+
+$(ECO_TARGETS):
+	@echo "$@: no metal-only change is given. Set ECO_PATCH_DIR to the change's folder under eco/," \
+	  "which holds its patches, change.mk and change.tcl." >&2
+	@exit 1
+
+else
+
+override ECO_PATCH_DIR := $(patsubst %/,%,$(ECO_PATCH_DIR))
+ECO_NAME      := $(notdir $(ECO_PATCH_DIR))
+ECO_PATCHES   := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_SCRIPT    ?= $(ECO_PATCH_DIR)/change.tcl
+ECO_CONFIG    ?= signoff/$(TOP)_eco.toml
+
+# The change's settings, each of which can also be given on the command
+# line: ECO_POINTS names the changed points of the patched netlist, and
+# ECO_PATH_POINTS the same points as timing pins, with the new flops'
+# inputs. ECO_TESTS lists the bench runs that hold the change's cases, and
+# ECO_CONFIG is its own sign-off configuration.
+-include $(ECO_PATCH_DIR)/change.mk
+
+ECO_MISSING := $(strip $(foreach variable,ECO_POINTS ECO_PATH_POINTS ECO_TESTS,$(if $(strip $($(variable))),,$(variable))))
+
+ifeq ($(ECO_PATCHES),)
+$(error metal eco: $(ECO_PATCH_DIR) holds no patch)
+endif
+ifneq ($(ECO_MISSING),)
+$(error metal eco: $(ECO_MISSING) not set, give them in $(ECO_PATCH_DIR)/change.mk or on the command line)
+endif
 
 ECO_DIR     := $(BUILD)/eco_metal
 ECO_SRC     := $(ECO_DIR)/src
 ECO_LAYOUT  := $(ECO_DIR)/layout
-ECO_CONFIG  := signoff/$(TOP)_eco.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 ECO_FINAL   := $(ECO_LAYOUT)/final.v
 ECO_CHAINS  := $(ECO_LAYOUT)/final.chains
-
-.PHONY: eco-copy eco-synth eco-points eco-plan eco-layout eco-signoff eco-ci eco-bench \
-        eco-handoff eco-handoff-readback eco-handoff-pins eco-spare-report eco-picture
 
 # -----------------------------------------------------------------------------
 # Patched copy
 # -----------------------------------------------------------------------------
 
 # The frozen files are never edited. The patches are applied to a copy of
-# the RTL, bench, model and cases, which the ECO's own configuration names.
+# the RTL, bench, model and cases, which the change's configuration names.
 ECO_COPY_SOURCES := $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' 2>/dev/null | sort) design.json
 ECO_COPY := $(call stamp,$(ECO_DIR),copy,$(ECO_COPY_SOURCES) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_PATCHES))
 
@@ -34,9 +68,10 @@ $(ECO_SRC)/design.json: $(ECO_COPY)
 
 eco-copy: $(ECO_SRC)/design.json
 
-# Synthesis follows the RTL patch alone, so that a bench or model patch does
-# not lay the change out again.
-ECO_RTL_STAMP := $(call stamp,$(ECO_DIR),rtl,$(RTL_FILES) rtl/files.f eco/rtl.patch scripts/eco_design.py,)
+# Synthesis follows the patches that touch rtl/ alone, so that a bench or
+# model patch does not lay the change out again.
+ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES))
+ECO_RTL_STAMP   := $(call stamp,$(ECO_DIR),rtl,$(RTL_FILES) rtl/files.f $(ECO_RTL_PATCHES) scripts/eco_design.py,)
 
 eco-synth: $(ECO_NETLIST)
 
@@ -48,12 +83,6 @@ include tools/metal_eco.mk
 
 # Base nets that carry each changed point's inputs, found by simulation of
 # both netlists from shared register and port values
-ECO_POINTS := u_jtag_tap.data_shift[20]$$_DFFE_PP0P_/D u_jtag_tap.data_shift[28]$$_DFFE_PP0P_/D \
-              u_jtag_tap.data_shift[29]$$_DFFE_PP0P_/D u_input_stage.framing_load_gate.gate_cell/GATE \
-              u_input_stage.status_input_held$$_DFF_PP0_/D \
-              u_jtag_tap.g_flag_sync[5].u_sync.first_stage$$_DFF_PP0_/D \
-              u_jtag_tap.g_flag_sync[5].u_sync.second_stage$$_DFF_PP0_/D
-
 $(ECO_DIR)/points.json: scripts/eco_points.py $(ECO_NETLIST) $(LAYOUT_DIR)/final.v $(ECO_DIR)/differences/report.json
 	python3 scripts/eco_points.py --base $(LAYOUT_DIR)/final.v --patched $(ECO_NETLIST) --lib $(CELL_LIB_SLOW) \
 	  $(foreach point,$(ECO_POINTS),--point '$(point)') --out $@ > $(ECO_DIR)/points.txt
@@ -67,19 +96,23 @@ define eco_stage
 	LAYOUT_DIR=$(ECO_LAYOUT) NETLIST=$(ECO_NETLIST) $3 $(PNR_RUN) $1 > $2 2>&1 || { tail -40 $2; exit 1; }
 endef
 
-ECO_START_VARIABLES = ECO_START_DB=$(LAYOUT_DIR)/09_final.odb ECO_CHAINS=$(LAYOUT_DIR)/04_stitch.chains
+ECO_START_VARIABLES = ECO_START_DB=$(LAYOUT_DIR)/09_final.odb ECO_CHAINS=$(LAYOUT_DIR)/04_stitch.chains \
+                      ECO_SCRIPT=$(ECO_SCRIPT) ECO_PATH_POINTS='$(ECO_PATH_POINTS)'
+ECO_START_FILES     = flow/metal_eco.tcl flow/corners.tcl $(ECO_SCRIPT) $(LAYOUT_DIR)/09_final.odb $(ECO_DIR)/points.json
 
 # The plan: spares chosen, nets cut and joined, and the slack of each
 # changed point on the base and with estimated wires, without routing
-$(ECO_LAYOUT)/08_eco_plan.plan.rpt: flow/metal_eco.tcl flow/corners.tcl $(LAYOUT_DIR)/09_final.odb $(ECO_DIR)/points.json
+$(ECO_LAYOUT)/08_eco_plan.plan.rpt: $(ECO_START_FILES)
 	$(call eco_stage,flow/metal_eco.tcl,$(ECO_LAYOUT)/08_eco_plan.log,$(ECO_START_VARIABLES) ECO_PLAN_ONLY=1)
 
 eco-plan: $(ECO_LAYOUT)/08_eco_plan.plan.rpt
 	cat $<
 
-$(ECO_LAYOUT)/08_eco.odb: flow/metal_eco.tcl flow/corners.tcl $(LAYOUT_DIR)/09_final.odb $(ECO_DIR)/points.json
+$(ECO_LAYOUT)/08_eco.odb: $(ECO_START_FILES)
 	$(call eco_stage,flow/metal_eco.tcl,$(ECO_LAYOUT)/08_eco.log,$(ECO_START_VARIABLES))
 	cat $(ECO_LAYOUT)/08_eco.rpt
+
+$(ECO_LAYOUT)/08_eco.plan.rpt $(ECO_LAYOUT)/08_eco.rpt: $(ECO_LAYOUT)/08_eco.odb
 
 # The release scripts finish the database and write its views.
 $(ECO_LAYOUT)/09_final.odb: flow/finish.tcl $(ECO_LAYOUT)/08_eco.odb
@@ -101,19 +134,13 @@ $(ECO_LAYOUT)/views/$(TOP).lef $(ECO_LAYOUT)/views/$(TOP)_slow.lib &: flow/views
 $(ECO_LAYOUT)/views/$(TOP)_fast.lib: flow/views.tcl $(ECO_LAYOUT)/09_final.odb
 	$(call eco_stage,flow/views.tcl,$(ECO_LAYOUT)/views_fast.log,VIEW_CORNER=fast)
 
-# Each chain's length is read from the ECO's netlist.
+# Each chain's length is read from the changed netlist.
 $(ECO_CHAINS): scripts/scan_chains.py $(ECO_FINAL)
 	python3 scripts/scan_chains.py --netlist $(ECO_FINAL) --out $@
 
 # Slack through every point of the change after routing, one session for
 # each corner and mode
-ECO_PATH_POINTS := u_input_stage.framing_load_gate.gate_cell/GATE u_input_stage.status_input_held\$$_DFF_PP0_/D \
-                   u_jtag_tap.g_flag_sync\[5\].u_sync.first_stage\$$_DFF_PP0_/D \
-                   u_jtag_tap.g_flag_sync\[5\].u_sync.second_stage\$$_DFF_PP0_/D \
-                   u_jtag_tap.data_shift\[20\]\$$_DFFE_PP0P_/D u_jtag_tap.data_shift\[28\]\$$_DFFE_PP0P_/D \
-                   u_jtag_tap.data_shift\[29\]\$$_DFFE_PP0P_/D u_memory_bist.g_collar\[6\].u_collar.address\[3\]\$$_DFFE_PP_/SCD \
-                   u_input_stage.status_input_held\$$_DFF_PP0_/SCD
-ECO_PATH_RUNS   := func_slow func_fast shift_slow shift_fast
+ECO_PATH_RUNS      := func_slow func_fast shift_slow shift_fast
 ECO_PATH_SDC_func  := constraints/$(TOP).sdc
 ECO_PATH_SDC_shift := constraints/shift.sdc
 
@@ -123,7 +150,6 @@ $(ECO_LAYOUT)/paths/%.txt: flow/eco_paths.tcl $(ECO_LAYOUT)/09_final.odb
 	  PATHS_SDC="$(ECO_PATH_SDC_$(firstword $(subst _, ,$*)))" PATHS_POINTS='$(ECO_PATH_POINTS)' \
 	  $(PNR_RUN) flow/eco_paths.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 
-.PHONY: eco-paths
 eco-paths: $(ECO_PATH_RUNS:%=$(ECO_LAYOUT)/paths/%.txt)
 	@for run in $(ECO_PATH_RUNS); do echo "== $$run"; cat $(ECO_LAYOUT)/paths/$$run.txt; done
 
@@ -137,8 +163,8 @@ eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/views/$(TOP).lef $(ECO_LAYOUT)
 ECO_RTL   := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH := $(ECO_SRC)/tb/band_compressor_tb.sv
 
-# The own checks run on the ECO's final netlist with the patched RTL and
-# bench. The layout reports read the ECO's database.
+# The own checks run on the changed netlist with the patched RTL and bench.
+# The layout reports read the changed database.
 ECO_CHECK_VARIABLES = \
   SCAN_DIR=$(ECO_DIR)/scan/shift SCAN_NETLIST=$(ECO_FINAL) SCAN_CHAINS=$(ECO_CHAINS) \
   BIST_DIR=$(ECO_DIR)/bist BIST_NETLIST=$(ECO_FINAL) BIST_HEAD_DIR=$(ECO_DIR)/bist_plant BIST_RTL="$(ECO_RTL)" \
@@ -153,12 +179,13 @@ ECO_OWN_CHECKS = $(filter-out spare-report,$(OWN_CHECKS)) gating-report reset-de
                  eco-bench-netlist
 
 eco-signoff:
+	@[ -f $(ECO_CONFIG) ] || { echo "eco-signoff: no sign-off configuration $(ECO_CONFIG) for $(ECO_NAME)" >&2; exit 1; }
 	$(MAKE) gds views
 	$(MAKE) eco-layout
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco || status=1; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  $(MAKE) $$check $(ECO_CHECK_VARIABLES) || { echo "own check failed on the ECO: $$check"; status=1; }; \
+	  $(MAKE) $$check $(ECO_CHECK_VARIABLES) || { echo "own check failed on the change: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -169,65 +196,15 @@ eco-spare-report: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/08_eco.plan.rpt
 
 # Picture of the used spares and the new wires
 eco-picture: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/08_eco.plan.rpt
-	python3 scripts/layout_picture.py $(ECO_LAYOUT)/final.def doc/eco_1_4_1.png --eco $(ECO_LAYOUT)/08_eco.plan.rpt
-
-# What CI asks of the ECO's configuration on every landing
-eco-ci: eco-copy
-	python3 -m unittest discover -s $(ECO_SRC)/model
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_ci
-
-# -----------------------------------------------------------------------------
-# Variants of the change
-# -----------------------------------------------------------------------------
-
-# Each patch of eco/variants/ changes one thing of bit 20 in the patched
-# copy: the gate enable not widened, no clear, a held configuration word
-# setting the bit, a reset value of 1, a clear by the BIST flush, the bit in
-# position 21, and a clear one cycle late. The runs that hold the bit 20
-# cases must fail on each, except on the variants listed as surviving
-# (design review DR-76), which run all twelve runs and must pass them, so
-# that the listing stays true.
-ECO_VARIANTS          := $(basename $(notdir $(sort $(wildcard eco/variants/*.patch))))
-ECO_VARIANTS_LISTED   := late_clear
-ECO_VARIANT_DIR        = $(ECO_DIR)/variants
-ECO_VARIANT_SOURCES    = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
-
-.PHONY: eco-variants
-eco-variants: $(ECO_VARIANTS:%=$(ECO_VARIANT_DIR)/%.result)
-	@cat $^; failed=$$(grep -c "^FAIL" $^ | awk -F: '{n += $$NF} END {print n}'); \
-	echo "eco variants: $$failed of $(words $(ECO_VARIANTS)) not as expected"; [ $$failed -eq 0 ]
-
-ECO_VARIANT_LISTING = $(call stamp,$(ECO_VARIANT_DIR),listing,,$(ECO_VARIANTS_LISTED) $(ECO_NEW_TESTS))
-
-$(ECO_VARIANT_DIR)/%.result: eco/variants/%.patch $(ECO_SRC)/design.json $(ECO_VARIANT_LISTING)
-	rm -rf $(ECO_VARIANT_DIR)/$* && mkdir -p $(ECO_VARIANT_DIR)/$*
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_VARIANT_DIR)/$*/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_VARIANT_DIR)/$* < $< > /dev/null
-	cd $(ECO_VARIANT_DIR)/$* && verilator --binary --timing -j 2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module $(BENCH_TOP) -Mdir obj -o ../bench $(ECO_VARIANT_SOURCES) > build.log 2>&1 \
-	  || { tail -30 build.log; exit 1; }
-	cd $(ECO_VARIANT_DIR)/$* && \
-	if echo " $(ECO_VARIANTS_LISTED) " | grep -q " $* "; then runs="$(BENCH_TESTS)"; else runs="$(ECO_NEW_TESTS)"; fi; \
-	failing=""; for test in $$runs; do \
-	  timeout 120 ./bench +test=$$test +period_ns=8.33 > $$test.log 2>&1; \
-	  if [ "$$(grep -v '^- ' $$test.log | tail -1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$test.log; then \
-	    failing="$$failing $$test"; fi; \
-	done; \
-	if echo " $(ECO_VARIANTS_LISTED) " | grep -q " $* "; then \
-	  if [ -z "$$failing" ]; then echo "pass $*: survives every run, as listed" > ../$*.result; \
-	  else echo "FAIL $*: listed as surviving, caught by$$failing" > ../$*.result; fi; \
-	else \
-	  if [ -n "$$failing" ]; then echo "pass $*: caught by$$failing" > ../$*.result; \
-	  else echo "FAIL $*: survives$$runs" > ../$*.result; fi; \
-	fi
+	python3 scripts/layout_picture.py $(ECO_LAYOUT)/final.def doc/eco_$(ECO_NAME).png --eco $(ECO_LAYOUT)/08_eco.plan.rpt
 
 # -----------------------------------------------------------------------------
 # Hand-off
 # -----------------------------------------------------------------------------
 
-# The release rules write the views of the ECO's database. The files that
+# The release rules write the views of the changed database. The files that
 # the rules above have built are marked old, so that the layout rules of the
-# base do not rebuild them in the ECO's folder.
+# base do not rebuild them in the change's folder.
 ECO_BUILT := 08_eco.odb 09_final.odb final.def final.v final.spef final_slow.spef final_fast.spef final.sdc \
              final.gds views/$(TOP).lef views/$(TOP)_slow.lib views/$(TOP)_fast.lib
 ECO_HANDOFF_MAKE = $(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) VIEWS_DIR=$(ECO_LAYOUT)/views HANDOFF_DIR=$(ECO_DIR)/handoff \
@@ -239,7 +216,7 @@ eco-handoff: eco-layout
 eco-handoff-readback: eco-handoff
 	$(ECO_HANDOFF_MAKE) handoff-readback handoff-readback-test
 
-# The abstract's outline and signal pins against 1.0's frozen pins and
+# The abstract's outline and signal pins against the frozen pins and
 # against the LEF of the base, which must fail once a pin is moved
 eco-handoff-pins: eco-handoff
 	$(ECO_HANDOFF_MAKE) handoff-pins
@@ -247,3 +224,5 @@ eco-handoff-pins: eco-handoff
 	sed -E '0,/^\s*RECT /s/^(\s*RECT\s+)([0-9.]+)/\1999.999/' $(ECO_DIR)/handoff/$(TOP).lef > $(ECO_DIR)/moved_pin.lef
 	! python3 scripts/lef_compare.py $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/moved_pin.lef > $(ECO_DIR)/moved_pin.txt
 	tail -1 $(ECO_DIR)/moved_pin.txt
+
+endif

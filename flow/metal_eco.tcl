@@ -1,5 +1,5 @@
 # =============================================================================
-# metal_eco.tcl : status bit 20 and IDCODE 2 on spare cells
+# metal_eco.tcl : metal-only change on spare cells
 # =============================================================================
 
 source flow/setup.tcl
@@ -293,6 +293,9 @@ proc reset_net_near {place pattern exclude} {
       set best $inst
     }
   }
+  if {$best eq ""} {
+    eco_fail "no reset net of $pattern with room near $place"
+  }
   puts $::plan "reset of [[lindex $exclude 0] getName] from the net of [$best getName]"
   return [[$best findITerm RESET_B] getNet]
 }
@@ -303,21 +306,76 @@ proc compare_to {points first second} {
   return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
 }
 
+# Free spare flops nearest a leaf with room for them, clocked from that
+# leaf and reset from the nearest register of a pattern
+proc take_flops {leaves count reset_pattern role} {
+  global free_spares used_spares plan
+  set choice [leaf_flop $leaves $count]
+  if {$choice eq ""} {
+    eco_fail "no clock leaf with room for $count flops ($role)"
+  }
+  lassign $choice leaf flops far
+  foreach flop $flops {
+    dict set free_spares flop [lsearch -all -inline -not -exact [dict get $free_spares flop] $flop]
+    lappend used_spares [list [$flop getName] flop "$role on [$leaf getName]"]
+    puts $plan [format "spare %-22s flop   at %7.1f %7.1f  %5.1f um from leaf %s" [$flop getName] \
+                  {*}[centre $flop] $far [$leaf getName]]
+  }
+  set reset_net [reset_net_near [centre [lindex $flops 0]] $reset_pattern $flops]
+  foreach flop $flops {
+    untie $flop {D CLK RESET_B}
+    join_pin $flop CLK $leaf
+    join_pin $flop RESET_B $reset_net
+  }
+  return $flops
+}
+
+# Spare tie net of a level (low or high) nearest a place, with room for
+# one more load
+proc tie_net {level place} {
+  global max_fanout plan
+  set best ""
+  set best_reach 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match spare_g*_${level}_* [$net getName]] || [load_count $net] >= $max_fanout} continue
+    set reach [distance [nearest_point [net_points $net] $place] $place]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $net
+      set best_reach $reach
+    }
+  }
+  if {$best eq ""} {
+    eco_fail "no $level tie with room near $place"
+  }
+  puts $plan [format "tie %s at %.1f um" [$best getName] $best_reach]
+  return $best
+}
+
+# Used flops take the RTL registers' names at the end, which sign-off pairs
+# and the crossings check reads.
+set flop_names {}
+proc name_flop {inst name} {
+  global flop_names
+  lappend flop_names $inst $name
+}
+
 # -----------------------------------------------------------------------------
 # Base slack at the changed points
 # -----------------------------------------------------------------------------
 
+# A point that the base lacks, such as a new flop's input, is timed only
+# with the change.
 set base_parasitics $layout_dir/08_eco.base
 read_corner_parasitics $base_parasitics
-set changed_points [list \
-  u_input_stage.framing_load_gate.gate_cell/GATE \
-  {u_jtag_tap.data_shift\[20\]$_DFFE_PP0P_/D} \
-  {u_jtag_tap.data_shift\[28\]$_DFFE_PP0P_/D} \
-  {u_jtag_tap.data_shift\[29\]$_DFFE_PP0P_/D}]
+set path_points $::env(ECO_PATH_POINTS)
 proc point_slacks {label points} {
   global plan
   foreach point $points {
     set sta_pin [get_pins -quiet $point]
+    if {$sta_pin eq "" && $label eq "base"} {
+      puts $plan [format "%-8s %-50s  new" $label $point]
+      continue
+    }
     if {$sta_pin eq ""} {
       eco_fail "no timing pin $point"
     }
@@ -333,7 +391,7 @@ proc point_slacks {label points} {
     puts $plan $line
   }
 }
-point_slacks base $changed_points
+point_slacks base $path_points
 
 global_route -start_incremental
 
@@ -394,7 +452,6 @@ proc scan_predecessor {inst} {
 # that the chains stay balanced within one flop. The trees of the core
 # clock share their root in shift mode, and sign-off times shift hold on
 # the new links.
-set shortest_chain [tcl::mathfunc::min {*}[dict values $chain_lengths]]
 proc core_clocked {inst} {
   set clock [[$inst findITerm CLK] getNet]
   return [expr {$clock ne "NULL" && [string match clknet_* [$clock getName]]
@@ -402,7 +459,8 @@ proc core_clocked {inst} {
 }
 
 proc chain_cut {place radius} {
-  global chain_lengths shortest_chain
+  global chain_lengths
+  set shortest_chain [tcl::mathfunc::min {*}[dict values $chain_lengths]]
   set best ""
   foreach load [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_sdf* [[$load getMaster] getName]] || [distance [centre $load] $place] > $radius} continue
@@ -419,172 +477,45 @@ proc chain_cut {place radius} {
   return $best
 }
 
-# -----------------------------------------------------------------------------
-# Input stage: INPUT_HELD flag
-# -----------------------------------------------------------------------------
-
-set gate_cell u_input_stage.framing_load_gate.gate_cell
-set framing_leaves [clock_leaves [pin_net $gate_cell GCLK] 0]
-
-lassign [leaf_flop $framing_leaves 1] framing_leaf flag_flops flag_clock_um
-set best_cut [chain_cut [centre [lindex $flag_flops 0]] 3000.0]
-if {$best_cut eq ""} {
-  eco_fail "no scan link on a chain of $shortest_chain flops within 300 um of the flag"
-}
-set flag [lindex $flag_flops 0]
-dict set free_spares flop [lsearch -all -inline -not -exact [dict get $free_spares flop] $flag]
-lappend used_spares [list [$flag getName] flop "INPUT_HELD flag on [$framing_leaf getName]"]
-set flag_place [centre $flag]
-puts $plan [format "spare %-22s flop   at %7.1f %7.1f  %5.1f um from leaf %s" [$flag getName] {*}$flag_place \
-              $flag_clock_um [$framing_leaf getName]]
-
-# Clock, and reset from the nearest register of that leaf
-untie $flag {D CLK RESET_B}
-join_pin $flag CLK $framing_leaf
-join_pin $flag RESET_B [reset_net_near $flag_place {u_input_stage.*} [list $flag]]
-set flag_net [output_net $flag u_input_stage.status_input_held]
-
-# Scan chain cut
-lassign $best_cut cost chain_driver chain_load chain_net chain
-puts $plan "chain $chain of [dict get $chain_lengths $chain] flops cut between [$chain_driver getName] and [$chain_load getName] on [$chain_net getName]"
-# The link may lie some hundred um away, so both new scan nets start at a
-# spare buffer beside their driver.
-untie $flag {SCD SCE}
-join_pin $flag SCE [[$chain_load findITerm SCE] getNet]
-[$chain_load findITerm SCD] disconnect
-join_pin $flag SCD [buffer_chain $chain_net [centre [driver_of $chain_net]] $flag_place 700.0 eco_scan_to_flag]
-join_pin $chain_load SCD [buffer_chain $flag_net $flag_place [centre $chain_load] 700.0 eco_scan_from_flag]
-
-# Set term: pix_valid & ~pix_config & ~pix_ready, as its complement
-lassign [port_buffer_net pix_valid] valid_buffer valid_net
-lassign [port_buffer_net pix_config] config_buffer config_net
-set ready_net [pin_net {u_input_stage.pix_ready$_DFF_PP0_} Q]
-set config_far [buffer_chain $config_net [centre $config_buffer] $flag_place 650.0 eco_pix_config]
-
-set nor_free [take_spare nor2 $flag_place "~pix_config & ~pix_ready"]
-join_pin $nor_free A $config_far
-join_pin $nor_free B $ready_net
-set free_net [output_net $nor_free eco_input_free]
-
-set nand_held [take_spare nand2 $flag_place "~input_held"]
-join_pin $nand_held A $valid_net
-join_pin $nand_held B $free_net
-set held_n_net [output_net $nand_held u_input_stage.input_held_n]
-
-# Next state: input_held | (flag & ~band_opened)
-set band_opened_net [named_net u_input_stage._0381_]
-set inv_flag [take_spare inv $flag_place "~flag"]
-join_pin $inv_flag A $flag_net
-set flag_n_net [output_net $inv_flag eco_input_held_flag_n]
-set next_gate [take_spare o21ai $flag_place "flag next state"]
-join_pin $next_gate A1 $flag_n_net
-join_pin $next_gate A2 $band_opened_net
-join_pin $next_gate B1 $held_n_net
-join_pin $flag D [output_net $next_gate eco_input_held_next]
-
-# Framing gate enable widened by input_held & ~flag
-set gate_net [pin_net $gate_cell GATE]
-set nor_term [take_spare nor2 $flag_place "input_held & ~flag"]
-join_pin $nor_term A $held_n_net
-join_pin $nor_term B $flag_net
-set term_net [output_net $nor_term eco_framing_term]
-set or_enable [take_spare or2 [centre [instance $gate_cell]] "framing gate enable"]
-join_pin $or_enable A $gate_net
-join_pin $or_enable B $term_net
-join_pin [instance $gate_cell] GATE [output_net $or_enable u_input_stage.framing_enable]
-
-# -----------------------------------------------------------------------------
-# TAP: synchronizer and capture of bit 20
-# -----------------------------------------------------------------------------
-
-set tap_leaves {}
-foreach leaf [clock_leaves [[[ord::get_db_block] findBTerm tck] getNet] 0] {
-  if {[llength [lsearch -all -regexp [lmap iterm [$leaf getITerms] {[$iterm getInst] getName}] {^u_jtag_tap\.g_flag_sync}]] > 0} {
-    lappend tap_leaves $leaf
+# A new flop joins the chain at the nearest link. The link may lie some
+# hundred um away, so both new scan nets start at a spare buffer beside
+# their driver.
+set cut_points {}
+proc join_scan_chain {flop label} {
+  global chain_lengths cut_points plan
+  set place [centre $flop]
+  set flop_net [[$flop findITerm Q] getNet]
+  if {$flop_net eq "NULL"} {
+    eco_fail "[$flop getName] drives no net yet"
   }
-}
-set tap_choice [leaf_flop $tap_leaves 2]
-if {$tap_choice eq ""} {
-  eco_fail "no leaf of the status synchronizers with room for two flops"
-}
-lassign $tap_choice tap_leaf sync_flops sync_clock_um
-lassign $sync_flops sync_first sync_second
-foreach flop $sync_flops stage {first second} {
-  dict set free_spares flop [lsearch -all -inline -not -exact [dict get $free_spares flop] $flop]
-  lappend used_spares [list [$flop getName] flop "bit 20 synchronizer, $stage stage"]
-  puts $plan [format "spare %-22s flop   at %7.1f %7.1f  on leaf %s" [$flop getName] {*}[centre $flop] [$tap_leaf getName]]
-}
-puts $plan [format "synchronizer flops at most %.1f um from leaf %s" $sync_clock_um [$tap_leaf getName]]
-
-set tap_reset_net [reset_net_near [centre $sync_first] {u_jtag_tap.*} $sync_flops]
-foreach flop $sync_flops {
-  untie $flop {D CLK RESET_B}
-  join_pin $flop CLK $tap_leaf
-  join_pin $flop RESET_B $tap_reset_net
-}
-
-join_pin $sync_first D $flag_net
-set first_net [output_net $sync_first {u_jtag_tap.g_flag_sync\[5\].u_sync.first_stage}]
-join_pin $sync_second D $first_net
-set synced_net [output_net $sync_second u_jtag_tap.flags_sync_5]
-
-# Bit 20 captured with STATUS: D20 | (status select & flags_sync[5] & ~hold),
-# where the hold select keeps data_shift[20] in the states between.
-set status_select_net [named_net u_jtag_tap._040_]
-set shift20 {u_jtag_tap.data_shift[20]$_DFFE_PP0P_}
-set shift20_net [pin_net $shift20 D]
-set hold_select_net [named_net u_jtag_tap._037_]
-set nand_capture [take_spare nand2 [centre [instance $shift20]] "~(status select & flags_sync\[5\])"]
-set far_synced [buffer_chain $synced_net [centre $sync_second] [centre $nand_capture] 700.0 eco_flags_sync_5]
-join_pin $nand_capture A $status_select_net
-join_pin $nand_capture B $far_synced
-set select_net [output_net $nand_capture eco_status_bit20_n]
-set nor_capture [take_spare nor2 [centre [instance $shift20]] "capture term of bit 20"]
-join_pin $nor_capture A $hold_select_net
-join_pin $nor_capture B $select_net
-set capture_net [output_net $nor_capture eco_capture_bit20]
-set or_capture [take_spare or2 [centre [instance $shift20]] "data_shift\[20\] next state"]
-join_pin $or_capture A $shift20_net
-join_pin $or_capture B $capture_net
-join_pin [instance $shift20] D [output_net $or_capture eco_shift20_next]
-
-# IDCODE version 2: bit 28 loses the IDCODE capture term, bit 29 gains it.
-set idcode_capture_net [named_net u_jtag_tap._126_]
-set shift28_gate u_jtag_tap._314_
-if {[pin_net $shift28_gate C1] ne $idcode_capture_net} {
-  eco_fail "$shift28_gate/C1 is not on the IDCODE capture net"
-}
-set shift28_place [centre [instance $shift28_gate]]
-set tie_net ""
-foreach net [$block getNets] {
-  if {[string match spare_g*_low_* [$net getName]] && [load_count $net] < $max_fanout
-      && ($tie_net eq "" || [distance [nearest_point [net_points $net] $shift28_place] $shift28_place]
-                           < [distance [nearest_point [net_points $tie_net] $shift28_place] $shift28_place])} {
-    set tie_net $net
+  set cut [chain_cut $place 3000.0]
+  if {$cut eq ""} {
+    eco_fail "no scan link on a shortest chain near [$flop getName]"
   }
+  lassign $cut cost driver load net chain
+  puts $plan "chain $chain of [dict get $chain_lengths $chain] flops cut between [$driver getName] and [$load getName] on [$net getName]"
+  untie $flop {SCD SCE}
+  join_pin $flop SCE [[$load findITerm SCE] getNet]
+  [$load findITerm SCD] disconnect
+  join_pin $flop SCD [buffer_chain $net [centre [driver_of $net]] $place 700.0 ${label}_scan_in]
+  join_pin $load SCD [buffer_chain $flop_net $place [centre $load] 700.0 ${label}_scan_out]
+  dict incr chain_lengths $chain
+  lappend cut_points "[$load getName]/SCD"
 }
-join_pin [instance $shift28_gate] C1 $tie_net
-touch $idcode_capture_net
-puts $plan "IDCODE bit 28: $shift28_gate/C1 moved to [$tie_net getName]"
 
-set shift29 {u_jtag_tap.data_shift[29]$_DFFE_PP0P_}
-set shift29_net [pin_net $shift29 D]
-set mux_idcode [take_spare mux2 [centre [instance $shift29]] "data_shift\[29\] IDCODE capture"]
-regexp {^spare_g(\d+)_} [$mux_idcode getName] -> mux_group
-join_pin $mux_idcode S $idcode_capture_net
-join_pin $mux_idcode A0 $shift29_net
-join_pin $mux_idcode A1 [named_net spare_g${mux_group}_high_0]
-join_pin [instance $shift29] D [output_net $mux_idcode eco_shift29_next]
+# -----------------------------------------------------------------------------
+# Change
+# -----------------------------------------------------------------------------
+
+# The change's own script takes its spares and joins their pins with the
+# procs above, and gives each used flop its RTL register's name with name_flop.
+source $::env(ECO_SCRIPT)
 
 # -----------------------------------------------------------------------------
 # Names
 # -----------------------------------------------------------------------------
 
-# The used flops take the RTL registers' names, which sign-off pairs and
-# the crossings check reads.
-foreach {inst name} [list $flag {u_input_stage.status_input_held$_DFF_PP0_} \
-                          $sync_first {u_jtag_tap.g_flag_sync\[5\].u_sync.first_stage$_DFF_PP0_} \
-                          $sync_second {u_jtag_tap.g_flag_sync\[5\].u_sync.second_stage$_DFF_PP0_}] {
+foreach {inst name} $flop_names {
   puts $plan "rename [$inst getName] $name"
   $inst rename $name
 }
@@ -597,15 +528,11 @@ close $plan
 puts [exec cat $report_stem.plan.rpt]
 
 if {$plan_only} {
-  # Estimated slack of the patched points and the new paths before routing
+  # Estimated slack of the changed points and the new paths before routing
   global_route -end_incremental
   estimate_parasitics -global_routing
   set plan [open $report_stem.plan.rpt a]
-  point_slacks estimate [concat $changed_points [list \
-    {u_input_stage.status_input_held$_DFF_PP0_/D} \
-    {u_jtag_tap.g_flag_sync\[5\].u_sync.first_stage$_DFF_PP0_/D} \
-    {u_jtag_tap.g_flag_sync\[5\].u_sync.second_stage$_DFF_PP0_/D} \
-    "[$chain_load getName]/SCD"]]
+  point_slacks estimate [concat $path_points $cut_points]
   close $plan
   puts [exec cat $report_stem.plan.rpt]
   exit 0
