@@ -1,9 +1,9 @@
 # ============================================================================
-# metal_eco.mk : synthesis, comparison and netlist runs of the 1.4.1 change
+# metal_eco.mk : synthesis, comparison and netlist runs of a change
 # ============================================================================
 
-# The patched copy is synthesized with the script and settings of release
-# 1.4, so that its netlist differs from the base only where the RTL does.
+# The patched copy is synthesized with the script and settings of the base
+# release, so that its netlist differs from the base only where the RTL does.
 $(ECO_NETLIST): $(ECO_RTL_STAMP) $(SYNTH_SCRIPT) | $(ECO_SRC)/design.json
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(ECO_SRC)/rtl/files.f $(SYNTH_PARAMETERS) > $(@D)/synth.log 2>&1 \
@@ -27,17 +27,16 @@ $(ECO_DIR)/differences/report.json: $(SYNTH_DIR)/$(TOP).v $(ECO_NETLIST)
 	python3 -c "import json, sys; d = json.load(open('$@'))['diagnosis']; \
 	  sys.exit(0 if d['failing'] or d['unmatched'] else 'netlist comparison: no point listed')"
 
-# The patched bench's runs that hold the STATUS bit 20 cases, on the ECO's
-# final netlist with the kit's cell models and no delays
-ECO_NEW_TESTS   := stalls reset_core tap
-ECO_NETLIST_DIR  = $(ECO_DIR)/bench_netlist
+# The patched bench's runs that hold the change's cases (ECO_TESTS), on the
+# changed final netlist with the kit's cell models and no delays
+ECO_NETLIST_DIR = $(ECO_DIR)/bench_netlist
 
 .PHONY: eco-bench-netlist
 eco-bench-netlist: $(ECO_FINAL) | $(ECO_SRC)/design.json
 	mkdir -p $(ECO_NETLIST_DIR)
 	printf '%s\n' $(ECO_FINAL) $(CELL_MODELS) $(MACRO_MODELS) $(ECO_BENCH) > $(ECO_NETLIST_DIR)/files.f
 	failed=0; \
-	for test in $(ECO_NEW_TESTS); do \
+	for test in $(ECO_TESTS); do \
 	  $(SIM) sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -nospecify -DFUNCTIONAL \
 	    -f $(ECO_NETLIST_DIR)/files.f --top $(BENCH_TOP) +test=$$test +period_ns=8.33 \
 	    > $(ECO_NETLIST_DIR)/$$test.log 2>&1; \
