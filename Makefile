@@ -80,6 +80,7 @@ include tools/power.mk
 -include flow/backend.mk
 -include flow/reports.mk
 -include flow/handoff.mk
+-include flow/grades.mk
 -include flow/metal_eco.mk
 -include tb/input_held.mk
 

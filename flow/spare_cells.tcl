@@ -347,6 +347,7 @@ proc add_group {index x y} {
   global keepouts orients row_height spare_spacing dbu
   set rows [group_rows [create_group $index]]
   set width [tcl::mathfunc::max {*}[lmap row $rows {row_width $row}]]
+  set ::group_width $width
   lassign [free_spot $x $y $width] left bottom
   set row_y $bottom
   foreach row $rows {
@@ -372,10 +373,23 @@ foreach centre $centres {
 
 # Snapping moves centres, so groups are added at the register farthest
 # from every group until each register lies within reach.
+# A register that global placement left where no free rows lie within
+# reach (a narrow gap between macros) gets no group of its own and is left
+# out, because detailed placement moves it and the spare report judges the
+# final layout against spare_limit.
 while {1} {
   lassign [farthest_point $registers $groups] x y farthest_distance
   if {$farthest_distance <= $reach} {
     break
+  }
+  lassign [free_spot $x $y $group_width] left bottom
+  set spot_x [expr {$left + $group_width / 2.0}]
+  set spot_y [expr {$bottom + $spare_rows * $row_height / 2.0}]
+  if {hypot($spot_x - $x, $spot_y - $y) > $reach} {
+    set registers [lsearch -all -inline -not -exact $registers [list $x $y]]
+    puts [format "spare reach: no free rows within reach of the register at (%.1f, %.1f) um" \
+      [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    continue
   }
   lappend groups [add_group [llength $groups] $x $y]
 }
