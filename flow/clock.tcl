@@ -2,9 +2,10 @@
 # clock.tcl : clock trees, reset tree, timing repair and hold repair
 # =============================================================================
 #
-# The trees follow the plan's clocking section. CLOCK_SRAM_OFFSET and
-# CLOCK_OUT_DIR let the SRAM arrival study build the stage with another
-# arrival into a folder of its own; the flow sets neither.
+# The trees follow the plan's clocking section. CLOCK_SRAM_OFFSET,
+# CLOCK_USEFUL_SKEW, CLOCK_MAX_SKEW, CLOCK_REGISTER_WINDOW and CLOCK_OUT_DIR
+# let a study build the stage with other settings into a folder of its own;
+# the flow sets none.
 
 source flow/setup.tcl
 load_stage 05_detail
@@ -22,6 +23,19 @@ if {[info exists ::env(CLOCK_SRAM_OFFSET)]} {
   set sram_offset $::env(CLOCK_SRAM_OFFSET)
 }
 puts "clock plan: SRAM clock pins at $sram_offset against the registers"
+set useful_skew $clock_useful_skew
+if {[info exists ::env(CLOCK_USEFUL_SKEW)]} {
+  set useful_skew $::env(CLOCK_USEFUL_SKEW)
+}
+set max_skew $clock_max_skew
+if {[info exists ::env(CLOCK_MAX_SKEW)]} {
+  set max_skew $::env(CLOCK_MAX_SKEW)
+}
+set register_window $clock_register_window
+if {[info exists ::env(CLOCK_REGISTER_WINDOW)]} {
+  set register_window $::env(CLOCK_REGISTER_WINDOW)
+}
+puts "clock plan: useful skew $useful_skew, skew limit $max_skew, register window $register_window"
 
 set placed_cells [count_cells]
 
@@ -51,6 +65,12 @@ set tree_options {}
 if {$sram_offset ne "library"} {
   set_clock_latency $sram_offset $sram_clock_pins
   lappend tree_options -latency_as_skew
+}
+if {$useful_skew ne "default"} {
+  lappend tree_options -useful_skew $useful_skew
+}
+if {$max_skew ne "default"} {
+  lappend tree_options -max_skew $max_skew
 }
 
 # -----------------------------------------------------------------------------
@@ -86,6 +106,65 @@ estimate_parasitics -placement
 report_corners 06_cts.tree
 report_clock_skew > $out_dir/06_cts.skew.rpt
 report_clock_skew -hold >> $out_dir/06_cts.skew.rpt
+
+# -----------------------------------------------------------------------------
+# Early registers
+# -----------------------------------------------------------------------------
+
+# The builder leaves a few registers on short branches well ahead of the
+# rest. Registers of clk that arrive more than clock_register_window ahead
+# of the latest one at the slow corner get a buffer ahead of their clock
+# pins, one for each leaf net, where the buffer's delay keeps them within
+# the latest arrival. SRAM clock pins keep their lead, and spare flops
+# belong to no tree.
+proc clk_register_arrivals {} {
+  global macro_masters
+  set number {(-?[0-9][-0-9.eE+]*|---)}
+  set pattern "\\(clk \\^\\) r $number:$number f"
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] in $macro_masters || [string match spare_g* [get_full_name $cell]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {[regexp $pattern $text match early late] && $early ne "---"} {
+      lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+set trim_cells 0
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+  set arrivals [clk_register_arrivals]
+  set latest [lindex $arrivals end 1]
+  set floor [expr {$latest - $register_window}]
+  set early_by_net [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin_name arrival
+    if {$arrival >= $floor} {
+      break
+    }
+    if {$arrival + $clock_trim_delay > $latest} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    dict lappend early_by_net $net $pin_name
+  }
+  puts [format "clock trim round %d: registers %.3f to %.3f ns, %d leaf nets with registers under %.3f ns" \
+    $round [lindex $arrivals 0 1] $latest [dict size $early_by_net] $floor]
+  if {[dict size $early_by_net] == 0} {
+    break
+  }
+  dict for {net pins} $early_by_net {
+    incr trim_cells
+    insert_buffer -buffer_cell $clock_trim_cell -load_pins [get_pins $pins] \
+      -buffer_name clock_trim_$trim_cells -net_name clock_trim_net_$trim_cells
+  }
+  estimate_parasitics -placement
+}
+puts "clock trim: $trim_cells buffers"
 
 # -----------------------------------------------------------------------------
 # Limits, setup and hold repair

@@ -11,9 +11,12 @@ PATHS_SDC.func  := $(LAYOUT_SDC)
 PATHS_SDC.shift := $(LAYOUT_SHIFT_SDC)
 PATHS_SDC.bist  := $(LAYOUT_SDC) constraints/bist.sdc
 
-# Setup goal of each grade on every path (hold 0 at both)
+# Setup goal of each grade on every path (hold 0 at both), and the setup
+# that a metal-only change on spares costs (Band compressor: block plan,
+# section 10.2)
 PATHS_GOAL.120 := 0.30
 PATHS_GOAL.130 := 0.10
+PATHS_SPARE_COST := 0.50
 
 .PHONY: path-classes path-classes-test
 
@@ -45,7 +48,8 @@ path-classes: $(foreach grade,$(GRADES),$(PATHS_DIR)/$(grade)/classes.rst)
 define class_table
 $(PATHS_DIR)/$1/classes.rst: scripts/path_classes.py \
     $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(PATHS_DIR)/$1/$(mode)_$(corner).tsv))
-	python3 scripts/path_classes.py $$(filter %.tsv,$$^) --setup-goal $(PATHS_GOAL.$1) --report $$@
+	python3 scripts/path_classes.py $$(filter %.tsv,$$^) --setup-goal $(PATHS_GOAL.$1) \
+	  --spare-cost $(PATHS_SPARE_COST) --report $$@
 endef
 $(foreach grade,$(GRADES),$(eval $(call class_table,$(grade))))
 

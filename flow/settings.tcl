@@ -190,8 +190,24 @@ set clock_max_slew          0.15
 
 # Arrival of the SRAM clock pins against the registers, in ns (negative is
 # earlier), or "library" for the balance on each macro's Liberty insertion
-# delay of the earlier layouts.
-set clock_sram_offset       library
+# delay of the earlier layouts. The 130 MHz grade needs a lead of at least
+# 0.42 ns on the history banks' read paths (block plan, section 11.2).
+set clock_sram_offset       -0.50
+
+# Skew that the tree builder may spend on data paths, and its limit on all
+# skew, in ns ("default" leaves the builder's own). The limit keeps the
+# builder from delaying capture registers for the read paths, which the
+# SRAM lead now serves.
+set clock_useful_skew       default
+set clock_max_skew          0.25
+
+# Registers more than the window ahead of the latest one at the tree stage
+# get a buffer ahead of their clock pins (about 0.1 ns at the slow corner),
+# which leaves room under the plan's 0.30 ns of register skew for routing.
+set clock_register_window   0.20
+set clock_trim_cell         sg13g2_buf_1
+set clock_trim_delay        0.12
+set clock_trim_rounds       3
 
 # Spare setup slack is given back for power at the tree stage, down to a
 # margin that leaves about 0.3 ns at sign-off.

@@ -81,17 +81,20 @@ def read_runs(paths):
     return rows
 
 
-def table(rows, side, goal):
+def table(rows, side, goal, spare_cost=None):
     summary = {}
     for row in rows:
         if row["side"] != side:
             continue
-        entry = summary.setdefault(row["cls"], dict(ends=set(), failing=set(), short=set(), worst=None))
+        entry = summary.setdefault(row["cls"], dict(ends=set(), failing=set(), short=set(), costly=set(),
+                                                    worst=None))
         entry["ends"].add(row["end"])
         if row["slack"] < 0:
             entry["failing"].add(row["end"])
         if row["slack"] < goal:
             entry["short"].add(row["end"])
+        if spare_cost is not None and row["slack"] < spare_cost:
+            entry["costly"].add(row["end"])
         if entry["worst"] is None or row["slack"] < entry["worst"]["slack"]:
             entry["worst"] = row
     lines = []
@@ -102,14 +105,18 @@ def table(rows, side, goal):
         worst = entry["worst"]
         deficit = max(0.0, goal - worst["slack"])
         lines.append((cls, len(entry["ends"]), len(entry["failing"]), len(entry["short"]),
-                      worst["slack"], f'{worst["mode"]} {worst["corner"]}', worst["start"], worst["end"], deficit))
+                      worst["slack"], f'{worst["mode"]} {worst["corner"]}', worst["start"], worst["end"], deficit,
+                      len(entry["costly"])))
     return lines
 
 
-def rst(lines, title):
+def rst(lines, title, spare_cost=None):
     head = ("Class", "Endpoints", "Failing", "Below goal", "Worst ns", "Mode, corner", "Start", "End", "Deficit ns")
     cells = [head] + [(l[0], str(l[1]), str(l[2]), str(l[3]), f"{l[4]:+.3f}", l[5], l[6], l[7], f"{l[8]:.3f}")
                       for l in lines]
+    if spare_cost is not None:
+        head = head + (f"Under {spare_cost:.2f} ns",)
+        cells = [head] + [row + (str(l[9]),) for row, l in zip(cells[1:], lines)]
     widths = [max(len(row[i]) for row in cells) for i in range(len(head))]
     rule = " ".join("=" * w for w in widths)
     out = [title, "", rule, " ".join(h.ljust(w) for h, w in zip(head, widths)).rstrip(), rule]
@@ -123,6 +130,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="files written by flow/path_classes.tcl")
     parser.add_argument("--setup-goal", type=float, required=True)
     parser.add_argument("--hold-goal", type=float, default=0.0)
+    parser.add_argument("--spare-cost", type=float,
+                        help="setup cost of a metal-only change on spares; ends under it are counted")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -135,7 +144,7 @@ def main():
     runs = sorted({(row["mode"], row["corner"]) for row in rows})
     text = [f"Core period {periods[0]} ns, runs {', '.join(f'{m} {c}' for m, c in runs)}; "
             f"goals setup {args.setup_goal:+.2f} ns, hold {args.hold_goal:+.2f} ns", ""]
-    text.append(rst(table(rows, "setup", args.setup_goal), "Setup"))
+    text.append(rst(table(rows, "setup", args.setup_goal, args.spare_cost), "Setup", args.spare_cost))
     text.append(rst(table(rows, "hold", args.hold_goal), "Hold"))
     Path(args.report).write_text("\n".join(text))
     print("\n".join(text))
