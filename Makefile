@@ -144,8 +144,10 @@ equiv-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP).v
 early: $(SYNTH_DIR)/$(TOP).v
 	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff_early
 
+# Each grade's configuration judges the placed design's constraints and taps.
 early-placed: $(PLACED_DEF)
-	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff_early_placed
+	signoff run $(GRADE_CONFIG.120) -j $(THREADS) --early $< --out $(BUILD)/signoff_early_placed
+	signoff run $(GRADE_CONFIG.130) -j $(THREADS) --early $< --out $(BUILD)/signoff_early_placed_130
 
 signoff-design:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design --out $(BUILD)/signoff_design
@@ -155,7 +157,8 @@ signoff-bench:
 
 # What CI asks of the sign-off command on every landing
 signoff-ci:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run $(GRADE_CONFIG.120) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run $(GRADE_CONFIG.130) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_130
 
 # The whole sign-off: the flow from the committed files to GDS and views,
 # the command's full run at each grade on that one layout, then the
@@ -164,7 +167,8 @@ FINAL_NETLIST = $(LAYOUT_DIR)/final.v
 FINAL_DEF     = $(LAYOUT_DIR)/final.def
 FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
 OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift scan-shift-disturb-test bist-netlist \
-                bist-head-plant power sram-idle outline-check outline-check-test spare-report
+                bist-head-plant power sram-idle outline-check outline-check-test spare-report \
+                gating-report clock-report bench-held bench-held-test
 
 # Checks that time the core clock run once for each grade, into the grade's
 # own folders, and the others run once.
@@ -175,10 +179,6 @@ OWN_CHECK_FILES  = SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
                    POWER_NETLIST=$(FINAL_NETLIST) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) \
                    OUTLINE_DEF=$(FINAL_DEF) SPARE_DEF=$(FINAL_DEF)
 SIGNOFF_FAILED   = $(BUILD)/signoff_failed.txt
-
-# The bench of the input-held flag joins the checks wherever its make file
-# is read.
-HELD_CHECK = LC_ALL=C $(MAKE) -n bench-held 2>&1 | grep -q "No rule to make target .bench-held."
 
 # The command's runs stand on lines of their own, so that make -n prints
 # them and does not start them. SIGNOFF_FLAGS=--record writes each run's
@@ -196,13 +196,6 @@ signoff:
 	for check in $(OWN_ONCE_CHECKS); do \
 	  $(MAKE) $$check $(OWN_CHECK_FILES) || { echo "own check failed: $$check (grade all)"; failed=$$((failed + 1)); }; \
 	done; \
-	if ! $(HELD_CHECK); then \
-	  $(MAKE) bench-held $(OWN_CHECK_FILES) || { echo "own check failed: bench-held (grade all)"; failed=$$((failed + 1)); }; \
-	elif [ -f tb/input_held.mk ]; then \
-	  echo "own check failed: bench-held (grade all), tb/input_held.mk is not read"; failed=$$((failed + 1)); \
-	else \
-	  echo "own check not in this checkout: bench-held"; \
-	fi; \
 	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); failed=$$((failed + $$(wc -l < $(SIGNOFF_FAILED)))); fi; \
 	echo "sign-off: $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -210,7 +203,7 @@ signoff:
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test signoff-ci
+ci: model-test signoff-ci bench-held-test
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 

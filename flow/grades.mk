@@ -63,3 +63,15 @@ path-classes-test: $(PATHS_DIR)/130/func_slow.tsv
 	  echo "path classes passed a line it cannot read"; exit 1; fi
 	grep -q "cannot be read" $(PATHS_DIR)/test/cut.log
 	echo "path classes test: fails as it should"
+
+# -----------------------------------------------------------------------------
+# Worst paths of the sign-off runs
+# -----------------------------------------------------------------------------
+
+# The worst setup and hold path of each mode and corner, read from the
+# timing reports of the whole sign-off run of each grade
+WORST_RUNS := 120=$(BUILD)/signoff_full/timing 130=$(BUILD)/signoff_full_130/timing
+
+.PHONY: worst-paths
+worst-paths: scripts/worst_paths.py
+	python3 scripts/worst_paths.py $(WORST_RUNS) --report $(BUILD)/worst_paths.rst

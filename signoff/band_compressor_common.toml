@@ -84,3 +84,9 @@ name    = "bist_head_port_a_read"
 patch   = "tests/faults/bist_head_port_a_read.patch"
 command = "make bist-head-plant"
 says    = "failing macros: none (planted in head_0)"
+
+[[fault]]
+name    = "input_held_late_clear"
+patch   = "tests/faults/late_clear.patch"
+command = "make bench-held"
+says    = "INPUT_HELD reads 0, expected 1"
