@@ -16,7 +16,8 @@ as 32-pixel words on a valid/ready stream, and runs, copies and literals
 leave as a bit stream on a 32-bit AXI4-Stream. The print engine's 136-bit
 video bus passes through the block on its own clock, two cycles late.
 
-The block is flat, in IHP SG13G2, and runs at 120 MHz. It holds 13 SRAM
+The block is flat, in IHP SG13G2, and runs at 120 MHz, or at 130 MHz in
+the speed grade of section 11 on the same layout. It holds 13 SRAM
 macros and 31,979 standard cells after synthesis, counted before scan
 insertion and the buffers that the layout adds. Its ports, configuration,
 coding rules and bit stream are those of *Band compressor: interface and
@@ -35,7 +36,8 @@ notes*, section 5.
 ========================================== ===================================
 Target                                     Limit
 ========================================== ===================================
-Core clock at 1.08 V and 125 C             8.33 ns (120 MHz)
+Core clock at 1.08 V and 125 C             8.33 ns (120 MHz); 7.69 ns (130 MHz)
+                                           in the speed grade of section 11
 Input rate on the halftone workload        at least 0.75 words a cycle
 Idle power, clock running                  at most 15% of full load
 Power on a mostly white band               at most 40% of full load
@@ -320,10 +322,17 @@ with these rules:
   direct sinks are shallow, so they are balanced by the levels of their own
   subtrees and not by chains: a leaf driver with one load is counted in
   each run; the 1.0 tree had 105 of them, the final 1.2 tree 31.
-- **No skew on purpose.** No ``-max_skew``, ``-may_skew`` or
-  ``-useful_skew`` is given. A bound of 0.15 ns on all skew made the tree
-  three to five levels deeper at the tree stage, because it also bounds the
-  SRAM clock pins.
+- **Skew bound and early registers.** From release 1.5 the builder's skew
+  is bounded to 0.25 ns (``clock_max_skew``), and no ``-may_skew`` or
+  ``-useful_skew`` is given. Unbounded, the builder delayed the history
+  capture registers for the read paths, which the SRAM lead now serves,
+  and the register skew was 0.443 ns at the slow corner on the first 1.5
+  layout. After the tree, every register of ``clk`` that arrives more than
+  0.20 ns (``clock_register_window``) ahead of the latest one at the slow
+  corner gets a ``sg13g2_buf_1`` ahead of its clock pin, one for each leaf
+  net, where that buffer keeps it within the latest arrival. Bounds of
+  0.15 ns in the earlier releases, with the SRAM pins balanced on their
+  insertion delay, made the tree three to five levels deeper.
 
 After the tree, the stage repairs limits and setup, gives setup slack
 beyond a margin of 0.5 ns back for power (``clock_recover_power``,
@@ -339,7 +348,11 @@ alone (0.3 ns later); a span of 80 um (300 more buffers).
 5.4.3 SRAM clock pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-The arrival at the 48 SRAM clock pins is set by ``clock_sram_offset``:
+From release 1.5 the SRAM clock pins are built 0.50 ns ahead of the
+registers, for the read paths of the 130 MHz grade (section 11.2). Up to
+release 1.4 they were balanced on the macros' insertion delay, as
+described below. The arrival at the 48 SRAM clock pins is set by
+``clock_sram_offset``:
 either ``library``, where the builder balances each macro's Liberty
 insertion delay against the registers (the macros' clock pins then arrive
 early by about that delay), or an offset in ns against the registers'
@@ -1258,6 +1271,31 @@ routed, and the change is made by metal only if those slacks meet the
 margins. A spare flop has drive 1, so a long net from it starts at a spare
 buffer beside it.
 
+From release 1.5 one layout serves both speed grades, so a change must
+also pass 130 MHz, and readiness is judged at 7.69 ns (section 11.7). The
+following table gives the path classes of the final 1.5 layout with
+endpoints under 0.5 ns of setup slack at 7.69 ns (``make path-classes``).
+A change on those endpoints needs new base layers. Every other class has
+at least 0.69 ns at every endpoint.
+
+=========================== ========== ==================================================
+Class                       Endpoints  Where
+                            under 0.5
+=========================== ========== ==================================================
+SRAM read                   424        Capture registers of the BIST collars (397) and
+                                       of the history banks (27), behind the macro
+                                       outputs with no logic between
+Into SRAM                   2          Address and enable of history banks 1 and 6
+                                       from the candidate generator's bank request
+Unit-gate enable            2          The history memory's capture and grant load
+                                       gates, from the same bank request
+=========================== ========== ==================================================
+
+The three classes meet at the candidate generator's bank request and the
+history banks, so a change in the history read or its bank select is not a
+metal-only change at 130 MHz. The 1.4.1 change, which took 1.75 ns on one
+enable, would not have passed 7.69 ns on such a path.
+
 10.3 Metal-only ECO
 -------------------
 
@@ -1322,6 +1360,18 @@ stages, which the sign-off crossings check then judges like the others.
 
 10.4 Change of release 1.4.1
 ----------------------------
+
+Release 1.5 folds this change into the source, so the paragraphs below
+describe release 1.4.1 only. On the 1.5 base the flag is an ordinary scan
+flop of the input stage on the framing gate's tree, and the two stages of
+its synchronizer are placed like those of the other status bits: the first
+stage on the ``tck`` leaf of the other five first stages (within 40 um of
+them) and the second stage beside the TAP on a leaf of the other second
+stages. The patches, the ECO configuration and the bit 20 variants of
+1.4.1 left the source with the fold, and release 1.4.1 is rebuilt from its
+own commit. A later change supplies its patches, points and runs in a
+folder under ``eco/`` (``ECO_PATCH_DIR``), and the steps of section 10.3
+run on them.
 
 Release 1.4.1 adds STATUS bit 20 (``INPUT_HELD``) and sets the IDCODE
 version to 2 (*Band compressor: interface and coding*, section 7.1) by the
@@ -1393,3 +1443,143 @@ input delay) left the framing gate's enable 2.36 ns of setup slack at the
 slow corner and the flag's data input 0.14 ns of hold slack at the fast
 corner, both met. Every point's slack before and after routing is in the
 run record of release 1.4.1.
+
+11. Speed grade of 130 MHz
+==========================
+
+From release 1.5 the block has a second speed grade of 130 MHz (7.69 ns on
+``clk``) beside 120 MHz, with the same function, pins, outline, macros, scan
+chains and port budgets in ns. One RTL and one layout serve both grades. The
+layout is closed at 7.69 ns and signed off twice:
+``signoff/band_compressor.toml`` times it at 8.33 ns against the
+specification's limits, and ``signoff/band_compressor_130.toml`` at 7.69 ns
+against the grade's limits, which differ only in the ``clk`` period of the
+functional and BIST modes. The constraints stay one set by mode and
+interface, and the core period is their one variable (``CORE_PERIOD_NS``),
+set by each configuration's mode variables and by the Makefile for
+synthesis, the layout flow and the project's own timing runs. The video
+clock, ``tck``, scan shift and the port budgets do not change, and memory
+BIST runs at the grade's core clock.
+
+11.1 Cycle budget
+-----------------
+
+The cycle budget at 7.69 ns is given in the following table, with the
+register figures of section 9.4.
+
+=================================================== ======== ========
+Step                                                8.33 ns  7.69 ns
+=================================================== ======== ========
+Period less setup uncertainty (0.25)                   8.08     7.44
+Less scan flop setup (0.40)                            7.68     7.04
+Nominal path delay at 5% late derate (/ 1.05)          7.31     6.70
+Less scan flop clock to output (0.44)                  6.87     6.26
+=================================================== ======== ========
+
+Every path between two ``clk`` registers has 0.64 ns less at 7.69 ns, and
+so has every ``clk`` port path, because the port delays are fixed in ns.
+The goal of the grade is +0.10 ns of setup slack in every mode and corner at
+7.69 ns, which leaves every such path at least +0.74 ns at 8.33 ns, above
+that grade's goal of +0.30 ns. The ``vid_clk`` and ``tck`` paths do not
+change. The P9 loop (compare, match count, longest select) stays one cycle.
+
+11.2 SRAM read path and clock lead
+----------------------------------
+
+The read margins at 7.69 ns, taken as in section 9.5, are given in the
+following table.
+
+============================== ========== ========== ===========
+Macro                          Access     Derated    Margin
+                               (ns)       (ns)       (ns)
+============================== ========== ========== ===========
+``2P_512x32`` (history)           6.62       6.95       0.09
+``2P_512x16`` (heads)             6.42       6.74       0.30
+``1P_512x32`` (links)             6.45       6.77       0.27
+``2P_256x32`` (FIFO)              5.32       5.59       1.45
+============================== ========== ========== ===========
+
+The 0.09 ns of a history bank cannot cover skew, clock OCV and wire, so its
+clock pins must arrive ahead of its capture registers. The clock study of
+release 1.2 gave +0.217 ns on the read paths at 8.33 ns with the macro pins
+at the registers' arrival, which is -0.42 ns at 7.69 ns, so the lead must
+be at least 0.42 ns, and about 0.52 ns for the grade's goal. On the 1.4
+layout the balance on the macros' insertion delay gave a lead of about
+0.27 ns (bank 5, port B clock pin at 1.75 ns, its capture registers at
+2.02 ns), and its worst read path at 7.69 ns is -0.007 ns.
+
+From release 1.5 the lead is built as skew on the 48 SRAM clock pins
+(``clock_sram_offset`` of -0.50 ns, section 5.4.3). On the final layout
+the history banks' clock pins arrive 0.48 to 0.59 ns ahead of their
+capture registers at the slow corner and 0.18 to 0.23 ns at the fast
+corner. The lead is bounded by capture hold at the fast corner, where the
+read paths keep about 2.0 ns of hold slack, and in practice by the paths
+into the macro inputs (section 11.3), which lose what the lead gains. It
+was judged on seven builds of the tree on the same placed design, because
+the latest arrival moves between builds (run record *Band compressor:
+speed grade of release 1.5*, section 3).
+
+11.3 Paths into the SRAM inputs
+-------------------------------
+
+A path into a macro input is captured by the macro's early clock pin, so
+the lead comes off its setup. The worst such path of the 1.4 layout at
+7.69 ns had +0.005 ns, from a request register of the candidate generator
+through the bank select into a history bank's memory enable, with about
+3.5 ns of logic and 2 ns of buffered wire. Synthesized, placed and
+repaired at 7.69 ns, the worst path of the class had +0.73 ns with the
+balance on the insertion delay, +0.36 to +0.72 ns in five builds with an
+offset of -0.40 ns, and +0.40 ns with -0.50 ns. The class therefore trades
+against the lead, though by less than the lead itself, and the spread
+between builds is as large as the trade. Every build met the grade's goal,
+so no logic moved ahead of a register at the macro pins. If a later change
+brings this class under its goal, the bank select is registered beside the
+macros, one cycle earlier, with a proof against the RTL it replaces.
+
+Hold at the macro inputs, up to 1.02 ns at the slow corner (section 9.7),
+took 81 hold cells at SRAM inputs with the balance on the insertion delay,
+107 and 132 with -0.40 ns and 97 with -0.50 ns. The hold slack of the
+class is +0.15 ns at the fast corner in every build.
+
+11.4 Unit-gate enables
+----------------------
+
+A unit gate stands two to four tree levels above its flops, so its enable
+is checked against an earlier clock than the flops' and loses that lead
+at 7.69 ns. On the 1.4 layout the worst enable (the history memory's
+capture load gate, from a request register of the candidate generator) is
+-0.073 ns at 7.69 ns. The root gate's enable keeps about 4.7 ns. The
+remedies, in order, are a shallower subtree below the gate and an enable
+registered a cycle earlier, as for the root gate. Neither was needed: with
+synthesis, placement and repair at 7.69 ns the worst unit-gate enable of
+the final layout is +0.33 ns at 7.69 ns (``make gating-report GRADE=130``).
+
+11.5 Ports
+----------
+
+The port budgets are fixed in ns (*Band compressor: integration notes*,
+section 5), so a ``clk`` port path loses the same 0.64 ns as a core path.
+The tightest on the 1.4 layout at 7.69 ns were ``cmp_tready`` into the
+output FIFO's read pointer (+0.149 ns) and ``pix_valid`` into the skid
+buffer (+0.518 ns). The ``vid_`` and TAP ports are on other clocks and do
+not change.
+
+11.6 Memory BIST and hold
+-------------------------
+
+BIST drives the macros at the core clock, so the BIST mode's paths are
+timed at each grade's period, and the netlist BIST run of the 130 MHz grade
+runs the testbench with ``clk`` at 7.69 ns (``make bist-netlist
+GRADE=130``). Hold is judged at the fast corner with the lead in place.
+The lead moves the macro clock pins earlier, which eases hold into the
+macros and takes hold slack only from the read paths, which have about
+2 ns of it.
+
+11.7 Metal-only changes at 7.69 ns
+----------------------------------
+
+A change on spares costs about 0.5 ns of setup at 250 um from a group
+(section 10.2), and a change must pass both grades on the one layout, so
+readiness is judged at 7.69 ns. The path classes whose endpoints have less
+than 0.5 ns at 7.69 ns on the final layout need new base layers for a
+change there. They are listed in section 10.2.
