@@ -203,7 +203,7 @@ signoff:
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test signoff-ci bench-held-test
+ci: model-test grade-designs-check signoff-ci bench-held-test
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 

@@ -75,3 +75,27 @@ WORST_RUNS := 120=$(BUILD)/signoff_full/timing 130=$(BUILD)/signoff_full_130/tim
 .PHONY: worst-paths
 worst-paths: scripts/worst_paths.py
 	python3 scripts/worst_paths.py $(WORST_RUNS) --report $(BUILD)/worst_paths.rst
+
+# -----------------------------------------------------------------------------
+# Design description of the 130 MHz grade
+# -----------------------------------------------------------------------------
+
+# The sign-off command runs the bench, gate simulation and power at the
+# first clock's period of its design file, so the 130 MHz configuration
+# names a copy of design.json with clk at 7.69 ns. The copy is generated
+# and committed, and grade-designs-check fails when it no longer follows.
+GRADE_DESIGN.130 := designs/band_compressor_130.json
+
+.PHONY: grade-designs grade-designs-check grade-designs-test
+grade-designs:
+	python3 scripts/grade_design.py --period-ns $(GRADE_PERIOD.130) --out $(GRADE_DESIGN.130)
+
+grade-designs-check:
+	python3 scripts/grade_design.py --period-ns $(GRADE_PERIOD.130) --out $(GRADE_DESIGN.130) --check
+
+grade-designs-test:
+	mkdir -p $(BUILD)/grade_design
+	sed 's/7\.69/7.70/' $(GRADE_DESIGN.130) > $(BUILD)/grade_design/stale.json
+	if python3 scripts/grade_design.py --period-ns $(GRADE_PERIOD.130) --out $(BUILD)/grade_design/stale.json --check; then \
+	  echo "grade design check passed a stale copy"; exit 1; fi
+	echo "grade design test: fails as it should"

@@ -3,6 +3,7 @@
 # =============================================================================
 
 include = ["signoff/band_compressor.limits.toml", "signoff/band_compressor_common.toml"]
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -2,8 +2,6 @@
 # band_compressor_common.toml : sign-off settings shared by both speed grades
 # =============================================================================
 
-design  = "design.json"
-
 [vars]
 layout = "build/layout"
 
