@@ -117,52 +117,14 @@ report_clock_skew -hold >> $out_dir/06_cts.skew.rpt
 # pins, one for each leaf net, where the buffer's delay keeps them within
 # the latest arrival. SRAM clock pins keep their lead, and spare flops
 # belong to no tree.
-proc clk_register_arrivals {} {
-  global macro_masters
-  set number {(-?[0-9][-0-9.eE+]*|---)}
-  set pattern "\\(clk \\^\\) r $number:$number f"
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell ref_name] in $macro_masters || [string match spare_g* [get_full_name $cell]]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-    if {[regexp $pattern $text match early late] && $early ne "---"} {
-      lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
-    }
-  }
-  return [lsort -real -index 1 $arrivals]
-}
-
 set trim_cells 0
 for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
-  set arrivals [clk_register_arrivals]
-  set latest [lindex $arrivals end 1]
-  set floor [expr {$latest - $register_window}]
-  set early_by_net [dict create]
-  foreach entry $arrivals {
-    lassign $entry pin_name arrival
-    if {$arrival >= $floor} {
-      break
-    }
-    if {$arrival + $clock_trim_delay > $latest} {
-      continue
-    }
-    set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
-    dict lappend early_by_net $net $pin_name
-  }
-  puts [format "clock trim round %d: registers %.3f to %.3f ns, %d leaf nets with registers under %.3f ns" \
-    $round [lindex $arrivals 0 1] $latest [dict size $early_by_net] $floor]
-  if {[dict size $early_by_net] == 0} {
+  set added [trim_early_registers clock_trim_${round}_ $register_window $clock_trim_cell $clock_trim_delay]
+  estimate_parasitics -placement
+  incr trim_cells $added
+  if {$added == 0} {
     break
   }
-  dict for {net pins} $early_by_net {
-    incr trim_cells
-    insert_buffer -buffer_cell $clock_trim_cell -load_pins [get_pins $pins] \
-      -buffer_name clock_trim_$trim_cells -net_name clock_trim_net_$trim_cells
-  }
-  estimate_parasitics -placement
 }
 puts "clock trim: $trim_cells buffers"
 

@@ -107,3 +107,58 @@ proc report_added_cells {label before after} {
   }
   puts [format "%-24s %-24s %8d" $label total $total]
 }
+
+# -----------------------------------------------------------------------------
+# Early registers
+# -----------------------------------------------------------------------------
+
+# Clock arrival of every clk register at the slow corner, midway between
+# its early and late arrival, sorted. SRAM clock pins keep their lead and
+# spare flops belong to no tree, so both are left out.
+proc clk_register_arrivals {} {
+  global macro_masters
+  set number {(-?[0-9][-0-9.eE+]*|---)}
+  set pattern "\\(clk \\^\\) r $number:$number f"
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] in $macro_masters || [string match spare_g* [get_full_name $cell]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {[regexp $pattern $text match early late] && $early ne "---"} {
+      lappend arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+
+# Registers that arrive more than the window ahead of the latest one get a
+# buffer ahead of their clock pins, one for each leaf net, where the
+# buffer's delay keeps them within the latest arrival. Returns the count.
+proc trim_early_registers {prefix window cell delay} {
+  set arrivals [clk_register_arrivals]
+  set latest [lindex $arrivals end 1]
+  set floor [expr {$latest - $window}]
+  set early_by_net [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin_name arrival
+    if {$arrival >= $floor} {
+      break
+    }
+    if {$arrival + $delay > $latest} {
+      continue
+    }
+    dict lappend early_by_net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] $pin_name
+  }
+  puts [format "clock trim: registers %.3f to %.3f ns, %d leaf nets with registers under %.3f ns" \
+    [lindex $arrivals 0 1] $latest [dict size $early_by_net] $floor]
+  set count 0
+  dict for {net pins} $early_by_net {
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name $prefix$count -net_name ${prefix}net_$count
+  }
+  return $count
+}

@@ -32,6 +32,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# The tree stage places its early-register buffers on placement wires, and
+# routing moves arrivals by up to 0.1 ns, so registers still more than
+# eco_register_window ahead of the latest on extracted wires get one here.
+set register_window $eco_register_window
+if {[info exists ::env(ECO_REGISTER_WINDOW)]} {
+  set register_window $::env(ECO_REGISTER_WINDOW)
+}
+set trim_cells [trim_early_registers eco_trim_ $register_window $clock_trim_cell $clock_trim_delay]
+puts "eco: $trim_cells clock trim buffers"
+
 repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

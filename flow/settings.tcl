@@ -191,23 +191,24 @@ set clock_max_slew          0.15
 # Arrival of the SRAM clock pins against the registers, in ns (negative is
 # earlier), or "library" for the balance on each macro's Liberty insertion
 # delay of the earlier layouts. The 130 MHz grade needs a lead of at least
-# 0.42 ns on the history banks' read paths (block plan, section 11.2).
-set clock_sram_offset       -0.50
+# 0.42 ns on the history banks' read paths (block plan, section 11.2), and
+# the tree builds about 0.5 ns from an offset of -0.40 ns.
+set clock_sram_offset       -0.40
 
 # Skew that the tree builder may spend on data paths, and its limit on all
-# skew, in ns ("default" leaves the builder's own). The limit keeps the
-# builder from delaying capture registers for the read paths, which the
-# SRAM lead now serves.
+# skew, in ns ("default" leaves the builder's own). A limit of 0.25 ns met
+# the register skew but built the tree of size 8 and 16 buffers and added
+# 2.2 mW of clock power at 120 MHz, so the skew is held by the buffers below.
 set clock_useful_skew       default
-set clock_max_skew          0.25
+set clock_max_skew          default
 
 # Registers more than the window ahead of the latest one at the tree stage
 # get a buffer ahead of their clock pins (about 0.1 ns at the slow corner),
 # which leaves room under the plan's 0.30 ns of register skew for routing.
-set clock_register_window   0.20
+set clock_register_window   0.18
 set clock_trim_cell         sg13g2_buf_1
 set clock_trim_delay        0.12
-set clock_trim_rounds       3
+set clock_trim_rounds       1
 
 # Spare setup slack is given back for power at the tree stage, down to a
 # margin that leaves about 0.3 ns at sign-off.
@@ -256,6 +257,10 @@ set eco_setup_margin        0.35
 # Hold is repaired once more on extracted wires, to keep the fast corner's
 # margin of the earlier layouts in every mode.
 set eco_hold_margin         0.12
+
+# Registers more than this ahead of the latest one on extracted wires get a
+# buffer ahead of their clock pins, within the plan's 0.30 ns of skew.
+set eco_register_window     0.27
 
 # -----------------------------------------------------------------------------
 # Final views
