@@ -322,17 +322,23 @@ with these rules:
   direct sinks are shallow, so they are balanced by the levels of their own
   subtrees and not by chains: a leaf driver with one load is counted in
   each run; the 1.0 tree had 105 of them, the final 1.2 tree 31.
-- **Skew bound and early registers.** From release 1.5 the builder's skew
-  is bounded to 0.25 ns (``clock_max_skew``), and no ``-may_skew`` or
-  ``-useful_skew`` is given. Unbounded, the builder delayed the history
-  capture registers for the read paths, which the SRAM lead now serves,
-  and the register skew was 0.443 ns at the slow corner on the first 1.5
-  layout. After the tree, every register of ``clk`` that arrives more than
-  0.20 ns (``clock_register_window``) ahead of the latest one at the slow
-  corner gets a ``sg13g2_buf_1`` ahead of its clock pin, one for each leaf
-  net, where that buffer keeps it within the latest arrival. Bounds of
-  0.15 ns in the earlier releases, with the SRAM pins balanced on their
-  insertion delay, made the tree three to five levels deeper.
+- **Early registers.** No ``-max_skew``, ``-may_skew`` or ``-useful_skew``
+  is given. From release 1.5, every register of ``clk`` that arrives more
+  than 0.18 ns (``clock_register_window``) ahead of the latest one at the
+  slow corner after the tree gets a ``sg13g2_buf_1`` ahead of its clock
+  pin, one for each leaf net, where that buffer keeps it within the latest
+  arrival. The routed repair does the same on extracted wires with a
+  window of 0.27 ns (``eco_register_window``), because routing moves
+  arrivals by up to 0.1 ns. On the final layout the tree stage added 6 such
+  buffers and the routed repair none, and the registers arrive at 2.43 to
+  2.65 ns at the slow corner (0.223 ns of register skew) and the SRAM pins
+  at 2.00 to 2.16 ns. With the balance on the insertion delay the first 1.5
+  layout had 0.443 ns, because the builder delayed the history capture
+  registers for the read paths, which the SRAM lead now serves. A bound of
+  0.25 ns on all skew met the register skew (0.193 ns) but built the tree
+  of size 8 and 16 buffers and added about 1 mW of power at 120 MHz, and
+  bounds of 0.15 ns in the earlier releases made the tree three to five
+  levels deeper.
 
 After the tree, the stage repairs limits and setup, gives setup slack
 beyond a margin of 0.5 ns back for power (``clock_recover_power``,
@@ -348,7 +354,7 @@ alone (0.3 ns later); a span of 80 um (300 more buffers).
 5.4.3 SRAM clock pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.5 the SRAM clock pins are built 0.50 ns ahead of the
+From release 1.5 the SRAM clock pins are built 0.40 ns ahead of the
 registers, for the read paths of the 130 MHz grade (section 11.2). Up to
 release 1.4 they were balanced on the macros' insertion delay, as
 described below. The arrival at the 48 SRAM clock pins is set by
@@ -386,8 +392,10 @@ smaller than the spread between tree-builder runs (up to 0.3 ns of latest
 arrival at the tree stage) do not rank the arrivals. Sign-off judges bist
 mode and both corners on the built tree.
 
-The balanced arrival is kept (``clock_sram_offset library``): it has the
-best setup both into and out of the SRAMs and the fewest hold cells. At the
+The balanced arrival was kept from release 1.2 to 1.4 (``clock_sram_offset
+library``): it had the best setup both into and out of the SRAMs and the
+fewest hold cells at 8.33 ns. Release 1.5 replaced it with an offset of
+-0.40 ns for the 130 MHz grade (section 11.2). At the
 registers' arrival the read paths lose their lead and the SRAM inputs ask
 for their full hold, which takes about twice as many hold cells. That the
 paths into the SRAMs also lose setup at a later arrival, where the capture
@@ -478,6 +486,13 @@ the target is judged over the register pairs that a data path joins
 (``make clock-pairs``), because only those pairs see the difference in a
 timing check. The clock map gives a bound over every pair of sinks, which
 is larger because it also pairs registers that no path joins.
+
+From release 1.5 the same layout is signed off at both grades.
+``signoff/band_compressor.toml`` holds the goals of 120 MHz (power at most
+43.0 mW, setup at least +0.30 ns, hold at least 0) and
+``signoff/band_compressor_130.toml`` those of 130 MHz (power at most
+46.5 mW, setup at least +0.10 ns, hold at least 0). The register skew of
+at most 0.30 ns at the slow corner is one figure of the one tree.
 
 6. Power structure
 ==================
@@ -1274,27 +1289,38 @@ buffer beside it.
 From release 1.5 one layout serves both speed grades, so a change must
 also pass 130 MHz, and readiness is judged at 7.69 ns (section 11.7). The
 following table gives the path classes of the final 1.5 layout with
-endpoints under 0.5 ns of setup slack at 7.69 ns (``make path-classes``).
-A change on those endpoints needs new base layers. Every other class has
-at least 0.69 ns at every endpoint.
+endpoints under 0.60 ns of setup slack at 7.69 ns, the spare cost and the
+grade's goal (``make path-classes``, classed by the worst path to each
+endpoint). A change on those endpoints needs new base layers. Every other
+endpoint has at least 0.60 ns.
 
 =========================== ========== ==================================================
 Class                       Endpoints  Where
-                            under 0.5
+                            under 0.60
 =========================== ========== ==================================================
-SRAM read                   424        Capture registers of the BIST collars (397) and
-                                       of the history banks (27), behind the macro
-                                       outputs with no logic between
-Into SRAM                   2          Address and enable of history banks 1 and 6
-                                       from the candidate generator's bank request
+SRAM read                   781        Capture registers of the BIST collars (608), the
+                                       history banks (165) and the hash banks (8),
+                                       behind the macro outputs with no logic between
+Into SRAM                   18         Addresses and enables of history banks 0 to 4
+                                       and 6 from the candidate generator's request
+Ports, compressed stream    6          ``cmp_tready`` into the output FIFO's read
+                                       pointer and last count
 Unit-gate enable            2          The history memory's capture and grant load
-                                       gates, from the same bank request
+                                       gates, from the same request
+Other                       1          A capture enable of history bank 3, from the
+                                       same request
 =========================== ========== ==================================================
 
-The three classes meet at the candidate generator's bank request and the
-history banks, so a change in the history read or its bank select is not a
-metal-only change at 130 MHz. The 1.4.1 change, which took 1.75 ns on one
-enable, would not have passed 7.69 ns on such a path.
+Most of these meet at the candidate generator's request and the history
+banks, so a change in the history read or its bank select is not a
+metal-only change at 130 MHz, and neither is a change on ``cmp_tready``.
+The P9 loop of the example above keeps +1.24 ns at 7.69 ns on this layout, so its qualifiers can take a change by
+metal again. Two rules of the flow bear on this. The tree stage gives back
+setup slack above 0.5 ns for power (``clock_setup_margin``), which is under
+the 0.60 ns of the screen, so a path that the tree stage leaves near the
+margin may end under it. A new flop also delays every flop on the leaf it
+joins (section 10.3), so it avoids leaves that clock the launch registers
+of the classes above.
 
 10.3 Metal-only ECO
 -------------------
@@ -1509,15 +1535,53 @@ layout the balance on the macros' insertion delay gave a lead of about
 2.02 ns), and its worst read path at 7.69 ns is -0.007 ns.
 
 From release 1.5 the lead is built as skew on the 48 SRAM clock pins
-(``clock_sram_offset`` of -0.50 ns, section 5.4.3). On the final layout
-the history banks' clock pins arrive 0.48 to 0.59 ns ahead of their
-capture registers at the slow corner and 0.18 to 0.23 ns at the fast
-corner. The lead is bounded by capture hold at the fast corner, where the
-read paths keep about 2.0 ns of hold slack, and in practice by the paths
-into the macro inputs (section 11.3), which lose what the lead gains. It
-was judged on seven builds of the tree on the same placed design, because
-the latest arrival moves between builds (run record *Band compressor:
-speed grade of release 1.5*, section 3).
+(``clock_sram_offset`` of -0.40 ns, section 5.4.3). The lead of each macro
+on the final layout, and the slack of its read and input paths at 7.69 ns,
+are given in the following table. A lead is the earliest capture register's
+clock arrival less the macro's latest clock pin, both taken midway between
+their early and late arrival at the slow corner (``make clock-report``).
+The slacks carry the derates and come from ``make path-classes`` on the
+final layout, at the slow corner for setup. Read paths end at the unit's
+own capture registers and at the BIST collar's, and the read and input
+slacks are equal in the functional and BIST modes.
+
+=========================== ======= ======= ========== ========== ======== ======== ========
+Macro                       Lead    Lead    Read,      Read,      Input    Input    Input
+                            unit    collar  unit       collar     setup    hold     hold
+                            (ns)    (ns)    (ns)       (ns)       (ns)     slow     fast
+=========================== ======= ======= ========== ========== ======== ======== ========
+History bank 0              0.420   0.409   +0.487     +0.338     +0.493   +0.488   +0.174
+History bank 1              0.543   0.528   +0.626     +0.476     +0.370   +0.537   +0.154
+History bank 2              0.411   0.417   +0.481     +0.340     +0.587   +0.494   +0.184
+History bank 3              0.536   0.527   +0.619     +0.469     +0.264   +0.493   +0.166
+History bank 4              0.378   0.381   +0.410     +0.361     +0.572   +0.507   +0.163
+History bank 5              0.499   0.493   +0.597     +0.441     +1.066   +0.602   +0.168
+History bank 6              0.617   0.452   +0.573     +0.394     +0.396   +0.531   +0.155
+History bank 7              0.530   0.495   +0.527     +0.440     +0.975   +0.609   +0.185
+Head bank 0                 0.418   0.436   +0.707     +0.612     +1.208   +0.486   +0.152
+Head bank 1                 0.385   0.411   +0.514     +0.403     +1.772   +0.556   +0.190
+Link bank 0                 0.455   0.461   +0.726     +0.556     +2.344   +0.509   +0.180
+Link bank 1                 0.410   0.393   +0.562     +0.395     +2.895   +0.485   +0.153
+Output FIFO                 0.470   0.520   +1.131     +1.137     +4.150   +0.430   +0.167
+=========================== ======= ======= ========== ========== ======== ======== ========
+
+Every read path meets the goal of +0.10 ns with at least 0.23 ns to
+spare. The tightest are the collar's capture registers of history banks 0
+and 2, and the history banks with the least lead (bank 4, 0.38 ns) still
+keep +0.36 ns, so no single bank is the farthest in timing. The 1.4
+figures fit no single rule of one ns of slack for one ns of lead (bank 5
+had -0.007 ns at 0.27 ns, and 1.5 has +0.44 ns at 0.49 ns), because the
+capture registers, their wires and the repair differ between the layouts.
+The lead is therefore judged on built trees. At the fast corner the leads
+are 0.15 to 0.23 ns and the read paths keep about 2.0 ns of hold slack, so
+capture hold does not bound the lead. It was judged on eleven builds of
+the tree on the same placed design, because the latest arrival moves
+between builds (run record *Band compressor: speed grade of release 1.5*,
+section 3).
+
+Each read output drives two loads, the unit's capture register and the
+BIST collar's, which the Liberty's 10 fF figure of section 9.5 does not
+include; the timing above is on the routed loads.
 
 11.3 Paths into the SRAM inputs
 -------------------------------
@@ -1526,43 +1590,65 @@ A path into a macro input is captured by the macro's early clock pin, so
 the lead comes off its setup. The worst such path of the 1.4 layout at
 7.69 ns had +0.005 ns, from a request register of the candidate generator
 through the bank select into a history bank's memory enable, with about
-3.5 ns of logic and 2 ns of buffered wire. Synthesized, placed and
-repaired at 7.69 ns, the worst path of the class had +0.73 ns with the
-balance on the insertion delay, +0.36 to +0.72 ns in five builds with an
-offset of -0.40 ns, and +0.40 ns with -0.50 ns. The class therefore trades
-against the lead, though by less than the lead itself, and the spread
-between builds is as large as the trade. Every build met the grade's goal,
-so no logic moved ahead of a register at the macro pins. If a later change
+3.5 ns of logic and 2 ns of buffered wire. A path into a macro loses in
+principle what the lead gains, because its capture edge is the macro's
+clock pin. Synthesized, placed and repaired at 7.69 ns, the worst path of
+the class had +0.73 ns with the balance on the insertion delay, +0.26 to
++0.72 ns in six builds with an offset of -0.40 ns, and +0.27 to +0.72 ns in
+five with -0.50 ns. The spread between builds is larger than any trend
+with the lead, so the offset is not tuned on this class. Each macro meets
+both its read and its input goal only while its lead lies between the
+two, and on the final layout every macro does (table above). The worst
+input path of the final layout is +0.26 ns, from a request address
+register of the candidate generator to history bank 3's memory enable.
+No logic moved ahead of a register at the macro pins. If a later change
 brings this class under its goal, the bank select is registered beside the
-macros, one cycle earlier, with a proof against the RTL it replaces.
+macros one cycle earlier. That moves a register boundary, so it is proved
+against the RTL it replaces by a sequential equivalence job from reset,
+with the replaced and new registers unpaired, since pairing by name
+cannot prove it.
 
 Hold at the macro inputs, up to 1.02 ns at the slow corner (section 9.7),
-took 81 hold cells at SRAM inputs with the balance on the insertion delay,
-107 and 132 with -0.40 ns and 97 with -0.50 ns. The hold slack of the
-class is +0.15 ns at the fast corner in every build.
+is repaired and judged at both corners. It took 81 hold cells at SRAM
+inputs with the balance on the insertion delay, 107 to 133 with -0.40 ns
+and 16 to 101 with -0.50 ns, a spread between builds larger than any trend
+with the lead. On the final layout the class keeps +0.43 ns of hold at the
+slow corner and +0.15 ns at the fast corner in the functional and BIST
+modes.
 
 11.4 Unit-gate enables
 ----------------------
 
 A unit gate stands two to four tree levels above its flops, so its enable
-is checked against an earlier clock than the flops' and loses that lead
-at 7.69 ns. On the 1.4 layout the worst enable (the history memory's
+is checked against an earlier clock than the flops'. At the slow corner the
+gate (``sg13g2_slgcp_1``, instantiated in the RTL) takes 0.21 to 0.31 ns
+from CLK to GCLK and each level 0.06 to 0.18 ns, so the gate sees the clock
+0.33 to 0.7 ns before its flops. Its setup of 0.13 to 0.22 ns against 0.40 ns
+for a flop gives part of that back, so an enable path has about 0.1 to
+0.5 ns less than a register path of the same logic, the same in ns at both
+grades. On the 1.4 layout the worst enable (the history memory's
 capture load gate, from a request register of the candidate generator) is
 -0.073 ns at 7.69 ns. The root gate's enable keeps about 4.7 ns. The
 remedies, in order, are a shallower subtree below the gate and an enable
 registered a cycle earlier, as for the root gate. Neither was needed: with
 synthesis, placement and repair at 7.69 ns the worst unit-gate enable of
-the final layout is +0.33 ns at 7.69 ns (``make gating-report GRADE=130``).
+the final layout is +0.37 ns at 7.69 ns (``make gating-report GRADE=130``).
 
 11.5 Ports
 ----------
 
 The port budgets are fixed in ns (*Band compressor: integration notes*,
-section 5), so a ``clk`` port path loses the same 0.64 ns as a core path.
-The tightest on the 1.4 layout at 7.69 ns were ``cmp_tready`` into the
-output FIFO's read pointer (+0.149 ns) and ``pix_valid`` into the skid
-buffer (+0.518 ns). The ``vid_`` and TAP ports are on other clocks and do
-not change.
+section 5) and count from the mean clock arrival at the registers, so a
+``clk`` port path loses the same 0.64 ns as a core path and the tree's
+insertion does not enter it. The tightest on the 1.4 layout at 7.69 ns
+were ``cmp_tready`` into the output FIFO's read pointer (+0.149 ns) and
+``pix_valid`` into the skid buffer (+0.518 ns). On the final layout they are
++0.372 ns (into the FIFO's last count) and +1.220 ns, ``cmp_tdata`` from
+its register to the port +2.019 ns, and ``pix_config`` into the framing
+gate's enable, a term of release 1.4.1 straight from the ports, +1.591 ns
+at 7.69 ns and +2.231 ns at 8.33 ns (slow corner, ``make path-classes``). The other terms of that
+enable come from registers. The ``vid_`` and TAP ports are on other clocks
+and do not change.
 
 11.6 Memory BIST and hold
 -------------------------
@@ -1570,16 +1656,33 @@ not change.
 BIST drives the macros at the core clock, so the BIST mode's paths are
 timed at each grade's period, and the netlist BIST run of the 130 MHz grade
 runs the testbench with ``clk`` at 7.69 ns (``make bist-netlist
-GRADE=130``). Hold is judged at the fast corner with the lead in place.
-The lead moves the macro clock pins earlier, which eases hold into the
-macros and takes hold slack only from the read paths, which have about
-2 ns of it.
+GRADE=130``). That run has no delays, so it proves the sequence at the
+grade's clock and not its timing, which the sign-off slack check of the
+BIST mode gives. The BIST enables are held at 1 by case analysis in that
+mode.
+
+The macros' Liberty times the read outputs from the functional clock pins
+only, so a BIST read is timed from ``A_CLK`` or ``B_CLK``. That is right
+while each BIST clock pin arrives with its functional pin. On the final
+layout every port's two pins stand on the same leaf net. No flow rule ties
+them, and one earlier build had link bank 1's ``A_BIST_CLK`` on another
+leaf, 0.06 ns after ``A_CLK`` at the slow corner, so the pairing is read
+from each layout (run record of release 1.5). The Liberty gives no cycle
+time for the macros.
+
+Hold is repaired and judged at both corners in every mode. The lead takes
+hold slack only from the read paths, which keep about 2 ns of it at the fast
+corner.
 
 11.7 Metal-only changes at 7.69 ns
 ----------------------------------
 
 A change on spares costs about 0.5 ns of setup at 250 um from a group
 (section 10.2), and a change must pass both grades on the one layout, so
-readiness is judged at 7.69 ns. The path classes whose endpoints have less
-than 0.5 ns at 7.69 ns on the final layout need new base layers for a
-change there. They are listed in section 10.2.
+readiness is judged at 7.69 ns, against the cost plus the grade's goal of
++0.10 ns (0.60 ns). The path classes whose endpoints have less at 7.69 ns on
+the final layout need new base layers for a change there, and are listed in
+section 10.2. The estimate is a floor: the 1.4.1 change took 1.75 ns on one
+enable, because its new term started at a port with 3.3 ns of input delay
+rather than at a register, and a change from a port is judged from the
+port's own arrival by the plan run of the change (``make eco-plan``).
