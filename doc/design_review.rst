@@ -36,7 +36,14 @@ interface rule of STATUS bit 20, *Band compressor: block plan*, sections 7,
 10.2 to 10.4, and the change's plan and path reports) against the
 requirements alone, without the RTL, through a hold around a band-start
 take, the set term's path from the pixel input budget, the long nets, the
-chain cut, the synchronizer and a reset of each domain alone.
+chain cut, the synchronizer and a reset of each domain alone. SG-1 to SG-4
+come from a reading of the 130 MHz speed grade's plan. DR-77 to DR-85 come
+from a fresh reading of the revised plan sections (speed grade, clock
+trees, gating, spares) against the requirements alone, through the read
+path of a history bank with the lead at both corners, the worst path into
+a macro input, a unit-gate enable, a ``pix_`` input to the framing gate's
+enable, ``cmp_tdata`` to its port, BIST at 130 MHz on a history macro and
+a metal-only change on a path of each listed class.
 
 1. Findings
 ===========
@@ -550,8 +557,8 @@ through a round trip.
    * - DR-62
      - A hold of a later word that ends before the band-start word leaves the buffer may not be reachable, since a hold lasts while ``pix_ready`` is low.
      - low
-     - It is reachable in principle, when the end marker of the previous plane waits for token room while the band-start word waits behind it and ``pix_ready`` rises in the take cycle. The rule keeps the sentence.
-     - None: no testbench case drives it, and it is listed
+     - It is reachable in principle, when the end marker of the previous plane waits for token room while the band-start word waits behind it and ``pix_ready`` rises in the take cycle. The rule keeps the sentence. From release 1.5 the input-held testbench drives such a hold by another route: the previous plane ends on a one-word short row, and the word after the band-start word is held by its padding for 3 cycles, which end before the band-start word leaves the buffer.
+     - ``make bench-held`` (the hold is cleared, STATUS 0), in CI and in ``make signoff``; the token-room route of the fix is still driven by no case
    * - DR-63
      - The plan judged a metal change by the base slack at the point, but a new term from a late port is a new path (the framing gate's enable lost 1.8 ns at the slow corner).
      - high
@@ -620,8 +627,74 @@ through a round trip.
    * - DR-76
      - A version of the patched RTL that clears bit 20 one cycle after the band-start take passes every run: after an idle band start the late clear changes nothing at the pixel port, and the capture window hides it at the TAP.
      - medium
-     - None: it is listed. Five other one-line changes of the bit (no clear, a held configuration word setting it, a reset value of 1, a clear by the BIST flush, the bit in position 21) and the gate enable without the widened term fail the patched runs.
-     - ``make eco-variants``: each of the six other changes fails at least one of the runs ``stalls``, ``reset_core`` and ``tap``; the late clear passes all twelve runs, and the target fails if a listed change is caught or another survives
+     - From release 1.5 a testbench of its own (``tb/input_held_tb.sv``), written from the interface specification, holds a word for one cycle in the cycle after the band-start take with the flag already set, and expects the bit to stay set. The locked testbench is unchanged.
+     - ``make bench-held-test``: the bench fails on the late clear (STATUS 00010000, expected 00110000); the late clear is a fault of both sign-off configurations. A late clear on an ungated clock, exactly one cycle late, is not caught by this case and stays listed
+   * - SG-1
+     - Read-path budget counted the uncertainty twice: 7.44 ns less 6.95 ns of derated access leaves 0.49 ns, and 0.09 ns after 0.40 ns of capture setup, so the read path needs a lead of at least 0.42 ns.
+     - medium
+     - Block plan, sections 11.1 and 11.2: figures corrected, the lead stated and built (``clock_sram_offset`` -0.40 ns).
+     - Path classes of the 1.4 layout at 7.69 ns (SRAM read -0.007 ns, run record of release 1.5); read slack of every macro at 7.69 ns on the final layout, +0.338 ns at worst, with leads of 0.38 to 0.62 ns (slow) and 0.15 to 0.23 ns (fast)
+   * - SG-2
+     - The macro-clock lead does not trade against the paths into the macros as the plan said, and the two classes summed to 0.34 ns at 7.69 ns.
+     - high
+     - Section 11.2 and 11.3: the lead is set from the read paths, bounded by capture hold at the fast corner and judged on more than one tree build; logic at a macro input moves ahead of a register if the class misses.
+     - Clock study of eleven builds at 7.69 ns (run record, section 3): into-SRAM +0.26 to +0.73 ns, read +0.32 to +0.56 ns; final layout into-SRAM +0.264 ns, read +0.338 ns, no RTL change
+   * - SG-3
+     - Unit-gate enables fail at 7.69 ns (-0.07 ns on the 1.4 layout), and the root gate is not in that class.
+     - medium
+     - Section 11.4 names the class, its deficit and the remedies.
+     - ``make gating-report`` at both grades on the final layout: worst enable setup +0.37 ns at 7.69 ns and +1.01 ns at 8.33 ns, none untimed
+   * - SG-4
+     - Metal-only readiness was judged at 8.33 ns, while many paths have less than a spare's cost at 7.69 ns.
+     - medium
+     - Section 10.2 judges readiness at 7.69 ns and lists the classes that need base layers.
+     - ``make path-classes`` on the final layout (endpoints under 0.60 ns at 7.69 ns, by class) and ``make spare-report``: farthest core register 192.8 um from a whole group
+   * - DR-77
+     - Read slack at 7.69 ns was not shown per macro, and the plan's own rule put the smallest lead at +0.06 ns, under the goal.
+     - high
+     - Section 11.2 gives each macro's lead and read slack on the final layout, and says that the 1.4 figures fit no single rule, so the lead is judged on built trees.
+     - ``make path-classes`` and ``make clock-report`` on the final layout; sign-off slack of the 130 MHz configuration
+   * - DR-78
+     - Paths into the macros lose what the lead gains, no table paired the two by macro, and a registered bank select cannot be proved by pairing registers by name.
+     - medium
+     - Section 11.3: the trade, the window of lead for each macro, the table by macro, and a sequential equivalence job from reset for a moved register boundary.
+     - Per-macro table of section 11.2 (every input path at least +0.264 ns); no register moved, so no such proof was run
+   * - DR-79
+     - A BIST read is timed from the functional clock pin, which is right only while the BIST clock pin arrives with it, and the collars' capture registers are the tightest read endpoints.
+     - high
+     - Section 11.6 states the rule and reads the pairing from each layout; section 11.2 gives the collars' read slack; the BIST enables are held by case analysis in BIST mode.
+     - Query of the final layout: every port's BIST and functional clock pins on one leaf net; one earlier build had link bank 1's on two leaves 0.06 ns apart. No flow rule ties them, which stays listed
+   * - DR-80
+     - Hold at the macro inputs was judged at the fast corner only, but their hold is largest at the slow corner.
+     - medium
+     - Section 11.3 and 11.6: hold is repaired and judged at both corners in every mode.
+     - Final layout: input hold +0.43 ns at the slow corner and +0.15 ns at the fast corner; sign-off hold of both configurations
+   * - DR-81
+     - The metal-only screen used 0.5 ns without the grade's goal, judged ports as registers, and the tree stage gives back setup slack down to 0.5 ns.
+     - medium
+     - Sections 10.2 and 11.7: the screen is the cost plus the goal (0.60 ns), a change from a port is judged from the port's arrival by the plan run, and the interplay with ``clock_setup_margin`` and new flops on shared leaves is stated.
+     - ``make path-classes`` counts endpoints under 0.60 ns by class; the margin of the tree stage is unchanged and stays listed
+   * - DR-82
+     - The loss of a unit-gate enable against a register path was not derived.
+     - low
+     - Section 11.4 derives 0.1 to 0.5 ns from the gate's and levels' delays and the gate's setup.
+     - ``make gating-report`` at both grades
+   * - DR-83
+     - No figure was given for a ``pix_`` input into the framing gate's enable, which release 1.4.1 made a direct term.
+     - medium
+     - Section 11.5 gives it at both grades and says which terms come from registers.
+     - ``make path-classes``: ``pix_config`` to the framing gate's enable +1.591 ns at 7.69 ns and +2.231 ns at 8.33 ns, slow corner
+   * - DR-84
+     - The ``cmp_tdata`` budget was taken to count from the clock pin, so the tree's insertion would eat it.
+     - low
+     - Section 11.5: the budgets count from the mean clock arrival at the registers, so the insertion does not enter; the figure is given.
+     - ``make path-classes``: ``cmp_tdata`` +2.019 ns at 7.69 ns; sign-off port budget checks of both configurations
+   * - DR-85
+     - The SRAM balance of 1.2 was still called kept, the SRAM pins' place under the skew rules was not stated, and the 130 MHz goals were not listed.
+     - low
+     - Sections 5.4.2, 5.4.3 and 5.4.7 revised.
+     - Plan text; goals of both sign-off configurations
+
 
 2. Residual case
 ================
