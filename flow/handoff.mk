@@ -159,3 +159,16 @@ handoff-readback-test: flow/readback.tcl $(READBACK_TEST_SDC) $(HANDOFF_DIR)/$(T
 .PHONY: handoff-pins
 handoff-pins: $(HANDOFF_DIR)/$(TOP).lef
 	python3 scripts/frozen_pins.py --check-lef $<
+
+# The LEF abstract's outline and signal pins against release 1.4's, whose
+# summary is committed (scripts/lef_compare.py --summary), and a moved pin
+# must fail the comparison.
+HANDOFF_LEF_1_4 := tests/views/band_compressor_1_4_lef.json
+
+.PHONY: handoff-lef-1-4
+handoff-lef-1-4: $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/lef_compare.py $(HANDOFF_LEF_1_4) $<
+	mkdir -p $(BUILD)/lef_test
+	sed -E '0,/^\s*RECT /s/^(\s*RECT\s+)([0-9.]+)/\1999.999/' $< > $(BUILD)/lef_test/moved_pin.lef
+	! python3 scripts/lef_compare.py $(HANDOFF_LEF_1_4) $(BUILD)/lef_test/moved_pin.lef > $(BUILD)/lef_test/moved_pin.txt
+	tail -1 $(BUILD)/lef_test/moved_pin.txt

@@ -37,3 +37,16 @@ eco,eco141_E4,6fcf748,0.567,0.000,0.138,,,,,buffer beside each long net's driver
 eco,eco141_E5,f979256,,,,,,,,E4 whole run with --record stopped after gatesim failed on scan chains of 855 and 857 flops (not balanced)
 eco,eco141_E6,7cdb2ce,0.637,0.000,0.125,,0,786850,44912,kept: flag in chain 2 (855 to 856 flops); 21 spares 56 nets; whole run with --record SIGNOFF PASS 31 checks; frozen 3 added 3 removed 0 moved 0 resized 57 rerouted; power_mw 41.533 mW; DEF MD5 5fc3f2f9; overflow not measured (incremental route)
 eco,release_1_4_1,c0efb6a,0.637,0.000,0.125,,0,786850,44912,release build on a clean checkout: base DEF MD5 97e49883 rebuilt; ECO DEF MD5 5fc3f2f9; SIGNOFF PASS 32 checks on the ECO configuration under the release bars; frozen 3 added 3 removed 0 moved 0 resized 57 rerouted; base make signoff SIGNOFF PASS 31 checks; overflow not measured (incremental route)
+timing,grade130_layout_1_4,1b50074,-0.073,,0.134,,,786845,44912,final layout of release 1.4 timed at 7.69 ns in every mode at both corners (make path-classes): 17 endpoints under +0.10 ns in three classes; tns not summed by the class script; overflow and DRC not applicable (no new layout)
+layout,grade130_A,e32eb3b,0.185,0.000,0.127,0,0,,,first build at 7.69 ns with the SRAM balance of 1.4: clk register skew 0.443 ns; area and cells not kept (the next build overwrote the folder)
+layout,grade130_B,d37ba8b,0.347,0.000,0.134,0,0,802997,45886,study: SRAM offset -0.40 ns; register skew 0.347 ns
+layout,grade130_C,d37ba8b,0.347,0.000,0.134,0,0,803175,45902,study: B with useful skew 0; register skew 0.338 ns
+layout,grade130_D,d37ba8b,0.319,0.000,0.136,0,0,810594,46196,study: B with skew bound 0.25 ns; register skew 0.298 ns
+layout,grade130_E,d37ba8b,0.340,0.000,0.140,0,0,802823,45714,study: B with early-register buffers at the tree stage (window 0.22 ns); register skew 0.308 ns
+layout,grade130_F,d37ba8b,0.322,0.000,0.147,0,0,809420,46035,study: D with buffers (window 0.18 ns); register skew 0.281 ns
+layout,grade130_G,d37ba8b,0.330,0.000,0.147,0,0,806818,45737,offset -0.50 ns; bound 0.25 ns; window 0.20 ns; register skew 0.193 ns; whole run with --record: 130 MHz SIGNOFF PASS 30 checks; 120 MHz SIGNOFF FAIL on power_mw 43.771 against 43.0 (goals); core power 25.707 mW (typical; 120 MHz)
+layout,grade130_H,d37ba8b,0.365,0.000,0.138,0,0,813432,47148,study: offset -0.50 ns; three rounds of buffers (window 0.15 ns) chased the latest arrival: 1118 buffers; register skew 0.371 ns; dropped
+layout,grade130_I,d37ba8b,0.367,0.000,0.134,0,0,802507,45672,study: offset -0.50 ns; no bound; window 0.18 ns; register skew 0.302 ns
+layout,grade130_J,48c2381,0.268,0.000,0.134,0,0,806134,46011,study: I with buffers on extracted wires (window 0.25 ns; 261 buffers); register skew 0.285 ns; core power 24.730 mW
+layout,grade130_K,48c2381,0.352,0.000,0.134,0,0,806196,46041,study: I with buffers on extracted wires (window 0.27 ns; 180 buffers); register skew 0.299 ns; core power 24.718 mW
+layout,grade130_L,48c2381,0.264,0.000,0.140,0,0,802750,45742,kept: offset -0.40 ns; no bound; windows 0.18 and 0.27 ns (6 and 0 buffers); register skew 0.223 ns; core power 24.456 mW

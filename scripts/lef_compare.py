@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import json
 import re
 import sys
 
@@ -21,14 +22,39 @@ def read_abstract(path):
     return (size.group(1) if size else None), pins
 
 
+def read_any(path):
+    if path.endswith(".json"):
+        with open(path) as handle:
+            summary = json.load(handle)
+        return summary["size"], summary["pins"]
+    return read_abstract(path)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reference")
-    parser.add_argument("candidate")
+    parser.add_argument("reference", help="LEF, or a summary written by --summary")
+    parser.add_argument("candidate", nargs="?")
+    parser.add_argument("--summary", help="write the reference's outline and signal pins to this JSON file")
+    parser.add_argument("--note", default="", help="where the summarized LEF came from, kept in the summary")
     arguments = parser.parse_args()
 
-    reference_size, reference_pins = read_abstract(arguments.reference)
-    size, pins = read_abstract(arguments.candidate)
+    if arguments.summary:
+        size, pins = read_abstract(arguments.reference)
+        if size is None or not pins:
+            print(f"lef compare: no outline or signal pin in {arguments.reference}")
+            return 1
+        with open(arguments.summary, "w") as handle:
+            json.dump({"generated_by": "scripts/lef_compare.py --summary", "source": arguments.note,
+                       "size": size, "pins": pins},
+                      handle, indent=1, sort_keys=True)
+            handle.write("\n")
+        print(f"lef compare: wrote {arguments.summary}, outline {size}, {len(pins)} signal pins")
+        return 0
+    if arguments.candidate is None:
+        parser.error("a candidate LEF is needed")
+
+    reference_size, reference_pins = read_any(arguments.reference)
+    size, pins = read_any(arguments.candidate)
     differences = []
     if reference_size is None or size != reference_size:
         differences.append(f"outline {size} against {reference_size}")
