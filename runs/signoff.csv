@@ -10,20 +10,45 @@ band_compressor,bench_white_start_ns,5701.9
 band_compressor,bench_white_words_per_cycle,1
 band_compressor,bench_workload_end_ns,91009.4
 band_compressor,bench_workload_start_ns,5701.9
-band_compressor,cell_area_um2,786845
+band_compressor,cell_area_um2,802750
 band_compressor,core_area_um2,4.55524e+06
 band_compressor,die_area_um2,4.62615e+06
 band_compressor,die_aspect,1.5
-band_compressor,excepted_endpoints,5694
+band_compressor,excepted_endpoints,5709
 band_compressor,exceptions,22
-band_compressor,hold_slack_ns,0.124656
+band_compressor,hold_slack_ns,0.129388
 band_compressor,max_delays_ns,48.33
 band_compressor,period_ns,8.33
-band_compressor,power_mw,41.5246
-band_compressor,setup_slack_ns,0.637296
-band_compressor,synth_cells,32551
-band_compressor,timed_endpoints,53860
-band_compressor,wire_length_um,4.01801e+06
+band_compressor,power_mw,42.4627
+band_compressor,setup_slack_ns,0.881015
+band_compressor,synth_cells,32473
+band_compressor,timed_endpoints,53879
+band_compressor,wire_length_um,4.13554e+06
+band_compressor_130,bench_bist_ready_low_cycles,10767
+band_compressor_130,bench_cycles,10264
+band_compressor_130,bench_idle_end_ns,28095.4
+band_compressor_130,bench_idle_start_ns,5025.4
+band_compressor_130,bench_input_words_per_cycle,1
+band_compressor_130,bench_literal_words_per_cycle,0.973
+band_compressor_130,bench_white_end_ns,68298.7
+band_compressor_130,bench_white_start_ns,5294.6
+band_compressor_130,bench_white_words_per_cycle,1
+band_compressor_130,bench_workload_end_ns,84047.9
+band_compressor_130,bench_workload_start_ns,5294.6
+band_compressor_130,cell_area_um2,802750
+band_compressor_130,core_area_um2,4.55524e+06
+band_compressor_130,die_area_um2,4.62615e+06
+band_compressor_130,die_aspect,1.5
+band_compressor_130,excepted_endpoints,5709
+band_compressor_130,exceptions,22
+band_compressor_130,hold_slack_ns,0.129388
+band_compressor_130,max_delays_ns,47.69
+band_compressor_130,period_ns,7.69
+band_compressor_130,power_mw,45.7731
+band_compressor_130,setup_slack_ns,0.241015
+band_compressor_130,synth_cells,32473
+band_compressor_130,timed_endpoints,53879
+band_compressor_130,wire_length_um,4.13554e+06
 band_compressor_eco,bench_bist_ready_low_cycles,10767
 band_compressor_eco,bench_cycles,10264
 band_compressor_eco,bench_idle_end_ns,30400.3
