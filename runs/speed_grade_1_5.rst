@@ -151,7 +151,7 @@ found no register outside its window and added no buffer.
 ===============
 
 The final layout is build L of section 3, rebuilt bit for bit by the
-release build (final DEF MD5 ``REL_MD5``). Its path classes at both grades
+release build (final DEF MD5 ``fbd0e7ca`` in the record run). Its path classes at both grades
 stand beside the 1.4 layout's in section 1: no endpoint is below the goal
 of either grade, and the tightest classes at 7.69 ns are the paths into the
 SRAMs (+0.264 ns, from a request address register of the candidate
@@ -261,7 +261,7 @@ request address register of the candidate generator into history bank 3,
 0.64 ns apart. Hold is the same at both grades, since the period enters no
 hold check.
 
-REL15_SIGNOFF
+
 
 
 6. Targets
