@@ -111,7 +111,8 @@ are given in the following table.
 =========== ========= ============ =========================================================
 Clock       Period    Edge         Use
 =========== ========= ============ =========================================================
-``clk``     8.33 ns   West         Core, 120 MHz. Asynchronous to the other two.
+``clk``     8.33 ns   West         Core, 120 MHz, or 7.69 ns (130 MHz) in that speed grade.
+                                   Asynchronous to the other two.
 ``vid_clk`` 10.0 ns   North        Video pipe, 100 MHz. Asynchronous to the other two.
 ``tck``     40.0 ns   East         TAP at 25 MHz, and scan shift in test mode
 =========== ========= ============ =========================================================
@@ -138,6 +139,27 @@ Ports              Clock         Modes                Input (min, max)   Output 
 ``scan_in``        ``tck``       ``shift``            0.0, 16.0 ns
 ``scan_out``       ``tck``       ``shift``                               0.0, 16.0 ns
 ================== ============= ==================== ================== ===================
+
+From release 1.5 one layout serves two speed grades of ``clk``, 120 MHz
+and 130 MHz. The chip picks the grade by the clock it gives the block. The
+following table gives what differs between the grades and what does not.
+
+========================== ================================== ==================================
+View or figure             120 MHz                            130 MHz
+========================== ================================== ==================================
+``clk`` period in the SDC  8.33 ns                            7.69 ns
+SDC files                  ``band_compressor_120_*.sdc``      ``band_compressor_130_*.sdc``
+Power figures              ``band_compressor_120_power.rst``  ``band_compressor_130_power.rst``
+Memory BIST run            about 85.5 us                      about 79 us
+Liberty models             one set for both grades            the same
+GDS, netlist, LEF, SPEF    one set for both grades            the same
+Port budgets, ``vid_clk``, the same in ns                     the same
+``tck``, scan shift
+========================== ================================== ==================================
+
+No arc of the Liberty models depends on the period, so the chip times the
+models at its own clock. The other constraints of each SDC file are those
+of the other grade.
 
 ``tdo`` is driven on the falling edge of ``tck``. The path from that edge to
 the pin then has 40 - 16 - 0.25 - 20 = 3.75 ns. The read-back of the slow
@@ -354,73 +376,78 @@ In mission mode the chip must tie ``test_mode`` and ``scan_en`` low.
 
 The insertion delay of each clock tree, from the clock pin to the clock pins
 of its flops, latches and SRAMs, is given in the following table in ns for
-release 1.3. Each figure is the rising-edge arrival midway between early
-and late arrival, with the final layout's parasitics of the corner (``make
-clock-report`` on the final layout of release 1.3, each corner in a session
+release 1.5. It is the same at both grades, since the period enters no
+delay. Each figure is the rising-edge arrival midway between early and
+late arrival, with the final layout's parasitics of the corner (``make
+clock-report`` on the final layout of release 1.5, each corner in a session
 of its own).
 
 =========== ====== ===== ========= ======== ====== ===== ================
 Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
 =========== ====== ===== ========= ======== ====== ===== ================
-``clk``     slow   6664  24        1.460    2.475  1.015 0.268
-``clk``     fast   6664  24        0.606    0.974  0.368 0.088
-``vid_clk`` slow   278   0         0.976    1.008  0.032 0.032
-``vid_clk`` fast   278   0         0.407    0.428  0.021 0.021
-``tck``     slow   120   0         2.659    2.760  0.101 0.101
-``tck``     fast   120   0         1.101    1.168  0.067 0.067
+``clk``     slow   6599  24        2.002    2.654  0.652 0.223
+``clk``     fast   6599  24        0.823    1.072  0.249 0.079
+``vid_clk`` slow   277   0         0.954    1.001  0.047 0.047
+``vid_clk`` fast   277   0         0.398    0.423  0.026 0.026
+``tck``     slow   122   0         2.641    2.723  0.083 0.083
+``tck``     fast   122   0         1.076    1.096  0.020 0.020
 =========== ====== ===== ========= ======== ====== ===== ================
 
-The SRAM clock pins are the earliest sinks of ``clk``: the tree balances
-each macro's Liberty insertion delay against the registers (*Band
-compressor: block plan*, section 5.4.3), so they arrive up to 1.0 ns before
-the latest register at the slow corner, which the SRAM read paths take as
-useful skew and the sign-off timing includes. The ``SRAM pins`` column counts
-the macros' functional clock pins; each macro's BIST clock pins hang on
-the same nets. In release 1.2 the latest register arrived at 2.409 ns with
-a register skew of 0.242 ns at the slow corner, and in release 1.0 at
-4.055 ns with 0.472 ns.
+The SRAM clock pins are the earliest sinks of ``clk``: the tree builds them
+0.40 ns ahead of the registers (*Band compressor: block plan*, sections
+5.4.3 and 11.2), so they arrive 0.38 to 0.62 ns before their capture
+registers at the slow corner, which the SRAM read paths take as useful
+skew and the sign-off timing includes. The ``SRAM pins`` column counts the
+macros' functional clock pins; on the final layout each macro's BIST clock
+pins hang on the same nets. In release 1.4 the latest register arrived at
+2.263 ns with a register skew of 0.332 ns at the slow corner, and in
+release 1.0 at 4.055 ns with 0.472 ns.
 
 11. Power
 =========
 
-The power of the final layout of release 1.3 at the slow corner (1.08 V,
-125 C) with ``clk`` at 8.33 ns is given in the following table in mW, for
-the three loads of the testbench (``make power-table`` on the final layout
-of release 1.3, with its slow-corner parasitics). The core cells are
-every standard cell on ``clk``, which is the specification's figure. The
-clock trees overlap the core cells and the video pipe, and leakage is that
-of the whole block. The testbench holds the video bus still in these runs,
-so the video figure is that of its clock and registers alone. No figure
-rests on a typical-only or abstract model, because the kit's slow SRAM views
-carry internal power and leakage of their own.
+The power of the final layout of release 1.5 at the slow corner (1.08 V,
+125 C) is given in the following tables in mW, with ``clk`` at 8.33 ns and
+at 7.69 ns, for the three loads of the testbench (``make power-table`` at
+each grade, the hand-off files ``band_compressor_120_power.rst`` and
+``band_compressor_130_power.rst``). The core cells are every standard cell
+on ``clk``, which is the specification's figure. The clock trees overlap
+the core cells and the video pipe, and leakage is that of the whole block.
+The testbench holds the video bus still in these runs, so the video figure
+is that of its clock and registers alone. No figure rests on a
+typical-only or abstract model, because the kit's slow SRAM views carry
+internal power and leakage of their own.
+
+The figures at 120 MHz are given in the following table.
 
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     19.203     16.065 1.594      5.231       0.064   37.133
-White    5.915      1.430  1.594      2.893       0.063   9.209
-Idle     0.627      0.021  1.594      1.035       0.062   2.512
+Full     20.241     16.065 1.658      6.078       0.066   38.237
+White    6.600      1.430  1.658      3.575       0.065   9.960
+Idle     0.724      0.021  1.658      1.196       0.064   2.675
 ======== ========== ====== ========== =========== ======= =======
 
-Of the clock trees at full load, ``clk`` draws 4.439 mW, ``vid_clk`` 0.646
-and ``tck`` 0.146. The 1.2 layout drew 39.186 mW at full load, 10.968 mW on
-the white band and 2.573 mW at idle, with 5.804 mW in its clock trees at
-full load. The core-cell power at idle and on a mostly white band is given
-against full load in the following table (slow corner; the typical-corner
-ratios of ``make power`` are in *Band compressor: release notes*, release
-1.3).
+The figures at 130 MHz are given in the following table.
 
-============== ===== =======
-Ratio          Value Limit
-============== ===== =======
-Idle / full    3.3%  <= 15%
-White / full   30.8% <= 40%
-============== ===== =======
+======== ========== ====== ========== =========== ======= =======
+Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
+======== ========== ====== ========== =========== ======= =======
+Full     21.921     17.401 1.658      6.513       0.066   41.254
+White    7.144      1.547  1.658      3.800       0.065   10.622
+Idle     0.780      0.021  1.658      1.225       0.064   2.731
+======== ========== ====== ========== =========== ======= =======
+
+Of the clock trees at full load, ``clk`` draws 5.222 mW at 120 MHz and
+5.656 mW at 130 MHz, ``vid_clk`` 0.712 and ``tck`` 0.145 at both. The
+core-cell power at idle and on a mostly white band is 3.6% and 32.6% of
+full load in these tables at both grades, against limits of 15% and 40%
+(the typical-corner ratios of ``make power`` are in the README).
 
 At full load the sign-off power analysis, at its typical corner (1.20 V,
-25 C), gives 41.868 mW for the block, about 35 mA from each rail
-(43.658 mW in 1.2). The static drop
-measured by the sign-off command from the taps is given in the README.
+25 C), gives 42.463 mW for the block at 120 MHz and 45.773 mW at
+130 MHz. The static drop measured by the sign-off command from the taps
+at 1.25 times those figures is given in the README.
 
 12. Hand-off views
 ==================
@@ -434,25 +461,27 @@ checkout, through the layout targets ``gds`` and ``views``, into one folder
 ``manifest.csv``, which gives each file's size in bytes, its MD5, the commit
 it was built from (marked ``-dirty`` when the tree had changes) and its
 source, and in a last row the MD5 of the layout database. The release build
-of commit 8b4947f (release 1.3) wrote the sizes below.
+of commit 4031e04 (release 1.5) wrote the sizes below. GRADE stands for 120
+or 130, and each grade's SDC files differ only in the ``clk`` period.
 
-============================== ========== =========================================================== ===============
-File                           Bytes      Content                                                     Corner or mode
-============================== ========== =========================================================== ===============
-band_compressor.gds            63,927,954 Layout with the kit's cells and the 13 SRAM macros
-band_compressor.v              7,943,938  Routed netlist with scan and clock tree, without fill cells
-band_compressor.lef            185,241    Abstract: outline, pins and obstructions
-band_compressor_slow.lib       929,220    Timing model                                                slow_1p08V_125C
-band_compressor_fast.lib       950,217    Timing model                                                fast_1p32V_m40C
-band_compressor_slow.spef      71,862,435 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
-band_compressor_fast.spef      71,862,435 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
-band_compressor_func_slow.sdc  162,311    Constraints as timed (section 12.2)                         ``func``, slow
-band_compressor_func_fast.sdc  158,427    Constraints as timed                                        ``func``, fast
-band_compressor_shift_slow.sdc 74,993     Constraints as timed                                        ``shift``, slow
-band_compressor_shift_fast.sdc 75,373     Constraints as timed                                        ``shift``, fast
-band_compressor_bist_slow.sdc  164,323    Constraints as timed                                        ``bist``, slow
-band_compressor_bist_fast.sdc  160,439    Constraints as timed                                        ``bist``, fast
-============================== ========== =========================================================== ===============
+==================================== ========== =========================================================== ===============
+File                                 Bytes      Content                                                     Corner or mode
+==================================== ========== =========================================================== ===============
+band_compressor.gds                  65,252,438 Layout with the kit's cells and the 13 SRAM macros
+band_compressor.v                    8,053,892  Routed netlist with scan and clock tree, without fill cells
+band_compressor.lef                  184,295    Abstract: outline, pins and obstructions
+band_compressor_slow.lib             931,337    Timing model, both grades                                   slow_1p08V_125C
+band_compressor_fast.lib             953,607    Timing model, both grades                                   fast_1p32V_m40C
+band_compressor_slow.spef            75,005,945 Parasitics, nominal extraction with capacitance x 1.12      slow_1p08V_125C
+band_compressor_fast.spef            75,005,945 Parasitics, nominal extraction with capacitance x 0.88      fast_1p32V_m40C
+band_compressor_GRADE_func_slow.sdc  157,881    Constraints as timed (section 12.2)                         ``func``, slow
+band_compressor_GRADE_func_fast.sdc  159,121    Constraints as timed                                        ``func``, fast
+band_compressor_GRADE_shift_slow.sdc 75,873     Constraints as timed                                        ``shift``, slow
+band_compressor_GRADE_shift_fast.sdc 75,075     Constraints as timed                                        ``shift``, fast
+band_compressor_GRADE_bist_slow.sdc  159,893    Constraints as timed                                        ``bist``, slow
+band_compressor_GRADE_bist_fast.sdc  161,133    Constraints as timed                                        ``bist``, fast
+band_compressor_GRADE_power.rst      1,460      Power by part and load at the grade's clock (section 11)    slow
+==================================== ========== =========================================================== ===============
 
 The kit's extraction rules for this flow hold one nominal model, so each
 corner's SPEF is that extraction with its capacitance scaled in the header,
@@ -489,32 +518,34 @@ corner a session, with the functional SDC file of that corner, with the kit's te
 generated wrapper that holds the block once with every port brought out.
 Both views give the same 372 signal pins. Each port group's arcs are then
 compared with its budget in section 4, counted from the registers' clock
-arrival, with the uncertainty and derates of the constraints. The margins
-left at each group's worst port for the layout of release 1.3 (final DEF
-MD5 ``b18e132a``) are given in the following table, in ns. Every group fits its budget at both corners, and
-``make handoff-readback-test`` shows the comparison failing on a model whose
+arrival, with the uncertainty and derates of the constraints, and each
+model is read back against the functional SDC file of each grade. The
+margins left at each group's worst port for the layout of release 1.5 are
+given in the following table, in ns (release build of commit 4031e04). Every
+group fits its budget at both corners and both grades, and ``make
+handoff-readback-test`` shows the comparison failing on a model whose
 ``cmp_tvalid`` arc is 5 ns longer.
 
-================== =========== ======================= ======== ========
-Ports              Clock       Check                   Slow     Fast
-================== =========== ======================= ======== ========
-``pix_*`` in       ``clk``     Setup                   +1.869   +3.661
-``pix_*`` in       ``clk``     Hold                    +0.609   +0.193
-``pix_*`` out      ``clk``     Clock to output, max    +3.383   +4.247
-``pix_*`` out      ``clk``     Clock to output, min    +1.031   +0.364
-``cmp_*`` in       ``clk``     Setup                   +0.508   +2.608
-``cmp_*`` in       ``clk``     Hold                    +0.716   +0.193
-``cmp_*`` out      ``clk``     Clock to output, max    +2.830   +3.442
-``cmp_*`` out      ``clk``     Clock to output, min    +0.515   +0.209
-``vid_in_*``       ``vid_clk`` Setup                   +3.995   +4.761
-``vid_in_*``       ``vid_clk`` Hold                    +0.452   +0.140
-``vid_out_*``      ``vid_clk`` Clock to output, max    +3.816   +4.397
-``vid_out_*``      ``vid_clk`` Clock to output, min    +0.579   +0.183
-``tms``, ``tdi``   ``tck``     Setup                   +21.375  +22.833
-``tms``, ``tdi``   ``tck``     Hold                    +1.048   +0.345
-``tdo``            ``tck``     Clock to output, max    +3.113   +3.485
-``tdo``            ``tck``     Clock to output, min    +20.312  +20.101
-================== =========== ======================= ======== ========
+================ =========== ==================== ======== ======== ======== ========
+Ports            Clock       Check                Slow 120 Slow 130 Fast 120 Fast 130
+================ =========== ==================== ======== ======== ======== ========
+``pix_*`` in     ``clk``     Setup                +1.848   +1.208   +3.618   +2.978
+``pix_*`` in     ``clk``     Hold                 +0.643   +0.643   +0.218   +0.218
+``pix_*`` out    ``clk``     Clock to output, max +2.918   +2.278   +4.108   +3.468
+``pix_*`` out    ``clk``     Clock to output, min +1.489   +1.489   +0.496   +0.496
+``cmp_*`` in     ``clk``     Setup                +1.000   +0.361   +2.765   +2.125
+``cmp_*`` in     ``clk``     Hold                 +0.604   +0.604   +0.180   +0.180
+``cmp_*`` out    ``clk``     Clock to output, max +2.736   +2.096   +3.438   +2.798
+``cmp_*`` out    ``clk``     Clock to output, min +0.659   +0.659   +0.230   +0.230
+``vid_in_*``     ``vid_clk`` Setup                +4.068   +4.068   +4.784   +4.784
+``vid_in_*``     ``vid_clk`` Hold                 +0.424   +0.424   +0.133   +0.133
+``vid_out_*``    ``vid_clk`` Clock to output, max +3.850   +3.850   +4.406   +4.406
+``vid_out_*``    ``vid_clk`` Clock to output, min +0.560   +0.560   +0.184   +0.184
+``tms``, ``tdi`` ``tck``     Setup                +22.248  +22.248  +23.171  +23.171
+``tms``, ``tdi`` ``tck``     Hold                 +0.445   +0.445   +0.127   +0.127
+``tdo``          ``tck``     Clock to output, max +3.110   +3.110   +3.467   +3.467
+``tdo``          ``tck``     Clock to output, min +20.319  +20.319  +20.126  +20.126
+================ =========== ==================== ======== ======== ======== ========
 
 The models' clock insertion, which the arcs above include, is given in the
 following table in ns. The chip should balance its neighbours' clocks to
@@ -524,16 +555,16 @@ port budgets count from.
 =========== ====== ======== ========
 Clock       Corner Minimum  Maximum
 =========== ====== ======== ========
-``clk``     slow   1.408    2.423
-``clk``     fast   0.589    0.957
-``vid_clk`` slow   0.874    0.906
-``vid_clk`` fast   0.377    0.398
-``tck``     slow   2.635    2.697
-``tck``     fast   1.119    1.145
+``clk``     slow   1.947    2.599
+``clk``     fast   0.805    1.054
+``vid_clk`` slow   0.859    0.906
+``vid_clk`` fast   0.369    0.395
+``tck``     slow   2.610    2.659
+``tck``     fast   1.071    1.071
 =========== ====== ======== ========
 
-The hold margins at the fast corner are the smallest, down to 0.140 ns at
-the video inputs. ``rst_n``, ``vid_rst_n``, ``trst_n`` and ``scan_out`` have
+The hold margins at the fast corner are the smallest, down to 0.127 ns at
+the TAP inputs. ``rst_n``, ``vid_rst_n``, ``trst_n`` and ``scan_out`` have
 arcs in the models but no port budget in the functional constraints, and
 the models hold the functional mode alone, so the scan ports must be timed
 with the shift constraints and the SPEF.
@@ -575,6 +606,15 @@ changes at the pins or in the port budgets, and the views of section 12 are
 its own. It holds 36 groups of spare cells (section 14), its core reset
 tree reaches every pin through 4 to 7 buffers, and registers that held the
 value of another are gone.
+
+Release 1.5 has the function of 1.4.1 and a new layout inside the same
+die, core, macro places and pins, with two speed grades of ``clk`` (section
+4). The LEF abstract's outline and every signal pin equal 1.4's and 1.0's
+(``make handoff-lef-1-4``, ``make handoff-pins``). The integrator picks the
+grade's SDC and power files, and the Liberty views serve both grades. The
+insertion delays of section 10 are those of 1.5's tree, in which the SRAM
+clock pins arrive about 0.4 to 0.6 ns ahead of the registers at the slow
+corner.
 
 Release 1.4.1 is a change in the metal layers of 1.4. STATUS bit 20
 (``INPUT_HELD``) records whether the input held the pixel stream during a

@@ -30,7 +30,7 @@ output is driven on the rising edge of the clock given.
 =================== ===== ===== ========= ===========================================
 Port                Dir   Width Clock     Function
 =================== ===== ===== ========= ===========================================
-``clk``             in    1               Core clock, 120 MHz
+``clk``             in    1               Core clock, 120 MHz or 130 MHz (speed grades)
 ``rst_n``           in    1     async     Core reset, active low
 ``pix_data``        in    32    clk       Pixel word or configuration word
 ``pix_valid``       in    1     clk       ``pix_data`` and its flags are valid

@@ -15,7 +15,90 @@ and equivalence proves each change to keep the function unit by unit. The
 README lists every release with its commit, its verdict and the commands
 that rebuild it.
 
-1. Release 1.4.1
+1. Release 1.5
+==============
+
+Release 1.5 has the function of release 1.4.1 on a new base and two speed
+grades of the core clock, 120 MHz and 130 MHz, from one RTL and one layout
+closed at 7.69 ns. The die, core, macro places, pins and scan chains are
+those of 1.4, and the LEF's outline and pins equal 1.4's. The run record
+*Band compressor: speed grade of release 1.5* gives the path classes of the
+1.4 layout at 7.69 ns and of the final layout, the clock study and every
+run that decided something.
+
+* The 1.4.1 change is in ``rtl/``, ``model/`` and ``tb/``, and its patches,
+  ECO configuration and variants left the source. The flag is an ordinary
+  scan flop of the input stage on the framing gate's tree, and its
+  synchronizer stages are placed like the other status bits'. The
+  metal-only method stays for a later change (*Band compressor: block
+  plan*, section 10.3).
+* A testbench of its own (``make bench-held``) holds a word in the cycle
+  after the band-start take and catches the late clear of design review
+  DR-76, which passes every run of the locked testbench. It also drives a
+  hold of DR-62 by a short row's padding. CI and ``make signoff`` run it,
+  and both sign-off configurations plant the late clear as a fault.
+* The constraints take the core period from ``CORE_PERIOD_NS``.
+  ``signoff/band_compressor.toml`` signs off at 8.33 ns and
+  ``signoff/band_compressor_130.toml`` at 7.69 ns, the latter with a design
+  file whose ``clk`` runs at 7.69 ns, so that its bench, gate simulation
+  and power run at 130 MHz.
+* No RTL change was needed: every path class closed by synthesis,
+  placement, the tree and sizing at 7.69 ns. The SRAM clock pins are built
+  0.40 ns ahead of the registers for the history banks' read paths, and
+  registers left early by the tree get a buffer ahead of their clock pins,
+  which brings the ``clk`` register skew from 0.332 ns (1.4) to 0.223 ns.
+* A fresh review of the speed grade's plan gave design review SG-1 to SG-4
+  and DR-77 to DR-85.
+
+The targets of release 1.5 are given in the following table beside
+1.4.1's figures, from the release build of commit 4031e04 (DEF MD5
+``fbd0e7ca``) and the own checks on its final netlist.
+
+=========================================== ================ ================ ================ ================
+Figure                                      1.4.1            1.5, 120 MHz     1.5, 130 MHz     Target 120 / 130
+=========================================== ================ ================ ================ ================
+Sign-off verdict                            SIGNOFF PASS     SIGNOFF PASS         SIGNOFF PASS         PASS / PASS
+Setup, every mode and corner                +0.637 ns        +0.881 ns         +0.241 ns         +0.30 / +0.10 ns
+Hold, every mode and corner                 +0.125 ns        +0.129 ns         +0.129 ns         0 / 0
+``power_mw`` (full load)                    41.533 mW        42.463 mW         45.773 mW         43.0 / 46.5 mW
+White band / idle (typical)                 31.4% / 3.4%     32.9% / 3.56%    32.9% / 3.55%    35% / 3.5%
+Core-clock flops behind gates               98.8%            98.8%            same layout      98.5%
+``clk`` register skew (slow)                0.332 ns         0.223 ns         same tree        0.30 ns
+Standard-cell area                          786,850 um2      802,750 um2      same layout      826,000 um2
+Spares, farthest core register              21 used;         36 whole groups; same layout      whole groups;
+from a whole group                          421.7 um         193.1 um                          250 um
+rtl and equiv                               pass             pass             pass             pass, no retimed
+Pins against 1.0; LEF against 1.4           372 of 372;      372 of 372;      same views       equal
+                                            equal            equal
+=========================================== ================ ================ ================ ================
+
+Every target of the specification holds at both grades: IR drop at 1.25
+times each grade's power, DRC, LVS, scan shift through eight chains of 855
+and 856 flops, BIST on every macro at the grade's clock, four-state, SRAMs
+idle, coverage and mutants. The idle ratio of 3.56% misses the release's
+3.5% and stands in ``signoff/pending`` with the three builds that were
+tried.
+
+The release build ran on a clean checkout of commit 4031e04 beside the
+project's folder, with the lock beside it, an empty ``HOME`` and an empty
+build folder (excerpt in ``tools/logs/release_1_5.txt``):
+
+* ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (38 min 32 s) laid
+  the block out again to the same final DEF (MD5 ``fbd0e7ca``) as the record
+  run, and ended SIGNOFF PASS under the release bars on both
+  configurations: 31 checks each, goals, the two faults and record
+  included; not applicable: frozen, rebuilt, levels. Every own check passed
+  at each grade where the clock enters and once elsewhere ("sign-off: 0
+  failed").
+* ``make handoff handoff-readback handoff-readback-test handoff-pins
+  handoff-lef-1-4``: every port group within its budget at both corners at
+  both grades (smallest margin +0.127 ns, ``tdi`` hold at the fast corner),
+  the altered model caught, 372 of 372 pins equal to 1.0's, and the LEF's
+  outline and 372 pins equal to 1.4's with a moved pin failing.
+* CI (``.ci/run``) on a clean checkout of 4031e04 with an empty ``HOME``
+  passed in 570 s.
+
+2. Release 1.4.1
 ================
 
 Release 1.4.1 is a change in the metal layers of release 1.4 (integration
@@ -138,7 +221,7 @@ position 21 each fail at least one of the runs ``stalls``, ``reset_core`` and
 DR-76 lists. With the no-clear version listed as surviving, the target
 fails.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 has the function of 1.3 and a new layout inside the die, core,
@@ -270,7 +353,7 @@ Line and branch coverage                    >= 90%          99.5% / 96.4%       
 Mutants caught, all / control               >= 85%, >= 70%  29/30, 19/20          sign-off mutants
 =========================================== =============== ===================== ======================================
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 has the function of releases 1.1 and 1.2 and a new layout
@@ -380,7 +463,7 @@ core reset now has 331 of its 1,934 pins 10 to 24 buffers from its mux
 (``make reset-depth``; 317 at 10 to 17 on the 1.2 layout), and recovery and
 removal are met in every mode and corner.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 has the function of release 1.1 and a new layout inside the
@@ -479,7 +562,7 @@ repeaters 10 to 17 buffers from the mux, and the tree builder moves the
 root gate 900 um from its enable register, whose clock-gating check is
 timed and met (clock run record of 1.2, section 8).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 changes the function in two points. The status bits 15 to 19
@@ -539,7 +622,7 @@ to ``tdo``, whose state register now also drives a buffer in front of the
 IDCODE capture cone. Only a larger register, which would move, could take
 this back, so it stands open with its figures.
 
-6. Release 1.0.1
+7. Release 1.0.1
 ================
 
 Release 1.0.1 keeps the RTL, the floorplan and the layout of 1.0. It
@@ -603,7 +686,7 @@ after another is that of each case alone, but the hash heads keep their
 entries across a band start, so a case can code differently after another
 band. The testbench resets the core after the defaults case for this reason.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is the first release, built at commit bff9c43. Its release

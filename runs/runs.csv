@@ -51,3 +51,4 @@ layout,grade130_J,48c2381,0.268,0.000,0.134,0,0,806134,46011,study: I with buffe
 layout,grade130_K,48c2381,0.352,0.000,0.134,0,0,806196,46041,study: I with buffers on extracted wires (window 0.27 ns; 180 buffers); register skew 0.299 ns; core power 24.718 mW
 layout,grade130_L,48c2381,0.264,0.000,0.140,0,0,802750,45742,kept: offset -0.40 ns; no bound; windows 0.18 and 0.27 ns (6 and 0 buffers); register skew 0.223 ns; core power 24.456 mW
 signoff,record_1_5,04feb27,0.881,0.000,0.129,0,0,802750,45742,build L; whole run of each configuration with --record: 120 MHz SIGNOFF PASS 30 checks (power_mw 42.463; setup at 8.33 ns); 130 MHz SIGNOFF PASS 30 checks (power_mw 45.773; setup +0.241 ns at 7.69 ns); final DEF MD5 fbd0e7ca
+signoff,release_1_5,4031e04,0.881,0.000,0.129,0,0,802750,45742,release build on a clean checkout: final DEF MD5 fbd0e7ca as the record run; SIGNOFF PASS under the release bars on both configurations (31 checks each; setup +0.241 ns at 7.69 ns; power_mw 42.463 and 45.773 mW); own checks 0 failed; hand-off read-back fits at both grades

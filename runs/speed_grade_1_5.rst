@@ -256,6 +256,13 @@ Grade Mode  Corner          Check Slack  ns                                     
 130   shift typ_1p20V_25C   hold  +0.246 u_jtag_tap.data_shift[0]$_DFFE_PP0P_                u_jtag_tap.bist_request$_DFFE_PP0P_
 ===== ===== =============== ===== ====== =================================================== ======================================================
 
+The release build of commit 4031e04 on a clean checkout (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release``, 38 min 32 s) rebuilt the same final
+DEF and ended SIGNOFF PASS on both configurations under the release bars,
+31 checks each with record compared, with the same figures; every own
+check passed, and the hand-off read back within every budget at both
+grades (*Band compressor: release notes*, release 1.5).
+
 The worst setup path at the slow corner is the same at both grades, from a
 request address register of the candidate generator into history bank 3,
 0.64 ns apart. Hold is the same at both grades, since the period enters no
