@@ -22,9 +22,9 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(EQUIV) --version 2>/d
 SYNTH_SCRIPT := tools/synthesize.tcl
 SYNTH_INPUTS  = $(RTL_FILES) rtl/files.f constraints/band_compressor.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
-$(SYNTH_DIR)/$(TOP).v: $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) period $(FLOW_CORE_PERIOD))
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) period $(SYNTH_CORE_PERIOD))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	/usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
+	CORE_PERIOD_NS=$(SYNTH_CORE_PERIOD) /usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
 	  $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) rtl/files.f $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp constraints/band_compressor.sdc $(SYNTH_DIR)/$(TOP).sdc
