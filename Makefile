@@ -12,20 +12,40 @@ THREADS   := 4
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 BENCH_DIR := $(BUILD)/bench
-CONFIG    := signoff/$(TOP).toml
 
-# Speed grades. One RTL and one layout serve both: the flow closes the
-# layout at the faster grade's core period, and each sign-off configuration
-# times it at its own (Band compressor: block plan, speed grade section).
-# CORE_PERIOD_NS is the constraints' one variable; own timing runs set it
-# per grade in their recipes.
-GRADES             := 120 130
+# Products. The released block (band_compressor, release 1.5) and the compact
+# derivative (band_compressor_compact, block plan section 12) come from one
+# RTL and one flow; PRODUCT selects the outline, pins and grid of
+# flow/products/PRODUCT.tcl. The derivative builds under $(BUILD)/compact
+# (make compact-TARGET), beside the released layout under $(BUILD)/layout.
+PRODUCT         ?= band_compressor
+export PRODUCT
+COMPACT         := band_compressor_compact
+COMPACT_BUILD   := $(BUILD)/compact
+
+# Speed grades. One RTL and one layout serve both grades of the released
+# block: the flow closes the layout at the faster grade's core period, and
+# each sign-off configuration times it at its own (Band compressor: block
+# plan, speed grade section). The derivative has the 120 MHz grade only and
+# is closed at its period. CORE_PERIOD_NS is the constraints' one variable;
+# own timing runs set it per grade in their recipes.
 GRADE_PERIOD.120   := 8.33
 GRADE_PERIOD.130   := 7.69
+ifeq ($(PRODUCT),$(COMPACT))
+GRADES             := 120
+GRADE_CONFIG.120   := signoff/$(COMPACT).toml
+FLOW_CORE_PERIOD   := $(GRADE_PERIOD.120)
+else
+GRADES             := 120 130
 GRADE_CONFIG.120   := signoff/band_compressor.toml
 GRADE_CONFIG.130   := signoff/band_compressor_130.toml
 FLOW_CORE_PERIOD   := $(GRADE_PERIOD.130)
+endif
 export CORE_PERIOD_NS := $(FLOW_CORE_PERIOD)
+
+# One netlist serves every product and grade. It is synthesized at the
+# faster grade's period.
+SYNTH_CORE_PERIOD  := $(GRADE_PERIOD.130)
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -33,6 +53,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ----------------------------------------------------------------------------
+# The derivative
+# ----------------------------------------------------------------------------
+
+# make compact-TARGET makes TARGET for the derivative: its layout, checks and
+# sign-off folders lie under $(COMPACT_BUILD), and it shares the synthesis.
+compact-%:
+	$(MAKE) PRODUCT=$(COMPACT) BUILD=$(COMPACT_BUILD) SYNTH_DIR=$(SYNTH_DIR) $*
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -71,6 +100,9 @@ BENCH_SOURCES   = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 stamp = $(shell mkdir -p $1 && sum=$$( { cat $3 2>/dev/null; echo '$(strip $4)'; } | md5sum | cut -c1-32 ) \
           && { [ "$$(cat $1/.$2.md5 2>/dev/null)" = "$$sum" ] || echo $$sum > $1/.$2.md5; } && echo $1/.$2.md5)
 
+# The first grade's configuration serves the single runs.
+CONFIG = $(GRADE_CONFIG.$(firstword $(GRADES)))
+
 include tools/tools.mk
 include tools/verify.mk
 include tools/bist.mk
@@ -90,7 +122,7 @@ PLACED_DEF     ?= $(BUILD)/layout/placed.def
 PLACED_NETLIST ?= $(BUILD)/layout/placed.v
 
 .PHONY: ci rtl-lint model-test bench synth equiv equiv-placed early early-placed \
-        signoff-design signoff-bench signoff-ci signoff floorplan-rules clean
+        signoff-design signoff-bench signoff-ci signoff signoff-product ci-product floorplan-rules clean
 
 # ----------------------------------------------------------------------------
 # RTL and model
@@ -146,8 +178,8 @@ early: $(SYNTH_DIR)/$(TOP).v
 
 # Each grade's configuration judges the placed design's constraints and taps.
 early-placed: $(PLACED_DEF)
-	signoff run $(GRADE_CONFIG.120) -j $(THREADS) --early $< --out $(BUILD)/signoff_early_placed
-	signoff run $(GRADE_CONFIG.130) -j $(THREADS) --early $< --out $(BUILD)/signoff_early_placed_130
+	$(foreach grade,$(GRADES),signoff run $(GRADE_CONFIG.$(grade)) -j $(THREADS) --early $< \
+	  --out $(BUILD)/signoff_early_placed$(call grade_suffix,$(grade)) && ) true
 
 signoff-design:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design --out $(BUILD)/signoff_design
@@ -160,45 +192,59 @@ signoff-ci:
 	signoff run $(GRADE_CONFIG.120) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	signoff run $(GRADE_CONFIG.130) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci_130
 
-# The whole sign-off: the flow from the committed files to GDS and views,
-# the command's full run at each grade on that one layout, then the
-# project's own checks on it.
+# The whole sign-off: each product's flow from the committed files to GDS
+# and views, the command's full run at each of its grades on its layout,
+# then the project's own checks on its final netlist and layout. The
+# released block comes first and the derivative second; every failure is
+# named with its product and grade.
 FINAL_NETLIST = $(LAYOUT_DIR)/final.v
 FINAL_DEF     = $(LAYOUT_DIR)/final.def
 FINAL_SPEF    = $(LAYOUT_DIR)/final.spef
-OWN_CHECKS    = four-state four-state-netlist enable-activity scan-shift scan-shift-disturb-test bist-netlist \
-                bist-head-plant power sram-idle outline-check outline-check-test spare-report \
-                gating-report clock-report bench-held bench-held-test
+OWN_CHECKS    = four-state-netlist enable-activity scan-shift scan-shift-disturb-test bist-netlist \
+                power sram-idle outline-check outline-check-test spare-report \
+                gating-report clock-report pin-order pin-order-test region-density region-density-test
+
+# Checks of the RTL alone, which both products share, run once.
+RTL_CHECKS    = four-state bist-head-plant bench-held bench-held-test
 
 # Checks that time the core clock run once for each grade, into the grade's
-# own folders, and the others run once.
+# own folders, and the others run once a product.
 OWN_GRADE_CHECKS = power gating-report clock-report bist-netlist
 OWN_ONCE_CHECKS  = $(filter-out $(OWN_GRADE_CHECKS),$(OWN_CHECKS))
 OWN_CHECK_FILES  = SCAN_NETLIST=$(FINAL_NETLIST) BIST_NETLIST=$(FINAL_NETLIST) \
                    FOUR_STATE_NETLIST=$(FINAL_NETLIST) ACTIVITY_NETLIST=$(FINAL_NETLIST) \
                    POWER_NETLIST=$(FINAL_NETLIST) POWER_LAYOUT=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) \
-                   OUTLINE_DEF=$(FINAL_DEF) SPARE_DEF=$(FINAL_DEF)
-SIGNOFF_FAILED   = $(BUILD)/signoff_failed.txt
+                   OUTLINE_DEF=$(FINAL_DEF) SPARE_DEF=$(FINAL_DEF) PIN_DEF=$(FINAL_DEF)
+SIGNOFF_FAILED  ?= $(abspath $(BUILD))/signoff_failed.txt
 
 # The command's runs stand on lines of their own, so that make -n prints
 # them and does not start them. SIGNOFF_FLAGS=--record writes each run's
 # figures to runs/signoff.csv.
 signoff:
-	$(MAKE) gds views
 	rm -f $(SIGNOFF_FAILED)
-	$(foreach grade,$(GRADES),CORE_PERIOD_NS=$(GRADE_PERIOD.$(grade)) signoff run $(GRADE_CONFIG.$(grade)) \
-	  -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full$(call grade_suffix,$(grade)) \
-	  || echo "sign-off run failed: $(GRADE_CONFIG.$(grade)) (grade $(grade))" >> $(SIGNOFF_FAILED); )
+	$(MAKE) signoff-product SIGNOFF_FAILED=$(SIGNOFF_FAILED)
+	$(MAKE) compact-signoff-product SIGNOFF_FAILED=$(SIGNOFF_FAILED)
+	for check in $(RTL_CHECKS); do \
+	  $(MAKE) $$check || echo "own check failed: $$check (RTL of both products)" >> $(SIGNOFF_FAILED); \
+	done
 	failed=0; \
-	$(foreach grade,$(GRADES),$(foreach check,$(OWN_GRADE_CHECKS), \
-	  $(MAKE) $(check) GRADE=$(grade) CORE_PERIOD_NS=$(GRADE_PERIOD.$(grade)) $(OWN_CHECK_FILES) \
-	  || { echo "own check failed: $(check) (grade $(grade))"; failed=$$((failed + 1)); }; )) \
-	for check in $(OWN_ONCE_CHECKS); do \
-	  $(MAKE) $$check $(OWN_CHECK_FILES) || { echo "own check failed: $$check (grade all)"; failed=$$((failed + 1)); }; \
-	done; \
-	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); failed=$$((failed + $$(wc -l < $(SIGNOFF_FAILED)))); fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); failed=$$(wc -l < $(SIGNOFF_FAILED)); fi; \
 	echo "sign-off: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# One product (PRODUCT) at each of its grades
+signoff-product:
+	$(MAKE) gds views
+	$(foreach grade,$(GRADES),CORE_PERIOD_NS=$(GRADE_PERIOD.$(grade)) signoff run $(GRADE_CONFIG.$(grade)) \
+	  -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full$(call grade_suffix,$(grade)) \
+	  || echo "sign-off run failed: $(GRADE_CONFIG.$(grade)) ($(PRODUCT), grade $(grade))" >> $(SIGNOFF_FAILED); )
+	$(foreach grade,$(GRADES),$(foreach check,$(OWN_GRADE_CHECKS), \
+	  $(MAKE) $(check) GRADE=$(grade) CORE_PERIOD_NS=$(GRADE_PERIOD.$(grade)) $(OWN_CHECK_FILES) \
+	  || echo "own check failed: $(check) ($(PRODUCT), grade $(grade))" >> $(SIGNOFF_FAILED); ))
+	for check in $(OWN_ONCE_CHECKS); do \
+	  $(MAKE) $$check $(OWN_CHECK_FILES) \
+	  || echo "own check failed: $$check ($(PRODUCT), every grade)" >> $(SIGNOFF_FAILED); \
+	done
 
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
@@ -206,6 +252,16 @@ floorplan-rules: $(PLACED_DEF)
 ci: model-test grade-designs-check signoff-ci bench-held-test
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
+	$(MAKE) compact-ci-product
+
+# What CI asks of the derivative: its configuration's lock, design and bench
+# checks, its flow through placement with the early sign-off on the placed
+# design, the placed netlist's equivalence with the RTL, and the floorplan
+# rules, pin comparison and region densities with its own figures.
+ci-product:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) $(PLACE_TARGET)
+	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test pin-order pin-order-test region-density region-density-test
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(BUILD)/signoff_*

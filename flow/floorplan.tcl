@@ -155,4 +155,40 @@ dict for {name box} $boxes {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Entry pins
+# -----------------------------------------------------------------------------
+
+# The cells that a pin feeds first (the clock mux and root gate behind clk,
+# the skid buffer behind the pixel pins) need free rows beside it: the rows
+# east of the corridor at the pin's height must run for the product's reach
+# before they meet a macro or its halo.
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+foreach entry $pin_entry_cells {
+  lassign $entry pin_name cell_pattern reach
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm eq "NULL"} {
+    puts "entry: $pin_name is no port"
+    exit 1
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set free [expr {[$core xMax] - $corridor_right}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    if {$y > [$macro yMin] - $halo_dbu && $y < [$macro yMax] + $halo_dbu && [$macro xMax] + $halo_dbu > $corridor_right} {
+      set free [expr {min($free, max(0, [$macro xMin] - $halo_dbu - $corridor_right))}]
+    }
+  }
+  puts [format "entry: %s at %.2f um has %.1f um of free rows east of the corridor for %s (reach %.0f um)" \
+    $pin_name [expr {double($y) / $dbu}] [expr {double($free) / $dbu}] $cell_pattern $reach]
+  if {$free < round($reach * $dbu)} {
+    puts "entry: the rows beside $pin_name are shorter than the reach"
+    exit 1
+  }
+}
+
 save_stage 01_floorplan

@@ -166,7 +166,25 @@ foreach inst [$block getInsts] {
 }
 report_ties "after repair"
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# place_keep_resize, unless "default", bounds the overflow up to which the
+# placer's timing repairs stay in the netlist (0 keeps none of them).
+set place_options {}
+if {$place_keep_resize ne "default"} {
+  lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
+# place_spend_slack 1 has placement and every later repair give slack beyond
+# their targets back for area and power; the setting stays in the database.
+if {$place_spend_slack} {
+  set_opt_config -spend_slack 1
+}
+# place_area_per_power, unless "default", prices power against area in
+# placement and repair; from 1 on, registers' clock pins are priced by their
+# clocks and placement lines registers up behind their clock gates. The
+# setting stays in the database.
+if {$place_area_per_power ne "default"} {
+  set_opt_config -area_per_power $place_area_per_power
+}
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$place_options
 report_ties "after placement"
 
 # A tie cell for every pin costs three quarters of a point of utilization,

@@ -24,11 +24,20 @@ PATHS_SPARE_COST := 0.50
 # Worst path to each endpoint
 # -----------------------------------------------------------------------------
 
+# PATHS_STAGE=05_detail times the placed design instead of the final one
+# (ideal clocks, wires estimated from placement), into its own folder.
+PATHS_STAGE ?= 09_final
+PATHS_STAGE_INPUTS.09_final  = $(PATHS_LAYOUT_DIR)/09_final.odb $(PATHS_LAYOUT_DIR)/final_$1.spef
+PATHS_STAGE_INPUTS.05_detail = $(PATHS_LAYOUT_DIR)/05_detail.odb
+ifneq ($(PATHS_STAGE),09_final)
+PATHS_DIR := $(PATHS_DIR)_$(PATHS_STAGE)
+endif
+
 # $(call path_run,GRADE,MODE,CORNER)
 define path_run
-$(PATHS_DIR)/$1/$2_$3.tsv: $(PATHS_LAYOUT_DIR)/09_final.odb $(PATHS_LAYOUT_DIR)/final_$3.spef flow/path_classes.tcl $(PATHS_SDC.$2)
+$(PATHS_DIR)/$1/$2_$3.tsv: $(call PATHS_STAGE_INPUTS.$(PATHS_STAGE),$3) flow/path_classes.tcl $(PATHS_SDC.$2)
 	mkdir -p $(PATHS_DIR)/$1
-	LAYOUT_DIR=$(PATHS_LAYOUT_DIR) PATHS_CORNER=$3 PATHS_MODE=$2 PATHS_SDC="$(PATHS_SDC.$2)" \
+	LAYOUT_DIR=$(PATHS_LAYOUT_DIR) PATHS_CORNER=$3 PATHS_MODE=$2 PATHS_SDC="$(PATHS_SDC.$2)" PATHS_STAGE=$(PATHS_STAGE) \
 	  PATHS_OUT=$$@.part CORE_PERIOD_NS=$(GRADE_PERIOD.$1) $(PNR_RUN) flow/path_classes.tcl \
 	  > $(PATHS_DIR)/$1/$2_$3.log 2>&1 || { tail -20 $(PATHS_DIR)/$1/$2_$3.log; exit 1; }
 	mv $$@.part $$@

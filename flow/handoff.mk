@@ -172,3 +172,9 @@ handoff-lef-1-4: $(HANDOFF_DIR)/$(TOP).lef
 	sed -E '0,/^\s*RECT /s/^(\s*RECT\s+)([0-9.]+)/\1999.999/' $< > $(BUILD)/lef_test/moved_pin.lef
 	! python3 scripts/lef_compare.py $(HANDOFF_LEF_1_4) $(BUILD)/lef_test/moved_pin.lef > $(BUILD)/lef_test/moved_pin.txt
 	tail -1 $(BUILD)/lef_test/moved_pin.txt
+
+# The LEF abstract's pins against the released block's by name, side and
+# order (scripts/pin_order.py), for a product with an outline of its own
+.PHONY: handoff-pin-order
+handoff-pin-order: $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/pin_order.py $(PIN_REFERENCE) $<

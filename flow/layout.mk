@@ -19,7 +19,7 @@ PLACE_TARGET   := place-global
 PLACED_DEF     := $(LAYOUT_DIR)/05_detail.def
 PLACED_NETLIST := $(LAYOUT_DIR)/05_detail.v
 
-.PHONY: floorplan place place-global picture floorplan-check floorplan-check-test
+.PHONY: floorplan place place-global picture floorplan-check floorplan-check-test pin-order pin-order-test region-density region-density-test
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -27,11 +27,12 @@ PLACED_NETLIST := $(LAYOUT_DIR)/05_detail.v
 
 # Each stage is stamped with its scripts and the settings of its own groups,
 # so that an edit reruns the layout from the first stage that reads it.
+# The product's file counts with the shared settings.
 # Stamps hold committed files only. A built file such as the netlist is a
 # plain prerequisite, because a stamp is taken when make reads this file,
 # before the build has made it, and the next make call would then see it
 # change.
-layout_settings = $(shell grep -E '^set ($(subst $(space),|,$1))_' flow/settings.tcl | md5sum) period $(FLOW_CORE_PERIOD)
+layout_settings = $(shell cat flow/settings.tcl flow/products/$(PRODUCT).tcl | grep -E '^set ($(subst $(space),|,$1))_' | md5sum) period $(FLOW_CORE_PERIOD)
 
 FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_frozen.tcl,$(call layout_settings,kit floorplan macro pin))
 SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap.tcl,$(call layout_settings,kit scan))
@@ -101,6 +102,30 @@ floorplan-check: $(PLACED_DEF)
 
 floorplan-check-test: $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) python3 -m unittest discover -s tests -p "test_check_floorplan.py"
+
+# The product's pins against the released block's by name, side and order
+# (the committed summary of the 1.4 abstract, whose pins 1.5 keeps), and bad
+# copies that must fail
+PIN_REFERENCE := tests/views/band_compressor_1_4_lef.json
+PIN_DEF       ?= $(PLACED_DEF)
+
+pin-order: $(PIN_DEF)
+	python3 scripts/pin_order.py $(PIN_REFERENCE) $(PIN_DEF)
+
+pin-order-test: $(PIN_DEF)
+	PIN_DEF=$(PIN_DEF) PIN_REFERENCE=$(PIN_REFERENCE) python3 -m unittest discover -s tests -p "test_pin_order.py"
+
+# Cells and density of each region at placement, against the product's
+# ceiling on a region's density
+region-density: $(PLACED_DEF)
+	python3 scripts/region_density.py $(PLACED_DEF) \
+	  --ceiling $$(grep -hE '^set place_region_ceiling ' flow/products/$(PRODUCT).tcl | awk '{ print $$3 }')
+
+# A ceiling under the densest region must fail.
+region-density-test: $(PLACED_DEF)
+	! python3 scripts/region_density.py $(PLACED_DEF) --ceiling 0.30 > $(LAYOUT_DIR)/region_density_test.txt
+	grep -q "REGION DENSITY FAIL" $(LAYOUT_DIR)/region_density_test.txt
+	echo "region density test: fails as it should"
 
 picture: $(PLACED_DEF)
 	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout.png

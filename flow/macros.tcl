@@ -41,9 +41,12 @@ lassign [master_size $macro_link] link_width link_height
 # Columns from west to east
 # -----------------------------------------------------------------------------
 
+# macro_column_gap gives both gaps, or the hash-to-west gap and the
+# west-to-east gap in that order.
+lassign [concat $macro_column_gap $macro_column_gap] gap_west gap_east
 set hash_x [expr {$core_left + $floorplan_corridor + $macro_halo}]
-set west_x [expr {$hash_x + max($head_width, $link_width) + $macro_column_gap}]
-set east_x [expr {$west_x + $bank_width + $macro_column_gap}]
+set west_x [expr {$hash_x + max($head_width, $link_width) + $gap_west}]
+set east_x [expr {$west_x + $bank_width + $gap_east}]
 
 # -----------------------------------------------------------------------------
 # History rows from north to south

@@ -25,17 +25,29 @@ read_liberty $kit_platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach master $macro_masters {
   read_liberty $kit_sram/lib/${master}_$sram_corner($corner).lib
 }
-read_db $layout_dir/09_final.odb
+# PATHS_STAGE 05_detail times the placed design with ideal clocks and
+# wires estimated from placement, as the flow's placement stages do; the
+# final database is timed with its built tree and extracted wires.
+set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "09_final"}]
+read_db $layout_dir/$stage.odb
 
-set ::clock_tree_built 1
-foreach sdc $::env(PATHS_SDC) {
-  read_sdc $sdc
+if {$stage eq "09_final"} {
+  set ::clock_tree_built 1
+  foreach sdc $::env(PATHS_SDC) {
+    read_sdc $sdc
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $layout_dir/final_$corner.spef
+} else {
+  foreach sdc $::env(PATHS_SDC) {
+    read_sdc $sdc
+  }
+  source $kit_platform/setRC.tcl
+  estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
-read_spef $layout_dir/final_$corner.spef
 
 set out [open $::env(PATHS_OUT) w]
-puts $out "# mode $::env(PATHS_MODE) corner $corner core period $::env(CORE_PERIOD_NS) ns"
+puts $out "# mode $::env(PATHS_MODE) corner $corner core period $::env(CORE_PERIOD_NS) ns stage $stage"
 puts $out [join {side slack_ns start end launch capture} "\t"]
 set total 0
 foreach {side delay} {setup max hold min} {

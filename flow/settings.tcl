@@ -18,16 +18,6 @@ set kit_derate        0.05
 # Floorplan
 # -----------------------------------------------------------------------------
 
-set floorplan_utilization   0.52
-set floorplan_placed_band   0.005
-set floorplan_aspect        1.5
-
-# Cells of 732,147 um2 after detailed placement and macros of 1,637,871 um2 need
-# 4.558 mm2 at 52%, and the nearest 3:2 core is 5,446 sites by 461 rows.
-set floorplan_core_size     {2614.08 1742.58}
-set floorplan_core_margin   10.0
-set floorplan_corridor      120.0
-set floorplan_video_end     240.0
 set floorplan_video_pattern video_pipe
 set floorplan_track_layers  {Metal1 Metal2 Metal3 Metal4 Metal5}
 set floorplan_track_pitch   {0.48 0.42}
@@ -42,13 +32,6 @@ set macro_link              RM_IHPSG13_1P_512x32_c2_bm_bist
 set macro_fifo              RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_halo              20.0
 
-# The channels and column gaps carry the history banks' traffic to the east
-# region. Each TopMetal1 strap's vias to the rails take about a sixth of the
-# channel's tracks where it crosses, so the channels are taller than their
-# cells need.
-set macro_channel           170.0
-set macro_column_gap        80.0
-set macro_edge              20.0
 set macro_orientations      {R0 MX}
 
 # -----------------------------------------------------------------------------
@@ -84,14 +67,9 @@ set scan_ring_width         40.0
 set grid_rail_width         0.44
 set grid_strap_layer        TopMetal1
 set grid_strap_width        10.0
-set grid_strap_pitch        180.0
-set grid_strap_offset       60.0
 set grid_macro_layer        Metal5
 set grid_macro_width        4.0
 set grid_macro_pitch        40.0
-set grid_corridor_offset    15.0
-set grid_corridor_pitch     80.0
-set grid_taps               5
 
 # -----------------------------------------------------------------------------
 # Routing and placement
@@ -99,9 +77,6 @@ set grid_taps               5
 
 set place_signal_layers     {Metal2 Metal5}
 
-# The density is low so that the logic round the history channels spreads
-# out and leaves room for the crossbar to the matchers.
-set place_density           0.45
 set place_seed              1
 set place_port_buffer       sg13g2_buf_4
 set place_case_ports        {test_mode scan_en scan_in*}
@@ -188,13 +163,6 @@ set clock_cluster_size      8
 set clock_cluster_diameter  200.0
 set clock_max_slew          0.15
 
-# Arrival of the SRAM clock pins against the registers, in ns (negative is
-# earlier), or "library" for the balance on each macro's Liberty insertion
-# delay of the earlier layouts. The 130 MHz grade needs a lead of at least
-# 0.42 ns on the history banks' read paths (block plan, section 11.2), and
-# the tree builds about 0.5 ns from an offset of -0.40 ns.
-set clock_sram_offset       -0.40
-
 # Skew that the tree builder may spend on data paths, and its limit on all
 # skew, in ns ("default" leaves the builder's own). A limit of 0.25 ns met
 # the register skew but built the tree of size 8 and 16 buffers and added
@@ -269,3 +237,17 @@ set eco_register_window     0.27
 set finish_rc_rules         IHP_rcx_patterns.rules
 set finish_corners          {slow fast}
 set finish_cap_scale        {slow 1.12 fast 0.88}
+
+# -----------------------------------------------------------------------------
+# Product
+# -----------------------------------------------------------------------------
+
+# The outline, the macro rows, the pins, the grid pitch, the placement
+# density and the SRAM clock lead belong to the product that is built, and
+# stand in its own file. PRODUCT names it; the 1.5 layout is the default.
+# The file is read last, so a product may also set a closure figure above
+# to a value of its own.
+if {![info exists ::env(PRODUCT)]} {
+  set ::env(PRODUCT) band_compressor
+}
+source flow/products/$::env(PRODUCT).tcl

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -22,18 +23,45 @@ SPARE = re.compile(r"spare_g\d+_")
 # Settings
 # -----------------------------------------------------------------------------
 
-def read_settings(path):
-    settings = {}
+# The product's file (flow/products/PRODUCT.tcl), which the settings source,
+# is read where the source line stands. PRODUCT defaults to the released
+# layout's, as in the settings.
+DEFAULT_PRODUCT = "band_compressor"
+
+
+def environment(name):
+    if name == "PRODUCT":
+        return os.environ.get(name) or DEFAULT_PRODUCT
+    return os.environ.get(name, "")
+
+
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as handle:
         text = handle.read()
-    for match in re.finditer(r"^set (\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        name, value = match.groups()
-        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    for match in re.finditer(r"^(set|source) (\S+)(?:\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\S+))?", text, re.M):
+        command, name, value = match.groups()
+        if command == "source":
+            source = re.sub(r"\$::env\((\w+)\)", lambda m: environment(m.group(1)), name)
+            read_settings(os.path.join(root, source), settings)
+            continue
+        if value is None:
+            continue
+        value = re.sub(r"\$::env\((\w+)\)", lambda m: environment(m.group(1)), value)
         value = re.sub(r"\$(\w+)", lambda m: str(settings.get(m.group(1), "")), value)
         if value.startswith("{"):
-            value = value[1:-1].split()
+            value = nested_list(value[1:-1])
         settings[name] = value
     return settings
+
+
+def nested_list(text):
+    """A Tcl list of words and braced sublists, one level deep."""
+    items = []
+    for match in re.finditer(r"\{([^{}]*)\}|(\S+)", text):
+        items.append(match.group(1).split() if match.group(1) is not None else match.group(2))
+    return items
 
 
 def read_frozen_pins(path):
@@ -44,6 +72,30 @@ def read_frozen_pins(path):
     if not rows:
         raise ValueError("no rows in " + path)
     return {name: (layer, float(x), float(y), float(w), float(h)) for name, layer, x, y, w, h in rows}
+
+
+def expected_pin(name, row, settings, die, core):
+    """A frozen row moved to the product's outline as flow/pins.tcl moves it:
+    the pin keeps its distance from its die edge, and along the edge its
+    distance from the core edge that its group is anchored to."""
+    layer, x, y, width, height = row
+    table_die = [float(v) for v in settings["pin_frozen_die"]]
+    table_core = [float(v) for v in settings["pin_frozen_core"]]
+    anchor = next(edge for pattern, edge in settings["pin_anchors"] if fnmatch.fnmatchcase(name, pattern))
+    index = {"west": 0, "south": 1, "east": 2, "north": 3}
+    if x - table_die[0] <= 1.0:
+        side = "west"
+    elif table_die[2] - x <= 1.0:
+        side = "east"
+    elif table_die[3] - y <= 1.0:
+        side = "north"
+    else:
+        side = "south"
+    die_shift = die[index[side]] - table_die[index[side]]
+    core_shift = core[index[anchor]] - table_core[index[anchor]]
+    if side in ("west", "east"):
+        return (layer, x + die_shift, y + core_shift, width, height)
+    return (layer, x + core_shift, y + die_shift, width, height)
 
 
 def number(settings, name):
@@ -248,7 +300,7 @@ def check(def_path, settings_path):
     rule("macro inside core", not outside, "%d outside %s" % (len(outside), " ".join(outside[:3])))
 
     # Pins lie on the lower edge of every SRAM, so R0 faces south and MX north.
-    channel = number(settings, "macro_channel")
+    channel = number(settings, "macro_pin_room") if "macro_pin_room" in settings else number(settings, "macro_channel")
     blocked = []
     for name, box in boxes.items():
         facing_north = ORIENTATIONS[macros[name]["place"][2]] == "MX"
@@ -375,8 +427,10 @@ def check(def_path, settings_path):
                 misplaced.append("%s (%s)" % (name, side))
     rule("pin sides", not misplaced, "%d pins off their side %s" % (len(misplaced), " ".join(misplaced[:4])))
 
-    # Frozen pins: every signal pin as the table of release 1.0 gives it
+    # Frozen pins: every signal pin as the table of release 1.0 gives it,
+    # moved with its group to the product's outline as flow/pins.tcl moves it
     frozen = read_frozen_pins(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pins_frozen.tcl"))
+    frozen = {name: expected_pin(name, row, settings, die, core) for name, row in frozen.items()}
     moved = []
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -393,6 +447,28 @@ def check(def_path, settings_path):
             moved.append(name)
     moved += sorted(frozen)
     rule("frozen pins", not moved, "%d pins off their frozen place or missing %s" % (len(moved), " ".join(moved[:4])))
+
+    # Entry cells: the cells that a pin feeds first lie within the product's
+    # reach of it, on the free rows beside it (the keep-out rule above holds
+    # them off the macros and halos)
+    far = []
+    entries = []
+    for pin_name, pattern, reach in settings.get("pin_entry_cells", []):
+        shapes = design["pins"].get(pin_name, {}).get("shapes", [])
+        found = [name for name in cells if matches(name, [pattern]) and cells[name]["place"]]
+        if not shapes or not found:
+            far.append("%s or %s not found" % (pin_name, pattern))
+            continue
+        _, x0, y0, x1, y1 = shapes[0]
+        # A group of cells, such as the skid buffer's, is judged at its centre.
+        centres = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in (box_of(cells[name], sizes) for name in found)]
+        centre = (sum(c[0] for c in centres) / len(centres), sum(c[1] for c in centres) / len(centres))
+        distance = math.hypot(centre[0] - (x0 + x1) / 2, centre[1] - (y0 + y1) / 2)
+        entries.append("%s (%d cells) %.0f um from %s" % (pattern, len(found), distance, pin_name))
+        if distance > float(reach):
+            far.append("%s %.0f um from %s, reach %.0f um" % (pattern, distance, pin_name, float(reach)))
+    if settings.get("pin_entry_cells"):
+        rule("entry cells", not far, "; ".join(far or entries))
 
     # Routing layers and grid
     low_layer, high_layer = settings["place_signal_layers"]

@@ -115,11 +115,20 @@ def check(def_path, settings_path):
     line("cells", "%d standard cells, %.0f um2" % (cell_count, cell_area))
     line("macros", "%d macros, %.0f um2" % (macro_count, macro_area))
     line("fill", "%d fill cells, left out" % fill_count)
-    line("utilization", "%.1f%% of the core against %.0f%%, reported only" % (100 * utilization, 100 * target))
+    # A product that names a window for its final utilization is held to it.
+    window = settings.get("floorplan_final_window")
+    if window:
+        low, high = (float(value) for value in window)
+        utilization_ok = low <= utilization <= high
+        line("utilization", "%.2f%% of the core, window %.0f%% to %.0f%%"
+             % (100 * utilization, 100 * low, 100 * high), utilization_ok)
+    else:
+        utilization_ok = True
+        line("utilization", "%.1f%% of the core against %.0f%%, reported only" % (100 * utilization, 100 * target))
     if unknown:
         line("unknown", " ".join(sorted(unknown)), False)
 
-    passed = ratio_ok and east_west and not unknown
+    passed = ratio_ok and east_west and utilization_ok and not unknown
     print("OUTLINE CHECK %s" % ("PASS" if passed else "FAIL"))
     return 0 if passed else 1
 

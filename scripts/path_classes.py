@@ -10,7 +10,7 @@ from pathlib import Path
 
 CLASSES = [
     "SRAM read", "into SRAM", "unit-gate enable", "root-gate enable", "match loop",
-    "crossbar", "ports: pixel stream", "ports: compressed stream", "ports: video bus",
+    "crossbar", "code-table look-up", "ports: pixel stream", "ports: compressed stream", "ports: video bus",
     "ports: TAP", "ports: scan", "reset inputs", "clock crossings", "BIST", "video pipe",
     "other",
 ]
@@ -55,6 +55,10 @@ def classify(start, end, launch, capture):
         return "match loop"
     if start.startswith("u_history_memory.") and end.startswith(MATCH_UNITS):
         return "crossbar"
+    # The code tables are written by configuration and read by the coder
+    # (Band compressor: block plan, section 12).
+    if start.startswith("u_config_registers.") and end.startswith("u_prefix_coder."):
+        return "code-table look-up"
     if start.startswith("u_memory_bist.") or end.startswith("u_memory_bist."):
         return "BIST"
     if start.startswith("u_video_pipe.") and end.startswith("u_video_pipe."):

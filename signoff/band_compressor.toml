@@ -6,6 +6,18 @@ include = ["signoff/band_compressor.limits.toml", "signoff/band_compressor_commo
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+[vars]
+layout = "build/layout"
+
+[files]
+synth = "build/synth/band_compressor.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

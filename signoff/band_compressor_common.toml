@@ -1,14 +1,7 @@
 # =============================================================================
-# band_compressor_common.toml : sign-off settings shared by both speed grades
+# band_compressor_common.toml : sign-off settings shared by every product
+# and grade
 # =============================================================================
-
-[vars]
-layout = "build/layout"
-
-[files]
-synth = "build/synth/band_compressor.v"
-def   = "$layout/final.def"
-gds   = "$layout/final.gds"
 
 [power]
 workload = "test=workload"

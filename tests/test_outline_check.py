@@ -77,5 +77,23 @@ class OutlineCheck(unittest.TestCase):
         self.assertEqual(status, 1, report)
         self.assertRegex(report, r"aspect .* FAIL")
 
+    # A product with a window for its final utilization fails when a tenth
+    # of its cells' area is gone; one without a window reports it only.
+    def test_utilization_window(self):
+        settings = outline_check.read_settings(SETTINGS)
+        components = re.findall(r"^\s*- (\S+) (sg13g2_\S+)", self.text, re.M)
+        cells = [name for name, master in components if master not in settings.get("route_fill_cells", [])]
+        removed = set(cells[::10])
+        lines = [line for line in self.text.split("\n")
+                 if not (re.match(r"^\s*- (\S+) ", line) and re.match(r"^\s*- (\S+) ", line).group(1) in removed)]
+        status, report = run_check("\n".join(lines))
+        if settings.get("floorplan_final_window"):
+            self.assertEqual(status, 1, report)
+            self.assertRegex(report, r"utilization .* window .* FAIL")
+        else:
+            self.assertEqual(status, 0, report)
+            self.assertRegex(report, r"utilization .* reported only")
+
+
 if __name__ == "__main__":
     unittest.main()
