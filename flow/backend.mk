@@ -87,7 +87,7 @@ layout: gds views
 
 # The committed picture of the routed layout
 picture-final: $(LAYOUT_DIR)/final.gds
-	python3 scripts/gds_picture.py $< doc/layout.png
+	python3 scripts/gds_picture.py $< doc/layout$(PRODUCT_SUFFIX).png
 
 layout-slack: $(LAYOUT_DIR)/final.gds
 	signoff run $(CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff_slack

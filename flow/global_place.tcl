@@ -172,18 +172,9 @@ set place_options {}
 if {$place_keep_resize ne "default"} {
   lappend place_options -keep_resize_below_overflow $place_keep_resize
 }
-# place_spend_slack 1 has placement and every later repair give slack beyond
-# their targets back for area and power; the setting stays in the database.
-if {$place_spend_slack} {
-  set_opt_config -spend_slack 1
-}
-# place_area_per_power, unless "default", prices power against area in
-# placement and repair; from 1 on, registers' clock pins are priced by their
-# clocks and placement lines registers up behind their clock gates. The
-# setting stays in the database.
-if {$place_area_per_power ne "default"} {
-  set_opt_config -area_per_power $place_area_per_power
-}
+# The product's weight of power against area (place_power_weight) is given
+# to the placer by a hook of the tool's own options.
+source tools/placement_hook.tcl
 global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$place_options
 report_ties "after placement"
 

@@ -37,7 +37,7 @@ layout_settings = $(shell cat flow/settings.tcl flow/products/$(PRODUCT).tcl | g
 FLOORPLAN_STAMP := $(call stamp,$(LAYOUT_DIR),floorplan,flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_frozen.tcl,$(call layout_settings,kit floorplan macro pin))
 SCAN_STAMP      := $(call stamp,$(LAYOUT_DIR),scan,flow/setup.tcl flow/scan_swap.tcl,$(call layout_settings,kit scan))
 GRID_STAMP      := $(call stamp,$(LAYOUT_DIR),grid,flow/setup.tcl flow/taps.tcl flow/power_grid.tcl,$(call layout_settings,kit macro grid))
-GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
+GLOBAL_STAMP    := $(call stamp,$(LAYOUT_DIR),global,flow/setup.tcl flow/global_place.tcl tools/placement_hook.tcl $(LAYOUT_SDC),$(call layout_settings,kit macro place))
 STITCH_STAMP    := $(call stamp,$(LAYOUT_DIR),stitch,flow/setup.tcl flow/scan_stitch.tcl,$(call layout_settings,kit scan))
 SPARE_STAMP     := $(call stamp,$(LAYOUT_DIR),spare,flow/setup.tcl flow/spare_cells.tcl $(LAYOUT_SDC),$(call layout_settings,kit spare))
 DETAIL_STAMP    := $(call stamp,$(LAYOUT_DIR),detail,flow/setup.tcl flow/detail_place.tcl flow/reset_tree.tcl $(LAYOUT_SDC),$(call layout_settings,kit place))
@@ -128,7 +128,7 @@ region-density-test: $(PLACED_DEF)
 	echo "region density test: fails as it should"
 
 picture: $(PLACED_DEF)
-	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout.png
+	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout$(PRODUCT_SUFFIX).png
 
 # Scan shift run on the placed netlist
 include tools/scan.mk

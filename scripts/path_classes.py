@@ -55,9 +55,9 @@ def classify(start, end, launch, capture):
         return "match loop"
     if start.startswith("u_history_memory.") and end.startswith(MATCH_UNITS):
         return "crossbar"
-    # The code tables are written by configuration and read by the coder
-    # (Band compressor: block plan, section 12).
-    if start.startswith("u_config_registers.") and end.startswith("u_prefix_coder."):
+    # The coder's look-up registers take each token's code from the tables,
+    # which configuration writes (Band compressor: block plan, section 12).
+    if re.match(r"u_prefix_coder\.(length|offset)_(size|code)\[", end):
         return "code-table look-up"
     if start.startswith("u_memory_bist.") or end.startswith("u_memory_bist."):
         return "BIST"

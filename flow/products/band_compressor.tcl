@@ -78,11 +78,8 @@ set place_region_ceiling    0.52
 # The placer's timing repairs stay in the netlist.
 set place_keep_resize       default
 
-# Repairs keep the slack that they find.
-set place_spend_slack       0
-
-# Power is priced as the tool's default.
-set place_area_per_power    default
+# Power is weighed against area as the placer's default.
+set place_power_weight      default
 
 # Arrival of the SRAM clock pins against the registers, in ns (negative is
 # earlier), or "library" for the balance on each macro's Liberty insertion

@@ -107,22 +107,21 @@ set place_region_ceiling    0.65
 # global route and overflowed three edges.
 set place_keep_resize       default
 
-# Repairs keep the slack that they find.
-set place_spend_slack       0
-
-# Placement and repair price power against area, with registers' clock
+# Placement and repair weigh power against area, with registers' clock
 # pins priced by their clocks, so that placement lines registers up behind
 # their clock gates. Without it the first layouts drew 42.52 and 43.12 mW
 # (builds C and F of the run record); at a weight of 1 the clock wires were
 # 10% shorter and the layout drew 42.16 mW (E), at 2 and 3 42.47 and
 # 42.35 mW (G, H).
-set place_area_per_power    1
+set place_power_weight      1
 
 # Arrival of the SRAM clock pins against the registers, in ns (negative is
-# earlier). At 8.33 ns the history banks' read paths need a lead of at
-# least 0.08 ns for +0.30 ns (block plan, section 12), and the tree builds
-# about 0.1 ns more than the offset.
-set clock_sram_offset       -0.25
+# earlier). At placement the worst history read path had +0.259 ns at
+# 8.33 ns with ideal clocks, and at an offset of -0.25 ns the final read
+# paths kept +0.535 ns. An offset of -0.10 ns leaves them above the goal of
+# +0.30 ns and keeps the register tree shallower (0.08 mW less in the
+# clock trees, build K of the run record).
+set clock_sram_offset       -0.10
 
 # -----------------------------------------------------------------------------
 # Closure
@@ -132,3 +131,10 @@ set clock_sram_offset       -0.25
 # 0.04 ns worse than the routed repair's extraction, and the first layout,
 # repaired to 0.35 ns, ended at +0.276 ns against the goal of +0.30 ns.
 set eco_setup_margin        0.45
+
+# The derivative's hold goal is 0 in every mode, where 1.5 kept the fast
+# corner's margin of the earlier layouts. With the routed and extracted
+# repairs at 0.10 and 0.06 ns the hold cells drew 0.15 mW less and sign-off
+# read +0.085 ns of hold (build N).
+set route_hold_margin       0.10
+set eco_hold_margin         0.06
