@@ -23,6 +23,9 @@ export PRODUCT
 COMPACT         := band_compressor_compact
 COMPACT_BUILD   := $(BUILD)/compact
 
+# Pictures and other committed files of a product carry its suffix.
+PRODUCT_SUFFIX  := $(if $(filter $(COMPACT),$(PRODUCT)),_compact)
+
 # Speed grades. One RTL and one layout serve both grades of the released
 # block: the flow closes the layout at the faster grade's core period, and
 # each sign-off configuration times it at its own (Band compressor: block

@@ -78,8 +78,8 @@ path-classes-test: $(PATHS_DIR)/130/func_slow.tsv
 # -----------------------------------------------------------------------------
 
 # The worst setup and hold path of each mode and corner, read from the
-# timing reports of the whole sign-off run of each grade
-WORST_RUNS := 120=$(BUILD)/signoff_full/timing 130=$(BUILD)/signoff_full_130/timing
+# timing reports of the whole sign-off run of each grade of the product
+WORST_RUNS = $(foreach grade,$(GRADES),$(grade)=$(BUILD)/signoff_full$(call grade_suffix,$(grade))/timing)
 
 .PHONY: worst-paths
 worst-paths: scripts/worst_paths.py

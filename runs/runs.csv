@@ -52,3 +52,16 @@ layout,grade130_K,48c2381,0.352,0.000,0.134,0,0,806196,46041,study: I with buffe
 layout,grade130_L,48c2381,0.264,0.000,0.140,0,0,802750,45742,kept: offset -0.40 ns; no bound; windows 0.18 and 0.27 ns (6 and 0 buffers); register skew 0.223 ns; core power 24.456 mW
 signoff,record_1_5,04feb27,0.881,0.000,0.129,0,0,802750,45742,build L; whole run of each configuration with --record: 120 MHz SIGNOFF PASS 30 checks (power_mw 42.463; setup at 8.33 ns); 130 MHz SIGNOFF PASS 30 checks (power_mw 45.773; setup +0.241 ns at 7.69 ns); final DEF MD5 fbd0e7ca
 signoff,release_1_5,4031e04,0.881,0.000,0.129,0,0,802750,45742,release build on a clean checkout: final DEF MD5 fbd0e7ca as the record run; SIGNOFF PASS under the release bars on both configurations (31 checks each; setup +0.241 ns at 7.69 ns; power_mw 42.463 and 45.773 mW); own checks 0 failed; hand-off read-back fits at both grades
+layout,compact_A,1e0d462,0.276,0.000,0.134,0,0,795326,44992,compact derivative first floorplan (gaps 48 and 56 um; density 0.62; SRAM offset -0.25 ns; routed setup repair to 0.35 ns); sign-off --only: power_mw 42.520; IR drop 1.33% (a channel row's VDD rail without strap vias); commit is the flow's first commit with the figures of the time
+layout,compact_B,1e0d462,-0.167,,,3,,,,A without the placer's timing repairs: global route overflowed 3 edges and setup -0.167 ns there; stopped before detailed routing so tns hold drc area and cells were not taken
+layout,compact_C,1e0d462,0.387,0.000,0.134,0,0,795368,44992,A with routed setup repair to 0.45 ns; power_mw 42.522; IR drop report written over by F's
+layout,compact_D,1e0d462,0.424,0.000,0.110,0,0,800081,45459,C with slack spent on area in placement and repair; power_mw 42.848: left out
+layout,compact_F,1e0d462,0.398,0.000,0.143,0,0,805888,,C with rows within 0.5 um of a halo cut; IR drop 0.46%; power_mw 43.124; cell count not kept (folder reused)
+layout,compact_E,1e0d462,0.482,0.000,0.136,0,0,796538,45247,F with power weighed in placement (weight 1); power_mw 42.161; clock wires 10% shorter; whole sign-off run 29 passed failing goals (power) and record (no row yet)
+layout,compact_G,1e0d462,0.477,0.000,0.112,0,0,801720,45622,F with power weight 2; power_mw 42.466: left out
+layout,compact_H,1e0d462,0.425,0.000,0.123,0,0,801455,45687,F with power weight 3; power_mw 42.350: left out
+layout,compact_J,1e0d462,,,,0,0,,,E with the routed early-register window at 0.29 ns; idle 0.878 mW and register skew 0.299 ns by own checks; no sign-off run so slack area and cells not taken: left out
+layout,compact_K,1e0d462,0.458,0.000,0.136,0,0,800270,45532,E with SRAM clock offset -0.10 ns; power_mw 42.114
+layout,compact_M,1e0d462,0.531,0.000,0.088,0,0,786918,44173,E with routed and extracted hold margins 0.10 and 0.06 ns; power_mw 42.025
+layout,compact_N,3eba38d,0.451,0.000,0.085,0,0,790414,44442,K and M: kept; power_mw 41.970; IR drop 0.46%; idle 0.880 mW; register skew 0.226 ns; final DEF MD5 a2a6de23
+layout,compact_O,3eba38d,0.461,0.000,0.081,0,0,792820,44733,N with the tree's hold margin at 0.06 ns; power_mw 42.019: left out

@@ -49,6 +49,31 @@ band_compressor_130,setup_slack_ns,0.241015
 band_compressor_130,synth_cells,32473
 band_compressor_130,timed_endpoints,53879
 band_compressor_130,wire_length_um,4.13554e+06
+band_compressor_compact,bench_bist_ready_low_cycles,10767
+band_compressor_compact,bench_cycles,10264
+band_compressor_compact,bench_idle_end_ns,30400.3
+band_compressor_compact,bench_idle_start_ns,5410.3
+band_compressor_compact,bench_input_words_per_cycle,1
+band_compressor_compact,bench_literal_words_per_cycle,0.973
+band_compressor_compact,bench_white_end_ns,73949.6
+band_compressor_compact,bench_white_start_ns,5701.9
+band_compressor_compact,bench_white_words_per_cycle,1
+band_compressor_compact,bench_workload_end_ns,91009.4
+band_compressor_compact,bench_workload_start_ns,5701.9
+band_compressor_compact,cell_area_um2,790414
+band_compressor_compact,core_area_um2,3.74962e+06
+band_compressor_compact,die_area_um2,3.81853e+06
+band_compressor_compact,die_aspect,1.5
+band_compressor_compact,excepted_endpoints,5711
+band_compressor_compact,exceptions,22
+band_compressor_compact,hold_slack_ns,0.084581
+band_compressor_compact,max_delays_ns,48.33
+band_compressor_compact,period_ns,8.33
+band_compressor_compact,power_mw,41.9704
+band_compressor_compact,setup_slack_ns,0.451045
+band_compressor_compact,synth_cells,32473
+band_compressor_compact,timed_endpoints,53880
+band_compressor_compact,wire_length_um,3.75558e+06
 band_compressor_eco,bench_bist_ready_low_cycles,10767
 band_compressor_eco,bench_cycles,10264
 band_compressor_eco,bench_idle_end_ns,30400.3
