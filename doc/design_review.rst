@@ -43,7 +43,16 @@ trees, gating, spares) against the requirements alone, through the read
 path of a history bank with the lead at both corners, the worst path into
 a macro input, a unit-gate enable, a ``pix_`` input to the framing gate's
 enable, ``cmp_tdata`` to its port, BIST at 130 MHz on a history macro and
-a metal-only change on a path of each listed class.
+a metal-only change on a path of each listed class. CD-1 to CD-5 come from
+a reading of the compact derivative's plan (*Band compressor: block plan*,
+section 12) with the released design's floorplan, margins and run record.
+CD-6 to CD-17 come from a fresh reading of that section against the
+requirements alone, through the densest region against its ceiling, the
+code-table look-up from the band to the coder, the longest crossbar route,
+a ``pix_`` input to the skid buffer and the clock entry to the root gate,
+``cmp_tdata`` from the FIFO to its pins, the IR drop at the core's centre
+between taps and a metal-only change on the farthest register from a spare
+group.
 
 1. Findings
 ===========
@@ -694,6 +703,91 @@ through a round trip.
      - low
      - Sections 5.4.2, 5.4.3 and 5.4.7 revised.
      - Plan text; goals of both sign-off configurations
+   * - CD-1
+     - The outline could not be drawn as a 3:2 core: one row moves a 3:2 core by about 0.0175 mm2 against a window of 0.014 mm2.
+     - high
+     - Block plan, section 12.1: the core is 418 rows by 4,944 sites (3.7496 mm2), and the die (2,393.28 by 1,595.52 um) carries the ratio.
+     - Outline goals of ``band_compressor_compact`` (core 3.750, die 3.819 mm2, ratio 1.5000); ``make compact-outline-check`` with the final utilization window (64.9%)
+   * - CD-2
+     - Regions sized at 1.5's densities cannot close, and the code tables had no room in the east region.
+     - high
+     - Section 12.2: a ceiling on each region's density, the column gaps narrowed to 48 and 56 um, the code tables in the band.
+     - ``make compact-region-density`` (densest region 63.1% against 65%) and its failing test; path class ``code-table look-up`` (+0.66 ns)
+   * - CD-3
+     - The clock entry of 1.5 lands on ``hash_head[1]``, and the pixel pins would face ``hash_link[1]``.
+     - high
+     - Section 12.5: each pin group keeps its distance from the core edge its structure hangs from; the floorplan stage checks free rows at ``clk`` and ``pix_valid``.
+     - Floorplan rules on the placed derivative (entry cells 144, 157 and 224 um); ``make compact-pin-order`` and its moved-pin test
+   * - CD-4
+     - The idle ratio goal opened already missed, since full load falls with the core and the ungated branch does not.
+     - low
+     - Section 12.8: idle core-clock power at most 1.5's 0.870 mW.
+     - ``make compact-power``: 0.880 mW (missed, ``signoff/pending``); 3.7% against the specification's 15%
+   * - CD-5
+     - The grid pitch taken from the whole IR-drop limit leaves the chip nothing.
+     - low
+     - Section 12.6: the pitch of 180 um is derived to keep the drop near 1.5's.
+     - Sign-off ``ir`` on the derivative: 0.46% at 1.25 times full load (0.567% in 1.5)
+   * - CD-6
+     - The 250 um spare reach does not fit the derivative's setup goal: at 197 um a change costs about 0.39 ns, more than the paths at +0.30 ns to +0.70 ns keep.
+     - high
+     - Section 12.7 screens the path classes at +0.80 ns and lists those that need base layers for a change; the reach stays 250 um, as the target sets it.
+     - ``make compact-spare-report`` (197.2 um); ``make compact-path-classes`` on the final layout (six classes under +0.80 ns, listed)
+   * - CD-7
+     - The code-table look-up was budgeted one way over 0.9 mm, while the path runs from the token register through the select lines to the tables and back, and the class timed only the tables' side.
+     - medium
+     - Section 12.4: the budget there and back, beside the final worst path by step; the class now holds every path into the coder's look-up registers.
+     - ``make compact-path-classes``: +0.63 ns at placement, +0.66 ns final (budget +1.8 ns; select lines buffered by repair)
+   * - CD-8
+     - The tables' size was not stated, and 64 symbols take a level more than a 32-entry read.
+     - medium
+     - Section 12.2: two tables of 32 entries (64 symbols); the budget reads one table of 32.
+     - Synthesis cell count by unit; ``make compact-path-classes``
+   * - CD-9
+     - The density ceiling's derivation mixed cells over rows with cells and macros over the core, claimed every bin under 62%, and left the 40 um peaks unbounded.
+     - medium
+     - Section 12.2: the ceiling rests on the routed evidence of the first layout; the peaks are reported and routability is judged by the global route, which fails on overflow.
+     - ``make compact-region-density``; global route of every build without overflow but build B (run record of release 1.6)
+   * - CD-10
+     - ``cmp_tdata`` from the FIFO to its pins could not be judged: no FIFO size, no place for the output register, no port slack.
+     - medium
+     - Sections 12.3 and 12.5 give the FIFO's size, the output register's place and the port slack.
+     - ``make compact-path-classes``: compressed-stream ports +0.78 ns setup, +0.13 ns hold; sign-off port budgets
+   * - CD-11
+     - The TAP sits at the lower channel's west end, about 2 mm from its pins, and ``tdo`` has 4 ns at the falling edge of ``tck``.
+     - medium
+     - Section 12.5: the ``tdo`` register stands at the east edge beside its pin; the TAP's port slack is given.
+     - ``make compact-path-classes``: TAP ports +3.21 ns at the slow corner
+   * - CD-12
+     - The tapped straps were not named, and the tap spacing does not shrink with the core, since taps stand on whole straps.
+     - medium
+     - Section 12.6 names the tapped straps and their spacing.
+     - Floorplan rules (five taps of each rail north and south); sign-off ``ir``
+   * - CD-13
+     - The rail term of the drop was said to depend on the pitch alone; it grows with the current density.
+     - low
+     - Section 12.6, step 2 corrected (factor 1.215 on the smaller term).
+     - Sign-off ``ir``
+   * - CD-14
+     - The row clearance of 0.5 um was fitted to the one case met; a rail 0.70 um above the FIFO's halo was not shown to have vias.
+     - low
+     - Section 12.6: the grid stage's report of rails without vias (PDN-0257) is read on each layout.
+     - Grid stage of the final layout: no rail without vias (1.5's layout keeps three warnings on its ``VSS`` rail)
+   * - CD-15
+     - The crossbar's shortening was put down to the west column moving east; it moves west, and the net gain is 24.48 um.
+     - low
+     - Section 12.3 corrected.
+     - ``make compact-path-classes``: crossbar +1.87 ns
+   * - CD-16
+     - The east region's width of 321.50 um does not match the placed macros (321.15 um).
+     - low
+     - Section 12.2 gives both.
+     - ``make compact-region-density``
+   * - CD-17
+     - 1.5's utilization of 52.0% is the RTL-freeze figure; its final figure is 53.6%.
+     - low
+     - Section 12.1 labels both.
+     - ``make outline-check`` on both products
 
 
 2. Residual case

@@ -702,3 +702,120 @@ g11                  ``nand2_1``, ``nor2_1``, ``or2_0``, ``mux2_0``, a low     C
                      tie and the high tie
 ==================== ========================================================= ==========================================
 
+
+15. Compact derivative
+======================
+
+From release 1.6 the block is also delivered as a compact derivative
+(``band_compressor_compact``) for a smaller slot. It has the function,
+IDCODE, ports, clocks, modes, port budgets, macros and scan chains of
+release 1.5, at 120 MHz only, in an outline and layout of its own
+(*Band compressor: block plan*, section 12). Its views carry the same cell
+name, ``band_compressor``, and are built under ``build/compact`` (``make
+compact-handoff``).
+
+15.1 Outline and pins
+---------------------
+
+The die is 2,393.28 um by 1,595.52 um (3.819 mm2, ratio 1.5000), with the
+core 10.08 um inside it east and west, 7.56 um south and 7.92 um north
+(2,373.12 um by 1,580.04 um). Every pin keeps its name, layer, size, edge
+and place in the order along its edge. Each group keeps its distance from
+the die edge it stands on, and along that edge its distance from one core
+edge, as given in the following table. Places are measured along the edge
+from the die's south-west corner.
+
+========= ========================================== ===================== =====================
+Edge      Pins                                       Release 1.5 (um)      Derivative (um)
+========= ========================================== ===================== =====================
+West      ``pix_*``                                  413.70 to 463.26      251.16 to 300.72
+West      ``rst_n``, ``clk``                         817.74, 818.58        655.20, 656.04
+East      ``cmp_*``                                  97.86 to 266.70       97.86 to 266.70
+East      TAP and scan pins                          733.74 to 826.98      571.20 to 664.44
+East      ``test_mode``                              1,051.26              888.72
+North     ``vid_in_*``, ``vid_clk``, ``vid_rst_n``   11.04 to 129.12       11.04 to 129.12
+South     ``vid_out_*``                              24.48 to 129.12       24.48 to 129.12
+========= ========================================== ===================== =====================
+
+The west and the east pins thus lie 162.54 um lower, except ``cmp_*``, and
+the east pins 240.96 um further west with the die's east edge. ``make
+compact-handoff-pin-order`` compares the derivative's LEF with 1.5's by
+name, edge and order.
+
+15.2 Supply taps
+----------------
+
+The grid keeps 1.5's layers and structure. Each rail ends in five
+TopMetal1 pins on the north edge and five on the south edge, 10 um wide, at
+the straps given in the following table (centres from the die's west
+edge). The chip feeds them from TopMetal2, and its own drop up to the taps
+adds to the block's (section 3).
+
+======= ======================================================
+Rail    Tap straps (um)
+======= ======================================================
+``VDD`` 25.08, 520.08, 1,060.08, 1,780.08, 2,320.08
+``VSS`` 70.08, 610.08, 1,150.08, 1,690.08, 2,230.08
+======= ======================================================
+
+15.3 Insertion delays
+---------------------
+
+The insertion delay of each tree of the derivative is given in the
+following table in ns, taken as in section 10 (``make compact-clock-report``
+on its final layout). The tree builds the SRAM clock pins 0.10 ns ahead of
+the registers, against 0.40 ns in 1.5 (block plan, section 12.7).
+
+=========== ====== ===== ========= ======== ====== ===== ================
+Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
+=========== ====== ===== ========= ======== ====== ===== ================
+``clk``     slow   6599  24        2.057    2.363  0.306 0.226
+``clk``     fast   6599  24        0.839    0.995  0.156 0.127
+``vid_clk`` slow   277   0         0.913    0.967  0.054 0.054
+``vid_clk`` fast   277   0         0.382    0.421  0.039 0.039
+``tck``     slow   122   0         2.685    2.813  0.129 0.129
+``tck``     fast   122   0         1.059    1.126  0.067 0.067
+=========== ====== ===== ========= ======== ====== ===== ================
+
+15.4 Power
+----------
+
+The power of the derivative's final layout at the slow corner and 120 MHz
+is given in the following table in mW, taken as in section 11 (hand-off
+file ``band_compressor_120_power.rst`` of ``make compact-handoff``).
+
+The figures are given in the following table.
+
+======== ========== ====== ========== =========== ======= =======
+Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
+======== ========== ====== ========== =========== ======= =======
+Full     19.702     16.065 1.676      5.584       0.065   37.685
+White    6.354      1.430  1.676      3.254       0.064   9.702
+Idle     0.733      0.021  1.676      1.188       0.063   2.671
+======== ========== ====== ========== =========== ======= =======
+
+Of the clock trees at full load, ``clk`` draws 4.741 mW against 5.222 mW in
+1.5, ``vid_clk`` 0.730 and ``tck`` 0.113. The block draws 0.55 mW less than
+1.5 at full load in this table.
+
+At full load the sign-off power analysis, at its typical corner, gives
+41.970 mW for the derivative, and its static drop at 1.25 times that is
+0.46% of the supply (on ``VSS``).
+
+15.5 What differs for the integrator
+------------------------------------
+
+The derivative differs from release 1.5 in its outline, pin places, tap
+places, insertion delays, power and views, all given above and in its own
+hand-off folder. It has no 130 MHz grade. Its function, registers, IDCODE,
+reset and test sequences, port budgets, scan chains (eight of 855 and 856
+flops, in an order of their own) and memory BIST are those of 1.5, so
+sections 4 to 9 hold unchanged.
+
+The derivative's hand-off folder holds the views of section 12 for its one
+grade: GDS, netlist, LEF, Liberty and SPEF at both corners, the SDC of each
+mode and corner at 8.33 ns, the power table of section 15.4 and the
+manifest. Read back against its SDC at both corners, every port group fits
+its budget, the smallest margin being +0.114 ns on the video inputs' hold at
+the fast corner (``make compact-handoff-readback``), and the altered model
+fails as it must.

@@ -1686,3 +1686,402 @@ section 10.2. The estimate is a floor: the 1.4.1 change took 1.75 ns on one
 enable, because its new term started at a port with 3.3 ns of input delay
 rather than at a register, and a change from a port is judged from the
 port's own arrival by the plan run of the change (``make eco-plan``).
+
+12. Compact derivative
+======================
+
+From release 1.6 a second product is built from the same RTL, for a chip
+that gives the block a slot about 18% smaller. The derivative is the
+function of release 1.5 (IDCODE ``0x2B4C1001``, since the function and the
+test access are unchanged) at 120 MHz only, with the same pins, clocks,
+modes, port budgets, macros and scan chains. Only the outline and the
+layout differ. Its sign-off level is ``band_compressor_compact``,
+configured by ``signoff/band_compressor_compact.toml`` with the limits
+``band_compressor_compact.limits.toml``, which equal the block's except for
+the outline goals. The constraints stay one set, and the netlist is the one
+synthesis writes for both products (at 7.69 ns, section 11).
+
+One flow builds both products. The floorplan, macro, pin, grid, spare and
+scan scripts find their objects by query and read the outline, macro rows,
+pins, grid pitch and placement figures of the product that they build from
+``flow/products/PRODUCT.tcl`` (``band_compressor.tcl`` for release 1.5,
+``band_compressor_compact.tcl`` for the derivative). The derivative builds
+under ``build/compact`` (``make compact-TARGET``). The released layout keeps
+its own figures, and ``make signoff`` rebuilds it bit for bit (final DEF MD5
+``fbd0e7ca``) beside the derivative's.
+
+12.1 Outline
+------------
+
+The outline follows from release 1.5's final layout at 65% utilization, in
+the steps below.
+
+1. The final layout of 1.5 holds 802,750 um2 of standard cells and
+   1,637,871 um2 of macros, 2.441 mm2. At 65% the core needs 3.755 mm2, and a
+   3:2 rectangle of that area is 2,373.3 um by 1,582.2 um.
+2. The outline goals hold the core to 3.748 to 3.762 mm2. On the kit's rows
+   (3.78 um) and sites (0.48 um) one row moves a 3:2 core by about
+   0.0175 mm2, more than the window: 419 rows by 4,949 sites is 3.7624 mm2
+   and 418 rows by 4,938 sites 3.7451 mm2, both outside. The core is
+   therefore taken on the grid from the window and is not 3:2 itself: 418
+   rows by 4,944 sites, 2,373.12 um by 1,580.04 um, 3.7496 mm2, 17.7% less
+   than 1.5's 4.555 mm2.
+3. The die carries the 3:2 ratio, as in 1.5. A margin of 10.08 um (21
+   sites) east and west gives a die 2,393.28 um wide, and 3:2 of that is
+   1,595.52 um. The core's lower edge lies on the row grid, so the 15.48 um
+   left over is split into 7.56 um (two rows) south and 7.92 um north. The
+   die is 3.8185 mm2 at a ratio of 1.5000.
+
+The figures of the outline are given in the following table beside 1.5's.
+
+=============================== =============================== ===============================
+Figure                          Release 1.5                     Derivative
+=============================== =============================== ===============================
+Core                            2,614.08 um by 1,742.58 um      2,373.12 um by 1,580.04 um
+Core area                       4.555 mm2                       3.750 mm2 (goal 3.748 to 3.762)
+Die                             2,634.24 um by 1,756.16 um      2,393.28 um by 1,595.52 um
+Die area; ratio                 4.626 mm2; 1.5000               3.819 mm2 (goal 3.78 to 3.86); 1.5000
+Utilization, final              53.6% (52.0% at RTL freeze)     64.8% (window 64% to 66%)
+=============================== =============================== ===============================
+
+12.2 Regions and local density
+------------------------------
+
+The history block and the corridor keep their sizes, so the regions of
+section 8.3 do not fit the smaller core, as the steps below show.
+
+1. The history block stays 20 + 4 x 219.77 + 2 x 170 + 20 = 1,259.08 um
+   high, so the band below it shrinks from 483.50 um to 320.96 um, of which
+   the lowest banks' halo takes 20 um.
+2. Across the core the corridor, the hash column, the two history columns,
+   their gaps and the east halo took 2,107.62 um in 1.5, which would leave
+   265.50 um for the east region against 506.46 um.
+3. The east region of 1.5 holds about 0.32 mm2 of cells (matchers,
+   selector, token queue, code tables, coder, packer, output register,
+   TAP), which in 265.50 um by 1,580 um would be 77% dense before the tree,
+   hold and spare cells.
+
+The regions are therefore replanned from the data flow, which stays west
+to east, against a ceiling on local density.
+
+**Ceiling.** A region's cells may fill at most 65% of its rows at detailed
+placement (``place_region_ceiling``). The figure rests on the derivative's
+own routes. On its first layout (build A of the run record) the densest
+regions ended at 65% of their rows and the global route had its tightest
+gcell at 117% of what detailed routing can fill, with 2.1% of the die above
+100%, as 1.5's had (118%, 1.7%), and the detailed route had no violation.
+The layout adds about 6% of cell area after placement (752,074 um2 placed
+and 790,414 um2 final), so a region at 61% at placement ends near that
+evidence, and one at the ceiling about 4 points above it. The placer aims
+each bin at 62% (``place_density``) in its own bins at global placement.
+Its repairs and the detailed placement then raise the 40 um bins to the
+peaks of the table below (up to 92% in the upper channel), which the ceiling
+does not bound: routability is judged by the global route, whose stage
+fails on any overflow. The rows offer 1.636 mm2 for 0.752 mm2 of placed
+cells (46.0% on average), so the ceiling binds only where units crowd.
+``make compact-region-density`` fails on a region over the ceiling.
+
+**Column gaps.** A narrower channel gives no area, since the band gains what
+the channel loses, so the area comes from the column gaps. Each gap carries
+every north-south wire of its part of the history block on Metal2 and
+Metal4. On 1.5's final layout the routes crossed the hash-to-west gap with
+at most 136 wires and the west-to-east gap with at most 190, both beside
+the lowest banks (``scripts/gap_wires.py`` on its final DEF). At the track
+pitch of 0.48 um on two layers, 48 um gives 200 tracks (68% of them used at
+that count) and 56 um gives 232 (82%), so the gaps are narrowed from 80 um
+to 48 um and 56 um. On the derivative's final layout the routes cross them
+with at most 138 wires (69% of the tracks) and 201 wires (87%), beside the
+lowest and the second rows of banks, and the detailed route has no
+violation. The east region grows to about 321 um: 120 + 20 + 416.64 + 48
++ 685.49 + 56 + 685.49 + 20 = 2,051.62 um is taken across the core of 2,373.12 um,
+and on the placed macros, which snap to the site grid, the east region
+starts 2,051.97 um from the core's west edge (321.15 um wide).
+
+**Code tables.** The code tables (the length and offset tables of 32
+entries each, 64 symbols in all, about 4,000 cells and 0.11 mm2, written
+only by configuration) leave the east region for the band west of the FIFO,
+beside the candidate generator. They spread over the band's middle and
+west parts (about two thirds and one third of their area). The strip
+between the FIFO's halo and the banks' halos under the east column is only
+about 0.09 mm2. Their look-up
+path to the coder then crosses the band (section 12.4).
+
+The regions and their density at the detailed placement of the final
+layout are given in the following table (``make compact-region-density``).
+Places are measured from the core's south-west corner, and each region's
+box is derived from the macro places. The peak is the densest 40 um bin
+whose rows cover at least half of it.
+
+============= =========================== ========== ====== =========== ======= ==== ================================
+Region        Box (um)                    Rows (mm2) Cells  Cells (um2) Density Peak Largest units
+============= =========================== ========== ====== =========== ======= ==== ================================
+Corridor      0,0 to 120,1580             0.189      437    18,491      9.8%    65%  video pipe
+Upper channel 120,1190 to 2052,1320       0.240      7,003  120,315     50.2%   92%  BIST collars, history ports
+Lower channel 120,561 to 2052,691         0.240      8,841  145,460     60.7%   82%  BIST collars, history ports
+East region   2052,301 to 2373,1580       0.412      10,955 201,348     48.9%   79%  token queue, matchers, selector
+Band west     120,0 to 605,301            0.145      3,317  68,624      47.3%   80%  code tables, input stage
+Band middle   605,0 to 1346,301           0.221      5,706  111,905     50.6%   81%  code tables, candidate generator
+Band east     1346,0 to 2052,301          0.082      3,375  51,901      63.1%   84%  coder, packer, FIFO logic
+Other rows    beside hash macros, in gaps 0.108      1,565  34,031      31.6%   71%  FIFO logic, token queue
+All rows                                  1.636      41,199 752,074     46.0%
+============= =========================== ========== ====== =========== ======= ==== ================================
+
+The densest region is the band's east part, at 63.1% against the ceiling of
+65%, where the coder, the packer and the FIFO's logic gather beside the
+FIFO. The lower channel, which also carries the clock entry and the TAP,
+follows at 60.7%. The placer aims its own bins at 62%, and the placement
+stage's repairs bring the band's east part over that. The other rows are
+those beside the hash macros, in the column gaps and in the core's
+south-east corner beside the FIFO, where the compressed stream's output
+register stands.
+
+The matchers stand at both channel mouths in the east region, with the
+selector and the token queue beside them, and the coder, packer and the
+FIFO's logic lie in the band's east part next to the FIFO. The TAP is
+placed by its connections: its status synchronizers and the BIST
+controller pull it to the lower channel's west end (section 12.5).
+
+12.3 Macro placement
+--------------------
+
+Macros are placed by the same script as in 1.5, with the orientations R0
+and MX only, halos of 20 um, and every pin edge facing a channel. Their
+places on the derivative's layout are given in the following table. Each
+macro's west edge is measured from the west edge of the die, and its top
+edge from the north edge of the core, except for the FIFO, whose bottom edge
+is measured from the south edge of the core.
+
+==================== ============ ========== =============== =========================
+Instance             Orientation  Pins face  From west (um)  From north or south (um)
+==================== ============ ========== =============== =========================
+``history_bank[0]``  R0           down               614.96  north, 20.00
+``history_bank[1]``  R0           down             1,356.56  north, 20.00
+``history_bank[2]``  MX           up                 614.96  north, 409.77
+``history_bank[3]``  MX           up               1,356.56  north, 409.77
+``history_bank[4]``  R0           down               614.96  north, 649.54
+``history_bank[5]``  R0           down             1,356.56  north, 649.54
+``history_bank[6]``  MX           up                 614.96  north, 1,039.31
+``history_bank[7]``  MX           up               1,356.56  north, 1,039.31
+``hash_head[0]``     R0           down               150.32  north, 20.00
+``hash_link[0]``     MX           up                 150.18  north, 409.77
+``hash_head[1]``     R0           down               150.32  north, 649.54
+``hash_link[1]``     MX           up                 150.18  north, 1,039.31
+``output_buffer``    MX           up               1,356.56  south, 20.00
+==================== ============ ========== =============== =========================
+
+The FIFO (702.83 um by 136.97 um) lies under the east column, 20 um above
+the core's south edge, and overhangs the column's east edge by 17.34 um. It
+faces the band with 164 um of room up to the lowest banks, the rest
+of the band's height after its own place, and the floorplan rules hold it to
+at least 160 um (``macro_pin_room``). The crossbar from the banks to the
+matchers is no longer than in 1.5: the west column starts 31.76 um further
+west (614.96 um against 646.72 um) and the east region 56.24 um further
+west (2,062.05 um against 2,118.29 um from the die's west edge), so the
+longest route, from the west end of the west column to the east region,
+shrinks by 24.48 um, from 1.47 mm to 1.45 mm, and with the 0.63 mm between the channel
+mouths and 0.10 mm into the matchers the whole route from about 2.2 mm to
+2.18 mm. The crossbar class of paths keeps +1.404 ns of setup and +0.172 ns of
+hold on the final layout (``make compact-path-classes``).
+
+12.4 Code-table look-up
+-----------------------
+
+The coder reads each token's code from the tables in one cycle (P11 of
+*Band compressor: microarchitecture*). The token register in the coder
+selects an entry in each table, and the entry returns to the coder's
+look-up registers, so the path crosses the band twice. With the coder at
+about 1,500 um from the core's west edge and the tables spread from 120 um
+to 1,346 um, the farthest entry lies about 1.4 mm away, 2.8 mm there and
+back. Its budget at 8.33 ns and the slow corner is given in the following
+table, by step, beside the worst path of the final layout (token bit 0 into
+the offset code's bit 4, read in a session of its own from the final
+database and the slow extraction). The budget's wire follows section 9.6,
+step 2 (0.31 ns for each 0.5 mm driven by a ``sg13g2_buf_4``).
+
+============================================== ============ ================
+Step                                           Budget (ns)  Final path (ns)
+============================================== ============ ================
+Token register, clock to output                0.51         0.51
+Symbol of the token (length or offset field)   2.0          2.48
+Select lines to the entries, there             1.0          2.31
+Entry read through the tables' selection       1.0          1.29
+Return wire to the look-up register            0.9          0.48
+Total with the 5% derate                       5.7          6.92
+Period less uncertainty, setup and launch lag  7.49         7.58
+Slack                                          +1.8         +0.66
+============================================== ============ ================
+
+The select lines take more than budgeted because repair buffers them with
+drive-1 buffers in chains of eight loads, and the path keeps +0.66 ns
+against the derivative's goal of +0.30 ns. The path class
+``code-table look-up`` (``make compact-path-classes``: every path into the
+coder's look-up registers) had +0.63 ns at placement and +0.66 ns on the
+final layout, at the slow corner, and +0.14 ns of hold at the fast corner.
+
+12.5 Pins
+---------
+
+The pins keep the sides, groups and order of 1.5 and are placed by the same
+script from the frozen table, at ranges taken from the derivative's rows
+and macro places. The 1.5 heights do not carry over: at 818 um above the
+die's south edge, where ``clk`` and ``rst_n`` stand in 1.5, they would face
+``hash_head[1]`` (718 um to 938 um), so the test clock mux and the root gate
+would stand on the macro, and the pixel pins would face ``hash_link[1]``
+rather than the band. Each pin therefore keeps its distance from its own die
+edge, and along that edge its distance from the core edge from which its
+structure is measured: the history block hangs from the north edge and the
+FIFO sits on the south edge. The groups and their ranges are given in the
+following table, measured along the edge from the die's south-west corner.
+
+========= ====================================== =========== ===================== =====================
+Edge      Pins                                   Anchored to Release 1.5 (um)      Derivative (um)
+========= ====================================== =========== ===================== =====================
+West      ``pix_*`` (38), beside the band        north edge  413.70 to 463.26      251.16 to 300.72
+West      ``rst_n``, ``clk``, at the lower       north edge  817.74, 818.58        655.20, 656.04
+          channel
+East      ``cmp_*`` (35), beside the FIFO        south edge  97.86 to 266.70       97.86 to 266.70
+East      TAP and scan pins, ``test_mode``       north edge  733.74 to 826.98,     571.20 to 664.44,
+                                                             1,051.26              888.72
+North     ``vid_in_*``, ``vid_clk``,             west edge   11.04 to 129.12       11.04 to 129.12
+          ``vid_rst_n``, within the corridor
+South     ``vid_out_*``, within the corridor     west edge   24.48 to 129.12       24.48 to 129.12
+========= ====================================== =========== ===================== =====================
+
+Every pin keeps its layer and size. The clock enters at the lower channel,
+where its rows run free east of the corridor, and the pixel pins face the
+band beside the input stage. The floorplan stage checks that rows run free
+east of the corridor for at least 200 um at the height of ``clk`` and 300 um
+at that of ``pix_valid``, and the floorplan rules check on the placed design
+that the test clock mux and the root gate lie within 200 um of ``clk`` and
+the skid buffer's centre within 300 um of ``pix_valid``
+(``pin_entry_cells``; 144 um, 157 um and 224 um on the final layout's
+placement). The compressed stream's output register stands beside its pins
+in the core's south-east corner, about 150 um from the east edge, and its
+port paths keep +0.78 ns of setup and +0.13 ns of hold against the budget of
+4.2 ns. The TAP's logic is placed by its connections, so the status
+synchronizers and the BIST controller pull it to the lower channel's west
+end, but its ``tdo`` register stands at the east edge beside its pin, and
+the TAP's port paths keep +3.21 ns (all from ``make compact-path-classes``
+on the final layout). The derivative's LEF abstract is a view of its own
+with the same pin names and sides as 1.5's; ``make compact-pin-order``
+compares its pins with 1.5's by name, side and order.
+
+12.6 Power grid
+---------------
+
+The grid keeps its layers and structure (section 8.6): TopMetal1 straps 10
+um wide, north to south, at a pitch of 180 um for each rail, the first
+60 um from the core's west edge, two ``VDD`` straps inside the corridor,
+Metal5 stripes over the macros, and five TopMetal1 straps of each rail
+ending in pins at the north and at the south edge. The pitch is derived
+again, because the same power is drawn from 17.7% less area, as follows.
+
+1. The drop along a strap fed from both ends grows as J x p x L x L, with J
+   the current drawn per area, p the pitch and L the strap's length between
+   the north and the south taps. The derivative draws the same current from
+   3.750 mm2 against 4.555 mm2, so J rises by a factor of 1.215, and L falls
+   from 1,742.58 um to 1,580.04 um, a factor of 0.823 on L x L. At the same
+   pitch the product changes by a factor of 1.000.
+2. The drop along the Metal1 rails to the nearest strap grows as J x p x p,
+   so it rises by the factor of 1.215 at the same pitch. It is the smaller
+   term (about 1.4 mV in 1.5, section 9.8). The taps of a rail stand on
+   whole straps, 495 um to 720 um apart for ``VDD`` (straps at 25.08,
+   520.08, 1,060.08, 1,780.08 and 2,320.08 um from the die's west edge) and
+   540 um for ``VSS`` (70.08, 610.08, 1,150.08, 1,690.08 and 2,230.08 um),
+   against 495 um to 720 um in 1.5, so the lateral drop between tap straps
+   stays near 1.5's.
+3. The pitch of 180 um therefore keeps the block's drop near 1.5's (0.567% at
+   1.25 times full load), and it is not opened up to the limit of 1.6%,
+   because the chip's drop from TopMetal2 to the taps adds to the block's.
+
+The derivative has 15 ``VDD`` and 13 ``VSS`` straps. One trap of the smaller
+core was met on the first layout: the upper channel's lowest row lies with
+its rail 0.43 um above the halo of the banks below it, where the straps put
+no vias (PDN-0257), so that rail drew the row's current along 2,000 um from
+the channel's ends and the drop was 1.33% at 1.25 times full load. In 1.5
+the same row's rail is ``VSS`` (the rows' flips differ by one) and the gap
+straps of its 80 um gaps fed it. Rows within 0.5 um of a halo
+(``grid_row_clearance``) are removed. The rails nearest a halo on the final
+layout then lie 0.53 um (above ``hash_link[1]``) and 0.70 um (above the
+FIFO) clear, and the grid stage reports no rail without vias (PDN-0257),
+which it does in 1.5 for its ``VSS`` rail. The drop came to 0.46% on the final layout (sign-off ``ir``,
+worst on ``VSS``; ``VDD`` 0.25%), against 0.567% for 1.5.
+
+12.7 Scan, spares and clock trees
+---------------------------------
+
+The scan flops are stitched again by location into eight chains of 855 and
+856 flops, with lockup latches where a chain changes trees. The spare groups
+are placed by the same script and rule as in 1.5 (section 10.2), with every
+core register within 250 um of a whole group: 32 groups of 17 cells
+(1.68% of the synthesized cells), the farthest core register 197.2 um from
+one on the final layout.
+
+The 250 um reach was sized in 1.5 against slack far above the goal. A
+change on spares costs about 0.5 ns of setup at 250 um (section 10.2), or
+0.39 ns at the farthest register's 197.2 um, so on the derivative a change
+needs its path at +0.80 ns or more before the change to keep the goal of
++0.30 ns at 250 um. The final layout's path classes below that screen at
+8.33 ns need new base layers for a change on their paths, unless the spare
+stands close enough that its cost fits the class's margin over the goal:
+the SRAM reads (+0.452 ns, no change beyond the macro), the unit-gate
+enables (+0.564 ns), the paths into the SRAM inputs (+0.598 ns), the
+code-table look-up (+0.663 ns), the rest of the core logic (+0.755 ns) and
+the compressed stream's ports (+0.778 ns). Every other class keeps more
+than 1.1 ns.
+
+The clock trees follow sections 5 and 6 at 8.33 ns. The SRAM clock lead is
+set from the derivative's own read paths. At placement, with ideal clocks,
+the worst history read path had +0.259 ns at 8.33 ns (build A), so a lead of
+at least 0.04 ns gives the goal of +0.30 ns. At an offset of -0.25 ns the
+final read paths kept +0.535 ns (build E), so the offset was brought to
+-0.10 ns (``clock_sram_offset``), against -0.40 ns in 1.5, which keeps the
+register tree shallower and its power 0.08 mW lower (build K). The read
+paths then keep +0.452 ns, and the paths into the macros +0.598 ns, on the
+final layout.
+The root gate stands beside the clock mux, both across the corridor from
+``clk`` at the lower channel.
+
+Placement prices power against area with the tool's own weight
+(``place_area_per_power``): registers' clock pins are priced by their clocks,
+so placement lines registers up behind their clock gates. On the derivative
+this shortened the clock wires by about 10% and cut the clock network's
+power by about 0.5 mW (builds E to H of the run record).
+
+12.8 Targets
+------------
+
+The derivative's targets, on its final layout, are given in the following
+table beside 1.5's figures at 120 MHz. The figures that the sign-off command
+reports stand as goals in the derivative's configuration, and the project's
+own scripts measure the others on its final netlist and layout.
+
+======================================== =================== ============================= =======================
+Figure                                   1.5 at 120 MHz      Target                        Derivative
+======================================== =================== ============================= =======================
+Sign-off verdict                         SIGNOFF PASS        SIGNOFF PASS                  SIGNOFF PASS
+Core / die area (mm2)                    4.555 / 4.626       3.748 to 3.762 / 3.78 to 3.86 3.750 / 3.819
+Die ratio                                1.5000              1.4995 to 1.5005              1.5000
+Utilization (cells and macros over core) 53.6%               64% to 66%                    64.8%
+Setup, every mode and corner             +0.881 ns           >= +0.30 ns                   +0.451 ns
+Hold, every mode and corner              +0.129 ns           >= 0                          +0.085 ns
+``power_mw`` (sign-off, full load)       42.463 mW           <= 42.0 mW                    41.970 mW
+Static IR drop at 1.25 x full load       0.567%              <= 1.6%, near 0.6%            0.46%
+White band, of full load (typical)       32.9%               <= 35%                        32.6%
+Idle core-clock power (typical)          0.870 mW (3.56%)    <= 0.870 mW, <= 15%           0.880 mW (3.7%), missed
+Core-clock flops behind gates            98.8%               >= 98.5%                      98.8%
+``clk`` register skew (slow)             0.223 ns            <= 0.30 ns                    0.226 ns
+Standard-cell area                       802,750 um2         <= 826,000 um2                790,414 um2
+Spares; farthest core register           36 groups; 193.1 um <= 250 um                     32 groups; 197.2 um
+rtl and equiv                            pass                pass, no retimed              pass, no retimed
+Pins                                     372                 372, names, sides, order      372, equal to 1.5's
+======================================== =================== ============================= =======================
+
+The figures come from the derivative's record run and own checks on its
+final layout (DEF MD5 ``a2a6de23``), which the release build of release 1.6
+rebuilt. The idle core-clock power misses its target by 0.010 mW and stands
+in ``signoff/pending`` with the three builds that were tried (run record of
+release 1.6). Every target of the specification holds: DRC, LVS, scan
+shift through eight chains of 855 and 856 flops, BIST on every macro,
+four-state, no SRAM enabled while idle, coverage, mutants, the port budgets
+and the skew at port registers.

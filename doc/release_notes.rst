@@ -15,7 +15,84 @@ and equivalence proves each change to keep the function unit by unit. The
 README lists every release with its commit, its verdict and the commands
 that rebuild it.
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 adds the compact derivative (``band_compressor_compact``)
+beside release 1.5, whose layout it leaves unchanged. The derivative is the
+function of 1.5 from the same RTL and netlist at 120 MHz, in a 3:2 die of
+2,393.28 um by 1,595.52 um (3.819 mm2, against 4.626 mm2) at 65%
+utilization, with 1.5's pins in the same order on the same edges. The run
+record *Band compressor: compact derivative of release 1.6* gives the
+floorplans tried, the path classes and every run that decided something.
+
+* One flow builds both products. The outline, macro rows, pins, grid and
+  placement figures of each stand in a settings file of its own, and ``make
+  compact-TARGET`` builds the derivative under ``build/compact``. Release
+  1.5's final DEF stayed ``fbd0e7ca`` through every change of the flow.
+* The history block and corridor keep their sizes. The column gaps narrow
+  to 48 um and 56 um, the east region to 321 um, and the code tables move
+  into the band. Each pin group keeps its distance from the core edge its
+  structure hangs from, so ``clk`` enters at the lower channel and the
+  pixel pins face the band.
+* Two faults of the smaller core were found on the layouts: a channel row
+  whose rail got no strap vias (drop 1.33%, now cut), and a placement
+  without the placer's timing repairs that overflowed. Power closed by
+  weighing it in placement, a smaller SRAM clock lead and hold margins on
+  routed wires suited to the derivative's goal of 0.
+* ``make signoff`` signs off three configurations, and CI takes the
+  derivative through placement with its own floorplan rules, pin order and
+  region densities.
+* A fresh review of the derivative's plan gave design review CD-6 to
+  CD-17 beside CD-1 to CD-5.
+
+The derivative's targets are given in *Band compressor: block plan*,
+section 12.8, in the run record, section 5, and in the README, all from
+the release build of commit 430bbab below.
+
+=========================================== ================ ================ ================ ================
+Figure                                      1.5, 120 MHz     1.5, 130 MHz     Derivative       Target of the
+                                                                                               derivative
+=========================================== ================ ================ ================ ================
+Sign-off verdict                            SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     PASS
+Setup, every mode and corner                +0.881 ns        +0.241 ns        +0.451 ns        +0.30 ns
+Hold, every mode and corner                 +0.129 ns        +0.129 ns        +0.085 ns        0
+``power_mw`` (full load)                    42.463 mW        45.773 mW        41.970 mW        42.0 mW
+Static IR drop at 1.25 x full load          0.567%           0.613%           0.46%            1.6%
+Utilization, cells and macros               53.6%            same layout      64.76%           64% to 66%
+White band; idle core-clock power (typical) 32.9%; 0.870 mW  32.9%; 0.940 mW  32.6%; 0.880 mW  35%; 0.870 mW
+                                                                              (missed)
+Core-clock flops behind gates               98.8%            same layout      98.8%            98.5%
+``clk`` register skew (slow)                0.223 ns         same tree        0.226 ns         0.30 ns
+Standard-cell area                          802,750 um2      same layout      790,414 um2      826,000 um2
+Spares, farthest core register              36 groups;       same layout      32 groups;       250 um
+from a whole group                          193.1 um                          197.2 um
+Pins                                        372, equal to    same views       372, same order  same as 1.5
+                                            1.0 and 1.4                       as 1.5
+=========================================== ================ ================ ================ ================
+
+The release build ran on a clean checkout of commit 430bbab beside the
+project's folder, with the lock beside it, an empty ``HOME`` and an empty
+build folder (excerpt in ``tools/logs/release_1_6.txt``):
+
+* ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` (54 min 53 s) laid
+  out release 1.5 again to its final DEF (MD5 ``fbd0e7ca``) and the
+  derivative to build N's (MD5 ``a2a6de23``), and ended SIGNOFF PASS under
+  the release bars on all three configurations: 31 checks each, goals, the
+  two faults and record included; not applicable: frozen, rebuilt, levels.
+  Every own check passed on each product's final netlist and layout
+  ("sign-off: 0 failed").
+* ``make handoff handoff-readback handoff-readback-test handoff-pins
+  handoff-lef-1-4 compact-handoff compact-handoff-readback
+  compact-handoff-readback-test compact-handoff-pin-order`` (5 min 44 s):
+  1.5's views as in release 1.5 (smallest margin +0.127 ns at both grades,
+  372 of 372 pins equal to 1.0's, the LEF equal to 1.4's and a moved pin
+  failing); the derivative's port groups within their budgets at both
+  corners (smallest margin +0.114 ns, ``vid_in_*`` hold at the fast
+  corner), its altered model caught, and its 372 pins in 1.5's order on
+  1.5's edges.
+
+2. Release 1.5
 ==============
 
 Release 1.5 has the function of release 1.4.1 on a new base and two speed
@@ -98,7 +175,7 @@ build folder (excerpt in ``tools/logs/release_1_5.txt``):
 * CI (``.ci/run``) on a clean checkout of 4031e04 with an empty ``HOME``
   passed in 570 s.
 
-2. Release 1.4.1
+3. Release 1.4.1
 ================
 
 Release 1.4.1 is a change in the metal layers of release 1.4 (integration
@@ -221,7 +298,7 @@ position 21 each fail at least one of the runs ``stalls``, ``reset_core`` and
 DR-76 lists. With the no-clear version listed as surviving, the target
 fails.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 has the function of 1.3 and a new layout inside the die, core,
@@ -353,7 +430,7 @@ Line and branch coverage                    >= 90%          99.5% / 96.4%       
 Mutants caught, all / control               >= 85%, >= 70%  29/30, 19/20          sign-off mutants
 =========================================== =============== ===================== ======================================
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 has the function of releases 1.1 and 1.2 and a new layout
@@ -463,7 +540,7 @@ core reset now has 331 of its 1,934 pins 10 to 24 buffers from its mux
 (``make reset-depth``; 317 at 10 to 17 on the 1.2 layout), and recovery and
 removal are met in every mode and corner.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 has the function of release 1.1 and a new layout inside the
@@ -562,7 +639,7 @@ repeaters 10 to 17 buffers from the mux, and the tree builder moves the
 root gate 900 um from its enable register, whose clock-gating check is
 timed and met (clock run record of 1.2, section 8).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 changes the function in two points. The status bits 15 to 19
@@ -622,7 +699,7 @@ to ``tdo``, whose state register now also drives a buffer in front of the
 IDCODE capture cone. Only a larger register, which would move, could take
 this back, so it stands open with its figures.
 
-7. Release 1.0.1
+8. Release 1.0.1
 ================
 
 Release 1.0.1 keeps the RTL, the floorplan and the layout of 1.0. It
@@ -686,7 +763,7 @@ after another is that of each case alone, but the hash heads keep their
 entries across a band start, so a case can code differently after another
 band. The testbench resets the core after the defaults case for this reason.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 is the first release, built at commit bff9c43. Its release
