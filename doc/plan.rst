@@ -1786,7 +1786,7 @@ the channel loses, so the area comes from the column gaps. Each gap carries
 every north-south wire of its part of the history block on Metal2 and
 Metal4. On 1.5's final layout the routes crossed the hash-to-west gap with
 at most 136 wires and the west-to-east gap with at most 190, both beside
-the lowest banks (``scripts/gap_wires.py`` on its final DEF). At the track
+the lowest banks (``make gap-wires`` on its final DEF). At the track
 pitch of 0.48 um on two layers, 48 um gives 200 tracks (68% of them used at
 that count) and 56 um gives 232 (82%), so the gaps are narrowed from 80 um
 to 48 um and 56 um. On the derivative's final layout the routes cross them

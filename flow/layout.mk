@@ -19,7 +19,8 @@ PLACE_TARGET   := place-global
 PLACED_DEF     := $(LAYOUT_DIR)/05_detail.def
 PLACED_NETLIST := $(LAYOUT_DIR)/05_detail.v
 
-.PHONY: floorplan place place-global picture floorplan-check floorplan-check-test pin-order pin-order-test region-density region-density-test
+.PHONY: floorplan place place-global picture floorplan-check floorplan-check-test pin-order pin-order-test region-density region-density-test \
+        gap-wires
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -126,6 +127,11 @@ region-density-test: $(PLACED_DEF)
 	! python3 scripts/region_density.py $(PLACED_DEF) --ceiling 0.30 > $(LAYOUT_DIR)/region_density_test.txt
 	grep -q "REGION DENSITY FAIL" $(LAYOUT_DIR)/region_density_test.txt
 	echo "region density test: fails as it should"
+
+# Signal wires through the column gaps of the history block on the final
+# layout, by layer, against the tracks of each gap (a report, no limit)
+gap-wires: $(LAYOUT_DIR)/final.def
+	python3 scripts/gap_wires.py $(LAYOUT_DIR)/final.def
 
 picture: $(PLACED_DEF)
 	python3 scripts/layout_picture.py $(PLACED_DEF) doc/layout$(PRODUCT_SUFFIX).png

@@ -105,8 +105,9 @@ Other rows     1,565     34,031    31.6%   71%   FIFO logic, token queue
 ============== ========= ========= ======= ===== =================================
 
 The column gaps carried at most 138 and 201 routed wires on Metal2 and
-Metal4 (69% and 87% of their tracks) on the final layout
-(``scripts/gap_wires.py``), against 136 and 190 in 1.5's 80 um gaps.
+Metal4 (69% and 87% of their tracks) on the final layout (``make
+compact-gap-wires``), against 136 and 190 in 1.5's 80 um gaps (``make
+gap-wires``).
 
 3. Path classes
 ===============
