@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Arguments: output folder, RTL file list, then any NAME=VALUE parameters of
-# the top module.
+# the top module. SYNTH_DEFINES holds NAME=VALUE macros of the sources.
 lassign $argv out_dir file_list
 set parameters [lrange $argv 2 end]
+set defines    [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,6 +17,7 @@ set macros {
     RM_IHPSG13_2P_512x16_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_1024x32_c2_bm_bist
 }
 
 # ----------------------------------------------------------------------------
@@ -66,6 +68,9 @@ close $channel
 set read_options [list -top band_compressor -include rtl]
 foreach parameter $parameters {
     lappend read_options -parameter $parameter
+}
+foreach define $defines {
+    lappend read_options -define $define
 }
 read_rtl {*}$read_options {*}$sources
 

@@ -22,9 +22,9 @@ TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null; $(EQUIV) --version 2>/d
 SYNTH_SCRIPT := tools/synthesize.tcl
 SYNTH_INPUTS  = $(RTL_FILES) rtl/files.f constraints/band_compressor.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
-$(SYNTH_DIR)/$(TOP).v: $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) period $(SYNTH_CORE_PERIOD))
+$(SYNTH_DIR)/$(TOP).v: $(call stamp,$(SYNTH_DIR),synth,$(SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_PARAMETERS) $(SYNTH_DEFINES) period $(SYNTH_CORE_PERIOD))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	CORE_PERIOD_NS=$(SYNTH_CORE_PERIOD) /usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
+	CORE_PERIOD_NS=$(SYNTH_CORE_PERIOD) SYNTH_DEFINES="$(SYNTH_DEFINES)" /usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
 	  $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) rtl/files.f $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp constraints/band_compressor.sdc $(SYNTH_DIR)/$(TOP).sdc
@@ -52,7 +52,7 @@ EQUIV_GOLDEN_X := free
 # $(call equivalence,NETLIST,FOLDER[,RTL FOLDER,RTL FILES])
 define equivalence
 	rm -rf $2 && mkdir -p $2/in
-	$(SYNTH) ref --top $(TOP) -I $(or $3,rtl) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) -I $(or $3,rtl) $(SYNTH_DEFINES:%=-D %) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
 	  -o $2/in/reference.v --findings $2/findings.txt $(or $4,$(RTL_FILES)) > $2/reference.log 2>&1 \
 	  || { tail -20 $2/reference.log; exit 1; }
 	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out\s*;/\1wire\2 scan_out;/' \
