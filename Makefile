@@ -13,18 +13,36 @@ BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 BENCH_DIR := $(BUILD)/bench
 
-# Products. The released block (band_compressor, release 1.5) and the compact
-# derivative (band_compressor_compact, block plan section 12) come from one
+# Products. The released block (band_compressor, release 1.5), the compact
+# derivative (band_compressor_compact, block plan section 12) and the
+# long-screen derivative (band_compressor_rows32, section 13) come from one
 # RTL and one flow; PRODUCT selects the outline, pins and grid of
-# flow/products/PRODUCT.tcl. The derivative builds under $(BUILD)/compact
-# (make compact-TARGET), beside the released layout under $(BUILD)/layout.
+# flow/products/PRODUCT.tcl. Each derivative builds under a folder of its own
+# (make compact-TARGET, make rows32-TARGET), beside the released layout under
+# $(BUILD)/layout. The long-screen derivative has a 32-row history, so it
+# has its own netlist, design file and bench.
 PRODUCT         ?= band_compressor
 export PRODUCT
 COMPACT         := band_compressor_compact
 COMPACT_BUILD   := $(BUILD)/compact
+ROWS32          := band_compressor_rows32
+ROWS32_BUILD    := $(BUILD)/rows32
 
 # Pictures and other committed files of a product carry its suffix.
-PRODUCT_SUFFIX  := $(if $(filter $(COMPACT),$(PRODUCT)),_compact)
+PRODUCT_SUFFIX  := $(if $(filter $(COMPACT),$(PRODUCT)),_compact,$(if $(filter $(ROWS32),$(PRODUCT)),_rows32))
+
+# History rows of the product, given to every tool that reads the RTL
+ifeq ($(PRODUCT),$(ROWS32))
+HISTORY_ROWS    := 32
+DESIGN_FILE     := designs/$(ROWS32).json
+HISTORY_MACRO   := RM_IHPSG13_2P_1024x32_c2_bm_bist
+else
+HISTORY_ROWS    := 16
+DESIGN_FILE     := design.json
+HISTORY_MACRO   := RM_IHPSG13_2P_512x32_c2_bm_bist
+endif
+SYNTH_DEFINES   := $(if $(filter 32,$(HISTORY_ROWS)),BAND_HISTORY_ROWS=32)
+RTL_DEFINES     := $(SYNTH_DEFINES:%=-D%)
 
 # Speed grades. One RTL and one layout serve both grades of the released
 # block: the flow closes the layout at the faster grade's core period, and
@@ -38,6 +56,10 @@ ifeq ($(PRODUCT),$(COMPACT))
 GRADES             := 120
 GRADE_CONFIG.120   := signoff/$(COMPACT).toml
 FLOW_CORE_PERIOD   := $(GRADE_PERIOD.120)
+else ifeq ($(PRODUCT),$(ROWS32))
+GRADES             := 120
+GRADE_CONFIG.120   := signoff/$(ROWS32).toml
+FLOW_CORE_PERIOD   := $(GRADE_PERIOD.120)
 else
 GRADES             := 120 130
 GRADE_CONFIG.120   := signoff/band_compressor.toml
@@ -46,8 +68,8 @@ FLOW_CORE_PERIOD   := $(GRADE_PERIOD.130)
 endif
 export CORE_PERIOD_NS := $(FLOW_CORE_PERIOD)
 
-# One netlist serves every product and grade. It is synthesized at the
-# faster grade's period.
+# One netlist serves every 16-row product and grade, and the long-screen
+# derivative has its own. Both are synthesized at the faster grade's period.
 SYNTH_CORE_PERIOD  := $(GRADE_PERIOD.130)
 
 export PDK_ROOT ?= /opt/pdk
@@ -58,20 +80,25 @@ space := $(empty) $(empty)
 comma := ,
 
 # ----------------------------------------------------------------------------
-# The derivative
+# The derivatives
 # ----------------------------------------------------------------------------
 
-# make compact-TARGET makes TARGET for the derivative: its layout, checks and
-# sign-off folders lie under $(COMPACT_BUILD), and it shares the synthesis.
+# make compact-TARGET makes TARGET for the compact derivative: its layout,
+# checks and sign-off folders lie under $(COMPACT_BUILD), and it shares the
+# synthesis. make rows32-TARGET does the same for the long-screen
+# derivative under $(ROWS32_BUILD), with its synthesis there too.
 compact-%:
 	$(MAKE) PRODUCT=$(COMPACT) BUILD=$(COMPACT_BUILD) SYNTH_DIR=$(SYNTH_DIR) $*
+
+rows32-%:
+	$(MAKE) PRODUCT=$(ROWS32) BUILD=$(ROWS32_BUILD) $*
 
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
 
 KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+MACROS := $(HISTORY_MACRO) RM_IHPSG13_2P_512x16_c2_bm_bist \
           RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 CELL_LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -86,7 +113,7 @@ MACRO_MODELS    := $(MACROS:%=$(KIT)/sg13g2_sram/verilog/%.v) \
 
 RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
 
-design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d$1))")
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); print(' '.join(d$1))")
 
 BENCH_TOP      := $(call design_field,['bench']['top'].split())
 BENCH_FILES    := $(call design_field,['bench']['files'])
@@ -133,7 +160,7 @@ PLACED_NETLIST ?= $(BUILD)/layout/placed.v
 
 rtl-lint:
 	mkdir -p $(SYNTH_DIR)
-	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module $(TOP) \
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL $(RTL_DEFINES) --top-module $(TOP) \
 	  $(RTL_FILES) $(MACRO_MODELS) tb/kit_cells.sv 2>&1 | grep -v "^%Warning.*sg13g2_sram" | tee $(SYNTH_DIR)/lint.log; \
 	  ! grep -q "^%Error" $(SYNTH_DIR)/lint.log
 
@@ -144,8 +171,8 @@ model-test:
 # Testbench
 # ----------------------------------------------------------------------------
 
-$(BENCH_DIR)/$(BENCH_TOP): $(call stamp,$(BENCH_DIR),build,$(BENCH_SOURCES) rtl/files.f design.json,$(shell verilator --version))
-	verilator --binary --timing -j $(THREADS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+$(BENCH_DIR)/$(BENCH_TOP): $(call stamp,$(BENCH_DIR),build,$(BENCH_SOURCES) rtl/files.f $(DESIGN_FILE),$(shell verilator --version) $(RTL_DEFINES))
+	verilator --binary --timing -j $(THREADS) -DFUNCTIONAL $(RTL_DEFINES) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o ../$(BENCH_TOP) $(BENCH_SOURCES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -207,8 +234,10 @@ OWN_CHECKS    = four-state-netlist enable-activity scan-shift scan-shift-disturb
                 power sram-idle outline-check outline-check-test spare-report \
                 gating-report clock-report pin-order pin-order-test region-density region-density-test
 
-# Checks of the RTL alone, which both products share, run once.
-RTL_CHECKS    = four-state bist-head-plant bench-held bench-held-test
+# Checks of the RTL alone, which the 16-row products share, run once, and
+# those of the long-screen derivative's RTL once more with its history.
+RTL_CHECKS        = four-state bist-head-plant bench-held bench-held-test
+ROWS32_RTL_CHECKS = four-state bist-head-plant bist-history-plant
 
 # Checks that time the core clock run once for each grade, into the grade's
 # own folders, and the others run once a product.
@@ -227,8 +256,12 @@ signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) signoff-product SIGNOFF_FAILED=$(SIGNOFF_FAILED)
 	$(MAKE) compact-signoff-product SIGNOFF_FAILED=$(SIGNOFF_FAILED)
+	$(MAKE) rows32-signoff-product SIGNOFF_FAILED=$(SIGNOFF_FAILED)
 	for check in $(RTL_CHECKS); do \
-	  $(MAKE) $$check || echo "own check failed: $$check (RTL of both products)" >> $(SIGNOFF_FAILED); \
+	  $(MAKE) $$check || echo "own check failed: $$check (RTL of the 16-row products)" >> $(SIGNOFF_FAILED); \
+	done
+	for check in $(ROWS32_RTL_CHECKS); do \
+	  $(MAKE) rows32-$$check || echo "own check failed: $$check (RTL of $(ROWS32))" >> $(SIGNOFF_FAILED); \
 	done
 	failed=0; \
 	if [ -s $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); failed=$$(wc -l < $(SIGNOFF_FAILED)); fi; \
@@ -256,8 +289,9 @@ ci: model-test grade-designs-check signoff-ci bench-held-test
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 	$(MAKE) compact-ci-product
+	$(MAKE) rows32-ci-product
 
-# What CI asks of the derivative: its configuration's lock, design and bench
+# What CI asks of each derivative: its configuration's lock, design and bench
 # checks, its flow through placement with the early sign-off on the placed
 # design, the placed netlist's equivalence with the RTL, and the floorplan
 # rules, pin comparison and region densities with its own figures.

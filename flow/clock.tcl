@@ -61,9 +61,37 @@ foreach inst [$block getInsts] {
 }
 puts "clock plan: [llength $sram_clock_pins] SRAM clock pins"
 
+# A product may give the history banks a lead of their own, one offset for
+# every bank or one for each bank in index order.
+set history_pins {}
+if {$sram_offset ne "library" && [info exists clock_history_offset]} {
+  set history_offsets $clock_history_offset
+  if {[info exists ::env(CLOCK_HISTORY_OFFSET)]} {
+    set history_offsets $::env(CLOCK_HISTORY_OFFSET)
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_history} {
+      continue
+    }
+    set bank 0
+    regexp {.*[\[_.](\d+)[\]_.]} [$inst getName] -> bank
+    set offset [lindex $history_offsets [expr {[llength $history_offsets] == 1 ? 0 : $bank}]]
+    foreach pin_name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend history_pins $offset [get_pins "[get_full_name [get_cells [$inst getName]]]/$pin_name"]
+      }
+    }
+  }
+  puts "clock plan: history bank clock pins at $history_offsets against the registers"
+}
+
 set tree_options {}
 if {$sram_offset ne "library"} {
   set_clock_latency $sram_offset $sram_clock_pins
+  dict for {offset pins} $history_pins {
+    set_clock_latency $offset $pins
+  }
   lappend tree_options -latency_as_skew
 }
 if {$useful_skew ne "default"} {

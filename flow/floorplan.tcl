@@ -95,6 +95,15 @@ proc driver_inst {net} {
   return ""
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_register {inst} {
   return [string match "*dfrbp*" [[$inst getMaster] getName]]
 }
@@ -161,8 +170,9 @@ dict for {name box} $boxes {
 
 # The cells that a pin feeds first (the clock mux and root gate behind clk,
 # the skid buffer behind the pixel pins) need free rows beside it: the rows
-# east of the corridor at the pin's height must run for the product's reach
-# before they meet a macro or its halo.
+# inward from the pin's edge at its height, past the corridor on the west
+# edge, must run for the product's reach before they meet a macro or its
+# halo.
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 foreach entry $pin_entry_cells {
   lassign $entry pin_name cell_pattern reach
@@ -173,20 +183,66 @@ foreach entry $pin_entry_cells {
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set east_edge [expr {[$box xMin] > ([$core xMin] + [$core xMax]) / 2}]
   set free [expr {[$core xMax] - $corridor_right}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set macro [$inst getBBox]
-    if {$y > [$macro yMin] - $halo_dbu && $y < [$macro yMax] + $halo_dbu && [$macro xMax] + $halo_dbu > $corridor_right} {
+    if {$y <= [$macro yMin] - $halo_dbu || $y >= [$macro yMax] + $halo_dbu} {
+      continue
+    }
+    if {$east_edge} {
+      set free [expr {min($free, max(0, [$core xMax] - [$macro xMax] - $halo_dbu))}]
+    } elseif {[$macro xMax] + $halo_dbu > $corridor_right} {
       set free [expr {min($free, max(0, [$macro xMin] - $halo_dbu - $corridor_right))}]
     }
   }
-  puts [format "entry: %s at %.2f um has %.1f um of free rows east of the corridor for %s (reach %.0f um)" \
-    $pin_name [expr {double($y) / $dbu}] [expr {double($free) / $dbu}] $cell_pattern $reach]
+  puts [format "entry: %s at %.2f um has %.1f um of free rows %s for %s (reach %.0f um)" \
+    $pin_name [expr {double($y) / $dbu}] [expr {double($free) / $dbu}] \
+    [expr {$east_edge ? "west of the east edge" : "east of the corridor"}] $cell_pattern $reach]
   if {$free < round($reach * $dbu)} {
     puts "entry: the rows beside $pin_name are shorter than the reach"
+    exit 1
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Test access
+# -----------------------------------------------------------------------------
+
+# Where the product names it, the TAP is held to the rows along the east
+# edge beside the test pins: within the reach of the core's east edge, and
+# from the reach below the lowest test pin to the reach above the highest.
+if {[info exists pin_tap_cells] && [llength $pin_tap_cells] > 0} {
+  set low [$core yMax]
+  set high [$core yMin]
+  foreach bterm [$block getBTerms] {
+    if {[matches_any [$bterm getName] {tck trst_n tms tdi tdo}]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  set reach [expr {round($pin_tap_reach * $dbu)}]
+  set region [odb::dbRegion_create $block test_access]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$core xMax] - $reach}] [expr {max([$core yMin], $low - $reach)}] \
+    [$core xMax] [expr {min([$core yMax], $high + $reach)}]
+  set group [odb::dbGroup_create $region test_access]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[matches_any [$inst getName] $pin_tap_cells]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "test access: %d cells within %.0f um of the east edge, %.1f to %.1f um" \
+    $members $pin_tap_reach [expr {double(max([$core yMin], $low - $reach)) / $dbu}] \
+    [expr {double(min([$core yMax], $high + $reach)) / $dbu}]]
+  if {$members == 0} {
+    puts "test access: no cell matches $pin_tap_cells"
     exit 1
   }
 }

@@ -54,7 +54,7 @@ endef
 
 $(LAYOUT_DIR)/01_floorplan.odb: $(FLOORPLAN_STAMP) $(NETLIST)
 	$(call layout_stage,flow/floorplan.tcl,$(LAYOUT_DIR)/01_floorplan.log)
-	grep -E "^(outline|video corridor):" $(LAYOUT_DIR)/01_floorplan.log
+	grep -E "^(outline|video corridor|entry|request registers|test access):" $(LAYOUT_DIR)/01_floorplan.log
 
 $(LAYOUT_DIR)/02_scan.odb: $(SCAN_STAMP) $(LAYOUT_DIR)/01_floorplan.odb
 	$(call layout_stage,flow/scan_swap.tcl,$(LAYOUT_DIR)/02_scan.log)

@@ -85,8 +85,16 @@ foreach inst [macros_of $macro_link] row {0 2} {
 # Output FIFO
 # -----------------------------------------------------------------------------
 
+# The FIFO stands under the east column, or where the history block leaves
+# no room below it, against the core's east edge.
+set fifo_x $east_x
+if {[info exists macro_fifo_anchor] && $macro_fifo_anchor eq "core_east"} {
+  lassign [master_size $macro_fifo] fifo_width fifo_height
+  set core_right [expr {double([$core xMax]) / $dbu}]
+  set fifo_x [expr {$core_right - $macro_halo - $fifo_width}]
+}
 foreach inst [macros_of $macro_fifo] {
-  put_macro $inst $east_x [expr {$core_bottom + $macro_halo}] MX
+  put_macro $inst $fifo_x [expr {$core_bottom + $macro_halo}] MX
 }
 
 # -----------------------------------------------------------------------------
@@ -105,6 +113,41 @@ foreach {gap_left gap_right} $gap_edges {
       [expr {round(($row_y($row) - $macro_halo) * $dbu)}] \
       [expr {round(($gap_right - $macro_halo) * $dbu)}] \
       [expr {round(($row_y($row) + $bank_height + $macro_halo) * $dbu)}]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Request registers
+# -----------------------------------------------------------------------------
+
+# Where the product names them, the history request registers are held to
+# the free rows of the hash column between its two pairs, midway between
+# the channels that they serve.
+if {[info exists macro_request_cells] && [llength $macro_request_cells] > 0} {
+  set hash_width [expr {max($head_width, $link_width)}]
+  set request_bottom [expr {$row_y(2) + $head_height + $macro_halo}]
+  set request_top [expr {$row_y(0) - $macro_channel - $link_height - $macro_halo}]
+  set region [odb::dbRegion_create [ord::get_db_block] request_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($hash_x * $dbu)}] [expr {round($request_bottom * $dbu)}] \
+    [expr {round(($hash_x + $hash_width) * $dbu)}] [expr {round($request_top * $dbu)}]
+  set group [odb::dbGroup_create $region request_registers]
+  set members 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $macro_request_cells {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts [format "request registers: %d cells in %.1f to %.1f um, %.1f to %.1f um" \
+    $members $hash_x [expr {$hash_x + $hash_width}] $request_bottom $request_top]
+  if {$members == 0} {
+    puts "request registers: no cell matches $macro_request_cells"
+    exit 1
   }
 }
 

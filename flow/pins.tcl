@@ -12,8 +12,9 @@
 #
 # A product with another outline moves each pin with its group: the pin
 # keeps its distance from its die edge, and along the edge its distance from
-# the core edge that the product's pin_anchors name for its group. The
-# released product's outline equals the table's, so its pins stay in place.
+# the core edge that the product's pin_anchors name for its group, moved by
+# the group's offset where one is given. The released product's outline
+# equals the table's, so its pins stay in place.
 
 source flow/pins_frozen.tcl
 
@@ -55,9 +56,9 @@ foreach {side die_value core_value} [list west [$die xMin] [$core xMin] south [$
 proc pin_anchor {name} {
   global pin_anchors
   foreach pair $pin_anchors {
-    lassign $pair pattern anchor
+    lassign $pair pattern anchor offset
     if {[string match $pattern $name]} {
-      return $anchor
+      return [list $anchor [expr {$offset eq "" ? 0.0 : $offset}]]
     }
   }
   puts "pins: $name matches no anchor"
@@ -72,7 +73,8 @@ dict for {name row} $rows {
   }
   lassign $row name layer x y width height
   lassign [to_dbu [list $x $y]] x_dbu y_dbu
-  set anchor [pin_anchor $name]
+  lassign [pin_anchor $name] anchor offset
+  set offset_dbu [expr {round($offset * $dbu)}]
   # The table's edge of the pin
   if {$x_dbu - $table_die(west) <= $dbu} {
     set side west
@@ -89,13 +91,13 @@ dict for {name row} $rows {
       exit 1
     }
     set dx $die_shift($side)
-    set dy $core_shift($anchor)
+    set dy [expr {$core_shift($anchor) + $offset_dbu}]
   } else {
     if {$anchor ni {west east}} {
       puts "pins: $name on the $side edge cannot keep its distance from the $anchor edge"
       exit 1
     }
-    set dx $core_shift($anchor)
+    set dx [expr {$core_shift($anchor) + $offset_dbu}]
     set dy $die_shift($side)
   }
   if {$dx != 0 || $dy != 0} {

@@ -77,11 +77,13 @@ def read_frozen_pins(path):
 def expected_pin(name, row, settings, die, core):
     """A frozen row moved to the product's outline as flow/pins.tcl moves it:
     the pin keeps its distance from its die edge, and along the edge its
-    distance from the core edge that its group is anchored to."""
+    distance from the core edge that its group is anchored to, moved by the
+    group's offset."""
     layer, x, y, width, height = row
     table_die = [float(v) for v in settings["pin_frozen_die"]]
     table_core = [float(v) for v in settings["pin_frozen_core"]]
-    anchor = next(edge for pattern, edge in settings["pin_anchors"] if fnmatch.fnmatchcase(name, pattern))
+    anchor, offset = next((entry[1], float(entry[2]) if len(entry) > 2 else 0.0)
+                          for entry in settings["pin_anchors"] if fnmatch.fnmatchcase(name, entry[0]))
     index = {"west": 0, "south": 1, "east": 2, "north": 3}
     if x - table_die[0] <= 1.0:
         side = "west"
@@ -92,7 +94,7 @@ def expected_pin(name, row, settings, die, core):
     else:
         side = "south"
     die_shift = die[index[side]] - table_die[index[side]]
-    core_shift = core[index[anchor]] - table_core[index[anchor]]
+    core_shift = core[index[anchor]] - table_core[index[anchor]] + offset
     if side in ("west", "east"):
         return (layer, x + die_shift, y + core_shift, width, height)
     return (layer, x + core_shift, y + die_shift, width, height)

@@ -1,0 +1,105 @@
+# =============================================================================
+# band_compressor_rows32.tcl : outline, macros, pins and grid of rows32
+# =============================================================================
+
+# These figures build the long-screen derivative (Band compressor: block
+# plan, section 13). flow/settings.tcl reads them when PRODUCT is
+# band_compressor_rows32.
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Cells of about 0.752 mm2 and macros of 2.546 mm2 at 52% need 6.35 mm2.
+# The core is 544 rows by 6,432 sites (6.3486 mm2), so the die of
+# 3,107.52 um by 2,071.68 um keeps at least half the core margin north and
+# south. The floorplan rules hold the utilization at placement, spare cells
+# apart, within half a point of 52%.
+set floorplan_utilization   0.52
+set floorplan_placed_band   0.005
+set floorplan_aspect        1.5
+set floorplan_core_size     {3087.36 2056.32}
+set floorplan_core_margin   10.0
+set floorplan_corridor      120.0
+set floorplan_video_end     240.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The history banks are the 1024x32 macro. Its rows are 385 um high, so the
+# history block (1,921 um with its halos) hangs from the north edge and
+# leaves 115 um below it. The FIFO therefore stands on the south edge at the
+# east end of the east region, beside the compressed-stream pins.
+set macro_history           RM_IHPSG13_2P_1024x32_c2_bm_bist
+set macro_channel           170.0
+set macro_column_gap        80.0
+set macro_edge              20.0
+set macro_fifo_anchor       core_east
+
+# The candidate generator's request registers stand in the free rows of the
+# hash column between the two hash pairs, midway between the channels, so
+# that the request paths to both channels are of equal length.
+set macro_request_cells     {u_candidate_generator.request_*}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# The pins are those of release 1.0 (flow/pins_frozen.tcl). A pin keeps its
+# distance from its own die edge, and along that edge its distance from the
+# core edge that its group is anchored to, moved by the group's offset. The
+# clock and reset keep their distance from the north edge and enter between
+# the hash pairs. The pixel pins keep theirs from the south edge, 180 um
+# lower, beside the input stage below the hash column. The compressed stream
+# keeps its distance from the south edge beside the FIFO, and the video pins
+# theirs from the west edge within the corridor.
+set pin_frozen_die          {0.0 0.0 2634.24 1756.16}
+set pin_frozen_core         {10.08 7.56 2624.16 1750.14}
+set pin_anchors             {{cmp_* south} {vid_* west} {pix_* south -180.0} {* north}}
+
+# Cells that must land beside the pins that feed them, and the distance
+# from the pin to the cell, or to the centre of a group of cells, within
+# which they are kept: the clock mux and the root gate across the corridor
+# from clk, the skid buffer beside the pixel pins, and the TAP beside the
+# test pins.
+set pin_entry_cells         {{clk u_core_clock_mux.mux_cell 200.0} {clk u_root_gate.gate_cell 200.0} {pix_valid u_input_stage.skid_* 300.0} {tck u_jtag_tap.* 300.0}}
+
+# The TAP is held to the rows within this distance of the core's east edge,
+# over the height of the test pins and as far again above and below them.
+set pin_tap_cells           {u_jtag_tap.*}
+set pin_tap_reach           200.0
+
+# -----------------------------------------------------------------------------
+# Grid
+# -----------------------------------------------------------------------------
+
+# The pitch of release 1.5 gives about 1.08 times its drop (0.567% at 1.25
+# times full load), because the core is 39% larger and draws about 12% more
+# power through the same ten taps of each rail.
+set grid_strap_pitch        180.0
+set grid_strap_offset       60.0
+set grid_corridor_offset    15.0
+set grid_corridor_pitch     80.0
+set grid_taps               5
+set grid_row_clearance      0.5
+
+# -----------------------------------------------------------------------------
+# Placement and clock lead
+# -----------------------------------------------------------------------------
+
+# The free area is about 3.0 mm2 for 0.75 mm2 of cells, so the placer's
+# target is that of release 1.5, and no region is denser at placement than
+# the specification's utilization.
+set place_density           0.45
+set place_region_ceiling    0.52
+set place_keep_resize       default
+set place_power_weight      default
+
+# Arrival of the SRAM clock pins against the registers, in ns (negative is
+# earlier). The head, link and FIFO macros keep release 1.5's offset. The
+# 1024x32 read access is 0.90 ns longer with the derate, so the history
+# banks need a lead of about 1.0 ns for +0.30 ns on their read paths, or
+# about 0.25 ns more than release 1.5's.
+set clock_sram_offset       -0.40
+set clock_history_offset    -0.65
