@@ -17,6 +17,12 @@ emits follows from the input words and the configuration alone, never from
 input timing, so a software model predicts every output word. This document
 gives every rule that model needs.
 
+Sections 1 to 9 give the rules of the 16-row products (``band_compressor``,
+its 130 MHz grade and the compact derivative), whose band history holds the
+last 16 rows. The long-screen derivative (``band_compressor_rows32``) holds
+32 rows for screens that repeat over up to 31 rows. It follows the same
+rules except those given in section 10.
+
 Pixel ``j`` of a word is bit ``j``. Bit 0 is the leftmost pixel. A pixel of
 value 1 is black and 0 is white. Column ``c`` of a row holds pixels
 ``32c`` to ``32c+31``.
@@ -541,7 +547,7 @@ the bit reads 0. The rule of release 1.4.1 is as follows.
 The BIST runs March C- with all-zero and all-one words on every port of all
 13 macros at the core clock. Its elements are up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0 and down r0, over addresses 0 to 511. It runs them on
-port A of every macro and then on port B of the ten two-port macros, all
+port A of every macro and then on port B of the eleven two-port macros, all
 macros at once. The FIFO macro takes the steps for addresses 0 to 255 and
 skips the others. A collar at each macro compares every read and sets the
 macro's sticky fail bit on a mismatch.
@@ -673,3 +679,103 @@ Test-Logic-Reset through ``tms`` The instruction returns to IDCODE, and the BIST
 Resets released together         Order free. Each domain leaves reset on its own clock, and the
                                  state is the same in any order (section 6).
 ================================ ================================================================
+
+10. Long-screen derivative
+==========================
+
+The long-screen derivative is built from the same RTL with the source macro
+``BAND_HISTORY_ROWS`` set to 32 (16 by default, for the 16-row products). Its
+band history holds the last 32 rows (262,144 bits) in eight 1024 x 32
+two-port macros, and it runs at 120 MHz only. Its ports, packet and token
+formats, hash index, code tables, FIFO, resets and status word are those of
+the 16-row products. The values that differ are given in the following
+table.
+
+=========================== ========================= =========================
+Item                        16-row products           Long-screen derivative
+=========================== ========================= =========================
+``BAND_HISTORY_ROWS``       16                        32
+History slot of row ``r``   ``r mod 16``              ``r mod 32``
+History bank address        9 bits, 0 to 511          10 bits, 0 to 1023
+Row-valid flags             16                        32
+``PY`` field and range      Bits 3:0, 1 to 15         Bits 4:0, 1 to 31
+Screen stream distance      1 to 15                   1 to 31
+IDCODE                      ``0x2B4C1001``            ``0x0B4C2001``
+BIST march                  10,240 cycles             20,480 cycles
+BIST run                    10,767 cycles             21,007 cycles
+=========================== ========================= =========================
+
+10.1 History
+------------
+
+Word ``(r, c)`` is stored in bank ``(c + r) mod 8`` at address
+``(r mod 32) * 32 + c / 8``. Because 8 divides both 16 and 32, every word
+lies in the same bank as in the 16-row products, and only the address gains a
+bit. Reads are therefore granted, merged and lost as in section 4.5, and an
+input that writes no ``PY`` of 16 to 31 gives the same output words and the
+same status bits 15 to 19 on both kinds of product.
+
+A row is valid once its last word has been written, until the next band
+start, the next change of ``WIDTH``, or the end of a BIST run, as in section
+4.2. There is one row-valid flag for each of the 32 slots. A screen stream
+with a ``PY`` of 16 to 31 reads row ``r - PY`` as in section 4.4, and its
+window is valid only if that row was written in the current band and after
+the last change of ``WIDTH``. A slot that still holds a row of an earlier
+band, or one written before a change of ``WIDTH``, never gives a match, even
+where its data equal the word. The slot being written is never read, because
+``PY`` is below 32. The hash index is unchanged, with row tags ``r mod 128``
+and hits one or three rows back.
+
+10.2 Screen period
+------------------
+
+The ``PY`` register of the derivative is given in the following table. The
+other control registers are those of section 3.3.
+
+===== ========= ====== ======= =============================================
+Index Name      Bits   Reset   Range and meaning
+===== ========= ====== ======= =============================================
+1     ``PY``    4:0    1       Screen period in rows, 1 to 31
+===== ========= ====== ======= =============================================
+
+A write of ``PY`` outside 1 to 31 changes nothing and sets ``CONFIG_ERROR``.
+The range is checked on the whole 21-bit value, as in section 3.3, so 0 and
+all values from 32 up are refused. A ``PY`` of 16 to 31, which the 16-row
+products refuse, is taken without an error.
+
+The bit stream of section 4.7 is unchanged for every ``PY`` of 1 to 31. A
+copy at ``(PY, S0)`` is coded as offset symbol 0 and one at ``(PY, S1)`` as
+symbol 1, and only hash copies (distance 1 or 3) take the symbols from 2 up.
+A screen copy carries no distance in the stream, so a decoder takes ``PY``
+from the configuration.
+
+10.3 Identification
+-------------------
+
+The IDCODE is ``0x0B4C2001``, which holds version 0 (bits 31:28), part
+0xB4C2 (bits 27:12), manufacturer 0 (bits 11:1) and 1 in bit 0. The TAP's
+instructions and registers are those of section 7.1. ``MACRO_FAIL`` bits 2
+to 9 belong to the eight 1024-word history banks.
+
+10.4 Memory BIST
+----------------
+
+The BIST runs the March C- elements of section 7.2 over addresses 0 to 1023.
+The history banks take every address. The head and link macros (512 words)
+take the steps for addresses 0 to 511 and skip the others, and the FIFO macro
+takes those for addresses 0 to 255, in the way that the FIFO skips its upper
+addresses in section 7.2. A run has the phases in the following table,
+counted in core cycles from the cycle after it is taken.
+
+=============== ======== ===================================================================
+Phase           Cycles   Action
+=============== ======== ===================================================================
+Settle          4        As in section 7.2
+March           20,480   10,240 steps on port A, then 10,240 on port B
+Close           11       As in section 7.2
+Head clearing   512      As in section 7.2
+=============== ======== ===================================================================
+
+The phases take 21,007 cycles, and ``pix_ready`` is low through all of them
+(10,767 cycles in the 16-row products). The BIST enable, the request and the
+result follow section 7.2.

@@ -2,9 +2,10 @@
 # band_decoder.py : decoder and input framing for round trips
 # =============================================================================
 
-WHITE     = 0x00000000
-BLACK     = 0xFFFFFFFF
-WORD_MASK = 0xFFFFFFFF
+WHITE        = 0x00000000
+BLACK        = 0xFFFFFFFF
+WORD_MASK    = 0xFFFFFFFF
+HISTORY_ROWS = 16
 
 
 class DecodeError(Exception):
@@ -17,8 +18,9 @@ class DecodeError(Exception):
 
 class Configuration:
 
-    def __init__(self, symbols):
+    def __init__(self, symbols, history_rows=HISTORY_ROWS):
         self.symbols = symbols
+        self.history_rows = history_rows
         self.width = 256
         self.period = 1
         self.shift0 = 0
@@ -38,7 +40,7 @@ class Configuration:
                 changed = value != self.width
                 self.width = value
                 return changed
-            elif index == 1 and 1 <= value <= 15:
+            elif index == 1 and 1 <= value < self.history_rows:
                 self.period = value
             elif index in (2, 3) and value < 512:
                 shift = value - 512 if value >= 256 else value
@@ -66,10 +68,10 @@ class Configuration:
 # Input framing
 # -----------------------------------------------------------------------------
 
-def input_planes(transfers, symbols=32):
+def input_planes(transfers, symbols=32, history_rows=HISTORY_ROWS):
     """Return the planes as rows of words after padding and cutting, and the
     configuration words applied between planes as (plane, words) pairs."""
-    configuration = Configuration(symbols)
+    configuration = Configuration(symbols, history_rows)
     planes = []
     packets = []
     packet = None
@@ -168,10 +170,10 @@ def split_planes(output):
     return streams
 
 
-def decode(output, packets, symbols=32):
+def decode(output, packets, symbols=32, history_rows=HISTORY_ROWS):
     """Rebuild every plane from the output words (data, tlast) and the
     configuration words applied between planes."""
-    configuration = Configuration(symbols)
+    configuration = Configuration(symbols, history_rows)
     schedule = {}
     for plane, words in packets:
         schedule.setdefault(plane, []).extend(words)
@@ -266,10 +268,10 @@ def window(source, column, shift, width):
     return (value >> fraction) & WORD_MASK
 
 
-def round_trip(transfers, output, symbols=32):
+def round_trip(transfers, output, symbols=32, history_rows=HISTORY_ROWS):
     """True when the output decodes to the framed input pixels."""
-    planes, packets = input_planes(transfers, symbols)
+    planes, packets = input_planes(transfers, symbols, history_rows)
     try:
-        return decode(output, packets, symbols) == planes
+        return decode(output, packets, symbols, history_rows) == planes
     except DecodeError:
         return False

@@ -15,7 +15,7 @@ WORD_MASK       = 0xFFFFFFFF
 
 HISTORY_SLOTS   = 16
 HISTORY_BANKS   = 8
-BANK_WORDS      = 512
+SLOT_WORDS      = 32
 INDEX_ENTRIES   = 512
 STEERING_DELAY  = 5
 STREAMS         = 4
@@ -40,6 +40,14 @@ BAND_FLAGS      = (CONFIG_IN_PLANE | ROW_SHORT | ROW_LONG | CONFIG_ERROR
                    | BAND_IN_PLANE)
 INPUT_HELD      = 1 << 20
 IDCODE          = 0x2B4C1001
+
+LONG_ROWS       = 32
+LONG_IDCODE     = 0x0B4C2001
+
+BIST_SETTLE     = 4
+BIST_CLOSE      = 11
+MARCH_STEPS     = 10
+BIST_PORTS      = 2
 
 TOKEN_KINDS = ("literal", "copy", "white", "black", "end")
 
@@ -110,6 +118,24 @@ def hit_distance(entry, row):
     return None
 
 
+def history_place(row, column, history_rows=HISTORY_SLOTS):
+    """Bank and address of history word (row, column)."""
+    bank = (column + row) % HISTORY_BANKS
+    address = (row % history_rows) * SLOT_WORDS + column // HISTORY_BANKS
+    return bank, address
+
+
+def idcode(history_rows=HISTORY_SLOTS):
+    return LONG_IDCODE if history_rows == LONG_ROWS else IDCODE
+
+
+def bist_phases(history_rows=HISTORY_SLOTS):
+    """Cycles of each phase of a BIST run, from the cycle after it is taken."""
+    march = MARCH_STEPS * history_rows * SLOT_WORDS * BIST_PORTS
+    return (("settle", BIST_SETTLE), ("march", march), ("close", BIST_CLOSE),
+            ("head clearing", INDEX_ENTRIES))
+
+
 def signed_shift(value):
     return value - 512 if value & 0x100 else value
 
@@ -164,11 +190,17 @@ class Stream:
 
 class BandModel:
 
-    def __init__(self, symbols=32, record=False, trace=None):
+    def __init__(self, symbols=32, record=False, trace=None,
+                 history_rows=HISTORY_SLOTS):
+        if history_rows not in (HISTORY_SLOTS, LONG_ROWS):
+            raise ValueError(f"{history_rows} history rows")
         self.symbols = symbols
         self.record = record
         self.trace = trace
-        self.history = [[0] * BANK_WORDS for _ in range(HISTORY_BANKS)]
+        self.history_rows = history_rows
+        self.longest_period = history_rows - 1
+        self.history = [[0] * (history_rows * SLOT_WORDS)
+                        for _ in range(HISTORY_BANKS)]
         self.heads = [[0] * INDEX_ENTRIES for _ in range(2)]
         self.links = [[0] * INDEX_ENTRIES for _ in range(2)]
         self.reset()
@@ -190,7 +222,7 @@ class BandModel:
         self.plane = -1
         self.row = 0
         self.column = 0
-        self.row_valid = [False] * HISTORY_SLOTS
+        self.row_valid = [False] * self.history_rows
         self.streams = [Stream() for _ in range(STREAMS)]
         self.results = collections.deque(maxlen=STEERING_DELAY)
         self.previous_match = None
@@ -222,7 +254,7 @@ class BandModel:
         # March C- leaves its own data in the history and links. Neither is
         # used before it is written again, so the model keeps the old data.
         self._clear_heads()
-        self.row_valid = [False] * HISTORY_SLOTS
+        self.row_valid = [False] * self.history_rows
 
     def _clear_heads(self):
         for bank in self.heads:
@@ -291,9 +323,9 @@ class BandModel:
         if target == TARGET_CONTROL:
             if index == REGISTER_WIDTH and 1 <= value <= 256:
                 if value != self.width:
-                    self.row_valid = [False] * HISTORY_SLOTS
+                    self.row_valid = [False] * self.history_rows
                 self.width = value
-            elif index == REGISTER_PERIOD and 1 <= value <= 15:
+            elif index == REGISTER_PERIOD and 1 <= value <= self.longest_period:
                 self.period = value
             elif index == REGISTER_SHIFT0 and value < 512:
                 self.shift0 = signed_shift(value)
@@ -319,7 +351,7 @@ class BandModel:
         self.plane += 1
         if band_start:
             self.row = 0
-            self.row_valid = [False] * HISTORY_SLOTS
+            self.row_valid = [False] * self.history_rows
             self.status &= ~BAND_FLAGS
         for index, shift in zip(SCREEN_STREAMS, (self.shift0, self.shift1)):
             stream = self.streams[index]
@@ -339,7 +371,7 @@ class BandModel:
 
     def _row_end(self):
         self._close_open()
-        self.row_valid[self.row % HISTORY_SLOTS] = True
+        self.row_valid[self.row % self.history_rows] = True
         self.row += 1
         self.column = 0
 
@@ -453,8 +485,8 @@ class BandModel:
                 priority = 1
             else:
                 priority = 2
-            bank = (read_column + source) % HISTORY_BANKS
-            address = (source % HISTORY_SLOTS) * 32 + read_column // 8
+            bank, address = history_place(source, read_column,
+                                          self.history_rows)
             requests.append((priority, index, bank, address))
         requests.sort()
 
@@ -478,13 +510,11 @@ class BandModel:
         return granted, reads
 
     def _history_word(self, source, column):
-        bank = (column + source) % HISTORY_BANKS
-        address = (source % HISTORY_SLOTS) * 32 + column // 8
+        bank, address = history_place(source, column, self.history_rows)
         return self.history[bank][address]
 
     def _write_history(self, word, row, column):
-        bank = (column + row) % HISTORY_BANKS
-        address = (row % HISTORY_SLOTS) * 32 + column // 8
+        bank, address = history_place(row, column, self.history_rows)
         self.history[bank][address] = word
 
     def _match(self, word, row, column, granted):
@@ -493,7 +523,7 @@ class BandModel:
             if not stream.loaded:
                 continue
             source = row - stream.distance
-            if not self.row_valid[source % HISTORY_SLOTS]:
+            if not self.row_valid[source % self.history_rows]:
                 continue
             step = stream.shift >> 5
             fraction = stream.shift & 31
@@ -660,6 +690,14 @@ class BandModel:
         self.output[-1] = (data, True)
 
     # Figures
+
+    def history_accesses(self):
+        """Reads and writes of the history macros. Every pixel word is
+        written, and a merged read costs no access."""
+        reads = sum(requested - merged - lost for requested, merged, lost
+                    in zip(self.reads_requested, self.reads_merged,
+                           self.lost_reads))
+        return reads, self.pixel_words
 
     def summary(self):
         return {

@@ -17,6 +17,8 @@ from band_model import (WHITE, BLACK, WORD_MASK, Transfer, config_word,
                         table_value, word_hash, word_key)
 
 SYMBOLS = 32
+HISTORY_ROWS = band_model.HISTORY_SLOTS
+LONG_ROWS = band_model.LONG_ROWS
 
 # The patched copy of the ECO sits under build/ and has no case folder of its
 # own, so the cases are those of the nearest folder above that holds them, or
@@ -518,11 +520,124 @@ CASES = {
 
 
 # -----------------------------------------------------------------------------
+# Cases of the long-screen derivative
+# -----------------------------------------------------------------------------
+
+# Flat patches of tone, since a tone that changes under a dot of several
+# hundred pixels breaks most screen copies. The levels give white and black
+# runs as well.
+PATCH_LEVELS = (0.3, 0.0, 0.55, 1.0, 0.8, 0.12)
+PATCH_PIXELS = 192
+SCREEN_COLUMNS = 8
+
+
+def patch_tone(x, y):
+    return PATCH_LEVELS[(x // PATCH_PIXELS) % len(PATCH_LEVELS)]
+
+
+def two_screen_rows(rows, width, screens, first_row=0):
+    """Rows whose words take each screen in turn, eight columns at a time.
+    Both screens have the period PY. The first repeats at both shifts and
+    the second at S1 alone, so stream 1 carries the copies there."""
+    pictures = [screened_rows(rows, width, period_x, step, period_y,
+                              patch_tone, first_row)
+                for period_x, step, period_y in screens]
+    return [[pictures[(column // SCREEN_COLUMNS) % 2][row][column]
+             for column in range(width)]
+            for row in range(rows)]
+
+
+ROWS32_PY16_WIDTH = 32
+ROWS32_PY16_SCREENS = ((16, 5, 16), (20, 9, 16))
+ROWS32_PY16_SHIFTS = (-5, 11)
+
+
+def rows32_py16(tables):
+    width = ROWS32_PY16_WIDTH
+    stream = Stream()
+    stream.configure(width, 16, *ROWS32_PY16_SHIFTS, tables)
+
+    # Band 1 wraps the history once, so rows 32 to 39 copy from slots 16 to 23
+    stream.plane(two_screen_rows(40, width, ROWS32_PY16_SCREENS))
+
+    # Band 2 goes on with screen rows 32 to 55. Its first 16 rows read slots
+    # 16 to 31, which still hold the rows 16 before them from band 1, so they
+    # would match if those slots were taken as valid.
+    stream.plane(two_screen_rows(24, width, ROWS32_PY16_SCREENS, first_row=32))
+    return (stream.transfers,
+            "two bands at PY 16, the second reading slots of the first")
+
+
+ROWS32_PY24_WIDTH = 40
+ROWS32_PY24_SCREENS = ((20, 7, 24), (26, 13, 24))
+ROWS32_PY24_SHIFTS = (-7, 13)
+
+
+def rows32_py24(tables):
+    picture = two_screen_rows(64, ROWS32_PY24_WIDTH, ROWS32_PY24_SCREENS)
+    stream = Stream()
+    stream.configure(ROWS32_PY24_WIDTH, 24, *ROWS32_PY24_SHIFTS, tables)
+    stream.plane(picture[:40])
+    stream.plane(picture[40:], band_start=False)
+    return (stream.transfers,
+            "one band of two planes at PY 24, copies across the plane end")
+
+
+ROWS32_PY31_WIDTHS = (32, 24)
+ROWS32_PY31_SCREENS = ((30, 11, 31), (32, 13, 31))
+ROWS32_PY31_SHIFTS = (-11, 19)
+
+
+def rows32_py31(tables):
+    wide, narrow = ROWS32_PY31_WIDTHS
+    picture = two_screen_rows(92, wide, ROWS32_PY31_SCREENS)
+    stream = Stream()
+    stream.configure(wide, 31, *ROWS32_PY31_SHIFTS, tables)
+    stream.plane(picture[:48])
+
+    # A new width leaves no row valid, although the second plane goes on with
+    # the screen, and PY 32 is refused, so PY stays 31
+    stream.packet([config_word(0, 0, narrow), config_word(0, 1, LONG_ROWS)])
+    stream.plane([row[:narrow] for row in picture[48:]], band_start=False)
+    return (stream.transfers,
+            "two planes at PY 31 with a new width and PY 32 refused between them")
+
+
+ROWS32_HALFTONE_WIDTH = 160
+ROWS32_HALFTONE_ROWS = 64
+ROWS32_HALFTONE_SCREEN = (24, 9, 24)
+ROWS32_HALFTONE_SHIFTS = (-9, 15)
+
+
+def rows32_halftone(tables):
+    period_x, step, period_y = ROWS32_HALFTONE_SCREEN
+    picture = screened_rows(ROWS32_HALFTONE_ROWS, ROWS32_HALFTONE_WIDTH,
+                            period_x, step, period_y, halftone_tone)
+    stream = Stream()
+    stream.configure(ROWS32_HALFTONE_WIDTH, period_y, *ROWS32_HALFTONE_SHIFTS,
+                     tables)
+    stream.plane(picture)
+    return stream.transfers, "one band of a clustered-dot halftone at PY 24"
+
+
+LONG_SCREEN_CASES = {
+    "rows32_py16": rows32_py16,
+    "rows32_py24": rows32_py24,
+    "rows32_py31": rows32_py31,
+    "rows32_halftone": rows32_halftone,
+}
+
+
+def history_rows(name):
+    return LONG_ROWS if name in LONG_SCREEN_CASES else HISTORY_ROWS
+
+
+# -----------------------------------------------------------------------------
 # Generation
 # -----------------------------------------------------------------------------
 
-def run_model(transfers, record=False):
-    model = band_model.BandModel(SYMBOLS, record=record)
+def run_model(transfers, record=False, rows=HISTORY_ROWS):
+    model = band_model.BandModel(SYMBOLS, record=record, history_rows=rows)
     output = model.run(transfers)
     return model, output
 
@@ -530,13 +645,25 @@ def run_model(transfers, record=False):
 def build(name, record=False):
     """Two passes: the first counts symbols with the reset tables, the second
     codes with tables fitted to those counts."""
-    builder = CASES[name]
+    builder = CASES.get(name) or LONG_SCREEN_CASES[name]
+    rows = history_rows(name)
     transfers, _ = builder(None)
-    first, _ = run_model(transfers)
+    first, _ = run_model(transfers, rows=rows)
     tables = (fitted_table(first.length_symbols), fitted_table(first.offset_symbols))
     transfers, description = builder(tables)
-    model, output = run_model(transfers, record)
+    model, output = run_model(transfers, record, rows)
     return Case(name, description, transfers, output, model.summary(), model)
+
+
+def raised_status(transfers, rows=HISTORY_ROWS):
+    """Every status flag that the case raises, whether a band start clears it
+    later or not."""
+    model = band_model.BandModel(SYMBOLS, history_rows=rows)
+    raised = 0
+    for transfer in transfers:
+        model.feed(*transfer)
+        raised |= model.status
+    return raised
 
 
 def render_input(case):
@@ -576,21 +703,41 @@ def read_entries(path):
     return values[1:]
 
 
+def case_files(case):
+    """Text of the two files of a case. The status line holds every flag that
+    the case raises, as in the files of release 1.0."""
+    raised = raised_status(case.transfers, history_rows(case.name))
+    summary = dict(case.summary, status=raised)
+    return {f"{case.name}.in.hex": render_input(case),
+            f"{case.name}.out.hex": render_output(case._replace(summary=summary))}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*",
+                        default=list(CASES) + list(LONG_SCREEN_CASES))
     parser.add_argument("--directory", type=pathlib.Path, default=CASE_DIRECTORY)
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the folder and write nothing")
     arguments = parser.parse_args()
 
-    arguments.directory.mkdir(parents=True, exist_ok=True)
+    if not arguments.check:
+        arguments.directory.mkdir(parents=True, exist_ok=True)
+    differing = []
     for name in arguments.names:
         case = build(name)
-        (arguments.directory / f"{name}.in.hex").write_text(render_input(case))
-        (arguments.directory / f"{name}.out.hex").write_text(render_output(case))
+        for file_name, text in case_files(case).items():
+            path = arguments.directory / file_name
+            if not arguments.check:
+                path.write_text(text)
+            elif not path.is_file() or path.read_text() != text:
+                differing.append(file_name)
         pixels = case.summary["pixel_words"]
-        print(f"{name:9s} {len(case.transfers):6d} in {pixels:6d} pixel "
+        print(f"{name:15s} {len(case.transfers):6d} in {pixels:6d} pixel "
               f"{len(case.output):6d} out  ratio {pixels / len(case.output):6.2f}")
-    return 0
+    for file_name in differing:
+        print(f"{file_name} differs from a fresh generation")
+    return 1 if differing else 0
 
 
 if __name__ == "__main__":

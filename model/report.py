@@ -9,6 +9,7 @@ import sys
 
 import band_model
 import cases
+import input_rate
 
 
 def main():
@@ -22,13 +23,14 @@ def main():
     transfers = [band_model.entry_transfer(entry)
                  for entry in cases.read_entries(path)]
     trace = arguments.trace.open("w") if arguments.trace else None
-    model = band_model.BandModel(cases.SYMBOLS, trace=trace)
+    rows = cases.history_rows(arguments.name)
+    model = band_model.BandModel(cases.SYMBOLS, trace=trace, history_rows=rows)
     output = model.run(transfers)
     if trace:
         trace.close()
     summary = model.summary()
 
-    print(f"Case {arguments.name}: {len(transfers)} input words, "
+    print(f"Case {arguments.name} at {rows} history rows: {len(transfers)} input words, "
           f"{summary['pixel_words']} pixel words, "
           f"{summary['match_words']} match words")
     print()
@@ -43,8 +45,16 @@ def main():
               f"{summary['reads_merged'][stream]:7d} "
               f"{summary['lost_reads'][stream]:7d}")
     print()
+    pixels = summary["pixel_words"]
+    reads, writes = model.history_accesses()
+    print(f"{'History':8s} {'accesses':>8s} {'per pixel word':>15s}")
+    print(f"{'reads':8s} {reads:8d} {reads / pixels:15.3f}")
+    print(f"{'writes':8s} {writes:8d} {writes / pixels:15.3f}")
+    print()
+    rate = input_rate.estimate(input_rate.token_lists(transfers, rows))
     print(f"Output words       {len(output)}")
-    print(f"Compression ratio  {summary['pixel_words'] / len(output):.2f}")
+    print(f"Compression ratio  {pixels / len(output):.2f}")
+    print(f"Input rate         {rate:.3f} words a cycle (estimate)")
     return 0
 
 

@@ -11,6 +11,7 @@ import band_decoder
 import band_model
 import bank_demand
 import cases
+import input_rate
 from band_model import BandModel, Transfer, WHITE, config_word, word_hash, word_key
 
 SYMBOLS = cases.SYMBOLS
@@ -652,6 +653,267 @@ class InputHeldFlag(unittest.TestCase):
     def test_status_bit_and_version(self):
         self.assertEqual(band_model.INPUT_HELD, 1 << 20)
         self.assertEqual(band_model.IDCODE >> 28, 2)
+
+
+
+# -----------------------------------------------------------------------------
+# Long-screen derivative
+# -----------------------------------------------------------------------------
+
+LONG_ROWS = band_model.LONG_ROWS
+SCREEN_CASES = {"rows32_py16": 16, "rows32_py24": 24, "rows32_py31": 31}
+
+
+def long_model(**options):
+    return BandModel(SYMBOLS, history_rows=LONG_ROWS, **options)
+
+
+def screen_copies(case, period, shift):
+    return [token for token in case.model.tokens
+            if token.kind == "copy" and (token.distance, token.shift) == (period, shift)]
+
+
+class KeptOverBand(BandModel):
+    """Keeps the row-valid flags across a band start."""
+
+    def _open_plane(self, band_start):
+        valid = list(self.row_valid)
+        super()._open_plane(band_start)
+        self.row_valid = valid
+
+
+class KeptOverWidth(BandModel):
+    """Keeps the row-valid flags across a change of WIDTH."""
+
+    def _write_config(self, data):
+        valid = list(self.row_valid)
+        super()._write_config(data)
+        self.row_valid = valid
+
+
+class LongScreenCases(unittest.TestCase):
+
+    def test_files_equal_fresh_generation(self):
+        for name in cases.LONG_SCREEN_CASES:
+            with self.subTest(case=name):
+                for file_name, text in cases.case_files(built(name)).items():
+                    path = cases.CASE_DIRECTORY / file_name
+                    self.assertEqual(path.read_text(), text)
+
+    def test_committed_output_is_model_output(self):
+        for name in cases.LONG_SCREEN_CASES:
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                self.assertEqual(long_model().run(transfers), output)
+
+    def test_round_trip(self):
+        for name in cases.LONG_SCREEN_CASES:
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                self.assertTrue(band_decoder.round_trip(transfers, output, SYMBOLS,
+                                                        LONG_ROWS))
+
+    def test_round_trip_fails_at_16_rows(self):
+        # A 16-row decoder refuses the PY of these cases
+        for name in SCREEN_CASES:
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                self.assertFalse(band_decoder.round_trip(transfers, output, SYMBOLS))
+
+    def test_both_shifts_carry_screen_copies(self):
+        for name, period in SCREEN_CASES.items():
+            with self.subTest(case=name):
+                case = built(name)
+                self.assertEqual(case.model.period, period)
+                for shift in (case.model.shift0, case.model.shift1):
+                    self.assertGreaterEqual(len(screen_copies(case, period, shift)), 10)
+                self.assertGreaterEqual(case.model.offset_symbols[0], 10)
+                self.assertGreaterEqual(case.model.offset_symbols[1], 10)
+
+    def test_screens_repeat_at_their_period(self):
+        for name, period in SCREEN_CASES.items():
+            screens = getattr(cases, name.upper() + "_SCREENS")
+            shift0, shift1 = getattr(cases, name.upper() + "_SHIFTS")
+            for period_x, step, period_y in screens:
+                with self.subTest(case=name, screen=(period_x, step)):
+                    self.assertEqual(period_y, period)
+                    self.assertEqual((shift1 + step) % period_x, 0)
+            self.assertEqual((shift0 + screens[0][1]) % screens[0][0], 0)
+            self.assertNotEqual((shift0 + screens[1][1]) % screens[1][0], 0)
+
+    def test_case_sizes(self):
+        for name in SCREEN_CASES:
+            with self.subTest(case=name):
+                transfers, _ = committed(name)
+                self.assertTrue(2000 <= len(transfers) <= 4000)
+        halftone = built("rows32_halftone")
+        self.assertGreaterEqual(halftone.summary["pixel_words"], 10000)
+        self.assertEqual(halftone.summary["tokens"]["end"], 1)
+        self.assertEqual(halftone.model.period, 24)
+
+    def test_band_start_leaves_old_slots_invalid(self):
+        case = built("rows32_py16")
+        planes, _ = band_decoder.input_planes(case.transfers, SYMBOLS, LONG_ROWS)
+        first, second = planes
+        width = len(first[0])
+        stale = 0
+        for row in range(16):
+            for column, word in enumerate(second[row]):
+                if word in (WHITE, band_model.BLACK):
+                    continue
+                source = first[row + 16]
+                if any(band_decoder.window(source, column, shift, width) == word
+                       for shift in (case.model.shift0, case.model.shift1)):
+                    stale += 1
+        self.assertGreaterEqual(stale, 100)
+        for token in case.model.tokens:
+            if token.plane == 1 and token.kind == "copy":
+                self.assertGreaterEqual(token.row - token.distance, 0)
+
+        transfers, output = committed("rows32_py16")
+        kept = KeptOverBand(SYMBOLS, history_rows=LONG_ROWS).run(transfers)
+        self.assertNotEqual(kept, output)
+
+    def test_width_change_leaves_every_slot_invalid(self):
+        case = built("rows32_py31")
+        first_row = plane_rows(case, 1)[0]
+        self.assertEqual(first_row, 48)
+        copies = [token for token in case.model.tokens
+                  if token.plane == 1 and token.kind == "copy"]
+        for token in copies:
+            self.assertGreaterEqual(token.row - token.distance, first_row)
+        self.assertTrue(any(token.distance == 31 for token in copies))
+
+        transfers, output = committed("rows32_py31")
+        kept = KeptOverWidth(SYMBOLS, history_rows=LONG_ROWS).run(transfers)
+        self.assertNotEqual(kept, output)
+
+    def test_period_32_is_refused_between_planes(self):
+        transfers, _ = committed("rows32_py31")
+        self.assertIn(config_word(0, 1, 32), [transfer.data for transfer in transfers
+                                             if transfer.config])
+        self.assertEqual(cases.raised_status(transfers, LONG_ROWS),
+                         band_model.CONFIG_ERROR)
+        self.assertEqual(built("rows32_py31").model.period, 31)
+
+    def test_copies_reach_across_plane_end(self):
+        case = built("rows32_py24")
+        first_row = plane_rows(case, 1)[0]
+        self.assertTrue(any(token.row - token.distance < first_row
+                            for token in screen_copies(case, 24, case.model.shift0)
+                            if token.plane == 1))
+
+    def test_halftone_rate(self):
+        transfers, _ = committed("rows32_halftone")
+        tokens = input_rate.token_lists(transfers, LONG_ROWS)
+        self.assertGreaterEqual(input_rate.estimate(tokens), 0.75)
+
+    def test_rate_estimate_of_literals(self):
+        # The packer takes 33 bits a literal, so noise enters at about 32 / 33
+        transfers, _ = committed("literals")
+        rate = input_rate.estimate(input_rate.token_lists(transfers))
+        self.assertAlmostEqual(rate, 32 / 33, delta=0.01)
+
+
+class LongScreenRules(unittest.TestCase):
+
+    def test_locked_cases_code_alike_at_32_rows(self):
+        for name in cases.CASES:
+            with self.subTest(case=name):
+                transfers, output = committed(name)
+                self.assertEqual(long_model().run(transfers), output)
+
+    def period_after(self, model, value):
+        model.feed(config_word(0, 1, value), config=True, row_end=True)
+        return model.period, bool(model.status & band_model.CONFIG_ERROR)
+
+    def test_period_range_at_32_rows(self):
+        model = long_model()
+        self.assertEqual(self.period_after(model, 16), (16, False))
+        self.assertEqual(self.period_after(model, 31), (31, False))
+        self.assertEqual(self.period_after(model, 32), (31, True))
+        for value in (0, 63, (1 << 21) - 1):
+            with self.subTest(value=value):
+                model = long_model()
+                self.assertEqual(self.period_after(model, value), (1, True))
+
+    def test_period_range_at_16_rows(self):
+        model = BandModel(SYMBOLS)
+        self.assertEqual(self.period_after(model, 15), (15, False))
+        self.assertEqual(self.period_after(model, 16), (15, True))
+
+    def test_decoder_takes_the_same_range(self):
+        for rows, longest in ((16, 15), (LONG_ROWS, 31)):
+            with self.subTest(rows=rows):
+                configuration = band_decoder.Configuration(SYMBOLS, rows)
+                for value in (longest, longest + 1):
+                    configuration.apply(config_word(0, 1, value))
+                self.assertEqual(configuration.period, longest)
+
+    def test_history_map(self):
+        for rows, words in ((16, 512), (LONG_ROWS, 1024)):
+            with self.subTest(rows=rows):
+                places = {band_model.history_place(row, column, rows)
+                          for row in range(rows) for column in range(256)}
+                self.assertEqual(len(places), rows * 256)
+                self.assertEqual(max(address for _, address in places), words - 1)
+        for row in range(64):
+            for column in range(256):
+                short = band_model.history_place(row, column)
+                long = band_model.history_place(row, column, LONG_ROWS)
+                self.assertEqual(short[0], long[0])
+        self.assertEqual(band_model.history_place(40, 100, LONG_ROWS), (4, 268))
+        self.assertEqual(band_model.history_place(40 - 24, 100, LONG_ROWS), (4, 524))
+
+    def test_written_slot_is_never_read(self):
+        for period in range(1, LONG_ROWS):
+            for row in range(2 * LONG_ROWS):
+                self.assertNotEqual((row - period) % LONG_ROWS, row % LONG_ROWS)
+
+    def test_history_accesses(self):
+        # Distinct words leave the hash streams empty. Equal shifts read one
+        # address, and a shift of one word reads nothing beyond the last column.
+        generator = random.Random(19)
+        words = [cases.random_word(generator) for _ in range(12)]
+        for shift1, reads in ((0, 12), (32, 21)):
+            with self.subTest(shift1=shift1):
+                stream = cases.Stream()
+                stream.configure(4, 1, 0, shift1)
+                stream.plane([words[row * 4:row * 4 + 4] for row in range(3)])
+                model = long_model()
+                model.run(stream.transfers)
+                self.assertEqual(model.history_accesses(), (reads, 12))
+
+    def test_only_known_history_sizes(self):
+        with self.assertRaises(ValueError):
+            BandModel(SYMBOLS, history_rows=24)
+
+    def test_idcode(self):
+        value = band_model.idcode(LONG_ROWS)
+        self.assertEqual(value, 0x0B4C2001)
+        self.assertEqual((value >> 28, (value >> 12) & 0xFFFF, (value >> 1) & 0x7FF,
+                          value & 1), (0, 0xB4C2, 0, 1))
+        self.assertEqual(band_model.idcode(), band_model.IDCODE)
+
+    def test_bist_phases(self):
+        for rows, march, total in ((16, 10240, 10767), (LONG_ROWS, 20480, 21007)):
+            with self.subTest(rows=rows):
+                phases = dict(band_model.bist_phases(rows))
+                self.assertEqual(phases, {"settle": 4, "march": march, "close": 11,
+                                          "head clearing": 512})
+                self.assertEqual(sum(phases.values()), total)
+
+    def test_bank_demand_repeats_every_eight_periods(self):
+        short = {period: found for period, _, found in bank_demand.survey()}
+        long = {period: found for period, _, found in bank_demand.survey(LONG_ROWS)}
+        self.assertEqual(sorted(long), list(range(1, LONG_ROWS)))
+        for period in range(1, LONG_ROWS):
+            self.assertEqual(long[period], short[(period - 1) % 8 + 1])
+        for name, period in SCREEN_CASES.items():
+            shifts = getattr(cases, name.upper() + "_SHIFTS")
+            self.assertFalse(bank_demand.screen_loss(period, *shifts, LONG_ROWS))
+        self.assertFalse(bank_demand.screen_loss(24, *cases.ROWS32_HALFTONE_SHIFTS,
+                                                 LONG_ROWS))
 
 
 if __name__ == "__main__":
