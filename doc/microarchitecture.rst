@@ -70,15 +70,16 @@ Signal                   Width  Meaning
 ``slot_data``            32     Pixel word; held unchanged on run words
 ``slot_run``             1      Run word (all white or all black)
 ``slot_color``           1      Color of a run word (1 black)
-``slot_row``             7      Row number modulo 128; bits 3:0 are the history slot
+``slot_row``             7      Row number modulo 128; its low ``SLOT_BITS`` bits are
+                                the history slot
 ``slot_column``          8      Column
 ``slot_row_end``         1      Last word of its row
 ``slot_plane_start``     1      First pixel word of a plane
-``slot_row_valid``       16     Row-valid flags as seen by this word, one per slot;
+``slot_row_valid``       16, 32 Row-valid flags as seen by this word, one per slot;
                                 held unchanged on run words
 ======================== ====== =====================================================
 
-``config_registers`` drives ``cfg_width`` (9), ``cfg_period`` (4),
+``config_registers`` drives ``cfg_width`` (9), ``cfg_period`` (``SLOT_BITS``),
 ``cfg_shift0`` (9) and ``cfg_shift1`` (9), which change only between planes.
 
 2.2 Hits
@@ -92,10 +93,10 @@ three for hit 2.
 -----------------
 
 ``candidate_generator`` registers at the end of P5, for each stream ``i``:
-``request_valid[i]``, ``request_bank[i]`` (3), ``request_address[i]`` (9) and
-``request_class[i]`` (2, 0 first). It also registers the history write of the
-slot: ``write_valid``, ``write_bank`` (3), ``write_address`` (9) and
-``write_data`` (32). ``history_memory`` grants in P6 and returns in P9, for each
+``request_valid[i]``, ``request_bank[i]`` (3), ``request_address[i]``
+(``HISTORY_ADDRESS_BITS``) and ``request_class[i]`` (2, 0 first). It also
+registers the history write of the slot: ``write_valid``, ``write_bank`` (3),
+``write_address`` (``HISTORY_ADDRESS_BITS``) and ``write_data`` (32). ``history_memory`` grants in P6 and returns in P9, for each
 stream, ``read_data[i]`` (32) and ``read_granted[i]``.
 
 2.4 Windows
@@ -113,17 +114,19 @@ matcher keeps the last read word and its validity, and gives ``match[i]``.
 ``match_selector`` writes up to two tokens a cycle into ``token_queue``, the
 older first. A token has a kind (3 bits: 0 literal, 1 copy, 2 white run,
 3 black run, 4 end of plane) and a 32-bit payload: the word for a literal,
-``{L - 1, d, s}`` in bits 25:18, 17:14 and 13:0 for a copy, and ``L - 1`` in
-bits 7:0 for a run. ``s`` is a two's complement pixel shift. ``token_queue``
+``{L - 1, d, s}`` for a copy, with ``s`` in bits 13:0, ``d`` in the
+``SLOT_BITS`` bits above it and ``L - 1`` in the 8 bits from
+``COPY_LENGTH_LSB``, and ``L - 1`` in bits 7:0 for a run. ``s`` is a two's complement pixel shift. ``token_queue``
 reports its free entries to ``input_stage``, which lets a slot into P1 only
 while the free entries exceed twice the slots between P1 and P10.
 
 2.6 Memories
 ------------
 
-Each macro sits in a wrapper (``sram_2p_512x32``, ``sram_2p_512x16``,
-``sram_1p_512x32``, ``sram_2p_256x32``) that ties ``*_DLY`` and the bit masks
-to 1 and joins each port's functional and BIST clock. The wrapper holds no
+Each macro sits in a wrapper (``sram_2p_512x32`` or ``sram_2p_1024x32``,
+``sram_2p_512x16``, ``sram_1p_512x32``, ``sram_2p_256x32``) that ties
+``*_DLY`` and the bit masks to 1 and joins each port's functional and BIST
+clock. The wrapper holds no
 logic, so its pins are the macro's. ``memory_bist`` drives the BIST pins of
 every port from registers next to the macro and compares the read data in a
 collar (``bist_collar``) beside it.
@@ -201,3 +204,54 @@ the layout flow stitches the scan flops between them after global
 placement, in chains of equal length within one flop, and adds a lockup
 latch where a chain passes between the core and video trees. The TAP, its
 reset synchronizer and the chain ends are not scanned.
+
+5. History size
+===============
+
+The number of history rows is the source macro ``BAND_HISTORY_ROWS``: 16 for
+the released products and 32 for the long-screen derivative, 16 when it is
+not given. ``band_compressor_pkg`` holds it as ``HISTORY_ROWS`` and derives
+the widths that depend on it, which every unit takes from the package. The
+derived constants are given in the following table.
+
+======================== ============== ============== ======================================
+Constant                 16 rows        32 rows        Meaning
+======================== ============== ============== ======================================
+``SLOT_BITS``            4              5              History slot, ``PY`` and every row
+                                                       distance
+``HISTORY_ADDRESS_BITS`` 9              10             Address of a history bank
+``BIST_ADDRESS_BITS``    9              10             Address of the march
+``COPY_LENGTH_LSB``      18             19             Lowest bit of ``L - 1`` in a copy
+                                                       payload
+``IDCODE_VALUE``         ``0x2B4C1001`` ``0x0B4C2001`` IDCODE of the TAP
+======================== ============== ============== ======================================
+
+The units that change with the size are given in the following table. The
+bank of a word, the hash index, the code tables, the token queue, the coder's
+codes and the FIFO are the same at both sizes.
+
+======================= =================================================================
+Unit                    Change with the size
+======================= =================================================================
+``input_stage``         One row-valid flag for each slot, set at the slot's row end
+``config_registers``    ``PY`` takes 1 to ``HISTORY_ROWS`` - 1; a write outside that
+                        range sets ``CONFIG_ERROR``
+``candidate_generator`` Slots of the screen and hash rows, stream distances and the
+                        request and write addresses
+``history_memory``      Bank wrapper (``sram_2p_512x32`` or ``sram_2p_1024x32``) and
+                        address width
+``match_selector``      Distance of the open copy and of the payload
+``prefix_coder``        Distance field and its comparison with ``PY``
+``memory_bist``         March over 512 or 1,024 addresses. Each collar has the address
+                        width of its macro and skips the steps above it, so at 32
+                        rows the 512-word macros take addresses 0 to 511, and the
+                        FIFO takes 0 to 255 at both sizes.
+``jtag_tap``            ``IDCODE_VALUE``
+======================= =================================================================
+
+The bank wrapper is chosen by the preprocessor, through the flag
+``BAND_HISTORY_ROWS_16`` or ``BAND_HISTORY_ROWS_32`` that the package file
+defines, and not by a generate block. Each bank therefore keeps the
+instance path ``u_history_memory.history_bank[b].bank.macro`` at both sizes.
+Because every file after the package must see that flag, the sources are
+read as one compilation unit.

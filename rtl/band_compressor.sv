@@ -107,126 +107,126 @@ module band_compressor
   // ==========================================================================
 
   // Configuration
-  logic [8:0]                      cfg_width;
-  logic [3:0]                      cfg_period;
-  logic [8:0]                      cfg_shift0;
-  logic [8:0]                      cfg_shift1;
-  logic                            config_write;
-  logic [31:0]                     config_word;
-  logic                            width_changed;
-  logic                            config_error;
-  logic [$clog2(CODE_SYMBOLS)-1:0] length_symbol;
-  logic [20:0]                     length_entry;
-  logic [$clog2(CODE_SYMBOLS)-1:0] offset_symbol;
-  logic [20:0]                     offset_entry;
+  logic [8:0]                           cfg_width;
+  logic [SLOT_BITS-1:0]                 cfg_period;
+  logic [8:0]                           cfg_shift0;
+  logic [8:0]                           cfg_shift1;
+  logic                                 config_write;
+  logic [31:0]                          config_word;
+  logic                                 width_changed;
+  logic                                 config_error;
+  logic [$clog2(CODE_SYMBOLS)-1:0]      length_symbol;
+  logic [20:0]                          length_entry;
+  logic [$clog2(CODE_SYMBOLS)-1:0]      offset_symbol;
+  logic [20:0]                          offset_entry;
 
   // Slot bus
-  logic                            slot_valid;
-  logic                            slot_marker;
-  logic [31:0]                     slot_data;
-  logic                            slot_run;
-  logic                            slot_color;
-  logic [6:0]                      slot_row;
-  logic [7:0]                      slot_column;
-  logic                            slot_row_end;
-  logic                            slot_plane_start;
-  logic [15:0]                     slot_row_valid;
+  logic                                 slot_valid;
+  logic                                 slot_marker;
+  logic [31:0]                          slot_data;
+  logic                                 slot_run;
+  logic                                 slot_color;
+  logic [6:0]                           slot_row;
+  logic [7:0]                           slot_column;
+  logic                                 slot_row_end;
+  logic                                 slot_plane_start;
+  logic [HISTORY_ROWS-1:0]              slot_row_valid;
 
   // Hits
-  logic                            hit1_valid;
-  logic                            hit1_far;
-  logic [7:0]                      hit1_column;
-  logic                            hit2_valid;
-  logic                            hit2_far;
-  logic [7:0]                      hit2_column;
+  logic                                 hit1_valid;
+  logic                                 hit1_far;
+  logic [7:0]                           hit1_column;
+  logic                                 hit2_valid;
+  logic                                 hit2_far;
+  logic [7:0]                           hit2_column;
 
   // History requests and read words
-  logic [3:0]                      request_valid;
-  logic [3:0][2:0]                 request_bank;
-  logic [3:0][8:0]                 request_address;
-  logic [3:0][1:0]                 request_class;
-  logic                            write_valid;
-  logic [2:0]                      write_bank;
-  logic [8:0]                      write_address;
-  logic [31:0]                     write_data;
-  logic [3:0][31:0]                read_data;
-  logic [3:0]                      read_granted;
+  logic [3:0]                           request_valid;
+  logic [3:0][2:0]                      request_bank;
+  logic [3:0][HISTORY_ADDRESS_BITS-1:0] request_address;
+  logic [3:0][1:0]                      request_class;
+  logic                                 write_valid;
+  logic [2:0]                           write_bank;
+  logic [HISTORY_ADDRESS_BITS-1:0]      write_address;
+  logic [31:0]                          write_data;
+  logic [3:0][31:0]                     read_data;
+  logic [3:0]                           read_granted;
 
   // Windows
-  logic                            window_valid;
-  logic [31:0]                     window_word;
-  logic [3:0]                      window_loaded;
-  logic [3:0]                      window_row_ok;
-  logic [3:0][4:0]                 window_shift;
-  logic [3:0]                      window_read_white;
-  logic [3:0]                      window_trail_white;
-  logic [3:0]                      window_trail_carry;
+  logic                                 window_valid;
+  logic [31:0]                          window_word;
+  logic [3:0]                           window_loaded;
+  logic [3:0]                           window_row_ok;
+  logic [3:0][4:0]                      window_shift;
+  logic [3:0]                           window_read_white;
+  logic [3:0]                           window_trail_white;
+  logic [3:0]                           window_trail_carry;
 
   // Words and matches
-  logic                            word_valid;
-  logic                            word_marker;
-  logic [31:0]                     word_data;
-  logic                            word_run;
-  logic                            word_color;
-  logic                            word_row_end;
-  logic [3:0]                      stream_reloaded;
-  logic [3:0][3:0]                 stream_distance;
-  logic [3:0][13:0]                stream_shift;
-  logic [3:0]                      match;
-  logic [3:0]                      match_result;
+  logic                                 word_valid;
+  logic                                 word_marker;
+  logic [31:0]                          word_data;
+  logic                                 word_run;
+  logic                                 word_color;
+  logic                                 word_row_end;
+  logic [3:0]                           stream_reloaded;
+  logic [3:0][SLOT_BITS-1:0]            stream_distance;
+  logic [3:0][13:0]                     stream_shift;
+  logic [3:0]                           match;
+  logic [3:0]                           match_result;
 
   // Tokens
-  logic [1:0]                      token_valid;
-  logic [1:0][2:0]                 token_kind;
-  logic [1:0][31:0]                token_payload;
-  logic                            queue_valid;
-  logic [2:0]                      queue_kind;
-  logic [31:0]                     queue_payload;
-  logic                            queue_read;
-  logic [5:0]                      queue_free;
+  logic [1:0]                           token_valid;
+  logic [1:0][2:0]                      token_kind;
+  logic [1:0][31:0]                     token_payload;
+  logic                                 queue_valid;
+  logic [2:0]                           queue_kind;
+  logic [31:0]                          queue_payload;
+  logic                                 queue_read;
+  logic [5:0]                           queue_free;
 
   // Codes and packed words
-  logic                            code_valid;
-  logic [55:0]                     code_bits;
-  logic [5:0]                      code_length;
-  logic                            code_last;
-  logic                            code_ready;
-  logic                            packed_valid;
-  logic [31:0]                     packed_data;
-  logic                            packed_last;
-  logic                            packed_ready;
+  logic                                 code_valid;
+  logic [55:0]                          code_bits;
+  logic [5:0]                           code_length;
+  logic                                 code_last;
+  logic                                 code_ready;
+  logic                                 packed_valid;
+  logic [31:0]                          packed_data;
+  logic                                 packed_last;
+  logic                                 packed_ready;
 
   // Control
-  logic                            heads_clearing;
-  logic                            plane_open;
-  logic                            drain_done;
-  logic [5:0]                      status_flags;
+  logic                                 heads_clearing;
+  logic                                 plane_open;
+  logic                                 drain_done;
+  logic [5:0]                           status_flags;
 
   // Activity
-  logic                            input_active;
-  logic                            config_active;
-  logic                            hash_active;
-  logic                            candidate_active;
-  logic                            history_active;
-  logic [3:0]                      matcher_active;
-  logic                            selector_active;
-  logic                            queue_active;
-  logic                            coder_active;
-  logic                            packer_active;
-  logic                            output_active;
+  logic                                 input_active;
+  logic                                 config_active;
+  logic                                 hash_active;
+  logic                                 candidate_active;
+  logic                                 history_active;
+  logic [3:0]                           matcher_active;
+  logic                                 selector_active;
+  logic                                 queue_active;
+  logic                                 coder_active;
+  logic                                 packer_active;
+  logic                                 output_active;
 
   // BIST
-  logic                            bist_request;
-  logic                            bist_idle;
-  logic                            bist_pending;
-  logic                            bist_active;
-  logic                            bist_hold;
-  logic                            bist_flush;
-  logic                            bist_done;
-  logic                            bist_fail;
-  logic [MACRO_COUNT-1:0]          bist_macro_fail;
-  bist_drive_t [MACRO_COUNT-1:0]   bist_drive;
-  macro_read_t [MACRO_COUNT-1:0]   macro_read;
+  logic                                 bist_request;
+  logic                                 bist_idle;
+  logic                                 bist_pending;
+  logic                                 bist_active;
+  logic                                 bist_hold;
+  logic                                 bist_flush;
+  logic                                 bist_done;
+  logic                                 bist_fail;
+  logic [MACRO_COUNT-1:0]               bist_macro_fail;
+  bist_drive_t [MACRO_COUNT-1:0]        bist_drive;
+  macro_read_t [MACRO_COUNT-1:0]        macro_read;
 
   // ==========================================================================
   // Input and configuration
@@ -576,7 +576,9 @@ module band_compressor
     .macro_read      (macro_read)
   );
 
-  jtag_tap u_jtag_tap (
+  jtag_tap #(
+    .IDCODE_VALUE (IDCODE_VALUE)
+  ) u_jtag_tap (
     .tck             (tck),
     .reset_n         (tap_reset_n),
     .tms             (tms),

@@ -5,31 +5,32 @@
 module bist_collar
   import band_compressor_pkg::bist_drive_t;
   import band_compressor_pkg::macro_read_t;
+  import band_compressor_pkg::BIST_ADDRESS_BITS;
 #(
   parameter int ADDRESS_WIDTH = 9,
   parameter int DATA_WIDTH    = 32,
   parameter bit TWO_PORT      = 1'b1
 ) (
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic                         clock,
+  input  logic                         reset_n,
+  input  logic                         scan_en,
 
   // Commands from the controller
-  input  logic        active,
-  input  logic        clear,
-  input  logic        command_enable,
-  input  logic        command_valid,
-  input  logic        command_port,
-  input  logic        command_write,
-  input  logic [8:0]  command_address,
-  input  logic        command_data,
-  input  logic        command_expect,
+  input  logic                         active,
+  input  logic                         clear,
+  input  logic                         command_enable,
+  input  logic                         command_valid,
+  input  logic                         command_port,
+  input  logic                         command_write,
+  input  logic [BIST_ADDRESS_BITS-1:0] command_address,
+  input  logic                         command_data,
+  input  logic                         command_expect,
 
   // Macro pins
-  output bist_drive_t drive,
-  input  macro_read_t read,
+  output bist_drive_t                  drive,
+  input  macro_read_t                  read,
 
-  output logic        fail
+  output logic                         fail
 );
 
   // ------------------------------------------------------------------------
@@ -39,8 +40,8 @@ module bist_collar
   logic in_range;
   logic a_operation;
 
-  if (ADDRESS_WIDTH < 9) begin : g_short
-    assign in_range = (command_address[8:ADDRESS_WIDTH] == '0);
+  if (ADDRESS_WIDTH < BIST_ADDRESS_BITS) begin : g_short
+    assign in_range = (command_address[BIST_ADDRESS_BITS-1:ADDRESS_WIDTH] == '0);
   end else begin : g_full
     assign in_range = 1'b1;
   end
@@ -109,7 +110,7 @@ module bist_collar
   assign drive.a_enable  = a_enable;
   assign drive.a_write   = a_write;
   assign drive.a_read    = a_read;
-  assign drive.a_address = 9'(address);
+  assign drive.a_address = BIST_ADDRESS_BITS'(address);
   assign drive.a_data    = {32{data}};
 
   // ------------------------------------------------------------------------
@@ -188,7 +189,7 @@ module bist_collar
     assign drive.b_enable  = b_enable;
     assign drive.b_write   = b_write;
     assign drive.b_read    = b_read;
-    assign drive.b_address = 9'(address);
+    assign drive.b_address = BIST_ADDRESS_BITS'(address);
     assign drive.b_data    = {32{data}};
     assign b_mismatch      = b_check_capture && (b_capture != {DATA_WIDTH{expect_capture}});
     assign b_check_due     = b_check_macro | b_check_capture;

@@ -2,72 +2,74 @@
 // candidate_generator.sv : candidate streams, reloads and history requests
 // ============================================================================
 
-module candidate_generator (
-  input  logic             clock,
-  input  logic             reset_n,
-  input  logic             scan_en,
+module candidate_generator
+  import band_compressor_pkg::*;
+(
+  input  logic                                 clock,
+  input  logic                                 reset_n,
+  input  logic                                 scan_en,
 
   // Configuration
-  input  logic [8:0]       cfg_width,
-  input  logic [3:0]       cfg_period,
-  input  logic [8:0]       cfg_shift0,
-  input  logic [8:0]       cfg_shift1,
+  input  logic [8:0]                           cfg_width,
+  input  logic [SLOT_BITS-1:0]                 cfg_period,
+  input  logic [8:0]                           cfg_shift0,
+  input  logic [8:0]                           cfg_shift1,
 
   // Slot bus in P1
-  input  logic             slot_valid,
-  input  logic             slot_marker,
-  input  logic [31:0]      slot_data,
-  input  logic             slot_run,
-  input  logic             slot_color,
-  input  logic [6:0]       slot_row,
-  input  logic [7:0]       slot_column,
-  input  logic             slot_row_end,
-  input  logic             slot_plane_start,
-  input  logic [15:0]      slot_row_valid,
+  input  logic                                 slot_valid,
+  input  logic                                 slot_marker,
+  input  logic [31:0]                          slot_data,
+  input  logic                                 slot_run,
+  input  logic                                 slot_color,
+  input  logic [6:0]                           slot_row,
+  input  logic [7:0]                           slot_column,
+  input  logic                                 slot_row_end,
+  input  logic                                 slot_plane_start,
+  input  logic [HISTORY_ROWS-1:0]              slot_row_valid,
 
   // Hits in P5
-  input  logic             hit1_valid,
-  input  logic             hit1_far,
-  input  logic [7:0]       hit1_column,
-  input  logic             hit2_valid,
-  input  logic             hit2_far,
-  input  logic [7:0]       hit2_column,
+  input  logic                                 hit1_valid,
+  input  logic                                 hit1_far,
+  input  logic [7:0]                           hit1_column,
+  input  logic                                 hit2_valid,
+  input  logic                                 hit2_far,
+  input  logic [7:0]                           hit2_column,
 
   // Results of the last pixel word that left P9
-  input  logic [3:0]       match_result,
+  input  logic [3:0]                           match_result,
 
   // Read requests and history write, registered at the end of P5
-  output logic [3:0]       request_valid,
-  output logic [3:0][2:0]  request_bank,
-  output logic [3:0][8:0]  request_address,
-  output logic [3:0][1:0]  request_class,
-  output logic             write_valid,
-  output logic [2:0]       write_bank,
-  output logic [8:0]       write_address,
-  output logic [31:0]      write_data,
+  output logic [3:0]                           request_valid,
+  output logic [3:0][2:0]                      request_bank,
+  output logic [3:0][HISTORY_ADDRESS_BITS-1:0] request_address,
+  output logic [3:0][1:0]                      request_class,
+  output logic                                 write_valid,
+  output logic [2:0]                           write_bank,
+  output logic [HISTORY_ADDRESS_BITS-1:0]      write_address,
+  output logic [31:0]                          write_data,
 
   // Window descriptors in P8
-  output logic             window_valid,
-  output logic [31:0]      window_word,
-  output logic [3:0]       window_loaded,
-  output logic [3:0]       window_row_ok,
-  output logic [3:0][4:0]  window_shift,
-  output logic [3:0]       window_read_white,
-  output logic [3:0]       window_trail_white,
-  output logic [3:0]       window_trail_carry,
+  output logic                                 window_valid,
+  output logic [31:0]                          window_word,
+  output logic [3:0]                           window_loaded,
+  output logic [3:0]                           window_row_ok,
+  output logic [3:0][4:0]                      window_shift,
+  output logic [3:0]                           window_read_white,
+  output logic [3:0]                           window_trail_white,
+  output logic [3:0]                           window_trail_carry,
 
   // Word and stream offsets in P9
-  output logic             word_valid,
-  output logic             word_marker,
-  output logic [31:0]      word_data,
-  output logic             word_run,
-  output logic             word_color,
-  output logic             word_row_end,
-  output logic [3:0]       stream_reloaded,
-  output logic [3:0][3:0]  stream_distance,
-  output logic [3:0][13:0] stream_shift,
+  output logic                                 word_valid,
+  output logic                                 word_marker,
+  output logic [31:0]                          word_data,
+  output logic                                 word_run,
+  output logic                                 word_color,
+  output logic                                 word_row_end,
+  output logic [3:0]                           stream_reloaded,
+  output logic [3:0][SLOT_BITS-1:0]            stream_distance,
+  output logic [3:0][13:0]                     stream_shift,
 
-  output logic             active
+  output logic                                 active
 );
 
   localparam logic [1:0] CLASS_MATCHED = 2'd0;
@@ -78,13 +80,13 @@ module candidate_generator (
   // P1: row validity of the candidate rows
   // --------------------------------------------------------------------------
 
-  logic [3:0] screen_slot;
-  logic [3:0] near_slot;
-  logic [3:0] far_slot;
+  logic [SLOT_BITS-1:0] screen_slot;
+  logic [SLOT_BITS-1:0] near_slot;
+  logic [SLOT_BITS-1:0] far_slot;
 
-  assign screen_slot = slot_row[3:0] - cfg_period;
-  assign near_slot   = slot_row[3:0] - 4'd1;
-  assign far_slot    = slot_row[3:0] - 4'd3;
+  assign screen_slot = slot_row[SLOT_BITS-1:0] - cfg_period;
+  assign near_slot   = slot_row[SLOT_BITS-1:0] - SLOT_BITS'(1);
+  assign far_slot    = slot_row[SLOT_BITS-1:0] - SLOT_BITS'(3);
 
   // --------------------------------------------------------------------------
   // P2 to P4: slot fields
@@ -242,11 +244,11 @@ module candidate_generator (
   assign screen_fraction[0] = cfg_shift0[4:0];
   assign screen_fraction[1] = cfg_shift1[4:0];
 
-  logic       p4_match_word;
-  logic [3:0] p4_screen_slot;
+  logic                 p4_match_word;
+  logic [SLOT_BITS-1:0] p4_screen_slot;
 
   assign p4_match_word  = p4_valid && !p4_marker && !p4_run;
-  assign p4_screen_slot = p4_row[3:0] - cfg_period;
+  assign p4_screen_slot = p4_row[SLOT_BITS-1:0] - cfg_period;
 
   logic signed [9:0] screen_trail_column [2];
   logic signed [9:0] screen_read_column [2];
@@ -266,11 +268,11 @@ module candidate_generator (
     end
   end
 
-  logic [1:0]      p5_screen_read_inside;
-  logic [1:0]      p5_screen_trail_inside;
-  logic [1:0][2:0] p5_screen_bank;
-  logic [3:0]      p5_screen_slot;
-  logic [1:0][4:0] p5_screen_word;
+  logic [1:0]           p5_screen_read_inside;
+  logic [1:0]           p5_screen_trail_inside;
+  logic [1:0][2:0]      p5_screen_bank;
+  logic [SLOT_BITS-1:0] p5_screen_slot;
+  logic [1:0][4:0]      p5_screen_word;
 
   logic            screen_clock;
 
@@ -449,16 +451,16 @@ module candidate_generator (
   assign hit_column[0] = hit1_column;
   assign hit_column[1] = hit2_column;
 
-  logic              hash_was_loaded [2];
-  logic signed [9:0] hash_column [2];
-  logic [1:0]        hash_reload;
-  logic [1:0]        hash_now_loaded;
-  logic [1:0]        hash_now_far;
-  logic [1:0][8:0]   hash_now_offset;
-  logic [1:0][7:0]   hash_read_column;
-  logic [1:0]        hash_read_inside;
-  logic [1:0][3:0]   hash_slot;
-  logic [1:0]        hash_row_ok;
+  logic                      hash_was_loaded [2];
+  logic signed [9:0]         hash_column [2];
+  logic [1:0]                hash_reload;
+  logic [1:0]                hash_now_loaded;
+  logic [1:0]                hash_now_far;
+  logic [1:0][8:0]           hash_now_offset;
+  logic [1:0][7:0]           hash_read_column;
+  logic [1:0]                hash_read_inside;
+  logic [1:0][SLOT_BITS-1:0] hash_slot;
+  logic [1:0]                hash_row_ok;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -481,7 +483,7 @@ module candidate_generator (
         hash_read_inside[j] = !hash_column[j][9] && (hash_column[j] < $signed({1'b0, cfg_width}));
       end
 
-      hash_slot[j]   = p5_row[3:0] - (hash_now_far[j] ? 4'd3 : 4'd1);
+      hash_slot[j]   = p5_row[SLOT_BITS-1:0] - (hash_now_far[j] ? SLOT_BITS'(3) : SLOT_BITS'(1));
       hash_row_ok[j] = hash_now_far[j] ? p5_far_row_ok : p5_near_row_ok;
     end
   end
@@ -511,10 +513,10 @@ module candidate_generator (
   // P5: read requests and history write
   // --------------------------------------------------------------------------
 
-  logic [3:0]      next_request;
-  logic [3:0][2:0] next_bank;
-  logic [3:0][8:0] next_address;
-  logic [3:0][1:0] next_class;
+  logic [3:0]                           next_request;
+  logic [3:0][2:0]                      next_bank;
+  logic [3:0][HISTORY_ADDRESS_BITS-1:0] next_address;
+  logic [3:0][1:0]                      next_class;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -565,7 +567,7 @@ module candidate_generator (
 
   // The match word of the history write is the one in P6, and its address
   // comes from the place of the last pixel word.
-  assign write_address = {previous_row[3:0], previous_column[7:3]};
+  assign write_address = {previous_row[SLOT_BITS-1:0], previous_column[7:3]};
   assign write_data    = write_run ? {32{write_color}} : p6_data;
 
   // --------------------------------------------------------------------------
@@ -963,7 +965,7 @@ module candidate_generator (
     end
     for (int j = 0; j < 2; j++) begin
       window_shift[2+j]    = 5'd0;
-      stream_distance[2+j] = p9_far[j] ? 4'd3 : 4'd1;
+      stream_distance[2+j] = p9_far[j] ? SLOT_BITS'(3) : SLOT_BITS'(1);
       stream_shift[2+j]    = {p9_offset[j], 5'd0};
     end
   end

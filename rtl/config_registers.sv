@@ -2,7 +2,9 @@
 // config_registers.sv : control registers and both code tables
 // ============================================================================
 
-module config_registers #(
+module config_registers
+  import band_compressor_pkg::*;
+#(
   parameter int CODE_SYMBOLS = 32
 ) (
   input  logic                            clock,
@@ -15,7 +17,7 @@ module config_registers #(
 
   // Control registers
   output logic [8:0]                      cfg_width,
-  output logic [3:0]                      cfg_period,
+  output logic [SLOT_BITS-1:0]            cfg_period,
   output logic [8:0]                      cfg_shift0,
   output logic [8:0]                      cfg_shift1,
   output logic                            width_changed,
@@ -66,7 +68,7 @@ module config_registers #(
   assign write_table   = config_write & ((target == 4'd1) | (target == 4'd2));
 
   assign width_ok  = (value >= 21'd1) & (value <= 21'd256);
-  assign period_ok = (value >= 21'd1) & (value <= 21'd15);
+  assign period_ok = (value >= 21'd1) & (value <= 21'(HISTORY_ROWS - 1));
   assign shift_ok  = value[20:9] == 12'd0;
   assign entry_ok  = value[20:16] <= 5'd16;
   assign symbol_ok = index < 7'(CODE_SYMBOLS);
@@ -97,14 +99,14 @@ module config_registers #(
   always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
       cfg_width  <= 9'd256;
-      cfg_period <= 4'd1;
+      cfg_period <= SLOT_BITS'(1);
       cfg_shift0 <= 9'd0;
       cfg_shift1 <= 9'd0;
     end else begin
       if (write_width)
         cfg_width <= value[8:0];
       if (write_period)
-        cfg_period <= value[3:0];
+        cfg_period <= value[SLOT_BITS-1:0];
       if (write_shift0)
         cfg_shift0 <= value[8:0];
       if (write_shift1)

@@ -9,6 +9,7 @@ rtl/clock_mux.sv
 rtl/clock_gate.sv
 rtl/lockup_latch.sv
 rtl/sram_2p_512x32.sv
+rtl/sram_2p_1024x32.sv
 rtl/sram_2p_512x16.sv
 rtl/sram_1p_512x32.sv
 rtl/sram_2p_256x32.sv

@@ -5,30 +5,30 @@
 module history_memory
   import band_compressor_pkg::*;
 (
-  input  logic             clock,
-  input  logic             reset_n,
-  input  logic             scan_en,
-  input  logic             bist_hold,
+  input  logic                                 clock,
+  input  logic                                 reset_n,
+  input  logic                                 scan_en,
+  input  logic                                 bist_hold,
 
   // Read requests and history write in P6
-  input  logic [3:0]       request_valid,
-  input  logic [3:0][2:0]  request_bank,
-  input  logic [3:0][8:0]  request_address,
-  input  logic [3:0][1:0]  request_class,
-  input  logic             write_valid,
-  input  logic [2:0]       write_bank,
-  input  logic [8:0]       write_address,
-  input  logic [31:0]      write_data,
+  input  logic [3:0]                           request_valid,
+  input  logic [3:0][2:0]                      request_bank,
+  input  logic [3:0][HISTORY_ADDRESS_BITS-1:0] request_address,
+  input  logic [3:0][1:0]                      request_class,
+  input  logic                                 write_valid,
+  input  logic [2:0]                           write_bank,
+  input  logic [HISTORY_ADDRESS_BITS-1:0]      write_address,
+  input  logic [31:0]                          write_data,
 
   // Read words in P9
-  output logic [3:0][31:0] read_data,
-  output logic [3:0]       read_granted,
+  output logic [3:0][31:0]                     read_data,
+  output logic [3:0]                           read_granted,
 
   // BIST
-  input  bist_drive_t      history_bist [8],
-  output macro_read_t      history_read [8],
+  input  bist_drive_t                          history_bist [8],
+  output macro_read_t                          history_read [8],
 
-  output logic             active
+  output logic                                 active
 );
 
   // --------------------------------------------------------------------------
@@ -109,20 +109,20 @@ module history_memory
   // P6: macro pins
   // --------------------------------------------------------------------------
 
-  logic [7:0]      next_a_enable;
-  logic [7:0]      next_a_write;
-  logic [7:0]      next_a_read;
-  logic [7:0][8:0] next_a_address;
-  logic [7:0]      next_b_enable;
-  logic [7:0][8:0] next_b_address;
+  logic [7:0]                           next_a_enable;
+  logic [7:0]                           next_a_write;
+  logic [7:0]                           next_a_read;
+  logic [7:0][HISTORY_ADDRESS_BITS-1:0] next_a_address;
+  logic [7:0]                           next_b_enable;
+  logic [7:0][HISTORY_ADDRESS_BITS-1:0] next_b_address;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       next_a_write[b]   = write_valid && (write_bank == 3'(b)) && !bist_hold;
       next_a_read[b]    = 1'b0;
-      next_a_address[b] = 9'd0;
+      next_a_address[b] = '0;
       next_b_enable[b]  = 1'b0;
-      next_b_address[b] = 9'd0;
+      next_b_address[b] = '0;
       for (int i = 0; i < 4; i++) begin
         if (leader_granted[i] && (request_bank[i] == 3'(b)) && !bist_hold) begin
           if (leader_port_b[i]) begin
@@ -146,13 +146,13 @@ module history_memory
   // is captured one cycle later, at the end of P7. The write data reaches
   // only the bank being written and is 0 at the others, whose data pins then
   // stay still; a bank ignores its data pins without a write.
-  logic [7:0]  a_enable;
-  logic [7:0]  a_write;
-  logic [7:0]  a_read;
-  logic [7:0]  b_enable;
-  logic [8:0]  a_address [8];
-  logic [31:0] a_write_data [8];
-  logic [8:0]  b_address [8];
+  logic [7:0]                      a_enable;
+  logic [7:0]                      a_write;
+  logic [7:0]                      a_read;
+  logic [7:0]                      b_enable;
+  logic [HISTORY_ADDRESS_BITS-1:0] a_address [8];
+  logic [31:0]                     a_write_data [8];
+  logic [HISTORY_ADDRESS_BITS-1:0] b_address [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -173,8 +173,14 @@ module history_memory
   logic [7:0][31:0] a_read_data;
   logic [7:0][31:0] b_read_data;
 
+  // The wrapper follows the history size, and any size but 16 and 32 has
+  // none, so it stops the build.
   for (genvar b = 0; b < 8; b++) begin : history_bank
+`ifdef BAND_HISTORY_ROWS_32
+    sram_2p_1024x32 bank (
+`elsif BAND_HISTORY_ROWS_16
     sram_2p_512x32 bank (
+`endif
       .clock        (clock),
       .a_enable     (a_enable[b]),
       .a_write      (a_write[b]),

@@ -2,49 +2,51 @@
 // input_stage.sv : pixel port, row framing and slot bus
 // ============================================================================
 
-module input_stage (
-  input  logic        free_clock,
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic        scan_en,
+module input_stage
+  import band_compressor_pkg::*;
+(
+  input  logic                    free_clock,
+  input  logic                    clock,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
 
   // Pixel port
-  input  logic [31:0] pix_data,
-  input  logic        pix_valid,
-  output logic        pix_ready,
-  input  logic        pix_config,
-  input  logic        pix_band_start,
-  input  logic        pix_row_end,
-  input  logic        pix_plane_end,
+  input  logic [31:0]             pix_data,
+  input  logic                    pix_valid,
+  output logic                    pix_ready,
+  input  logic                    pix_config,
+  input  logic                    pix_band_start,
+  input  logic                    pix_row_end,
+  input  logic                    pix_plane_end,
 
   // Configuration
-  input  logic [8:0]  cfg_width,
-  output logic        config_write,
-  output logic [31:0] config_word,
-  input  logic        width_changed,
-  input  logic        config_error,
+  input  logic [8:0]              cfg_width,
+  output logic                    config_write,
+  output logic [31:0]             config_word,
+  input  logic                    width_changed,
+  input  logic                    config_error,
 
   // Control
-  input  logic        heads_clearing,
-  input  logic        bist_hold,
-  input  logic        bist_flush,
-  input  logic        drain_done,
-  input  logic [5:0]  queue_free,
-  output logic        plane_open,
-  output logic [5:0]  status_flags,
-  output logic        active,
+  input  logic                    heads_clearing,
+  input  logic                    bist_hold,
+  input  logic                    bist_flush,
+  input  logic                    drain_done,
+  input  logic [5:0]              queue_free,
+  output logic                    plane_open,
+  output logic [5:0]              status_flags,
+  output logic                    active,
 
   // Slot bus
-  output logic        slot_valid,
-  output logic        slot_marker,
-  output logic [31:0] slot_data,
-  output logic        slot_run,
-  output logic        slot_color,
-  output logic [6:0]  slot_row,
-  output logic [7:0]  slot_column,
-  output logic        slot_row_end,
-  output logic        slot_plane_start,
-  output logic [15:0] slot_row_valid
+  output logic                    slot_valid,
+  output logic                    slot_marker,
+  output logic [31:0]             slot_data,
+  output logic                    slot_run,
+  output logic                    slot_color,
+  output logic [6:0]              slot_row,
+  output logic [7:0]              slot_column,
+  output logic                    slot_row_end,
+  output logic                    slot_plane_start,
+  output logic [HISTORY_ROWS-1:0] slot_row_valid
 );
 
   // ==========================================================================
@@ -71,27 +73,27 @@ module input_stage (
   logic        head_plane_end;
   logic        head_valid;
 
-  logic        plane_active;
-  logic        plane_active_next;
-  logic        padding;
-  logic        padding_next;
-  logic        pad_plane_end;
-  logic        pad_plane_end_next;
-  logic        marker_pending;
-  logic        marker_pending_next;
-  logic        cutting;
-  logic        cutting_next;
-  logic [6:0]  row;
-  logic [6:0]  row_next;
-  logic [7:0]  column;
-  logic [7:0]  column_next;
-  logic [15:0] row_valid;
-  logic [15:0] row_valid_next;
-  logic [4:0]  status;
-  logic        input_held;
-  logic        status_input_held;
-  logic        config_write_q;
-  logic [31:0] config_word_q;
+  logic                    plane_active;
+  logic                    plane_active_next;
+  logic                    padding;
+  logic                    padding_next;
+  logic                    pad_plane_end;
+  logic                    pad_plane_end_next;
+  logic                    marker_pending;
+  logic                    marker_pending_next;
+  logic                    cutting;
+  logic                    cutting_next;
+  logic [6:0]              row;
+  logic [6:0]              row_next;
+  logic [7:0]              column;
+  logic [7:0]              column_next;
+  logic [HISTORY_ROWS-1:0] row_valid;
+  logic [HISTORY_ROWS-1:0] row_valid_next;
+  logic [4:0]              status;
+  logic                    input_held;
+  logic                    status_input_held;
+  logic                    config_write_q;
+  logic [31:0]             config_word_q;
 
   logic [STAGES_AHEAD:1] flight;
   logic [3:0]  in_flight;
@@ -385,7 +387,7 @@ module input_stage (
   always_comb begin
     row_valid_next = row_valid;
     if (slot_valid & slot_row_end)
-      row_valid_next[slot_row[3:0]] = 1'b1;
+      row_valid_next[slot_row[SLOT_BITS-1:0]] = 1'b1;
     if (width_changed | bist_flush | (enter & enter_plane_start & word_band))
       row_valid_next = '0;
   end

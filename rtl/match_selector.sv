@@ -5,44 +5,44 @@
 module match_selector
   import band_compressor_pkg::*;
 (
-  input  logic             clock,
-  input  logic             reset_n,
-  input  logic             scan_en,
+  input  logic                      clock,
+  input  logic                      reset_n,
+  input  logic                      scan_en,
 
   // Word and streams in P9
-  input  logic             word_valid,
-  input  logic             word_marker,
-  input  logic [31:0]      word_data,
-  input  logic             word_run,
-  input  logic             word_color,
-  input  logic             word_row_end,
-  input  logic [3:0]       stream_reloaded,
-  input  logic [3:0][3:0]  stream_distance,
-  input  logic [3:0][13:0] stream_shift,
-  input  logic [3:0]       match,
+  input  logic                      word_valid,
+  input  logic                      word_marker,
+  input  logic [31:0]               word_data,
+  input  logic                      word_run,
+  input  logic                      word_color,
+  input  logic                      word_row_end,
+  input  logic [3:0]                stream_reloaded,
+  input  logic [3:0][SLOT_BITS-1:0] stream_distance,
+  input  logic [3:0][13:0]          stream_shift,
+  input  logic [3:0]                match,
 
   // Match results of the last pixel word
-  output logic [3:0]       match_result,
+  output logic [3:0]                match_result,
 
   // Tokens, entry 0 the older
-  output logic [1:0]       token_valid,
-  output logic [1:0][2:0]  token_kind,
-  output logic [1:0][31:0] token_payload,
+  output logic [1:0]                token_valid,
+  output logic [1:0][2:0]           token_kind,
+  output logic [1:0][31:0]          token_payload,
 
-  output logic             active
+  output logic                      active
 );
 
   // --------------------------------------------------------------------------
   // Open token
   // --------------------------------------------------------------------------
 
-  logic        run_open;
-  logic        run_color;
-  logic        copy_open;
-  logic [7:0]  length;
-  logic [3:0]  alive;
-  logic [3:0]  copy_distance;
-  logic [13:0] copy_shift;
+  logic                 run_open;
+  logic                 run_color;
+  logic                 copy_open;
+  logic [7:0]           length;
+  logic [3:0]           alive;
+  logic [SLOT_BITS-1:0] copy_distance;
+  logic [13:0]          copy_shift;
 
   logic pixel;
   logic match_word;
@@ -149,14 +149,14 @@ module match_selector
     end
   end
 
-  logic [3:0]  new_distance;
-  logic [13:0] new_shift;
+  logic [SLOT_BITS-1:0] new_distance;
+  logic [13:0]          new_shift;
 
   always_comb begin
-    new_distance = 4'd0;
+    new_distance = '0;
     new_shift    = 14'd0;
     for (int i = 0; i < 4; i++) begin
-      new_distance = new_distance | ({4{lowest[i]}} & stream_distance[i]);
+      new_distance = new_distance | ({SLOT_BITS{lowest[i]}} & stream_distance[i]);
       new_shift    = new_shift | ({14{lowest[i]}} & stream_shift[i]);
     end
   end
@@ -184,7 +184,7 @@ module match_selector
       old_payload = {24'd0, length};
     end else begin
       old_kind    = TOKEN_COPY;
-      old_payload = {6'd0, length, copy_distance, copy_shift};
+      old_payload = 32'({length, copy_distance, copy_shift});
     end
   end
 
@@ -212,7 +212,7 @@ module match_selector
       if (copy_grows || copy_starts) begin
         new_emitted = word_row_end;
         new_kind    = TOKEN_COPY;
-        new_payload = {6'd0, next_length, new_distance, new_shift};
+        new_payload = 32'({next_length, new_distance, new_shift});
       end else begin
         new_emitted = 1'b1;
       end

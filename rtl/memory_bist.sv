@@ -6,6 +6,8 @@ module memory_bist
   import band_compressor_pkg::bist_drive_t;
   import band_compressor_pkg::macro_read_t;
   import band_compressor_pkg::MACRO_COUNT;
+  import band_compressor_pkg::HISTORY_ADDRESS_BITS;
+  import band_compressor_pkg::BIST_ADDRESS_BITS;
 (
   input  logic                                clock,
   input  logic                                free_clock,
@@ -214,19 +216,21 @@ module memory_bist
 
   // Elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0.
   // Port A of every macro is tested first, then port B of the two-port ones.
-  logic       port;
-  logic [2:0] element;
-  logic       second;
-  logic [8:0] address;
-  logic       descending;
-  logic       read_step;
-  logic       element_last_step;
-  logic       address_last;
+  localparam logic [BIST_ADDRESS_BITS-1:0] LAST_ADDRESS = '1;
+
+  logic                         port;
+  logic [2:0]                   element;
+  logic                         second;
+  logic [BIST_ADDRESS_BITS-1:0] address;
+  logic                         descending;
+  logic                         read_step;
+  logic                         element_last_step;
+  logic                         address_last;
 
   assign descending        = (element >= 3'd3);
   assign read_step         = (element == 3'd5) || (element != 3'd0 && !second);
   assign element_last_step = (element == 3'd0) || (element == 3'd5) || second;
-  assign address_last      = descending ? (address == 9'd0) : (address == 9'd511);
+  assign address_last      = descending ? (address == '0) : (address == LAST_ADDRESS);
   assign march_last        = port && (element == 3'd5) && address_last;
 
   always_ff @(posedge control_clock or negedge reset_n) begin
@@ -245,11 +249,11 @@ module memory_bist
         second <= 1'b1;
       end else if (!address_last) begin
         second  <= 1'b0;
-        address <= descending ? address - 9'd1 : address + 9'd1;
+        address <= descending ? address - 1'b1 : address + 1'b1;
       end else if (element != 3'd5) begin
         second  <= 1'b0;
         element <= element + 3'd1;
-        address <= (element >= 3'd2) ? 9'd511 : 9'd0;
+        address <= (element >= 3'd2) ? LAST_ADDRESS : '0;
       end else begin
         second  <= 1'b0;
         port    <= 1'b1;
@@ -263,14 +267,14 @@ module memory_bist
   // Command registers
   // ------------------------------------------------------------------------
 
-  logic       command_enable;
-  logic       command_valid;
-  logic       command_port;
-  logic       command_write;
-  logic [8:0] command_address;
-  logic       command_data;
-  logic       command_expect;
-  logic       clear;
+  logic                         command_enable;
+  logic                         command_valid;
+  logic                         command_port;
+  logic                         command_write;
+  logic [BIST_ADDRESS_BITS-1:0] command_address;
+  logic                         command_data;
+  logic                         command_expect;
+  logic                         clear;
 
   always_ff @(posedge control_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -302,7 +306,7 @@ module memory_bist
 
   for (genvar macro = 0; macro < MACRO_COUNT; macro++) begin : g_collar
     // History banks 0 to 7, heads 8 and 9, links 10 and 11, FIFO 12
-    localparam int  ADDRESS_WIDTH = (macro == 12) ? 8 : 9;
+    localparam int  ADDRESS_WIDTH = (macro < 8) ? HISTORY_ADDRESS_BITS : (macro == 12) ? 8 : 9;
     localparam int  DATA_WIDTH    = (macro == 8 || macro == 9) ? 16 : 32;
     localparam bit  TWO_PORT      = (macro != 10 && macro != 11);
 

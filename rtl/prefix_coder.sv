@@ -18,7 +18,7 @@ module prefix_coder
   output logic                            queue_read,
 
   // Configuration
-  input  logic [3:0]                      cfg_period,
+  input  logic [SLOT_BITS-1:0]            cfg_period,
   input  logic [8:0]                      cfg_shift0,
   input  logic [8:0]                      cfg_shift1,
   output logic [$clog2(CODE_SYMBOLS)-1:0] length_symbol,
@@ -94,25 +94,25 @@ module prefix_coder
     token_payload <= queue_payload;
   end
 
-  logic [7:0]  length_minus_one;
-  logic        length_escape;
-  logic [3:0]  distance;
-  logic [13:0] shift;
-  logic        screen0;
-  logic        screen1;
-  logic [8:0]  step;
-  logic [7:0]  step_size;
-  logic        step_negative;
-  logic        hash_coded;
-  logic        offset_escape;
+  logic [7:0]           length_minus_one;
+  logic                 length_escape;
+  logic [SLOT_BITS-1:0] distance;
+  logic [13:0]          shift;
+  logic                 screen0;
+  logic                 screen1;
+  logic [8:0]           step;
+  logic [7:0]           step_size;
+  logic                 step_negative;
+  logic                 hash_coded;
+  logic                 offset_escape;
 
   // Length symbol
-  assign length_minus_one = (token_kind == TOKEN_COPY) ? token_payload[25:18] : token_payload[7:0];
+  assign length_minus_one = (token_kind == TOKEN_COPY) ? token_payload[COPY_LENGTH_LSB+:8] : token_payload[7:0];
   assign length_escape    = length_minus_one >= LENGTH_LIMIT;
   assign length_symbol    = length_escape ? LAST_SYMBOL : length_minus_one[SYMBOL_BITS-1:0];
 
   // Offset symbol
-  assign distance       = token_payload[17:14];
+  assign distance       = token_payload[COPY_LENGTH_LSB-1:14];
   assign shift          = token_payload[13:0];
   assign screen0        = (distance == cfg_period) & (shift == {{5{cfg_shift0[8]}}, cfg_shift0});
   assign screen1        = (distance == cfg_period) & (shift == {{5{cfg_shift1[8]}}, cfg_shift1});
@@ -171,7 +171,7 @@ module prefix_coder
     offset_code             <= offset_entry[15:0];
     lookup_hash_coded       <= hash_coded;
     lookup_offset_escape    <= offset_escape;
-    far_bit                 <= distance == 4'd3;
+    far_bit                 <= distance == SLOT_BITS'(3);
     lookup_step_high        <= step_size[7:1];
   end
 
