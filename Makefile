@@ -44,6 +44,19 @@ endif
 SYNTH_DEFINES   := $(if $(filter 32,$(HISTORY_ROWS)),BAND_HISTORY_ROWS=32)
 RTL_DEFINES     := $(SYNTH_DEFINES:%=-D%)
 
+# The long-screen derivative's own benches: the top-level bench, which also
+# gives the power runs, and the BIST bench of the final netlist. Its
+# four-state run uses a copy of the locked bench with its IDCODE.
+ifeq ($(PRODUCT),$(ROWS32))
+PRODUCT_BENCH   := tb/band_compressor_rows32_tb.sv
+BIST_SOURCE     := tb/bist_netlist_rows32_tb.sv
+IDCODE          := 0B4C2001
+else
+PRODUCT_BENCH   := tb/band_compressor_tb.sv
+BIST_SOURCE     := tb/bist_netlist_tb.sv
+IDCODE          := 2B4C1001
+endif
+
 # Speed grades. One RTL and one layout serve both grades of the released
 # block: the flow closes the layout at the faster grade's core period, and
 # each sign-off configuration times it at its own (Band compressor: block
@@ -166,6 +179,7 @@ rtl-lint:
 
 model-test:
 	python3 -m unittest discover -s model
+	python3 model/cases.py --check
 
 # ----------------------------------------------------------------------------
 # Testbench

@@ -143,12 +143,58 @@ if {[info exists macro_request_cells] && [llength $macro_request_cells] > 0} {
       }
     }
   }
-  puts [format "request registers: %d cells in %.1f to %.1f um, %.1f to %.1f um" \
-    $members $hash_x [expr {$hash_x + $hash_width}] $request_bottom $request_top]
   if {$members == 0} {
     puts "request registers: no cell matches $macro_request_cells"
     exit 1
   }
+
+  # The bank select joins them: every gate of the named module that the
+  # registers reach through gates alone, up to the gates that drive a macro
+  # pin, which stay free to stand beside their bank.
+  set cone 0
+  if {[info exists macro_request_cone] && $macro_request_cone ne ""} {
+    set front [lmap inst [$group getInsts] {set inst}]
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach inst $front {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            set gate [$load getInst]
+            set name [$gate getName]
+            if {[dict exists $seen $name] || ![string match "${macro_request_cone}._*" $name]} {
+              continue
+            }
+            dict set seen $name 1
+            if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
+              continue
+            }
+            set drives_macro 0
+            foreach output [$gate getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach pin [[$output getNet] getITerms] {
+                  if {[[[$pin getInst] getMaster] isBlock]} {
+                    set drives_macro 1
+                  }
+                }
+              }
+            }
+            if {!$drives_macro} {
+              $group addInst $gate
+              incr cone
+              lappend next $gate
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  puts [format "request registers: %d cells and %d gates of the bank select in %.1f to %.1f um, %.1f to %.1f um" \
+    $members $cone $hash_x [expr {$hash_x + $hash_width}] $request_bottom $request_top]
 }
 
 # -----------------------------------------------------------------------------

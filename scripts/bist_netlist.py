@@ -43,8 +43,9 @@ def instance_name(macro):
     return INSTANCES[kind] % bank
 
 
-def cell_name(macro):
-    return CELLS[macro.partition("_")[0]]
+def cell_name(macro, history_cell):
+    kind = macro.partition("_")[0]
+    return history_cell if kind == "history" else CELLS[kind]
 
 
 # =============================================================================
@@ -128,7 +129,7 @@ def prepare(arguments):
             cell, ports = core_of(arguments.netlist, instance)
             path = "%s.dut.\\%s " % (arguments.top, instance)
         else:
-            cell = cell_name(arguments.plant)
+            cell = cell_name(arguments.plant, arguments.history_cell)
             ports = re.search(r"_(1P|2P)_", cell).group(1)
             path = "%s.dut.%s" % (arguments.top, instance)
         words, bits = (int(size) for size in re.search(r"_(\d+)x(\d+)_", cell).groups())
@@ -213,6 +214,7 @@ def main():
     setup.add_argument("--plant", choices=MACROS)
     setup.add_argument("--plant-kind", choices=["cell", "port_a"], default="cell")
     setup.add_argument("--address", type=int, default=200)
+    setup.add_argument("--history-cell", default=CELLS["history"])
     setup.add_argument("--pattern", type=lambda text: int(text, 0), default=0x0400)
 
     verdict = commands.add_parser("judge")

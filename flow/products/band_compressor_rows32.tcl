@@ -13,12 +13,13 @@
 # Cells of about 0.752 mm2 and macros of 2.546 mm2 at 52% need 6.35 mm2.
 # The core is 544 rows by 6,432 sites (6.3486 mm2), so the die of
 # 3,107.52 um by 2,071.68 um keeps at least half the core margin north and
-# south. The floorplan rules hold the utilization at placement, spare cells
-# apart, within half a point of 52%.
+# south. The size below rounds up to those sites and rows. The floorplan
+# rules hold the utilization at placement, spare cells apart, within half a
+# point of 52%.
 set floorplan_utilization   0.52
 set floorplan_placed_band   0.005
 set floorplan_aspect        1.5
-set floorplan_core_size     {3087.36 2056.32}
+set floorplan_core_size     {3087.3 2056.3}
 set floorplan_core_margin   10.0
 set floorplan_corridor      120.0
 set floorplan_video_end     240.0
@@ -39,8 +40,14 @@ set macro_fifo_anchor       core_east
 
 # The candidate generator's request registers stand in the free rows of the
 # hash column between the two hash pairs, midway between the channels, so
-# that the request paths to both channels are of equal length.
-set macro_request_cells     {u_candidate_generator.request_*}
+# that the request paths to both channels are of equal length. The history
+# memory's load gates and the bank select's gates that they reach join
+# them, up to the gates that drive the macro pins. Left to the placer, the
+# bank select stood at the lower channel's west end, and the request path
+# to bank 1 crossed between the region and the channel six times (-0.47 ns
+# at placement with ideal clocks, +0.97 ns with the bank select held).
+set macro_request_cells     {u_candidate_generator.request_* u_history_memory.capture_load_gate.* u_history_memory.grant_load_gate.* u_history_memory.bank_load_gate.*}
+set macro_request_cone      u_history_memory
 
 # -----------------------------------------------------------------------------
 # Pins
@@ -83,6 +90,15 @@ set grid_corridor_offset    15.0
 set grid_corridor_pitch     80.0
 set grid_taps               5
 set grid_row_clearance      0.5
+
+# -----------------------------------------------------------------------------
+# Spares
+# -----------------------------------------------------------------------------
+
+# The spare groups are placed for every core register within 230 um, since
+# the core's registers spread over 39% more area than in 1.5 and a reach of
+# 200 um needed 43 to 45 groups, above the 39 that 2% of the cells allows.
+set spare_reach             230.0
 
 # -----------------------------------------------------------------------------
 # Placement and clock lead
