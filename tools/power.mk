@@ -29,7 +29,7 @@ POWER_TESTS   := workload white idle
 POWER_NETLIST ?= $(PLACED_NETLIST)
 POWER_LAYOUT  ?= $(PLACED_DEF)
 POWER_SPEF    ?=
-POWER_BENCH   ?= tb/band_compressor_tb.sv
+POWER_BENCH   ?= $(PRODUCT_BENCH)
 
 # Specification limits
 POWER_IDLE_LIMIT  := 0.15

@@ -16,13 +16,22 @@ CELL_MODELS    := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 
 FOUR_STATE_DIR ?= $(VERIFY_DIR)/four_state
 FOUR_STATE_RTL   ?= $(RTL_FILES)
-FOUR_STATE_BENCH ?= tb/four_state_tb.sv
+FOUR_STATE_BENCH ?= $(if $(filter 2B4C1001,$(IDCODE)),tb/four_state_tb.sv,$(FOUR_STATE_DIR)/four_state_tb.sv)
+four_state_idcode = ^\s*localparam logic \[31:0\] IDCODE_VALUE\s*=\s*32'h$1;
 
-four-state:
+# The locked bench reads the IDCODE of the 16-row products. Another
+# product's copy differs in that one line.
+$(FOUR_STATE_DIR)/four_state_tb.sv: tb/four_state_tb.sv
+	mkdir -p $(@D)
+	sed -E "s/^(\s*localparam logic \[31:0\] IDCODE_VALUE\s*=\s*32'h)[0-9A-Fa-f]+;/\1$(IDCODE);/" $< > $@
+	[ "$$(grep -cE "$(call four_state_idcode,$(IDCODE))" $@)" = 1 ] \
+	  || { echo "four-state bench: IDCODE_VALUE was not set to $(IDCODE) in $@"; rm -f $@; exit 1; }
+
+four-state: $(FOUR_STATE_BENCH)
 	mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(FOUR_STATE_RTL) $(MACRO_MODELS) tb/kit_cells.sv $(FOUR_STATE_BENCH) \
 	  > $(FOUR_STATE_DIR)/files.f
-	$(SIM) sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -DFUNCTIONAL \
+	$(SIM) sim --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS) -DFUNCTIONAL $(RTL_DEFINES) \
 	  -f $(FOUR_STATE_DIR)/files.f --top four_state_tb > $(FOUR_STATE_DIR)/run.log 2>&1; \
 	  status=$$?; grep -h "^NOTE\|^ERROR\|^FOUR-STATE" $(FOUR_STATE_DIR)/run.log; exit $$status
 
@@ -30,7 +39,7 @@ four-state:
 # same bench also runs on the synthesized netlist.
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
-four-state-netlist: $(FOUR_STATE_NETLIST)
+four-state-netlist: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH)
 	mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(FOUR_STATE_NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $(FOUR_STATE_BENCH) \
 	  > $(FOUR_STATE_DIR)/netlist_files.f
@@ -44,7 +53,7 @@ four-state-netlist: $(FOUR_STATE_NETLIST)
 
 ACTIVITY_DIR     ?= $(VERIFY_DIR)/activity
 ACTIVITY_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-ACTIVITY_BENCH   ?= tb/band_compressor_tb.sv
+ACTIVITY_BENCH   ?= $(PRODUCT_BENCH)
 ACTIVITY_TESTS   := white workload
 
 enable-activity: $(ACTIVITY_NETLIST)
