@@ -74,7 +74,7 @@ if {$sram_offset ne "library" && [info exists clock_history_offset]} {
       continue
     }
     set bank 0
-    regexp {.*[\[_.](\d+)[\]_.]} [$inst getName] -> bank
+    regexp {\[(\d+)} [$inst getName] -> bank
     set offset [lindex $history_offsets [expr {[llength $history_offsets] == 1 ? 0 : $bank}]]
     foreach pin_name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
       set iterm [$inst findITerm $pin_name]
@@ -243,6 +243,20 @@ puts $study [format "%-28s %.3f" hold_into_srams_ns [worst_pin_slack $sram_input
 puts $study [format "%-28s %d" hold_cells_at_sram_inputs $hold_on_sram]
 puts $study [format "%-28s %d" hold_cells_all [expr {[total_cells $hold_cells] - [total_cells $setup_cells]}]]
 puts $study [format "%-28s %d" tree_cells_added [expr {[total_cells $tree_cells] - [total_cells $placed_cells]}]]
+if {[dict size $history_pins] > 0} {
+  puts $study [format "%-28s %s" history_offset_ns $history_offsets]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_history} {
+      continue
+    }
+    set bank 0
+    regexp {\[(\d+)} [$inst getName] -> bank
+    set cell [get_cells [$inst getName]]
+    puts $study [format "%-28s %.3f %.3f" "history_bank_${bank}_read_input_ns" \
+      [worst_pin_slack [get_pins -of_objects $cell -filter "direction == output"] max] \
+      [worst_pin_slack [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"] max]]
+  }
+}
 close $study
 puts [exec cat $out_dir/06_cts.sram.rpt]
 

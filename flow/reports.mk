@@ -36,7 +36,7 @@ clock-report: $(CLOCK_CORNERS:%=$(CLOCK_REPORT_DIR)/clock_%.txt)
 CLOCK_STAGE ?= 09_final
 CLOCK_MAP    = $(CLOCK_LAYOUT_DIR)/clock_map_$(CLOCK_STAGE)
 
-.PHONY: clock-map clock-picture clock-sram-study
+.PHONY: clock-map clock-picture clock-sram-study clock-history-study
 
 clock-map: $(CLOCK_LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_map.tcl scripts/clock_map.py
 	LAYOUT_DIR=$(CLOCK_LAYOUT_DIR) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MAP=$(CLOCK_MAP) $(PNR_RUN) flow/clock_map.tcl \
@@ -77,6 +77,20 @@ $(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt: $(LAYOUT_DIR)/05_detail.odb flow/clock.tcl
 	mkdir -p $(CLOCK_STUDY_DIR)/$*
 	CLOCK_SRAM_OFFSET=$* CLOCK_OUT_DIR=$(CLOCK_STUDY_DIR)/$* $(PNR_RUN) flow/clock.tcl \
 	  > $(CLOCK_STUDY_DIR)/$*/06_cts.log 2>&1 || { tail -40 $(CLOCK_STUDY_DIR)/$*/06_cts.log; exit 1; }
+
+# The history banks' own lead (clock_history_offset) is studied the same
+# way, with the other macros at the product's offset.
+CLOCK_HISTORY_DIR     := $(LAYOUT_DIR)/history_study
+CLOCK_HISTORY_OFFSETS ?= -0.65 -0.85 -1.05
+
+$(CLOCK_HISTORY_DIR)/%/06_cts.sram.rpt: $(LAYOUT_DIR)/05_detail.odb flow/clock.tcl flow/corners.tcl
+	mkdir -p $(CLOCK_HISTORY_DIR)/$*
+	CLOCK_HISTORY_OFFSET="$*" CLOCK_OUT_DIR=$(CLOCK_HISTORY_DIR)/$* $(PNR_RUN) flow/clock.tcl \
+	  > $(CLOCK_HISTORY_DIR)/$*/06_cts.log 2>&1 || { tail -40 $(CLOCK_HISTORY_DIR)/$*/06_cts.log; exit 1; }
+
+clock-history-study: $(CLOCK_HISTORY_OFFSETS:%=$(CLOCK_HISTORY_DIR)/%/06_cts.sram.rpt)
+	paste $^ | awk '{ printf "%-34s", $$1; for (i = 2; i <= NF; i++) if ($$i !~ /^[a-z]/) printf " %8s", $$i; printf "\n" }' \
+	  | tee $(CLOCK_HISTORY_DIR)/study.txt
 
 clock-sram-study: $(CLOCK_STUDY_OFFSETS:%=$(CLOCK_STUDY_DIR)/%/06_cts.sram.rpt)
 	paste $^ | awk '{ printf "%-28s", $$1; for (i = 2; i <= NF; i += 2) printf " %10s", $$i; printf "\n" }' \

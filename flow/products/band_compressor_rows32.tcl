@@ -31,10 +31,15 @@ set floorplan_video_end     240.0
 # The history banks are the 1024x32 macro. Its rows are 385 um high, so the
 # history block (1,921 um with its halos) hangs from the north edge and
 # leaves 115 um below it. The FIFO therefore stands on the south edge at the
-# east end of the east region, beside the compressed-stream pins.
+# east end of the east region, beside the compressed-stream pins. The gap
+# between the hash column and the west column carries the bank select from
+# the region between the hash pairs to both channels. Its Metal2 overflowed
+# at global route beside hash_link[0] at 80 um (build A of the run record)
+# and by one track beside hash_head[1] at 100 um (build B), so it is 120 um
+# wide.
 set macro_history           RM_IHPSG13_2P_1024x32_c2_bm_bist
 set macro_channel           170.0
-set macro_column_gap        80.0
+set macro_column_gap        {120.0 80.0}
 set macro_edge              20.0
 set macro_fifo_anchor       core_east
 
@@ -115,7 +120,9 @@ set place_power_weight      default
 # Arrival of the SRAM clock pins against the registers, in ns (negative is
 # earlier). The head, link and FIFO macros keep release 1.5's offset. The
 # 1024x32 read access is 0.90 ns longer with the derate, so the history
-# banks need a lead of about 1.0 ns for +0.30 ns on their read paths, or
-# about 0.25 ns more than release 1.5's.
+# banks need a lead of about 1.0 ns for +0.30 ns on their read paths. On the
+# placed design of build A offsets of -0.65, -0.85 and -1.05 ns gave the read
+# paths +0.173, +0.416 and +0.589 ns and the paths into the SRAMs +0.817,
+# +0.607 and +0.728 ns after the tree's repair (make clock-history-study).
 set clock_sram_offset       -0.40
-set clock_history_offset    -0.65
+set clock_history_offset    -1.05
