@@ -1,0 +1,70 @@
+# =============================================================================
+# band_compressor_rows32.toml : sign-off of the long-screen derivative
+# =============================================================================
+
+# The derivative is the function of release 1.5 with a history of 32 rows,
+# from the same RTL with BAND_HISTORY_ROWS at 32 (its design file), at
+# 120 MHz in the outline of its own limits (Band compressor: block plan,
+# section 13). Its netlist and layout build under build/rows32
+# (make rows32-layout).
+include = ["signoff/band_compressor_rows32.limits.toml", "signoff/band_compressor_common.toml"]
+design  = "designs/band_compressor_rows32.json"
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+[vars]
+layout = "build/rows32/layout"
+
+[files]
+synth = "build/rows32/synth/band_compressor.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# The history banks
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+# The derivative is closed and timed at 8.33 ns.
+[[mode]]
+name = "func"
+sdc  = ["constraints/band_compressor.sdc"]
+vars = { CORE_PERIOD_NS = "8.33" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.33" }
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/band_compressor.sdc", "constraints/bist.sdc"]
+vars = { CORE_PERIOD_NS = "8.33" }
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Targets of the derivative that the sign-off command reports (block plan,
+# section 13.8). The power goal is release 1.5's 42.463 mW with the history
+# banks' added read and write energy at the workload's access counts
+# (5.48 mW over its run of 92.0 us). The
+# power ratios, the gating report, the clock report, the spare report, the
+# outline check and the pin comparison measure the others on its final
+# netlist and layout.
+[[goal]]
+figure = "power_mw"
+max    = 47.9
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.30
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0
