@@ -40,15 +40,29 @@ puts "spare mix: $group_size cells a group, $fewest_groups to $most_groups group
 # -----------------------------------------------------------------------------
 
 # Edge-triggered cells of the core clock, without macros and the video
-# pipe's fenced registers, at their globally placed centres
+# pipe's fenced registers, at their globally placed centres. A register held
+# to an inclusive region counts at the nearest point of its region, where
+# the detailed placement puts it.
+proc exclusive_group {inst} {
+  set group [$inst getGroup]
+  return [expr {$group ne "NULL" && [[$group getRegion] getRegionType] eq "EXCLUSIVE"}]
+}
+
 set registers {}
 foreach cell [all_registers -clock $spare_clock -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+  if {[[$inst getMaster] isBlock] || [exclusive_group $inst]} {
     continue
   }
   set box [$inst getBBox]
-  lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$inst getGroup] ne "NULL"} {
+    set area [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+    set x [expr {min(max($x, [$area xMin]), [$area xMax])}]
+    set y [expr {min(max($y, [$area yMin]), [$area yMax])}]
+  }
+  lappend registers [list $x $y]
 }
 puts "spare registers: [llength $registers] core registers"
 
@@ -172,9 +186,13 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 set site_origin [[$block getCoreArea] xMin]
 
-# Video regions, blockages and fixed cells stay clear of the groups.
+# Video regions, blockages and fixed cells stay clear of the groups. An
+# inclusive region takes other cells, so groups may stand in it.
 set keepouts {}
 foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -38,7 +38,7 @@ set floorplan_video_end     240.0
 # and by one track beside hash_head[1] at 100 um (build B), so it is 120 um
 # wide.
 set macro_history           RM_IHPSG13_2P_1024x32_c2_bm_bist
-set macro_channel           170.0
+set macro_channel           180.0
 set macro_column_gap        {120.0 80.0}
 set macro_edge              20.0
 set macro_fifo_anchor       core_east
@@ -126,3 +126,13 @@ set place_power_weight      default
 # +0.607 and +0.728 ns after the tree's repair (make clock-history-study).
 set clock_sram_offset       -0.40
 set clock_history_offset    -1.05
+
+# -----------------------------------------------------------------------------
+# Closure
+# -----------------------------------------------------------------------------
+
+# Sign-off read the worst path into a history bank's address (BIST hold
+# into bank 5) 0.064 ns worse than the routed repair's extraction, and the
+# first routed layout, repaired to 0.35 ns, ended at +0.292 ns against the
+# goal of +0.30 ns (build C of the run record).
+set eco_setup_margin        0.45
