@@ -129,6 +129,7 @@ RTL_FILES := $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
 design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_FILE)')); print(' '.join(d$1))")
 
 BENCH_TOP      := $(call design_field,['bench']['top'].split())
+export BENCH_TOP
 BENCH_FILES    := $(call design_field,['bench']['files'])
 BENCH_TESTS    := $(patsubst +test=%,%,$(call design_field,['bench']['plusargs']))
 BENCH_SOURCES   = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)

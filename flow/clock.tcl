@@ -160,6 +160,24 @@ puts "clock trim: $trim_cells buffers"
 # Limits, setup and hold repair
 # -----------------------------------------------------------------------------
 
+# Where the product asks for it, each port's own buffer is held, because
+# the power recovery below can remove it and leave a port on logic.
+if {[info exists clock_hold_port_buffers] && $clock_hold_port_buffers} {
+  set held_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      [[lindex $loads 0] getInst] setDoNotTouch 1
+      incr held_buffers
+    }
+  }
+  puts "clock plan: $held_buffers port buffers held"
+}
+
 repair_design_all_nets -case_ports
 set design_cells [count_cells]
 

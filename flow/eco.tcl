@@ -40,7 +40,18 @@ set register_window $eco_register_window
 if {[info exists ::env(ECO_REGISTER_WINDOW)]} {
   set register_window $::env(ECO_REGISTER_WINDOW)
 }
-set trim_cells [trim_early_registers eco_trim_ $register_window $clock_trim_cell $clock_trim_delay]
+# A product whose earliest registers lie more than one buffer ahead takes
+# further rounds (eco_trim_rounds).
+set trim_rounds [expr {[info exists eco_trim_rounds] ? $eco_trim_rounds : 1}]
+set trim_cells 0
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+  set prefix [expr {$round == 1 ? "eco_trim_" : "eco_trim_${round}_"}]
+  set added [trim_early_registers $prefix $register_window $clock_trim_cell $clock_trim_delay]
+  incr trim_cells $added
+  if {$added == 0} {
+    break
+  }
+}
 puts "eco: $trim_cells clock trim buffers"
 
 repair_design_all_nets -case_ports -slew_margin $eco_slew_margin

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import json
 import math
 import re
@@ -12,7 +13,8 @@ import sys
 GATE_CELL = "sg13g2_slgcp_1"
 FLOP_CELL = re.compile(r"sg13g2_s?df")
 PASS_PINS = ("X", "Y")
-BENCH_TOP = "band_compressor_tb.dut"
+# The product's bench (BENCH_TOP from make) holds the design as dut.
+BENCH_TOP = os.environ.get("BENCH_TOP", "band_compressor_tb") + ".dut"
 
 # -----------------------------------------------------------------------------
 # Netlist

@@ -12,7 +12,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import enable_activity  # noqa: E402
 
-BENCH_SCOPE = "band_compressor_tb/dut"
+# The product's bench (BENCH_TOP from make) holds the design as dut.
+BENCH_SCOPE = os.environ.get("BENCH_TOP", "band_compressor_tb") + "/dut"
 CORE_CLOCK = "clk"
 
 # Units outside the core clock, by instance prefix

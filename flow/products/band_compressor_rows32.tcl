@@ -36,10 +36,14 @@ set floorplan_video_end     240.0
 # the region between the hash pairs to both channels. Its Metal2 overflowed
 # at global route beside hash_link[0] at 80 um (build A of the run record)
 # and by one track beside hash_head[1] at 100 um (build B), so it is 120 um
-# wide.
+# wide. The gap between the history columns is 100 um, so that the east
+# column's edge lies 18 um east of the VDD strap at 2,140 um: at 80 um the
+# strap ran along the edge, across both channel mouths where the crossbar
+# leaves the channels, and its vias to the rails took the last horizontal
+# track there (one track over at global route on builds D and H).
 set macro_history           RM_IHPSG13_2P_1024x32_c2_bm_bist
 set macro_channel           180.0
-set macro_column_gap        {120.0 80.0}
+set macro_column_gap        {120.0 100.0}
 set macro_edge              20.0
 set macro_fifo_anchor       core_east
 
@@ -50,8 +54,11 @@ set macro_fifo_anchor       core_east
 # them, up to the gates that drive the macro pins. Left to the placer, the
 # bank select stood at the lower channel's west end, and the request path
 # to bank 1 crossed between the region and the channel six times (-0.47 ns
-# at placement with ideal clocks, +0.97 ns with the bank select held).
-set macro_request_cells     {u_candidate_generator.request_* u_history_memory.capture_load_gate.* u_history_memory.grant_load_gate.* u_history_memory.bank_load_gate.*}
+# at placement with ideal clocks, +0.97 ns with the bank select held). The
+# other registers on the ungated clock (the core reset synchronizer, the
+# BIST request synchronizer and the power control) stand there too, beside
+# the root gate: on build G they lay 1.7 mm away in the lower channel.
+set macro_request_cells     {u_candidate_generator.request_* u_history_memory.capture_load_gate.* u_history_memory.grant_load_gate.* u_history_memory.bank_load_gate.* u_core_reset_sync.* u_memory_bist.u_request_sync.* u_memory_bist.armed* u_power_control.*}
 set macro_request_cone      u_history_memory
 
 # -----------------------------------------------------------------------------
@@ -62,13 +69,16 @@ set macro_request_cone      u_history_memory
 # distance from its own die edge, and along that edge its distance from the
 # core edge that its group is anchored to, moved by the group's offset. The
 # clock and reset keep their distance from the north edge and enter between
-# the hash pairs. The pixel pins keep theirs from the south edge, 180 um
-# lower, beside the input stage below the hash column. The compressed stream
+# the hash pairs. The pixel pins enter there too, 250 um higher than their
+# distance from the north edge, so that the skid buffer, which runs on the
+# ungated clock, stands beside the root gate: below the hash column (build
+# G) its branch ran 850 um from the clock entry and the idle power was
+# 0.979 mW against 0.90 mW. The compressed stream
 # keeps its distance from the south edge beside the FIFO, and the video pins
 # theirs from the west edge within the corridor.
 set pin_frozen_die          {0.0 0.0 2634.24 1756.16}
 set pin_frozen_core         {10.08 7.56 2624.16 1750.14}
-set pin_anchors             {{cmp_* south} {vid_* west} {pix_* south -180.0} {* north}}
+set pin_anchors             {{cmp_* south} {vid_* west} {pix_* north 250.0} {* north}}
 
 # Cells that must land beside the pins that feed them, and the distance
 # from the pin to the cell, or to the centre of a group of cells, within
@@ -100,10 +110,11 @@ set grid_row_clearance      0.5
 # Spares
 # -----------------------------------------------------------------------------
 
-# The spare groups are placed for every core register within 230 um, since
+# The spare groups are placed for every core register within 240 um, since
 # the core's registers spread over 39% more area than in 1.5 and a reach of
-# 200 um needed 43 to 45 groups, above the 39 that 2% of the cells allows.
-set spare_reach             230.0
+# 200 um needed 43 to 45 groups, above the 39 that 2% of the cells allows;
+# at 230 um one placement needed 40 (build I).
+set spare_reach             240.0
 
 # -----------------------------------------------------------------------------
 # Placement and clock lead
@@ -125,7 +136,12 @@ set place_power_weight      default
 # paths +0.173, +0.416 and +0.589 ns and the paths into the SRAMs +0.817,
 # +0.607 and +0.728 ns after the tree's repair (make clock-history-study).
 set clock_sram_offset       -0.40
-set clock_history_offset    -1.05
+set clock_history_offset    {-0.55 -0.60 -0.45 -0.95 -1.00 -1.05 -1.05 -0.90}
+
+# The tree stage's power recovery removed the port buffer of trst_n on
+# build G and left the TAP's reset synchronizer on the port, which the
+# sign-off check of port buffers failed, so the port buffers are held.
+set clock_hold_port_buffers 1
 
 # -----------------------------------------------------------------------------
 # Closure
@@ -136,3 +152,9 @@ set clock_history_offset    -1.05
 # first routed layout, repaired to 0.35 ns, ended at +0.292 ns against the
 # goal of +0.30 ns (build C of the run record).
 set eco_setup_margin        0.45
+
+# After routing, the earliest registers lay 0.46 ns ahead of the latest
+# (register skew 0.452 ns on build G, 0.358 ns on build I against 0.30 ns),
+# more than one early-register buffer makes up, so the routed repair gives
+# them a second.
+set eco_trim_rounds         2
