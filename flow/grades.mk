@@ -73,6 +73,12 @@ path-classes-test: $(PATHS_DIR)/130/func_slow.tsv
 	grep -q "cannot be read" $(PATHS_DIR)/test/cut.log
 	echo "path classes test: fails as it should"
 
+# Worst read and input slack of each SRAM macro, over every mode and corner
+# of the first grade (a report, no limit)
+.PHONY: bank-slack
+bank-slack: $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(PATHS_DIR)/$(firstword $(GRADES))/$(mode)_$(corner).tsv))
+	python3 scripts/bank_slack.py $^ | tee $(PATHS_DIR)/$(firstword $(GRADES))/bank_slack.txt
+
 # -----------------------------------------------------------------------------
 # Worst paths of the sign-off runs
 # -----------------------------------------------------------------------------

@@ -57,7 +57,8 @@ set macro_fifo_anchor       core_east
 # at placement with ideal clocks, +0.97 ns with the bank select held). The
 # other registers on the ungated clock (the core reset synchronizer, the
 # BIST request synchronizer and the power control) stand there too, beside
-# the root gate: on build G they lay 1.7 mm away in the lower channel.
+# the root gate, so that the branch that runs at idle stays short: on build
+# G they lay 1.7 mm away in the lower channel.
 set macro_request_cells     {u_candidate_generator.request_* u_history_memory.capture_load_gate.* u_history_memory.grant_load_gate.* u_history_memory.bank_load_gate.* u_core_reset_sync.* u_memory_bist.u_request_sync.* u_memory_bist.armed* u_power_control.*}
 set macro_request_cone      u_history_memory
 
@@ -69,16 +70,13 @@ set macro_request_cone      u_history_memory
 # distance from its own die edge, and along that edge its distance from the
 # core edge that its group is anchored to, moved by the group's offset. The
 # clock and reset keep their distance from the north edge and enter between
-# the hash pairs. The pixel pins enter there too, 250 um higher than their
-# distance from the north edge, so that the skid buffer, which runs on the
-# ungated clock, stands beside the root gate: below the hash column (build
-# G) its branch ran 850 um from the clock entry and the idle power was
-# 0.979 mW against 0.90 mW. The compressed stream
+# the hash pairs. The pixel pins keep theirs from the south edge, 180 um
+# lower, beside the input stage below the hash column. The compressed stream
 # keeps its distance from the south edge beside the FIFO, and the video pins
 # theirs from the west edge within the corridor.
 set pin_frozen_die          {0.0 0.0 2634.24 1756.16}
 set pin_frozen_core         {10.08 7.56 2624.16 1750.14}
-set pin_anchors             {{cmp_* south} {vid_* west} {pix_* north 250.0} {* north}}
+set pin_anchors             {{cmp_* south} {vid_* west} {pix_* south -180.0} {* north}}
 
 # Cells that must land beside the pins that feed them, and the distance
 # from the pin to the cell, or to the centre of a group of cells, within
