@@ -52,7 +52,17 @@ code-table look-up from the band to the coder, the longest crossbar route,
 a ``pix_`` input to the skid buffer and the clock entry to the root gate,
 ``cmp_tdata`` from the FIFO to its pins, the IR drop at the core's centre
 between taps and a metal-only change on the farthest register from a spare
-group.
+group. LS-1 to LS-5 come from a reading of the long-screen derivative's
+architecture (*Band compressor: block plan*, section 13) against the
+released design's interface, RTL, run records and the kit's 1024x32 and
+512x32 views, through the read path, bank addresses, outline, BIST,
+distance fields and request route. LS-6 to LS-17 come from a fresh reading
+of that section against the requirements and the kit's views alone, through
+a history read with the built lead, a request address into bank 1's memory
+enable, the longest crossbar route, a BIST read and a planted fault at
+address 1023, ``PY`` 31 from its register write to the decoded copy,
+``cmp_tdata`` from the FIFO to its pin and the IR drop between taps at the
+core's centre. LS-18 was found while the derivative's model was written.
 
 1. Findings
 ===========
@@ -788,6 +798,96 @@ through a round trip.
      - low
      - Section 12.1 labels both.
      - ``make outline-check`` on both products
+   * - LS-1
+     - History read paths miss +0.30 ns at release 1.5's lead: the 1024x32 access is 0.90 ns longer with the derate, and from the registers' arrival the read path is about -0.69 ns.
+     - high
+     - Block plan, section 13.6: the history banks' clock pins get an offset of their own, judged on several tree builds and set bank by bank.
+     - ``make rows32-clock-history-study`` on build A (read +0.173, +0.416, +0.589 ns at -0.65, -0.85, -1.05 ns); ``make rows32-bank-slack`` on the final layout: reads +0.363 to +0.878 ns, inputs +0.596 to +1.305 ns
+   * - LS-2
+     - BIST and the bench stop at 512 words: a 9-bit BIST address would leave slots 16 to 31 untested while the run passes, and one run takes 21,007 cycles against the locked bench's hold limit of 12,000.
+     - high
+     - The history rows reach the BIST's address width, last address, collars and drive type; the 512-word macros skip the upper half; the derivative's bench has its own hold limit.
+     - Derivative's bench run ``bist`` (21,007 cycles exactly); ``make rows32-bist-history-plant`` (word 700 of bank 2 fails bank 2 alone) on the RTL; ``make rows32-bist-netlist`` on the final netlist (word 1023 of bank 5)
+   * - LS-3
+     - A ``PY`` of 16 to 31 does not fit the 4-bit row distance: 16 becomes 0 and a screen copy is coded as a hash copy from the previous row.
+     - medium
+     - The setting widens every distance field, the token's distance and the coder's comparison; the derivative's bench writes ``PY`` 32 for the error case.
+     - Derivative's bench runs ``screen``, ``stalls`` and ``workload`` against the model at ``PY`` 16, 24 and 31; model round trips at 32 rows
+   * - LS-4
+     - The outline used release 1.0's cell area and sat at the utilization ceiling (52.4% to 52.5% on 542 rows).
+     - medium
+     - Section 13.1: 544 rows by 6,432 sites (6.3486 mm2), die 3,107.52 by 2,071.68 um.
+     - Outline goals of ``band_compressor_rows32``; floorplan rules: 52.2% at placement (51.5% to 52.5%)
+   * - LS-5
+     - The taller banks lengthen the request and crossbar routes: from below the hash column to banks 1 and 3 is about 1.1 mm farther, and the crossbar about 2.5 mm.
+     - medium
+     - Section 13.4: request registers, load gates and bank select between the hash pairs; section 13.5: crossbar budgeted at 2.6 mm.
+     - ``make rows32-path-classes``: into SRAM +0.596 ns, unit-gate enable +0.761 ns, crossbar +1.386 ns
+   * - LS-6
+     - The history lead was stated three ways (0.90, 1.0 and 0.50 to 0.65 ns), and one of them gives a negative read slack.
+     - high
+     - Section 13.6 states the need (at least 0.69 ns, about 1.0 ns for the goal, at most about 1.6 ns for the inputs) and the offsets of the final layout.
+     - As LS-1
+   * - LS-7
+     - The path from the hash links and the candidate generator into the request registers, moved between the hash pairs, had no budget.
+     - medium
+     - Section 13.4 names the path and its class.
+     - Path class ``other``: +0.107 ns at placement of build A with ideal clocks, +1.321 ns for the whole class on the final layout
+   * - LS-8
+     - A shared last address for macros of different depth would either miss address 1023 or alias the 512-word macros' upper half.
+     - medium
+     - Each collar skips the steps above its own size (1023, 511 and 255); interface section 10.4.
+     - Derivative's bench run ``bist`` (every macro passes); ``make rows32-bist-history-plant``
+   * - LS-9
+     - ``PY`` 31 against unchanged token formats: the offset field, a ``PY`` write of 0 and the time from which a new ``PY`` applies were left open.
+     - medium
+     - Interface section 10.2: the bit stream is unchanged, since screen copies carry no distance; ``PY`` 0 and 32 up set ``CONFIG_ERROR``; a ``PY`` write applies as in section 3.3.
+     - Derivative's bench run ``screen`` (``PY`` 32, 33, 0 and 0x1FFFFF refused); model tests of the rows setting
+   * - LS-10
+     - The ``cmp_tdata`` output path was not recomputed for the larger die, with the clock entry 3.6 mm from the output registers.
+     - medium
+     - Section 13.7 gives the port slack of the final layout.
+     - Path class ``ports: compressed stream``: +0.737 ns setup, +0.181 ns hold; sign-off port budgets
+   * - LS-11
+     - The one-cycle match loop would span the 970 um between the channel mouths.
+     - medium
+     - The matchers and selector stand together in the east region; section 13.5.
+     - Path class ``match loop``: +5.186 ns setup, +0.162 ns hold
+   * - LS-12
+     - The IR scaling ignored the fixed count of five tap straps a rail, which raises the expected drop to about 0.75%.
+     - low
+     - Section 13.9 derives the drop from the tap straps.
+     - Sign-off ``ir``: 0.475% on ``VDD``, 0.488% on ``VSS``
+   * - LS-13
+     - The free row area and the average density were overstated.
+     - low
+     - Section 13.3 gives the rows measured on the placed design (3.17 mm2, 24.7%).
+     - ``make rows32-region-density``
+   * - LS-14
+     - The memory enable's setup depends on an unstated slew (0.45 ns at 0.11 ns, 0.53 to 0.65 ns above).
+     - low
+     - Section 13.4 takes 0.53 ns at 0.2 ns.
+     - Path class ``into SRAM`` on the final layout
+   * - LS-15
+     - The margin rule of the floorplan stage and the outline's 7.56 and 7.80 um disagreed.
+     - low
+     - Section 13.1 states the rule as half the 10 um margin.
+     - Floorplan stage of every build
+   * - LS-16
+     - The power goal mixes 1.5's workload with the derivative's, and the configuration's goals differ from the locked limits.
+     - low
+     - Section 13.8 states the base and the increment; the goals stand in the derivative's configuration, outside the locked limits.
+     - Sign-off ``power``: 45.173 mW against the goal of 47.9 mW
+   * - LS-17
+     - Whether the BIST clock pins take the history banks' lead was unstated, and the Liberty has no arc from a BIST clock to the read data.
+     - low
+     - Section 13.6: the BIST clock pins take the same offset, and BIST reads are timed in the BIST mode.
+     - Sign-off ``slack`` in mode ``bist``; path classes in mode ``bist``
+   * - LS-18
+     - Interface section 7.2 named ten two-port macros tested on port B, where the RTL tests eleven (eight history, two heads and the FIFO).
+     - low
+     - Section 7.2 corrected.
+     - Locked bench run ``bist``; derivative's bench run ``bist``
 
 
 2. Residual case

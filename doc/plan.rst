@@ -2085,3 +2085,416 @@ release 1.6). Every target of the specification holds: DRC, LVS, scan
 shift through eight chains of 855 and 856 flops, BIST on every macro,
 four-state, no SRAM enabled while idle, coverage, mutants, the port budgets
 and the skew at port registers.
+
+13. Long-screen derivative
+==========================
+
+From release 1.7 a third product is built from the same RTL for print
+engines whose halftone screens repeat over up to 31 rows. Its band history
+holds the last 32 rows (262,144 bits) in eight
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros, and ``PY`` takes 1 to 31
+(*Band compressor: interface and coding*, section 10). The pins, clocks,
+modes, port budgets, hash index, code tables, bit stream, FIFO, chains and
+test access are those of release 1.5. The part number is new, so the IDCODE
+is ``0x0B4C2001``. The derivative runs at 120 MHz only. Its sign-off level
+is ``band_compressor_rows32``, configured by
+``signoff/band_compressor_rows32.toml`` with the limits
+``band_compressor_rows32.limits.toml``, which equal the block's except for
+the outline goals. Its configuration also carries its own goals (section
+13.11).
+
+The RTL differs by one setting, the source macro ``BAND_HISTORY_ROWS`` (16 by
+default, 32 for the derivative), which the package turns into the constant
+``HISTORY_ROWS``. It sets the history wrapper, the history address, the
+row-valid flags, the width and range of ``PY``, every row distance that
+carries it, the BIST's address width and last address with the collars and
+drive type of the history banks, and the IDCODE (*Band compressor:
+microarchitecture*, section 5). The bit stream does not change, because a
+screen copy is coded by offset symbol 0 or 1 without its distance and a hash
+copy keeps its distance of 1 or 3. At 16 rows the RTL still synthesizes to
+release 1.5's netlist (MD5 ``721de2ec``), so the released layouts are
+unchanged. The derivative has its own netlist, design file
+(``designs/band_compressor_rows32.json``, which passes the macro to every
+tool), testbench and build folder (``make rows32-TARGET`` under
+``build/rows32``). Its settings stand in
+``flow/products/band_compressor_rows32.tcl``.
+
+13.1 Outline
+------------
+
+The outline follows from the specification's 52% utilization in the steps
+below.
+
+1. The macros take 2.546 mm2: eight history banks of 685.49 um by 385.37 um
+   (2.113 mm2), the hash macros (0.336 mm2) and the FIFO (0.096 mm2),
+   against 1.638 mm2 in release 1.5.
+2. Release 1.5's netlist places at about 0.752 mm2 of cells (the compact
+   derivative's placement). The placed design is therefore about 3.30 mm2,
+   and at 52% the core needs about 6.34 mm2, a 3:2 rectangle of about
+   3,084 um by 2,056 um.
+3. On the kit's rows (3.78 um) and sites (0.48 um) the core is 544 rows by
+   6,432 sites, 3,087.36 um by 2,056.32 um (6.3486 mm2), inside the goal of
+   6.25 to 6.37 mm2. At 3.298 mm2 it is filled to 51.95%.
+4. A margin of 10.08 um (21 sites) east and west gives a die 3,107.52 um
+   wide, and 3:2 of that is 2,071.68 um. The core's lower edge lies on the
+   row grid, so the 15.36 um left over is split into 7.56 um (two rows)
+   south and 7.80 um north. The die is 6.4378 mm2 at a ratio of 1.5000.
+
+The floorplan stage keeps at least half the margin of 10 um above and below
+the core. A core of 545 rows (2,060.10 um) would leave 4.02 um north, so the
+core is one row lower. The outline is given in the following table beside
+1.5's.
+
+=============================== =============================== ===============================
+Figure                          Release 1.5                     Derivative
+=============================== =============================== ===============================
+Core                            2,614.08 um by 1,742.58 um      3,087.36 um by 2,056.32 um
+Core area                       4.555 mm2                       6.349 mm2 (goal 6.25 to 6.37)
+Die                             2,634.24 um by 1,756.16 um      3,107.52 um by 2,071.68 um
+Die area; ratio                 4.626 mm2; 1.5000               6.438 mm2 (goal 6.32 to 6.47); 1.5000
+Margins (west, east, south,     10.08, 10.08, 7.56, 6.02 um     10.08, 10.08, 7.56, 7.80 um
+north)
+Utilization at placement        52.0%                           52.2% (51.5% to 52.5%)
+=============================== =============================== ===============================
+
+The utilization at placement is that of the floorplan rules (cells and
+macros over the core, spare cells apart) on the placed design of the final
+layout.
+
+13.2 Macro placement
+--------------------
+
+Macros are placed by the same script as in 1.5, with the orientations R0 and
+MX only, halos of 20 um, and every pin edge facing a channel. The history
+block keeps its two columns of four banks, but its rows are 385.37 um high
+against 219.77 um. With channels of 180 um it is 20 + 4 x 385.37 + 2 x 180 +
+20 = 1,941.48 um high and hangs from the north edge with 114.84 um of core
+below it, of which the lowest banks' halo takes 20 um. The channels are
+10 um taller than in 1.5, because at 170 um the global route overflowed by
+one to four tracks where TopMetal1 straps cross them (builds D to F of the
+run record). The column gaps are 120 um between the hash column and the west
+column and 100 um between the two history columns. The first carries the
+bank select from the region between the hash pairs to both channels and
+overflowed at 80 um and 100 um (builds A and B). The second puts the east
+column's edge 18 um east of a ``VDD`` strap, which at 80 um ran along the
+edge across both channel mouths (builds D and H). Across the core the
+corridor (120 um), the hash column (20 + 416.64 um), the gaps, the two
+history columns and the east halo take 2,167.62 um, which leaves 919.74 um
+for the east region.
+
+The FIFO (702.83 um by 136.97 um) cannot stand under the east column as in
+1.5, so it stands on the south edge against the core's east edge
+(``macro_fifo_anchor``), with its pins facing north into the east region,
+beside the compressed-stream pins. Each head stands in the row of the banks
+above its channel and faces down into it, and each link faces up into the
+same channel from below. Between the two hash pairs the hash column keeps
+339.7 um of free rows, midway between the channels, and below the lower
+link 288.87 um.
+
+The places of the macros are given in the following table. Each macro's west
+edge and its lower edge are measured from the die's south-west corner.
+
+==================== ============ ========== =============== ===============
+Instance             Orientation  Pins face  From west (um)  From south (um)
+==================== ============ ========== =============== ===============
+``history_bank[0]``  R0           down               686.96         1,658.51
+``history_bank[1]``  R0           down             1,472.24         1,658.51
+``history_bank[2]``  MX           up                 686.96         1,093.14
+``history_bank[3]``  MX           up               1,472.24         1,093.14
+``history_bank[4]``  R0           down               686.96           687.77
+``history_bank[5]``  R0           down             1,472.24           687.77
+``history_bank[6]``  MX           up                 686.96           122.40
+``history_bank[7]``  MX           up               1,472.24           122.40
+``hash_head[0]``     R0           down               150.32         1,658.51
+``hash_link[0]``     MX           up                 150.18         1,287.17
+``hash_head[1]``     R0           down               150.32           687.77
+``hash_link[1]``     MX           up                 150.18           316.43
+``output_buffer``    MX           up               2,374.64            27.56
+==================== ============ ========== =============== ===============
+
+13.3 Regions and local density
+------------------------------
+
+The data flow stays west to east. The input stage, the candidate generator
+and the BIST controller stand below the hash column and in the band below
+the banks, beside the pixel pins. The request registers, the bank select
+and the registers of the ungated clock stand between the hash pairs
+(section 13.4). The history ports and BIST collars line the two channels.
+The east region holds the matchers at the channel mouths, the selector,
+token queue, code tables, coder and packer, the FIFO's logic beside the FIFO
+and the TAP beside the test pins.
+
+The placer aims each bin at 45% (``place_density``), as in 1.5, and no
+region may exceed 52% of its rows at detailed placement
+(``place_region_ceiling``), the specification's utilization. The rows offer
+3.17 mm2 outside the macros, their halos, the column gaps beside the banks
+and the corridor, for 0.783 mm2 of placed cells, 24.7% on average. The
+regions and their density on the placed design of the final layout are
+given in the following table (``make rows32-region-density``). Boxes are
+measured from the core's south-west corner, and the peak is the densest
+40 um bin whose rows cover at least half of it.
+
+============= =========================== ========== ====== =========== ======= ==== ===================================
+Region        Box (um)                    Rows (mm2) Cells  Cells (um2) Density Peak Largest units
+============= =========================== ========== ====== =========== ======= ==== ===================================
+Corridor      0,0 to 120,2056             0.246      455    18,846      7.7%    62%  video pipe
+Upper channel 120,1491 to 2168,1631       0.278      6,584  108,590     39.0%   77%  BIST collars, history ports
+Lower channel 120,520 to 2168,660         0.278      7,260  118,101     42.5%   59%  BIST collars, history ports
+East region   2168,95 to 3087,2056        1.745      25,460 455,110     26.1%   72%  code tables, token queue
+Band west     120,0 to 677,95             0.051      412    6,490       12.8%   65%  input stage
+Band middle   677,0 to 1462,95            0.073      755    20,394      28.1%   63%  candidate generator, input stage
+Band east     1462,0 to 2168,95           0.062      60     811         1.3%    1%   spare cells
+Other rows    beside hash macros, in gaps 0.438      3,440  54,993      12.6%   56%  input stage, candidate generator
+All rows                                  3.170      44,426 783,335     24.7%
+============= =========================== ========== ====== =========== ======= ==== ===================================
+
+The densest region is the lower channel at 42.5%, against the ceiling of
+52%. The other rows are those of the hash column (between the pairs and
+below the lower link) and the east end of the band.
+
+13.4 Request path
+-----------------
+
+Release 1.5's worst setup path runs from a request address register of the
+candidate generator through the bank select into history bank 3's memory
+enable (section 11.3). In the derivative the channels' centres lie 970 um
+apart (590 um and 1,561 um above the core's south edge) against 630 um in
+1.5. The request registers (64 flops: address, bank, class and valid of the
+four requests) therefore stand in the free rows of the hash column between
+the two pairs, about 480 um from each channel (``macro_request_cells``,
+held by a placement region 150.1 um to 566.7 um from the die's west edge
+and 927.5 um to 1,267.2 um from its south edge). The history memory's load
+gates and every gate of the bank select that the registers reach before a
+gate that drives a macro pin join them (``macro_request_cone``: 566 gates).
+Left to the placer, the bank select stood at the lower channel's west end,
+and the path to bank 1 crossed between the registers and that channel six
+times, which left the paths into the banks at -0.47 ns at placement with
+ideal clocks. With the bank select held they had +0.97 ns there.
+
+The path's budget at 8.33 ns and the slow corner is given in the following
+table, by step, beside the worst path into a history bank on the final
+layout (``make rows32-path-classes``). The wire is taken as in section 9.6,
+step 2 (0.31 ns for each 0.5 mm driven by an ``sg13g2_buf_4``), for the
+route from the region across 480 um to the upper channel and 1.5 mm along
+it to bank 1's memory enable. The macro's capture edge arrives early by the
+history banks' lead (section 13.6), and the memory enable's setup is taken
+at a slew of 0.2 ns.
+
+============================================== ============ ===============
+Step                                           Budget (ns)  Final (ns)
+============================================== ============ ===============
+Request register, clock to output              0.45
+Bank select and grant logic                    3.5
+Wire, 2.0 mm buffered                          1.25
+Total with the 5% derate                       5.46
+Period less setup uncertainty                  8.08
+Lead of the history banks' clock pins          -1.0
+Memory enable setup at the slow corner         -0.53
+Slack                                          +1.1         +0.596
+============================================== ============ ===============
+
+The final path runs from a request address register into history bank 5.
+The path into the request registers from the hash links and the candidate
+generator below the hash column is not in this budget. It lies in the class
+``other`` and kept +0.11 ns at placement with ideal clocks on build A, and
+the class keeps +1.32 ns on the final layout.
+
+13.5 Crossbar
+-------------
+
+The crossbar (P8) runs from the capture registers in the channels to the
+matchers at the channel mouths in the east region. Its longest route runs
+from the west end of the west column to the east region (1.50 mm), between
+the channel mouths (0.97 mm) and into the matchers (0.10 mm), about 2.6 mm
+against 2.2 mm in 1.5. With the wire of section 9.6 the 0.4 mm more costs
+about 0.25 ns of the stage's margin of about 4.6 ns. The crossbar class
+keeps +1.386 ns of setup and +0.173 ns of hold on the final layout, against
++4.588 ns in 1.5. Its worst path is not the read data but the grant, from
+the history memory's grant register to the selector's token register in the
+east region. The
+matchers' one-cycle loop (compare, count, select) stays inside the east
+region at the channel mouths, and the class ``match loop`` keeps +5.19 ns.
+
+13.6 SRAM clock lead
+--------------------
+
+The history macros set the timing. Their read access at the slow corner,
+taken as in section 9.5, is 7.48 ns against 6.62 ns for the 512x32 macro,
+0.90 ns more with the derate. Of the 8.08 ns left after uncertainty, 7.85 ns
+is access and 0.40 ns the capture register's setup, which leaves -0.17 ns
+before skew, clock OCV and wire. The clock study of release 1.2 gave
++0.217 ns on the history read paths at 8.33 ns with the macro clock pins at
+the registers' arrival, which becomes about -0.69 ns with these macros. The
+history banks therefore need a lead of at least 0.69 ns, and about 1.0 ns
+for the goal of +0.30 ns. The paths into the banks allow at most about
+1.6 ns with the budget of section 13.4. Release 1.5's lead of about 0.5 ns
+(offset -0.40 ns) is too small. The built lead differs from the offset that
+the tree aims at by the tree's own skew and the repairs, so the offsets are
+judged on built trees.
+
+The tree builds the history banks' clock pins, functional and BIST, at an
+offset of their own (``clock_history_offset``, one value for every bank or
+one for each bank), and the head, link and FIFO macros keep 1.5's offset of
+-0.40 ns (``clock_sram_offset``). The offsets were judged on several tree
+builds (``make rows32-clock-history-study`` and the run record). On the
+placed design of build A, offsets of -0.65, -0.85 and -1.05 ns gave the
+read paths +0.173, +0.416 and +0.589 ns and the paths into the banks
++0.817, +0.607 and +0.728 ns after the tree stage's repair. The trend of
+the read paths is clear, and that of the inputs is lost in the spread
+between builds, as in 1.5. The final layout takes one offset for each bank,
+from the read and input slacks of build H at -1.05 ns:
+-0.55, -0.60, -0.45, -0.95, -1.00, -1.05, -1.05 and -0.90 ns for banks 0
+to 7. The slacks of each macro on the final layout are given in the
+following table (``make rows32-bank-slack``, every mode and corner).
+
+==================== ========== ============ ============ ===========
+Macro                Offset     Read setup   Input setup  Input hold
+                     (ns)       (ns)         (ns)         (ns)
+==================== ========== ============ ============ ===========
+``history_bank[0]``  -0.55      +0.473       +0.905       +0.163
+``history_bank[1]``  -0.60      +0.564       +1.189       +0.171
+``history_bank[2]``  -0.45      +0.363       +1.305       +0.178
+``history_bank[3]``  -0.95      +0.781       +0.685       +0.263
+``history_bank[4]``  -1.00      +0.615       +0.962       +0.185
+``history_bank[5]``  -1.05      +0.878       +0.596       +0.341
+``history_bank[6]``  -1.05      +0.854       +0.806       +0.302
+``history_bank[7]``  -0.90      +0.802       +0.612       +0.276
+``hash_head[0]``     -0.40      +1.344       +1.278       +0.178
+``hash_head[1]``     -0.40      +1.103       +1.630       +0.185
+``hash_link[0]``     -0.40      +1.228       +1.912       +0.208
+``hash_link[1]``     -0.40      +0.794       +3.022       +0.187
+``output_buffer``    -0.40      +1.885       +3.638       +0.168
+==================== ========== ============ ============ ===========
+
+Every read and input path meets the goal of +0.30 ns. The fast-corner
+access is 2.72 ns, so capture hold does not bound the lead. BIST reads use
+the macros' BIST ports, whose clock pins take the same offset, and are timed
+in the BIST mode through the same capture registers.
+
+13.7 Pins
+---------
+
+The pins keep the names, sides, groups and order of release 1.5 and are
+placed by the same script from the frozen table, at heights taken from the
+derivative's rows and macro places. Each pin keeps its distance from its own
+die edge, and along that edge its distance from the core edge to which its
+group is anchored, moved by the group's offset (``pin_anchors``). The groups
+and their ranges are given in the following table, measured along the edge
+from the die's south-west corner.
+
+========= ====================================== ================== ===================== =====================
+Edge      Pins                                   Anchored to        Release 1.5 (um)      Derivative (um)
+========= ====================================== ================== ===================== =====================
+West      ``pix_*`` (38), below the hash column  south edge, -180   413.70 to 463.26      233.70 to 283.26
+West      ``rst_n``, ``clk``, between the hash   north edge         817.74, 818.58        1,131.48, 1,132.32
+          pairs
+East      ``cmp_*`` (35), beside the FIFO        south edge         97.86 to 266.70       97.86 to 266.70
+East      TAP and scan pins, ``test_mode``       north edge         733.74 to 826.98,     1,047.48 to 1,140.72,
+                                                                    1,051.26              1,365.00
+North     ``vid_in_*``, ``vid_clk``,             west edge          11.04 to 129.12       11.04 to 129.12
+          ``vid_rst_n``, within the corridor
+South     ``vid_out_*``, within the corridor     west edge          24.48 to 129.12       24.48 to 129.12
+========= ====================================== ================== ===================== =====================
+
+At 1.5's heights ``clk`` would face ``hash_head[1]``, so it keeps its
+distance from the north edge and enters between the hash pairs, where the
+clock mux and the root gate land on free rows. Anchored to the north edge
+the pixel pins would also face ``hash_head[1]``, and anchored to the south
+edge ``hash_link[1]``, so their group is anchored to the south edge and
+moved 180 um lower, beside the input stage below the hash column. The order
+along the west edge is kept. The floorplan stage checks that rows run free
+for the reach of each entry cell at its pin's height. The floorplan rules
+check on the placed design that the test clock mux and the root gate lie
+within 200 um of ``clk`` (159 um and 164 um on the final layout), the skid
+buffer's centre within 300 um of ``pix_valid`` (251 um) and the TAP's
+centre within 300 um of ``tck`` (213 um) (``pin_entry_cells``). The TAP is
+held to the rows within 200 um of the east edge over the test pins' heights
+and 200 um above and below them (``pin_tap_cells``), because its status
+synchronizers and the BIST controller would otherwise pull it west, as in
+the compact derivative. The compressed stream's ports keep +0.737 ns of
+setup against the budget of 4.2 ns, and the TAP's ports +2.989 ns. The
+derivative's LEF abstract is a view of its own; ``make rows32-pin-order``
+compares its pins with 1.5's by name, side and order (372 of 372).
+
+13.8 Power goal
+---------------
+
+The derivative's ``power_mw`` goal is release 1.5's 42.463 mW plus the
+history macros' added energy at the halftone workload's access counts, from
+the kit's typical Liberty. The steps are given below.
+
+1. In the typical Liberty a port's read costs 48.27 pJ in the 1024x32 macro
+   against 36.01 pJ in the 512x32 macro (+12.26 pJ), and a write 58.92 pJ
+   against 42.32 pJ (+16.60 pJ). Leakage is given as 0 in both.
+2. The derivative's workload (the halftone case at ``PY`` 24 of its
+   testbench) has 27,266 history reads and 10,240 writes (the reference
+   model's count), so the macros take 27,266 x 12.26 + 10,240 x 16.60 =
+   504.3 nJ more.
+3. The workload's run lasts 92.0 us, over which the sign-off power is
+   averaged, so the macros draw 5.48 mW more.
+4. The goal is therefore 42.463 + 5.48 = 47.94 mW, taken as 47.9 mW.
+
+The base is 1.5's figure on its own workload (the locked halftone case at
+``PY`` 8, which 1.5 can run), while the added energy is counted on the
+derivative's workload at ``PY`` 24. The two workloads code the same tone
+with the same number of pixel words. The derivative's other logic is that
+of 1.5, so the goal charges it no more than 1.5 drew.
+
+13.9 Power grid
+---------------
+
+The grid keeps its layers and structure (section 8.6): TopMetal1 straps 10 um
+wide, north to south, at a pitch of 180 um for each rail, two ``VDD`` straps
+inside the corridor, Metal5 stripes over the macros, and five TopMetal1
+straps of each rail ending in pins at the north and at the south edge. The
+pitch is derived again as follows.
+
+1. Only the five tap straps of a rail are fed from the chip. Each carries a
+   fifth of the rail's current, and with an even load fed from both ends
+   drops I x R / 8 at its centre. At 1.25 times 47.9 mW a rail carries
+   49.9 mA, each tap strap 10.0 mA, and a strap of 2,056 um (4.32 ohm) drops
+   5.4 mV (0.45%), against 4.05 mV over 1,742 um in 1.5.
+2. The current of the straps between the tap straps reaches them along the
+   Metal5 and Metal1 connections at the core's centre, so the drop grows
+   further by the strap length and the current per area. Release 1.5's
+   whole drop of 0.567% scales by about 1.33 to about 0.75% at most.
+3. The pitch of 180 um therefore keeps the block's drop well within its
+   share of 1.6%, near 1.5's, and it is not opened up, because the chip's
+   drop from TopMetal2 to the taps adds to the block's.
+
+Sign-off's static analysis gave 0.475% on ``VDD`` and 0.488% on ``VSS`` at
+the final layout, below the estimate of step 2, with the worst cells between
+the hash pairs. Rows within 0.5 um of
+a halo are removed (``grid_row_clearance``), as in the compact derivative,
+and the grid stage reports no rail without vias (PDN-0257) on the
+derivative. Release 1.5's grid stage reports three ``VSS`` rails without
+vias over two strap pitches (beside ``hash_link[0]`` and history banks 2 and
+3), and its drop of 0.567% holds with them.
+
+13.10 Scan, spares and clock trees
+----------------------------------
+
+The scan flops are stitched again by location into eight chains of 861 and
+862 flops, with lockup latches where a chain changes trees. The spare groups
+are placed by the same script and rule as in 1.5 (section 10.2), with every
+core register within 250 um of a whole group and the spares at 1% to 2% of
+the synthesized cells. The core's registers spread over 39% more area, and
+a reach of 200 um needed 43 to 45 groups against the 39 that 2% allows, so
+the groups are placed for a reach of 240 um (``spare_reach``). The final
+layout has 35 groups of 17 cells (1.78%), with the farthest core register
+237.5 um from one. Registers held to a placement region count at their
+region, where groups may also stand.
+
+The clock trees follow sections 5 and 6 at 8.33 ns, with the history banks'
+lead of section 13.6. The clock mux and the root gate stand across the
+corridor from ``clk`` between the hash pairs, and the other registers of the
+ungated clock (the core reset synchronizer, the BIST request synchronizer
+and the power control) stand beside them in the request registers' region,
+so that the branch that runs at idle stays short. The input stage's skid
+buffer, also on the ungated clock, stands with its pins below the hash
+column, about 850 um from the root gate. The port buffers are held through
+the tree stage's power recovery (``clock_hold_port_buffers``). After
+routing the earliest registers lay about 0.46 ns ahead of the latest, more
+than one early-register buffer makes up, so the routed repair gives them a
+second round (``eco_trim_rounds``). The ``clk`` register skew is 0.272 ns
+at the slow corner (``make rows32-clock-report``).
