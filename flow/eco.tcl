@@ -54,6 +54,21 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 }
 puts "eco: $trim_cells clock trim buffers"
 
+# A product may size every early-register buffer up, those of the tree stage
+# too, where leaf nets need a stronger drive than the tree stage could
+# place without moving the route.
+if {[info exists eco_trim_master]} {
+  set trim_master [[ord::get_db] findMaster $eco_trim_master]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_trim_* [$inst getName]] || [string match eco_trim_* [$inst getName]]} {
+      $inst swapMaster $trim_master
+      incr sized
+    }
+  }
+  puts "eco: $sized clock trim buffers sized to $eco_trim_master"
+}
+
 repair_design_all_nets -case_ports -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -134,7 +134,7 @@ set place_power_weight      default
 # paths +0.173, +0.416 and +0.589 ns and the paths into the SRAMs +0.817,
 # +0.607 and +0.728 ns after the tree's repair (make clock-history-study).
 set clock_sram_offset       -0.40
-set clock_history_offset    {-0.55 -0.60 -0.45 -0.95 -1.00 -1.05 -1.05 -0.90}
+set clock_history_offset    {-0.70 -0.75 -0.60 -0.95 -1.00 -1.05 -1.05 -0.90}
 
 # The tree stage's power recovery removed the port buffer of trst_n on
 # build G and left the TAP's reset synchronizer on the port, which the
@@ -156,3 +156,12 @@ set eco_setup_margin        0.45
 # more than one early-register buffer makes up, so the routed repair gives
 # them a second.
 set eco_trim_rounds         2
+
+# The early-register buffers drive whole leaf nets. At size 1, as in 1.5,
+# they left 3,838 clock pins above sign-off's clock slew of 150 ps at the
+# typical corner on build K (237 ps at worst), since the derivative needs
+# about 900 of them. Built larger at the tree stage they moved the
+# placement's repairs, and the global route overflowed by one track at the
+# lower channel's east mouth (builds N to P), so the routed repair sizes
+# them up to size 4 in place.
+set eco_trim_master         sg13g2_buf_4
