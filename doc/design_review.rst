@@ -802,7 +802,7 @@ through a round trip.
      - History read paths miss +0.30 ns at release 1.5's lead: the 1024x32 access is 0.90 ns longer with the derate, and from the registers' arrival the read path is about -0.69 ns.
      - high
      - Block plan, section 13.6: the history banks' clock pins get an offset of their own, judged on several tree builds and set bank by bank.
-     - ``make rows32-clock-history-study`` on build A (read +0.173, +0.416, +0.589 ns at -0.65, -0.85, -1.05 ns); ``make rows32-bank-slack`` on the final layout: reads +0.363 to +0.878 ns, inputs +0.596 to +1.305 ns
+     - ``make rows32-clock-history-study`` on build A (read +0.173, +0.416, +0.589 ns at -0.65, -0.85, -1.05 ns); ``make rows32-bank-slack`` on the final layout: reads +0.326 to +0.690 ns, inputs +0.683 to +1.355 ns
    * - LS-2
      - BIST and the bench stop at 512 words: a 9-bit BIST address would leave slots 16 to 31 untested while the run passes, and one run takes 21,007 cycles against the locked bench's hold limit of 12,000.
      - high
@@ -822,7 +822,7 @@ through a round trip.
      - The taller banks lengthen the request and crossbar routes: from below the hash column to banks 1 and 3 is about 1.1 mm farther, and the crossbar about 2.5 mm.
      - medium
      - Section 13.4: request registers, load gates and bank select between the hash pairs; section 13.5: crossbar budgeted at 2.6 mm.
-     - ``make rows32-path-classes``: into SRAM +0.596 ns, unit-gate enable +0.761 ns, crossbar +1.386 ns
+     - ``make rows32-path-classes``: into SRAM +0.683 ns, unit-gate enable +0.810 ns, crossbar +1.602 ns
    * - LS-6
      - The history lead was stated three ways (0.90, 1.0 and 0.50 to 0.65 ns), and one of them gives a negative read slack.
      - high
@@ -832,7 +832,7 @@ through a round trip.
      - The path from the hash links and the candidate generator into the request registers, moved between the hash pairs, had no budget.
      - medium
      - Section 13.4 names the path and its class.
-     - Path class ``other``: +0.107 ns at placement of build A with ideal clocks, +1.321 ns for the whole class on the final layout
+     - Path class ``other``: +0.107 ns at placement of build A with ideal clocks, +1.178 ns for the whole class on the final layout
    * - LS-8
      - A shared last address for macros of different depth would either miss address 1023 or alias the 512-word macros' upper half.
      - medium
@@ -847,17 +847,17 @@ through a round trip.
      - The ``cmp_tdata`` output path was not recomputed for the larger die, with the clock entry 3.6 mm from the output registers.
      - medium
      - Section 13.7 gives the port slack of the final layout.
-     - Path class ``ports: compressed stream``: +0.737 ns setup, +0.181 ns hold; sign-off port budgets
+     - Path class ``ports: compressed stream``: +1.103 ns setup, +0.117 ns hold; sign-off port budgets
    * - LS-11
      - The one-cycle match loop would span the 970 um between the channel mouths.
      - medium
      - The matchers and selector stand together in the east region; section 13.5.
-     - Path class ``match loop``: +5.186 ns setup, +0.162 ns hold
+     - Path class ``match loop``: +5.643 ns setup, +0.159 ns hold
    * - LS-12
      - The IR scaling ignored the fixed count of five tap straps a rail, which raises the expected drop to about 0.75%.
      - low
      - Section 13.9 derives the drop from the tap straps.
-     - Sign-off ``ir``: 0.475% on ``VDD``, 0.488% on ``VSS``
+     - Sign-off ``ir``: 0.531% on ``VDD``, 0.468% on ``VSS``
    * - LS-13
      - The free row area and the average density were overstated.
      - low
@@ -877,7 +877,7 @@ through a round trip.
      - The power goal mixes 1.5's workload with the derivative's, and the configuration's goals differ from the locked limits.
      - low
      - Section 13.8 states the base and the increment; the goals stand in the derivative's configuration, outside the locked limits.
-     - Sign-off ``power``: 45.173 mW against the goal of 47.9 mW
+     - Sign-off ``power``: 44.790 mW against the goal of 47.9 mW
    * - LS-17
      - Whether the BIST clock pins take the history banks' lead was unstated, and the Liberty has no arc from a BIST clock to the read data.
      - low

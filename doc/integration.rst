@@ -819,3 +819,129 @@ manifest. Read back against its SDC at both corners, every port group fits
 its budget, the smallest margin being +0.114 ns on the video inputs' hold at
 the fast corner (``make compact-handoff-readback``), and the altered model
 fails as it must.
+
+16. Long-screen derivative
+==========================
+
+From release 1.7 the block is also delivered as a long-screen derivative
+(``band_compressor_rows32``) for print engines whose halftone screens repeat
+over up to 31 rows. Its band history holds 32 rows in eight 1024x32 macros,
+and ``PY`` takes 1 to 31 (*Band compressor: interface and coding*, section
+10). Its ports, clocks, modes, port budgets, scan chains, reset and test
+sequences and the function of release 1.5 otherwise hold, at 120 MHz only,
+in an outline and layout of its own (*Band compressor: block plan*, section
+13). Its views carry the same cell name, ``band_compressor``, and are built
+under ``build/rows32`` (``make rows32-handoff``).
+
+16.1 What differs for the integrator
+------------------------------------
+
+The differences from release 1.5 are given in the following table.
+
+============================== ================================= =================================
+Item                           Release 1.5                       Derivative
+============================== ================================= =================================
+IDCODE                         ``0x2B4C1001``                    ``0x0B4C2001`` (part 0xB4C2)
+``PY``                         1 to 15 (bits 3:0)                1 to 31 (bits 4:0)
+BIST run                       10,767 core cycles                21,007 core cycles
+Die                            2,634.24 um by 1,756.16 um        3,107.52 um by 2,071.68 um
+Die area                       4.626 mm2                         6.438 mm2
+Macros                         13 (history 512x32)               13 (history 1024x32)
+Speed grades                   120 and 130 MHz                   120 MHz
+============================== ================================= =================================
+
+A BIST run keeps ``pix_ready`` low for 21,007 core cycles, so the wait of
+section 9.1 for ``BIST_DONE`` is about twice as long. A ``PY`` of 16 to 31
+is taken without ``CONFIG_ERROR``. The status word and every other register
+are those of 1.5.
+
+16.2 Outline and pins
+---------------------
+
+The core lies 10.08 um inside the die east and west, 7.56 um south and
+7.80 um north (3,087.36 um by 2,056.32 um). Every pin keeps its name, layer,
+size, edge and place in the order along its edge, and each group keeps its
+distance from the die edge it stands on. Along that edge each group keeps
+its distance from one core edge, as given in the following table (places
+from the die's south-west corner).
+
+========= ========================================== ===================== =====================
+Edge      Pins                                       Release 1.5 (um)      Derivative (um)
+========= ========================================== ===================== =====================
+West      ``pix_*``                                  413.70 to 463.26      233.70 to 283.26
+West      ``rst_n``, ``clk``                         817.74, 818.58        1,131.48, 1,132.32
+East      ``cmp_*``                                  97.86 to 266.70       97.86 to 266.70
+East      TAP and scan pins                          733.74 to 826.98      1,047.48 to 1,140.72
+East      ``test_mode``                              1,051.26              1,365.00
+North     ``vid_in_*``, ``vid_clk``, ``vid_rst_n``   11.04 to 129.12       11.04 to 129.12
+South     ``vid_out_*``                              24.48 to 129.12       24.48 to 129.12
+========= ========================================== ===================== =====================
+
+``make rows32-handoff-pin-order`` compares the derivative's LEF with 1.5's
+by name, edge and order.
+
+16.3 Supply taps
+----------------
+
+The grid keeps 1.5's layers and structure. Each rail ends in five TopMetal1
+pins on the north edge and five on the south edge, 10 um wide, at the
+straps given in the following table (centres from the die's west edge).
+
+======= ======================================================
+Rail    Tap straps (um)
+======= ======================================================
+``VDD`` 25.08, 700.08, 1,420.08, 2,320.08, 3,040.08
+``VSS`` 70.08, 790.08, 1,510.08, 2,230.08, 2,950.08
+======= ======================================================
+
+16.4 Insertion delays
+---------------------
+
+The insertion delay of each tree of the derivative is given in the
+following table in ns, taken as in section 10 (``make rows32-clock-report``
+on its final layout). The history banks' clock pins are built 0.60 to
+1.05 ns ahead of the registers, and the other macros' 0.40 ns (block plan,
+section 13.6).
+
+=========== ====== ===== ========= ======== ====== ===== ================
+Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
+=========== ====== ===== ========= ======== ====== ===== ================
+``clk``     slow   6648  24        1.596    2.784  1.188 0.272
+``clk``     fast   6648  24        0.655    1.213  0.558 0.145
+``vid_clk`` slow   277   0         1.165    1.197  0.031 0.031
+``vid_clk`` fast   277   0         0.474    0.490  0.016 0.016
+``tck``     slow   122   0         3.203    3.263  0.059 0.059
+``tck``     fast   122   0         1.401    1.424  0.023 0.023
+=========== ====== ===== ========= ======== ====== ===== ================
+
+16.5 Power
+----------
+
+The power of the derivative's final layout at the slow corner and 120 MHz
+is given in the following table in mW, taken as in section 11 (hand-off
+file ``band_compressor_120_power.rst`` of ``make rows32-handoff``).
+
+======== ========== ====== ========== =========== ======= =======
+Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
+======== ========== ====== ========== =========== ======= =======
+Full     22.679     15.283 1.567      6.745       0.082   39.829
+White    7.453      1.787  1.567      3.908       0.082   11.107
+Idle     0.705      0.036  1.567      1.098       0.081   2.608
+======== ========== ====== ========== =========== ======= =======
+
+Of the clock trees at full load, ``clk`` draws 5.962 mW, ``vid_clk`` 0.619
+and ``tck`` 0.164. The history macros draw more per access than 1.5's, and
+the larger core needs a longer tree. At full load the sign-off power
+analysis, at its typical corner, gives 44.790 mW for the derivative, and its
+static drop at 1.25 times that is 0.531% of the supply (on ``VDD``).
+
+16.6 Hand-off views
+-------------------
+
+The derivative's hand-off folder holds the views of section 12 for its one
+grade: GDS, netlist, LEF, Liberty and SPEF at both corners, the SDC of each
+mode and corner at 8.33 ns, the power table of section 16.5 and the
+manifest. Read back against its SDC at both corners, every port group fits
+its budget, the smallest margin being +0.114 ns on the video inputs' hold
+at the fast corner (``make rows32-handoff-readback``), and the altered model
+fails as it must.

@@ -2036,7 +2036,7 @@ the worst history read path had +0.259 ns at 8.33 ns (build A), so a lead of
 at least 0.04 ns gives the goal of +0.30 ns. At an offset of -0.25 ns the
 final read paths kept +0.535 ns (build E), so the offset was brought to
 -0.10 ns (``clock_sram_offset``), against -0.40 ns in 1.5, which keeps the
-register tree shallower and its power 0.08 mW lower (build K). The read
+register tree shallower and its power 0.08 mW lower (build R). The read
 paths then keep +0.452 ns, and the paths into the macros +0.598 ns, on the
 final layout.
 The root gate stands beside the clock mux, both across the corridor from
@@ -2290,14 +2290,14 @@ Total with the 5% derate                       5.46
 Period less setup uncertainty                  8.08
 Lead of the history banks' clock pins          -1.0
 Memory enable setup at the slow corner         -0.53
-Slack                                          +1.1         +0.596
+Slack                                          +1.1         +0.683
 ============================================== ============ ===============
 
-The final path runs from a request address register into history bank 5.
+The final path runs from a request address register into history bank 3.
 The path into the request registers from the hash links and the candidate
 generator below the hash column is not in this budget. It lies in the class
 ``other`` and kept +0.11 ns at placement with ideal clocks on build A, and
-the class keeps +1.32 ns on the final layout.
+the class keeps +1.18 ns on the final layout.
 
 13.5 Crossbar
 -------------
@@ -2308,12 +2308,12 @@ from the west end of the west column to the east region (1.50 mm), between
 the channel mouths (0.97 mm) and into the matchers (0.10 mm), about 2.6 mm
 against 2.2 mm in 1.5. With the wire of section 9.6 the 0.4 mm more costs
 about 0.25 ns of the stage's margin of about 4.6 ns. The crossbar class
-keeps +1.386 ns of setup and +0.173 ns of hold on the final layout, against
+keeps +1.602 ns of setup and +0.167 ns of hold on the final layout, against
 +4.588 ns in 1.5. Its worst path is not the read data but the grant, from
 the history memory's grant register to the selector's token register in the
 east region. The
 matchers' one-cycle loop (compare, count, select) stays inside the east
-region at the channel mouths, and the class ``match loop`` keeps +5.19 ns.
+region at the channel mouths, and the class ``match loop`` keeps +5.64 ns.
 
 13.6 SRAM clock lead
 --------------------
@@ -2342,8 +2342,9 @@ read paths +0.173, +0.416 and +0.589 ns and the paths into the banks
 +0.817, +0.607 and +0.728 ns after the tree stage's repair. The trend of
 the read paths is clear, and that of the inputs is lost in the spread
 between builds, as in 1.5. The final layout takes one offset for each bank,
-from the read and input slacks of build H at -1.05 ns:
--0.55, -0.60, -0.45, -0.95, -1.00, -1.05, -1.05 and -0.90 ns for banks 0
+from the read and input slacks of build H at -1.05 ns, deepened by 0.15 ns
+on banks 0 to 2 when the early-register buffers were sized up (build R):
+-0.70, -0.75, -0.60, -0.95, -1.00, -1.05, -1.05 and -0.90 ns for banks 0
 to 7. The slacks of each macro on the final layout are given in the
 following table (``make rows32-bank-slack``, every mode and corner).
 
@@ -2351,19 +2352,19 @@ following table (``make rows32-bank-slack``, every mode and corner).
 Macro                Offset     Read setup   Input setup  Input hold
                      (ns)       (ns)         (ns)         (ns)
 ==================== ========== ============ ============ ===========
-``history_bank[0]``  -0.55      +0.473       +0.905       +0.163
-``history_bank[1]``  -0.60      +0.564       +1.189       +0.171
-``history_bank[2]``  -0.45      +0.363       +1.305       +0.178
-``history_bank[3]``  -0.95      +0.781       +0.685       +0.263
-``history_bank[4]``  -1.00      +0.615       +0.962       +0.185
-``history_bank[5]``  -1.05      +0.878       +0.596       +0.341
-``history_bank[6]``  -1.05      +0.854       +0.806       +0.302
-``history_bank[7]``  -0.90      +0.802       +0.612       +0.276
-``hash_head[0]``     -0.40      +1.344       +1.278       +0.178
-``hash_head[1]``     -0.40      +1.103       +1.630       +0.185
-``hash_link[0]``     -0.40      +1.228       +1.912       +0.208
-``hash_link[1]``     -0.40      +0.794       +3.022       +0.187
-``output_buffer``    -0.40      +1.885       +3.638       +0.168
+``history_bank[0]``  -0.70      +0.357       +1.120       +0.192
+``history_bank[1]``  -0.75      +0.326       +1.076       +0.253
+``history_bank[2]``  -0.60      +0.377       +1.067       +0.174
+``history_bank[3]``  -0.95      +0.603       +0.683       +0.197
+``history_bank[4]``  -1.00      +0.596       +1.355       +0.234
+``history_bank[5]``  -1.05      +0.655       +0.782       +0.291
+``history_bank[6]``  -1.05      +0.690       +1.126       +0.263
+``history_bank[7]``  -0.90      +0.545       +0.991       +0.170
+``hash_head[0]``     -0.40      +1.205       +1.669       +0.183
+``hash_head[1]``     -0.40      +0.772       +2.049       +0.168
+``hash_link[0]``     -0.40      +0.894       +2.300       +0.176
+``hash_link[1]``     -0.40      +0.785       +3.190       +0.158
+``output_buffer``    -0.40      +1.845       +3.995       +0.172
 ==================== ========== ============ ============ ===========
 
 Every read and input path meets the goal of +0.30 ns. The fast-corner
@@ -2411,8 +2412,8 @@ centre within 300 um of ``tck`` (213 um) (``pin_entry_cells``). The TAP is
 held to the rows within 200 um of the east edge over the test pins' heights
 and 200 um above and below them (``pin_tap_cells``), because its status
 synchronizers and the BIST controller would otherwise pull it west, as in
-the compact derivative. The compressed stream's ports keep +0.737 ns of
-setup against the budget of 4.2 ns, and the TAP's ports +2.989 ns. The
+the compact derivative. The compressed stream's ports keep +1.103 ns of
+setup against the budget of 4.2 ns, and the TAP's ports +2.857 ns. The
 derivative's LEF abstract is a view of its own; ``make rows32-pin-order``
 compares its pins with 1.5's by name, side and order (372 of 372).
 
@@ -2462,9 +2463,8 @@ pitch is derived again as follows.
    share of 1.6%, near 1.5's, and it is not opened up, because the chip's
    drop from TopMetal2 to the taps adds to the block's.
 
-Sign-off's static analysis gave 0.475% on ``VDD`` and 0.488% on ``VSS`` at
-the final layout, below the estimate of step 2, with the worst cells between
-the hash pairs. Rows within 0.5 um of
+Sign-off's static analysis gave 0.531% on ``VDD`` and 0.468% on ``VSS`` at
+the final layout, below the estimate of step 2. Rows within 0.5 um of
 a halo are removed (``grid_row_clearance``), as in the compact derivative,
 and the grid stage reports no rail without vias (PDN-0257) on the
 derivative. Release 1.5's grid stage reports three ``VSS`` rails without
@@ -2493,8 +2493,30 @@ and the power control) stand beside them in the request registers' region,
 so that the branch that runs at idle stays short. The input stage's skid
 buffer, also on the ungated clock, stands with its pins below the hash
 column, about 850 um from the root gate. The port buffers are held through
-the tree stage's power recovery (``clock_hold_port_buffers``). After
-routing the earliest registers lay about 0.46 ns ahead of the latest, more
-than one early-register buffer makes up, so the routed repair gives them a
-second round (``eco_trim_rounds``). The ``clk`` register skew is 0.272 ns
-at the slow corner (``make rows32-clock-report``).
+the tree stage's power recovery (``clock_hold_port_buffers``). Registers
+that arrive early after routing get early-register buffers in up to two
+rounds (``eco_trim_rounds``), since on build G the earliest lay 0.46 ns
+ahead of the latest. Sign-off holds clock pins to 150 ps of slew at the
+typical corner, which 1.5's early-register buffers of size 1 miss when each
+drives a whole leaf net, so the routed repair sizes every one to size 4
+(``eco_trim_master``). The ``clk`` register skew is 0.272 ns at the slow
+corner (``make rows32-clock-report``).
+
+13.11 Targets
+-------------
+
+The derivative's own targets, beside the specification's, are setup of at
+least +0.30 ns and hold of at least 0 in every mode and corner, ``power_mw``
+at most 47.9 mW (section 13.8), a white band at most 35% of full load, idle
+core-clock power at most 0.90 mW (typical, 120 MHz: 1.5's 0.870 mW with 3%
+for a clock entry across a larger core), at least 98.5% of core-clock flops
+behind gates, ``clk`` register skew at most 0.30 ns, standard-cell area at
+most 826,000 um2, at least 0.75 input words a cycle on the halftone
+workload at ``PY`` 24, and the 372 pins of 1.5 by name, side and order. The
+figures that the sign-off command reports stand as goals in the
+derivative's configuration, and the project's own scripts measure the
+others on its final netlist and layout. Their figures on the final layout
+are given in the run record *Band compressor: long-screen derivative of
+release 1.7*, section 6. Every target is met there, and the sign-off
+command's ``rtl`` check fails for a cause not found (``signoff/pending``),
+so the derivative is not signed off.

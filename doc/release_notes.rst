@@ -15,7 +15,41 @@ and equivalence proves each change to keep the function unit by unit. The
 README lists every release with its commit, its verdict and the commands
 that rebuild it.
 
-1. Release 1.6
+1. Work toward release 1.7
+==========================
+
+Release 1.7 adds the long-screen derivative (``band_compressor_rows32``)
+beside releases 1.5 and 1.6, for halftone screens that repeat over up to 31
+rows. Its history holds 32 rows in eight 1024x32 macros, ``PY`` takes 1 to
+31 and its IDCODE is ``0x0B4C2001``. Its release build has not run, and it
+is not signed off: on its final layout every target of its plan is met, and
+the sign-off command's ``rtl`` check fails for a cause not found (run record
+*Band compressor: long-screen derivative of release 1.7*, sections 6 and 8).
+
+* The RTL takes the history rows from one source macro,
+  ``BAND_HISTORY_ROWS``. At 16 rows it synthesizes to release 1.5's netlist
+  (MD5 ``721de2ec``), so the released layouts stay as they were; after the
+  last flow change of this work 1.5's final DEF was rebuilt as ``fbd0e7ca``
+  and the compact derivative's as ``a2a6de23``.
+* *Band compressor: interface and coding*, section 10, gives the
+  derivative's rules, and the reference model, its tests and four new cases
+  follow them. Section 7.2 now names the eleven two-port macros that the
+  BIST tests on port B.
+* The derivative has its own testbench of twelve runs, written from the
+  specification, its own design file and its own sign-off configuration,
+  with the goals setup +0.30 ns, hold 0 and ``power_mw`` at most 47.9 mW.
+* The flow builds it with ``make rows32-TARGET``. Its floorplan holds the
+  request registers, the bank select and the ungated registers between the
+  hash pairs, the TAP beside the test pins and the FIFO against the east
+  edge, and its tree gives each history bank a clock lead of its own.
+  Eighteen builds (A to R) are recorded with the figure that decided each.
+* The tree stage keeps each port's buffer, and the routed repair can give
+  early registers a second round of buffers and size them up, where a
+  product asks for it. Spare groups may stand in inclusive placement regions.
+* A fresh review of the derivative's plan gave design review LS-6 to LS-18
+  beside LS-1 to LS-5.
+
+2. Release 1.6
 ==============
 
 Release 1.6 adds the compact derivative (``band_compressor_compact``)
@@ -92,7 +126,7 @@ build folder (excerpt in ``tools/logs/release_1_6.txt``):
   corner), its altered model caught, and its 372 pins in 1.5's order on
   1.5's edges.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 has the function of release 1.4.1 on a new base and two speed
@@ -175,7 +209,7 @@ build folder (excerpt in ``tools/logs/release_1_5.txt``):
 * CI (``.ci/run``) on a clean checkout of 4031e04 with an empty ``HOME``
   passed in 570 s.
 
-3. Release 1.4.1
+4. Release 1.4.1
 ================
 
 Release 1.4.1 is a change in the metal layers of release 1.4 (integration
@@ -298,7 +332,7 @@ position 21 each fail at least one of the runs ``stalls``, ``reset_core`` and
 DR-76 lists. With the no-clear version listed as surviving, the target
 fails.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 has the function of 1.3 and a new layout inside the die, core,
@@ -430,7 +464,7 @@ Line and branch coverage                    >= 90%          99.5% / 96.4%       
 Mutants caught, all / control               >= 85%, >= 70%  29/30, 19/20          sign-off mutants
 =========================================== =============== ===================== ======================================
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 has the function of releases 1.1 and 1.2 and a new layout
@@ -540,7 +574,7 @@ core reset now has 331 of its 1,934 pins 10 to 24 buffers from its mux
 (``make reset-depth``; 317 at 10 to 17 on the 1.2 layout), and recovery and
 removal are met in every mode and corner.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 has the function of release 1.1 and a new layout inside the
@@ -639,7 +673,7 @@ repeaters 10 to 17 buffers from the mux, and the tree builder moves the
 root gate 900 um from its enable register, whose clock-gating check is
 timed and met (clock run record of 1.2, section 8).
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 changes the function in two points. The status bits 15 to 19
@@ -699,7 +733,7 @@ to ``tdo``, whose state register now also drives a buffer in front of the
 IDCODE capture cone. Only a larger register, which would move, could take
 this back, so it stands open with its figures.
 
-8. Release 1.0.1
+9. Release 1.0.1
 ================
 
 Release 1.0.1 keeps the RTL, the floorplan and the layout of 1.0. It
@@ -763,8 +797,8 @@ after another is that of each case alone, but the hash heads keep their
 entries across a band start, so a case can code differently after another
 band. The testbench resets the core after the defaults case for this reason.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 is the first release, built at commit bff9c43. Its release
 build ended SIGNOFF PASS with 30 checks, and frozen, rebuilt, levels and

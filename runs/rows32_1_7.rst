@@ -67,21 +67,37 @@ G     Strap offset 60 um again, channels    +0.384  +0.068  44.724    Routed. Si
                                                                       0.979 mW; register skew 0.452 ns
 H     Pixel pins between the hash pairs;    -0.530  (tree)  -         1 track over at the east mouth again;
       ungated registers beside the root     at the                    paths into banks 0 and 2 at the tree
-      gate; port buffers held                tree
+      gate; port buffers held               tree
 I     Column gap between the history        +0.384  +0.147  -         Register skew 0.358 ns (one round of
       columns 100 um; offsets bank by bank;                           early-register buffers after routing);
       spare reach 240 um                                              40 groups at a reach of 230 um
 J     A second round of early-register      +0.384  +0.147  46.518    Register skew 0.270 ns, idle 0.819 mW,
       buffers in the routed repair                                    but the skid buffer 818 um from
                                                                       ``pix_valid`` (floorplan rule, 300 um)
-K     Pixel pins below the hash column      +0.363  +0.128  45.173    Kept: every rule and goal met but idle
-      again                                                           (0.945 mW against 0.90 mW)
+K     Pixel pins below the hash column      +0.363  +0.128  45.173    Every rule met, but sign-off's clock
+      again                                                           slew at the typical corner 237 ps
+                                                                      against 150 ps on 3,838 pins behind
+                                                                      size-1 early-register buffers; idle
+                                                                      0.945 mW
 L     K with the skid buffer held beside    -       -       -         10 tracks over in the hash-to-west gap
       the root gate, pixel pins with it                               beside ``hash_head[1]`` (the skid
                                                                       buffer's data to the input stage)
 M     L with the hash-to-west gap at 140 um +0.300  +0.121  -         Idle 0.904 mW; register skew 0.504 ns,
                                                                       since the second round of early-register
                                                                       buffers chased the latest arrival up
+N     K with early-register buffers of size -       -       -         1 track over at the lower channel's east
+      4 at the tree stage                                             mouth, beside bank 5's corner, after the
+                                                                      routed repair
+O     N with 10% of Metal3 in reserve       -       -       -         The same edge over by one track
+      against 15%
+P     K with early-register buffers of size -       -       -         The same edge over by one track
+      2 at the tree stage
+Q     K's tree; every early-register        +0.238  +0.147  -         Routed; bank 2's read path lost its
+      buffer sized to 4 in the routed                                 lead to the faster leaves
+      repair
+R     Q with banks 0 to 2 0.15 ns earlier   +0.326  +0.122  44.790    Kept: sign-off setup +0.328, hold
+                                                                      +0.121 ns, clock slew met; idle
+                                                                      0.847 mW
 ===== ===================================== ======= ======= ========= ========================================
 
 Setup and hold are the flow's own figures on the final layout, or at the
@@ -97,8 +113,21 @@ The register skew of build G came from routing: the tree stage left the
 registers within 0.17 ns, and on extracted wires they spread over 0.57 ns.
 A second round of early-register buffers on the routed database (920
 buffers in all on build K) brought it to 0.272 ns. On build M the same
-rounds chased the latest arrival from 3.075 to 3.156 ns and left 0.504 ns,
-so a tree of that kind needs its skew bounded at the tree stage instead.
+rounds chased the latest arrival from 3.075 to 3.156 ns and left 0.504 ns.
+The tree of build R, with its deeper offsets on banks 0 to 2, left the
+registers within 0.17 ns at the tree stage with no early-register buffer,
+and the routed repair added 24, for a register skew of 0.272 ns.
+
+Sign-off holds every clock pin to a slew of 150 ps at the typical corner.
+The early-register buffers of 1.5 are of size 1, and each drives a whole
+leaf net, so on build K the 920 of them left 3,838 pins at up to 237 ps.
+Built larger at the tree stage (builds N to P), they changed the placement's
+repairs enough that the global route overflowed by one track at the lower
+channel's east mouth, beside bank 5's corner, whatever the size or the
+Metal3 reserve. The routed repair therefore sizes every early-register
+buffer up to size 4 in place (``eco_trim_master``), which left the route
+alone (build Q). The faster leaves took 0.09 ns of lead from bank 2's read
+path, and banks 0 to 2 were given 0.15 ns more offset (build R).
 
 The tree stage's power recovery removed the port buffer of ``trst_n`` on
 build G, which left the TAP's reset synchronizer on the port and failed
@@ -128,14 +157,15 @@ release 1.5. Builds B to G took -1.05 ns for every bank. On build H, with
 -1.05 ns, banks 0 to 2 kept +0.84 to +0.97 ns on their reads and -0.53 to
 -0.07 ns on their inputs at the tree stage, so build I onwards set each bank
 halfway between the two: -0.55, -0.60, -0.45, -0.95, -1.00, -1.05, -1.05
-and -0.90 ns. On the final layout (build K) every bank keeps at least
-+0.363 ns on its reads and +0.596 ns on its inputs (*Band compressor: block
-plan*, section 13.6, ``make rows32-bank-slack``).
+and -0.90 ns. Build R deepened banks 0 to 2 by 0.15 ns. On the final
+layout (build R) every bank keeps at least +0.326 ns on its reads and
++0.683 ns on its inputs (*Band compressor: block plan*, section 13.6,
+``make rows32-bank-slack``).
 
 3. Regions at placement
 =======================
 
-The regions of build K at placement are given in the block plan, section
+The regions of builds K to R at placement (one placement) are given in the block plan, section
 13.3 (``make rows32-region-density``). The densest is the lower channel at
 42.5% against the ceiling of 52%, and the average over all rows is 24.7%.
 The request registers' region held 134 registers and gates by name and 566
@@ -155,27 +185,28 @@ The classes are defined alike on every product.
 Class, worst setup (ns)  rows32,      rows32,      1.5, final
                          placement    final        at 8.33 ns
 ======================== ============ ============ ============
-SRAM read                -0.223       +0.363       +0.978
-into SRAM                -0.175       +0.596       +0.904
-unit-gate enable         +0.568       +0.761       +1.007
-crossbar                 +1.393       +1.386       +4.588
-code-table look-up       +0.863       +1.497       +1.847
-ports: pixel stream      +3.578       +0.855       +1.861
-ports: compressed stream +0.735       +0.737       +1.012
-BIST                     +1.349       +0.824       +2.030
-other                    +0.663       +1.321       +1.224
+SRAM read                -0.223       +0.326       +0.978
+into SRAM                -0.175       +0.683       +0.904
+unit-gate enable         +0.568       +0.810       +1.007
+crossbar                 +1.393       +1.602       +4.588
+code-table look-up       +0.863       +1.861       +1.847
+ports: pixel stream      +3.578       +1.768       +1.861
+ports: compressed stream +0.735       +1.103       +1.012
+BIST                     +1.349       +1.103       +2.030
+other                    +0.663       +1.178       +1.224
 ======================== ============ ============ ============
 
 At placement the SRAM reads lack their lead, which the tree builds, and the
 inputs of banks 0 and 1 (-0.175 and -0.001 ns) are paid back by the routed
-repair. On the final layout every class meets the goal of +0.30 ns.
+repair. On the final layout (build R) every class meets the goal of
++0.30 ns.
 
 A class holds the endpoints whose worst path starts or ends at its ports or
 cells, so the endpoints of a port class differ between layouts where the
 worst path into an endpoint moves. The hold class ``ports: TAP`` holds 4
 endpoints on 1.5 (``tms`` into the TAP state, +0.169 ns), 1 on the compact
 derivative (``tdo`` in shift mode, +20.1 ns) and 2 on this derivative
-(``tdi`` into the data register, +0.311 ns). On the compact derivative the
+(``tms`` into the TAP state, +0.187 ns). On the compact derivative the
 worst hold paths into the TAP's state and data registers start at TAP
 registers and fall into ``other``, which is why the 1.6 record compared
 +20.1 ns with +0.169 ns.
@@ -183,33 +214,110 @@ registers and fall into ``other``, which is why the 1.6 record compared
 5. Worst paths
 ==============
 
-FILLWORST
+The worst setup and hold path of each mode and corner, read from the timing
+reports of the whole sign-off run on build R (``make rows32-worst-paths``),
+are given in the following table.
+
+===== =============== ===== ======== ====================================================== ==========================================================
+Mode  Corner          Check Slack ns Start                                                  End
+===== =============== ===== ======== ====================================================== ==========================================================
+bist  fast_1p32V_m40C setup +2.708   cmp_tready (input port clocked by clk)                 u_output_fifo.last_count[2]$_DFF_PP0_
+bist  fast_1p32V_m40C hold  +0.121   vid_in_data[3] (input port clocked by vid_clk)         u_video_pipe.first_stage[3]$_DFF_PP0_
+bist  slow_1p08V_125C setup +0.328   u_history_memory.history_bank[1].bank.macro            u_memory_bist.g_collar[1].u_collar.a_capture[30]$_DFFE_PP_
+bist  slow_1p08V_125C hold  +0.394   pix_data[28] (input port clocked by clk)               u_input_stage.skid_entry[1][28]$_DFFE_PP_
+bist  typ_1p20V_25C   setup +2.106   cmp_tready (input port clocked by clk)                 u_output_fifo.read_pointer[8]$_DFFE_PP0P_
+bist  typ_1p20V_25C   hold  +0.229   vid_in_data[3] (input port clocked by vid_clk)         u_video_pipe.first_stage[3]$_DFF_PP0_
+func  fast_1p32V_m40C setup +2.708   cmp_tready (input port clocked by clk)                 u_output_fifo.last_count[2]$_DFF_PP0_
+func  fast_1p32V_m40C hold  +0.121   vid_in_data[3] (input port clocked by vid_clk)         u_video_pipe.first_stage[3]$_DFF_PP0_
+func  slow_1p08V_125C setup +0.328   u_history_memory.history_bank[1].bank.macro            u_memory_bist.g_collar[1].u_collar.a_capture[30]$_DFFE_PP_
+func  slow_1p08V_125C hold  +0.394   pix_data[28] (input port clocked by clk)               u_input_stage.skid_entry[1][28]$_DFFE_PP_
+func  typ_1p20V_25C   setup +2.106   cmp_tready (input port clocked by clk)                 u_output_fifo.read_pointer[8]$_DFFE_PP0P_
+func  typ_1p20V_25C   hold  +0.229   vid_in_data[3] (input port clocked by vid_clk)         u_video_pipe.first_stage[3]$_DFF_PP0_
+shift fast_1p32V_m40C setup +3.615   u_jtag_tap.tdo$_DFF_NP0_                               tdo
+shift fast_1p32V_m40C hold  +0.144   u_input_stage.slot_row_valid[29]$_DFF_P_               u_input_stage.row_valid[27]$_DFFE_PP0P_
+shift slow_1p08V_125C setup +1.885   vid_rst_n (input port)                                 u_video_pipe.second_stage[72]$_DFF_PP0_
+shift slow_1p08V_125C hold  +0.402   u_candidate_generator.window_word[7]$_DFF_P_           u_candidate_generator.older_result[1][3]$_DFFE_PP0P_
+shift typ_1p20V_25C   setup +3.458   u_jtag_tap.tdo$_DFF_NP0_                               tdo
+shift typ_1p20V_25C   hold  +0.248   u_jtag_tap.g_flag_sync[1].u_sync.first_stage$_DFF_PP0_ u_jtag_tap.g_flag_sync[1].u_sync.second_stage$_DFF_PP0_
+===== =============== ===== ======== ====================================================== ==========================================================
+
+The worst setup path of every mode at the slow corner is a history bank's
+read into a BIST collar's capture register, and the worst hold paths are
+port inputs or short register-to-register paths, each above +0.12 ns.
 
 6. Targets
 ==========
 
-FILLTARGETS
+The derivative's targets on its final layout (build R, DEF MD5 given in
+the README) are given in the following table beside 1.5's figures at
+120 MHz. The sign-off figures come from the whole run of
+``make rows32-signoff-product SIGNOFF_FLAGS=--record``, and the others from
+the project's own checks in the same make call.
+
+======================================== =================== ============================= =======================
+Figure                                   1.5 at 120 MHz      Target                        Derivative
+======================================== =================== ============================= =======================
+Sign-off verdict                         SIGNOFF PASS        SIGNOFF PASS                  SIGNOFF FAIL (rtl)
+Core / die area (mm2)                    4.555 / 4.626       6.25 to 6.37 / 6.32 to 6.47   6.349 / 6.438
+Die ratio                                1.5000              1.4995 to 1.5005              1.5000
+Utilization at placement / final         52.0% / 53.6%       51.5% to 52.5% / reported     52.2% / 53.1%
+Setup, every mode and corner             +0.881 ns           >= +0.30 ns                   +0.328 ns
+Hold, every mode and corner              +0.129 ns           >= 0                          +0.121 ns
+``power_mw`` (sign-off, full load)       42.463 mW           <= 47.9 mW                    44.790 mW
+Static IR drop at 1.25 x full load       0.567%              <= 1.6%, near 0.6%            0.531% (VDD)
+White band, of full load (typical)       32.9%               <= 35%                        33.1%
+Idle core-clock power (typical)          0.870 mW (3.56%)    <= 0.90 mW, <= 15%            0.847 mW (3.1%)
+Core-clock flops behind gates            98.8%               >= 98.5%                      98.8%
+``clk`` register skew (slow)             0.223 ns            <= 0.30 ns                    0.272 ns
+Standard-cell area                       802,750 um2         <= 826,000 um2                825,510 um2
+Spares; farthest core register           36 groups; 193.1 um <= 250 um                     35 groups; 237.5 um
+Throughput, halftone workload            locked goal         >= 0.75 words a cycle, PY 24  1.000
+BIST, 1,024 words of each history bank   every macro         RTL and final netlist         pass; upper-half fault
+                                                                                           caught (1023, bank 5)
+rtl and equiv                            pass, no retimed    pass, no retimed              equiv pass; rtl fails
+Pins                                     372                 372, names, sides, order      372, equal to 1.5's
+======================================== =================== ============================= =======================
+
+DRC and LVS are clean, scan shift passes through eight chains of 861 and
+862 flops, the four-state runs pass on the RTL and the final netlist, no
+SRAM is enabled while idle, coverage (lines 99.7%, branches 99.6%) and
+mutants pass, and the port budgets and skew at port registers are met. The
+standard-cell area meets its limit by 490 um2, after the tree and repair
+cells of the larger core.
 
 7. Hand-off views
 =================
 
-FILLHANDOFF
+``make rows32-handoff rows32-handoff-readback rows32-handoff-readback-test
+rows32-handoff-pin-order`` on build R (2 min 33 s) wrote the derivative's
+views under ``build/rows32/handoff``: GDS, netlist, LEF, Liberty and SPEF at
+both corners, the SDC of each mode and corner at 8.33 ns, the power table
+and the manifest. Read back against its SDC at both corners, every port
+group fits its budget, the smallest margin being +0.114 ns on the video
+inputs' hold at the fast corner, and the altered model fails as it must.
+The LEF's 372 pins stand in 1.5's order on 1.5's edges.
 
 8. What failed or went unchecked
 ================================
 
-* The idle core-clock power is 0.945 mW against the derivative's target of
-  0.90 mW (``signoff/pending``, row ``rows32_idle_core_power``). The ungated
-  branch runs from the root gate between the hash pairs to the skid buffer
-  below the hash column. Builds J and M met or nearly met the target with
-  the skid buffer or its pins beside the root gate, and broke the skid
-  buffer's reach or the register skew instead.
-* The register skew is met by 920 early-register buffers, about half of them
-  added after routing. A tree with its skew bounded at the tree stage was
-  not tried on the derivative.
+* The sign-off command's ``rtl`` check fails on build R: 75 registers of the
+  hash streams and 184 inputs of the history banks differ from the RTL as it
+  reads it. The cause was not found (``signoff/pending``, row
+  ``band_compressor_rows32:rtl``). Its ``equiv`` check, the equivalence
+  checker on the synthesized and placed netlists, gate-level simulation of
+  every bench run and a module-by-module comparison of the two readings of
+  the RTL all pass. The derivative is therefore not signed off.
+* The idle core-clock power met its target only on build R (0.847 mW).
+  Builds G and K drew 0.979 and 0.945 mW with the same ungated branch from
+  the root gate to the skid buffer below the hash column, so the margin of
+  0.053 mW rests on one tree build.
+* The register skew of build R (0.272 ns) rests on one tree build; builds K
+  and M needed 920 and about 1,900 early-register buffers for the same
+  target. A tree with its skew bounded at the tree stage was not tried on
+  the derivative.
 * The history offsets were set bank by bank from one tree build (H) and
-  confirmed on the final layout; the spread between builds is larger than
-  the trend of the input paths with the offset.
+  deepened by 0.15 ns on banks 0 to 2 for build R; the spread between
+  builds is larger than the trend of the input paths with the offset.
 * The metal-only method was not run on the derivative. Its classes under
   +0.80 ns on the final layout (the screen for a change at 250 um from a
   spare group) are the SRAM reads, the paths into the SRAMs, the unit-gate

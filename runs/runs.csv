@@ -65,3 +65,21 @@ layout,compact_K,1e0d462,0.458,0.000,0.136,0,0,800270,45532,E with SRAM clock of
 layout,compact_M,1e0d462,0.531,0.000,0.088,0,0,786918,44173,E with routed and extracted hold margins 0.10 and 0.06 ns; power_mw 42.025
 layout,compact_N,3eba38d,0.451,0.000,0.085,0,0,790414,44442,K and M: kept; power_mw 41.970; IR drop 0.46%; idle 0.880 mW; register skew 0.226 ns; final DEF MD5 a2a6de23
 layout,compact_O,3eba38d,0.461,0.000,0.081,0,0,792820,44733,N with the tree's hold margin at 0.06 ns; power_mw 42.019: left out
+layout,rows32_A,578d901,0.173,,,3,,,,long-screen derivative first floorplan (gaps 80 and 80 um; channels 170 um; history offset -0.65 ns); setup at the tree stage; global route 3 gcells over on Metal2 in the hash-to-west gap; stopped before detailed routing so tns hold drc area and cells were not taken
+layout,rows32_B,578d901,0.662,,,1,,,,A with the hash-to-west gap at 100 um and history offset -1.05 ns; setup at the tree stage; 1 gcell over beside hash_head[1]; not routed
+layout,rows32_C,578d901,0.356,0.000,0.127,0,0,,,B with the gap at 120 um; routed without violation; sign-off --only: setup +0.292 hold +0.100 power_mw 44.224 IR 0.458%; spare reach 491.9 um failed; area and cells not taken
+layout,rows32_D,d7704a0,,,,1,,,,C with spare groups in inclusive regions and routed repair to 0.45 ns; 1 track over at the lower channel's east mouth; not routed
+layout,rows32_E,d7704a0,,,,1,,,,D with strap offset 30 um; 1 track over at the corridor's east edge; not routed
+layout,rows32_F,d7704a0,,,,4,,,,D with strap offset 45 um; 4 tracks over where straps cross the lower channel; not routed
+layout,rows32_G,d7704a0,0.384,0.000,0.068,0,0,,,strap offset 60 um and channels 180 um; sign-off --only: setup +0.340 hold +0.141 power_mw 44.724; trst_n without its port buffer; idle 0.979 mW; register skew 0.452 ns; area and cells not taken
+layout,rows32_H,b06b79d,-0.530,,,1,,,,G with pixel pins and ungated registers beside the root gate and port buffers held; setup at the tree stage; 1 track over at the east mouth; not routed
+layout,rows32_I,b06b79d,0.384,0.000,0.147,0,0,,,gap between the history columns 100 um; history offsets bank by bank; spare reach 240 um; register skew 0.358 ns; area and cells not taken
+layout,rows32_J,b06b79d,0.384,0.000,0.147,0,0,,,I with two rounds of early-register buffers after routing; sign-off --only: setup +0.391 hold +0.143 power_mw 46.518 IR 0.488%; idle 0.819 mW; register skew 0.270 ns; skid buffer 818 um from its pins (floorplan rule failed)
+layout,rows32_K,e452020,0.363,0.000,0.128,0,0,,,pixel pins below the hash column again; sign-off --only: setup +0.372 hold +0.135 power_mw 45.173; idle 0.945 mW; register skew 0.272 ns; whole run: clock slew at the typical corner 237 ps on 3838 pins
+layout,rows32_L,e452020,,,,10,,,,K with the skid buffer held beside the root gate and pixel pins with it; 10 tracks over in the hash-to-west gap; not routed
+layout,rows32_M,e452020,0.300,0.000,0.121,0,0,,,L with the hash-to-west gap at 140 um; idle 0.904 mW; register skew 0.504 ns; left out
+layout,rows32_N,e452020,,,,1,,,,K with early-register buffers of size 4 at the tree stage; 1 track over at the lower channel's east mouth; not routed
+layout,rows32_O,e452020,,,,1,,,,N with 10% of Metal3 in reserve; same edge over; not routed
+layout,rows32_P,e452020,,,,1,,,,K with early-register buffers of size 2 at the tree stage; same edge over; not routed
+layout,rows32_Q,727a74a,0.238,0.000,0.147,0,0,,,K's tree with every early-register buffer sized to 4 in the routed repair; bank 2 read path short of its lead; not signed off
+layout,rows32_R,727a74a,0.326,0.000,0.122,0,0,825510,47878,Q with history offsets of banks 0 to 2 0.15 ns earlier: kept; whole sign-off run --record: setup +0.328 hold +0.121 power_mw 44.790 IR 0.531%; SIGNOFF FAIL on rtl alone (faults passed when run again after the held-input bench took the product's macro); idle 0.847 mW; register skew 0.272 ns; final DEF MD5 148a7457; cells exclude fill

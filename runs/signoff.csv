@@ -99,3 +99,28 @@ band_compressor_eco,setup_slack_ns,0.637078
 band_compressor_eco,synth_cells,33231
 band_compressor_eco,timed_endpoints,53881
 band_compressor_eco,wire_length_um,4.02727e+06
+band_compressor_rows32,bench_bist_ready_low_cycles,21007
+band_compressor_rows32,bench_cycles,10264
+band_compressor_rows32,bench_idle_end_ns,30400.3
+band_compressor_rows32,bench_idle_start_ns,5410.3
+band_compressor_rows32,bench_input_words_per_cycle,1
+band_compressor_rows32,bench_literal_words_per_cycle,0.973
+band_compressor_rows32,bench_white_end_ns,73949.6
+band_compressor_rows32,bench_white_start_ns,5701.9
+band_compressor_rows32,bench_white_words_per_cycle,1
+band_compressor_rows32,bench_workload_end_ns,91009.4
+band_compressor_rows32,bench_workload_start_ns,5701.9
+band_compressor_rows32,cell_area_um2,825514
+band_compressor_rows32,core_area_um2,6.3486e+06
+band_compressor_rows32,die_area_um2,6.43779e+06
+band_compressor_rows32,die_aspect,1.5
+band_compressor_rows32,excepted_endpoints,5745
+band_compressor_rows32,exceptions,22
+band_compressor_rows32,hold_slack_ns,0.12094
+band_compressor_rows32,max_delays_ns,48.33
+band_compressor_rows32,period_ns,8.33
+band_compressor_rows32,power_mw,44.7898
+band_compressor_rows32,setup_slack_ns,0.327509
+band_compressor_rows32,synth_cells,33334
+band_compressor_rows32,timed_endpoints,54323
+band_compressor_rows32,wire_length_um,4.82241e+06

@@ -6,7 +6,7 @@ HELD_TOP     := input_held_tb
 HELD_DIR     := $(BUILD)/bench_held
 HELD_FAULT   := tests/faults/late_clear.patch
 HELD_BENCH   := tb/kit_cells.sv tb/input_held_tb.sv
-HELD_OPTIONS := --binary --timing -j $(THREADS) -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+HELD_OPTIONS := --binary --timing -j $(THREADS) -DFUNCTIONAL $(RTL_DEFINES) -Wno-fatal -Wno-lint -Wno-style \
                 --top-module $(HELD_TOP)
 
 .PHONY: bench-held bench-held-test
@@ -24,7 +24,7 @@ held_passed = [ "$$(grep -v '^- ' $1/run.log | tail -1)" = "BENCH PASS" ] && ! g
 # Bench on the RTL
 # ----------------------------------------------------------------------------
 
-$(HELD_DIR)/$(HELD_TOP): $(call stamp,$(HELD_DIR),build,$(RTL_FILES) $(MACRO_MODELS) $(HELD_BENCH) rtl/files.f,$(shell verilator --version))
+$(HELD_DIR)/$(HELD_TOP): $(call stamp,$(HELD_DIR),build,$(RTL_FILES) $(MACRO_MODELS) $(HELD_BENCH) rtl/files.f,$(shell verilator --version) $(RTL_DEFINES))
 	verilator $(HELD_OPTIONS) -Mdir $(HELD_DIR)/obj -o ../$(HELD_TOP) \
 	  $(RTL_FILES) $(MACRO_MODELS) $(HELD_BENCH) > $(HELD_DIR)/build.log 2>&1 \
 	  || { tail -30 $(HELD_DIR)/build.log; exit 1; }

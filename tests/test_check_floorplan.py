@@ -48,7 +48,8 @@ class FloorplanCheck(unittest.TestCase):
         self.assertEqual(failed_rules(self.text), set())
 
     def test_turned_macro(self):
-        line = self.component_line(r"\S+ RM_IHPSG13_2P_512x32\S+")
+        history = check_floorplan.read_settings(SETTINGS)["macro_history"]
+        line = self.component_line(r"\S+ %s\S*" % re.escape(history))
         bad = self.text.replace(line, re.sub(r"\) (N|FS) ", ") W ", line))
         self.assertIn("macro orientation", failed_rules(bad))
 
