@@ -538,6 +538,7 @@ module band_compressor
     .free_clock     (free_clock),
     .reset_n        (reset_n),
     .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready),
     .unit_active    ({input_active,
                       config_active,
                       hash_active,

@@ -40,7 +40,9 @@ module memory_bist
 
   logic request_sync;
   logic armed;
-  logic running;
+  logic take;
+  logic settle_first;
+  logic abort;
 
   // The synchronizer resets high, so that a request still held by the TAP
   // across a core reset is not mistaken for one seen low.
@@ -53,12 +55,16 @@ module memory_bist
     .data_out (request_sync)
   );
 
+  // A run uses up the low in its first settle cycle, after the take, because
+  // the take's edge can be gated off on the sequence clock while this clock
+  // runs. A low seen at any later point arms the next run, and an abandoned
+  // run gives its low back.
   always_ff @(posedge free_clock or negedge reset_n) begin
     if (!reset_n) begin
       armed <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!request_sync || abort) begin
       armed <= 1'b1;
-    end else if (running) begin
+    end else if (settle_first) begin
       armed <= 1'b0;
     end
   end
@@ -109,7 +115,7 @@ module memory_bist
     end else begin
       unique case (state)
         IDLE: begin
-          if (bist_pending && bist_idle) begin
+          if (take) begin
             state      <= SETTLE;
             wait_count <= '0;
           end
@@ -154,23 +160,14 @@ module memory_bist
 
   logic settle_last;
   logic start;
-  logic abort;
   logic finish;
 
-  assign settle_last = (state == SETTLE) && (wait_count == SETTLE_CYCLES - 3'd1);
-  assign start       = settle_last && bist_idle;
-  assign abort       = settle_last && !bist_idle;
-  assign finish      = (state == CLOSE);
-
-  always_ff @(posedge sequence_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      running <= 1'b0;
-    end else if (start) begin
-      running <= 1'b1;
-    end else if (finish) begin
-      running <= 1'b0;
-    end
-  end
+  assign take         = (state == IDLE) && bist_pending && bist_idle;
+  assign settle_first = (state == SETTLE) && (wait_count == 3'd0);
+  assign settle_last  = (state == SETTLE) && (wait_count == SETTLE_CYCLES - 3'd1);
+  assign start        = settle_last && bist_idle;
+  assign abort        = settle_last && !bist_idle;
+  assign finish       = (state == CLOSE);
 
   assign bist_active = (state != IDLE);
 
@@ -195,7 +192,7 @@ module memory_bist
   always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_hold <= 1'b0;
-    end else if (state == IDLE && bist_pending && bist_idle) begin
+    end else if (take) begin
       bist_hold <= 1'b1;
     end else if (abort || finish) begin
       bist_hold <= 1'b0;

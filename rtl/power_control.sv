@@ -10,6 +10,7 @@ module power_control #(
 
   // Activity
   input  logic                  pix_valid,
+  input  logic                  pix_ready,
   input  logic [UNIT_COUNT-1:0] unit_active,
   input  logic                  heads_clearing,
   input  logic                  bist_pending,
@@ -39,11 +40,14 @@ module power_control #(
     end
   end
 
+  // A word taken on this edge enters the pipeline on the edge that reads
+  // bist_idle, so it keeps the core busy. Otherwise the run's hold would mask
+  // the word's hash search and insert.
   always_ff @(posedge free_clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_idle <= 1'b0;
     end else begin
-      bist_idle <= !plane_open && !core_busy && drain_done;
+      bist_idle <= !plane_open && !core_busy && drain_done && !(pix_valid && pix_ready);
     end
   end
 
