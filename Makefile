@@ -159,6 +159,7 @@ include tools/power.mk
 -include flow/grades.mk
 -include flow/metal_eco.mk
 -include tb/input_held.mk
+-include tb/bist_request.mk
 
 # Set by the layout flow where it names them otherwise.
 PLACE_TARGET   ?= place
@@ -251,8 +252,8 @@ OWN_CHECKS    = four-state-netlist enable-activity scan-shift scan-shift-disturb
 
 # Checks of the RTL alone, which the 16-row products share, run once, and
 # those of the long-screen derivative's RTL once more with its history.
-RTL_CHECKS        = four-state bist-head-plant bench-held bench-held-test
-ROWS32_RTL_CHECKS = four-state bist-head-plant bist-history-plant
+RTL_CHECKS        = four-state bist-head-plant bench-held bench-held-test bench-bist-request-test
+ROWS32_RTL_CHECKS = four-state bist-head-plant bist-history-plant bench-bist-request-test
 
 # Checks that time the core clock run once for each grade, into the grade's
 # own folders, and the others run once a product.
@@ -300,11 +301,12 @@ signoff-product:
 floorplan-rules: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-ci: model-test grade-designs-check signoff-ci bench-held-test
+ci: model-test grade-designs-check signoff-ci bench-held-test bench-bist-request-test
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) equiv-placed early-placed floorplan-rules floorplan-check-test spare-report spare-report-test register-twins
 	$(MAKE) compact-ci-product
 	$(MAKE) rows32-ci-product
+	$(MAKE) rows32-bench-bist-request-test
 
 # What CI asks of each derivative: its configuration's lock, design and bench
 # checks, its flow through placement with the early sign-off on the placed

@@ -508,6 +508,36 @@ def tables(fitted):
     return stream.transfers, "one band in three planes with new tables between them"
 
 
+# Directed plane of the BIST take bench. Its first word has a hash hit one
+# row back, and rows 5 and 7 find that word again, from its head and from
+# the link of a word that collides with it in row 6.
+BIST_TAKE_WIDTH = 8
+BIST_TAKE_SCREEN = (9, 3, 5)
+
+
+def bist_take(tables):
+    generator = random.Random(17)
+    width = BIST_TAKE_WIDTH
+    words = []
+    while len(words) < 8 * width:
+        word = random_word(generator)
+        if word_hash(word) not in {word_hash(other) for other in words}:
+            words.append(word)
+    rows = [words[row * width:(row + 1) * width] for row in range(8)]
+    target = rows[3][3]
+    rows[4][0:4] = rows[3][3:7]
+    rows[5][2] = target
+    rows[6][1] = colliding_word(target, 0x0C3)
+    rows[7][4] = target
+    stream = Stream()
+    stream.configure(width, *BIST_TAKE_SCREEN, tables)
+    stream.plane(rows[0:2])
+    stream.plane(rows[2:4], band_start=False)
+    stream.plane(rows[4:8], band_start=False)
+    return (stream.transfers,
+            "three planes whose last one opens with a hash copy found again later")
+
+
 CASES = {
     "halftone": halftone,
     "white": white,
@@ -516,6 +546,7 @@ CASES = {
     "small": small,
     "tables": tables,
     "defaults": defaults,
+    "bist_take": bist_take,
 }
 
 
@@ -628,6 +659,10 @@ LONG_SCREEN_CASES = {
 }
 
 
+# Cases that the benches of both history sizes read from one pair of files
+BOTH_SIZES_CASES = ("bist_take",)
+
+
 def history_rows(name):
     return LONG_ROWS if name in LONG_SCREEN_CASES else HISTORY_ROWS
 
@@ -652,6 +687,8 @@ def build(name, record=False):
     tables = (fitted_table(first.length_symbols), fitted_table(first.offset_symbols))
     transfers, description = builder(tables)
     model, output = run_model(transfers, record, rows)
+    if name in BOTH_SIZES_CASES and run_model(transfers, rows=LONG_ROWS)[1] != output:
+        raise ValueError(f"case {name} codes otherwise with {LONG_ROWS} history rows")
     return Case(name, description, transfers, output, model.summary(), model)
 
 
