@@ -250,7 +250,9 @@ Test-Logic-Reset. Its instructions are given in the following table.
 ============ ======= ========= ===========================================================
 Instruction  Code    Length    Data register
 ============ ======= ========= ===========================================================
-IDCODE       0001    32        ``0x0B4C1001`` in release 1.0, ``0x1B4C1001`` in 1.1
+IDCODE       0001    32        ``0x0B4C1001`` in releases 1.0 and 1.0.1, ``0x1B4C1001``
+                               in 1.1 to 1.4, ``0x2B4C1001`` in 1.4.1 to 1.6 and
+                               ``0x0B4C2001`` in the long-screen derivative
 BIST_CTRL    0010    1         BIST request level, read back in Capture-DR
 STATUS       0011    32        BIST result and error bits, read only
 BYPASS       1111    1         Captures 0. Every code not listed above also selects it.
@@ -321,9 +323,18 @@ written before the run.
 --------
 
 The block has eight scan chains, chain ``i`` from ``scan_in[i]`` to
-``scan_out[i]``. In the final layout they hold 6,910 scan flops, stitched
-by location after global placement into six chains of 864 flops and two of
-863. The stitch stage of the layout lists each chain with its length and its
+``scan_out[i]``, stitched by location after global placement. The chains of
+each product as built are given in the following table.
+
+=========================== ============== ====== ======== ====== ==========
+Product                     Chains         Length Chains   Length Scan flops
+=========================== ============== ====== ======== ====== ==========
+Release 1.5, both grades    0, 1, 4, 5, 6  856    2, 3, 7  855    6,845
+Compact derivative          0, 1, 4, 5, 6  856    2, 3, 7  855    6,845
+Long-screen derivative      0 to 2, 4 to 6 862    3, 7     861    6,894
+=========================== ============== ====== ======== ====== ==========
+
+The stitch stage of the layout lists each chain with its length and its
 first and last flop, and the test program takes the lengths from that list
 for the final layout. The TAP, its reset synchronizer and the chain end
 registers are not scanned.

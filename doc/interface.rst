@@ -176,7 +176,10 @@ A configuration word that arrives while a plane is open is consumed and
 discarded, and sets ``CONFIG_IN_PLANE``. The rest of its packet is discarded
 in the same way. A packet that arrives while the words of a long row are
 being dropped is dropped in the same way, and it does not end the cutting of
-the row.
+the row. A dropped word is not range-checked and sets no ``CONFIG_ERROR``.
+Only words that arrive while a plane is open are dropped, so the
+configuration words after a plane end are applied, even where a dropped
+packet had no ``pix_row_end``.
 
 4. Coding rules
 ===============
@@ -355,9 +358,15 @@ token queue ahead of the coder has room for two tokens from it and from every
 word already in flight. The coder waits for the bit packer, which writes one
 word a cycle into the 256-word output FIFO, and the FIFO waits for
 ``cmp_tready``. Backpressure therefore reaches ``pix_ready`` and never drops a
-token. Literals take 33 bits, so a row of literals is accepted at about 31
-words in 32 cycles. The halftone workload is accepted at least at 0.75 words a
-cycle.
+token. Literals take 33 bits, so with ``cmp_tready`` high rows of literals are
+accepted at the packer's rate of 32 words in 33 cycles, and a short plane
+somewhat faster while the token queue fills. The halftone workload is accepted
+at least at 0.75 words a cycle. It is one band of 40 rows of 256 words of a
+slowly changing tone in a clustered-dot screen 10 pixels across and stepped
+5 pixels every 8 rows, with ``PY`` 8, ``S0`` -5 and ``S1`` 5, offered in every
+cycle with ``cmp_tready`` high. On the long-screen derivative it has 64 rows
+of 160 words in a screen 24 pixels across and stepped 9 pixels every 24 rows,
+with ``PY`` 24, ``S0`` -9 and ``S1`` 15.
 
 ``pix_ready`` is low in the cases given in the following table. In each of
 them a word offered at the port waits there, and no word is lost.
@@ -528,7 +537,11 @@ the bit reads 0. The rule of release 1.4.1 is as follows.
   kept, and a hold in an earlier cycle is cleared. A hold of the band-start
   word itself is therefore cleared, and so is a hold of a later word that
   ends before the band-start word leaves the input buffer. A hold that lasts
-  into that cycle is kept.
+  into that cycle is kept. Because the input buffer holds two words, the
+  band-start word has left it before the second word that follows it is
+  taken at the port. A hold that ends before the band-start word's handshake
+  is cleared, a hold after the second word taken after it is kept, and a
+  hold between the two can read either way.
 * A word with ``pix_band_start`` high that does not open a plane clears
   nothing, as for bits 15 to 19.
 * ``rst_n`` clears the bit. ``vid_rst_n``, ``trst_n``, Test-Logic-Reset and a

@@ -187,8 +187,9 @@ Signal                         From         To           Scheme
 ============================== ============ ============ ===================================================
 BIST request                   ``tck``      ``clk``      Synchronizer on the ungated core clock.
                                                          A request is taken only after it was seen low.
-BIST done, fail and macro      ``clk``      ``tck``      Synchronizers. Fail settles two cycles before done
-fail bits                                                rises, so both are stable when done is seen.
+BIST done, fail and macro      ``clk``      ``tck``      Synchronizers. Fail settles at least five core
+fail bits                                                cycles before done rises, so both are stable
+                                                         when done is seen.
 Status bits 15 to 19           ``clk``      ``tck``      Sticky bits, captured through synchronizers.
 Each reset                     pin          own clock    Asynchronous assertion, synchronized release.
 ============================== ============ ============ ===================================================
