@@ -201,7 +201,7 @@ define register_twins
 	rm -rf $1 && mkdir -p $1
 	sed -e 's/^set_register_policy keep/set_register_policy free/' -e '/^set_keep_registers/d' \
 	  -e '/^set_dont_touch/d' $(SYNTH_SCRIPT) > $1/free.tcl
-	cd $2 && $(SYNTH) $(abspath $1)/free.tcl $(abspath $1)/out rtl/files.f > $(abspath $1)/synth.log 2>&1 \
+	cd $2 && SYNTH_DEFINES="$(SYNTH_DEFINES)" $(SYNTH) $(abspath $1)/free.tcl $(abspath $1)/out rtl/files.f > $(abspath $1)/synth.log 2>&1 \
 	  || { tail -20 $(abspath $1)/synth.log; exit 1; }
 	awk -F'\t' '$$2 == "merged" && $$1 != "stage" { print $$1 " joins " $$6 }' $1/out/stages/ladder.txt > $1/joined.txt
 	awk -v kept="$(TWINS_KEPT)" 'BEGIN { split(kept, names, " "); for (i in names) skip[names[i]] = 1 } \
