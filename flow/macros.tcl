@@ -60,6 +60,23 @@ set row_y(2) [expr {$row_y(1) - $macro_halo - $bank_height}]
 set row_y(3) [expr {$row_y(2) - $macro_channel - $bank_height}]
 set row_orientation {R0 MX R0 MX}
 
+# Where the product gives the global router's gcell, the lower channel's pin
+# edges are moved down to lie 0.8 um inside a gcell row, so that the row
+# that each edge crosses lies mostly in front of the macro. An edge in the
+# middle of a row leaves that row half its tracks, along the pin rows and
+# round the banks' corners, where the global route overflowed.
+set channel_low $macro_channel
+if {[info exists macro_gcell_pitch]} {
+  set face [expr {$macro_gcell_pitch - 0.8}]
+  set row_y(2) [expr {floor(($row_y(2) - $face) / $macro_gcell_pitch) * $macro_gcell_pitch + $face}]
+  set low_top [expr {floor(($row_y(2) - $macro_channel - 0.8) / $macro_gcell_pitch) * $macro_gcell_pitch + 0.8}]
+  set channel_low [expr {$row_y(2) - $low_top}]
+  set row_y(3) [expr {$low_top - $bank_height}]
+  puts [format "lower channel: pin edges at %.2f and %.2f um, %.2f um apart" $row_y(2) $low_top $channel_low]
+}
+set channel_width(0) $macro_channel
+set channel_width(2) $channel_low
+
 set banks [macros_of $macro_history]
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set row [expr {$index / 2}]
@@ -77,7 +94,7 @@ foreach inst [macros_of $macro_head] row {0 2} {
   put_macro $inst $hash_x $row_y($row) R0
 }
 foreach inst [macros_of $macro_link] row {0 2} {
-  set y [expr {$row_y($row) - $macro_channel - $link_height}]
+  set y [expr {$row_y($row) - $channel_width($row) - $link_height}]
   put_macro $inst $hash_x $y MX
 }
 

@@ -138,3 +138,9 @@ set eco_setup_margin        0.45
 # read +0.085 ns of hold (build N).
 set route_hold_margin       0.10
 set eco_hold_margin         0.06
+
+# On the RTL of release 1.7 an early-register buffer of size 1 drove eight
+# clock pins of link bank 1's capture registers at 158 ps at the typical
+# corner, against sign-off's clock slew of 150 ps, so the routed repair
+# sizes them up to 2.
+set eco_trim_master         sg13g2_buf_2

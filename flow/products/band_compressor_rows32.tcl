@@ -43,6 +43,12 @@ set floorplan_video_end     240.0
 # track there (one track over at global route on builds D and H).
 set macro_history           RM_IHPSG13_2P_1024x32_c2_bm_bist
 set macro_channel           180.0
+
+# The global router's gcell. The lower channel's pin edges lay 3.8 um into
+# their gcell rows, and the route overflowed by one track on bank 5's pin
+# row and at its east corner, so that channel widens to 185.6 um to put
+# both edges 0.8 um into a row.
+set macro_gcell_pitch       7.2
 set macro_column_gap        {120.0 100.0}
 set macro_edge              20.0
 set macro_fifo_anchor       core_east
@@ -133,8 +139,11 @@ set place_power_weight      default
 # placed design of build A offsets of -0.65, -0.85 and -1.05 ns gave the read
 # paths +0.173, +0.416 and +0.589 ns and the paths into the SRAMs +0.817,
 # +0.607 and +0.728 ns after the tree's repair (make clock-history-study).
+# With the lower channel widened for the global route, banks 0 and 2 read
+# at +0.214 and +0.373 ns on the final layout, with +1.35 and +1.55 ns into
+# them, so their leads are 0.15 and 0.10 ns deeper.
 set clock_sram_offset       -0.40
-set clock_history_offset    {-0.70 -0.75 -0.60 -0.95 -1.00 -1.05 -1.05 -0.90}
+set clock_history_offset    {-0.85 -0.75 -0.70 -0.95 -1.00 -1.05 -1.05 -0.90}
 
 # The tree stage's power recovery removed the port buffer of trst_n on
 # build G and left the TAP's reset synchronizer on the port, which the
