@@ -174,3 +174,10 @@ set eco_trim_rounds         2
 # lower channel's east mouth (builds N to P), so the routed repair sizes
 # them up to size 4 in place.
 set eco_trim_master         sg13g2_buf_4
+
+# The derivative's hold goal is 0 in every mode, as the compact
+# derivative's, where 1.5 kept the fast corner's margin of the earlier
+# layouts. At 1.5's margins the routed repair added 1,142 hold buffers, and
+# the standard cells took 828,791 um2 against the limit of 826,000 um2.
+set route_hold_margin       0.10
+set eco_hold_margin         0.06
