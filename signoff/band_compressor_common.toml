@@ -81,3 +81,15 @@ name    = "input_held_late_clear"
 patch   = "tests/faults/late_clear.patch"
 command = "make bench-held"
 says    = "INPUT_HELD reads 0, expected 1"
+
+[[fault]]
+name    = "bist_take_after_word"
+patch   = "tests/faults/bist_take_after_word.patch"
+command = "make bench-bist-request"
+says    = "ERROR word taken at E-1: output word"
+
+[[fault]]
+name    = "bist_armed_through_run"
+patch   = "tests/faults/bist_armed_through_run.patch"
+command = "make bench-bist-request"
+says    = "no second run"
