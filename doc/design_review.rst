@@ -63,6 +63,9 @@ enable, the longest crossbar route, a BIST read and a planted fault at
 address 1023, ``PY`` 31 from its register write to the decoded copy,
 ``cmp_tdata`` from the FIFO to its pin and the IR drop between taps at the
 core's centre. LS-18 was found while the derivative's model was written.
+BR-1 and BR-2 were found in the RTL of release 1.6 and of the long-screen
+derivative by cases worked against interface section 7.2, and are fixed in
+the RTL of every product.
 
 1. Findings
 ===========
@@ -888,6 +891,16 @@ through a round trip.
      - low
      - Section 7.2 corrected.
      - Locked bench run ``bist``; derivative's bench run ``bist``
+   * - BR-1
+     - A pixel word taken on the edge before the core takes a BIST run entered P1 on the take's edge, and the run's hold masked its hash-index search and head insert. At ``PY`` 9 it coded as a literal (``0x1ef1a360`` for the copy ``0x8650d300``), and a word of a later row equal to it did too, so the tokens depended on input timing.
+     - high
+     - The power control's registered idle condition is cleared by a word taken in the same cycle.
+     - ``make bench-bist-request-test`` and ``make rows32-bench-bist-request-test``: a word taken on each edge from four before to one after the take, checked against the model's case ``bist_take``; the restored fault fails it
+   * - BR-2
+     - A request written 0 and then 1 during a run's march was never taken, because the flag that records the low was cleared in every cycle of the run. ``BIST_DONE`` kept the first run's result.
+     - medium
+     - The flag is cleared in the run's first settle cycle and set again when the run is abandoned.
+     - Same benches: lows in the settle phase, early, mid and late in the march, after the close, during head clearing and after the run each start a second run; the restored fault fails it
 
 
 2. Residual case

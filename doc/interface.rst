@@ -566,8 +566,8 @@ skips the others. A collar at each macro compares every read and sets the
 macro's sticky fail bit on a mismatch.
 
 The core takes a request when the request is high and has been seen low since
-the core's reset and since the start of its previous run, and when the core
-is idle. The core is idle with no plane open, no word in the input buffer, the
+the core's reset and since its previous run was taken, and when the core is
+idle. An abandoned run does not count as a run. The core is idle with no plane open, no word in the input buffer, the
 heads not being cleared, and the pipeline, token queue, coder, packer, FIFO
 and output register empty. The
 request crosses on the ungated core clock, so a request opens the root clock
