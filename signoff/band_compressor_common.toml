@@ -92,4 +92,4 @@ says    = "ERROR word taken at E-1: output word"
 name    = "bist_armed_through_run"
 patch   = "tests/faults/bist_armed_through_run.patch"
 command = "make bench-bist-request"
-says    = "no second run"
+says    = "ERROR request low in mid march: no second run"
