@@ -120,8 +120,12 @@ set place_power_weight      1
 # 8.33 ns with ideal clocks, and at an offset of -0.25 ns the final read
 # paths kept +0.535 ns. An offset of -0.10 ns leaves them above the goal of
 # +0.30 ns and keeps the register tree shallower (0.08 mW less in the
-# clock trees, build K of the run record).
-set clock_sram_offset       -0.10
+# clock trees, build K of the run record). On the layout of release 1.7
+# that offset drew 42.066 mW of sign-off power against the goal of 42.0 mW.
+# With no lead at all the power fell to 41.51 mW, but history banks 4 and 6
+# read at +0.318 and +0.296 ns, so only those two keep the lead of -0.10 ns.
+set clock_sram_offset       0.00
+set clock_history_offset    {0.00 0.00 0.00 0.00 -0.10 0.00 -0.10 0.00}
 
 # -----------------------------------------------------------------------------
 # Closure
