@@ -972,6 +972,12 @@ Mutant Change                             Test                        Run       
        generator never reset              (section 4.2)
 ====== ================================== =========================== =================== ========
 
+On the RTL of release 1.7 the whole sign-off run caught 29 of 30 mutants
+and 19 of 20 in control logic. Its two survivors are mutants of the table
+above under new numbers: 19, ``bist_idle`` never reset (section 4.2), and
+96, ``command_write`` held at 1 in the port A read of head bank 0's collar
+(section 4.3).
+
 4.1 Resets without a clock edge
 -------------------------------
 

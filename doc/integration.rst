@@ -251,7 +251,7 @@ Test-Logic-Reset. Its instructions are given in the following table.
 Instruction  Code    Length    Data register
 ============ ======= ========= ===========================================================
 IDCODE       0001    32        ``0x0B4C1001`` in releases 1.0 and 1.0.1, ``0x1B4C1001``
-                               in 1.1 to 1.4, ``0x2B4C1001`` in 1.4.1 to 1.6 and
+                               in 1.1 to 1.4, ``0x2B4C1001`` in 1.4.1 to 1.7 and
                                ``0x0B4C2001`` in the long-screen derivative
 BIST_CTRL    0010    1         BIST request level, read back in Capture-DR
 STATUS       0011    32        BIST result and error bits, read only
@@ -326,13 +326,13 @@ The block has eight scan chains, chain ``i`` from ``scan_in[i]`` to
 ``scan_out[i]``, stitched by location after global placement. The chains of
 each product as built are given in the following table.
 
-=========================== ============== ====== ======== ====== ==========
-Product                     Chains         Length Chains   Length Scan flops
-=========================== ============== ====== ======== ====== ==========
-Release 1.5, both grades    0, 1, 4, 5, 6  856    2, 3, 7  855    6,845
-Compact derivative          0, 1, 4, 5, 6  856    2, 3, 7  855    6,845
-Long-screen derivative      0 to 2, 4 to 6 862    3, 7     861    6,894
-=========================== ============== ====== ======== ====== ==========
+=========================== =============== ====== ======== ====== ==========
+Product                     Chains          Length Chains   Length Scan flops
+=========================== =============== ====== ======== ====== ==========
+16-row block, both grades   0, 1, 4, 5, 6   856    2, 3, 7  855    6,845
+Compact derivative          0, 1, 4, 5, 6   856    2, 3, 7  855    6,845
+Long-screen derivative      0 to 2, 4, 5, 7 862    3, 6     861    6,894
+=========================== =============== ====== ======== ====== ==========
 
 The stitch stage of the layout lists each chain with its length and its
 first and last flop, and the test program takes the lengths from that list
@@ -387,43 +387,46 @@ In mission mode the chip must tie ``test_mode`` and ``scan_en`` low.
 
 The insertion delay of each clock tree, from the clock pin to the clock pins
 of its flops, latches and SRAMs, is given in the following table in ns for
-release 1.5. It is the same at both grades, since the period enters no
+release 1.7. It is the same at both grades, since the period enters no
 delay. Each figure is the rising-edge arrival midway between early and
 late arrival, with the final layout's parasitics of the corner (``make
-clock-report`` on the final layout of release 1.5, each corner in a session
-of its own).
+clock-report`` on the final layout of release 1.7 at each grade, each corner
+in a session of its own).
 
 =========== ====== ===== ========= ======== ====== ===== ================
 Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
 =========== ====== ===== ========= ======== ====== ===== ================
-``clk``     slow   6599  24        2.002    2.654  0.652 0.223
-``clk``     fast   6599  24        0.823    1.072  0.249 0.079
-``vid_clk`` slow   277   0         0.954    1.001  0.047 0.047
-``vid_clk`` fast   277   0         0.398    0.423  0.026 0.026
-``tck``     slow   122   0         2.641    2.723  0.083 0.083
-``tck``     fast   122   0         1.076    1.096  0.020 0.020
+``clk``     slow   6599  24        1.849    2.526  0.677 0.214
+``clk``     fast   6599  24        0.747    1.010  0.263 0.083
+``vid_clk`` slow   278   0         1.235    1.280  0.045 0.045
+``vid_clk`` fast   278   0         0.501    0.517  0.015 0.015
+``tck``     slow   122   0         2.400    2.482  0.083 0.083
+``tck``     fast   122   0         1.049    1.111  0.062 0.062
 =========== ====== ===== ========= ======== ====== ===== ================
 
-The SRAM clock pins are the earliest sinks of ``clk``: the tree builds them
-0.40 ns ahead of the registers (*Band compressor: block plan*, sections
-5.4.3 and 11.2), so they arrive 0.38 to 0.62 ns before their capture
-registers at the slow corner, which the SRAM read paths take as useful
-skew and the sign-off timing includes. The ``SRAM pins`` column counts the
-macros' functional clock pins; on the final layout each macro's BIST clock
-pins hang on the same nets. In release 1.4 the latest register arrived at
-2.263 ns with a register skew of 0.332 ns at the slow corner, and in
-release 1.0 at 4.055 ns with 0.472 ns.
+The SRAM clock pins are the earliest sinks of ``clk``, because the tree
+builds them 0.40 ns ahead of the registers (*Band compressor: block plan*,
+sections 5.4.3 and 11.2). At the slow corner they arrive from 1.849 to
+2.016 ns and the registers from 2.312 to 2.526 ns, so the SRAM pins lead
+the registers by 0.30 to 0.68 ns. The SRAM read paths take this lead as
+useful skew, and the sign-off timing includes it. The ``SRAM pins`` column
+counts the macros' functional clock pins. On the final layout each macro's
+BIST clock pins hang on the same nets. In release 1.5 the latest register
+arrived at 2.654 ns with a register skew of 0.223 ns at the slow corner, in
+release 1.4 at 2.263 ns with 0.332 ns, and in release 1.0 at 4.055 ns with
+0.472 ns.
 
 11. Power
 =========
 
-The power of the final layout of release 1.5 at the slow corner (1.08 V,
+The power of the final layout of release 1.7 at the slow corner (1.08 V,
 125 C) is given in the following tables in mW, with ``clk`` at 8.33 ns and
 at 7.69 ns, for the three loads of the testbench (``make power-table`` at
-each grade, the hand-off files ``band_compressor_120_power.rst`` and
-``band_compressor_130_power.rst``). The core cells are every standard cell
-on ``clk``, which is the specification's figure. The clock trees overlap
-the core cells and the video pipe, and leakage is that of the whole block.
+each grade on the final netlist, DEF and slow-corner SPEF, as the hand-off
+files ``band_compressor_120_power.rst`` and ``band_compressor_130_power.rst``
+are made). The core cells are every standard cell on ``clk``, which is the
+specification's figure. The clock trees overlap the core cells and the
+video pipe, and leakage is that of the whole block.
 The testbench holds the video bus still in these runs, so the video figure
 is that of its clock and registers alone. No figure rests on a
 typical-only or abstract model, because the kit's slow SRAM views carry
@@ -434,9 +437,9 @@ The figures at 120 MHz are given in the following table.
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     20.241     16.065 1.658      6.078       0.066   38.237
-White    6.600      1.430  1.658      3.575       0.065   9.960
-Idle     0.724      0.021  1.658      1.196       0.064   2.675
+Full     20.268     16.065 1.626      6.030       0.065   38.240
+White    6.555      1.430  1.626      3.493       0.065   9.892
+Idle     0.688      0.021  1.626      1.133       0.063   2.616
 ======== ========== ====== ========== =========== ======= =======
 
 The figures at 130 MHz are given in the following table.
@@ -444,21 +447,21 @@ The figures at 130 MHz are given in the following table.
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     21.921     17.401 1.658      6.513       0.066   41.254
-White    7.144      1.547  1.658      3.800       0.065   10.622
-Idle     0.780      0.021  1.658      1.225       0.064   2.731
+Full     21.951     17.401 1.626      6.463       0.065   41.259
+White    7.096      1.547  1.626      3.714       0.065   10.550
+Idle     0.741      0.021  1.626      1.158       0.063   2.669
 ======== ========== ====== ========== =========== ======= =======
 
-Of the clock trees at full load, ``clk`` draws 5.222 mW at 120 MHz and
-5.656 mW at 130 MHz, ``vid_clk`` 0.712 and ``tck`` 0.145 at both. The
-core-cell power at idle and on a mostly white band is 3.6% and 32.6% of
+Of the clock trees at full load, ``clk`` draws 5.198 mW at 120 MHz and
+5.631 mW at 130 MHz, ``vid_clk`` 0.679 and ``tck`` 0.153 at both. The
+core-cell power at idle and on a mostly white band is 3.4% and 32.3% of
 full load in these tables at both grades, against limits of 15% and 40%
 (the typical-corner ratios of ``make power`` are in the README).
 
 At full load the sign-off power analysis, at its typical corner (1.20 V,
-25 C), gives 42.463 mW for the block at 120 MHz and 45.773 mW at
-130 MHz. The static drop measured by the sign-off command from the taps
-at 1.25 times those figures is given in the README.
+25 C), gives 42.446 mW for the block at 120 MHz and 45.759 mW at
+130 MHz. The static drop that the sign-off command measures from the taps
+at that full-load power is given in the README.
 
 12. Hand-off views
 ==================
@@ -593,11 +596,11 @@ fitted its budget at both corners, and no margin of section 12.3 moved by
 more than 0.015 ns.
 
 Release 1.2 has the behaviour of release 1.1, now in the source, and a new
-layout inside the same die and pins. Its clock trees, insertion delays and
-power are those of sections 10 and 11, and the views of section 12 are its
-own; their port budgets are unchanged and their margins are read back as in
-section 12.3. The LEF abstract's outline and every signal pin equal 1.0's
-(``make handoff-pins``); the pins' antenna figures follow the new routing.
+layout inside the same die and pins. Its clock trees, insertion delays,
+power and views are its own. The port budgets are unchanged, and the
+margins are read back as in section 12.3. The LEF abstract's outline and
+every signal pin equal 1.0's (``make handoff-pins``), and the pins' antenna
+figures follow the new routing.
 Integration changes nothing but timing: the insertion delays of section 10
 and the Liberty views of 1.2.
 
@@ -618,15 +621,6 @@ its own. It holds 36 groups of spare cells (section 14), its core reset
 tree reaches every pin through 4 to 7 buffers, and registers that held the
 value of another are gone.
 
-Release 1.5 has the function of 1.4.1 and a new layout inside the same
-die, core, macro places and pins, with two speed grades of ``clk`` (section
-4). The LEF abstract's outline and every signal pin equal 1.4's and 1.0's
-(``make handoff-lef-1-4``, ``make handoff-pins``). The integrator picks the
-grade's SDC and power files, and the Liberty views serve both grades. The
-insertion delays of section 10 are those of 1.5's tree, in which the SRAM
-clock pins arrive about 0.4 to 0.6 ns ahead of the registers at the slow
-corner.
-
 Release 1.4.1 is a change in the metal layers of 1.4. STATUS bit 20
 (``INPUT_HELD``) records whether the input held the pixel stream during a
 band, and the IDCODE reads ``0x2B4C1001`` (*Band compressor: interface and
@@ -640,34 +634,85 @@ outline and the 372 signal pins of 1.4 (0 differences), and every port
 group fitted its budget at both corners, the smallest margin being
 +0.125 ns (video inputs' hold at the fast corner), as in 1.4.
 
-=========== ============================= ==================================
-Release     Behaviour                     Layout and timing
-=========== ============================= ==================================
-1.0, 1.0.1  Status bits 15 to 19 sticky     Layout of 1.0 (DEF MD5 0b4ed106)
+Release 1.5 has the function of 1.4.1 and a new layout inside the same
+die, core, macro places and pins, with two speed grades of ``clk`` (section
+4). The LEF abstract's outline and every signal pin equal 1.4's and 1.0's
+(``make handoff-lef-1-4``, ``make handoff-pins``). The integrator picks the
+grade's SDC and power files, and the Liberty views serve both grades. In
+1.5's tree the SRAM clock pins arrived about 0.4 to 0.6 ns ahead of the
+registers at the slow corner.
+
+Release 1.6 adds the compact derivative of section 15. The 16-row block
+keeps the layout of 1.5 (final DEF MD5 ``fbd0e7ca``), so its views, timing
+and power are those of 1.5.
+
+Release 1.7 mends two faults of the BIST request path that were found in
+the RTL of 1.6 (*Band compressor: design review*, rows BR-1 and BR-2). A
+pixel word taken on the edge before a run's take now keeps the core busy,
+so the run is not taken on the next edge and waits until the core is idle
+again. Before the mend the run's hold masked that word's hash-index search,
+and the tokens depended on when the request arrived. A low of the request
+seen during a run now arms the next run, so a request written 0 and then 1
+during a march starts a second run after the first. Both cases now behave
+as *Band compressor: interface and coding*, section 7.2, specifies, and
+sections 4 to 9 hold unchanged.
+
+Every product of release 1.7 is laid out again on the mended RTL, and the
+long-screen derivative of section 16 is added. The final DEF of the 16-row
+block has the MD5 ``a58b2190``. Its die, core, macro places, pins and port
+budgets are those of 1.5. The LEF abstract's outline and its 372 signal
+pins equal 1.0's (``make handoff-pins``), and the pins keep the edges and
+order of 1.4's abstract (``make pin-order``). The IDCODE still reads
+``0x2B4C1001`` on the 16-row products and ``0x0B4C2001`` on the long-screen
+derivative. The clock trees, insertion delays (section 10), power (section
+11) and spare cells (section 14) are 1.7's own. The views of section 12 are
+built from this layout by ``make handoff``, and the file sizes and read-back
+margins given there are those of 1.5.
+
+The scan chains of 1.7 are stitched again on the new placement. Their
+lengths are those of section 9.2, but the flops of each chain and their
+order follow the new placement, so a tester's pattern set for 1.5 or 1.6
+must be regenerated from the stitch list of the 1.7 layout.
+
+The releases are summarized in the following table.
+
+=========== ================================ =====================================
+Release     Behaviour                        Layout and timing
+=========== ================================ =====================================
+1.0, 1.0.1  Status bits 15 to 19 sticky      Layout of 1.0 (DEF MD5 0b4ed106)
             until ``rst_n``
-1.1         Status bits cleared per band, ECO on the layout of 1.0
+1.1         Status bits cleared per band,    ECO on the layout of 1.0
             IDCODE version 1
-1.2         As 1.1                        Layout of 1.2 (DEF MD5 d786cbb0)
-1.3         As 1.1                        Layout of 1.3 (DEF MD5 b18e132a)
-1.4         As 1.1                        Layout of 1.4 (DEF MD5 97e49883),
-                                          with spare cells
-1.4.1       As 1.1, STATUS bit 20          Metal-only change of 1.4 on 21
-            ``INPUT_HELD``, IDCODE         spare cells, chain 2 of 856 flops
+1.2         As 1.1                           Layout of 1.2 (DEF MD5 d786cbb0)
+1.3         As 1.1                           Layout of 1.3 (DEF MD5 b18e132a)
+1.4         As 1.1                           Layout of 1.4 (DEF MD5 97e49883),
+                                             with spare cells
+1.4.1       As 1.1, STATUS bit 20            Metal-only change of 1.4 on 21
+            ``INPUT_HELD``, IDCODE           spare cells, chain 2 of 856 flops
             version 2
-=========== ============================= ==================================
+1.5         As 1.4.1                         Layout of 1.5 (DEF MD5 fbd0e7ca),
+                                             grades of 120 and 130 MHz
+1.6         As 1.5, compact derivative       Layout of 1.5 unchanged, compact
+                                             derivative on a layout of its own
+1.7         BIST request path mended,        Layout of 1.7 (DEF MD5 a58b2190),
+            long-screen derivative           chains stitched again, compact
+                                             derivative laid out again
+=========== ================================ =====================================
 
 14. Spare cells
 ===============
 
-The layout holds 36 groups of 17 spare cells for metal-only changes, given
-in the following table. Each group has its own five ``sg13g2_tielo`` and
-one ``sg13g2_tiehi``, which tie every input: logic inputs and the flops'
-D, SCD, SCE and CLK low, RESET_B high. Outputs are open. The cells are
-FIXED and named ``spare_gNN_KIND_I`` (ties ``spare_gNN_tielo_I`` and
-``spare_gNN_tiehi_I``), and they are in the hand-off netlist, the DEF and
-the GDS. They must be kept through integration:
-a tool that removes unloaded or constant cells must be told to leave
-``spare_*``, since the next change of the block is made on them.
+The layout of release 1.7 holds 37 groups of 17 spare cells for metal-only
+changes, 629 cells in all, and every core register lies within 190.5 um of
+its group (the spare stage of ``make layout``). The cells of each group are
+given in the following table. Each group has its own five
+``sg13g2_tielo`` and one ``sg13g2_tiehi``, which tie every input: logic
+inputs and the flops' D, SCD, SCE and CLK low, RESET_B high. Outputs are
+open. The cells are FIXED and named ``spare_gNN_KIND_I`` (ties
+``spare_gNN_tielo_I`` and ``spare_gNN_tiehi_I``), and they are in the
+hand-off netlist, the DEF and the GDS. They must be kept through
+integration. A tool that removes unloaded or constant cells must be told to
+leave ``spare_*``, since the next change of the block is made on them.
 
 ============================ ======= =========================================
 Cell                         Count   Note
@@ -688,16 +733,19 @@ Cell                         Count   Note
 ============================ ======= =========================================
 
 The spare flops have no clock, so a timer that lists unclocked registers
-names them (72 pins). They add leakage only, which the power figures of
+names them (74 pins). They add leakage only, which the power figures of
 section 11 include.
 
-Release 1.4.1 used the spare cells given in the following table. The
-other 591 spare cells and every tie are as in 1.4, with their inputs tied.
-Eight groups are now partial (g08, g11, g16, g18, g28, g29, g31 and g35),
-so the next change near the input stage takes the free cells of those
-groups or reaches farther, up to 421.7 um from a core register to a whole
-group (``make eco-spare-report``).
-The three used flops carry the names of the RTL registers that they hold.
+On the layout of release 1.7 every spare cell is unused, with its inputs
+tied and its outputs open (``make spare-report``). The metal-only change of
+release 1.4.1 was made on the 36 groups of the 1.4 layout and used the spare
+cells given in the following table. The other 591 spare cells and every tie
+stayed as in 1.4, with their inputs tied. Eight groups were left partial
+(g08, g11, g16, g18, g28, g29, g31 and g35), so a further change of 1.4.1
+near the input stage had to take the free cells of those groups or reach
+farther, up to 421.7 um from a core register to a whole group (``make
+eco-spare-report``). The three used flops carry the names of the RTL
+registers that they hold.
 
 ==================== ========================================================= ==========================================
 Group                Cells used                                                Function
@@ -719,8 +767,8 @@ g11                  ``nand2_1``, ``nor2_1``, ``or2_0``, ``mux2_0``, a low     C
 
 From release 1.6 the block is also delivered as a compact derivative
 (``band_compressor_compact``) for a smaller slot. It has the function,
-IDCODE, ports, clocks, modes, port budgets, macros and scan chains of
-release 1.5, at 120 MHz only, in an outline and layout of its own
+IDCODE, ports, clocks, modes, port budgets, macros and scan chain lengths of
+the 16-row block, at 120 MHz only, in an outline and layout of its own
 (*Band compressor: block plan*, section 12). Its views carry the same cell
 name, ``band_compressor``, and are built under ``build/compact`` (``make
 compact-handoff``).
@@ -772,56 +820,60 @@ Rail    Tap straps (um)
 15.3 Insertion delays
 ---------------------
 
-The insertion delay of each tree of the derivative is given in the
-following table in ns, taken as in section 10 (``make compact-clock-report``
-on its final layout). The tree builds the SRAM clock pins 0.10 ns ahead of
-the registers, against 0.40 ns in 1.5 (block plan, section 12.7).
+The insertion delay of each tree of the derivative's release 1.7 layout is
+given in the following table in ns, taken as in section 10 (``make
+compact-clock-report`` on its final layout). The tree builds the SRAM clock
+pins with the registers, but those of history banks 4 and 6 0.10 ns ahead,
+against 0.40 ns ahead for every macro in the 16-row block (block plan,
+section 12.7).
 
 =========== ====== ===== ========= ======== ====== ===== ================
 Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
 =========== ====== ===== ========= ======== ====== ===== ================
-``clk``     slow   6599  24        2.057    2.363  0.306 0.226
-``clk``     fast   6599  24        0.839    0.995  0.156 0.127
-``vid_clk`` slow   277   0         0.913    0.967  0.054 0.054
-``vid_clk`` fast   277   0         0.382    0.421  0.039 0.039
-``tck``     slow   122   0         2.685    2.813  0.129 0.129
-``tck``     fast   122   0         1.059    1.126  0.067 0.067
+``clk``     slow   6598  24        2.140    2.458  0.317 0.284
+``clk``     fast   6598  24        0.847    0.967  0.120 0.099
+``vid_clk`` slow   277   0         1.095    1.157  0.062 0.062
+``vid_clk`` fast   277   0         0.443    0.460  0.017 0.017
+``tck``     slow   122   0         2.641    2.722  0.082 0.082
+``tck``     fast   122   0         1.101    1.132  0.031 0.031
 =========== ====== ===== ========= ======== ====== ===== ================
 
 15.4 Power
 ----------
 
-The power of the derivative's final layout at the slow corner and 120 MHz
-is given in the following table in mW, taken as in section 11 (hand-off
-file ``band_compressor_120_power.rst`` of ``make compact-handoff``).
-
-The figures are given in the following table.
+The power of the derivative's release 1.7 layout at the slow corner and
+120 MHz is given in the following table in mW, taken as in section 11
+(``make compact-power-table`` on its final netlist, DEF and slow-corner
+SPEF, as the hand-off file ``band_compressor_120_power.rst`` of ``make
+compact-handoff`` is made).
 
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     19.702     16.065 1.676      5.584       0.065   37.685
-White    6.354      1.430  1.676      3.254       0.064   9.702
-Idle     0.733      0.021  1.676      1.188       0.063   2.671
+Full     19.799     16.065 1.611      5.672       0.065   37.735
+White    6.595      1.430  1.611      3.401       0.064   9.896
+Idle     0.710      0.021  1.612      1.118       0.063   2.601
 ======== ========== ====== ========== =========== ======= =======
 
-Of the clock trees at full load, ``clk`` draws 4.741 mW against 5.222 mW in
-1.5, ``vid_clk`` 0.730 and ``tck`` 0.113. The block draws 0.55 mW less than
-1.5 at full load in this table.
+Of the clock trees at full load, ``clk`` draws 4.876 mW against 5.198 mW in
+the 16-row block, ``vid_clk`` 0.663 and ``tck`` 0.134. The block draws
+0.51 mW less than the 16-row block at full load in these tables.
 
 At full load the sign-off power analysis, at its typical corner, gives
-41.970 mW for the derivative, and its static drop at 1.25 times that is
-0.46% of the supply (on ``VSS``).
+41.951 mW for the derivative. Its static drop at that power is 0.448% of
+the supply (on ``VSS``), against a limit of 1.6% at full load, which is the
+specification's 2% at 1.25 times full-load power.
 
 15.5 What differs for the integrator
 ------------------------------------
 
-The derivative differs from release 1.5 in its outline, pin places, tap
-places, insertion delays, power and views, all given above and in its own
-hand-off folder. It has no 130 MHz grade. Its function, registers, IDCODE,
-reset and test sequences, port budgets, scan chains (eight of 855 and 856
-flops, in an order of their own) and memory BIST are those of 1.5, so
-sections 4 to 9 hold unchanged.
+The derivative differs from the 16-row block in its outline, pin places,
+tap places, insertion delays, power and views, all given above and in its
+own hand-off folder. It has no 130 MHz grade. Its function, registers,
+IDCODE, reset and test sequences, port budgets and memory BIST are those of
+the 16-row block, so sections 4 to 9 hold unchanged. Its scan chains have
+the lengths of the 16-row block's, five of 856 flops and three of 855
+(section 9.2), in an order of their own.
 
 The derivative's hand-off folder holds the views of section 12 for its one
 grade: GDS, netlist, LEF, Liberty and SPEF at both corners, the SDC of each
@@ -838,19 +890,20 @@ From release 1.7 the block is also delivered as a long-screen derivative
 (``band_compressor_rows32``) for print engines whose halftone screens repeat
 over up to 31 rows. Its band history holds 32 rows in eight 1024x32 macros,
 and ``PY`` takes 1 to 31 (*Band compressor: interface and coding*, section
-10). Its ports, clocks, modes, port budgets, scan chains, reset and test
-sequences and the function of release 1.5 otherwise hold, at 120 MHz only,
-in an outline and layout of its own (*Band compressor: block plan*, section
-13). Its views carry the same cell name, ``band_compressor``, and are built
+10). Its ports, clocks, modes, port budgets, reset and test sequences and
+otherwise the function of the 16-row block hold, at 120 MHz only, in an
+outline and layout of its own (*Band compressor: block plan*, section 13).
+Its eight scan chains hold six of 862 flops and two of 861 (section 9.2).
+Its views carry the same cell name, ``band_compressor``, and are built
 under ``build/rows32`` (``make rows32-handoff``).
 
 16.1 What differs for the integrator
 ------------------------------------
 
-The differences from release 1.5 are given in the following table.
+The differences from the 16-row block are given in the following table.
 
 ============================== ================================= =================================
-Item                           Release 1.5                       Derivative
+Item                           16-row block                      Derivative
 ============================== ================================= =================================
 IDCODE                         ``0x2B4C1001``                    ``0x0B4C2001`` (part 0xB4C2)
 ``PY``                         1 to 15 (bits 3:0)                1 to 31 (bits 4:0)
@@ -864,7 +917,7 @@ Speed grades                   120 and 130 MHz                   120 MHz
 A BIST run keeps ``pix_ready`` low for 21,007 core cycles, so the wait of
 section 9.1 for ``BIST_DONE`` is about twice as long. A ``PY`` of 16 to 31
 is taken without ``CONFIG_ERROR``. The status word and every other register
-are those of 1.5.
+are those of the 16-row block.
 
 16.2 Outline and pins
 ---------------------
@@ -908,43 +961,47 @@ Rail    Tap straps (um)
 16.4 Insertion delays
 ---------------------
 
-The insertion delay of each tree of the derivative is given in the
-following table in ns, taken as in section 10 (``make rows32-clock-report``
-on its final layout). The history banks' clock pins are built 0.60 to
-1.05 ns ahead of the registers, and the other macros' 0.40 ns (block plan,
-section 13.6).
+The insertion delay of each tree of the derivative's release 1.7 layout is
+given in the following table in ns, taken as in section 10 (``make
+rows32-clock-report`` on its final layout). The history banks' clock pins
+are built 0.70 to 1.05 ns ahead of the registers, and the other macros'
+0.40 ns (block plan, section 13.6). The offsets of history banks 0 to 7 are
+-0.85, -0.75, -0.70, -0.95, -1.00, -1.05, -1.05 and -0.90 ns.
 
 =========== ====== ===== ========= ======== ====== ===== ================
 Clock       Corner Sinks SRAM pins Earliest Latest Skew  Skew, registers
 =========== ====== ===== ========= ======== ====== ===== ================
-``clk``     slow   6648  24        1.596    2.784  1.188 0.272
-``clk``     fast   6648  24        0.655    1.213  0.558 0.145
-``vid_clk`` slow   277   0         1.165    1.197  0.031 0.031
-``vid_clk`` fast   277   0         0.474    0.490  0.016 0.016
-``tck``     slow   122   0         3.203    3.263  0.059 0.059
-``tck``     fast   122   0         1.401    1.424  0.023 0.023
+``clk``     slow   6647  24        1.750    3.093  1.343 0.271
+``clk``     fast   6647  24        0.708    1.238  0.531 0.113
+``vid_clk`` slow   277   0         0.916    0.964  0.048 0.048
+``vid_clk`` fast   277   0         0.411    0.434  0.023 0.023
+``tck``     slow   122   0         3.182    3.266  0.083 0.083
+``tck``     fast   122   0         1.397    1.425  0.028 0.028
 =========== ====== ===== ========= ======== ====== ===== ================
 
 16.5 Power
 ----------
 
-The power of the derivative's final layout at the slow corner and 120 MHz
-is given in the following table in mW, taken as in section 11 (hand-off
-file ``band_compressor_120_power.rst`` of ``make rows32-handoff``).
+The power of the derivative's release 1.7 layout at the slow corner and
+120 MHz is given in the following table in mW, taken as in section 11
+(``make rows32-power-table`` on its final netlist, DEF and slow-corner
+SPEF, as the hand-off file ``band_compressor_120_power.rst`` of ``make
+rows32-handoff`` is made).
 
 ======== ========== ====== ========== =========== ======= =======
 Load     Core cells SRAMs  Video pipe Clock trees Leakage Block
 ======== ========== ====== ========== =========== ======= =======
-Full     22.679     15.283 1.567      6.745       0.082   39.829
-White    7.453      1.787  1.567      3.908       0.082   11.107
-Idle     0.705      0.036  1.567      1.098       0.081   2.608
+Full     23.045     15.283 1.490      7.054       0.082   40.082
+White    7.649      1.787  1.490      3.927       0.081   11.189
+Idle     0.732      0.036  1.490      1.014       0.080   2.521
 ======== ========== ====== ========== =========== ======= =======
 
-Of the clock trees at full load, ``clk`` draws 5.962 mW, ``vid_clk`` 0.619
-and ``tck`` 0.164. The history macros draw more per access than 1.5's, and
-the larger core needs a longer tree. At full load the sign-off power
-analysis, at its typical corner, gives 44.790 mW for the derivative, and its
-static drop at 1.25 times that is 0.531% of the supply (on ``VDD``).
+Of the clock trees at full load, ``clk`` draws 6.382 mW, ``vid_clk`` 0.542
+and ``tck`` 0.130. The history macros draw more per access than the 16-row
+block's, and the larger core needs a longer tree. At full load the sign-off
+power analysis, at its typical corner, gives 45.062 mW for the derivative.
+Its static drop at that power is 0.464% of the supply (on ``VSS``), against
+the same limit of 1.6% at full load.
 
 16.6 Hand-off views
 -------------------

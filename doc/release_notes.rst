@@ -18,36 +18,62 @@ that rebuild it.
 1. Work toward release 1.7
 ==========================
 
-Release 1.7 adds the long-screen derivative (``band_compressor_rows32``)
-beside releases 1.5 and 1.6, for halftone screens that repeat over up to 31
-rows. Its history holds 32 rows in eight 1024x32 macros, ``PY`` takes 1 to
-31 and its IDCODE is ``0x0B4C2001``. Its release build has not run, and it
-is not signed off: on its final layout every target of its plan is met, and
-the sign-off command's ``rtl`` check fails for a cause not found (run record
-*Band compressor: long-screen derivative of release 1.7*, sections 6 and 8).
+Release 1.7 mends two faults of the BIST request path in the RTL that every
+product shares, adds the long-screen derivative (``band_compressor_rows32``)
+and lays out all three products again. The 16-row products keep their
+IDCODE ``0x2B4C1001``, outline, macro places, pins and port budgets, and
+their scan chains are stitched again (*Band compressor: integration notes*,
+section 9.2). Release 1.7's release build has not run, so no figure below
+comes from one.
 
-* The RTL takes the history rows from one source macro,
-  ``BAND_HISTORY_ROWS``. At 16 rows it synthesizes to release 1.5's netlist
-  (MD5 ``721de2ec``), so the released layouts stay as they were; after the
-  last flow change of this work 1.5's final DEF was rebuilt as ``fbd0e7ca``
-  and the compact derivative's as ``a2a6de23``.
-* *Band compressor: interface and coding*, section 10, gives the
-  derivative's rules, and the reference model, its tests and four new cases
-  follow them. Section 7.2 now names the eleven two-port macros that the
-  BIST tests on port B.
-* The derivative has its own testbench of twelve runs, written from the
-  specification, its own design file and its own sign-off configuration,
-  with the goals setup +0.30 ns, hold 0 and ``power_mw`` at most 47.9 mW.
-* The flow builds it with ``make rows32-TARGET``. Its floorplan holds the
-  request registers, the bank select and the ungated registers between the
-  hash pairs, the TAP beside the test pins and the FIFO against the east
-  edge, and its tree gives each history bank a clock lead of its own.
-  Eighteen builds (A to R) are recorded with the figure that decided each.
-* The tree stage keeps each port's buffer, and the routed repair can give
-  early registers a second round of buffers and size them up, where a
-  product asks for it. Spare groups may stand in inclusive placement regions.
-* A fresh review of the derivative's plan gave design review LS-6 to LS-18
-  beside LS-1 to LS-5.
+* A pixel word taken on the edge before the core takes a BIST run lost its
+  hash-index search and insert, so tokens depended on input timing (design
+  review BR-1). Such a word now keeps the core busy, and no run is taken on
+  the next edge.
+* A request written 0 and 1 during a run's march was never taken (BR-2).
+  The low is now used up when a run is taken and given back when the run is
+  abandoned, as *Band compressor: interface and coding*, section 7.2,
+  states.
+* A testbench of the project's own runs a word on each edge around a take
+  against the reference model, and request lows through a run, at both
+  history sizes (``make bench-bist-request-test``). It fails on each fault,
+  which also stands as a fault of every sign-off configuration.
+* The long-screen derivative holds 32 rows in eight 1024x32 macros, ``PY``
+  takes 1 to 31 and its IDCODE is ``0x0B4C2001`` (interface section 10).
+  The RTL takes the rows from one source macro, ``BAND_HISTORY_ROWS``, and
+  ``make rows32-TARGET`` builds it with its own testbench, design file and
+  sign-off configuration (block plan, section 13). Its lower channel is
+  185.6 um so that its pin edges lie 0.8 um into a gcell row of the global
+  router. The ``rtl`` check does not follow synthesis on its history request
+  path, whose registers stand under ``[[retimed]]`` while the equivalence
+  checker proves the netlists equal to the RTL.
+* The compact derivative gives its SRAM clock pins no lead but on history
+  banks 4 and 6, and sizes its early-register buffers to 2 for the clock
+  slew limit (run record *Band compressor: release 1.7 on the mended BIST
+  request path*).
+* Every target is met on every layout but the clock ways of joined
+  registers (26 cells against 16, ``signoff/pending``). The idle ratios of
+  the 16-row grades (3.4%) and the compact derivative's idle core-clock
+  power (0.856 mW) now meet their targets.
+
+The figures of the final layouts are given in the following table, from
+the whole sign-off run of each configuration with ``--record`` and the
+project's own checks in the same make calls (README, section 1).
+
+=========================================== ================ ================ ================ ================
+Figure                                      Block, 120 MHz   Block, 130 MHz   Compact          Long-screen
+=========================================== ================ ================ ================ ================
+Sign-off verdict                            29 of 30; faults 29 of 30; faults SIGNOFF PASS     SIGNOFF PASS
+                                            passed alone     passed alone
+Setup, every mode and corner                +0.963 ns        +0.323 ns        +0.412 ns        +0.418 ns
+Hold, every mode and corner                 +0.116 ns        +0.116 ns        +0.075 ns        +0.077 ns
+``power_mw`` (full load)                    42.446 mW        45.759 mW        41.951 mW        45.062 mW
+Static IR drop at full load                 0.528%           0.569%           0.448%           0.464%
+White band; idle core-clock power (typical) 32.7%; 0.827 mW  32.7%; 0.894 mW  33.5%; 0.856 mW  33.4%; 0.882 mW
+``clk`` register skew (slow)                0.214 ns         same tree        0.284 ns         0.271 ns
+Standard-cell area                          800,863 um2      same layout      793,631 um2      818,514 um2
+Final DEF (MD5)                             ``a58b2190``     same layout      ``3cb40e79``     ``2f99cf74``
+=========================================== ================ ================ ================ ================
 
 2. Release 1.6
 ==============

@@ -83,3 +83,17 @@ layout,rows32_O,e452020,,,,1,,,,N with 10% of Metal3 in reserve; same edge over;
 layout,rows32_P,e452020,,,,1,,,,K with early-register buffers of size 2 at the tree stage; same edge over; not routed
 layout,rows32_Q,727a74a,0.238,0.000,0.147,0,0,,,K's tree with every early-register buffer sized to 4 in the routed repair; bank 2 read path short of its lead; not signed off
 layout,rows32_R,727a74a,0.326,0.000,0.122,0,0,825510,47878,Q with history offsets of banks 0 to 2 0.15 ns earlier: kept; whole sign-off run --record: setup +0.328 hold +0.121 power_mw 44.790 IR 0.531%; SIGNOFF FAIL on rtl alone (faults passed when run again after the held-input bench took the product's macro); idle 0.847 mW; register skew 0.272 ns; final DEF MD5 148a7457; cells exclude fill
+layout,rows32_S,67f1bf3,,,,1,,,,R's flow on the RTL with the BIST request path mended; 1 track over on bank 5's pin row where a clock trunk jogged on Metal2; not routed
+layout,rows32_T,67f1bf3,,,,1,,,,S with clock nets on Metal3 to Metal5; 1 track over at bank 5's south-east corner; left out; not routed
+layout,rows32_U,67f1bf3,-0.820,,,22,,,,S with each bank's capture registers and collar held in front of its pins; placement wns; 22 edges over at the regions' east edges; left out
+layout,rows32_V,67f1bf3,-1.687,,,564,,,,U with the regions reaching 180 um beyond each bank; placement wns; 564 tracks over on 490 edges; left out
+layout,rows32_W,67f1bf3,0.238,0.000,0.130,0,0,,,S with the lower channel at 185.6 um and its pin edges 0.8 um into a gcell row; sign-off setup; bank 0 read +0.214 ns
+layout,rows32_X,67f1bf3,0.415,0.000,0.124,0,0,828791,48203,W with banks 0 and 2 0.15 and 0.10 ns earlier; sign-off setup and hold; cells over 826000 um2
+layout,rows32_Y,a0a3134,0.418,0.000,0.077,0,0,818514,47012,X with hold margins 0.10 and 0.06 ns: kept; whole sign-off run --record SIGNOFF PASS: power_mw 45.062 IR 0.464%; idle 0.882 mW; register skew 0.271 ns; final DEF MD5 2f99cf74; cells exclude fill
+layout,block_1_7,c29980e,0.963,0.000,0.116,0,0,800863,45601,16-row block on the mended RTL with 1.5's flow; sign-off at 120 MHz (130 MHz: setup +0.323); power_mw 42.446 and 45.759; idle 3.4% at both grades; final DEF MD5 a58b2190; faults passed alone on b1b8358
+layout,compact_1_7_A,f213d41,0.478,0.000,0.075,0,0,,,1.6's flow on the mended RTL; clock slew 158 ps against 150 ps on 56 pins behind one early-register buffer of size 1
+layout,compact_1_7_B,67f1bf3,0.481,0.000,0.075,0,0,792403,44739,A with early-register buffers sized to 2; power_mw 42.066 against 42.0; idle 0.895 mW
+layout,compact_1_7_C,b1b8358,0.495,0.000,0.067,0,0,,,B with hold margins 0.08 and 0.04 ns; power_mw 42.068; left out
+layout,compact_1_7_D,b1b8358,0.389,0.000,0.060,0,0,,,B with the SRAM lead at -0.05 ns; power_mw 42.022; left out
+layout,compact_1_7_E,b1b8358,0.284,0.000,0.039,0,0,,,B with no SRAM lead; power_mw 41.510; banks 4 and 6 read at +0.318 and +0.296 ns; left out
+layout,compact_1_7_F,3ff084e,0.412,0.000,0.075,0,0,793631,44700,B with a lead of -0.10 ns on history banks 4 and 6 alone: kept; power_mw 41.951; idle 0.856 mW; register skew 0.284 ns
