@@ -666,8 +666,11 @@ order of 1.4's abstract (``make pin-order``). The IDCODE still reads
 ``0x2B4C1001`` on the 16-row products and ``0x0B4C2001`` on the long-screen
 derivative. The clock trees, insertion delays (section 10), power (section
 11) and spare cells (section 14) are 1.7's own. The views of section 12 are
-built from this layout by ``make handoff``, and the file sizes and read-back
-margins given there are those of 1.5.
+built from this layout by ``make handoff``, and the file sizes and the
+table of read-back margins given there are those of 1.5. Read back on 1.7's
+views, every port group fits its budget at both grades and corners, the
+smallest margin being +0.130 ns on the video inputs' hold at the fast
+corner (``make handoff-readback``).
 
 The scan chains of 1.7 are stitched again on the new placement. Their
 lengths are those of section 9.2, but the flops of each chain and their
@@ -879,7 +882,7 @@ The derivative's hand-off folder holds the views of section 12 for its one
 grade: GDS, netlist, LEF, Liberty and SPEF at both corners, the SDC of each
 mode and corner at 8.33 ns, the power table of section 15.4 and the
 manifest. Read back against its SDC at both corners, every port group fits
-its budget, the smallest margin being +0.114 ns on the video inputs' hold at
+its budget, the smallest margin being +0.084 ns on the video inputs' hold at
 the fast corner (``make compact-handoff-readback``), and the altered model
 fails as it must.
 
@@ -1010,6 +1013,6 @@ The derivative's hand-off folder holds the views of section 12 for its one
 grade: GDS, netlist, LEF, Liberty and SPEF at both corners, the SDC of each
 mode and corner at 8.33 ns, the power table of section 16.5 and the
 manifest. Read back against its SDC at both corners, every port group fits
-its budget, the smallest margin being +0.114 ns on the video inputs' hold
+its budget, the smallest margin being +0.073 ns on the video inputs' hold
 at the fast corner (``make rows32-handoff-readback``), and the altered model
 fails as it must.

@@ -51,6 +51,10 @@ comes from one.
   banks 4 and 6, and sizes its early-register buffers to 2 for the clock
   slew limit (run record *Band compressor: release 1.7 on the mended BIST
   request path*).
+* The hand-off views of every product were written and read back on the
+  new layouts in the working folder (smallest margins +0.130, +0.084 and
+  +0.073 ns, each on the video inputs' hold at the fast corner), not yet in
+  a release build.
 * Every target is met on every layout but the clock ways of joined
   registers (26 cells against 16, ``signoff/pending``). The idle ratios of
   the 16-row grades (3.4%) and the compact derivative's idle core-clock

@@ -136,9 +136,11 @@ runs all passed (29 of 30 each).
 4. What failed or went unchecked
 ================================
 
-* Release 1.7's release build has not run, and neither have the hand-off
-  targets on the new layouts, so the hand-off views of release 1.7 are not
-  read back yet.
+* Release 1.7's release build has not run. The hand-off targets of every
+  product ran on the new layouts in the working folder and passed (smallest
+  read-back margins +0.130, +0.084 and +0.073 ns, each on the video inputs'
+  hold at the fast corner; 372 pins in 1.5's order on every product), but
+  not on a clean checkout.
 * The two 16-row configurations passed their 30 checks in two runs (the
   whole run and the faults check alone), not in one.
 * The compact derivative's power meets its goal by 0.049 mW on one tree

@@ -295,11 +295,10 @@ netlists equal to the RTL with the registers free. With the list, 6 of
 =================
 
 ``make rows32-handoff rows32-handoff-readback rows32-handoff-readback-test
-rows32-handoff-pin-order`` on build R (2 min 33 s), before the mend, wrote the derivative's
-views under ``build/rows32/handoff``: GDS, netlist, LEF, Liberty and SPEF at
-both corners, the SDC of each mode and corner at 8.33 ns, the power table
+rows32-handoff-pin-order`` wrote the derivative's views of build Y under
+``build/rows32/handoff``: GDS, netlist, LEF, Liberty and SPEF at both corners, the SDC of each mode and corner at 8.33 ns, the power table
 and the manifest. Read back against its SDC at both corners, every port
-group fits its budget, the smallest margin being +0.114 ns on the video
+group fits its budget, the smallest margin being +0.073 ns on the video
 inputs' hold at the fast corner, and the altered model fails as it must.
 The LEF's 372 pins stand in 1.5's order on 1.5's edges.
 
@@ -368,8 +367,8 @@ in build Y.
 * The ``rtl`` check passes only with the history request path's registers
   under ``[[retimed]]``. Why the check does not follow synthesis there was
   not found. The 16-row netlist of the same RTL passes it without the list.
-* The hand-off views were not written again on build Y, and release 1.7's
-  release build has not run.
+* Release 1.7's release build has not run. The hand-off views of build Y
+  were written and read back in the working folder, not in a release build.
 * The idle core-clock power (0.882 mW against 0.90 mW) and the register
   skew (0.271 ns against 0.30 ns) rest on one tree build each. Builds G and
   K drew 0.979 and 0.945 mW. A tree with its skew bounded at the tree stage
