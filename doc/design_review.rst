@@ -740,7 +740,7 @@ through a round trip.
      - The grid pitch taken from the whole IR-drop limit leaves the chip nothing.
      - low
      - Section 12.6: the pitch of 180 um is derived to keep the drop near 1.5's.
-     - Sign-off ``ir`` on the derivative: 0.46% at 1.25 times full load (0.567% in 1.5)
+     - Sign-off ``ir`` on the derivative: 0.46% at full load (0.567% in 1.5)
    * - CD-6
      - The 250 um spare reach does not fit the derivative's setup goal: at 197 um a change costs about 0.39 ns, more than the paths at +0.30 ns to +0.70 ns keep.
      - high

@@ -1998,14 +1998,14 @@ again, because the same power is drawn from 17.7% less area, as follows.
    against 495 um to 720 um in 1.5, so the lateral drop between tap straps
    stays near 1.5's.
 3. The pitch of 180 um therefore keeps the block's drop near 1.5's (0.567% at
-   1.25 times full load), and it is not opened up to the limit of 1.6%,
+   full load), and it is not opened up to the limit of 1.6%,
    because the chip's drop from TopMetal2 to the taps adds to the block's.
 
 The derivative has 15 ``VDD`` and 13 ``VSS`` straps. One trap of the smaller
 core was met on the first layout: the upper channel's lowest row lies with
 its rail 0.43 um above the halo of the banks below it, where the straps put
 no vias (PDN-0257), so that rail drew the row's current along 2,000 um from
-the channel's ends and the drop was 1.33% at 1.25 times full load. In 1.5
+the channel's ends and the drop was 1.33% at full load. In 1.5
 the same row's rail is ``VSS`` (the rows' flips differ by one) and the gap
 straps of its 80 um gaps fed it. Rows within 0.5 um of a halo
 (``grid_row_clearance``) are removed. The rails nearest a halo on the final

@@ -122,7 +122,7 @@ Sign-off verdict                            SIGNOFF PASS     SIGNOFF PASS     SI
 Setup, every mode and corner                +0.881 ns        +0.241 ns        +0.451 ns        +0.30 ns
 Hold, every mode and corner                 +0.129 ns        +0.129 ns        +0.085 ns        0
 ``power_mw`` (full load)                    42.463 mW        45.773 mW        41.970 mW        42.0 mW
-Static IR drop at 1.25 x full load          0.567%           0.613%           0.46%            1.6%
+Static IR drop at full load                 0.567%           0.613%           0.46%            1.6%
 Utilization, cells and macros               53.6%            same layout      64.76%           64% to 66%
 White band; idle core-clock power (typical) 32.9%; 0.870 mW  32.9%; 0.940 mW  32.6%; 0.880 mW  35%; 0.870 mW
                                                                               (missed)
