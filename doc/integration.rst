@@ -258,8 +258,8 @@ STATUS       0011    32        BIST result and error bits, read only
 BYPASS       1111    1         Captures 0. Every code not listed above also selects it.
 ============ ======= ========= ===========================================================
 
-The IDCODE holds part 0xB4C1 and manufacturer 0, and its version field
-tells the releases apart. The error bits 15 to 19 of STATUS are sticky until
+The IDCODE holds part 0xB4C1 (0xB4C2 on the long-screen derivative) and
+manufacturer 0, and its version field tells the releases apart. The error bits 15 to 19 of STATUS are sticky until
 ``rst_n`` in release 1.0. In release 1.1 the first pixel word of each band
 also clears them, so that firmware reads each band's errors alone (interface
 specification, section 7.1).
